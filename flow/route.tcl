@@ -1,0 +1,51 @@
+source flow/setup.tcl
+
+set reports $::env(FLOW_REPORTS)
+set_propagated_clock [all_clocks]
+
+# GLOBAL ROUTE
+# The pin channels and their mouths crowd first: lower layers keep more room in hand.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M7 0.2
+global_route -congestion_report_file $reports/congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/drc.rpt -verbose 0
+check_placement
+check_wiring
+
+# FILL
+# Each Vt has its own implant, so fillers come in both flavours.
+set fillers {}
+foreach vt {L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+
+# REPORTS
+set_extraction_rules_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
+extract_parasitics -for_timing
+report_checks -path_delay max -group_path_count 3 > $reports/setup.txt
+report_checks -path_delay min -group_path_count 3 > $reports/hold.txt
+report_worst_slack -max > $reports/summary.txt
+report_worst_slack -min >> $reports/summary.txt
+report_design_area >> $reports/summary.txt
+set file [open $reports/summary.txt]
+foreach line [split [string trim [read $file]] "\n"] {
+  flow_note $line
+}
+close $file
+
+write_db $::env(FLOW_OUT)
+write_def [file rootname $::env(FLOW_OUT)].def
+write_verilog [file rootname $::env(FLOW_OUT)].v

@@ -1,0 +1,233 @@
+# SCAN
+# The layout holds no scan commands, so flops are swapped and stitched through the database. The kit's
+# SDFH twins have only QN, so every chain inverts at each stage.
+
+proc scan_twin {master_name} {
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|SL)$} $master_name -> drive vt]} {
+    return ""
+  }
+  return "SDFHx${drive}_ASAP7_75t_L"
+}
+
+# Swaps each plain flop for its scan twin in place, under the same name and nets. SE goes to scan_en, and SI
+# stays open until the chains are stitched by location.
+proc swap_scan_flops {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set scan_en [$block findNet scan_en]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set twin_name [scan_twin [[$inst getMaster] getName]]
+    if {$twin_name eq ""} {
+      continue
+    }
+    set twin [$db findMaster $twin_name]
+    set name [$inst getName]
+    set nets {}
+    foreach pin {CLK D QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set new [odb::dbInst_create $block $twin $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$new findITerm $pin] connect $net
+      }
+    }
+    [$new findITerm SE] connect $scan_en
+    incr swapped
+  }
+  return $swapped
+}
+
+# Functional domain of each scan flop, by the clock that reaches it in functional mode.
+proc scan_domains {} {
+  set domains {}
+  foreach clock {core_clk mem_clk apb_clk} {
+    foreach cell [all_registers -clock $clock -cells] {
+      set inst [sta::sta_to_db_inst $cell]
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        dict set domains [$inst getName] [string map {_clk {}} $clock]
+      }
+    }
+  }
+  return $domains
+}
+
+# First stages of synchronizers: flops whose D comes from a flop of another domain, through buffers and
+# inverters at most.
+proc first_stages {domains} {
+  set block [ord::get_db_block]
+  set found {}
+  dict for {name domain} $domains {
+    set net [[[$block findInst $name] findITerm D] getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} break
+      set source [$driver getName]
+      if {[dict exists $domains $source]} {
+        if {[dict get $domains $source] ne $domain} {
+          dict set found $name 1
+        }
+        break
+      }
+      if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} break
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return $found
+}
+
+# Orders instances in a serpentine of horizontal bands, from north to south.
+proc serpentine {names band} {
+  set block [ord::get_db_block]
+  set keyed {}
+  foreach name $names {
+    set box [[$block findInst $name] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set row [expr {-int($y / $band)}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $name]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+}
+
+# A chain never ends on a synchronizer's first stage: such a flop swaps places with the latest one that is not.
+proc safe_end {chain stages} {
+  if {![dict exists $stages [lindex $chain end]]} {
+    return $chain
+  }
+  for {set k [expr {[llength $chain] - 2}]} {$k >= 0} {incr k -1} {
+    if {![dict exists $stages [lindex $chain $k]]} {
+      set last [lindex $chain end]
+      lset chain end [lindex $chain $k]
+      lset chain $k $last
+      return $chain
+    }
+  }
+  error "scan: a chain holds only synchronizer stages"
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Splits the flops of each domain into chains by location, core and mem in proportion to their flops. The
+# APB flops join the last core chain behind a lockup latch clocked by that chain's clock.
+proc stitch_scan_chains {count report} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set domains [scan_domains]
+  set stages [first_stages $domains]
+  set members [dict create core {} mem {} apb {}]
+  dict for {name domain} $domains {
+    dict lappend members $domain $name
+  }
+  set core_count [llength [dict get $members core]]
+  set mem_count [llength [dict get $members mem]]
+  set mem_chains [expr {max(1, round($count * double($mem_count) / ($core_count + $mem_count)))}]
+  set core_chains [expr {$count - $mem_chains}]
+  set band [expr {[[$block getCoreArea] dy] / 24}]
+
+  set chains {}
+  foreach {domain parts} [list core $core_chains mem $mem_chains] {
+    set ordered [serpentine [dict get $members $domain] $band]
+    set size [expr {int(ceil([llength $ordered] / double($parts)))}]
+    for {set start 0} {$start < [llength $ordered]} {incr start $size} {
+      lappend chains [list $domain [lrange $ordered $start [expr {$start + $size - 1}]]]
+    }
+  }
+
+  set buffer [$db findMaster BUFx2_ASAP7_75t_L]
+  set latch [$db findMaster DLLx1_ASAP7_75t_L]
+  set lines {}
+  set index 0
+  foreach chain $chains {
+    lassign $chain domain flops
+    set segments [list $domain $flops]
+    if {$index == $core_chains - 1 && [llength [dict get $members apb]]} {
+      lappend segments apb [serpentine [dict get $members apb] $band]
+    }
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+    set previous [$scan_in getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_in_$index"]
+      $scan_in connect $previous
+    }
+    set position 0
+    foreach {segment_domain segment} $segments {
+      if {$position > 0} {
+        set first [$block findInst [lindex $segment 0]]
+        set last_flop [$block findInst $last_name]
+        set lockup [odb::dbInst_create $block $latch "scan_lockup_$index"]
+        [$lockup findITerm CLK] connect [[$last_flop findITerm CLK] getNet]
+        [$lockup findITerm D] connect $previous
+        set previous [odb::dbNet_create $block "scan_lockup_${index}_q"]
+        [$lockup findITerm Q] connect $previous
+        lassign [$last_flop getLocation] x y
+        $lockup setLocation $x $y
+        $lockup setPlacementStatus PLACED
+        lappend lines [join [list $index $position lockup [$lockup getName] latch] "\t"]
+        incr position
+      }
+      set segment [safe_end $segment $stages]
+      foreach name $segment {
+        set inst [$block findInst $name]
+        [$inst findITerm SI] connect $previous
+        set previous [output_net $inst QN]
+        lappend lines [join [list $index $position $segment_domain $name flop] "\t"]
+        set last_name $name
+        incr position
+      }
+    }
+
+    # The RTL ties each scan output low through a port buffer, which now takes the chain's last stage.
+    set out_net [$scan_out getNet]
+    if {$out_net eq "NULL"} {
+      set out_net [odb::dbNet_create $block "scan_out_$index"]
+      $scan_out connect $out_net
+    }
+    set driver ""
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      if {$driver ne ""} {
+        foreach iterm [$driver getITerms] {
+          if {[$iterm isOutputSignal]} {
+            $iterm disconnect
+          }
+        }
+      }
+      set driver [odb::dbInst_create $block $buffer "scan_out_buffer_$index"]
+      [$driver findITerm Y] connect $out_net
+      lassign [[$block findInst $last_name] getLocation] x y
+      $driver setLocation $x $y
+      $driver setPlacementStatus PLACED
+    }
+    set input [$driver findITerm A]
+    $input disconnect
+    $input connect $previous
+    incr index
+  }
+
+  set file [open $report w]
+  puts $file [join {chain position domain instance kind} "\t"]
+  puts $file [join $lines "\n"]
+  close $file
+  return $index
+}
