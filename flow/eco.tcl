@@ -1,23 +1,29 @@
 source flow/setup.tcl
 
 set reports $::env(FLOW_REPORTS)
+set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
 # PARASITICS
 # The round starts from the routed layout's own extraction, so repair sees what sign-off will see.
 set_extraction_rules_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
 extract_parasitics -for_timing
+report_worst_slack -max > $reports/before.txt
+report_worst_slack -min >> $reports/before.txt
 
 # REPAIR
-# Only new and resized cells move: every other cell is locked through the legalizer.
+# Only new and resized cells move: every other cell is locked through the legalizer. Each cell's master and
+# place are kept, so that the nets of every cell that changed can be routed again.
+remove_fillers
+set before {}
 set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin 3
 repair_timing -setup -setup_margin 3
@@ -25,8 +31,33 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# INCREMENTAL ROUTE
+# Wires of every net on a new, resized or moved cell are removed and routed again.
+set changed 0
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+flow_note "eco: $changed cells new or changed, [dict size $nets] nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $reports/drc.rpt -verbose 0
+
+# FILL
 # Each Vt has its own implant, so fillers come in both flavours.
 set fillers {}
 foreach vt {L SL} {
@@ -36,9 +67,18 @@ foreach vt {L SL} {
 }
 filler_placement $fillers
 global_connect
+check_placement
+
+# DATABASE
+# Written before extraction, which drops the router's patches.
+write_db $::env(FLOW_OUT)
+write_def [file rootname $::env(FLOW_OUT)].def
+write_verilog [file rootname $::env(FLOW_OUT)].v
 
 # REPORTS
 extract_parasitics -for_timing
+report_checks -path_delay max -group_path_count 3 > $reports/setup.txt
+report_checks -path_delay min -group_path_count 3 > $reports/hold.txt
 report_worst_slack -max > $reports/summary.txt
 report_worst_slack -min >> $reports/summary.txt
 report_design_area >> $reports/summary.txt
@@ -47,7 +87,5 @@ foreach line [split [string trim [read $file]] "\n"] {
   flow_note $line
 }
 close $file
-
-write_db $::env(FLOW_OUT)
-write_def [file rootname $::env(FLOW_OUT)].def
-write_verilog [file rootname $::env(FLOW_OUT)].v
+flow_note "router violations: [llength [regexp -all -inline {violation type} [read [set file [open $reports/drc.rpt]]]]]"
+close $file

@@ -97,8 +97,14 @@ if {[dict size $banks] != 4 || $desc eq "" || [llength $files] != 2} {
   error "floorplan: expected four banks, a descriptor RAM and two register files, found [dict size $banks] banks, desc '$desc', [llength $files] files"
 }
 
+# A west-facing macro sits half an M5 pitch off the grid. On the grid an M5 track runs over the centre of its
+# pin column, and the router then drops vias onto the register files' pins, whose M4 enclosure reaches the
+# supply bars inside the macro (M4 shorts and V4/V5 cut spacing).
 proc place_upright {inst x y facing} {
   set orient [expr {$facing eq "east" ? "MY" : "R0"}]
+  if {$facing eq "west"} {
+    set x [expr {$x - 0.216}]
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }

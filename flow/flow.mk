@@ -74,7 +74,21 @@ $(eval $(call stage,clock,$(FLOW_BUILD)/place/$(DESIGN_TOP).odb,clock.tcl,place)
 $(eval $(call stage,route,$(FLOW_BUILD)/clock/$(DESIGN_TOP).odb,route.tcl,clock))
 $(eval $(call stage,eco,$(FLOW_BUILD)/route/$(DESIGN_TOP).odb,eco.tcl,route))
 
-$(FLOW_BUILD)/place/$(DESIGN_TOP).v: $(FLOW_BUILD)/place/$(DESIGN_TOP).odb
+$(FLOW_BUILD)/place/$(DESIGN_TOP).v $(FLOW_BUILD)/place/$(DESIGN_TOP).def: $(FLOW_BUILD)/place/$(DESIGN_TOP).odb
+$(FLOW_BUILD)/route/$(DESIGN_TOP).def: $(FLOW_BUILD)/route/$(DESIGN_TOP).odb
+$(FLOW_BUILD)/eco/$(DESIGN_TOP).def: $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb
+
+# GDS
+# KLayout streams the routed DEF with the kit's cell layouts. The kit has no layout for its SRAM macros, so
+# they stay empty cells.
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_EMPTY := fake.*
+
+$(FLOW_BUILD)/%/$(DESIGN_TOP).gds: $(FLOW_BUILD)/%/$(DESIGN_TOP).def flow/stream.py
+	@echo "flow: gds of $*"
+	@klayout -zz -rd def=$< -rd gds=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cells="$(CELL_GDS)" -rd empty='$(GDS_EMPTY)' \
+	  -r flow/stream.py > $(FLOW_BUILD)/$*/stream.log 2>&1 || (tail -5 $(FLOW_BUILD)/$*/stream.log; rm -f $@; exit 1)
 
 # TARGETS
 flow-synth: $(SYNTH_NETLIST)
@@ -83,7 +97,7 @@ flow-power: $(FLOW_BUILD)/power/$(DESIGN_TOP).odb
 flow-place: $(FLOW_BUILD)/place/$(DESIGN_TOP).odb
 flow-clock: $(FLOW_BUILD)/clock/$(DESIGN_TOP).odb
 flow-route: $(FLOW_BUILD)/route/$(DESIGN_TOP).odb
-flow-eco: $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb
+flow-eco: $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb $(FLOW_BUILD)/eco/$(DESIGN_TOP).gds
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(FLOW_BUILD)/place/$(DESIGN_TOP).odb

@@ -11,7 +11,9 @@ set_global_routing_layer_adjustment M4-M7 0.2
 global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+# Hold is only mended where it misses: a margin here padded about 1,100 ends that already met, and the
+# ECO stage repairs hold again on extracted wires.
+repair_timing -hold -hold_margin 0
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
@@ -32,6 +34,12 @@ foreach vt {L SL} {
 filler_placement $fillers
 global_connect
 
+# DATABASE
+# Written before extraction, which drops the router's patches.
+write_db $::env(FLOW_OUT)
+write_def [file rootname $::env(FLOW_OUT)].def
+write_verilog [file rootname $::env(FLOW_OUT)].v
+
 # REPORTS
 set_extraction_rules_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
 extract_parasitics -for_timing
@@ -45,7 +53,5 @@ foreach line [split [string trim [read $file]] "\n"] {
   flow_note $line
 }
 close $file
-
-write_db $::env(FLOW_OUT)
-write_def [file rootname $::env(FLOW_OUT)].def
-write_verilog [file rootname $::env(FLOW_OUT)].v
+flow_note "router violations: [llength [regexp -all -inline {violation type} [read [set file [open $reports/drc.rpt]]]]]"
+close $file

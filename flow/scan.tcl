@@ -231,3 +231,241 @@ proc stitch_scan_chains {count report} {
   close $file
   return $index
 }
+
+# RESTITCH BY CLOCK TREE
+# Once the trees stand, each chain is laid again in the depth-first order of its domain's tree, nearest
+# neighbour first within each branch. Consecutive flops then mostly share a leaf buffer, so a shift hop
+# sees almost no skew and needs no hold cell. Chain count, domains and the APB segment behind its lockup
+# stay as the first stitch made them.
+
+proc clock_parent_net {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^(BUF|HB|INV)} [$master getName]]} {
+      return [[[$iterm getInst] findITerm A] getNet]
+    }
+    if {[regexp {^ICG} [$master getName]]} {
+      return [[[$iterm getInst] findITerm CLK] getNet]
+    }
+  }
+  return ""
+}
+
+proc clock_root_net {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set parent [clock_parent_net $net]
+    if {$parent eq "" || $parent eq "NULL"} {
+      return $net
+    }
+    set net $parent
+  }
+  error "scan: no root above clock net [$net getName]"
+}
+
+proc instance_xy {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Greedy nearest-neighbour order of instances from a start point; returns {ordered last_point}.
+proc nearest_order {insts start} {
+  set points {}
+  foreach inst $insts {
+    lappend points [list $inst {*}[instance_xy $inst]]
+  }
+  lassign $start x y
+  set ordered {}
+  while {[llength $points]} {
+    set best 0
+    set best_distance 1e30
+    set index 0
+    foreach point $points {
+      set distance [expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $index
+      }
+      incr index
+    }
+    lassign [lindex $points $best] inst x y
+    lappend ordered $inst
+    set points [lreplace $points $best $best]
+  }
+  return [list $ordered [list $x $y]]
+}
+
+# Appends the flops below net to the order, depth first; returns the last point visited.
+proc tree_walk {net point order_name} {
+  upvar #0 $order_name order
+  set flops {}
+  set branches {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^(SDF|DLL)} $master]} {
+      lappend flops $inst
+    } elseif {[regexp {^(BUF|HB|INV)} $master] || ([regexp {^ICG} $master] && $pin eq "CLK")} {
+      lappend branches $inst
+    }
+  }
+  lassign [nearest_order $flops $point] ordered point
+  foreach inst $ordered {
+    dict set order [$inst getName] [dict size $order]
+  }
+  lassign [nearest_order $branches $point] ordered point
+  foreach inst $ordered {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set point [tree_walk [$iterm getNet] $point $order_name]
+      }
+    }
+  }
+  return $point
+}
+
+proc restitch_by_clock_tree {chains_in report} {
+  set block [ord::get_db_block]
+
+  # The first stitch: members by chain and domain, and the lockups.
+  set file [open $chains_in]
+  gets $file
+  set members {}
+  set chain_domain {}
+  set chain_input {}
+  set lockups {}
+  while {[gets $file line] >= 0} {
+    lassign [split $line "\t"] chain position domain name kind
+    if {$kind eq "latch"} {
+      dict set lockups $chain $name
+      continue
+    }
+    if {![dict exists $chain_domain $chain]} {
+      dict set chain_domain $chain $domain
+      dict set chain_input $chain [[[$block findInst $name] findITerm SI] getNet]
+    }
+    dict lappend members $domain $name
+  }
+  close $file
+
+  # Tree order of every flop, from the root of each domain's tree.
+  set ::scan_tree_order {}
+  set roots {}
+  dict for {domain names} $members {
+    set net [[[$block findInst [lindex $names 0]] findITerm CLK] getNet]
+    set root [clock_root_net $net]
+    if {[lsearch -exact $roots $root] < 0} {
+      lappend roots $root
+      tree_walk $root {0 0} ::scan_tree_order
+    }
+  }
+  set ranked {}
+  dict for {domain names} $members {
+    set keyed {}
+    foreach name $names {
+      if {![dict exists $::scan_tree_order $name]} {
+        error "scan: $name is not below the tree of its domain"
+      }
+      lappend keyed [list [dict get $::scan_tree_order $name] $name]
+    }
+    dict set ranked $domain [lmap entry [lsort -integer -index 0 $keyed] { lindex $entry 1 }]
+  }
+
+  # The same number of chains per domain, cut from the tree order.
+  set chains_of {}
+  dict for {chain domain} $chain_domain {
+    dict lappend chains_of $domain $chain
+  }
+  set stages [first_stages [scan_domains]]
+  set plan {}
+  dict for {domain chains} $chains_of {
+    set ordered [dict get $ranked $domain]
+    set size [expr {int(ceil([llength $ordered] / double([llength $chains])))}]
+    set start 0
+    foreach chain [lsort -integer $chains] {
+      dict set plan $chain [list $domain [lrange $ordered $start [expr {$start + $size - 1}]]]
+      incr start $size
+    }
+  }
+
+  # Rewire each chain: SI from the previous stage, the lockup ahead of the APB segment, the port buffer last.
+  set lines {}
+  dict for {chain entry} $plan {
+    lassign $entry domain flops
+    set segments [list $domain $flops]
+    if {[dict exists $lockups $chain]} {
+      lappend segments apb [dict get $ranked apb]
+    }
+    set previous [dict get $chain_input $chain]
+    set position 0
+    foreach {segment_domain segment} $segments {
+      if {$position > 0} {
+        set lockup [$block findInst [dict get $lockups $chain]]
+        set last_flop [$block findInst $last_name]
+        [$lockup findITerm CLK] disconnect
+        [$lockup findITerm CLK] connect [[$last_flop findITerm CLK] getNet]
+        [$lockup findITerm D] disconnect
+        [$lockup findITerm D] connect $previous
+        lassign [$last_flop getLocation] x y
+        $lockup setLocation $x $y
+        set previous [[$lockup findITerm Q] getNet]
+        lappend lines [join [list $chain $position lockup [$lockup getName] latch] "\t"]
+        incr position
+      }
+      set segment [safe_end $segment $stages]
+      foreach name $segment {
+        set inst [$block findInst $name]
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set previous [output_net $inst QN]
+        lappend lines [join [list $chain $position $segment_domain $name flop] "\t"]
+        set last_name $name
+        incr position
+      }
+    }
+    set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set driver ""
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      error "scan: scan_out\[$chain\] has no port buffer"
+    }
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $previous
+  }
+
+  # Buffers that fed only scan inputs of the first stitch now drive nothing.
+  set removed 0
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set dead {}
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+      set output ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set output [$iterm getNet]
+        }
+      }
+      if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && ![llength [$output getBTerms]])} {
+        lappend dead $inst
+      }
+    }
+    if {![llength $dead]} break
+    foreach inst $dead {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+
+  set file [open $report w]
+  puts $file [join {chain position domain instance kind} "\t"]
+  puts $file [join $lines "\n"]
+  close $file
+  return $removed
+}

@@ -23,6 +23,9 @@ if {$::env(FLOW_STAGE) eq "floorplan"} {
 }
 
 # CONSTRAINTS
+# Behind the tree, port budgets count from the registers' mean clock arrival; without this flag the SDC
+# would time every port against an ideal edge and hold repair would pad each input by the whole insertion.
+set ::clock_tree_built [expr {$::env(FLOW_STAGE) in {route eco}}]
 foreach sdc $::env(FLOW_SDC) {
   read_sdc $sdc
 }

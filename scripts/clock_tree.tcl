@@ -1,0 +1,134 @@
+source [file join [file dirname [info script]] load_layout.tcl]
+
+# One mode and one corner a session, as at sign-off.
+set mode $::env(MEASURE_MODE)
+set corner $::env(MEASURE_CORNER)
+set skew_limit $::env(MEASURE_SKEW_LIMIT)
+set insertion_limit $::env(MEASURE_INSERTION_LIMIT)
+
+foreach lib $::env(MEASURE_LIBS) {
+  read_liberty $lib
+}
+load_layout
+set ::clock_tree_built 1
+foreach sdc $::env(MEASURE_SDC) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# Routed wires are extracted; a placed layout gets the kit's wire estimate.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+source $::env(MEASURE_WIRE_RC)
+if {$routed} {
+  set_extraction_rules_file $::env(MEASURE_RULES)
+  extract_parasitics -for_timing
+} else {
+  estimate_parasitics -placement
+}
+
+# TREES
+# Each tree starts at the clock mux that its functional port reaches through buffers, and ends at the clock
+# pins of flops, latches and macros. Clock gates are passed through and are no sinks.
+proc tree_root {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL"} {
+    measure_fail "no port $port"
+  }
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set output ""
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal]} {
+          set output [$other getNet]
+        }
+      }
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set next $output
+      } elseif {[regexp {^AO22} [[$inst getMaster] getName]]} {
+        return $output
+      }
+    }
+    if {$next eq ""} break
+    set net $next
+  }
+  measure_fail "no clock mux behind port $port"
+}
+
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [regexp {^(SDF|DFF|DLL|DHL)} $name]} {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+    } elseif {[regexp {^(BUF|HB|INV)} $name] || ([regexp {^ICG} $name] && [[$iterm getMTerm] getName] eq "CLK")} {
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          lappend sinks {*}[tree_sinks [$other getNet]]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+# Latency is the late arrival of the rising edge at each sink, at this corner.
+set means {}
+foreach {tree port} {core core_clk mem mem_clk} {
+  set sinks [tree_sinks [tree_root $port]]
+  if {![llength $sinks]} {
+    measure_fail "$mode $corner: the $tree tree has no sinks"
+  }
+  set times {}
+  set latest ""
+  set earliest ""
+  foreach sink $sinks {
+    set arrival [get_property [get_pins $sink] arrival_max_rise]
+    if {$arrival eq "" || abs($arrival) > 1e6} {
+      measure_fail "$mode $corner: no clock arrival at $sink"
+    }
+    if {$latest eq "" || $arrival > $high} {
+      set latest $sink
+      set high $arrival
+    }
+    if {$earliest eq "" || $arrival < $low} {
+      set earliest $sink
+      set low $arrival
+    }
+    lappend times $arrival
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  dict set means $tree $mean
+  set skew [expr {$high - $low}]
+  set verdict pass
+  if {$skew > $skew_limit} {
+    set verdict fail
+  }
+  if {$mode eq "func" && $corner eq "slow" && $high > $insertion_limit} {
+    set verdict fail
+  }
+  measure_line [format "%-5s %-4s %-5s sinks %5d  insertion %6.1f  earliest %6.1f  mean %6.1f  skew %5.1f ps  %s" \
+    $mode $corner $tree [llength $times] $high $low $mean $skew $verdict]
+  measure_line "      latest $latest, earliest $earliest"
+  if {$verdict eq "fail"} {
+    set failed 1
+  }
+}
+measure_line [format "%-5s %-4s core and mem trees apart by %.1f ps at their means" $mode $corner \
+  [expr {abs([dict get $means core] - [dict get $means mem])}]]
+if {[info exists failed]} {
+  measure_fail "$mode $corner: skew over $skew_limit ps or insertion over $insertion_limit ps"
+}
