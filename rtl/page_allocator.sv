@@ -1,0 +1,467 @@
+// Free pages, page links and arbitration of the link register file.
+module page_allocator
+  import rbm_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+  output logic                       init_done,
+
+  // INGRESS PAGES
+  output logic                       alloc_valid,
+  output logic [PAGE_W-1:0]          alloc_page,
+  input  logic                       alloc_take,
+  input  logic                       alloc_held,
+
+  // PREFETCH PAGES
+  output logic                       prefetch_valid,
+  input  logic                       prefetch_take,
+  input  logic [PAGE_W:0]            reserved_pages,
+
+  // HELD MARKING
+  input  logic                       mark_valid,
+  input  logic [PAGE_W-1:0]          mark_page,
+
+  // PAGES RETURNED BY EGRESS
+  input  logic                       free_valid,
+  input  logic [PAGE_W-1:0]          free_page,
+  output logic                       free_ready,
+
+  // CHAINS TO FREE: 0 ingress, 1 reorder engine, 2 spill core
+  input  logic [2:0]                 chain_valid,
+  input  logic [2:0][PAGE_W-1:0]     chain_page,
+  output logic [2:0]                 chain_ready,
+
+  // LINK READS: 0 engine decide stage, 1 egress, 2 engine walker, 3 spill core
+  input  logic [3:0]                 rd_req,
+  input  logic [3:0][PAGE_W-1:0]     rd_page,
+  output logic [3:0]                 rd_gnt,
+  output logic [31:0]                rd_entry,
+
+  // LINK WRITES: 0 ingress (never refused), 1 engine, 2 spill core
+  input  logic [2:0]                 wr_req,
+  input  logic [2:0][PAGE_W-1:0]     wr_page,
+  input  logic [2:0][31:0]           wr_data,
+  input  logic [2:0][31:0]           wr_mask,
+  output logic [2:0]                 wr_gnt,
+  input  logic                       pause_request,
+  output logic                       ingress_pause,
+
+  // STATUS
+  output logic [PAGE_W:0]            free_pages,
+  output logic [PAGE_W:0]            held_pages
+);
+
+  localparam int CACHE = 8;
+  localparam int CACHE_W = 3;
+
+  // LINK REGISTER FILE
+  logic              link_re;
+  logic [6:0]        link_raddr;
+  logic [63:0]       link_rdata;
+  logic              link_we;
+  logic [6:0]        link_waddr;
+  logic [63:0]       link_wdata;
+  logic [63:0]       link_wmask;
+
+  sram_1r1w_128x64 u_link_ram (
+    .clk   (clk),
+    .re    (link_re),
+    .raddr (link_raddr),
+    .rdata (link_rdata),
+    .we    (link_we),
+    .waddr (link_waddr),
+    .wdata (link_wdata),
+    .wmask (link_wmask)
+  );
+
+  // INITIALIZATION
+  // The free list is linked in 128 cycles; ingress opens once the cache also
+  // holds a few pages, so that the first segments find them.
+  logic [7:0] init_count;
+  logic       init_busy;
+  logic       linked;
+
+  assign init_busy = !linked;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_count <= '0;
+      linked <= 1'b0;
+      init_done <= 1'b0;
+    end else begin
+      if (init_busy) begin
+        init_count <= init_count + 8'd1;
+        if (init_count == 8'd127)
+          linked <= 1'b1;
+      end
+      if (linked && cache_count >= 4'd4)
+        init_done <= 1'b1;
+    end
+  end
+
+  // FREE LIST AND CACHE STATE
+  logic [PAGE_W-1:0]     free_head;
+  logic [PAGE_W:0]       list_count;
+  logic [PAGE_W-1:0]     cache [CACHE];
+  logic [CACHE_W-1:0]    cache_rd;
+  logic [CACHE_W-1:0]    cache_wr;
+  logic [CACHE_W:0]      cache_count;
+  logic                  refill_wait;      // refill read issued, data this cycle
+  logic [PAGE_W-1:0]     refill_page;
+  logic                  walk_wait;        // walker read issued, data this cycle
+  logic                  walk_busy;
+  logic [PAGE_W-1:0]     walk_page;
+  logic [5:0]            walk_left;
+
+  // Chain requests wait in a small queue for the walker.
+  localparam int CHAINQ = 4;
+  logic [PAGE_W-1:0]     chainq [CHAINQ];
+  logic [1:0]            chainq_rd;
+  logic [1:0]            chainq_wr;
+  logic [2:0]            chainq_count;
+  logic                  chainq_push;
+  logic [PAGE_W-1:0]     chainq_push_page;
+  logic                  chainq_pop;
+
+  always_comb begin
+    chain_ready = '0;
+    chainq_push = 1'b0;
+    chainq_push_page = chain_page[0];
+    if (chainq_count != 3'(CHAINQ) && linked) begin
+      if (chain_valid[0]) begin
+        chain_ready[0] = 1'b1;
+        chainq_push = 1'b1;
+        chainq_push_page = chain_page[0];
+      end else if (chain_valid[1]) begin
+        chain_ready[1] = 1'b1;
+        chainq_push = 1'b1;
+        chainq_push_page = chain_page[1];
+      end else if (chain_valid[2]) begin
+        chain_ready[2] = 1'b1;
+        chainq_push = 1'b1;
+        chainq_push_page = chain_page[2];
+      end
+    end
+  end
+
+  // WRITE ARBITRATION
+  // Ingress writes are never refused. The spill of a cache page to the free
+  // list is the lowest write and never runs while a refill read is open.
+  logic              spill_want;
+  logic              spill_gnt;
+  logic [PAGE_W-1:0] spill_page;
+  logic              write_any;
+  logic [PAGE_W-1:0] write_page;
+  logic              engine_read_word_hit;
+
+  assign spill_page = cache[cache_rd];
+  assign spill_want = linked && cache_count >= 4'd6 && !alloc_take && !prefetch_take
+                      && !refill_wait && !walk_wait;
+
+  always_comb begin
+    wr_gnt = '0;
+    spill_gnt = 1'b0;
+    if (linked) begin
+      if (wr_req[0])
+        wr_gnt[0] = 1'b1;
+      else if (wr_req[1])
+        wr_gnt[1] = 1'b1;
+      else if (wr_req[2])
+        wr_gnt[2] = 1'b1;
+      else if (spill_want)
+        spill_gnt = 1'b1;
+    end
+
+    // A lower write that hits the word of the engine's decide read waits a cycle.
+    engine_read_word_hit = 1'b0;
+    if (rd_req[0]) begin
+      if (wr_gnt[1] && wr_page[1][7:1] == rd_page[0][7:1])
+        engine_read_word_hit = 1'b1;
+      if (wr_gnt[2] && wr_page[2][7:1] == rd_page[0][7:1])
+        engine_read_word_hit = 1'b1;
+      if (spill_gnt && spill_page[7:1] == rd_page[0][7:1])
+        engine_read_word_hit = 1'b1;
+    end
+    if (engine_read_word_hit) begin
+      wr_gnt[1] = 1'b0;
+      wr_gnt[2] = 1'b0;
+      spill_gnt = 1'b0;
+    end
+
+    write_any = |wr_gnt || spill_gnt;
+    write_page = spill_page;
+    if (wr_gnt[0])
+      write_page = wr_page[0];
+    else if (wr_gnt[1])
+      write_page = wr_page[1];
+    else if (wr_gnt[2])
+      write_page = wr_page[2];
+  end
+
+  // READ ARBITRATION
+  // A read of the word written in the same cycle is refused and asked again.
+  logic walk_want;
+  logic refill_want;
+  logic walk_gnt;
+  logic refill_gnt;
+  logic [PAGE_W-1:0] read_page;
+  logic read_any;
+
+  assign walk_want = walk_busy && !walk_wait && cache_count <= 4'd5;
+  assign refill_want = linked && !walk_busy && !refill_wait && list_count != '0
+                       && cache_count <= 4'd3 && !spill_gnt;
+
+  function automatic logic word_free(input logic [6:0] word, input logic any, input logic [6:0] wword);
+    return !(any && word == wword);
+  endfunction
+
+  always_comb begin
+    rd_gnt = '0;
+    walk_gnt = 1'b0;
+    refill_gnt = 1'b0;
+    read_page = rd_page[0];
+    if (linked) begin
+      if (rd_req[0] && word_free(rd_page[0][7:1], write_any, write_page[7:1])) begin
+        rd_gnt[0] = 1'b1;
+        read_page = rd_page[0];
+      end else if (rd_req[0]) begin
+        // the decide read keeps the port even when refused
+        read_page = rd_page[0];
+      end else if (rd_req[1] && word_free(rd_page[1][7:1], write_any, write_page[7:1])) begin
+        rd_gnt[1] = 1'b1;
+        read_page = rd_page[1];
+      end else if (rd_req[2] && word_free(rd_page[2][7:1], write_any, write_page[7:1])) begin
+        rd_gnt[2] = 1'b1;
+        read_page = rd_page[2];
+      end else if (rd_req[3] && word_free(rd_page[3][7:1], write_any, write_page[7:1])) begin
+        rd_gnt[3] = 1'b1;
+        read_page = rd_page[3];
+      end else if (walk_want && word_free(walk_page[7:1], write_any, write_page[7:1])) begin
+        walk_gnt = 1'b1;
+        read_page = walk_page;
+      end else if (refill_want && word_free(free_head[7:1], write_any, write_page[7:1])) begin
+        refill_gnt = 1'b1;
+        read_page = free_head;
+      end
+    end
+    read_any = |rd_gnt || walk_gnt || refill_gnt;
+  end
+
+  // LINK PORTS
+  logic read_half;
+  logic [31:0] write_entry;
+  logic [31:0] write_fields;
+
+  always_comb begin
+    write_entry = wr_data[0];
+    write_fields = wr_mask[0];
+    if (wr_gnt[1]) begin
+      write_entry = wr_data[1];
+      write_fields = wr_mask[1];
+    end else if (wr_gnt[2]) begin
+      write_entry = wr_data[2];
+      write_fields = wr_mask[2];
+    end else if (spill_gnt) begin
+      write_entry = {24'd0, free_head};
+      write_fields = 32'h0000_01FF;
+    end
+
+    if (init_busy) begin
+      link_we = 1'b1;
+      link_waddr = init_count[6:0];
+      link_wdata = '0;
+      link_wdata[7:0] = {init_count[6:0], 1'b1};
+      link_wdata[39:32] = {init_count[6:0], 1'b0} + 8'd2;
+      link_wmask = '1;
+    end else begin
+      link_we = write_any;
+      link_waddr = write_page[7:1];
+      link_wdata = write_page[0] ? {write_entry, 32'd0} : {32'd0, write_entry};
+      link_wmask = write_page[0] ? {write_fields, 32'd0} : {32'd0, write_fields};
+    end
+    link_re = read_any;
+    link_raddr = read_page[7:1];
+  end
+
+  always_ff @(posedge clk) begin
+    read_half <= read_page[0];
+  end
+
+  assign rd_entry = read_half ? link_rdata[63:32] : link_rdata[31:0];
+
+  // CHAIN WALKER
+  // Pages of a freed chain go into the cache one by one, following the links.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_busy <= 1'b0;
+      walk_wait <= 1'b0;
+      walk_page <= '0;
+      walk_left <= '0;
+    end else begin
+      walk_wait <= walk_gnt;
+      if (!walk_busy && chainq_count != '0) begin
+        walk_busy <= 1'b1;
+        walk_page <= chainq[chainq_rd];
+        walk_left <= 6'(SEG_PAGES_MAX - 1);
+      end else if (walk_wait) begin
+        if (rd_entry[8] || walk_left == '0) begin
+          walk_busy <= 1'b0;
+        end else begin
+          walk_page <= rd_entry[7:0];
+          walk_left <= walk_left - 6'd1;
+        end
+      end
+    end
+  end
+
+  assign chainq_pop = !walk_busy && chainq_count != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chainq_rd <= '0;
+      chainq_wr <= '0;
+      chainq_count <= '0;
+    end else begin
+      if (chainq_push) begin
+        chainq[chainq_wr] <= chainq_push_page;
+        chainq_wr <= chainq_wr + 2'd1;
+      end
+      if (chainq_pop)
+        chainq_rd <= chainq_rd + 2'd1;
+      chainq_count <= chainq_count + 3'(chainq_push) - 3'(chainq_pop);
+    end
+  end
+
+  // FREE-PAGE CACHE
+  // Two pushes a cycle (egress, and the refill or the walker) and one pop.
+  logic              push_a;
+  logic [PAGE_W-1:0] push_a_page;
+  logic              push_b;
+  logic [PAGE_W-1:0] push_b_page;
+  logic              pop;
+
+  assign free_ready = linked && cache_count <= 4'd6;
+  assign push_a = free_valid && free_ready;
+  assign push_a_page = free_page;
+  assign push_b = walk_wait || refill_wait;
+  assign push_b_page = walk_wait ? walk_page : refill_page;
+  assign pop = alloc_take || prefetch_take || spill_gnt;
+
+  assign alloc_page = cache[cache_rd];
+
+  logic [PAGE_W:0]   free_total;
+  logic [PAGE_W+1:0] spare_pages;
+
+  assign free_total = list_count + 9'(cache_count);
+  assign spare_pages = {1'b0, free_total} - {1'b0, reserved_pages};
+  assign alloc_valid = init_done && cache_count != '0 && !spare_pages[PAGE_W+1]
+                       && spare_pages > 10'(PREFETCH_RESERVE);
+  assign prefetch_valid = init_done && cache_count != '0 && !alloc_take;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cache_rd <= '0;
+      cache_wr <= '0;
+      cache_count <= '0;
+    end else begin
+      if (push_a && push_b) begin
+        cache[cache_wr] <= push_a_page;
+        cache[cache_wr + 3'd1] <= push_b_page;
+        cache_wr <= cache_wr + 3'd2;
+      end else if (push_a) begin
+        cache[cache_wr] <= push_a_page;
+        cache_wr <= cache_wr + 3'd1;
+      end else if (push_b) begin
+        cache[cache_wr] <= push_b_page;
+        cache_wr <= cache_wr + 3'd1;
+      end
+      if (pop)
+        cache_rd <= cache_rd + 3'd1;
+      cache_count <= cache_count + 4'(push_a) + 4'(push_b) - 4'(pop);
+    end
+  end
+
+  // FREE LIST IN THE REGISTER FILE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_head <= '0;
+      list_count <= 9'(PAGES);
+      refill_wait <= 1'b0;
+      refill_page <= '0;
+    end else begin
+      refill_wait <= refill_gnt;
+      if (refill_gnt)
+        refill_page <= free_head;
+      // the page leaves the list when its link arrives
+      if (refill_wait) begin
+        free_head <= rd_entry[7:0];
+        list_count <= list_count - 9'd1;
+      end
+      if (spill_gnt) begin
+        free_head <= spill_page;
+        list_count <= list_count + 9'd1;
+      end
+    end
+  end
+
+  // HELD PAGES
+  // The bitmap takes its events one cycle late, in order, to keep the 256-way
+  // lookups off the allocation and free paths.
+  logic [PAGES-1:0]  held_map;
+  logic [PAGE_W:0]   held_count;
+  logic [1:0]        clear_valid;
+  logic [PAGE_W-1:0] clear_page [2];
+  logic [1:0]        set_valid;
+  logic [PAGE_W-1:0] set_page [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_valid <= '0;
+      set_valid <= '0;
+    end else begin
+      clear_valid <= {walk_wait, push_a};
+      set_valid <= {mark_valid, alloc_take && alloc_held};
+    end
+    clear_page[0] <= push_a_page;
+    clear_page[1] <= walk_page;
+    set_page[0] <= alloc_page;
+    set_page[1] <= mark_page;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_map <= '0;
+      held_count <= '0;
+    end else begin
+      // A page is never set and cleared in one cycle, so the four lookups
+      // read the map as it stands.
+      logic [1:0] clear_hit;
+      logic [1:0] set_hit;
+      for (int i = 0; i < 2; i++) begin
+        clear_hit[i] = clear_valid[i] && held_map[clear_page[i]];
+        set_hit[i] = set_valid[i] && !held_map[set_page[i]];
+        if (clear_hit[i])
+          held_map[clear_page[i]] <= 1'b0;
+        if (set_hit[i])
+          held_map[set_page[i]] <= 1'b1;
+      end
+      if (set_hit[1] && set_valid[0] && set_page[0] == set_page[1])
+        set_hit[1] = 1'b0;
+      held_count <= held_count + 9'(set_hit[0]) + 9'(set_hit[1])
+                    - 9'(clear_hit[0]) - 9'(clear_hit[1]);
+    end
+  end
+
+  // PAUSE
+  // Ingress stops taking lines for a cycle after another writer was refused.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ingress_pause <= 1'b0;
+    else
+      ingress_pause <= (wr_req[1] && !wr_gnt[1]) || (wr_req[2] && !wr_gnt[2]) || pause_request;
+  end
+
+  assign free_pages = free_total;
+  assign held_pages = held_count;
+
+endmodule
