@@ -1,6 +1,6 @@
 // RBM slice: upstream bonded-segment reassembly buffer.
 module rbm #(
-  parameter int PREFETCH_READS = 16,
+  parameter int PREFETCH_READS = 8,
   parameter int AXI_ID_W = (PREFETCH_READS > 1) ? $clog2(PREFETCH_READS) : 1
 ) (
   // CLOCKS AND RESETS
