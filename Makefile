@@ -1,0 +1,36 @@
+# RBM SLICE
+SHELL := /bin/bash
+CONFIG := signoff/rbm.toml
+SIGNOFF_OUT := build/signoff
+
+include flow/flow.mk
+include flow/measure.mk
+
+.DEFAULT_GOAL := ci
+
+# FUNCTION
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	signoff run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
+
+coverage:
+	signoff run $(CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
+
+model:
+	$(MAKE) -C model model BUILD=$(abspath build/model)
+
+# LAYOUT CHECKS BEFORE ROUTING
+early: $(FLOW_BUILD)/place/$(DESIGN_TOP).def
+	signoff run $(CONFIG) --early $< --out $(SIGNOFF_OUT)/early
+
+# WHOLE SIGN-OFF
+signoff: flow-eco
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/rbm
+
+# CONTINUOUS INTEGRATION
+ci:
+	bash scripts/ci.sh
+
+.PHONY: bench mutants coverage model early signoff ci
