@@ -5,6 +5,7 @@ SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
 include flow/measure.mk
+include flow/checks.mk
 
 .DEFAULT_GOAL := ci
 
@@ -27,6 +28,7 @@ early: $(FLOW_BUILD)/place/$(DESIGN_TOP).def
 
 # WHOLE SIGN-OFF
 signoff: flow-eco
+	-$(MAKE) measure scan-shift reset-x
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/rbm
 
 # CONTINUOUS INTEGRATION

@@ -10,6 +10,8 @@ steps=(
   "early:make early"
   "floorplan:make check-floorplan"
   "floorplan_bad_input:make check-floorplan-bad"
+  "scan_shift_bad_input:make scan-shift-bad"
+  "reset_x_bad_input:make reset-x-bad"
 )
 
 passed=0
