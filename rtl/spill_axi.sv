@@ -196,7 +196,7 @@ module spill_axi
   assign axi_wvalid = rst_n && axi_wvalid_q;
   assign axi_wdata = wdata_q;
   assign axi_wstrb = wstrb_q;
-  assign axi_wlast = wlast_q;
+  assign axi_wlast = axi_wvalid_q && wlast_q;
 
   // WRITE RESPONSES
   // Two-entry buffer behind a registered BREADY

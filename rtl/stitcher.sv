@@ -171,9 +171,12 @@ module stitcher (
   assign out_valid = rst_n && occupied;
   assign out_data = entry[0].data;
   assign out_flow = entry[0].flow;
-  assign out_start = entry[0].start;
-  assign out_end = entry[0].last;
   assign out_bytes = entry[0].bytes;
-  assign out_gap = entry[0].gap;
+
+  // The flags of an empty entry are never written after reset, so they are
+  // qualified here to keep the control outputs known while out_valid is low.
+  assign out_start = occupied && entry[0].start;
+  assign out_end = occupied && entry[0].last;
+  assign out_gap = occupied && entry[0].gap;
 
 endmodule
