@@ -181,7 +181,7 @@ What they leave out
 * The held and evicted lists are sets of sequences. Node links, the insertion walk between two held segments and the walk that finds
   a new tail are left out, and so are the link RF and descriptor SRAM ports. The state word's head fields are checked against the
   sets, so a stale word is caught, but a wrong link is not.
-* Sequence numbers do not wrap, so the 13-bit serial arithmetic, the 8-bit residues and the 127 window are not checked.
+* Sequence numbers do not wrap, so the 13-bit serial arithmetic, the 7-bit residues and the 127 window are not checked.
 * The gap timer's ages are not modelled. A gap may expire at any time, and the scan raises a request for any flow with a gap.
 * The pipeline model starts every flow synced at sequence 0 and has no repeated arrivals ahead of the expected sequence, no resets,
   one descriptor (an eviction and a prefetch are never in flight at once) and out_ready always high. The messages model covers those.

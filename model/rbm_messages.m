@@ -114,7 +114,7 @@ var
   core_resets_left: 0..CORE_RESETS;
   mem_resets_left: 0..MEM_RESETS;
 
--- HELPERS
+-- FUNCTIONS
 procedure clear_ident(var x: ident_t);
 begin
   x.valid := false;

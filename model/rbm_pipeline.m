@@ -138,7 +138,7 @@ var
   -- checks
   waited: array[slot_t] of wait_t;
 
--- HELPERS
+-- FUNCTIONS
 procedure clear_ident(var x: ident_t);
 begin
   x.valid := false;
