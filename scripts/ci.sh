@@ -12,6 +12,7 @@ steps=(
   "floorplan_bad_input:make check-floorplan-bad"
   "scan_shift_bad_input:make scan-shift-bad"
   "reset_x_bad_input:make reset-x-bad"
+  "measure_bad_input:make measure-bad"
 )
 
 passed=0
