@@ -40,8 +40,15 @@ module egress
   output logic [PAGE_W-1:0]      lr_page,
   input  logic                   lr_gnt,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0]            lr_entry,        // chain fields only
+  input  logic [31:0]            lr_entry,
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // LINK WRITES OF THE RELEASE LIST
+  output logic                   lw_req,
+  output logic [PAGE_W-1:0]      lw_page,
+  output logic [31:0]            lw_data,
+  output logic [31:0]            lw_mask,
+  input  logic                   lw_gnt,
 
   // PAGE BUFFER READ
   output logic                   er_valid,
@@ -94,6 +101,65 @@ module egress
   logic              rq_pop;
   release_t          in_rel [2];
 
+  // RELEASE LIST IN THE LINK REGISTER FILE
+  // Releases that find the queue nearly full wait in a list of their own.
+  // The list runs through the held fields of each segment's first page,
+  // which no one else uses once the segment is released: a node names the
+  // next node's first page and that segment's flow, gap and bank. The head's
+  // own flow, gap and bank stay in registers. So the number of releases that
+  // may wait is bounded by the pages, and a first line is never refused for
+  // lack of queue room while out_ready is low.
+  localparam int OW = 8;
+  localparam logic [31:0] LIST_MASK = 32'h1FFF_F800;
+
+  typedef struct packed {
+    logic              gap;
+    logic [BANK_W-1:0] bank;
+    logic [FLOW_W-1:0] flow;
+  } list_meta_t;
+
+  typedef struct packed {
+    logic [PAGE_W-1:0] page;       // node whose link is written
+    logic [PAGE_W-1:0] next;
+    list_meta_t        meta;       // of the next node
+  } list_write_t;
+
+  logic [PAGE_W:0]   ov_count;
+  logic [PAGE_W-1:0] ov_head;
+  list_meta_t        ov_head_meta;
+  logic [PAGE_W-1:0] ov_tail;
+  logic              ov_next_valid;
+  logic [PAGE_W-1:0] ov_next;
+  list_meta_t        ov_next_meta;
+  logic              ov_read_wait;
+  logic              ov_pop;
+  logic              to_list;
+  list_write_t       ow [OW];
+  logic [2:0]        ow_rd;
+  logic [2:0]        ow_wr;
+  logic [3:0]        ow_count;
+  logic              head_link_pending;
+  release_t          ov_item;
+
+  // Once the list is in use, every release goes to its tail until it empties.
+  assign to_list = ov_count != '0 || rq_count >= 4'(RQ - 2);
+  assign head_link_pending = ow_count != '0 && ow[ow_rd].page == ov_head;
+  assign ov_pop = ov_count != '0 && rq_count != 4'(RQ)
+                  && (ov_count == 9'd1 ? rel_valid == 2'b00 : ov_next_valid || ov_read_wait);
+
+  always_comb begin
+    ov_item = '0;
+    ov_item.flow = ov_head_meta.flow;
+    ov_item.page = ov_head;
+    ov_item.bank = ov_head_meta.bank;
+    ov_item.gap = ov_head_meta.gap;
+  end
+
+  assign lw_req = ow_count != '0;
+  assign lw_page = ow[ow_rd].page;
+  assign lw_data = {3'd0, ow[ow_rd].meta, ow[ow_rd].next, 11'd0};
+  assign lw_mask = LIST_MASK;
+
   // A release into an empty queue with no open segment loads at once.
   logic     take_new;
   logic     bypass;
@@ -102,13 +168,86 @@ module egress
   logic     push_one;
   release_t push_item;
 
-  assign rel_count = rq_count;
+  // The engine holds back new releases while the queue fills and egress
+  // drains it, as that costs no more than a few cycles. Once egress has read
+  // no line for 64 cycles (out_ready low), only the list's write queue limits
+  // the engine, and the queue itself never fills.
+  // Bursts of out_ready shorter than that keep the list out of use, because a
+  // segment that waits there is slower to load.
+  logic [6:0] rq_still;      // cycles without a line read while the queue is busy
+  logic       rq_stuck;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      rq_still <= '0;
+    else if (er_valid && er_ready || rq_count < 4'd4)
+      rq_still <= '0;
+    else if (!rq_stuck)
+      rq_still <= rq_still + 7'd1;
+  end
+
+  // While the list drains, new releases wait, so that it empties.
+  assign rq_stuck = rq_still == 7'd64;
+  assign rel_count = rq_stuck ? ow_count : ov_count != '0 ? 4'd4 + ow_count : rq_count;
   assign rq_head = rq[rq_rd];
-  assign bypass = take_new && rq_count == '0 && rel_valid != 2'b00;
+  assign bypass = take_new && rq_count == '0 && ov_count == '0 && rel_valid != 2'b00;
   assign load_item = rq_count != '0 ? rq_head : (rel_valid[0] ? in_rel[0] : in_rel[1]);
-  assign push_both = !bypass && rel_valid == 2'b11;
-  assign push_one = bypass ? rel_valid == 2'b11 : rel_valid != 2'b00 && !push_both;
-  assign push_item = (bypass || !rel_valid[0]) ? in_rel[1] : in_rel[0];
+  assign push_both = !to_list && !bypass && rel_valid == 2'b11;
+  assign push_one = ov_pop || (!to_list && (bypass ? rel_valid == 2'b11 : rel_valid != 2'b00 && !push_both));
+  assign push_item = ov_pop ? ov_item : (bypass || !rel_valid[0]) ? in_rel[1] : in_rel[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ov_count <= '0;
+      ov_next_valid <= 1'b0;
+      ow_rd <= '0;
+      ow_wr <= '0;
+      ow_count <= '0;
+    end else begin
+      logic [PAGE_W:0]   count;
+      logic [PAGE_W-1:0] tail;
+      logic [2:0]        wr;
+      logic [3:0]        writes;
+      count = ov_count;
+      tail = ov_tail;
+      wr = ow_wr;
+      writes = '0;
+      if (ov_read_wait) begin
+        ov_next_valid <= 1'b1;
+        ov_next <= lr_entry[18:11];
+        ov_next_meta <= list_meta_t'(lr_entry[28:19]);
+      end
+      if (ov_pop) begin
+        count = count - 9'd1;
+        ov_head <= ov_read_wait ? lr_entry[18:11] : ov_next;
+        ov_head_meta <= ov_read_wait ? list_meta_t'(lr_entry[28:19]) : ov_next_meta;
+        ov_next_valid <= 1'b0;
+      end
+      if (to_list) begin
+        for (int i = 0; i < 2; i++) begin
+          if (rel_valid[i]) begin
+            if (count == '0) begin
+              ov_head <= in_rel[i].page;
+              ov_head_meta <= '{gap: in_rel[i].gap, bank: in_rel[i].bank, flow: in_rel[i].flow};
+            end else begin
+              ow[wr] <= '{page: tail, next: in_rel[i].page,
+                          meta: '{gap: in_rel[i].gap, bank: in_rel[i].bank, flow: in_rel[i].flow}};
+              wr = wr + 3'd1;
+              writes = writes + 4'd1;
+            end
+            tail = in_rel[i].page;
+            count = count + 9'd1;
+          end
+        end
+      end
+      ov_count <= count;
+      ov_tail <= tail;
+      ow_wr <= wr;
+      if (lw_req && lw_gnt)
+        ow_rd <= ow_rd + 3'd1;
+      ow_count <= ow_count + writes - 4'(lw_req && lw_gnt);
+    end
+  end
 
   // The size of a segment that has just ended is taken from ingress.
   always_comb begin
@@ -286,7 +425,11 @@ module egress
   assign run_end = !(rq_count != '0 && rq_head.flow == cur_flow && !rq_head.gap);
 
   // NEXT PAGE AND LINK READS
+  // The reads judge the size from its register, a cycle after ingress
+  // publishes the end, so that the end compare stays off the link read port.
+  // A read asked in that cycle only fetches an entry that is already written.
   logic want_next;
+  logic read_want;
   logic read_cur;
   logic read_next;
 
@@ -296,16 +439,28 @@ module egress
       want_next = want_next && cur_index < size_now_lines[6:2];
     else if (pe_valid)
       want_next = want_next && !pe_last;
-    read_cur = want_next && !pe_valid && !read_wait && cur_valid
+    read_want = !nx_valid;
+    if (size_valid)
+      read_want = read_want && cur_index < size_lines[6:2];
+    else if (pe_valid)
+      read_want = read_want && !pe_last;
+    read_cur = read_want && !pe_valid && !read_wait && cur_valid
                && !(recent && live_index <= cur_index + 5'd1);
-    read_next = nx_valid && !nxe_valid && !size_now_valid && !live && !read_wait && cur_valid;
+    read_next = nx_valid && !nxe_valid && !size_valid && !live && !read_wait && cur_valid;
   end
 
-  logic write_hit;
+  // The chain of the open segment reads first, then the list's next node,
+  // once the link that names it has been written.
+  logic chain_read;
+  logic list_read;
+  logic [PAGE_W-1:0] chain_page;
 
-  assign write_hit = ing_write_valid && ing_write_word == lr_page[7:1];
-  assign lr_req = (read_cur || read_next) && !write_hit;
-  assign lr_page = read_cur ? cur_page : nx_page;
+  assign chain_page = read_cur ? cur_page : nx_page;
+  assign chain_read = (read_cur || read_next) && !(ing_write_valid && ing_write_word == chain_page[7:1]);
+  assign list_read = !chain_read && ov_count >= 9'd2 && !ov_next_valid && !ov_read_wait && !head_link_pending
+                     && !(ing_write_valid && ing_write_word == ov_head[7:1]);
+  assign lr_req = chain_read || list_read;
+  assign lr_page = chain_read ? chain_page : ov_head;
 
   // SEGMENT STATE UPDATE
   always_ff @(posedge clk) begin
@@ -332,12 +487,14 @@ module egress
       nxe_last <= 1'b0;
       nxe_next <= '0;
       read_wait <= 1'b0;
+      ov_read_wait <= 1'b0;
       read_page <= '0;
       run_open <= 1'b0;
     end else begin
       // link data
-      read_wait <= lr_req && lr_gnt;
-      if (lr_req && lr_gnt)
+      read_wait <= chain_read && lr_gnt;
+      ov_read_wait <= list_read && lr_gnt;
+      if (chain_read && lr_gnt)
         read_page <= lr_page;
       if (read_wait && cur_valid) begin
         if (read_page == cur_page && !pe_valid) begin

@@ -201,6 +201,8 @@ module ingress
   logic              dec_here;
   logic              dec_drop_free;
   logic [PAGE_W-1:0] dec_drop_page;
+  logic              dec_drop_free_q;   // pushed a cycle after the decision, off its path
+  logic [PAGE_W-1:0] dec_drop_page_q;
   logic              note_drop_free;
   logic [PAGE_W-1:0] fq [8];
   logic [2:0]        fq_rd;
@@ -504,6 +506,14 @@ module ingress
   assign lw_next_valid = wq_count == 2'd2;
   assign lw_next_word = wq[!wq_rd].page[7:1];
 
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      dec_drop_free_q <= 1'b0;
+    else
+      dec_drop_free_q <= dec_drop_free;
+    dec_drop_page_q <= dec_drop_page;
+  end
+
   // Freeing waits for the segment's last link write to land.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -519,8 +529,8 @@ module ingress
         fq[wr] <= cur_first;
         wr = wr + 3'd1;
       end
-      if (dec_drop_free) begin
-        fq[wr] <= dec_drop_page;
+      if (dec_drop_free_q) begin
+        fq[wr] <= dec_drop_page_q;
         wr = wr + 3'd1;
       end
       if (note_drop_free) begin
@@ -530,7 +540,7 @@ module ingress
       fq_wr <= wr;
       if (pop_free)
         fq_rd <= fq_rd + 3'd1;
-      fq_count <= fq_count + 4'(drop_live) + 4'(dec_drop_free) + 4'(note_drop_free) - 4'(pop_free);
+      fq_count <= fq_count + 4'(drop_live) + 4'(dec_drop_free_q) + 4'(note_drop_free) - 4'(pop_free);
     end
   end
 

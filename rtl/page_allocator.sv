@@ -37,12 +37,12 @@ module page_allocator
   output logic [3:0]                 rd_gnt,
   output logic [31:0]                rd_entry,
 
-  // LINK WRITES: 0 ingress (never refused), 1 engine, 2 spill core
-  input  logic [2:0]                 wr_req,
-  input  logic [2:0][PAGE_W-1:0]     wr_page,
-  input  logic [2:0][31:0]           wr_data,
-  input  logic [2:0][31:0]           wr_mask,
-  output logic [2:0]                 wr_gnt,
+  // LINK WRITES: 0 ingress (never refused), 1 engine, 2 spill core, 3 egress
+  input  logic [3:0]                 wr_req,
+  input  logic [3:0][PAGE_W-1:0]     wr_page,
+  input  logic [3:0][31:0]           wr_data,
+  input  logic [3:0][31:0]           wr_mask,
+  output logic [3:0]                 wr_gnt,
   input  logic                       pause_request,
   output logic                       ingress_pause,
 
@@ -80,6 +80,7 @@ module page_allocator
   logic [7:0] init_count;
   logic       init_busy;
   logic       linked;
+  logic [CACHE_W:0] cache_count;
 
   assign init_busy = !linked;
 
@@ -105,7 +106,6 @@ module page_allocator
   logic [PAGE_W-1:0]     cache [CACHE];
   logic [CACHE_W-1:0]    cache_rd;
   logic [CACHE_W-1:0]    cache_wr;
-  logic [CACHE_W:0]      cache_count;
   logic                  refill_wait;      // refill read issued, data this cycle
   logic [PAGE_W-1:0]     refill_page;
   logic                  walk_wait;        // walker read issued, data this cycle
@@ -144,58 +144,77 @@ module page_allocator
     end
   end
 
+  logic [1:0] refused_run;       // cycles in a row with a unit's reader refused
+  logic       yield_decide;      // the decide read steps back this cycle
+
   // WRITE ARBITRATION
   // Ingress writes are never refused. The spill of a cache page to the free
-  // list is the lowest write and never runs while a refill read is open.
+  // list is the lowest write and never runs while a refill read is open. It
+  // takes the newest page of the cache, so that it never meets a page take,
+  // and its request depends on registers only. A request that followed the
+  // takes would close a loop through the grants and the prefetch's page take.
   logic              spill_want;
   logic              spill_gnt;
   logic [PAGE_W-1:0] spill_page;
   logic              write_any;
   logic [PAGE_W-1:0] write_page;
+  logic [3:0]        wr_first;         // grants before the decide read's word check
+  logic              spill_first;
+  logic              write_any_first;
+  logic [PAGE_W-1:0] write_page_first;
   logic              engine_read_word_hit;
 
-  assign spill_page = cache[cache_rd];
-  assign spill_want = linked && cache_count >= 4'd6 && !alloc_take && !prefetch_take
-                      && !refill_wait && !walk_wait;
+  assign spill_page = cache[cache_wr - 3'd1];
+  assign spill_want = linked && cache_count >= 4'd6 && !refill_wait && !walk_wait;
 
   always_comb begin
-    wr_gnt = '0;
-    spill_gnt = 1'b0;
+    wr_first = '0;
+    spill_first = 1'b0;
     if (linked) begin
       if (wr_req[0])
-        wr_gnt[0] = 1'b1;
+        wr_first[0] = 1'b1;
       else if (wr_req[1])
-        wr_gnt[1] = 1'b1;
+        wr_first[1] = 1'b1;
       else if (wr_req[2])
-        wr_gnt[2] = 1'b1;
+        wr_first[2] = 1'b1;
+      else if (wr_req[3])
+        wr_first[3] = 1'b1;
       else if (spill_want)
-        spill_gnt = 1'b1;
+        spill_first = 1'b1;
     end
+    write_any_first = |wr_first || spill_first;
+    write_page_first = spill_page;
+    if (wr_first[0])
+      write_page_first = wr_page[0];
+    else if (wr_first[1])
+      write_page_first = wr_page[1];
+    else if (wr_first[2])
+      write_page_first = wr_page[2];
+    else if (wr_first[3])
+      write_page_first = wr_page[3];
 
     // A lower write that hits the word of the engine's decide read waits a cycle.
     engine_read_word_hit = 1'b0;
-    if (rd_req[0]) begin
-      if (wr_gnt[1] && wr_page[1][7:1] == rd_page[0][7:1])
+    if (rd_req[0] && !yield_decide) begin
+      if (wr_first[1] && wr_page[1][7:1] == rd_page[0][7:1])
         engine_read_word_hit = 1'b1;
-      if (wr_gnt[2] && wr_page[2][7:1] == rd_page[0][7:1])
+      if (wr_first[2] && wr_page[2][7:1] == rd_page[0][7:1])
         engine_read_word_hit = 1'b1;
-      if (spill_gnt && spill_page[7:1] == rd_page[0][7:1])
+      if (wr_first[3] && wr_page[3][7:1] == rd_page[0][7:1])
+        engine_read_word_hit = 1'b1;
+      if (spill_first && spill_page[7:1] == rd_page[0][7:1])
         engine_read_word_hit = 1'b1;
     end
+    wr_gnt = wr_first;
+    spill_gnt = spill_first;
     if (engine_read_word_hit) begin
       wr_gnt[1] = 1'b0;
       wr_gnt[2] = 1'b0;
+      wr_gnt[3] = 1'b0;
       spill_gnt = 1'b0;
     end
-
-    write_any = |wr_gnt || spill_gnt;
-    write_page = spill_page;
-    if (wr_gnt[0])
-      write_page = wr_page[0];
-    else if (wr_gnt[1])
-      write_page = wr_page[1];
-    else if (wr_gnt[2])
-      write_page = wr_page[2];
+    write_any = engine_read_word_hit ? wr_first[0] : write_any_first;
+    write_page = engine_read_word_hit ? wr_page[0] : write_page_first;
   end
 
   // READ ARBITRATION
@@ -209,11 +228,30 @@ module page_allocator
 
   assign walk_want = walk_busy && !walk_wait && cache_count <= 4'd5;
   assign refill_want = linked && !walk_busy && !refill_wait && list_count != '0
-                       && cache_count <= 4'd3 && !spill_gnt;
+                       && cache_count <= 4'd3 && !spill_first;
 
   function automatic logic word_free(input logic [6:0] word, input logic any, input logic [6:0] wword);
     return !(any && word == wword);
   endfunction
+
+  // The engine's decide read is asked ahead of its decision and may go
+  // unused, so it yields for a cycle once the other units' readers have been
+  // refused three cycles in a row. A decide read that finds no grant is asked
+  // again by the head stage. The allocator's own walker and refill wait, as
+  // the decide read leaves at least every other cycle free whenever ingress
+  // stops. The other readers compare with the writes as granted
+  // before the decide read's word check, which acts only while it holds the
+  // port.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      refused_run <= '0;
+    else if ((rd_req[3:1] & ~rd_gnt[3:1]) != '0)
+      refused_run <= refused_run == 2'd3 ? 2'd3 : refused_run + 2'd1;
+    else
+      refused_run <= '0;
+  end
+
+  assign yield_decide = refused_run == 2'd3;
 
   always_comb begin
     rd_gnt = '0;
@@ -221,25 +259,25 @@ module page_allocator
     refill_gnt = 1'b0;
     read_page = rd_page[0];
     if (linked) begin
-      if (rd_req[0] && word_free(rd_page[0][7:1], write_any, write_page[7:1])) begin
+      if (rd_req[0] && !yield_decide && word_free(rd_page[0][7:1], write_any, write_page[7:1])) begin
         rd_gnt[0] = 1'b1;
         read_page = rd_page[0];
-      end else if (rd_req[0]) begin
+      end else if (rd_req[0] && !yield_decide) begin
         // the decide read keeps the port even when refused
         read_page = rd_page[0];
-      end else if (rd_req[1] && word_free(rd_page[1][7:1], write_any, write_page[7:1])) begin
+      end else if (rd_req[1] && word_free(rd_page[1][7:1], write_any_first, write_page_first[7:1])) begin
         rd_gnt[1] = 1'b1;
         read_page = rd_page[1];
-      end else if (rd_req[2] && word_free(rd_page[2][7:1], write_any, write_page[7:1])) begin
+      end else if (rd_req[2] && word_free(rd_page[2][7:1], write_any_first, write_page_first[7:1])) begin
         rd_gnt[2] = 1'b1;
         read_page = rd_page[2];
-      end else if (rd_req[3] && word_free(rd_page[3][7:1], write_any, write_page[7:1])) begin
+      end else if (rd_req[3] && word_free(rd_page[3][7:1], write_any_first, write_page_first[7:1])) begin
         rd_gnt[3] = 1'b1;
         read_page = rd_page[3];
-      end else if (walk_want && word_free(walk_page[7:1], write_any, write_page[7:1])) begin
+      end else if (walk_want && word_free(walk_page[7:1], write_any_first, write_page_first[7:1])) begin
         walk_gnt = 1'b1;
         read_page = walk_page;
-      end else if (refill_want && word_free(free_head[7:1], write_any, write_page[7:1])) begin
+      end else if (refill_want && word_free(free_head[7:1], write_any_first, write_page_first[7:1])) begin
         refill_gnt = 1'b1;
         read_page = free_head;
       end
@@ -261,6 +299,9 @@ module page_allocator
     end else if (wr_gnt[2]) begin
       write_entry = wr_data[2];
       write_fields = wr_mask[2];
+    end else if (wr_gnt[3]) begin
+      write_entry = wr_data[3];
+      write_fields = wr_mask[3];
     end else if (spill_gnt) begin
       write_entry = {24'd0, free_head};
       write_fields = 32'h0000_01FF;
@@ -345,17 +386,37 @@ module page_allocator
   assign push_a_page = free_page;
   assign push_b = walk_wait || refill_wait;
   assign push_b_page = walk_wait ? walk_page : refill_page;
-  assign pop = alloc_take || prefetch_take || spill_gnt;
+  assign pop = alloc_take || prefetch_take;
 
   assign alloc_page = cache[cache_rd];
 
   logic [PAGE_W:0]   free_total;
-  logic [PAGE_W+1:0] spare_pages;
+  logic [PAGE_W+1:0] spare_next;       // spare pages next cycle, before this cycle's take
+  logic [CACHE_W:0]  cache_next;       // the same for the cache
+  logic              alloc_ok;
 
   assign free_total = list_count + 9'(cache_count);
-  assign spare_pages = {1'b0, free_total} - {1'b0, reserved_pages};
-  assign alloc_valid = init_done && cache_count != '0 && !spare_pages[PAGE_W+1]
-                       && spare_pages > 10'(PREFETCH_RESERVE);
+
+  // Page availability for ingress comes from a register, so that the free
+  // count and its compare stay off the take and the link arbitration. Both
+  // outcomes of this cycle's take are formed, and the take picks one. The
+  // reserve is read one cycle late, and the spill core raises it ahead of a
+  // prefetch's first take to cover that cycle.
+  always_comb begin
+    spare_next = {1'b0, free_total} + 10'(push_a) + 10'(walk_wait) - {1'b0, reserved_pages};
+    cache_next = cache_count + 4'(push_a) + 4'(push_b) - 4'(spill_gnt);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      alloc_ok <= 1'b0;
+    else if (pop)
+      alloc_ok <= cache_next > 4'd1 && !spare_next[PAGE_W+1] && spare_next > 10'(PREFETCH_RESERVE + 1);
+    else
+      alloc_ok <= cache_next != '0 && !spare_next[PAGE_W+1] && spare_next > 10'(PREFETCH_RESERVE);
+  end
+
+  assign alloc_valid = init_done && alloc_ok;
   assign prefetch_valid = init_done && cache_count != '0 && !alloc_take;
 
   always_ff @(posedge clk) begin
@@ -364,20 +425,20 @@ module page_allocator
       cache_wr <= '0;
       cache_count <= '0;
     end else begin
+      logic [CACHE_W-1:0] wr;
+      wr = cache_wr - 3'(spill_gnt);
       if (push_a && push_b) begin
-        cache[cache_wr] <= push_a_page;
-        cache[cache_wr + 3'd1] <= push_b_page;
-        cache_wr <= cache_wr + 3'd2;
+        cache[wr] <= push_a_page;
+        cache[wr + 3'd1] <= push_b_page;
       end else if (push_a) begin
-        cache[cache_wr] <= push_a_page;
-        cache_wr <= cache_wr + 3'd1;
+        cache[wr] <= push_a_page;
       end else if (push_b) begin
-        cache[cache_wr] <= push_b_page;
-        cache_wr <= cache_wr + 3'd1;
+        cache[wr] <= push_b_page;
       end
+      cache_wr <= wr + 3'(push_a) + 3'(push_b);
       if (pop)
         cache_rd <= cache_rd + 3'd1;
-      cache_count <= cache_count + 4'(push_a) + 4'(push_b) - 4'(pop);
+      cache_count <= cache_count + 4'(push_a) + 4'(push_b) - 4'(pop) - 4'(spill_gnt);
     end
   end
 
@@ -458,7 +519,8 @@ module page_allocator
     if (!rst_n)
       ingress_pause <= 1'b0;
     else
-      ingress_pause <= (wr_req[1] && !wr_gnt[1]) || (wr_req[2] && !wr_gnt[2]) || pause_request;
+      ingress_pause <= (wr_req[1] && !wr_gnt[1]) || (wr_req[2] && !wr_gnt[2]) || (wr_req[3] && !wr_gnt[3])
+                       || pause_request;
   end
 
   assign free_pages = free_total;

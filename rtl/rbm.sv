@@ -314,7 +314,7 @@ module rbm #(
 
   // REORDER ENGINE
   logic [3:0]                   link_rd_gnt;
-  logic [2:0]                   link_wr_gnt;
+  logic [3:0]                   link_wr_gnt;
   logic                         mark_valid;
   logic [PAGE_W-1:0]            mark_page;
   logic [PAGE_W:0]              held_pages;
@@ -485,6 +485,10 @@ module rbm #(
   // PAGE ALLOCATOR
   logic              egress_lr_req;
   logic [PAGE_W-1:0] egress_lr_page;
+  logic              egress_lw_req;
+  logic [PAGE_W-1:0] egress_lw_page;
+  logic [31:0]       egress_lw_data;
+  logic [31:0]       egress_lw_mask;
   logic              spill_lr_req;
   logic [PAGE_W-1:0] spill_lr_page;
   logic              spill_lw_req;
@@ -524,10 +528,10 @@ module rbm #(
     .rd_page        ({spill_lr_page, walk_rd_page, egress_lr_page, decide_rd_page}),
     .rd_gnt         (link_rd_gnt),
     .rd_entry       (link_entry),
-    .wr_req         ({spill_lw_req, engine_lw_req, ingress_lw_valid}),
-    .wr_page        ({spill_lw_page, engine_lw_page, ingress_lw_page}),
-    .wr_data        ({spill_lw_data, engine_lw_data, ingress_lw_data}),
-    .wr_mask        ({spill_lw_mask, engine_lw_mask, ingress_lw_mask}),
+    .wr_req         ({egress_lw_req, spill_lw_req, engine_lw_req, ingress_lw_valid}),
+    .wr_page        ({egress_lw_page, spill_lw_page, engine_lw_page, ingress_lw_page}),
+    .wr_data        ({egress_lw_data, spill_lw_data, engine_lw_data, ingress_lw_data}),
+    .wr_mask        ({egress_lw_mask, spill_lw_mask, engine_lw_mask, ingress_lw_mask}),
     .wr_gnt         (link_wr_gnt),
     .pause_request  (pause_request),
     .ingress_pause  (ingress_pause),
@@ -625,6 +629,11 @@ module rbm #(
     .lr_page         (egress_lr_page),
     .lr_gnt          (link_rd_gnt[1]),
     .lr_entry        (link_entry),
+    .lw_req          (egress_lw_req),
+    .lw_page         (egress_lw_page),
+    .lw_data         (egress_lw_data),
+    .lw_mask         (egress_lw_mask),
+    .lw_gnt          (link_wr_gnt[3]),
     .er_valid        (er_valid),
     .er_ready        (er_ready),
     .er_bank         (er_bank),

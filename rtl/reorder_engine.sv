@@ -143,6 +143,14 @@ module reorder_engine
     logic [SEQ_W-1:0]  expected;
   } flow_state_t;
 
+  // distances of the word's sequences from the expected one
+  typedef struct packed {
+    logic [SEQ_W-1:0] delta;      // arriving sequence
+    logic [6:0]       head_off;
+    logic [6:0]       tail_off;
+    logic [6:0]       ev_off;
+  } distances_t;
+
   // link write of the held fields
   typedef struct packed {
     logic [PAGE_W-1:0] page;
@@ -253,6 +261,7 @@ module reorder_engine
   flow_flags_t       w_flags_now;      // write-back flags with the stamp applied
   logic sel_w;      // the look stage matched the flow in decide, now in write-back
   logic sel_w2;     // it matched the flow in write-back, now one further
+  logic look_held;  // held_any of the flow read in the look stage, for the head read
 
   // WRITE-BACK SIDE EFFECTS
   logic              x_rel;
@@ -306,6 +315,9 @@ module reorder_engine
   logic                   scan_req_expired;   // the gap was expired and has not moved since
   logic [FLOW_W-1:0]      scan_flow;
   logic                   scan_take;
+  logic                   scan_inflight;      // taken, not yet decided
+  logic                   scan_decided;       // in the decide stage now
+  logic                   scan_done;          // decided without a retry
   logic [TIMESTAMP_W-1:0] scan_age;
   logic                   scan_due;
   logic                   best_valid;
@@ -333,6 +345,28 @@ module reorder_engine
   assign scan_expired = s_flags.gap_open && cfg.timeout != '0 && scan_age >= cfg.timeout
                         && !s_stale && !(w_gap_changed && w_flow == s_flow);
   assign scan_due = scan_expired || s_flags.kick || (s_flags.want && prefetch_idle);
+
+  // A due flow that finds the request register full holds the scan, and its
+  // flags are read again. The request leaves the register only once an update
+  // has taken it without a retry. Both keep the expiry margin within one pass
+  // plus a few cycles a flow, however many flows expire in one tick. A hold
+  // ends after 15 reads (about 30 cycles), and the flow then comes back in the
+  // next pass, so that a request refused for long (egress stalled) never stops
+  // the scan and the eviction choice at the end of each pass.
+  logic       scan_hold;
+  logic [3:0] hold_count;
+
+  assign scan_hold = s_valid && scan_due && scan_req && hold_count != 4'd15;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      hold_count <= '0;
+    else if (scan_hold)
+      hold_count <= hold_count + 4'd1;
+    else if (s_valid)
+      hold_count <= '0;
+  end
+
   // Held pages move by at most two a cycle, so the registered compare keeps a
   // margin of two pages.
   always_ff @(posedge clk) begin
@@ -353,6 +387,7 @@ module reorder_engine
       scan_req_expired <= 1'b0;
       s_flags <= '0;
       scan_req <= 1'b0;
+      scan_inflight <= 1'b0;
       scan_req_flow <= '0;
       scan_flow <= '0;
       best_valid <= 1'b0;
@@ -368,21 +403,27 @@ module reorder_engine
         refused_valid <= 1'b1;
         refused_flow <= w_flow;
       end
-      s_valid <= init_done;
+      s_valid <= init_done && !scan_hold;
       s_stale <= w_gap_changed && w_flow == scan_flow;
       s_flow <= scan_flow;
       if (w_gap_changed && w_flow == scan_req_flow)
         scan_req_expired <= 1'b0;
       s_flags <= flags[scan_flow];
-      if (init_done)
+      if (scan_hold)
+        scan_flow <= s_flow;
+      else if (init_done)
         scan_flow <= scan_flow + 7'd1;
       if (scan_take)
-        scan_req <= 1'b0;
+        scan_inflight <= 1'b1;
+      if (scan_decided) begin
+        scan_inflight <= 1'b0;
+        if (scan_done)
+          scan_req <= 1'b0;
+      end
       if (evict_take)
         evict_req <= 1'b0;
-      if (s_valid) begin
-        // a due flow finding the request register full comes back next pass
-        if (scan_due && (!scan_req || scan_take)) begin
+      if (s_valid && !scan_hold) begin
+        if (scan_due && !scan_req) begin
           scan_req <= 1'b1;
           scan_req_flow <= s_flow;
           scan_req_expired <= scan_expired;
@@ -530,8 +571,13 @@ module reorder_engine
   logic              other_req;
   logic              starve;
   logic              spill_held;     // spill request in the pipeline
+  logic              ing_retried;    // the last decide refused a first line
+  logic              ing_retried_slot;
+  logic              order_retry;    // refused behind an older first line of its flow
+  logic [FLOW_W-1:0] ing_retried_flow;
 
-  assign other_req = walk_fix_req || (sp_valid && !spill_held) || evict_req || scan_req || sweep_active;
+  assign other_req = walk_fix_req || (sp_valid && !spill_held) || evict_req || (scan_req && !scan_inflight)
+                     || sweep_active;
   assign starve = other_wait >= 2'd2;
 
   // A chain step takes the slot after its link read. Ingress goes next,
@@ -555,7 +601,7 @@ module reorder_engine
         take_spill = 1'b1;
       else if (evict_req)
         evict_take = 1'b1;
-      else if (scan_req)
+      else if (scan_req && !scan_inflight)
         take_scan = 1'b1;
       else if (sweep_active)
         take_sweep = 1'b1;
@@ -604,11 +650,13 @@ module reorder_engine
       d_expired <= 1'b0;
       sel_w <= 1'b0;
       sel_w2 <= 1'b0;
+      look_held <= 1'b0;
       other_wait <= '0;
     end else begin
       d_valid <= state_re;
       d_expired <= scan_req_expired && !(w_gap_changed && w_flow == scan_req_flow);
       sel_w <= d_valid && d_flow == state_raddr;
+      look_held <= (w_valid && w_flow == state_raddr) ? w_flags.held_any : flags[state_raddr].held_any;
       sel_w2 <= w_valid && w_flow == state_raddr;
       d_slot <= fl_slot;
       d_seq <= fl_seq;
@@ -688,11 +736,43 @@ module reorder_engine
     dflags = (sel_w && w_valid) ? w_flags_now : flags[d_flow];
   end
 
+  // The distances from the expected sequence are formed from each of the three
+  // sources of the word and selected behind the subtracts, so that the bypass
+  // mux does not lengthen the read data's path.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic distances_t distances(input flow_state_t w, input logic [SEQ_W-1:0] seq);
+    distances_t r;
+    r.delta = seq - w.expected;
+    r.head_off = ahead(w.h_res, w.expected[6:0]);
+    r.tail_off = ahead(w.t_res, w.expected[6:0]);
+    r.ev_off = ahead(w.e_res, w.expected[6:0]);
+    return r;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  distances_t dist_ram;
+  distances_t dist_w;
+  distances_t dist_w2;
+  distances_t word_dist;
+
+  always_comb begin
+    dist_ram = distances(flow_state_t'(state_rdata), d_seq);
+    dist_w = distances(w_word, d_seq);
+    dist_w2 = distances(w2_word, d_seq);
+    if (sel_w && w_valid)
+      word_dist = dist_w;
+    else if (sel_w2 && w2_valid)
+      word_dist = dist_w2;
+    else
+      word_dist = dist_ram;
+  end
+
   logic              busy;
   logic              chain_busy;
   logic              walk_hold;
   logic              spill_hold;
   logic              append_ok;
+  logic              first_hold_ok;
   logic              retry;
   logic              write_state;
   logic              rel_now;
@@ -759,11 +839,14 @@ module reorder_engine
   (* keep *) logic [SEQ_W-1:0] exp_ev;
   logic              has_held;
   logic              has_evicted;
+  logic              head_read_hint;   // the held head may leave in this update
 
   assign head_stage_free = !h_valid || (h_granted && !h_chain) || (d_valid && d_src == SRC_CHAIN);
   // An update of the flow in the last two cycles may have restarted its gap;
   // such a scan request waits for the next pass.
   assign expired = d_expired && !(sel_w && w_gap_changed) && !(sel_w2 && w2_gap_changed);
+  assign order_retry = d_valid && d_src == SRC_ING && ing_retried && ing_retried_slot != d_slot
+                       && ing_retried_flow == d_flow;
   assign ev_here = (prefetch_active && prefetch_active_flow == d_flow) || (prefetch_go && w_flow == d_flow);
 
   logic              released_q;
@@ -795,11 +878,11 @@ module reorder_engine
                  || ((x_discard || x_join) && w_flow == d_flow);
     busy = chain_busy || walk_hold || spill_hold;
 
-    delta = d_seq - word.expected;
+    delta = word_dist.delta;
     seq_res = d_seq[6:0];
-    head_off = ahead(word.h_res, word.expected[6:0]);
-    tail_off = ahead(word.t_res, word.expected[6:0]);
-    ev_off = ahead(word.e_res, word.expected[6:0]);
+    head_off = word_dist.head_off;
+    tail_off = word_dist.tail_off;
+    ev_off = word_dist.ev_off;
     has_held = word.count != '0;
     has_evicted = word.e_head != '0;
 
@@ -819,6 +902,12 @@ module reorder_engine
     act_res = (d_src == SRC_CHAIN) ? d_entry[14:8] : word.h_res;
     c2_dup = has_evicted && word.e_res == act_res && d_src != SRC_SPILL;
     allow_head = !(c2_dup && ev_here);
+
+    // A head release without a chain leaves the list empty, so an arrival
+    // ahead within the window may become the new only node while that release
+    // still waits for its link read. It releases nothing, so order holds.
+    first_hold_ok = chain_busy && !h_chain && !walk_hold && !spill_hold && !has_held && word.synced
+                    && !delta[SEQ_W-1] && delta != '0 && delta < 13'd128;
 
     append_ok = chain_busy && !walk_hold && !spill_hold && h_chain && has_held && word.synced
                 && !delta[SEQ_W-1] && delta != '0 && delta < 13'd128
@@ -872,7 +961,7 @@ module reorder_engine
             wq_item.data = held_fields(d_page, seq_res);
             next.tail = d_page;
             next.t_res = seq_res;
-          end else if (busy) begin
+          end else if (busy && !first_hold_ok) begin
             retry = 1'b1;
           end else if (!word.synced) begin
             // the first segment of a flow sets its expected sequence
@@ -1187,6 +1276,8 @@ module reorder_engine
           retry = 1'b1;
         if (discard && (spill_busy_valid[0] || x_discard))
           retry = 1'b1;
+        if (order_retry)
+          retry = 1'b1;
       end
       if (retry && d_src == SRC_CHAIN) begin
         // a chain step is repeated from the head stage
@@ -1227,6 +1318,18 @@ module reorder_engine
     pf_after_done = write_state && d_src == SRC_SPILL && d_kind == REQ_PREFETCH_DONE;
 
     gap_changed = write_state && exp_moved;
+  end
+
+  // A first line taken while the one before it was refused must wait too,
+  // so that the segments of a flow are decided in arrival order. Only the
+  // younger of the two is refused for this reason, so the older one goes next.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ing_retried <= 1'b0;
+    else
+      ing_retried <= d_valid && d_src == SRC_ING && retry && !order_retry;
+    ing_retried_slot <= d_slot;
+    ing_retried_flow <= d_flow;
   end
 
   // FLAGS OF THE UPDATE
@@ -1388,6 +1491,8 @@ module reorder_engine
   end
 
   // DECIDE OUTPUTS
+  assign scan_decided = d_valid && d_src == SRC_SCAN;
+  assign scan_done = scan_decided && !retry;
   assign dec_valid = d_valid && d_src == SRC_ING;
   assign dec_slot = d_slot;
   assign dec_retry = retry;
@@ -1413,7 +1518,30 @@ module reorder_engine
   assign rel_lines[0] = x_lines;
   assign rel_bytes[0] = x_bytes;
 
-  assign decide_rd_req = head_action != HEAD_NONE;
+  // The head read is asked from registers only: the flow's flags and the
+  // registered causes of a retry. The state word gives just the address, so
+  // the link read port does not wait for the decision. A head action without
+  // the read is still correct, as the head stage then asks again on its own
+  // port. A read without a head action is dropped, and the registered terms
+  // keep a refused update from holding the port cycle after cycle.
+  logic held_hint;
+
+  assign held_hint = (sel_w && w_valid) ? w_flags.held_any : look_held;
+
+  always_comb begin
+    head_read_hint = 1'b0;
+    if (d_valid && head_stage_free) begin
+      unique case (d_src)
+        SRC_ING:   head_read_hint = held_hint && !busy && rel_count <= 4'd3;
+        SRC_CHAIN: head_read_hint = rel_count <= 4'd5;
+        SRC_SCAN:  head_read_hint = held_hint && !busy && rel_count <= 4'd3;
+        SRC_SPILL: head_read_hint = held_hint && !busy && rel_count <= 4'd3 && d_kind == REQ_PREFETCH_DONE;
+        default:   head_read_hint = 1'b0;
+      endcase
+    end
+  end
+
+  assign decide_rd_req = head_read_hint;
   assign decide_rd_page = act_head;
 
   assign evict_start = x_victim;

@@ -779,6 +779,9 @@ module spill_core
             pf_beat <= '0;
             pf_taken <= 1'b0;
             pf_have <= 1'b0;
+            // The allocator reads the reserve one cycle late, so the largest
+            // segment is reserved until the descriptor gives the size.
+            pf_reserved <= 9'(SEG_PAGES_MAX);
             pf_state <= PF_READ;
           end
         end
@@ -792,6 +795,7 @@ module spill_core
           pf_pages <= 6'(dr_desc.lines[6:2]) + 6'd1;
           need = 10'(dr_desc.lines[6:2]) + 10'd1 + (pf_next_flag ? 10'd0 : 10'(PREFETCH_RESERVE));
           if (!mem_up || {1'b0, free_pages} < need) begin
+            pf_reserved <= '0;
             pf_status <= ST_SKIP;
             pf_state <= PF_REPORT;
           end else begin
