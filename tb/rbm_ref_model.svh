@@ -1,0 +1,809 @@
+class rbm_ref_model;
+  rbm_flow_state flows[FLOWS];
+
+  // REGISTERS AS WRITTEN
+  int quota;
+  bit spill_enable;
+  longint spill_base;
+  int timeout_value[$];           // TIMEOUT history, oldest first
+  longint timeout_from[$];        // first core cycle at which each value may apply
+  longint timeout_until[$];       // last core cycle at which the value before it may still apply
+  int mem_state;                  // MEM_UP, MEM_DOWN or MEM_UNSURE as seen by the core
+
+  // EGRESS FRAME
+  bit frame_open;
+  int frame_flow;
+  rbm_segment frame_segment;
+  int frame_offset;
+
+  // COUNTS SINCE THE LAST CLEAR
+  int unsigned in_segments;
+  int unsigned out_segments;
+  int unsigned drop_late;
+  int unsigned drop_quota;
+  int unsigned drop_window;
+  int unsigned lost;
+  int unsigned timeout_skips;
+  int unsigned far_gap;
+  int unsigned far_nogap;
+  int unsigned evicts;
+  int unsigned evict_fails;
+  int unsigned prefetches;
+  int unsigned prefetch_fails;
+  bit spill_counts_exact;
+
+  // TOTALS FOR THE RUN
+  int unsigned total_in;
+  int unsigned total_out;
+  int unsigned total_skips;
+  int unsigned total_evict_writes;
+  int unsigned total_prefetch_reads;
+  longint bytes_out;
+
+  // LATENCY
+  bit latency_probe;
+  int max_latency;
+  int latency_samples;
+  bit strict_expiry;
+  int worst_expiry_age;
+
+  // SPILL BOOKKEEPING
+  rbm_segment slot_segment[int];
+  int slot_responses[int];
+  bit slot_write_error[int];
+  int slot_reads[int];
+  bit slot_read_error[int];
+  rbm_segment recent[$];
+  rbm_segment discarded[$];       // segments that a core reset threw away
+  rbm_segment last_evicted;
+  int unsigned evicted_after_release;   // write responses for segments already released
+
+  longint now;
+  longint egress_idle;            // last cycle with out_ready high and nothing offered
+  int trace_flow;                 // prints every decision and frame of this flow, -1 for none
+  int core_epoch;
+  int unsigned next_id;
+  bit ever_uncertain[FLOWS];
+
+  function new();
+    for (int f = 0; f < FLOWS; f++)
+      flows[f] = new(f);
+    next_id = 1;
+    if (!$value$plusargs("trace_flow=%d", trace_flow))
+      trace_flow = -1;
+    core_reset();
+  endfunction
+
+  // SEQUENCE ARITHMETIC
+  static function int distance(int a, int b);
+    return (a - b) & (SEQ_MOD - 1);
+  endfunction
+
+  static function int next_seq(int s);
+    return (s + 1) & (SEQ_MOD - 1);
+  endfunction
+
+  // RESETS
+  function void core_reset();
+    foreach (flows[f])
+      foreach (flows[f].pending[s]) begin
+        discarded.push_back(flows[f].pending[s]);
+        if (discarded.size() > RECENT_KEEP)
+          void'(discarded.pop_front());
+      end
+    foreach (flows[f])
+      flows[f].clear();
+    foreach (ever_uncertain[f])
+      ever_uncertain[f] = 0;
+    frame_open = 0;
+    quota = 128;
+    spill_enable = 1;
+    spill_base = 0;
+    timeout_value.delete();
+    timeout_from.delete();
+    timeout_until.delete();
+    timeout_value.push_back(64);
+    timeout_from.push_back(0);
+    timeout_until.push_back(0);
+    mem_state = MEM_UNSURE;
+    slot_segment.delete();
+    slot_responses.delete();
+    slot_write_error.delete();
+    slot_reads.delete();
+    slot_read_error.delete();
+    recent.delete();
+    clear_counts();
+    core_epoch++;
+  endfunction
+
+  function void clear_counts();
+    in_segments = 0;
+    out_segments = 0;
+    drop_late = 0;
+    drop_quota = 0;
+    drop_window = 0;
+    lost = 0;
+    timeout_skips = 0;
+    far_gap = 0;
+    far_nogap = 0;
+    evicts = 0;
+    evict_fails = 0;
+    prefetches = 0;
+    prefetch_fails = 0;
+    spill_counts_exact = 1;
+  endfunction
+
+  // Evictions in flight stay on chip and every other evicted segment is lost,
+  // and which of the two a segment is depends on crossing timing, so every
+  // segment seen in an eviction write may now be lost.
+  function void mem_reset();
+    foreach (flows[f])
+      foreach (flows[f].pending[s])
+        if (flows[f].pending[s].spilled) begin
+          flows[f].pending[s].maybe_lost = 1;
+          ever_uncertain[f] = 1;
+        end
+    slot_segment.delete();
+    slot_responses.delete();
+    slot_write_error.delete();
+    slot_reads.delete();
+    slot_read_error.delete();
+    spill_counts_exact = 0;
+    mem_state = MEM_UNSURE;
+  endfunction
+
+  // CONFIGURATION
+  function void set_timeout(int value, longint start_cycle, longint end_cycle);
+    timeout_value.push_back(value);
+    timeout_from.push_back(start_cycle);
+    timeout_until.push_back(end_cycle);
+  endfunction
+
+  function int timeout_now();
+    return timeout_value[timeout_value.size() - 1];
+  endfunction
+
+  // Earliest cycle at which a gap whose timer started at start can expire.
+  function longint earliest_expiry(longint start);
+    longint best = -1;
+    for (int i = 0; i < timeout_value.size(); i++) begin
+      longint from = (i == 0) ? 0 : timeout_from[i];
+      longint last_cycle = (i + 1 < timeout_value.size()) ? timeout_until[i + 1] : 64'h7fff_ffff_ffff;
+      longint candidate;
+      if (timeout_value[i] == 0)
+        continue;
+      candidate = start + longint'(timeout_value[i] - 1) * TICK_CYCLES;
+      if (candidate < from)
+        candidate = from;
+      if (candidate > last_cycle)
+        continue;
+      if (best < 0 || candidate < best)
+        best = candidate;
+    end
+    return best;
+  endfunction
+
+  // Latest cycle by which the slice must have expired the gap, -1 if never.
+  function longint latest_expiry(longint start);
+    longint base = start;
+    int value = timeout_now();
+    if (value == 0)
+      return -1;
+    if (timeout_until[timeout_until.size() - 1] > base)
+      base = timeout_until[timeout_until.size() - 1];
+    return base + longint'(value) * TICK_CYCLES + TICK_CYCLES + EXPIRY_SLACK;
+  endfunction
+
+  // PAGES WAITING ON CHIP
+  function void chip_pages(output int low, output int high);
+    low = 0;
+    high = 0;
+    foreach (flows[f])
+      foreach (flows[f].waiting[s]) begin
+        high += flows[f].waiting[s].pages();
+        if (!flows[f].waiting[s].spilled)
+          low += flows[f].waiting[s].pages();
+      end
+  endfunction
+
+  // INGRESS
+  function rbm_segment first_line(int flow, int seq, longint cycle);
+    rbm_segment seg = new(next_id++, flow, seq, 0);
+    seg.first_cycle = cycle;
+    arrive(seg);
+    return seg;
+  endfunction
+
+  function void arrive(rbm_segment seg);
+    rbm_flow_state f = flows[seg.flow];
+    int d;
+    in_segments++;
+    total_in++;
+    if (!f.synced) begin
+      f.synced = 1;
+      f.out_synced = 1;
+      f.next_out = seg.seq;
+      f.expected = seg.seq;
+    end
+    d = distance(seg.seq, f.expected);
+    if (seg.flow == trace_flow)
+      $display("trace %0d: ingress %s, expected %0d, distance %0d, %0d waiting", now, seg.name(), f.expected, d,
+               f.waiting.num());
+    if (d == 0) begin
+      f.pending[seg.seq] = seg;
+      f.expected = next_seq(seg.seq);
+      chain(f);
+      restart_timer(f, now, now);
+    end else if (d < WINDOW) begin
+      admit(f, seg);
+    end else if (d < SEQ_MOD / 2) begin
+      far_ahead(f, seg);
+    end else begin
+      drop_late++;
+      note_drop(seg, $sformatf("behind the expected sequence %0d", f.expected));
+    end
+  endfunction
+
+  function void note_drop(rbm_segment seg, string reason);
+    seg.dropped = reason;
+    recent.push_back(seg);
+    if (recent.size() > RECENT_KEEP)
+      void'(recent.pop_front());
+  endfunction
+
+  function void admit(rbm_flow_state f, rbm_segment seg);
+    int low;
+    int high;
+    if (f.waiting.exists(seg.seq)) begin
+      drop_late++;
+      f.duplicates++;
+      return;
+    end
+    if (f.waiting.num() >= HELD_CAP) begin
+      drop_window++;
+      note_drop(seg, $sformatf("over the held cap of %0d", HELD_CAP));
+      return;
+    end
+    if (f.waiting.num() + f.duplicates >= HELD_CAP) begin
+      seg.maybe_dropped = 1;
+      seg.drop_window = 1;
+      ever_uncertain[f.flow] = 1;
+    end
+    chip_pages(low, high);
+    if (high + SEG_PAGES_MAX > quota) begin
+      if (spill_enable && mem_state == MEM_UP) begin
+      end else if (low + SEG_PAGES_MAX > quota && !spill_enable) begin
+        drop_quota++;
+        note_drop(seg, $sformatf("over the quota of %0d pages", quota));
+        return;
+      end else begin
+        seg.maybe_dropped = 1;
+        ever_uncertain[f.flow] = 1;
+      end
+    end
+    f.waiting[seg.seq] = seg;
+    f.pending[seg.seq] = seg;
+    if (!f.gap_open) begin
+      f.gap_open = 1;
+      f.gap_start_min = now;
+      f.gap_start_max = now;
+      f.hole_since[f.expected] = now;
+      f.hole_since_max[f.expected] = now;
+    end
+  endfunction
+
+  function void far_ahead(rbm_flow_state f, rbm_segment seg);
+    if (f.waiting.num() > 0)
+      far_gap++;
+    else
+      far_nogap++;
+    f.waiting.delete();
+    f.duplicates = 0;
+    f.gap_open = 0;
+    f.expected = next_seq(seg.seq);
+    f.pending[seg.seq] = seg;
+    f.far_seq.push_back(seg.seq);
+  endfunction
+
+  function void chain(rbm_flow_state f);
+    while (f.waiting.exists(f.expected)) begin
+      f.waiting.delete(f.expected);
+      f.expected = next_seq(f.expected);
+    end
+    if (f.waiting.num() == 0)
+      f.duplicates = 0;
+  endfunction
+
+  function void restart_timer(rbm_flow_state f, longint low, longint high);
+    if (f.waiting.num() == 0) begin
+      f.gap_open = 0;
+      return;
+    end
+    f.gap_open = 1;
+    f.gap_start_min = low;
+    f.gap_start_max = high;
+    f.hole_since[f.expected] = low;
+    f.hole_since_max[f.expected] = high;
+  endfunction
+
+  function int lowest_waiting(rbm_flow_state f);
+    int best = -1;
+    foreach (f.waiting[s])
+      if (best < 0 || distance(s, f.expected) < distance(best, f.expected))
+        best = s;
+    return best;
+  endfunction
+
+  function void expire(rbm_flow_state f, longint low, longint high);
+    int lowest = lowest_waiting(f);
+    if (lowest < 0)
+      return;
+    f.expected = lowest;
+    chain(f);
+    restart_timer(f, low, high);
+  endfunction
+
+  // Called every few cycles: a gap past its latest expiry has expired in the slice.
+  function void tick();
+    foreach (flows[i]) begin
+      rbm_flow_state f = flows[i];
+      longint latest;
+      if (!f.gap_open)
+        continue;
+      latest = latest_expiry(f.gap_start_max);
+      if (latest >= 0 && now >= latest)
+        expire(f, earliest_expiry(f.gap_start_min), now);
+    end
+  endfunction
+
+  // The stimulus keeps off a flow whose next decision could go either way.
+  function bit flow_settled(int flow);
+    rbm_flow_state f = flows[flow];
+    longint early;
+    if (f.uncertain())
+      return 0;
+    if (!f.gap_open)
+      return 1;
+    early = earliest_expiry(f.gap_start_min);
+    return early < 0 || now + SETTLE_MARGIN < early;
+  endfunction
+
+  function int expected_of(int flow);
+    return flows[flow].expected;
+  endfunction
+
+  function bit synced_of(int flow);
+    return flows[flow].synced;
+  endfunction
+
+  function int waiting_of(int flow);
+    return flows[flow].waiting.num();
+  endfunction
+
+  function int pending_total();
+    int total = 0;
+    foreach (flows[f])
+      total += flows[f].pending.num();
+    return total;
+  endfunction
+
+  function void ingress_bytes(rbm_segment seg, logic [127:0] data, int count, bit last);
+    for (int i = 0; i < count; i++)
+      seg.data.push_back(data[8 * i +: 8]);
+    if (last) begin
+      seg.complete = 1;
+      seg.length = seg.data.size();
+    end
+  endfunction
+
+  // EGRESS
+  function bit line_matches(rbm_segment seg, logic [127:0] data, int count);
+    int n = (count < seg.data.size()) ? count : seg.data.size();
+    if (n == 0)
+      return 0;
+    for (int i = 0; i < n; i++)
+      if (data[8 * i +: 8] !== seg.data[i])
+        return 0;
+    return 1;
+  endfunction
+
+  // Names the segment whose first bytes a stray egress line carries.
+  function string identify(logic [127:0] data, int count);
+    foreach (flows[f])
+      foreach (flows[f].pending[s])
+        if (line_matches(flows[f].pending[s], data, count))
+          return {"the bytes are those of ", flows[f].pending[s].name()};
+    for (int i = recent.size() - 1; i >= 0; i--)
+      if (line_matches(recent[i], data, count)) begin
+        if (recent[i].dropped != "")
+          return {"the bytes are those of ", recent[i].name(), ", dropped as ", recent[i].dropped};
+        return {"the bytes are those of ", recent[i].name(), ", already sent"};
+      end
+    foreach (discarded[i])
+      if (line_matches(discarded[i], data, count))
+        return {"the bytes are those of ", discarded[i].name(), ", discarded by a core reset"};
+    return "the bytes belong to no known segment start";
+  endfunction
+
+  function void egress_line(logic [127:0] data, int flow, bit start, bit last, int count, bit gap);
+    if (count < 1 || count > 16) begin
+      bench_fail($sformatf("egress flow %0d: out_bytes %0d", flow, count));
+      return;
+    end
+    if (start) begin
+      if (frame_open)
+        bench_fail($sformatf("egress: out_start of flow %0d inside the open frame of flow %0d (%s)",
+                             flow, frame_flow, frame_segment.name()));
+      frame_open = 0;
+      start_frame(data, flow, count, gap);
+      if (!frame_open)
+        return;
+    end else begin
+      if (!frame_open) begin
+        bench_fail($sformatf("egress: line of flow %0d without out_start and no frame open", flow));
+        return;
+      end
+      if (flow != frame_flow)
+        bench_fail($sformatf("egress: line of flow %0d inside the frame of flow %0d", flow, frame_flow));
+      if (gap)
+        bench_fail($sformatf("egress flow %0d: out_gap without out_start", flow));
+    end
+    if (!last && count != 16)
+      bench_fail($sformatf("egress flow %0d: %0d bytes on a line that is not the last of its frame (%s)",
+                           frame_flow, count, frame_segment.name()));
+    consume(data, count);
+    if (last && frame_open)
+      end_frame();
+  endfunction
+
+  function void start_frame(logic [127:0] data, int flow, int count, bit gap);
+    rbm_flow_state f = flows[flow];
+    rbm_segment first;
+    int order[$];
+    if (!f.out_synced) begin
+      bench_fail($sformatf("egress: frame of flow %0d, which has received no segment", flow));
+      return;
+    end
+    foreach (f.pending[s])
+      order.push_back(s);
+    order.sort() with (distance(item, f.next_out));
+    foreach (order[i]) begin
+      rbm_segment candidate = f.pending[order[i]];
+      if (line_matches(candidate, data, count)) begin
+        first = candidate;
+        break;
+      end
+      if (!gap)
+        break;
+    end
+    if (first == null) begin
+      bench_fail($sformatf("egress: frame of flow %0d (out_gap %0d) matches no segment from seq %0d on; %0d pending, first bytes %032h; %s",
+                           flow, gap, f.next_out, f.pending.num(), data, identify(data, count)));
+      return;
+    end
+    if (first.seq == f.next_out) begin
+      if (gap)
+        bench_fail($sformatf("egress flow %0d: out_gap set on a frame that follows no skip (%s)", flow, first.name()));
+    end else begin
+      if (!gap)
+        bench_fail($sformatf("egress flow %0d: frame starts at seq %0d without out_gap, expected seq %0d",
+                             flow, first.seq, f.next_out));
+      check_skip(f, first);
+    end
+    if (flow == trace_flow)
+      $display("trace %0d: egress frame from seq %0d, out_gap %0d, next to send was %0d", now, first.seq, gap, f.next_out);
+    frame_open = 1;
+    frame_flow = flow;
+    frame_segment = first;
+    frame_offset = 0;
+  endfunction
+
+  // Every sequence from next_out up to the frame's first must be one that the slice may skip.
+  function void check_skip(rbm_flow_state f, rbm_segment first);
+    int holes = 0;
+    bit lenient = 0;
+    bit far_skip = 0;
+    total_skips++;
+    if (f.far_seq.size() > 0 && distance(first.seq, f.next_out) <= distance(f.far_seq[0], f.next_out))
+      far_skip = 1;
+    for (int s = f.next_out; s != first.seq; s = next_seq(s)) begin
+      if (f.pending.exists(s)) begin
+        rbm_segment skipped = f.pending[s];
+        if (skipped.maybe_lost) begin
+          lenient = 1;
+          lost++;
+        end else if (skipped.maybe_dropped) begin
+          holes++;
+          if (skipped.drop_window)
+            drop_window++;
+          else
+            drop_quota++;
+        end else begin
+          bench_fail($sformatf("egress flow %0d: skipped %s, which was waiting and not lost", f.flow, skipped.name()));
+        end
+        forget(f, skipped);
+      end else begin
+        holes++;
+      end
+      if (f.waiting.exists(s))
+        f.waiting.delete(s);
+    end
+    if (holes == 0 || far_skip)
+      return;
+    timeout_skips++;
+    if (lenient || ever_uncertain[f.flow])
+      return;
+    if (!f.hole_since.exists(f.next_out)) begin
+      bench_fail($sformatf("egress flow %0d: skip from seq %0d to %0d with no gap timer running at seq %0d",
+                           f.flow, f.next_out, first.seq, f.next_out));
+      return;
+    end
+    begin
+      longint start = f.hole_since[f.next_out];
+      longint early = earliest_expiry(start);
+      int age = int'(now - start);
+      longint late_start = f.hole_since_max[f.next_out];
+      int late_age;
+      if (timeout_until[timeout_until.size() - 1] > late_start)
+        late_start = timeout_until[timeout_until.size() - 1];
+      late_age = int'(now - late_start);
+      if (early < 0 || now < early)
+        bench_fail($sformatf("egress flow %0d: gap at seq %0d expired %0d cycles after its timer started, TIMEOUT %0d",
+                             f.flow, f.next_out, age, timeout_now()));
+      if (late_age > worst_expiry_age)
+        worst_expiry_age = late_age;
+      if (strict_expiry && timeout_now() > 0 && late_age > timeout_now() * TICK_CYCLES + TICK_CYCLES + EXPIRY_SLACK &&
+          egress_idle > late_start + timeout_now() * TICK_CYCLES + TICK_CYCLES + EXPIRY_SLACK)
+        bench_fail($sformatf("egress flow %0d: gap at seq %0d expired only %0d cycles after its timer started, TIMEOUT %0d",
+                             f.flow, f.next_out, late_age, timeout_now()));
+    end
+  endfunction
+
+  function void consume(logic [127:0] data, int count);
+    for (int i = 0; i < count; i++) begin
+      if (frame_offset == frame_segment.data.size()) begin
+        if (!frame_segment.complete) begin
+          bench_fail($sformatf("egress: byte %0d of %s sent before ingress took it", frame_offset, frame_segment.name()));
+          frame_open = 0;
+          return;
+        end
+        if (!next_in_frame())
+          return;
+      end
+      if (frame_offset == 0)
+        segment_first_byte(frame_segment);
+      if (data[8 * i +: 8] !== frame_segment.data[frame_offset]) begin
+        bench_fail($sformatf("egress: %s byte %0d is %02h, expected %02h", frame_segment.name(), frame_offset,
+                             data[8 * i +: 8], frame_segment.data[frame_offset]));
+        frame_open = 0;
+        return;
+      end
+      frame_offset++;
+      bytes_out++;
+    end
+  endfunction
+
+  function bit next_in_frame();
+    rbm_flow_state f = flows[frame_flow];
+    int following = next_seq(frame_segment.seq);
+    finish_segment(frame_segment);
+    if (!f.pending.exists(following)) begin
+      bench_fail($sformatf("egress flow %0d: frame runs on past seq %0d, but seq %0d is not released",
+                           frame_flow, frame_segment.seq, following));
+      frame_open = 0;
+      return 0;
+    end
+    frame_segment = f.pending[following];
+    frame_offset = 0;
+    return 1;
+  endfunction
+
+  function void end_frame();
+    if (frame_offset != frame_segment.data.size() || !frame_segment.complete)
+      bench_fail($sformatf("egress flow %0d: frame ends at byte %0d of %s, not at a segment end",
+                           frame_flow, frame_offset, frame_segment.name()));
+    else
+      finish_segment(frame_segment);
+    frame_open = 0;
+  endfunction
+
+  function void segment_first_byte(rbm_segment seg);
+    int latency = int'(now - seg.first_cycle);
+    if (latency_probe) begin
+      latency_samples++;
+      if (latency > max_latency)
+        max_latency = latency;
+    end
+  endfunction
+
+  function void finish_segment(rbm_segment seg);
+    rbm_flow_state f = flows[seg.flow];
+    out_segments++;
+    total_out++;
+    if (seg.maybe_lost || seg.maybe_dropped) begin
+      seg.maybe_lost = 0;
+      seg.maybe_dropped = 0;
+    end
+    if (f.waiting.exists(seg.seq))
+      catch_up(f, seg.seq);
+    forget(f, seg);
+    f.next_out = next_seq(seg.seq);
+    if (f.far_seq.size() > 0 && f.far_seq[0] == seg.seq)
+      void'(f.far_seq.pop_front());
+    foreach (f.hole_since[s])
+      if (distance(s, f.next_out) >= SEQ_MOD / 2) begin
+        f.hole_since.delete(s);
+        f.hole_since_max.delete(s);
+      end
+  endfunction
+
+  // Egress shows a release that the decision side has not made yet: the slice
+  // expired the gap early, within the specification's window.
+  function void catch_up(rbm_flow_state f, int seq);
+    int order[$];
+    foreach (f.waiting[s])
+      if (distance(s, f.expected) <= distance(seq, f.expected))
+        order.push_back(s);
+    foreach (order[i])
+      f.waiting.delete(order[i]);
+    f.expected = next_seq(seq);
+    chain(f);
+    restart_timer(f, f.gap_start_min, now);
+  endfunction
+
+  function void forget(rbm_flow_state f, rbm_segment seg);
+    if (f.pending.exists(seg.seq) && f.pending[seg.seq] == seg)
+      f.pending.delete(seg.seq);
+    recent.push_back(seg);
+    if (recent.size() > RECENT_KEEP)
+      void'(recent.pop_front());
+  endfunction
+
+  // SPILL: WRITES
+  // Short segments match on few bytes, so the candidate with most matching bytes wins, and
+  // a strobe pattern that fits its length breaks a tie.
+  function rbm_segment find_evicted(logic [127:0] beats[4], logic [15:0] strobes[4]);
+    rbm_segment best;
+    int best_score = 0;
+    foreach (flows[f])
+      foreach (flows[f].pending[s])
+        consider(flows[f].pending[s], beats, strobes, best, best_score);
+    foreach (recent[i])
+      if (recent[i].dropped == "")
+        consider(recent[i], beats, strobes, best, best_score);
+    return best;
+  endfunction
+
+  function void consider(rbm_segment seg, logic [127:0] beats[4], logic [15:0] strobes[4], ref rbm_segment best,
+                         ref int best_score);
+    int score = 2 * matched_bytes(seg, 0, beats, strobes);
+    bit fits = 1;
+    if (score == 0)
+      return;
+    for (int beat = 0; beat < 4; beat++)
+      if ((strobes[beat] == 16'hffff) != (beat * 16 < seg.data.size()))
+        fits = 0;
+    score += fits;
+    if (score > best_score) begin
+      best = seg;
+      best_score = score;
+    end
+  endfunction
+
+  function int matched_bytes(rbm_segment seg, int page, logic [127:0] beats[4], logic [15:0] strobes[4]);
+    int compared = 0;
+    for (int beat = 0; beat < 4; beat++) begin
+      int line = page * 4 + beat;
+      if (strobes[beat] == 16'h0000)
+        continue;
+      for (int b = 0; b < 16; b++) begin
+        int index = line * 16 + b;
+        if (index >= seg.data.size())
+          break;
+        if (beats[beat][8 * b +: 8] !== seg.data[index])
+          return 0;
+        compared++;
+      end
+    end
+    return compared;
+  endfunction
+
+  function bit page_matches(rbm_segment seg, int page, logic [127:0] beats[4], logic [15:0] strobes[4]);
+    return matched_bytes(seg, page, beats, strobes) > 0;
+  endfunction
+
+  function void axi_write(longint address, logic [127:0] beats[4], logic [15:0] strobes[4]);
+    int slot = int'((address - spill_base) >> 11) & (DESCS - 1);
+    int page = int'(address >> 6) & (SEG_PAGES_MAX - 1);
+    rbm_segment seg;
+    total_evict_writes++;
+    if (address < spill_base || address >= spill_base + DESCS * SLOT_BYTES) begin
+      bench_fail($sformatf("axi: write at %010h outside the spill region at %010h", address, spill_base));
+      return;
+    end
+    if (page == 0) begin
+      seg = find_evicted(beats, strobes);
+      if (seg == null) begin
+        bench_fail($sformatf("axi: eviction write of descriptor %0d page 0 matches no segment waiting or sent since the last core reset; %s",
+                             slot, identify(beats[0], 16)));
+        return;
+      end
+      slot_segment[slot] = seg;
+      slot_responses[slot] = 0;
+      slot_write_error[slot] = 0;
+      slot_reads[slot] = 0;
+      slot_read_error[slot] = 0;
+      seg.spilled = 1;
+      seg.slot = slot;
+      last_evicted = seg;
+    end else begin
+      if (!slot_segment.exists(slot)) begin
+        bench_fail($sformatf("axi: eviction write of descriptor %0d page %0d before its page 0", slot, page));
+        return;
+      end
+      seg = slot_segment[slot];
+      if (page >= seg.pages()) begin
+        bench_fail($sformatf("axi: eviction write of page %0d of %s, which has %0d pages", page, seg.name(), seg.pages()));
+        return;
+      end
+      if (!page_matches(seg, page, beats, strobes))
+        bench_fail($sformatf("axi: eviction write of page %0d of %s carries other data", page, seg.name()));
+    end
+    for (int beat = 0; beat < 4; beat++) begin
+      int line = page * 4 + beat;
+      logic [15:0] want = (line * 16 < seg.data.size() || !seg.complete) ? 16'hffff : 16'h0000;
+      if (strobes[beat] !== want)
+        bench_fail($sformatf("axi: eviction write of %s line %0d has wstrb %04h, expected %04h",
+                             seg.name(), line, strobes[beat], want));
+    end
+  endfunction
+
+  function void axi_write_response(longint address, bit error);
+    int slot = int'((address - spill_base) >> 11) & (DESCS - 1);
+    rbm_segment seg;
+    if (!slot_segment.exists(slot))
+      return;
+    seg = slot_segment[slot];
+    slot_responses[slot]++;
+    if (error)
+      slot_write_error[slot] = 1;
+    if (slot_responses[slot] == seg.pages()) begin
+      if (!flows[seg.flow].pending.exists(seg.seq) || flows[seg.flow].pending[seg.seq] != seg)
+        evicted_after_release++;
+      if (slot_write_error[slot]) begin
+        evict_fails++;
+        slot_segment.delete(slot);
+      end else begin
+        evicts++;
+      end
+    end
+  endfunction
+
+  // SPILL: READS
+  function void axi_read(longint address, bit error);
+    int slot = int'((address - spill_base) >> 11) & (DESCS - 1);
+    int page = int'(address >> 6) & (SEG_PAGES_MAX - 1);
+    rbm_segment seg;
+    total_prefetch_reads++;
+    if (!slot_segment.exists(slot)) begin
+      bench_fail($sformatf("axi: prefetch read of descriptor %0d page %0d, which holds no evicted segment", slot, page));
+      return;
+    end
+    seg = slot_segment[slot];
+    if (page >= seg.pages())
+      bench_fail($sformatf("axi: prefetch read of page %0d of %s, which has %0d pages", page, seg.name(), seg.pages()));
+    if (error && !slot_read_error[slot]) begin
+      seg.maybe_lost = 1;
+      seg.lost_now = 1;
+      ever_uncertain[seg.flow] = 1;
+      slot_read_error[slot] = 1;
+      prefetch_fails++;
+    end
+    slot_reads[slot]++;
+    if (slot_reads[slot] == seg.pages()) begin
+      if (!slot_read_error[slot])
+        prefetches++;
+      slot_segment.delete(slot);
+    end
+  endfunction
+endclass

@@ -1,0 +1,30 @@
+`timescale 1ns/1ps
+package rbm_tb_pkg;
+  import rbm_pkg::*;
+
+  localparam int SEQ_MOD = 8192;
+  localparam int WINDOW = 128;
+  localparam int HELD_CAP = 16;
+  localparam int EXPIRY_SLACK = 32;       // decision to egress, with out_ready high
+  localparam int SETTLE_MARGIN = 64;
+  localparam int RECENT_KEEP = 2048;
+  localparam int LATENCY_LIMIT = 10;
+
+  localparam int MEM_UP = 0;
+  localparam int MEM_DOWN = 1;
+  localparam int MEM_UNSURE = 2;
+
+  int unsigned bench_errors;
+
+  function automatic void bench_fail(string message);
+    bench_errors++;
+    if (bench_errors <= 40)
+      $display("BENCH FAIL %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  `include "rbm_segment.svh"
+  `include "rbm_flow_state.svh"
+  `include "rbm_ref_model.svh"
+
+  rbm_ref_model reference;
+endpackage

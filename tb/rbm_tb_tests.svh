@@ -1,0 +1,873 @@
+  // WORKLOAD
+  // Sustained in-order traffic; the middle phase has full lines, a line offered every cycle
+  // and out_ready high, and gives both throughput figures.
+  task automatic test_workload();
+    real ingress_rate;
+    real egress_rate;
+    min_segments = 400;
+
+    egress.set_mode(egress.RANDOM, 90);
+    stream(150, 0, 32, 0);
+
+    egress.set_mode(egress.ALWAYS);
+    background = 1;
+    fork
+      while (background)
+        stream(1, 0, 32, 1);
+    join_none
+    core_cycles(300);
+    window_open();
+    core_cycles(4000);
+    ingress_rate = window_rate(scoreboard.in_byte_count - window_in_bytes);
+    egress_rate = window_rate(scoreboard.out_byte_count - window_out_bytes);
+    background = 0;
+    $display("FIGURE ingress_gbps %0.2f", ingress_rate);
+    $display("FIGURE egress_gbps %0.2f", egress_rate);
+    if (ingress_rate < 16.9 || egress_rate < 16.9)
+      bench_fail($sformatf("workload: %0.2f GB/s in and %0.2f GB/s out over %0d cycles, below 16.9 (stalls %0d, idle %0d)",
+                           ingress_rate, egress_rate, now_cycle() - window_cycle,
+                           scoreboard.in_stalls - window_in_stalls, scoreboard.out_idle - window_out_idle));
+
+    egress.burst_on = 60;
+    egress.burst_off = 20;
+    egress.set_mode(egress.BURSTS);
+    ingress.bubble_percent = 10;
+    stream(150, 0, 64, 0);
+    drain("workload");
+  endtask
+
+  // LATENCY
+  // One in-order segment at a time on a flow with no gap, egress idle and out_ready high.
+  task automatic test_latency();
+    int lengths[] = '{1, 16, 17, 32, 33, 64, 65, 100, 256, 2048};
+    min_segments = 80;
+    egress.set_mode(egress.ALWAYS);
+    for (int i = 0; i < 120; i++) begin
+      int flow = $urandom_range(FLOWS - 1);
+      wait_quiet(6, 4000, "latency");
+      scoreboard.model.latency_probe = 1;
+      send_in_order(flow, (i < lengths.size()) ? lengths[i] : random_length(0, 8));
+    end
+    wait_quiet(20, 4000, "latency");
+    $display("FIGURE latency_cycles %0d", scoreboard.model.max_latency);
+    if (scoreboard.model.latency_samples < 120)
+      bench_fail($sformatf("latency: only %0d segments measured", scoreboard.model.latency_samples));
+    if (scoreboard.model.max_latency > LATENCY_LIMIT)
+      bench_fail($sformatf("latency: %0d cycles from first line in to first line out, the limit is %0d",
+                           scoreboard.model.max_latency, LATENCY_LIMIT));
+    scoreboard.model.latency_probe = 0;
+    drain("latency");
+  endtask
+
+
+  // REORDER
+  task automatic test_reorder();
+    int flow;
+    int missing;
+    longint lines;
+    real rate;
+    rbm_segment first;
+    rbm_segment second;
+    min_segments = 600;
+    reg_write(TIMEOUT, 0);
+    egress.set_mode(egress.ALWAYS);
+    sync_flows(0, 48);
+
+    // SWAPPED PAIRS OF ONE-LINE SEGMENTS
+    phase("swapped pairs of one-line segments");
+    flow = 3;
+    window_open();
+    for (int i = 0; i < 200; i++) begin
+      int base = tx_next[flow];
+      send_seq(flow, seq_add(base, 1), 16);
+      send_seq(flow, base, 16);
+      tx_next[flow] = seq_add(base, 2);
+    end
+    wait_taken(0, 20000, test_name);
+    lines = scoreboard.in_lines - window_in_lines;
+    rate = lines_per_cycle(lines, now_cycle() - window_cycle);
+    $display("FIGURE reorder_pairs_gbps %0.2f", window_rate(scoreboard.in_byte_count - window_in_bytes));
+    if (rate < 0.95)
+      bench_fail($sformatf("reorder: swapped one-line pairs enter at %0.3f lines a cycle, not at line rate", rate));
+    wait_quiet(16, 4000, "reorder pairs");
+    check_tracking(flow, "reorder pairs");
+
+    // CHAINS: EVERY SEGMENT AHEAD OF ITS TURN
+    phase("chains: every segment ahead of its turn");
+    window_open();
+    for (int block = 0; block < 12; block++) begin
+      int base = tx_next[flow];
+      for (int k = 1; k < HELD_CAP; k++)
+        send_seq(flow, seq_add(base, k), 16);
+      send_seq(flow, base, 16);
+      tx_next[flow] = seq_add(base, HELD_CAP);
+    end
+    wait_taken(0, 20000, test_name);
+    lines = scoreboard.in_lines - window_in_lines;
+    rate = lines_per_cycle(lines, now_cycle() - window_cycle);
+    $display("FIGURE reorder_chain_gbps %0.2f", window_rate(scoreboard.in_byte_count - window_in_bytes));
+    if (rate < 0.475)
+      bench_fail($sformatf("reorder: one-line segments released in chains enter at %0.3f lines a cycle, below one every two cycles", rate));
+    wait_quiet(16, 4000, "reorder chains");
+    check_tracking(flow, "reorder chains");
+
+    // ONE LATE SEGMENT, THEN IN-ORDER 64-BYTE SEGMENTS THAT WAIT BEHIND IT
+    phase("one late segment, then in-order 64-byte segments that wait behind it");
+    flow = 4;
+    window_open();
+    open_gap(flow, HELD_CAP - 1, 4, missing);
+    wait_taken(0, 20000, test_name);
+    send_seq(flow, missing, 64);
+    wait_quiet(16, 4000, "reorder tail inserts");
+    check_tracking(flow, "reorder tail inserts");
+
+    // SHUFFLED BLOCKS ON EIGHT FLOWS, OUT_READY RANDOM
+    phase("shuffled blocks on eight flows, out_ready random");
+    egress.set_mode(egress.RANDOM, 80);
+    shuffled_blocks(8, 8, 12, 10, 4);
+    wait_quiet(32, 20000, "reorder blocks");
+    for (int f = 8; f < 16; f++)
+      check_tracking(f, "reorder blocks");
+    egress.set_mode(egress.ALWAYS);
+
+    // DUPLICATES OF WAITING AND OF RELEASED SEGMENTS
+    phase("duplicates of waiting and of released segments");
+    flow = 30;
+    missing = tx_next[flow];
+    first = make_segment(flow, seq_add(missing, 1), 40);
+    second = make_segment(flow, seq_add(missing, 2), 16);
+    send(first);
+    send(copy_segment(first));
+    send(second);
+    send(copy_segment(second));
+    send(copy_segment(first));
+    send_seq(flow, missing, 20);
+    send(copy_segment(second));
+    tx_next[flow] = seq_add(missing, 3);
+    first = make_segment(flow, tx_next[flow], 30);
+    send(first);
+    send(copy_segment(first));
+    tx_next[flow] = seq_add(tx_next[flow], 1);
+    wait_quiet(16, 4000, "reorder duplicates");
+    check_tracking(flow, "reorder duplicates");
+
+    // HELD CAP: THE SEVENTEENTH WAITING SEGMENT IS DROPPED
+    phase("held cap: the seventeenth waiting segment is dropped");
+    flow = 31;
+    missing = tx_next[flow];
+    for (int k = 1; k <= HELD_CAP + 1; k++)
+      send_seq(flow, seq_add(missing, k), 16 * $urandom_range(2, 1));
+    wait_taken(0, 20000, test_name);
+    send_seq(flow, missing, 16);
+    send_seq(flow, seq_add(missing, HELD_CAP + 2), 16);
+    send_seq(flow, seq_add(missing, HELD_CAP + 1), 16);
+    tx_next[flow] = seq_add(missing, HELD_CAP + 3);
+    wait_quiet(16, 4000, "reorder cap");
+    check_tracking(flow, "reorder cap");
+
+    // WINDOW EDGE, BEHIND, FAR AHEAD WITH A GAP
+    phase("window edge, behind, far ahead with a gap");
+    flow = 32;
+    missing = tx_next[flow];
+    send_seq(flow, seq_add(missing, WINDOW - 1), 24);
+    send_seq(flow, seq_add(missing, -3), 24);
+    send_seq(flow, missing, 24);
+    send_seq(flow, seq_add(missing, 1 + WINDOW), 24);
+    tx_next[flow] = seq_add(missing, 2 + WINDOW);
+    wait_quiet(16, 4000, "reorder window edge");
+    check_tracking(flow, "reorder window edge");
+
+    // FAR AHEAD ON A FLOW WITH NOTHING WAITING
+    phase("far ahead on a flow with nothing waiting");
+    flow = 33;
+    send_seq(flow, seq_add(tx_next[flow], 500), 16);
+    tx_next[flow] = seq_add(tx_next[flow], 501);
+
+    // FAR AHEAD WITH SEVERAL WAITING AND HOLES BETWEEN THEM
+    phase("far ahead with several waiting and holes between them");
+    flow = 34;
+    missing = tx_next[flow];
+    send_seq(flow, seq_add(missing, 2), 33);
+    send_seq(flow, seq_add(missing, 3), 16);
+    send_seq(flow, seq_add(missing, 6), 50);
+    send_seq(flow, seq_add(missing, 300), 17);
+    tx_next[flow] = seq_add(missing, 301);
+
+    // HALF THE SEQUENCE SPACE AWAY IS BEHIND, ONE LESS IS FAR AHEAD
+    phase("half the sequence space away is behind, one less is far ahead");
+    flow = 35;
+    send_seq(flow, seq_add(tx_next[flow], SEQ_MOD / 2), 16);
+    send_seq(flow, seq_add(tx_next[flow], SEQ_MOD / 2 - 1), 16);
+    tx_next[flow] = seq_add(tx_next[flow], SEQ_MOD / 2);
+    wait_quiet(16, 4000, "reorder far");
+    for (int f = 33; f <= 35; f++)
+      check_tracking(f, "reorder far");
+
+    // SEQUENCE WRAP, IN ORDER AND OUT OF ORDER
+    phase("sequence wrap, in order and out of order");
+    flow = 60;
+    tx_next[flow] = SEQ_MOD - 4;
+    send_in_order(flow, 16);
+    send_seq(flow, SEQ_MOD - 1, 20);
+    send_seq(flow, 1, 20);
+    send_seq(flow, 0, 20);
+    send_seq(flow, SEQ_MOD - 2, 20);
+    send_seq(flow, SEQ_MOD - 3, 20);
+    tx_next[flow] = 2;
+    send_in_order(flow, 16);
+    wait_quiet(16, 4000, "reorder wrap");
+    check_tracking(flow, "reorder wrap");
+
+    // RANDOM ORDER WITH MIXED LENGTHS
+    phase("random order with mixed lengths");
+    egress.burst_on = 30;
+    egress.burst_off = 30;
+    egress.set_mode(egress.BURSTS);
+    shuffled_blocks(16, 12, 10, 8, 12);
+    drain("reorder");
+    expect_at_least("reorder", "DROP_WINDOW", scoreboard.model.drop_window, 1);
+    expect_at_least("reorder", "DROP_LATE", scoreboard.model.drop_late, 5);
+    expect_at_least("reorder", "far-ahead expiries with a gap", scoreboard.model.far_gap, 2);
+    expect_at_least("reorder", "skips", scoreboard.model.total_skips, 5);
+  endtask
+
+  // TIMEOUT
+  task automatic test_timeout();
+    int missing[FLOWS];
+    longint start;
+    min_segments = 150;
+    egress.set_mode(egress.ALWAYS);
+    sync_flows(0, 32);
+    sync_flows(64, 8);
+    reg_write(TIMEOUT, 2);
+    scoreboard.model.strict_expiry = 1;
+    background = 1;
+    fork
+      while (background)
+        stream(1, 64, 8, 0, 2);
+    join_none
+
+    // ONE GAP PER FLOW
+    phase("one gap per flow");
+    for (int f = 0; f < 8; f++)
+      open_gap(f, $urandom_range(3, 1), 6, missing[f]);
+    core_cycles(2 * TICK_CYCLES + TICK_CYCLES + 200);
+
+    // LATE ARRIVAL OF A SKIPPED SEQUENCE
+    phase("late arrival of a skipped sequence");
+    for (int f = 0; f < 8; f++)
+      send_seq(f, missing[f], 16);
+
+    // TWO HOLES: THE TIMER RESTARTS AFTER THE FIRST EXPIRY
+    phase("two holes: the timer restarts after the first expiry");
+    for (int f = 8; f < 12; f++) begin
+      missing[f] = tx_next[f];
+      send_seq(f, seq_add(missing[f], 2), 20);
+      send_seq(f, seq_add(missing[f], 4), 20);
+      tx_next[f] = seq_add(missing[f], 5);
+    end
+    core_cycles(2 * (3 * TICK_CYCLES) + 300);
+
+    // THE TIMER RESTARTS WHEN THE EXPECTED SEQUENCE MOVES
+    phase("the timer restarts when the expected sequence moves");
+    reg_write(TIMEOUT, 4);
+    for (int f = 12; f < 16; f++) begin
+      missing[f] = tx_next[f];
+      send_seq(f, seq_add(missing[f], 2), 16);
+    end
+    start = now_cycle();
+    while (now_cycle() - start < 3 * TICK_CYCLES - SETTLE_MARGIN - 40)
+      core_cycles(1);
+    for (int f = 12; f < 16; f++) begin
+      send_seq(f, missing[f], 16);
+      tx_next[f] = seq_add(missing[f], 3);
+    end
+    core_cycles(5 * TICK_CYCLES + 300);
+
+    // TIMEOUT 0 KEEPS A GAP OPEN
+    phase("timeout 0 keeps a gap open");
+    reg_write(TIMEOUT, 0);
+    for (int f = 16; f < 20; f++)
+      open_gap(f, 1, 3, missing[f]);
+    core_cycles(12 * TICK_CYCLES);
+    for (int f = 16; f < 20; f++)
+      if (scoreboard.model.flows[f].pending.num() != 1)
+        bench_fail($sformatf("timeout: flow %0d left its gap with TIMEOUT 0", f));
+    reg_write(TIMEOUT, 2);
+    core_cycles(3 * TICK_CYCLES + 200);
+
+    // A FAR-AHEAD ARRIVAL EXPIRES THE GAP AT ONCE
+    phase("a far-ahead arrival expires the gap at once");
+    reg_write(TIMEOUT, 40);
+    for (int f = 20; f < 24; f++) begin
+      open_gap(f, 2, 4, missing[f]);
+      send_seq(f, seq_add(missing[f], 3 + WINDOW), 16);
+      tx_next[f] = seq_add(missing[f], 4 + WINDOW);
+    end
+    core_cycles(200);
+    for (int f = 20; f < 24; f++)
+      if (scoreboard.model.flows[f].pending.num() != 0)
+        bench_fail($sformatf("timeout: flow %0d still waits after a far-ahead arrival", f));
+
+    // EXPIRIES WHILE OUT_READY IS LOW
+    phase("expiries while out_ready is low");
+    reg_write(TIMEOUT, 2);
+    scoreboard.model.strict_expiry = 0;
+    for (int f = 24; f < 32; f++)
+      open_gap(f, $urandom_range(4, 1), 8, missing[f]);
+    wait_taken(4, 40000, test_name);
+    egress.set_mode(egress.STOPPED);
+    core_cycles(4 * TICK_CYCLES);
+    egress.set_mode(egress.ALWAYS);
+    background = 0;
+    drain("timeout");
+    expect_at_least("timeout", "expiries", scoreboard.model.timeout_skips, 30);
+    expect_at_least("timeout", "DROP_LATE", scoreboard.model.drop_late, 8);
+    $display("rbm_tb: worst gap age at expiry %0d cycles", scoreboard.model.worst_expiry_age);
+  endtask
+
+  // SPILL
+  // Builds waiting segments past the quota on many flows while out_ready is low, so the slice
+  // evicts them, then fills the gaps so that they come back by prefetch.
+  task automatic spill_round(int first_flow, int flow_count, int ahead, int max_lines, bit stop_egress, string what);
+    int missing[FLOWS];
+    if (stop_egress)
+      egress.set_mode(egress.STOPPED);
+    for (int f = first_flow; f < first_flow + flow_count; f++)
+      open_gap(f, $urandom_range(ahead, 1), max_lines, missing[f]);
+    wait_taken(0, 20000, what);
+    core_cycles(400);
+    for (int f = first_flow; f < first_flow + flow_count; f++) begin
+      wait_taken(2, 20000, what);
+      send_seq(f, missing[f], random_length(0, 4));
+    end
+    wait_taken(0, 20000, what);
+    core_cycles(600);
+    egress.set_mode(egress.ALWAYS);
+    wait_delivered(40000, what);
+    for (int f = first_flow; f < first_flow + flow_count; f++)
+      check_tracking(f, what);
+  endtask
+
+  task automatic test_spill();
+    int missing;
+    int flow;
+    rbm_segment original;
+    min_segments = 250;
+    reg_write(QUOTA, 64);
+    reg_write(TIMEOUT, 0);
+    reg_write(PREFETCH, 2);
+    egress.set_mode(egress.ALWAYS);
+    sync_flows(0, 48);
+
+    // QUOTA REACHED WITH OUT_READY LOW
+    phase("quota reached with out_ready low");
+    spill_round(0, 12, 5, 24, 1, "spill quota");
+
+    // RELEASE DURING AN EVICTION IN FLIGHT
+    phase("release during an eviction in flight");
+    egress.set_mode(egress.STOPPED);
+    for (int f = 12; f < 24; f++)
+      open_gap(f, $urandom_range(5, 2), 24, missing);
+    wait_taken(0, 20000, "spill release during eviction");
+    egress.set_mode(egress.ALWAYS);
+    wait_evict_writes(scoreboard.model.total_evict_writes + 1, 20000, "spill release during eviction");
+    flow = scoreboard.model.last_evicted.flow;
+    send_seq(flow, scoreboard.model.expected_of(flow), 16);
+    wait_taken(0, 20000, "spill release during eviction");
+    core_cycles(50);
+    for (int f = 12; f < 24; f++)
+      if (f != flow)
+        send_seq(f, scoreboard.model.expected_of(f), 16);
+    wait_delivered(40000, "spill release during eviction");
+
+    // PREFETCH DISTANCE 4, OUT_READY IN BURSTS
+    phase("prefetch distance 4, out_ready in bursts");
+    reg_write(PREFETCH, 4);
+    spill_round(24, 12, 8, 16, 1, "spill distance 4");
+    egress.burst_on = 20;
+    egress.burst_off = 40;
+    egress.set_mode(egress.BURSTS);
+    reg_write(PREFETCH, 0);
+    spill_round(0, 16, 6, 12, 0, "spill distance 0");
+
+    // SEQUENCE WRAP WITH SEGMENTS IN EXTERNAL MEMORY
+    phase("sequence wrap with segments in external memory");
+    reg_write(PREFETCH, 2);
+    flow = 100;
+    tx_next[flow] = SEQ_MOD - 3;
+    sync_flows(flow, 1);
+    egress.set_mode(egress.STOPPED);
+    open_gap(flow, 6, 24, missing);
+    open_gap(41, 4, 32, missing);
+    open_gap(42, 4, 32, missing);
+    wait_taken(0, 20000, "spill wrap");
+    core_cycles(800);
+
+    // FAR-AHEAD ARRIVAL WITH SEGMENTS IN EXTERNAL MEMORY
+    phase("far-ahead arrival with segments in external memory");
+    send_seq(41, seq_add(scoreboard.model.expected_of(41), 300), 16);
+    tx_next[41] = seq_add(scoreboard.model.expected_of(41), 301);
+
+    // DUPLICATE OF A SEGMENT IN EXTERNAL MEMORY
+    phase("duplicate of a segment in external memory");
+    original = make_segment(43, seq_add(tx_next[43], 1), 600);
+    send(original);
+    open_gap(42, 2, 32, missing);
+    wait_taken(0, 20000, "spill duplicate");
+    core_cycles(1000);
+    send(copy_segment(original));
+    send_seq(43, tx_next[43], 16);
+    tx_next[43] = seq_add(tx_next[43], 2);
+    send_seq(flow, scoreboard.model.expected_of(flow), 16);
+    send_seq(42, scoreboard.model.expected_of(42), 16);
+    egress.set_mode(egress.ALWAYS);
+    drain("spill");
+    expect_at_least("spill", "EVICTS", scoreboard.model.evicts, 10);
+    expect_at_least("spill", "PREFETCHES", scoreboard.model.prefetches, 10);
+    expect_at_least("spill", "write responses after release", scoreboard.model.evicted_after_release, 1);
+    $display("rbm_tb: spill %0d write bursts, %0d read bursts, %0d reads outstanding at most", axi.write_bursts, axi.read_bursts,
+             axi.max_reads_outstanding);
+  endtask
+
+  // SPILL ERRORS
+  task automatic test_spill_errors();
+    min_segments = 200;
+    reg_write(QUOTA, 48);
+    reg_write(TIMEOUT, 0);
+    egress.set_mode(egress.ALWAYS);
+    sync_flows(0, 32);
+
+    // WRITE ERRORS: SEGMENTS STAY ON CHIP
+    phase("write errors: segments stay on chip");
+    axi.write_error_percent = 30;
+    spill_round(0, 12, 5, 24, 1, "spill_errors writes");
+    axi.write_error_percent = 0;
+
+    // READ ERRORS: SEGMENTS ARE LOST AND SKIPPED
+    phase("read errors: segments are lost and skipped");
+    axi.read_error_percent = 30;
+    spill_round(12, 12, 5, 24, 1, "spill_errors reads");
+
+    // BOTH
+    phase("both");
+    axi.write_error_percent = 15;
+    axi.read_error_percent = 15;
+    spill_round(0, 16, 5, 16, 1, "spill_errors both");
+    axi.write_error_percent = 0;
+    axi.read_error_percent = 0;
+    drain("spill_errors");
+    expect_at_least("spill_errors", "EVICT_FAILS", scoreboard.model.evict_fails, 3);
+    expect_at_least("spill_errors", "PREFETCH_FAILS", scoreboard.model.prefetch_fails, 3);
+    expect_at_least("spill_errors", "LOST", scoreboard.model.lost, 3);
+  endtask
+
+  // LINE RATE
+  task automatic line_burst(int segments, int first_flow, int flow_count, int length, string what, real least = 0.98);
+    real in_rate;
+    real out_rate;
+    wait_quiet(8, 4000, what);
+    window_open();
+    for (int i = 0; i < segments; i++)
+      send_in_order(first_flow + (i % flow_count), length);
+    wait_taken(0, 20000, test_name);
+    in_rate = lines_per_cycle(scoreboard.in_lines - window_in_lines, now_cycle() - window_cycle);
+    wait_quiet(8, 4000, what);
+    out_rate = lines_per_cycle(scoreboard.out_lines - window_out_lines,
+                               scoreboard.last_out_cycle - scoreboard.marked_out_cycle + 1);
+    $display("rbm_tb: %s: %0.3f lines a cycle in, %0.3f out", what, in_rate, out_rate);
+    if (in_rate < least || out_rate < least)
+      bench_fail($sformatf("%s: %0.3f lines a cycle in and %0.3f out, below %0.2f", what, in_rate, out_rate, least));
+  endtask
+
+  task automatic test_line_rate();
+    int missing;
+    rbm_segment batch[$];
+    min_segments = 3000;
+    egress.set_mode(egress.ALWAYS);
+    sync_flows(0, 16);
+
+    // IN ORDER, BACK TO BACK
+    phase("in order, back to back");
+    line_burst(600, 0, 1, 16, "one-line segments, one flow");
+    line_burst(600, 0, 8, 16, "one-line segments, eight flows");
+    line_burst(400, 0, 8, 32, "two-line segments, eight flows");
+    line_burst(300, 8, 3, 48, "three-line segments, three flows");
+    line_burst(400, 0, 16, 7, "one-line partial segments, sixteen flows", 0.49);
+
+    // RELEASED FROM HELD CHAINS
+    phase("released from held chains");
+    reg_write(TIMEOUT, 0);
+    wait_quiet(8, 4000, "line rate chains");
+    window_open();
+    for (int block = 0; block < 10; block++) begin
+      open_gap(1, HELD_CAP - 1, 1, missing);
+      send_seq(1, missing, 16);
+      open_gap(2, 7, 2, missing);
+      send_seq(2, missing, 32);
+    end
+    wait_taken(0, 20000, test_name);
+    begin
+      real in_rate = lines_per_cycle(scoreboard.in_lines - window_in_lines, now_cycle() - window_cycle);
+      real out_rate;
+      wait_quiet(16, 8000, "line rate chains");
+      out_rate = lines_per_cycle(scoreboard.out_lines - window_out_lines,
+                                 scoreboard.last_out_cycle - scoreboard.marked_out_cycle + 1);
+      $display("rbm_tb: held chains: %0.3f lines a cycle in, %0.3f out", in_rate, out_rate);
+      if (in_rate < 0.475 || out_rate < 0.475)
+        bench_fail($sformatf("line rate chains: %0.3f lines a cycle in and %0.3f out, below one every two cycles", in_rate, out_rate));
+    end
+    check_tracking(1, "line rate chains");
+    check_tracking(2, "line rate chains");
+
+    // EVERY PAGE REUSED WITH COMPLEMENTARY DATA
+    phase("every page reused with complementary data");
+    for (int i = 0; i < 320; i++) begin
+      rbm_segment seg = make_segment(5 + (i % 4), tx_next[5 + (i % 4)], 64);
+      tx_next[5 + (i % 4)] = seq_add(tx_next[5 + (i % 4)], 1);
+      batch.push_back(seg);
+      send(seg);
+    end
+    for (int i = 0; i < 320; i++) begin
+      rbm_segment seg = make_segment(5 + (i % 4), tx_next[5 + (i % 4)], 64);
+      tx_next[5 + (i % 4)] = seq_add(tx_next[5 + (i % 4)], 1);
+      foreach (seg.data[b])
+        seg.data[b] = ~batch[i].data[b];
+      send(seg);
+    end
+    drain("line_rate");
+  endtask
+
+  // RESETS
+  // Traffic that keeps every FIFO busy: in-order frames, waiting segments past the quota, evictions and prefetches.
+  task automatic busy_traffic(int first_flow, int flow_count);
+    int missing;
+    egress.burst_on = 40;
+    egress.burst_off = 20;
+    egress.set_mode(egress.BURSTS);
+    for (int f = first_flow; f < first_flow + flow_count; f++)
+      open_gap(f, $urandom_range(4, 2), 24, missing);
+  endtask
+
+  // Queues at once: waiting for room in the source would starve behind the background stream.
+  task automatic fill_gaps(int first_flow, int flow_count);
+    for (int f = first_flow; f < first_flow + flow_count; f++)
+      if (scoreboard.model.synced_of(f) && scoreboard.model.waiting_of(f) > 0 && scoreboard.model.flow_settled(f))
+        send_seq(f, scoreboard.model.expected_of(f), 16);
+  endtask
+
+  task automatic wait_busy(string what);
+    longint start = now_cycle();
+    while (!(axi.outstanding() > 0 && ingress.line > 0 && scoreboard.model.frame_open)) begin
+      core_cycles(1);
+      if (now_cycle() - start > 30000) begin
+        bench_fail($sformatf("%s: AXI, ingress and egress never busy together", what));
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] value;
+    bit error;
+    bit abandoned;
+    min_segments = 200;
+    reg_write(QUOTA, 48);
+    reg_write(TIMEOUT, 8);
+    sync_flows(0, 24);
+    background = 1;
+    fork
+      while (background)
+        stream(1, 16, 8, 0, 24);
+    join_none
+    for (int round = 0; round < 2; round++) begin
+      longint lines_before;
+      busy_traffic(0, 12);
+      wait_evict_writes(scoreboard.model.total_evict_writes + 8, 20000, "reset_core");
+      fill_gaps(0, 6);
+      wait_busy("reset_core");
+
+      // RESET IN MID-TRAFFIC, AN APB ACCESS WAITING ACROSS IT
+      phase("reset in mid-traffic, an apb access waiting across it");
+      // The first round holds the source back over the reset, so the counters can be read at 0;
+      // the second offers a line in the first cycle after it.
+      #(core_period_ns * $urandom_range(90, 10) / 100.0);
+      core_rst_n = 0;
+      ingress.paused = (round == 0);
+      fork
+        begin
+          core_cycles(2);
+          if (round == 0) begin
+            apb.access(0, QUOTA, '0, 4'h0, value, error, abandoned);
+            if (abandoned || error || value !== 32'd128)
+              bench_fail($sformatf("reset_core: QUOTA read across the reset gives %08h (error %0d), expected the reset value 128",
+                                   value, error));
+          end else begin
+            apb.access(1, TIMEOUT, 32'h123, 4'hf, value, error, abandoned);
+            if (abandoned || error)
+              bench_fail("reset_core: TIMEOUT write across the reset did not complete");
+          end
+        end
+      join_none
+      core_cycles(6);
+      lines_before = scoreboard.in_lines;
+      registers_reset();
+      @(posedge core_clk);
+      #0.1;
+      core_rst_n = 1;
+      wait_init("reset_core");
+      check_idle("reset_core after initialization");
+      if (round == 1) begin
+        reg_expect(TIMEOUT, 32'h123, 32'hfff, "reset_core: TIMEOUT written during the reset");
+        scoreboard.model.set_timeout(32'h123, now_cycle(), now_cycle());
+        shadow_timeout = 32'h123;
+      end
+      if (round == 0) begin
+        check_counters("reset_core after the reset");
+        ingress.paused = 0;
+      end
+      configure(48, 8, 1);
+      sync_flows(0, 12);
+      if (scoreboard.in_lines - lines_before > 8)
+        $display("rbm_tb: reset_core: %0d lines taken since the reset", scoreboard.in_lines - lines_before);
+      busy_traffic(0, 12);
+      core_cycles(3000);
+      fill_gaps(0, 12);
+      core_cycles(2000);
+    end
+    background = 0;
+    drain("reset_core");
+  endtask
+
+  task automatic test_reset_mem();
+    logic [31:0] status;
+    int polls;
+    min_segments = 200;
+    reg_write(QUOTA, 48);
+    reg_write(TIMEOUT, 0);
+    sync_flows(0, 24);
+    background = 1;
+    fork
+      while (background)
+        stream(1, 16, 8, 0, 24);
+    join_none
+    for (int round = 0; round < 2; round++) begin
+      busy_traffic(0, 12);
+      wait_evict_writes(scoreboard.model.total_evict_writes + 8, 20000, "reset_mem");
+      fill_gaps(0, 8);
+      begin
+        longint start = now_cycle();
+        while (axi.reads.size() == 0 && now_cycle() - start < 20000)
+          core_cycles(1);
+        if (axi.reads.size() == 0)
+          bench_fail("reset_mem: no prefetch in flight to cancel");
+      end
+
+      // RESET WITH EVICTIONS AND PREFETCHES IN FLIGHT
+      phase("reset with evictions and prefetches in flight");
+      #($urandom_range(1200, 100) / 1000.0);
+      mem_rst_n = 0;
+      scoreboard.model.mem_reset();
+      polls = 0;
+      do begin
+        reg_read(STATUS, status);
+        polls++;
+      end while (!status[1] && polls < 20);
+      if (!status[1])
+        bench_fail("reset_mem: STATUS.mem_in_reset stays 0 during a mem reset");
+      mem_cycles(10);
+      @(posedge mem_clk);
+      #0.1;
+      mem_rst_n = 1;
+      polls = 0;
+      do begin
+        reg_read(STATUS, status);
+        polls++;
+      end while (status[1] && polls < 100);
+      if (status[1])
+        bench_fail("reset_mem: STATUS.mem_in_reset stays 1 after the mem reset");
+      core_cycles(20);
+      scoreboard.model.mem_state = MEM_UP;
+      phase("mem domain back up");
+      fill_gaps(0, 12);
+      phase("gaps filled");
+      core_cycles(3000);
+    end
+    background = 0;
+    drain("reset_mem");
+    expect_at_least("reset_mem", "evict writes", scoreboard.model.total_evict_writes, 20);
+  endtask
+
+  task automatic test_reset_apb();
+    logic [31:0] value;
+    bit error;
+    bit abandoned;
+    min_segments = 150;
+    reg_write(TIMEOUT, 8);
+    reg_write(PREFETCH, 3);
+    sync_flows(0, 24);
+    background = 1;
+    fork
+      while (background)
+        stream(1, 0, 16, 0, 16);
+    join_none
+    egress.set_mode(egress.RANDOM, 80);
+    for (int round = 0; round < 3; round++) begin
+      longint in_before;
+      longint out_before;
+      core_cycles(500);
+
+      // RESET WITH AN ACCESS IN FLIGHT
+      phase("reset with an access in flight");
+      fork
+        if (round == 0)
+          apb.access(1, QUOTA, 32'd100, 4'hf, value, error, abandoned);
+        else if (round == 1)
+          apb.access(0, ID, '0, 4'h0, value, error, abandoned);
+      join_none
+      repeat (2) @(posedge apb_clk);
+      #2;
+      apb_rst_n = 0;
+      in_before = scoreboard.in_lines;
+      out_before = scoreboard.out_lines;
+      repeat (5) @(posedge apb_clk);
+      #1;
+      apb_rst_n = 1;
+
+      // AN ACCESS IN THE FIRST CYCLE AFTER THE RESET
+      phase("an access in the first cycle after the reset");
+      while (apb.busy)
+        #0.5;
+      if (round == 0) begin
+        apb.access(0, QUOTA, '0, 4'h0, value, error, abandoned);
+        if (abandoned || error || (value !== 32'd100 && value !== 32'd128))
+          bench_fail($sformatf("reset_apb: QUOTA reads %08h after a write abandoned by the reset", value));
+        shadow_quota = value;
+        scoreboard.model.quota = int'(value);
+      end else if (round == 1) begin
+        apb.access(1, PREFETCH, 32'd5, 4'hf, value, error, abandoned);
+        if (abandoned || error)
+          bench_fail("reset_apb: write in the first cycle after the reset did not complete");
+        reg_expect(PREFETCH, 32'd5, 32'h7, "reset_apb: PREFETCH");
+      end else begin
+        apb.access(0, ID, '0, 4'h0, value, error, abandoned);
+        if (abandoned || error || value !== 32'h5242_4D01)
+          bench_fail($sformatf("reset_apb: ID reads %08h in the first cycle after the reset", value));
+      end
+      reg_expect(TIMEOUT, 32'd8, 32'hfff, "reset_apb: TIMEOUT kept across the reset");
+      if (scoreboard.in_lines == in_before && scoreboard.out_lines == out_before)
+        bench_fail("reset_apb: traffic stopped during the apb reset");
+    end
+    background = 0;
+    drain("reset_apb");
+  endtask
+
+  // APB
+  task automatic test_apb();
+    logic [31:0] value;
+    bit error;
+    bit abandoned;
+    int missing;
+    logic [11:0] unmapped[] = '{12'h028, 12'h02C, 12'h03C, 12'h070, 12'h100, 12'h7FC, 12'hFFC};
+    logic [11:0] read_only[] = '{ID, STATUS, PAGES, DESCS};
+    min_segments = 100;
+
+    // IDENTITY AND ADDRESS DECODE
+    phase("identity and address decode");
+    reg_expect(ID, 32'h5242_4D01, '1, "ID");
+    reg_expect(12'h003, 32'h5242_4D01, '1, "ID at byte address 3");
+    reg_expect(12'h009, 32'd128, '1, "QUOTA at byte address 9");
+    reg_expect(STATUS, 32'h1, '1, "STATUS");
+    reg_expect(PAGES, 32'h0000_0100, '1, "PAGES");
+    reg_expect(DESCS, 32'h0, '1, "DESCS");
+    foreach (unmapped[i]) begin
+      apb.access(0, unmapped[i], '0, 4'h0, value, error, abandoned);
+      if (!error)
+        bench_fail($sformatf("apb: read of unmapped %03h without pslverr", unmapped[i]));
+      apb.access(1, unmapped[i], '1, 4'hf, value, error, abandoned);
+      if (!error)
+        bench_fail($sformatf("apb: write of unmapped %03h without pslverr", unmapped[i]));
+    end
+    foreach (read_only[i]) begin
+      logic [31:0] original_value;
+      reg_read(read_only[i], original_value);
+      apb.access(1, read_only[i], ~original_value, 4'hf, value, error, abandoned);
+      if (!error)
+        bench_fail($sformatf("apb: write of read-only %03h without pslverr", read_only[i]));
+      reg_expect(read_only[i], original_value, '1, "read-only register after a refused write");
+    end
+
+    // FIELDS, STROBES, SATURATION
+    phase("fields, strobes, saturation");
+    reg_write(CTRL, 32'hffff_fffe);
+    reg_expect(CTRL, 32'h0, '1, "CTRL after writing zero to bit 0");
+    reg_write(CTRL, 32'h1);
+    reg_expect(CTRL, 32'h1, '1, "CTRL");
+    reg_write(CTRL, 32'h0, 4'h0);
+    reg_expect(CTRL, 32'h1, '1, "CTRL after a write with no strobe");
+    reg_write(QUOTA, 32'hff);
+    reg_expect(QUOTA, 32'd192, '1, "QUOTA after writing 255");
+    reg_write(QUOTA, 32'd193);
+    reg_expect(QUOTA, 32'd192, '1, "QUOTA after writing 193");
+    reg_write(QUOTA, 32'd50);
+    reg_expect(QUOTA, 32'd50, '1, "QUOTA");
+    reg_write(QUOTA, 32'h0000_ff00, 4'h2);
+    reg_expect(QUOTA, 32'd50, '1, "QUOTA after writing byte 1 only");
+    reg_write(QUOTA, 32'h0000_0021, 4'h1);
+    reg_expect(QUOTA, 32'h21, '1, "QUOTA after writing byte 0 only");
+    reg_write(TIMEOUT, 32'hffff_ffff);
+    reg_expect(TIMEOUT, 32'hfff, '1, "TIMEOUT after writing all ones");
+    reg_write(TIMEOUT, 32'h0000_0a05, 4'h1);
+    reg_expect(TIMEOUT, 32'hf05, '1, "TIMEOUT after writing byte 0 only");
+    reg_write(TIMEOUT, 32'd64);
+    reg_write(PREFETCH, 32'hffff_ffff);
+    reg_expect(PREFETCH, 32'h7, '1, "PREFETCH after writing all ones");
+    reg_write(PREFETCH, 32'd2);
+    reg_write(CTRL, 32'h0);
+    reg_write(SPILL_BASE_LO, 32'hffff_ffff);
+    reg_expect(SPILL_BASE_LO, 32'hfff8_0000, '1, "SPILL_BASE_LO after writing all ones");
+    reg_write(SPILL_BASE_HI, 32'hffff_ffff);
+    reg_expect(SPILL_BASE_HI, 32'hff, '1, "SPILL_BASE_HI after writing all ones");
+    reg_write(SPILL_BASE_LO, 32'h1234_5678, 4'h8);
+    reg_expect(SPILL_BASE_LO, 32'h12f8_0000, '1, "SPILL_BASE_LO after writing byte 3 only");
+    configure(128, 0, 1);
+
+    // PAGES WITH SEGMENTS WAITING
+    phase("pages with segments waiting");
+    sync_flows(0, 8);
+    for (int f = 0; f < 4; f++)
+      open_gap(f, 3, 4, missing);
+    send_seq(5, seq_add(tx_next[5], -2), 16);
+    send_seq(5, tx_next[5], 16);
+    send(copy_segment(make_segment(6, seq_add(tx_next[6], 1), 16)));
+    begin
+      rbm_segment seg = make_segment(6, seq_add(tx_next[6], 1), 16);
+      send(seg);
+      send(copy_segment(seg));
+    end
+    tx_next[5] = seq_add(tx_next[5], 1);
+    wait_quiet(32, 4000, "apb pages");
+    begin
+      int low;
+      int high;
+      scoreboard.model.chip_pages(low, high);
+      reg_expect(PAGES, {7'h0, 9'(high), 7'h0, 9'(256 - high)}, 32'h01ff_01ff, "PAGES with segments waiting");
+    end
+    check_counters("apb with segments waiting", 0);
+    reg_write(TIMEOUT, 1);
+    wait_delivered(20000, "apb");
+    core_cycles(100);
+    check_counters("apb when idle");
+
+    // CLEARING WRITES
+    phase("clearing writes");
+    reg_write(DROP_LATE, 32'h1234, 4'h0);
+    reg_expect(DROP_LATE, 32'h0, '1, "DROP_LATE after a clearing write with no strobe");
+    reg_write(IN_SEGMENTS, 32'hffff_ffff);
+    reg_expect(IN_SEGMENTS, 32'h0, '1, "IN_SEGMENTS after a clearing write");
+    for (logic [11:0] address = IN_SEGMENTS; address <= CANCELS; address += 4)
+      reg_write(address, 32'h0);
+    stream(120, 8, 24, 0, 16);
+    send_seq(9, seq_add(tx_next[9], -1), 16);
+    drain("apb");
+  endtask
