@@ -430,8 +430,8 @@ every two cycles. The worst ingress rate for out-of-order one-line segments
 that join a held list at its head or tail is therefore 0.5 line a cycle
 (8.48 GB/s). Swapped pairs (sequence 2, 1, 4, 3, and so on) cost less,
 because one update releases the arriving segment together with the next
-waiting one, and they run at about 0.9 line a cycle on one flow and close to
-line rate over many flows. An arrival that falls between two segments already
+waiting one, and they run at no less than 0.9 line a cycle, on one flow or
+over many. An arrival that falls between two segments already
 waiting on chip walks the held list, about two cycles a node, and the next
 first line of the same flow waits until the walk ends. One-line segments of
 one flow that all land near the end of 15 waiting ones are the slowest

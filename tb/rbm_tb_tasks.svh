@@ -371,7 +371,7 @@
     $finish;
   endtask
 
-  // FLOW HELPERS
+  // FLOW TASKS
   // A flow is synchronized by one in-order segment, after which its expected sequence is tx_next.
   // Waits for the flows themselves, not for an empty source, so a background stream can run meanwhile.
   task automatic sync_flows(int first_flow, int count, int length = 16);
