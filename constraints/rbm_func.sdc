@@ -65,16 +65,13 @@ set_output_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {scan_out[*]}]
 
 # CROSSINGS
 # Every crossing passes a synchronizer or a Gray-coded FIFO. Each is bounded by the faster clock's period, so a
-# word settles within one cycle, and hold between unrelated clocks is not checked.
+# word settles within one cycle, and hold between unrelated clocks is not checked. No path runs between
+# mem_clk and apb_clk, so that pair has no bound.
 set_max_delay -ignore_clock_latency 943 -from [get_clocks core_clk] -to [get_clocks mem_clk] ;# spill FIFOs, core reset status
 set_max_delay -ignore_clock_latency 943 -from [get_clocks mem_clk] -to [get_clocks core_clk] ;# spill FIFOs, mem reset status
 set_max_delay -ignore_clock_latency 943 -from [get_clocks core_clk] -to [get_clocks apb_clk] ;# register acknowledge and read data
 set_max_delay -ignore_clock_latency 943 -from [get_clocks apb_clk] -to [get_clocks core_clk] ;# register request, address and data
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks mem_clk] -to [get_clocks apb_clk] ;# mem reset status
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks apb_clk] -to [get_clocks mem_clk] ;# apb reset status
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks mem_clk] ;# asynchronous clocks
 set_false_path -hold -from [get_clocks mem_clk] -to [get_clocks core_clk] ;# asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk] ;# asynchronous clocks
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk] ;# asynchronous clocks
-set_false_path -hold -from [get_clocks mem_clk] -to [get_clocks apb_clk] ;# asynchronous clocks
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks mem_clk] ;# asynchronous clocks

@@ -144,9 +144,7 @@ detailed_placement
 # PORT BUDGETS
 # Port delays now count from the mean arrival at the registers.
 set ::clock_tree_built 1
-foreach sdc $::env(FLOW_SDC) {
-  read_sdc $sdc
-}
+read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 # REPAIR

@@ -135,6 +135,8 @@ set file_x [snap [expr {($x0 + $x1 - $file_pair) / 2}] 0.432]
 place_upright $state $file_x $y0 east
 place_upright $link [snap [expr {$file_x + $file_width + $channel}] 0.432] $y0 west
 
+flow_note "macros legal: [check_macros]"
+
 # CHANNEL MOUTHS
 # Soft blockages keep unrelated logic from the open end of each pin channel.
 proc soft_blockage {x_lo y_lo x_hi y_hi} {

@@ -54,7 +54,7 @@ endef
 # $(call stage,NAME,INPUT FILES,SCRIPT)
 define stage
 $(FLOW_BUILD)/$(1)/inputs.sha: FORCE $(2)
-	$$(call inputs_hash,$$@,$(2) flow/setup.tcl flow/$(3) flow/flow.mk,$$(FLOW_ENV) $$(FLOOR_UTILIZATION) $$(FLOOR_ASPECT) $$(FLOOR_CHANNEL) $$(FLOOR_HALO) $$(SCAN_CHAINS) $$(PLACE_DENSITY) $$(PLACE_SEED))
+	$$(call inputs_hash,$$@,$(2) flow/setup.tcl flow/checks.tcl flow/$(3) flow/flow.mk,$$(FLOW_ENV) $$(FLOOR_UTILIZATION) $$(FLOOR_ASPECT) $$(FLOOR_CHANNEL) $$(FLOOR_HALO) $$(SCAN_CHAINS) $$(PLACE_DENSITY) $$(PLACE_SEED))
 
 $(FLOW_BUILD)/$(1)/$(DESIGN_TOP).odb: $(FLOW_BUILD)/$(1)/inputs.sha
 	@mkdir -p $(FLOW_BUILD)/$(1)/reports
@@ -110,5 +110,30 @@ check-floorplan-bad:
 	  cat $(FLOW_BUILD)/floorplan_bad.log; echo "check_floorplan passed a bad layout"; exit 1; \
 	else tail -1 $(FLOW_BUILD)/floorplan_bad.log; fi
 
-.PHONY: FORCE flow-synth flow-floorplan flow-power flow-place flow-clock flow-route flow-eco check-floorplan check-floorplan-bad
+# LAYOUT CHECKS ON BAD INPUTS
+# Every check of the flow must stop on its small bad case, with its own message, and pass the good one.
+FLOW_CASES := tests/cases/flow_bad
+FLOW_CASE_LOGS := $(FLOW_BUILD)/flow_bad
+
+# $(call flow_case,NAME,CHECK,DEF,SDC,pass|fail,MESSAGE)
+define flow_case
+	@mkdir -p $(FLOW_CASE_LOGS)
+	@$(FLOW_ENV) CASE_CHECK=$(2) CASE_DEF=$(FLOW_CASES)/$(3) CASE_SDC="$(addprefix $(FLOW_CASES)/,$(4))" \
+	  CASE_REPORT=$(FLOW_CASE_LOGS)/$(1).txt $(PNR) flow/check_case.tcl > $(FLOW_CASE_LOGS)/$(1).log 2>&1; status=$$?; \
+	if [ $(5) = pass ] && [ $$status -ne 0 ]; then tail -5 $(FLOW_CASE_LOGS)/$(1).log; echo "$(1): the check refused a good case"; exit 1; \
+	elif [ $(5) = fail ] && [ $$status -eq 0 ]; then echo "$(1): the check passed a bad case"; exit 1; \
+	elif [ $(5) = fail ] && ! grep -q 'check: $(6)' $(FLOW_CASE_LOGS)/$(1).log; then \
+	  tail -5 $(FLOW_CASE_LOGS)/$(1).log; echo "$(1): failed for another reason"; exit 1; fi; \
+	echo "$(1): $(5)ed as it must: $$(grep -h -m1 'check: ' $(FLOW_CASE_LOGS)/$(1).log | cut -c1-160)"
+endef
+
+check-flow-bad:
+	$(call flow_case,good_constraints,constraints,logic.def,good.sdc,pass,)
+	$(call flow_case,good_supplies,supplies,logic.def,,pass,)
+	$(call flow_case,unmatched_constraint,constraints,logic.def,unmatched.sdc,fail,constraints that match nothing)
+	$(call flow_case,open_endpoint,constraints,logic.def,open_endpoint.sdc,fail,unconstrained endpoints)
+	$(call flow_case,illegal_macros,macros,illegal_macros.def,,fail,illegal macros)
+	$(call flow_case,open_supply,supplies,open_supply.def,,fail,unconnected supply pins)
+
+.PHONY: FORCE check-flow-bad flow-synth flow-floorplan flow-power flow-place flow-clock flow-route flow-eco check-floorplan check-floorplan-bad
 FORCE:

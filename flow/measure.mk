@@ -81,4 +81,21 @@ measure-bad:
 	$(call refuse,measure-slvt,slvt.txt,MEASURE_ROUTED=$(MEASURE_CASES)/slvt_heavy.def)
 	$(call refuse,measure-utilization,utilization.txt,MEASURE_PLACED=$(MEASURE_CASES)/sparse.def)
 
-.PHONY: measure measure-clocks measure-hold-cells measure-slvt measure-utilization measure-bad
+# LAYOUT PICTURE
+# The router draws none, so OpenROAD's viewer renders the placed DEF off screen.
+PICTURE := $(FLOW_BUILD)/place/$(DESIGN_TOP).png
+PICTURE_WIDTH := 640
+
+# The viewer leaves out cells under about a pixel high, so the layout is drawn at 1,200 pixels and scaled
+# down. The rendering has thousands of shades; 32 colours keep the file small enough for the README.
+$(PICTURE): $(MEASURE_PLACED) scripts/layout_picture.tcl flow/measure.mk
+	@QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" PICTURE_DEF=$< PICTURE_OUT=$@.full.png \
+	  PICTURE_WIDTH=1200 openroad -no_init -threads 1 -exit scripts/layout_picture.tcl > $(dir $@)picture.log 2>&1 \
+	  || (tail -5 $(dir $@)picture.log; rm -f $@; exit 1)
+	@convert $@.full.png -resize $(PICTURE_WIDTH)x -colors 32 $@ && rm $@.full.png
+	@test -s $@ || (echo "no picture written"; exit 1)
+
+layout-picture: $(PICTURE)
+	cp $< doc/layout_placed.png
+
+.PHONY: layout-picture measure measure-clocks measure-hold-cells measure-slvt measure-utilization measure-bad

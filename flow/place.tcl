@@ -11,6 +11,7 @@ global_placement -density $density -random_seed $seed -skip_routability
 
 # SCAN CHAINS
 flow_note "scan chains stitched: [stitch_scan_chains $::env(SCAN_CHAINS) $reports/chains.tsv]"
+global_connect
 
 # scan_en reaches every flop and clock gate, so it gets a buffer tree.
 set_max_fanout 24 [current_design]
@@ -22,8 +23,14 @@ repair_design
 detailed_placement
 check_placement -verbose
 
+# CHECKS
+flow_note "macros legal: [check_macros]"
+flow_note "supply pins connected: [check_supplies]"
+check_constrained $reports/constrained.txt
+
 # REPORTS
 estimate_parasitics -placement
+report_clock_slacks $reports/clock_slacks.tsv
 report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded > $reports/setup_slow.txt
 report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded > $reports/hold_fast.txt
 report_worst_slack -max > $reports/summary.txt

@@ -36,5 +36,6 @@ add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+flow_note "supply pins connected: [check_supplies]"
 
 write_db $::env(FLOW_OUT)

@@ -3,6 +3,28 @@ source flow/setup.tcl
 set reports $::env(FLOW_REPORTS)
 set_propagated_clock [all_clocks]
 
+# REGISTER FILE PIN STRIPS
+# The register files leave M4 open for 0.1 um inside their pin edge, and their supply bars start 0.048 um in.
+# A via dropped from M5 within that strip puts its M4 enclosure against the bars, so M5 is blocked there and
+# every pin is reached from the channel.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set m5 [[ord::get_db_tech] findLayer M5]
+set strip_inner [expr {round(0.1 * $dbu)}]
+set strip_outer [expr {round(0.024 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set x_lo [expr {[$box xMin] + $strip_outer}]
+    set x_hi [expr {[$box xMin] + $strip_inner}]
+  } else {
+    set x_lo [expr {[$box xMax] - $strip_inner}]
+    set x_hi [expr {[$box xMax] - $strip_outer}]
+  }
+  odb::dbObstruction_create $block $m5 $x_lo [$box yMin] $x_hi [$box yMax]
+}
+
 # GLOBAL ROUTE
 # The pin channels and their mouths crowd first: lower layers keep more room in hand.
 set_global_routing_layer_adjustment M2 0.5

@@ -54,30 +54,23 @@ proc scan_domains {} {
   return $domains
 }
 
-# First stages of synchronizers: flops whose D comes from a flop of another domain, through buffers and
-# inverters at most.
+# First stages of synchronizers, found by timing: every scan flop that captures data launched by another
+# functional clock. The synchronizers' first stages reset synchronously, so logic stands between them and the
+# other domain. The FIFOs' read registers are found too, which only narrows the choice of a chain's last flop.
 proc first_stages {domains} {
-  set block [ord::get_db_block]
+  set clocks {core_clk mem_clk apb_clk}
   set found {}
-  dict for {name domain} $domains {
-    set net [[[$block findInst $name] findITerm D] getNet]
-    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
+  foreach from $clocks {
+    foreach to $clocks {
+      if {$from eq $to} continue
+      set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+        -group_path_count 1000000 -endpoint_path_count 1]
+      foreach path $paths {
+        set inst [sta::sta_to_db_inst [get_cells -quiet -of_objects [get_property $path endpoint]]]
+        if {$inst ne "NULL" && [dict exists $domains [$inst getName]]} {
+          dict set found [$inst getName] 1
         }
       }
-      if {$driver eq ""} break
-      set source [$driver getName]
-      if {[dict exists $domains $source]} {
-        if {[dict get $domains $source] ne $domain} {
-          dict set found $name 1
-        }
-        break
-      }
-      if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} break
-      set net [[$driver findITerm A] getNet]
     }
   }
   return $found
@@ -433,8 +426,21 @@ proc restitch_by_clock_tree {chains_in report} {
         set driver [$iterm getInst]
       }
     }
+    # Repair may have sized the port buffer into an inverter or another gate; the port then gets a new
+    # buffer, so that the chain keeps the polarity that the chain file gives.
     if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
-      error "scan: scan_out\[$chain\] has no port buffer"
+      if {$driver ne ""} {
+        foreach iterm [$driver getITerms] {
+          if {[$iterm isOutputSignal]} {
+            $iterm disconnect
+          }
+        }
+      }
+      set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_port_buffer_$chain"]
+      [$driver findITerm Y] connect $out_net
+      lassign [[$block findInst $last_name] getLocation] x y
+      $driver setLocation $x $y
+      $driver setPlacementStatus PLACED
     }
     [$driver findITerm A] disconnect
     [$driver findITerm A] connect $previous

@@ -25,10 +25,9 @@ if {$::env(FLOW_STAGE) eq "floorplan"} {
 # CONSTRAINTS
 # Behind the tree, port budgets count from the registers' mean clock arrival; without this flag the SDC
 # would time every port against an ideal edge and hold repair would pad each input by the whole insertion.
+source flow/checks.tcl
 set ::clock_tree_built [expr {$::env(FLOW_STAGE) in {route eco}}]
-foreach sdc $::env(FLOW_SDC) {
-  read_sdc $sdc
-}
+read_constraints $::env(FLOW_SDC)
 
 # WIRES
 source $::env(FLOW_PLATFORM)/setRC.tcl
@@ -51,4 +50,27 @@ unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 
 proc flow_note {text} {
   puts "flow: $text"
+}
+
+# Worst and total slack of each clock's path group, setup at the slow corner and hold at the fast one.
+proc report_clock_slacks {file_name} {
+  set file [open $file_name w]
+  puts $file [join {clock check corner wns_ps tns_ps failing} "\t"]
+  foreach clock {core_clk mem_clk apb_clk scan_clk} {
+    foreach {check corner} {max slow min fast} {
+      set worst [find_timing_paths -path_group $clock -path_delay $check -corner $corner -group_path_count 1]
+      if {![llength $worst]} continue
+      set failing [find_timing_paths -path_group $clock -path_delay $check -corner $corner \
+        -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+      set total 0.0
+      foreach path $failing {
+        set total [expr {$total + [get_property $path slack]}]
+      }
+      set line [format "%s\t%s\t%s\t%.1f\t%.1f\t%d" $clock [expr {$check eq "max" ? "setup" : "hold"}] $corner \
+        [get_property [lindex $worst 0] slack] $total [llength $failing]]
+      puts $file $line
+      flow_note [string map {"\t" " "} $line]
+    }
+  }
+  close $file
 }

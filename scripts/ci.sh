@@ -13,6 +13,7 @@ steps=(
   "scan_shift_bad_input:make scan-shift-bad"
   "reset_x_bad_input:make reset-x-bad"
   "measure_bad_input:make measure-bad"
+  "flow_checks_bad_input:make check-flow-bad"
 )
 
 passed=0
