@@ -269,7 +269,10 @@ module ingress
 
   assign pop_line = go;
   assign alloc_take = go && need_page;
-  assign alloc_held = is_cont && cur_held;
+  // A page taken once the release of its held segment is on its way is not
+  // marked, since the allocator's walk of the chain may already have passed it.
+  assign alloc_held = is_cont && cur_held && !(release_note_valid && release_note_page == cur_first)
+                      && !(rel_q_valid && rel_q_page == cur_first);
 
   always_comb begin
     line_page = cur_page;

@@ -5,6 +5,9 @@ module page_allocator
   input  logic                       clk,
   input  logic                       rst_n,
   output logic                       init_done,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  cfg_t                       cfg,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // INGRESS PAGES
   output logic                       alloc_valid,
@@ -20,6 +23,15 @@ module page_allocator
   // HELD MARKING
   input  logic                       mark_valid,
   input  logic [PAGE_W-1:0]          mark_page,
+  input  logic                       unhold_valid,       // a held segment was released
+  input  logic [PAGE_W-1:0]          unhold_page,
+  input  logic                       unhold_entry_valid, // its first link entry was read after the segment ended
+  input  logic                       unhold_last,        // and names it the last page
+  output logic                       unhold_full,
+  input  logic                       live_active,
+  input  logic [PAGE_W-1:0]          live_page,
+  input  logic                       ing_write_valid,    // ingress link write still queued
+  input  logic [6:0]                 ing_write_word,
 
   // PAGES RETURNED BY EGRESS
   input  logic                       free_valid,
@@ -48,7 +60,9 @@ module page_allocator
 
   // STATUS
   output logic [PAGE_W:0]            free_pages,
-  output logic [PAGE_W:0]            held_pages
+  output logic [PAGE_W:0]            held_pages,
+  output logic [2:0]                 quota_over,     // held pages + 32 + i exceed the quota
+  output logic                       quota_near      // held pages + 64 exceed the quota
 );
 
   localparam int CACHE = 8;
@@ -223,6 +237,9 @@ module page_allocator
   logic refill_want;
   logic walk_gnt;
   logic refill_gnt;
+  logic unhold_want;
+  logic unhold_gnt;
+  logic [PAGE_W-1:0] unhold_cur;
   logic [PAGE_W-1:0] read_page;
   logic read_any;
 
@@ -235,17 +252,17 @@ module page_allocator
   endfunction
 
   // The engine's decide read is asked ahead of its decision and may go
-  // unused, so it yields for a cycle once the other units' readers have been
-  // refused three cycles in a row. A decide read that finds no grant is asked
-  // again by the head stage. The allocator's own walker and refill wait, as
-  // the decide read leaves at least every other cycle free whenever ingress
-  // stops. The other readers compare with the writes as granted
-  // before the decide read's word check, which acts only while it holds the
-  // port.
+  // unused, so it yields for a cycle once the other units' readers or the
+  // release walk have been refused three cycles in a row. A decide read that
+  // finds no grant is asked again by the head stage. The chain walker and the
+  // refill wait, as the decide read leaves at least every other cycle free
+  // whenever ingress stops. The other readers compare with the writes as
+  // granted before the decide read's word check, which acts only while it
+  // holds the port.
   always_ff @(posedge clk) begin
     if (!rst_n)
       refused_run <= '0;
-    else if ((rd_req[3:1] & ~rd_gnt[3:1]) != '0)
+    else if ((rd_req[3:1] & ~rd_gnt[3:1]) != '0 || (unhold_want && !unhold_gnt))
       refused_run <= refused_run == 2'd3 ? 2'd3 : refused_run + 2'd1;
     else
       refused_run <= '0;
@@ -257,6 +274,7 @@ module page_allocator
     rd_gnt = '0;
     walk_gnt = 1'b0;
     refill_gnt = 1'b0;
+    unhold_gnt = 1'b0;
     read_page = rd_page[0];
     if (linked) begin
       if (rd_req[0] && !yield_decide && word_free(rd_page[0][7:1], write_any, write_page[7:1])) begin
@@ -274,6 +292,9 @@ module page_allocator
       end else if (rd_req[3] && word_free(rd_page[3][7:1], write_any_first, write_page_first[7:1])) begin
         rd_gnt[3] = 1'b1;
         read_page = rd_page[3];
+      end else if (unhold_want && word_free(unhold_cur[7:1], write_any_first, write_page_first[7:1])) begin
+        unhold_gnt = 1'b1;
+        read_page = unhold_cur;
       end else if (walk_want && word_free(walk_page[7:1], write_any_first, write_page_first[7:1])) begin
         walk_gnt = 1'b1;
         read_page = walk_page;
@@ -282,7 +303,7 @@ module page_allocator
         read_page = free_head;
       end
     end
-    read_any = |rd_gnt || walk_gnt || refill_gnt;
+    read_any = |rd_gnt || walk_gnt || refill_gnt || unhold_gnt;
   end
 
   // LINK PORTS
@@ -381,7 +402,11 @@ module page_allocator
   logic [PAGE_W-1:0] push_b_page;
   logic              pop;
 
-  assign free_ready = linked && cache_count <= 4'd6;
+  // Egress frees wait while a released chain is walked, so that no page of it
+  // can be reused under the walk.
+  logic unhold_busy;
+
+  assign free_ready = linked && cache_count <= 4'd6 && !unhold_busy;
   assign push_a = free_valid && free_ready;
   assign push_a_page = free_page;
   assign push_b = walk_wait || refill_wait;
@@ -466,27 +491,113 @@ module page_allocator
   end
 
   // HELD PAGES
-  // The bitmap takes its events one cycle late, in order, to keep the 256-way
-  // lookups off the allocation and free paths.
+  // A held segment's first page is marked at its decision and its later pages
+  // as ingress takes them. A page is unmarked when it is freed, or when its
+  // segment is released: the first page at once, the others by a walk of the
+  // chain that stops at the page ingress is still filling. The bitmap takes its
+  // events one cycle late, in order, to keep the 256-way lookups off the
+  // allocation and free paths.
+  localparam int UQ = 4;
+
+  logic [PAGE_W-1:0] uq [UQ];
+  logic [1:0]        uq_rd;
+  logic [1:0]        uq_wr;
+  logic [2:0]        uq_count;
+  logic              uq_push;
+  logic              unhold_walk;      // walking a released chain
+  logic              unhold_wait;      // its link read returns this cycle
+  logic              unhold_next;      // a later page of the chain to unmark
+  logic [PAGE_W-1:0] unhold_next_page;
+  logic              unhold_stop;
+
+  // A chain with more than one page, or one still arriving, is walked.
+  assign uq_push = unhold_valid && (!unhold_entry_valid || !unhold_last);
+  assign unhold_busy = unhold_walk || uq_count != '0;
+  assign unhold_stop = live_active && live_page == unhold_cur;
+  assign unhold_want = unhold_walk && !unhold_wait && !unhold_stop
+                       && !(ing_write_valid && ing_write_word == unhold_cur[7:1]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      uq_rd <= '0;
+      uq_wr <= '0;
+      uq_count <= '0;
+      unhold_walk <= 1'b0;
+      unhold_wait <= 1'b0;
+      unhold_cur <= '0;
+      unhold_full <= 1'b0;
+    end else begin
+      logic take;
+      take = !unhold_walk && uq_count != '0;
+      if (uq_push) begin
+        uq[uq_wr] <= unhold_page;
+        uq_wr <= uq_wr + 2'd1;
+      end
+      if (take) begin
+        uq_rd <= uq_rd + 2'd1;
+        unhold_walk <= 1'b1;
+        unhold_cur <= uq[uq_rd];
+      end
+      uq_count <= uq_count + 3'(uq_push) - 3'(take);
+      unhold_full <= uq_count + 3'(uq_push) - 3'(take) >= 3'd2;
+      unhold_wait <= unhold_gnt;
+      if (unhold_walk && !unhold_wait && unhold_stop)
+        unhold_walk <= 1'b0;
+      if (unhold_wait) begin
+        if (rd_entry[8])
+          unhold_walk <= 1'b0;
+        else
+          unhold_cur <= rd_entry[7:0];
+      end
+    end
+  end
+
+  assign unhold_next = unhold_wait && !rd_entry[8];
+  assign unhold_next_page = rd_entry[7:0];
+
+  localparam int CLEARS = 4;
+  localparam int SETS = 2;
+
   logic [PAGES-1:0]  held_map;
   logic [PAGE_W:0]   held_count;
-  logic [1:0]        clear_valid;
-  logic [PAGE_W-1:0] clear_page [2];
-  logic [1:0]        set_valid;
-  logic [PAGE_W-1:0] set_page [2];
+  logic [CLEARS-1:0] clear_valid;
+  logic [PAGE_W-1:0] clear_page [CLEARS];
+  logic [SETS-1:0]   set_valid;
+  logic [PAGE_W-1:0] set_page [SETS];
+  logic [PAGE_W:0]   held_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clear_valid <= '0;
       set_valid <= '0;
     end else begin
-      clear_valid <= {walk_wait, push_a};
+      clear_valid <= {unhold_next, unhold_valid, walk_wait, push_a};
       set_valid <= {mark_valid, alloc_take && alloc_held};
     end
     clear_page[0] <= push_a_page;
     clear_page[1] <= walk_page;
+    clear_page[2] <= unhold_page;
+    clear_page[3] <= unhold_next_page;
     set_page[0] <= alloc_page;
     set_page[1] <= mark_page;
+  end
+
+  // A page is never set and cleared in one cycle, and never cleared twice in
+  // one cycle, so the lookups read the map as it stands.
+  always_comb begin
+    logic [CLEARS-1:0] clear_hit;
+    logic [SETS-1:0]   set_hit;
+    for (int i = 0; i < CLEARS; i++)
+      clear_hit[i] = clear_valid[i] && held_map[clear_page[i]];
+    for (int i = 0; i < SETS; i++)
+      set_hit[i] = set_valid[i] && !held_map[set_page[i]];
+    if (set_hit[1] && set_valid[0] && set_page[0] == set_page[1])
+      set_hit[1] = 1'b0;
+    held_next = held_count;
+    for (int i = 0; i < SETS; i++)
+      held_next = held_next + 9'(set_hit[i]);
+    for (int i = 0; i < CLEARS; i++)
+      held_next = held_next - 9'(clear_hit[i]);
   end
 
   always_ff @(posedge clk) begin
@@ -494,22 +605,27 @@ module page_allocator
       held_map <= '0;
       held_count <= '0;
     end else begin
-      // A page is never set and cleared in one cycle, so the four lookups
-      // read the map as it stands.
-      logic [1:0] clear_hit;
-      logic [1:0] set_hit;
-      for (int i = 0; i < 2; i++) begin
-        clear_hit[i] = clear_valid[i] && held_map[clear_page[i]];
-        set_hit[i] = set_valid[i] && !held_map[set_page[i]];
-        if (clear_hit[i])
+      for (int i = 0; i < CLEARS; i++)
+        if (clear_valid[i])
           held_map[clear_page[i]] <= 1'b0;
-        if (set_hit[i])
+      for (int i = 0; i < SETS; i++)
+        if (set_valid[i])
           held_map[set_page[i]] <= 1'b1;
-      end
-      if (set_hit[1] && set_valid[0] && set_page[0] == set_page[1])
-        set_hit[1] = 1'b0;
-      held_count <= held_count + 9'(set_hit[0]) + 9'(set_hit[1])
-                    - 9'(clear_hit[0]) - 9'(clear_hit[1]);
+      held_count <= held_next;
+    end
+  end
+
+  // QUOTA COMPARES
+  // Registered from the next count, so that each compare matches the count of
+  // its own cycle. The engine adds its own marks still in flight.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quota_over <= '1;
+      quota_near <= 1'b1;
+    end else begin
+      for (int i = 0; i < 3; i++)
+        quota_over[i] <= ({1'b0, held_next} + 10'(SEG_PAGES_MAX + i)) > {2'b0, cfg.quota};
+      quota_near <= ({1'b0, held_next} + 10'(2 * SEG_PAGES_MAX)) > {2'b0, cfg.quota};
     end
   end
 

@@ -318,6 +318,9 @@ module rbm #(
   logic                         mark_valid;
   logic [PAGE_W-1:0]            mark_page;
   logic [PAGE_W:0]              held_pages;
+  logic [2:0]                   quota_over;
+  logic                         quota_near;
+  logic                         unhold_full;
   logic [PAGE_W:0]              free_pages;
   logic                         engine_free_valid;
   logic [PAGE_W-1:0]            engine_free_page;
@@ -380,6 +383,7 @@ module rbm #(
   logic                         prefetch_active;
   logic [FLOW_W-1:0]            prefetch_active_flow;
   logic                         sweep_start;
+  logic                         sweep_busy;
 
   reorder_engine u_engine (
     .clk                  (core_clock),
@@ -411,7 +415,9 @@ module rbm #(
     .ing_write_word       (ingress_write_word),
     .mark_valid           (mark_valid),
     .mark_page            (mark_page),
-    .held_pages           (held_pages),
+    .quota_over           (quota_over),
+    .quota_near_in        (quota_near),
+    .unhold_full          (unhold_full),
     .chain_free_valid     (engine_free_valid),
     .chain_free_page      (engine_free_page),
     .chain_free_ready     (engine_free_ready),
@@ -476,6 +482,7 @@ module rbm #(
     .prefetch_active      (prefetch_active),
     .prefetch_active_flow (prefetch_active_flow),
     .sweep_start          (sweep_start),
+    .sweep_busy           (sweep_busy),
     .ev_drop_late         (events.drop_late),
     .ev_drop_quota        (events.drop_quota),
     .ev_drop_window       (events.drop_window),
@@ -509,6 +516,7 @@ module rbm #(
     .clk            (core_clock),
     .rst_n          (core_reset_n),
     .init_done      (allocator_init_done),
+    .cfg            (cfg),
     .alloc_valid    (alloc_valid),
     .alloc_page     (alloc_page),
     .alloc_take     (alloc_take),
@@ -518,6 +526,15 @@ module rbm #(
     .reserved_pages (reserved_pages),
     .mark_valid     (mark_valid),
     .mark_page      (mark_page),
+    .unhold_valid       (release_note_valid),
+    .unhold_page        (release_note_page),
+    .unhold_entry_valid (rel_entry_valid[1]),
+    .unhold_last        (rel_entry[1][8]),
+    .unhold_full        (unhold_full),
+    .live_active        (live_active),
+    .live_page          (live_page),
+    .ing_write_valid    (ingress_write_valid),
+    .ing_write_word     (ingress_write_word),
     .free_valid     (egress_free_valid),
     .free_page      (egress_free_page),
     .free_ready     (egress_free_ready),
@@ -536,7 +553,9 @@ module rbm #(
     .pause_request  (pause_request),
     .ingress_pause  (ingress_pause),
     .free_pages     (free_pages),
-    .held_pages     (held_pages)
+    .held_pages     (held_pages),
+    .quota_over     (quota_over),
+    .quota_near     (quota_near)
   );
 
   // PAGE BUFFER
@@ -780,6 +799,7 @@ module rbm #(
     .prefetch_active      (prefetch_active),
     .prefetch_active_flow (prefetch_active_flow),
     .sweep_start          (sweep_start),
+    .sweep_busy           (sweep_busy),
     .mem_in_reset         (mem_in_reset),
     .descs_used           (descs_used),
     .ev_evict             (events.evict),

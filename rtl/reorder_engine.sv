@@ -37,7 +37,9 @@ module reorder_engine
   // PAGE ALLOCATOR
   output logic                   mark_valid,
   output logic [PAGE_W-1:0]      mark_page,
-  input  logic [PAGE_W:0]        held_pages,
+  input  logic [2:0]             quota_over,        // held pages + 32 + i exceed the quota
+  input  logic                   quota_near_in,     // held pages + 64 exceed the quota
+  input  logic                   unhold_full,       // the allocator's release walks are backed up
   output logic                   chain_free_valid,
   output logic [PAGE_W-1:0]      chain_free_page,
   input  logic                   chain_free_ready,
@@ -106,6 +108,7 @@ module reorder_engine
   input  logic                   prefetch_active,
   input  logic [FLOW_W-1:0]      prefetch_active_flow,
   input  logic                   sweep_start,
+  output logic                   sweep_busy,
 
   // EVENTS
   output logic                   ev_drop_late,
@@ -234,6 +237,8 @@ module reorder_engine
   } flow_flags_t;
 
   flow_flags_t flags [FLOWS];
+  logic [2:0]  distance_q;
+  logic        distance_changed;     // the prefetch distance was written
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -251,7 +256,6 @@ module reorder_engine
   logic [FLOW_W-1:0] w_flow;
   flow_state_t       w_word;
   flow_flags_t       w_flags;
-  logic              w2_valid;
   flow_state_t       w2_word;
   logic              w_gap_changed;
   logic              w2_gap_changed;
@@ -261,6 +265,7 @@ module reorder_engine
   flow_flags_t       w_flags_now;      // write-back flags with the stamp applied
   logic sel_w;      // the look stage matched the flow in decide, now in write-back
   logic sel_w2;     // it matched the flow in write-back, now one further
+  logic use_w;      // sel_w with a write-back, from its own register to spare the select's fan-out
   logic look_held;  // held_any of the flow read in the look stage, for the head read
 
   // WRITE-BACK SIDE EFFECTS
@@ -367,17 +372,26 @@ module reorder_engine
       hold_count <= '0;
   end
 
-  // Held pages move by at most two a cycle, so the registered compare keeps a
-  // margin of two pages.
+  // The allocator's compares lag the marks of the last two decisions, which
+  // are added here.
+  logic x_mark_q;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      quota_full <= 1'b1;
-      quota_near <= 1'b1;
-    end else begin
-      quota_full <= ({1'b0, held_pages} + 10'(SEG_PAGES_MAX + 2)) > {2'b0, cfg.quota};
-      quota_near <= ({1'b0, held_pages} + 10'(2 * SEG_PAGES_MAX)) > {2'b0, cfg.quota};
-    end
+    if (!rst_n)
+      x_mark_q <= 1'b0;
+    else
+      x_mark_q <= x_mark;
   end
+
+  always_comb begin
+    unique case ({x_mark, x_mark_q})
+      2'b00:   quota_full = quota_over[0];
+      2'b11:   quota_full = quota_over[2];
+      default: quota_full = quota_over[1];
+    endcase
+  end
+
+  assign quota_near = quota_near_in;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -609,6 +623,7 @@ module reorder_engine
   end
 
   assign fl_take = take_ing;
+  assign sweep_busy = sweep_active;
   assign scan_take = take_scan;
   assign sweep_take = take_sweep;
 
@@ -727,13 +742,13 @@ module reorder_engine
   always_comb begin
     // The flag array is written one cycle after the update, the state word
     // one cycle later in the register file, so the flags need one bypass level.
-    if (sel_w && w_valid)
+    if (use_w)
       word = w_word;
-    else if (sel_w2 && w2_valid)
+    else if (sel_w2)
       word = w2_word;
     else
       word = flow_state_t'(state_rdata);
-    dflags = (sel_w && w_valid) ? w_flags_now : flags[d_flow];
+    dflags = use_w ? w_flags_now : flags[d_flow];
   end
 
   // The distances from the expected sequence are formed from each of the three
@@ -759,9 +774,9 @@ module reorder_engine
     dist_ram = distances(flow_state_t'(state_rdata), d_seq);
     dist_w = distances(w_word, d_seq);
     dist_w2 = distances(w2_word, d_seq);
-    if (sel_w && w_valid)
+    if (use_w)
       word_dist = dist_w;
-    else if (sel_w2 && w2_valid)
+    else if (sel_w2)
       word_dist = dist_w2;
     else
       word_dist = dist_ram;
@@ -841,7 +856,7 @@ module reorder_engine
   logic              has_evicted;
   logic              head_read_hint;   // the held head may leave in this update
 
-  assign head_stage_free = !h_valid || (h_granted && !h_chain) || (d_valid && d_src == SRC_CHAIN);
+  assign head_stage_free = (!h_valid || (h_granted && !h_chain) || (d_valid && d_src == SRC_CHAIN)) && !unhold_full;
   // An update of the flow in the last two cycles may have restarted its gap;
   // such a scan request waits for the next pass.
   assign expired = d_expired && !(sel_w && w_gap_changed) && !(sel_w2 && w2_gap_changed);
@@ -1355,21 +1370,21 @@ module reorder_engine
       w_flow <= '0;
       w_word <= '0;
       w_flags <= '0;
-      w2_valid <= 1'b0;
       w2_word <= '0;
       w_moved <= 1'b0;
       w_was_open <= 1'b0;
       w2_gap_changed <= 1'b0;
       w_pf_check <= 1'b0;
       w_pf_after_done <= 1'b0;
+      use_w <= 1'b0;
     end else begin
+      use_w <= write_state && d_flow == state_raddr;
       w_pf_check <= pf_check;
       w_pf_after_done <= pf_after_done;
       w_valid <= write_state;
       w_flow <= d_flow;
       w_word <= next;
       w_flags <= next_flags;
-      w2_valid <= w_valid;
       w2_word <= w_word;
       w_moved <= gap_changed;
       w_was_open <= dflags.gap_open;
@@ -1403,9 +1418,25 @@ module reorder_engine
         flags[i].kick <= 1'b0;
         flags[i].want <= 1'b0;
       end
-    end else if (w_valid) begin
-      flags[w_flow] <= w_flags_now;
-      flags[w_flow].want <= prefetch_wait;
+    end else begin
+      // A new prefetch distance is judged again for every flow with a gap.
+      if (distance_changed)
+        for (int i = 0; i < FLOWS; i++)
+          flags[i].want <= flags[i].gap_open;
+      if (w_valid) begin
+        flags[w_flow] <= w_flags_now;
+        flags[w_flow].want <= prefetch_wait;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      distance_q <= '0;
+      distance_changed <= 1'b0;
+    end else begin
+      distance_q <= cfg.prefetch_distance;
+      distance_changed <= distance_q != cfg.prefetch_distance;
     end
   end
 
@@ -1526,7 +1557,7 @@ module reorder_engine
   // keep a refused update from holding the port cycle after cycle.
   logic held_hint;
 
-  assign held_hint = (sel_w && w_valid) ? w_flags.held_any : look_held;
+  assign held_hint = use_w ? w_flags.held_any : look_held;
 
   always_comb begin
     head_read_hint = 1'b0;

@@ -101,6 +101,7 @@ module spill_core
   output logic                   prefetch_active,
   output logic [FLOW_W-1:0]      prefetch_active_flow,
   output logic                   sweep_start,
+  input  logic                   sweep_busy,     // the engine empties the evicted lists
 
   // STATUS AND EVENTS
   output logic                   mem_in_reset,
@@ -197,6 +198,15 @@ module spill_core
   assign mem_fall = mem_up_q && !mem_up;
   assign mem_in_reset = !mem_up;
 
+  // After a mem reset no spill operation starts until the sweep has emptied
+  // every evicted list and every operation from before the reset has ended.
+  // Otherwise a list head that the sweep has not reached yet could name a
+  // descriptor that is free again, and a late write of an old operation could
+  // land in a descriptor that a new eviction has taken.
+  logic recovering;
+  logic sweep_seen;
+  logic spill_ok;
+
   // FREE DESCRIPTORS
   // A bitmap with a scanner that keeps one free descriptor ready. Descriptor 0
   // is never used, it marks an empty list. A mem reset frees every descriptor.
@@ -243,6 +253,7 @@ module spill_core
   end
 
   assign descs_used = used_count;
+
 
   // ---------------------------------------------------------------
   // EVICTION
@@ -295,7 +306,7 @@ module spill_core
 
   assign ev_stop = ev_released || ev_cancelled;
   assign evict_idle = ev_state == EV_IDLE;
-  assign evict_possible = cfg.spill_enable && mem_up && ready_valid;
+  assign evict_possible = cfg.spill_enable && spill_ok && ready_valid;
 
   // Line data wait in a four-entry queue for the write data FIFO.
   logic [LINE_W-1:0] vq [4];
@@ -665,7 +676,7 @@ module spill_core
   assign lw_data = lw_pending_data;
   assign lw_mask = lw_pending_mask;
 
-  assign prefetch_idle = pf_state == PF_IDLE && mem_up;
+  assign prefetch_idle = pf_state == PF_IDLE && spill_ok;
   assign reserved_pages = pf_reserved;
 
   // read commands
@@ -1051,5 +1062,24 @@ module spill_core
   assign ev_cancel = (ev_accept && ev_status == ST_CANCEL) || (pf_accept && pf_status == ST_CANCEL);
   assign ev_lost = lost_now || lost_left != '0;
 
+
+  // SPILL RESTART AFTER A MEM RESET
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recovering <= 1'b0;
+      sweep_seen <= 1'b0;
+    end else if (mem_fall) begin
+      recovering <= 1'b1;
+      sweep_seen <= 1'b0;
+    end else begin
+      if (sweep_busy)
+        sweep_seen <= 1'b1;
+      if (recovering && sweep_seen && !sweep_busy && ev_state == EV_IDLE && pf_state == PF_IDLE
+          && ds_state == DS_IDLE)
+        recovering <= 1'b0;
+    end
+  end
+
+  assign spill_ok = mem_up && !recovering;
 
 endmodule
