@@ -67,6 +67,10 @@ module rbm_axi_memory
   int write_error_percent;
   int fail_reads;               // the next N read bursts get SLVERR
   int fail_writes;              // the next N write bursts get SLVERR
+  bit hold_w;                   // wready low
+  bit hold_b;                   // no write response offered
+  bit hold_ar;                  // arready low
+  bit hold_r;                   // no read beat offered
 
   // STATE
   logic [127:0] memory[longint];
@@ -99,6 +103,10 @@ module rbm_axi_memory
     write_error_percent = 0;
     fail_reads = 0;
     fail_writes = 0;
+    hold_w = 0;
+    hold_b = 0;
+    hold_ar = 0;
+    hold_r = 0;
     axi_awready = 0;
     axi_wready = 0;
     axi_arready = 0;
@@ -126,9 +134,11 @@ module rbm_axi_memory
     return core_rst_n ? reference.core_epoch : -1;
   endfunction
 
-  // The memory controller drops everything of this slice while mem_rst_n is low.
+  // The memory controller drops everything of this slice while mem_rst_n is low, and the
+  // contents of the region count as lost.
   function automatic void discard_all();
     discarded += outstanding();
+    memory.delete();
     write_addresses.delete();
     beat_data.delete();
     beat_strobe.delete();
@@ -235,7 +245,7 @@ module rbm_axi_memory
           reference.axi_write_response(response.address, response.error);
       end
       if (!axi_bvalid || axi_bready) begin
-        if (responses.size() > 0 && responses[0].due <= $realtime) begin
+        if (responses.size() > 0 && responses[0].due <= $realtime && !hold_b) begin
           axi_bvalid <= 1;
           axi_bid <= '0;
           axi_bresp <= responses[0].error ? 2'b10 : 2'b00;
@@ -255,6 +265,8 @@ module rbm_axi_memory
         if (writes_per_slot.exists(slot_of(axi_araddr)) && writes_per_slot[slot_of(axi_araddr)] > 0)
           bench_fail($sformatf("axi: read at %010h before every write to its descriptor space has its response", axi_araddr));
         id_busy[axi_arid] = 1;
+        if (epoch_now() == reference.core_epoch)
+          reference.axi_read_issue(axi_araddr);
         read.id = int'(axi_arid);
         read.address = axi_araddr;
         read.epoch = epoch_now();
@@ -291,7 +303,7 @@ module rbm_axi_memory
         if (current_read < 0 || interleave) begin
           automatic int ready_reads[$];
           foreach (reads[i])
-            if (reads[i].due <= $realtime)
+            if (reads[i].due <= $realtime && !hold_r)
               ready_reads.push_back(i);
           current_read = (ready_reads.size() > 0) ? ready_reads[$urandom_range(ready_reads.size() - 1)] : -1;
         end
@@ -310,8 +322,8 @@ module rbm_axi_memory
 
       // READIES
       axi_awready <= ($urandom_range(99) < ready_percent);
-      axi_wready <= ($urandom_range(99) < ready_percent);
-      axi_arready <= ($urandom_range(99) < ready_percent);
+      axi_wready <= ($urandom_range(99) < ready_percent) && !hold_w;
+      axi_arready <= ($urandom_range(99) < ready_percent) && !hold_ar;
     end
   end
 

@@ -6,6 +6,7 @@ class rbm_flow_state;
   int expected;
   rbm_segment waiting[int];       // by sequence, ahead of expected
   int duplicates;                 // copies that the slice may still keep waiting
+  rbm_segment copies[$];          // those copies, for the page count
   bit gap_open;
   longint gap_start_min;          // bounds of the timer start, in core cycles
   longint gap_start_max;
@@ -18,6 +19,7 @@ class rbm_flow_state;
   longint hole_since_max[int];    // latest timer start of that gap
   int far_seq[$];                 // far-ahead arrivals that egress has not reached yet
   int far_nogap;                  // far-ahead arrivals on a flow with nothing waiting
+  int refill_late;                // sequence whose fresh copy the slice may take as behind, -1 for none
 
   function new(int flow);
     this.flow = flow;
@@ -29,6 +31,7 @@ class rbm_flow_state;
     expected = 0;
     waiting.delete();
     duplicates = 0;
+    copies.delete();
     gap_open = 0;
     out_synced = 0;
     next_out = 0;
@@ -36,6 +39,7 @@ class rbm_flow_state;
     hole_since.delete();
     hole_since_max.delete();
     far_seq.delete();
+    refill_late = -1;
   endfunction
 
   function bit uncertain();

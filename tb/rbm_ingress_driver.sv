@@ -41,6 +41,15 @@ module rbm_ingress_driver
     queue.push_back(seg);
   endfunction
 
+  // Identity of the oldest segment not yet fully taken, or -1 when there is none.
+  function automatic longint oldest_id();
+    if (active)
+      return current.id;
+    if (queue.size() > 0)
+      return queue[0].id;
+    return -1;
+  endfunction
+
   function automatic int backlog();
     return queue.size() + (active ? 1 : 0);
   endfunction

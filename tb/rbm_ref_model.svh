@@ -22,12 +22,16 @@ class rbm_ref_model;
   int unsigned drop_late;
   int unsigned drop_quota;
   int unsigned drop_window;
+  int unsigned drop_either;       // certain drops that either DROP_WINDOW or DROP_QUOTA may count
   int unsigned lost;
   int unsigned timeout_skips;
+  int unsigned timeout_maybe;     // skips that TIMEOUTS may count or not
   int unsigned far_gap;
   int unsigned far_nogap;
   int unsigned evicts;
   int unsigned evict_fails;
+  int unsigned evicts_extra;      // evictions that EVICTS may count or not
+  int unsigned evict_fails_extra;
   int unsigned prefetches;
   int unsigned prefetch_fails;
   bit spill_counts_exact;
@@ -59,6 +63,7 @@ class rbm_ref_model;
   int unsigned evicted_after_release;   // write responses for segments already released
 
   longint now;
+  longint sent_cycle[int];        // by flow x 8192 + sequence, the cycle its segment last left
   longint egress_idle;            // last cycle with out_ready high and nothing offered
   int trace_flow;                 // prints every decision and frame of this flow, -1 for none
   int core_epoch;
@@ -122,12 +127,16 @@ class rbm_ref_model;
     drop_late = 0;
     drop_quota = 0;
     drop_window = 0;
+    drop_either = 0;
     lost = 0;
     timeout_skips = 0;
+    timeout_maybe = 0;
     far_gap = 0;
     far_nogap = 0;
     evicts = 0;
     evict_fails = 0;
+    evicts_extra = 0;
+    evict_fails_extra = 0;
     prefetches = 0;
     prefetch_fails = 0;
     spill_counts_exact = 1;
@@ -191,19 +200,86 @@ class rbm_ref_model;
       return -1;
     if (timeout_until[timeout_until.size() - 1] > base)
       base = timeout_until[timeout_until.size() - 1];
-    return base + longint'(value) * TICK_CYCLES + TICK_CYCLES + EXPIRY_SLACK;
+    return base + longint'(value) * TICK_CYCLES + EXPIRY_MARGIN + EXPIRY_SLACK;
   endfunction
 
   // PAGES WAITING ON CHIP
+  // A spill ending reaches the core some cycles after the port shows it, and a gap past its
+  // earliest expiry may already be released, so the model knows the pages on chip only within bounds.
+  function int chip_status(rbm_segment seg);
+    if (seg.maybe_dropped || seg.maybe_lost)
+      return 2;
+    case (seg.spill_state)
+      SPILL_NONE, SPILL_WRITING, SPILL_FAILED: return 1;
+      SPILL_OUT: return (now - seg.spill_cycle > SPILL_SETTLE) ? 0 : 2;
+      SPILL_BACK: return (now - seg.spill_cycle > SPILL_SETTLE) ? 1 : 2;
+      default: return 2;
+    endcase
+  endfunction
+
+  function bit may_have_expired(rbm_flow_state f);
+    longint early;
+    if (!f.gap_open)
+      return 0;
+    early = earliest_expiry(f.gap_start_min);
+    return early >= 0 && now + 8 >= early;
+  endfunction
+
+  function void flow_chip(rbm_flow_state f, output int pages_low, output int pages_high, output int count_low,
+                          output int count_high);
+    bit loose = may_have_expired(f);
+    pages_low = 0;
+    pages_high = 0;
+    count_low = 0;
+    count_high = 0;
+    foreach (f.waiting[s]) begin
+      int status = chip_status(f.waiting[s]);
+      if (status == 1 && !loose) begin
+        pages_low += f.waiting[s].pages();
+        count_low++;
+      end
+      if (status != 0) begin
+        pages_high += f.waiting[s].pages();
+        count_high++;
+      end
+    end
+    foreach (f.copies[i]) begin
+      pages_high += f.copies[i].pages();
+      count_high++;
+    end
+  endfunction
+
   function void chip_pages(output int low, output int high);
     low = 0;
     high = 0;
-    foreach (flows[f])
-      foreach (flows[f].waiting[s]) begin
-        high += flows[f].waiting[s].pages();
-        if (!flows[f].waiting[s].spilled)
-          low += flows[f].waiting[s].pages();
+    foreach (flows[f]) begin
+      int pages_low;
+      int pages_high;
+      int count_low;
+      int count_high;
+      flow_chip(flows[f], pages_low, pages_high, count_low, count_high);
+      low += pages_low;
+      high += pages_high;
+    end
+  endfunction
+
+  // Takes a segment off the waiting list; an eviction that ended just before may not have been counted.
+  function void unwait(rbm_flow_state f, int seq);
+    rbm_segment seg = f.waiting[seq];
+    f.waiting.delete(seq);
+    seg.left_cycle = now;
+    if (seg.evict_counted && now - seg.spill_cycle <= SPILL_SETTLE) begin
+      seg.evict_counted = 0;
+      if (seg.spill_state == SPILL_FAILED) begin
+        if (evict_fails > 0)
+          evict_fails--;
+        evict_fails_extra++;
+      end else begin
+        if (evicts > 0)
+          evicts--;
+        evicts_extra++;
       end
+    end
   endfunction
 
   // INGRESS
@@ -226,6 +302,11 @@ class rbm_ref_model;
       f.expected = seg.seq;
     end
     d = distance(seg.seq, f.expected);
+    if (f.refill_late == seg.seq && d == 0) begin
+      seg.maybe_dropped = 1;
+      seg.drop_kind = DROP_BY_LATE;
+    end
+    f.refill_late = -1;
     if (seg.flow == trace_flow)
       $display("trace %0d: ingress %s, expected %0d, distance %0d, %0d waiting", now, seg.name(), f.expected, d,
                f.waiting.num());
@@ -254,32 +335,42 @@ class rbm_ref_model;
   function void admit(rbm_flow_state f, rbm_segment seg);
     int low;
     int high;
+    int flow_low;
+    int flow_high;
+    int count_low;
+    int count_high;
+    bit window_maybe;
+    bit quota_maybe;
     if (f.waiting.exists(seg.seq)) begin
       drop_late++;
       f.duplicates++;
+      f.copies.push_back(seg);
       return;
     end
-    if (f.waiting.num() >= HELD_CAP) begin
+    flow_chip(f, flow_low, flow_high, count_low, count_high);
+    chip_pages(low, high);
+    if (count_low >= HELD_CAP) begin
       drop_window++;
       note_drop(seg, $sformatf("over the held cap of %0d", HELD_CAP));
       return;
     end
-    if (f.waiting.num() + f.duplicates >= HELD_CAP) begin
-      seg.maybe_dropped = 1;
-      seg.drop_window = 1;
-      ever_uncertain[f.flow] = 1;
-    end
-    chip_pages(low, high);
-    if (high + SEG_PAGES_MAX > quota) begin
-      if (spill_enable && mem_state == MEM_UP) begin
-      end else if (low + SEG_PAGES_MAX > quota && !spill_enable) begin
+    window_maybe = count_high >= HELD_CAP;
+    if (low + SEG_PAGES_MAX > quota) begin
+      if (window_maybe)
+        drop_either++;
+      else
         drop_quota++;
-        note_drop(seg, $sformatf("over the quota of %0d pages", quota));
-        return;
-      end else begin
-        seg.maybe_dropped = 1;
-        ever_uncertain[f.flow] = 1;
-      end
+      note_drop(seg, $sformatf("over the quota of %0d pages", quota));
+      return;
+    end
+    quota_maybe = high + CHIP_SLACK + SEG_PAGES_MAX > quota;
+    if (seg.flow == trace_flow)
+      $display("trace %0d: admit %s: pages on chip %0d to %0d, flow's segments on chip %0d to %0d, quota %0d", now, seg.name(),
+               low, high, count_low, count_high, quota);
+    if (window_maybe || quota_maybe) begin
+      seg.maybe_dropped = 1;
+      seg.drop_kind = window_maybe ? (quota_maybe ? DROP_BY_EITHER : DROP_BY_WINDOW) : DROP_BY_QUOTA;
+      ever_uncertain[f.flow] = 1;
     end
     f.waiting[seg.seq] = seg;
     f.pending[seg.seq] = seg;
@@ -292,26 +383,46 @@ class rbm_ref_model;
     end
   endfunction
 
+  // With segments waiting, the arrival is dropped and the gap expires at once; the skip that
+  // follows at egress is then no timeout of its own.
   function void far_ahead(rbm_flow_state f, rbm_segment seg);
-    if (f.waiting.num() > 0)
+    if (f.waiting.num() > 0) begin
+      bit certain = 0;
+      foreach (f.waiting[s])
+        if (!f.waiting[s].uncertain())
+          certain = 1;
+      if (!certain)
+        bench_fail($sformatf("bench: far-ahead %s meets only waiting segments that may be gone", seg.name()));
+      drop_window++;
       far_gap++;
-    else
+      note_drop(seg, "far ahead of a flow with waiting segments");
+      f.far_seq.push_back(lowest_waiting(f));
+      expire(f, now, now);
+    end else begin
       far_nogap++;
-    f.waiting.delete();
-    f.duplicates = 0;
-    f.gap_open = 0;
-    f.expected = next_seq(seg.seq);
-    f.pending[seg.seq] = seg;
-    f.far_seq.push_back(seg.seq);
+      f.duplicates = 0;
+      f.copies.delete();
+      f.gap_open = 0;
+      f.expected = next_seq(seg.seq);
+      f.pending[seg.seq] = seg;
+      f.far_seq.push_back(seg.seq);
+    end
   endfunction
 
   function void chain(rbm_flow_state f);
+    rbm_segment kept[$];
     while (f.waiting.exists(f.expected)) begin
-      f.waiting.delete(f.expected);
+      unwait(f, f.expected);
       f.expected = next_seq(f.expected);
     end
-    if (f.waiting.num() == 0)
+    foreach (f.copies[i])
+      if (f.waiting.exists(f.copies[i].seq))
+        kept.push_back(f.copies[i]);
+    f.copies = kept;
+    if (f.waiting.num() == 0) begin
       f.duplicates = 0;
+      f.copies.delete();
+    end
   endfunction
 
   function void restart_timer(rbm_flow_state f, longint low, longint high);
@@ -504,8 +615,15 @@ class rbm_ref_model;
     bit lenient = 0;
     bit far_skip = 0;
     total_skips++;
-    if (f.far_seq.size() > 0 && distance(first.seq, f.next_out) <= distance(f.far_seq[0], f.next_out))
-      far_skip = 1;
+    begin
+      int later[$];
+      foreach (f.far_seq[i])
+        if (distance(f.far_seq[i], f.next_out) <= distance(first.seq, f.next_out))
+          far_skip = 1;
+        else
+          later.push_back(f.far_seq[i]);
+      f.far_seq = later;
+    end
     for (int s = f.next_out; s != first.seq; s = next_seq(s)) begin
       if (f.pending.exists(s)) begin
         rbm_segment skipped = f.pending[s];
@@ -513,11 +631,11 @@ class rbm_ref_model;
           lenient = 1;
           lost++;
         end else if (skipped.maybe_dropped) begin
-          holes++;
-          if (skipped.drop_window)
-            drop_window++;
+          count_drop(skipped);
+          if (skipped.drop_kind == DROP_BY_LATE)
+            lenient = 1;
           else
-            drop_quota++;
+            holes++;
         end else begin
           bench_fail($sformatf("egress flow %0d: skipped %s, which was waiting and not lost", f.flow, skipped.name()));
         end
@@ -526,10 +644,14 @@ class rbm_ref_model;
         holes++;
       end
       if (f.waiting.exists(s))
-        f.waiting.delete(s);
+        unwait(f, s);
     end
-    if (holes == 0 || far_skip)
+    if (far_skip)
       return;
+    if (holes == 0) begin
+      timeout_maybe++;
+      return;
+    end
     timeout_skips++;
     if (lenient || ever_uncertain[f.flow])
       return;
@@ -552,11 +674,20 @@ class rbm_ref_model;
                              f.flow, f.next_out, age, timeout_now()));
       if (late_age > worst_expiry_age)
         worst_expiry_age = late_age;
-      if (strict_expiry && timeout_now() > 0 && late_age > timeout_now() * TICK_CYCLES + TICK_CYCLES + EXPIRY_SLACK &&
-          egress_idle > late_start + timeout_now() * TICK_CYCLES + TICK_CYCLES + EXPIRY_SLACK)
-        bench_fail($sformatf("egress flow %0d: gap at seq %0d expired only %0d cycles after its timer started, TIMEOUT %0d",
+      if (strict_expiry && timeout_now() > 0 && late_age > timeout_now() * TICK_CYCLES + EXPIRY_MARGIN + EXPIRY_SLACK &&
+          egress_idle > late_start + timeout_now() * TICK_CYCLES + EXPIRY_MARGIN + EXPIRY_SLACK)
+        bench_fail($sformatf("egress flow %0d: gap at seq %0d expired late, %0d cycles after its timer started, TIMEOUT %0d",
                              f.flow, f.next_out, late_age, timeout_now()));
     end
+  endfunction
+
+  function void count_drop(rbm_segment seg);
+    case (seg.drop_kind)
+      DROP_BY_WINDOW: drop_window++;
+      DROP_BY_EITHER: drop_either++;
+      DROP_BY_LATE: drop_late++;
+      default: drop_quota++;
+    endcase
   endfunction
 
   function void consume(logic [127:0] data, int count);
@@ -620,6 +751,8 @@ class rbm_ref_model;
     rbm_flow_state f = flows[seg.flow];
     out_segments++;
     total_out++;
+    seg.sent = 1;
+    sent_cycle[seg.flow * SEQ_MOD + seg.seq] = now;
     if (seg.maybe_lost || seg.maybe_dropped) begin
       seg.maybe_lost = 0;
       seg.maybe_dropped = 0;
@@ -645,7 +778,7 @@ class rbm_ref_model;
       if (distance(s, f.expected) <= distance(seq, f.expected))
         order.push_back(s);
     foreach (order[i])
-      f.waiting.delete(order[i]);
+      unwait(f, order[i]);
     f.expected = next_seq(seq);
     chain(f);
     restart_timer(f, f.gap_start_min, now);
@@ -709,19 +842,37 @@ class rbm_ref_model;
   endfunction
 
   function bit page_matches(rbm_segment seg, int page, logic [127:0] beats[4], logic [15:0] strobes[4]);
-    return matched_bytes(seg, page, beats, strobes) > 0;
+    bit any = 0;
+    for (int beat = 0; beat < 4; beat++)
+      if (strobes[beat] != 16'h0000)
+        any = 1;
+    return !any || matched_bytes(seg, page, beats, strobes) > 0;
   endfunction
 
+  function bit in_waiting(rbm_segment seg);
+    rbm_flow_state f = flows[seg.flow];
+    return f.waiting.exists(seg.seq) && f.waiting[seg.seq] == seg;
+  endfunction
+
+  // A burst that is under way when its segment is released ends with wstrb 0, and so does every
+  // burst after it; beats with wstrb 0 carry no data that the bench reads.
   function void axi_write(longint address, logic [127:0] beats[4], logic [15:0] strobes[4]);
     int slot = int'((address - spill_base) >> 11) & (DESCS - 1);
     int page = int'(address >> 6) & (SEG_PAGES_MAX - 1);
+    bit any = 0;
     rbm_segment seg;
     total_evict_writes++;
     if (address < spill_base || address >= spill_base + DESCS * SLOT_BYTES) begin
       bench_fail($sformatf("axi: write at %010h outside the spill region at %010h", address, spill_base));
       return;
     end
+    for (int beat = 0; beat < 4; beat++)
+      if (strobes[beat] != 16'h0000)
+        any = 1;
     if (page == 0) begin
+      slot_segment.delete(slot);
+      if (!any)
+        return;
       seg = find_evicted(beats, strobes);
       if (seg == null) begin
         bench_fail($sformatf("axi: eviction write of descriptor %0d page 0 matches no segment waiting or sent since the last core reset; %s",
@@ -735,10 +886,15 @@ class rbm_ref_model;
       slot_read_error[slot] = 0;
       seg.spilled = 1;
       seg.slot = slot;
+      seg.evict_cut = 0;
+      seg.spill_state = SPILL_WRITING;
+      seg.spill_cycle = now;
       last_evicted = seg;
     end else begin
       if (!slot_segment.exists(slot)) begin
-        bench_fail($sformatf("axi: eviction write of descriptor %0d page %0d before its page 0", slot, page));
+        if (any)
+          bench_fail($sformatf("axi: eviction write of descriptor %0d page %0d with data, after a page 0 with none or without a page 0",
+                               slot, page));
         return;
       end
       seg = slot_segment[slot];
@@ -751,35 +907,73 @@ class rbm_ref_model;
     end
     for (int beat = 0; beat < 4; beat++) begin
       int line = page * 4 + beat;
-      logic [15:0] want = (line * 16 < seg.data.size() || !seg.complete) ? 16'hffff : 16'h0000;
-      if (strobes[beat] !== want)
-        bench_fail($sformatf("axi: eviction write of %s line %0d has wstrb %04h, expected %04h",
-                             seg.name(), line, strobes[beat], want));
+      bit carries = line * 16 < seg.data.size() || !seg.complete;
+      if (!carries && strobes[beat] !== 16'h0000)
+        bench_fail($sformatf("axi: eviction write of %s line %0d has wstrb %04h past the segment's end", seg.name(), line,
+                             strobes[beat]));
+      else if (carries && strobes[beat] === 16'h0000 && !seg.evict_cut) begin
+        seg.evict_cut = 1;
+        if (in_waiting(seg) && !seg.uncertain() && flow_settled(seg.flow))
+          bench_fail($sformatf("axi: eviction write of %s line %0d has wstrb 0000, but the segment still waits", seg.name(),
+                               line));
+      end else if (carries && strobes[beat] === 16'hffff && seg.evict_cut)
+        bench_fail($sformatf("axi: eviction write of %s line %0d has wstrb ffff after a beat with wstrb 0000", seg.name(), line));
     end
   endfunction
 
   function void axi_write_response(longint address, bit error);
     int slot = int'((address - spill_base) >> 11) & (DESCS - 1);
     rbm_segment seg;
+    bit unsure;
     if (!slot_segment.exists(slot))
       return;
     seg = slot_segment[slot];
     slot_responses[slot]++;
     if (error)
       slot_write_error[slot] = 1;
-    if (slot_responses[slot] == seg.pages()) begin
-      if (!flows[seg.flow].pending.exists(seg.seq) || flows[seg.flow].pending[seg.seq] != seg)
-        evicted_after_release++;
-      if (slot_write_error[slot]) begin
+    if (slot_responses[slot] != seg.pages())
+      return;
+    if (seg.sent) begin
+      evicted_after_release++;
+      slot_segment.delete(slot);
+      return;
+    end
+    if (seg.evict_cut) begin
+      evicted_after_release++;
+      slot_segment.delete(slot);
+      return;
+    end
+    unsure = !in_waiting(seg) || seg.uncertain() || !flow_settled(seg.flow) || seg.evictions_done > 0;
+    if (!in_waiting(seg))
+      evicted_after_release++;
+    seg.spill_cycle = now;
+    seg.evict_counted = !unsure;
+    if (slot_write_error[slot]) begin
+      if (unsure)
+        evict_fails_extra++;
+      else
         evict_fails++;
-        slot_segment.delete(slot);
-      end else begin
+      seg.spill_state = SPILL_FAILED;
+      slot_segment.delete(slot);
+    end else begin
+      if (unsure)
+        evicts_extra++;
+      else
         evicts++;
-      end
+      seg.spill_state = SPILL_OUT;
+      seg.evictions_done++;
     end
   endfunction
 
   // SPILL: READS
+  function void axi_read_issue(longint address);
+    int slot = int'((address - spill_base) >> 11) & (DESCS - 1);
+    if (slot_segment.exists(slot) && slot_segment[slot].spill_state == SPILL_OUT) begin
+      slot_segment[slot].spill_state = SPILL_READING;
+      slot_segment[slot].spill_cycle = now;
+    end
+  endfunction
+
   function void axi_read(longint address, bit error);
     int slot = int'((address - spill_base) >> 11) & (DESCS - 1);
     int page = int'(address >> 6) & (SEG_PAGES_MAX - 1);
@@ -803,7 +997,68 @@ class rbm_ref_model;
     if (slot_reads[slot] == seg.pages()) begin
       if (!slot_read_error[slot])
         prefetches++;
+      seg.spill_state = slot_read_error[slot] ? SPILL_GONE : SPILL_BACK;
+      seg.spill_cycle = now;
       slot_segment.delete(slot);
     end
+  endfunction
+
+  // LEFTOVERS
+  // After a long quiet spell, an uncertain segment that is next to send on its flow and has not left
+  // was dropped (or lost). The slice then expects its sequence again; the model takes the flow back
+  // there, with every unsent segment of it waiting, and the bench sends a fresh copy of that sequence.
+  function int resolve_stuck(ref int flows_out[$], ref int seqs_out[$], ref bit late_out[$]);
+    int resolved = 0;
+    foreach (flows[i]) begin
+      rbm_flow_state f = flows[i];
+      rbm_segment seg;
+      if (!f.pending.exists(f.next_out))
+        continue;
+      seg = f.pending[f.next_out];
+      if (!seg.uncertain())
+        continue;
+      if (seg.maybe_lost)
+        lost++;
+      else
+        count_drop(seg);
+      forget(f, seg);
+      if (f.waiting.exists(seg.seq))
+        unwait(f, seg.seq);
+      f.waiting.delete();
+      foreach (f.pending[s])
+        f.waiting[s] = f.pending[s];
+      f.expected = seg.seq;
+      f.copies.delete();
+      f.duplicates = 0;
+      f.far_seq.delete();
+      restart_timer(f, now, now);
+      ever_uncertain[i] = 1;
+      flows_out.push_back(i);
+      seqs_out.push_back(seg.seq);
+      late_out.push_back(seg.maybe_lost);
+      f.refill_late = seg.maybe_lost ? seg.seq : -1;
+      resolved++;
+    end
+    return resolved;
+  endfunction
+
+  function bit sent_since(int flow, int seq, longint cycle);
+    int key = flow * SEQ_MOD + seq;
+    return sent_cycle.exists(key) && sent_cycle[key] >= cycle;
+  endfunction
+
+  function rbm_segment waiting_segment(int flow, int seq);
+    if (flows[flow].waiting.exists(seq))
+      return flows[flow].waiting[seq];
+    return null;
+  endfunction
+
+  function int pending_certain();
+    int total = 0;
+    foreach (flows[f])
+      foreach (flows[f].pending[s])
+        if (!flows[f].pending[s].uncertain())
+          total++;
+    return total;
   endfunction
 endclass

@@ -9,12 +9,19 @@ class rbm_segment;
 
   // Outcomes that the model cannot pin to a cycle
   bit maybe_dropped;
-  bit drop_window;            // with maybe_dropped: the held cap, else the quota
+  int drop_kind;              // with maybe_dropped: DROP_BY_WINDOW, DROP_BY_QUOTA or DROP_BY_EITHER
   bit maybe_lost;
   bit lost_now;               // lost by a failed or cancelled prefetch, skipped without a timeout
   bit spilled;                // seen in an eviction write
   string dropped;             // why the model dropped it, empty if it did not
   int slot;                   // descriptor of the last eviction write, -1 if none
+  bit sent;                   // left at egress
+  bit evict_cut;              // an eviction write carried no strobes on a line of it
+  int spill_state;            // SPILL_NONE to SPILL_BACK, as seen at the AXI port
+  longint spill_cycle;        // core cycle of the last change of spill_state
+  longint left_cycle;         // core cycle at which the model took it off its waiting list
+  int evictions_done;
+  bit evict_counted;          // counted in EVICTS or EVICT_FAILS as certain
 
   function new(int unsigned id, int flow, int seq, int length);
     this.id = id;
@@ -26,6 +33,8 @@ class rbm_segment;
   endfunction
 
   function int lines();
+    if (!complete)
+      return (data.size() + 15) / 16;
     return (length + 15) / 16;
   endfunction
 

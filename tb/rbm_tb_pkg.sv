@@ -6,6 +6,7 @@ package rbm_tb_pkg;
   localparam int WINDOW = 128;
   localparam int HELD_CAP = 16;
   localparam int EXPIRY_SLACK = 32;       // decision to egress, with out_ready high
+  localparam int EXPIRY_MARGIN = 512;     // the scan's allowance beyond TIMEOUT ticks
   localparam int SETTLE_MARGIN = 64;
   localparam int RECENT_KEEP = 2048;
   localparam int LATENCY_LIMIT = 10;
@@ -13,6 +14,21 @@ package rbm_tb_pkg;
   localparam int MEM_UP = 0;
   localparam int MEM_DOWN = 1;
   localparam int MEM_UNSURE = 2;
+
+  localparam int DROP_BY_WINDOW = 1;
+  localparam int DROP_BY_QUOTA = 2;
+  localparam int DROP_BY_EITHER = 3;
+  localparam int DROP_BY_LATE = 4;
+
+  localparam int SPILL_NONE = 0;
+  localparam int SPILL_WRITING = 1;
+  localparam int SPILL_OUT = 2;
+  localparam int SPILL_FAILED = 3;
+  localparam int SPILL_READING = 4;
+  localparam int SPILL_BACK = 5;
+  localparam int SPILL_GONE = 6;
+  localparam int CHIP_SLACK = 2;          // pages the slice may count on chip beyond the model's bound
+  localparam int SPILL_SETTLE = 64;       // core cycles for a spill ending at the port to reach the core
 
   int unsigned bench_errors;
 

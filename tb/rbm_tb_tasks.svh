@@ -22,7 +22,10 @@
     longint taken = scoreboard.in_lines;
     int unsigned writes = axi.write_bursts;
     int unsigned reads = axi.read_bursts;
-    while (ingress.backlog() > most) begin
+    // A background stream keeps the source topped up, so with it running the wait ends once
+    // every segment queued before the call has been taken.
+    longint newest = stimulus_id - 1;
+    while (ingress.backlog() > most && !(background && (ingress.oldest_id() < 0 || ingress.oldest_id() > newest))) begin
       @(posedge core_clk);
       if (now_cycle() - first > 2 * limit) begin
         bench_fail($sformatf("%s: the source still holds %0d segments after %0d cycles (in_ready %0d, out_ready %0d)", what,
@@ -56,12 +59,35 @@
     end
   endtask
 
-  // Waits until every segment that the model expects has left.
+  // Waits until every segment that the model expects has left. A segment that the model could not
+  // judge and that stays next to send through a long quiet spell was dropped, and the flow is refilled.
+  localparam int STUCK_QUIET = 3000;
+
+  function automatic bit long_quiet();
+    return now_cycle() - scoreboard.last_activity > STUCK_QUIET &&
+           $realtime - axi.last_address_time > STUCK_QUIET * core_period_ns;
+  endfunction
+
+  task automatic refill_stuck(string what);
+    int flows[$];
+    int seqs[$];
+    bit late[$];
+    if (scoreboard.model.resolve_stuck(flows, seqs, late) == 0)
+      return;
+    foreach (flows[i]) begin
+      $display("rbm_tb: %s: flow %0d seq %0d never left, so it was dropped%s; a fresh copy follows at cycle %0d", what, flows[i],
+               seqs[i], late[i] ? " or lost" : "", now_cycle());
+      send_seq(flows[i], seqs[i], 16);
+    end
+  endtask
+
   task automatic wait_delivered(int limit, string what);
     longint start = now_cycle();
     while (ingress.backlog() > 0 || scoreboard.model.pending_total() > 0 || scoreboard.model.frame_open ||
            now_cycle() - scoreboard.last_activity < 16) begin
       @(posedge core_clk);
+      if (ingress.backlog() == 0 && !scoreboard.model.frame_open && scoreboard.model.pending_total() > 0 && long_quiet())
+        refill_stuck(what);
       if (now_cycle() - start > limit) begin
         report_pending(what);
         return;
@@ -99,8 +125,12 @@
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] value, input logic [3:0] strobe = 4'hf);
     bit error;
+    rbm_ref_model model = scoreboard.model;
     note_write(address, value, strobe, now_cycle(), now_cycle() + WRITE_TAKES);
     apb.write(address, value, strobe, error);
+    if (address == TIMEOUT && model.timeout_until.size() > 0 &&
+        model.timeout_until[model.timeout_until.size() - 1] > now_cycle())
+      model.timeout_until[model.timeout_until.size() - 1] = now_cycle();
     if (error)
       bench_fail($sformatf("apb: write of %08h to %03h got pslverr", value, address));
   endtask
@@ -153,16 +183,29 @@
       IN_SEGMENTS: model.in_segments = 0;
       OUT_SEGMENTS: model.out_segments = 0;
       DROP_LATE: model.drop_late = 0;
-      DROP_QUOTA: model.drop_quota = 0;
-      DROP_WINDOW: model.drop_window = 0;
+      DROP_QUOTA: begin
+        model.drop_quota = 0;
+        model.drop_either = 0;
+      end
+      DROP_WINDOW: begin
+        model.drop_window = 0;
+        model.drop_either = 0;
+      end
       TIMEOUTS: begin
         model.timeout_skips = 0;
+        model.timeout_maybe = 0;
         model.far_gap = 0;
         model.far_nogap = 0;
       end
       LOST: model.lost = 0;
-      EVICTS: model.evicts = 0;
-      EVICT_FAILS: model.evict_fails = 0;
+      EVICTS: begin
+        model.evicts = 0;
+        model.evicts_extra = 0;
+      end
+      EVICT_FAILS: begin
+        model.evict_fails = 0;
+        model.evict_fails_extra = 0;
+      end
       PREFETCHES: model.prefetches = 0;
       PREFETCH_FAILS: model.prefetch_fails = 0;
       default: ;
@@ -230,15 +273,14 @@
     expect_count(what, "IN_SEGMENTS", value[0], model.in_segments);
     expect_count(what, "OUT_SEGMENTS", value[1], model.out_segments);
     expect_count(what, "DROP_LATE", value[2], model.drop_late);
-    expect_count(what, "DROP_QUOTA", value[3], model.drop_quota);
-    expect_count(what, "DROP_WINDOW", value[4], model.drop_window);
+    expect_range(what, "DROP_QUOTA", value[3], model.drop_quota, model.drop_either);
+    expect_range(what, "DROP_WINDOW", value[4], model.drop_window, model.drop_either);
+    expect_count(what, "DROP_QUOTA + DROP_WINDOW", value[3] + value[4], model.drop_quota + model.drop_window + model.drop_either);
     expect_count(what, "LOST", value[6], model.lost);
-    if (value[5] < model.timeout_skips + model.far_gap || value[5] > model.timeout_skips + model.far_gap + model.far_nogap)
-      bench_fail($sformatf("%s: TIMEOUTS reads %0d, expected %0d to %0d", what, value[5], model.timeout_skips + model.far_gap,
-                           model.timeout_skips + model.far_gap + model.far_nogap));
+    expect_range(what, "TIMEOUTS", value[5], model.timeout_skips + model.far_gap + model.far_nogap, model.timeout_maybe);
     if (model.spill_counts_exact) begin
-      expect_count(what, "EVICTS", value[7], model.evicts);
-      expect_count(what, "EVICT_FAILS", value[8], model.evict_fails);
+      expect_range(what, "EVICTS", value[7], model.evicts, model.evicts_extra);
+      expect_range(what, "EVICT_FAILS", value[8], model.evict_fails, model.evict_fails_extra);
       expect_count(what, "PREFETCHES", value[9], model.prefetches);
       expect_count(what, "PREFETCH_FAILS", value[10], model.prefetch_fails);
       expect_count(what, "CANCELS", value[11], 0);
@@ -250,6 +292,11 @@
              what, value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7], value[8], value[9], value[10],
              value[11]);
   endtask
+
+  function automatic void expect_range(string what, string name, logic [31:0] seen, int unsigned least, int unsigned extra);
+    if (seen < least || seen > least + extra)
+      bench_fail($sformatf("%s: %s reads %0d, expected %0d to %0d", what, name, seen, least, least + extra));
+  endfunction
 
   function automatic void expect_count(string what, string name, logic [31:0] seen, int unsigned expected);
     if (seen !== expected)
@@ -392,6 +439,13 @@
                            first_flow + count - 1));
   endtask
 
+  // Drops at the end of a flow's run leave the stimulus ahead of the slice.
+  function automatic void resync(int flow, string what);
+    if (scoreboard.model.flows[flow].pending.num() == 0)
+      tx_next[flow] = scoreboard.model.expected_of(flow);
+    check_tracking(flow, what);
+  endfunction
+
   function automatic void check_tracking(int flow, string what);
     if (scoreboard.model.expected_of(flow) != tx_next[flow])
       bench_fail($sformatf("%s: flow %0d expects seq %0d, the stimulus meant %0d (bench lost track)", what, flow,
@@ -463,3 +517,64 @@
     if (seen < least)
       bench_fail($sformatf("%s: scenario not reached, %s is %0d, at least %0d needed", what, name, seen, least));
   endfunction
+
+  // DIRECTED SPILL HELPERS
+  task automatic wait_spill_state(int flow, int seq, int state, int settle, string what);
+    longint start = now_cycle();
+    rbm_segment seg;
+    forever begin
+      seg = scoreboard.model.waiting_segment(flow, seq);
+      if (seg != null && (settle > 0 ? seg.spill_state == state && now_cycle() - seg.spill_cycle > settle :
+                          seg.spill_state >= state))
+        return;
+      if (now_cycle() - start > 20000) begin
+        bench_fail($sformatf("%s: scenario not reached, flow %0d seq %0d never in spill state %0d", what, flow, seq, state));
+        return;
+      end
+      core_cycles(4);
+    end
+  endtask
+
+  task automatic wait_read_address(string what);
+    longint start = now_cycle();
+    while (axi_arvalid !== 1'b1) begin
+      core_cycles(1);
+      if (now_cycle() - start > 20000) begin
+        bench_fail($sformatf("%s: scenario not reached, no prefetch read offered", what));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_write_address(string what);
+    longint start = now_cycle();
+    while (axi.write_addresses.size() == 0) begin
+      core_cycles(1);
+      if (now_cycle() - start > 20000) begin
+        bench_fail($sformatf("%s: scenario not reached, no eviction write", what));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_sent(int flow, int seq, longint since, string what);
+    longint start = now_cycle();
+    while (!scoreboard.model.sent_since(flow, seq, since)) begin
+      core_cycles(4);
+      if (now_cycle() - start > 20000) begin
+        bench_fail($sformatf("%s: flow %0d seq %0d not sent within 20000 cycles", what, flow, seq));
+        return;
+      end
+    end
+  endtask
+
+  task automatic read_counter(logic [11:0] address, output logic [31:0] value);
+    reg_read(address, value);
+  endtask
+
+  task automatic expect_delta(logic [11:0] address, logic [31:0] earlier, int delta, string name, string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value - earlier != delta)
+      bench_fail($sformatf("%s: %s went from %0d to %0d, expected a change of %0d", what, name, earlier, value, delta));
+  endtask

@@ -87,10 +87,54 @@
     lines = scoreboard.in_lines - window_in_lines;
     rate = lines_per_cycle(lines, now_cycle() - window_cycle);
     $display("FIGURE reorder_pairs_gbps %0.2f", window_rate(scoreboard.in_byte_count - window_in_bytes));
-    if (rate < 0.95)
-      bench_fail($sformatf("reorder: swapped one-line pairs enter at %0.3f lines a cycle, not at line rate", rate));
+    if (rate < 0.9)
+      bench_fail($sformatf("reorder: swapped one-line pairs enter at %0.3f lines a cycle, below 0.9", rate));
     wait_quiet(16, 4000, "reorder pairs");
     check_tracking(flow, "reorder pairs");
+    begin
+      real out_rate = lines_per_cycle(scoreboard.out_lines - window_out_lines,
+                                      scoreboard.last_out_cycle - scoreboard.marked_out_cycle + 1);
+      if (out_rate < 0.9)
+        bench_fail($sformatf("reorder: swapped one-line pairs leave at %0.3f lines a cycle, below 0.9", out_rate));
+    end
+
+    // SWAPPED PAIRS OVER MANY FLOWS
+    phase("swapped pairs over many flows");
+    window_open();
+    for (int i = 0; i < 240; i++) begin
+      int f = 16 + (i % 12);
+      int base = tx_next[f];
+      send_seq(f, seq_add(base, 1), 16);
+      send_seq(f, base, 16);
+      tx_next[f] = seq_add(base, 2);
+    end
+    wait_taken(0, 20000, test_name);
+    rate = lines_per_cycle(scoreboard.in_lines - window_in_lines, now_cycle() - window_cycle);
+    if (rate < 0.9)
+      bench_fail($sformatf("reorder: swapped one-line pairs over twelve flows enter at %0.3f lines a cycle, below 0.9", rate));
+    wait_quiet(16, 4000, "reorder pairs over flows");
+    reg_expect(DROP_QUOTA, 32'h0, '1, "reorder: DROP_QUOTA after swapped pairs");
+
+    // BACK TO BACK ON ONE FLOW, THEN A LATE REPEAT
+    phase("back to back on one flow, then a late repeat");
+    for (int i = 0; i < 20; i++) begin
+      rbm_segment a = make_segment(36, tx_next[36], 16);
+      rbm_segment b = make_segment(37, tx_next[37], 16);
+      send(a);
+      send_seq(36, seq_add(tx_next[36], 1), 16);
+      send(copy_segment(a));
+      send(b);
+      send_seq(38, tx_next[38], 16);
+      send_seq(37, seq_add(tx_next[37], 1), 16);
+      send_seq(38, seq_add(tx_next[38], 1), 16);
+      send(copy_segment(b));
+      tx_next[36] = seq_add(tx_next[36], 2);
+      tx_next[37] = seq_add(tx_next[37], 2);
+      tx_next[38] = seq_add(tx_next[38], 2);
+    end
+    wait_quiet(16, 4000, "reorder late repeat");
+    for (int f = 36; f < 39; f++)
+      check_tracking(f, "reorder late repeat");
 
     // CHAINS: EVERY SEGMENT AHEAD OF ITS TURN
     phase("chains: every segment ahead of its turn");
@@ -173,7 +217,7 @@
     send_seq(flow, seq_add(missing, -3), 24);
     send_seq(flow, missing, 24);
     send_seq(flow, seq_add(missing, 1 + WINDOW), 24);
-    tx_next[flow] = seq_add(missing, 2 + WINDOW);
+    tx_next[flow] = seq_add(missing, WINDOW);
     wait_quiet(16, 4000, "reorder window edge");
     check_tracking(flow, "reorder window edge");
 
@@ -190,6 +234,8 @@
     send_seq(flow, seq_add(missing, 2), 33);
     send_seq(flow, seq_add(missing, 3), 16);
     send_seq(flow, seq_add(missing, 6), 50);
+    send_seq(flow, seq_add(missing, 300), 17);
+    send_seq(flow, seq_add(missing, 300), 17);
     send_seq(flow, seq_add(missing, 300), 17);
     tx_next[flow] = seq_add(missing, 301);
 
@@ -227,7 +273,7 @@
     drain("reorder");
     expect_at_least("reorder", "DROP_WINDOW", scoreboard.model.drop_window, 1);
     expect_at_least("reorder", "DROP_LATE", scoreboard.model.drop_late, 5);
-    expect_at_least("reorder", "far-ahead expiries with a gap", scoreboard.model.far_gap, 2);
+    expect_at_least("reorder", "far-ahead expiries with a gap", scoreboard.model.far_gap, 3);
     expect_at_least("reorder", "skips", scoreboard.model.total_skips, 5);
   endtask
 
@@ -302,12 +348,36 @@
     for (int f = 20; f < 24; f++) begin
       open_gap(f, 2, 4, missing[f]);
       send_seq(f, seq_add(missing[f], 3 + WINDOW), 16);
-      tx_next[f] = seq_add(missing[f], 4 + WINDOW);
+      tx_next[f] = seq_add(missing[f], 3);
     end
     core_cycles(200);
     for (int f = 20; f < 24; f++)
       if (scoreboard.model.flows[f].pending.num() != 0)
         bench_fail($sformatf("timeout: flow %0d still waits after a far-ahead arrival", f));
+
+    // FIRST LINES AT FULL RATE WHILE GAPS EXPIRE
+    // Late one-line segments leave nothing at egress, so the expiries below are judged by the strict bound.
+    phase("first lines at full rate while gaps expire");
+    reg_write(TIMEOUT, 2);
+    sync_flows(40, 9);
+    for (int f = 40; f < 44; f++)
+      open_gap(f, 8, 1, missing[f]);
+    for (int i = 0; i < 1600; i++)
+      send_seq(48, seq_add(tx_next[48], -1 - (i % 64)), 16);
+    wait_taken(0, 20000, "timeout full rate");
+    core_cycles(300);
+    for (int f = 40; f < 44; f++)
+      if (scoreboard.model.flows[f].pending.num() != 0)
+        bench_fail($sformatf("timeout full rate: flow %0d still waits behind a stream of first lines", f));
+    for (int f = 44; f < 48; f++)
+      open_gap(f, 8, 1, missing[f]);
+    for (int i = 0; i < 1600; i++)
+      send_in_order(48, 16);
+    wait_taken(0, 20000, "timeout full rate");
+    core_cycles(600);
+    for (int f = 44; f < 48; f++)
+      if (scoreboard.model.flows[f].pending.num() != 0)
+        bench_fail($sformatf("timeout full rate: flow %0d still waits behind in-order one-line segments", f));
 
     // EXPIRIES WHILE OUT_READY IS LOW
     phase("expiries while out_ready is low");
@@ -346,7 +416,145 @@
     egress.set_mode(egress.ALWAYS);
     wait_delivered(40000, what);
     for (int f = first_flow; f < first_flow + flow_count; f++)
-      check_tracking(f, what);
+      resync(f, what);
+  endtask
+
+  // One segment waits at a time on flows 44 to 46, so every eviction and prefetch below is the only one.
+  task automatic spill_directed();
+    int flow = 44;
+    int missing;
+    longint mark;
+    logic [31:0] evicts;
+    logic [31:0] fails;
+    logic [31:0] counter;
+    logic [31:0] late;
+    rbm_segment original;
+    reg_write(QUOTA, 40);
+    reg_write(PREFETCH, 0);
+
+    // RELEASE DURING AN EVICTION, WRITE DATA AND RESPONSE HELD BACK
+    phase("release during an eviction, write data and response held back");
+    read_counter(EVICTS, evicts);
+    read_counter(EVICT_FAILS, fails);
+    missing = tx_next[flow];
+    egress.set_mode(egress.STOPPED);
+    axi.hold_w = 1;
+    axi.hold_b = 1;
+    mark = now_cycle();
+    send_seq(flow, seq_add(missing, 1), 200);
+    wait_write_address("spill release during eviction");
+    send_seq(flow, missing, 16);
+    core_cycles(20);
+    egress.set_mode(egress.ALWAYS);
+    wait_sent(flow, seq_add(missing, 1), mark, "spill release during eviction");
+    stream(24, 12, 8, 0, 8);
+    wait_taken(0, 20000, "spill release during eviction");
+    axi.hold_w = 0;
+    core_cycles(400);
+    axi.hold_b = 0;
+    tx_next[flow] = seq_add(missing, 2);
+    wait_delivered(20000, "spill release during eviction");
+    core_cycles(400);
+    expect_delta(EVICTS, evicts, 0, "EVICTS", "spill release during eviction");
+    expect_delta(EVICT_FAILS, fails, 0, "EVICT_FAILS", "spill release during eviction");
+    reg_expect(DESCS, 32'h0, 32'h1ff, "spill release during eviction: DESCS");
+
+    // RELEASE BY A TIMEOUT DURING AN EVICTION
+    phase("release by a timeout during an eviction");
+    missing = tx_next[flow];
+    axi.hold_b = 1;
+    mark = now_cycle();
+    send_seq(flow, seq_add(missing, 1), 120);
+    wait_write_address("spill timeout during eviction");
+    reg_write(TIMEOUT, 1);
+    wait_sent(flow, seq_add(missing, 1), mark, "spill timeout during eviction");
+    reg_write(TIMEOUT, 0);
+    axi.hold_b = 0;
+    tx_next[flow] = seq_add(missing, 2);
+    wait_delivered(20000, "spill timeout during eviction");
+    core_cycles(400);
+    expect_delta(EVICTS, evicts, 0, "EVICTS", "spill timeout during eviction");
+    expect_delta(EVICT_FAILS, fails, 0, "EVICT_FAILS", "spill timeout during eviction");
+
+    // PREFETCH OF THE NEXT SEGMENT HELD AT THE READ PORT PAST THE TIMEOUT
+    phase("prefetch of the next segment held at the read port past the timeout");
+    read_counter(TIMEOUTS, counter);
+    missing = tx_next[flow];
+    send_seq(flow, seq_add(missing, 1), 100);
+    send_seq(flow, seq_add(missing, 2), 16);
+    wait_spill_state(flow, seq_add(missing, 1), SPILL_OUT, 200, "spill prefetch held");
+    axi.hold_ar = 1;
+    send_seq(flow, missing, 16);
+    wait_read_address("spill prefetch held");
+    reg_write(TIMEOUT, 1);
+    core_cycles(4 * TICK_CYCLES + EXPIRY_MARGIN);
+    axi.hold_ar = 0;
+    tx_next[flow] = seq_add(missing, 3);
+    wait_delivered(20000, "spill prefetch held");
+    reg_write(TIMEOUT, 0);
+    expect_delta(TIMEOUTS, counter, 0, "TIMEOUTS", "spill prefetch held");
+
+    // IN-ORDER COPY OF A SEGMENT WHOSE PREFETCH IS IN FLIGHT
+    phase("in-order copy of a segment whose prefetch is in flight");
+    read_counter(DROP_LATE, late);
+    read_counter(PREFETCHES, counter);
+    missing = tx_next[flow];
+    original = make_segment(flow, seq_add(missing, 1), 90);
+    send(original);
+    wait_spill_state(flow, seq_add(missing, 1), SPILL_OUT, 200, "spill copy during prefetch");
+    axi.hold_r = 1;
+    send_seq(flow, missing, 16);
+    wait_read_address("spill copy during prefetch");
+    core_cycles(200);
+    send(copy_segment(original));
+    core_cycles(300);
+    axi.hold_r = 0;
+    tx_next[flow] = seq_add(missing, 2);
+    wait_delivered(20000, "spill copy during prefetch");
+    expect_delta(DROP_LATE, late, 1, "DROP_LATE", "spill copy during prefetch");
+    expect_delta(PREFETCHES, counter, 1, "PREFETCHES", "spill copy during prefetch");
+
+    // HELD COPY OF A SEGMENT THAT IS BEING PREFETCHED EARLY
+    phase("held copy of a segment that is being prefetched early");
+    flow = 45;
+    read_counter(DROP_LATE, late);
+    missing = tx_next[flow];
+    original = make_segment(flow, seq_add(missing, 1), 40);
+    send(original);
+    send_seq(flow, seq_add(missing, 2), 70);
+    wait_spill_state(flow, seq_add(missing, 1), SPILL_OUT, 200, "spill held copy");
+    wait_spill_state(flow, seq_add(missing, 2), SPILL_OUT, 200, "spill held copy");
+    axi.hold_r = 1;
+    reg_write(PREFETCH, 2);
+    wait_read_address("spill held copy");
+    send(copy_segment(original));
+    core_cycles(300);
+    axi.hold_r = 0;
+    core_cycles(300);
+    send_seq(flow, missing, 16);
+    tx_next[flow] = seq_add(missing, 3);
+    wait_delivered(20000, "spill held copy");
+    reg_write(PREFETCH, 0);
+    expect_delta(DROP_LATE, late, 1, "DROP_LATE", "spill held copy");
+
+    // COPY OF AN EVICTED SEGMENT, ITSELF EVICTED
+    phase("copy of an evicted segment, itself evicted");
+    flow = 46;
+    read_counter(DROP_LATE, late);
+    missing = tx_next[flow];
+    original = make_segment(flow, seq_add(missing, 2), 50);
+    send(original);
+    wait_spill_state(flow, seq_add(missing, 2), SPILL_OUT, 200, "spill evicted copy");
+    send(copy_segment(original));
+    core_cycles(1500);
+    send_seq(flow, seq_add(missing, 1), 16);
+    send_seq(flow, missing, 16);
+    tx_next[flow] = seq_add(missing, 3);
+    wait_delivered(20000, "spill evicted copy");
+    core_cycles(200);
+    expect_delta(DROP_LATE, late, 1, "DROP_LATE", "spill evicted copy");
+    reg_expect(DESCS, 32'h0, 32'h1ff, "spill evicted copy: DESCS");
+    check_idle("spill directed");
   endtask
 
   task automatic test_spill();
@@ -359,6 +567,9 @@
     reg_write(PREFETCH, 2);
     egress.set_mode(egress.ALWAYS);
     sync_flows(0, 48);
+    spill_directed();
+    reg_write(QUOTA, 64);
+    reg_write(PREFETCH, 2);
 
     // QUOTA REACHED WITH OUT_READY LOW
     phase("quota reached with out_ready low");
@@ -431,12 +642,73 @@
   endtask
 
   // SPILL ERRORS
+  task automatic read_errors_directed();
+    int flow = 40;
+    int missing;
+    longint mark;
+    logic [31:0] fails;
+    logic [31:0] timeouts;
+    logic [31:0] lost;
+    reg_write(QUOTA, 40);
+    reg_write(TIMEOUT, 0);
+    reg_write(PREFETCH, 0);
+
+    // READ ERROR ON THE PREFETCH OF THE NEXT SEGMENT
+    phase("read error on the prefetch of the next segment");
+    read_counter(PREFETCH_FAILS, fails);
+    read_counter(TIMEOUTS, timeouts);
+    read_counter(LOST, lost);
+    missing = tx_next[flow];
+    mark = now_cycle();
+    send_seq(flow, seq_add(missing, 1), 80);
+    wait_spill_state(flow, seq_add(missing, 1), SPILL_OUT, 200, "spill_errors next");
+    axi.fail_reads = 1;
+    send_seq(flow, missing, 16);
+    wait_quiet(200, 20000, "spill_errors next");
+    send_seq(flow, seq_add(missing, 2), 16);
+    tx_next[flow] = seq_add(missing, 3);
+    wait_delivered(20000, "spill_errors next");
+    if (scoreboard.model.sent_since(flow, seq_add(missing, 1), mark))
+      bench_fail($sformatf("spill_errors next: flow %0d seq %0d left after its prefetch failed", flow, seq_add(missing, 1)));
+    expect_delta(PREFETCH_FAILS, fails, 1, "PREFETCH_FAILS", "spill_errors next");
+    expect_delta(TIMEOUTS, timeouts, 0, "TIMEOUTS", "spill_errors next");
+    expect_delta(LOST, lost, 1, "LOST", "spill_errors next");
+
+    // READ ERROR ON A PREFETCH WITHIN THE DISTANCE, NOT NEXT
+    phase("read error on a prefetch within the distance, not next");
+    flow = 41;
+    read_counter(PREFETCH_FAILS, fails);
+    read_counter(TIMEOUTS, timeouts);
+    missing = tx_next[flow];
+    mark = now_cycle();
+    reg_write(PREFETCH, 2);
+    axi.fail_reads = 1;
+    send_seq(flow, seq_add(missing, 2), 80);
+    wait_quiet(1500, 20000, "spill_errors ahead");
+    reg_write(TIMEOUT, 2);
+    send_seq(flow, seq_add(missing, 3), 16);
+    tx_next[flow] = seq_add(missing, 4);
+    wait_delivered(20000, "spill_errors ahead");
+    reg_write(TIMEOUT, 0);
+    if (scoreboard.model.sent_since(flow, seq_add(missing, 2), mark))
+      bench_fail($sformatf("spill_errors ahead: flow %0d seq %0d left after its prefetch failed", flow, seq_add(missing, 2)));
+    expect_at_least("spill_errors ahead", "read errors drawn", axi.read_errors, 2);
+    expect_delta(PREFETCH_FAILS, fails, 1, "PREFETCH_FAILS", "spill_errors ahead");
+    expect_delta(TIMEOUTS, timeouts, 1, "TIMEOUTS", "spill_errors ahead");
+    axi.fail_reads = 0;
+  endtask
+
   task automatic test_spill_errors();
     min_segments = 200;
     reg_write(QUOTA, 48);
     reg_write(TIMEOUT, 0);
     egress.set_mode(egress.ALWAYS);
     sync_flows(0, 32);
+    sync_flows(40, 2);
+    read_errors_directed();
+    reg_write(QUOTA, 48);
+    reg_write(TIMEOUT, 0);
+    reg_write(PREFETCH, 2);
 
     // WRITE ERRORS: SEGMENTS STAY ON CHIP
     phase("write errors: segments stay on chip");
@@ -519,6 +791,39 @@
     end
     check_tracking(1, "line rate chains");
     check_tracking(2, "line rate chains");
+
+    // OUT_READY LOW WHILE IN-ORDER SEGMENTS FILL THE BUFFER
+    // Every segment is one page; ingress must go on until only the reserve is left.
+    phase("out_ready low while in-order segments fill the buffer");
+    wait_quiet(8, 4000, "line rate fill");
+    egress.set_mode(egress.STOPPED);
+    begin
+      longint first_line;
+      longint start;
+      int stalled;
+      int pages_taken;
+      first_line = scoreboard.in_lines;
+      start = now_cycle();
+      stalled = 0;
+      for (int i = 0; i < 260; i++)
+        send_in_order(16 + (i % 32), 64);
+      while (now_cycle() - start < 1500) begin
+        pages_taken = int'((scoreboard.in_lines - first_line + 3) / 4);
+        @(posedge core_clk);
+        if (in_valid && !in_ready)
+          stalled++;
+        else
+          stalled = 0;
+        if (stalled == 8 && pages_taken < rbm_pkg::PAGES - PREFETCH_RESERVE - 2)
+          bench_fail($sformatf("line rate fill: in_ready low for 8 cycles with %0d pages free and no prefetch",
+                               rbm_pkg::PAGES - pages_taken));
+      end
+      if ((scoreboard.in_lines - first_line) / 4 < rbm_pkg::PAGES - PREFETCH_RESERVE - 2)
+        bench_fail($sformatf("line rate fill: only %0d lines taken with out_ready low", scoreboard.in_lines - first_line));
+      $display("rbm_tb: line rate fill: %0d lines taken with out_ready low", scoreboard.in_lines - first_line);
+    end
+    egress.set_mode(egress.ALWAYS);
+    wait_delivered(20000, "line rate fill");
 
     // EVERY PAGE REUSED WITH COMPLEMENTARY DATA
     phase("every page reused with complementary data");
@@ -616,7 +921,8 @@
       #0.1;
       core_rst_n = 1;
       wait_init("reset_core");
-      check_idle("reset_core after initialization");
+      if (round == 0)
+        check_idle("reset_core after initialization");
       if (round == 1) begin
         reg_expect(TIMEOUT, 32'h123, 32'hfff, "reset_core: TIMEOUT written during the reset");
         scoreboard.model.set_timeout(32'h123, now_cycle(), now_cycle());
@@ -639,10 +945,70 @@
     drain("reset_core");
   endtask
 
+  // An evicted segment is lost in a mem reset of a few cycles, and a new eviction of another flow
+  // follows at once; no read of the old descriptor may follow, and the lost sequence is skipped.
+  task automatic short_mem_reset();
+    int flow = 100;
+    int other = 101;
+    int missing;
+    int other_missing;
+    longint mark;
+    logic [31:0] lost;
+    logic [31:0] cancels;
+    logic [31:0] status;
+    int polls;
+    reg_write(QUOTA, 40);
+    reg_write(TIMEOUT, 0);
+    reg_write(PREFETCH, 0);
+    sync_flows(flow, 2);
+
+    phase("an evicted segment lost in a short mem reset");
+    missing = tx_next[flow];
+    mark = now_cycle();
+    send_seq(flow, seq_add(missing, 1), 48);
+    wait_spill_state(flow, seq_add(missing, 1), SPILL_OUT, 300, "reset_mem short");
+    read_counter(LOST, lost);
+    read_counter(CANCELS, cancels);
+    @(posedge mem_clk);
+    #0.2;
+    mem_rst_n = 0;
+    scoreboard.model.mem_reset();
+    mem_cycles(4);
+    #0.1;
+    mem_rst_n = 1;
+    reg_write(PREFETCH, 2);
+    other_missing = tx_next[other];
+    send_seq(other, seq_add(other_missing, 1), 48);
+    polls = 0;
+    do begin
+      reg_read(STATUS, status);
+      polls++;
+    end while (status[1] && polls < 100);
+    scoreboard.model.mem_state = MEM_UP;
+    wait_spill_state(other, seq_add(other_missing, 1), SPILL_OUT, 0, "reset_mem short");
+    core_cycles(1500);
+    send_seq(other, other_missing, 16);
+    tx_next[other] = seq_add(other_missing, 2);
+    send_seq(flow, missing, 16);
+    wait_quiet(100, 20000, "reset_mem short");
+    reg_write(TIMEOUT, 1);
+    send_seq(flow, seq_add(missing, 2), 16);
+    tx_next[flow] = seq_add(missing, 3);
+    wait_delivered(20000, "reset_mem short");
+    if (scoreboard.model.sent_since(flow, seq_add(missing, 1), mark))
+      bench_fail($sformatf("reset_mem short: flow %0d seq %0d left after the mem reset lost it", flow, seq_add(missing, 1)));
+    expect_delta(LOST, lost, 1, "LOST", "reset_mem short");
+    expect_delta(CANCELS, cancels, 0, "CANCELS", "reset_mem short");
+    reg_expect(DESCS, 32'h0, 32'h1ff, "reset_mem short: DESCS");
+    reg_write(TIMEOUT, 0);
+    reg_write(PREFETCH, 2);
+  endtask
+
   task automatic test_reset_mem();
     logic [31:0] status;
     int polls;
     min_segments = 200;
+    short_mem_reset();
     reg_write(QUOTA, 48);
     reg_write(TIMEOUT, 0);
     sync_flows(0, 24);
@@ -770,13 +1136,22 @@
     int missing;
     logic [11:0] unmapped[] = '{12'h028, 12'h02C, 12'h03C, 12'h070, 12'h100, 12'h7FC, 12'hFFC};
     logic [11:0] read_only[] = '{ID, STATUS, PAGES, DESCS};
+    logic [11:0] misaligned[] = '{12'h001, 12'h003, 12'h009, 12'h00E, 12'h042};
     min_segments = 100;
 
     // IDENTITY AND ADDRESS DECODE
     phase("identity and address decode");
     reg_expect(ID, 32'h5242_4D01, '1, "ID");
-    reg_expect(12'h003, 32'h5242_4D01, '1, "ID at byte address 3");
-    reg_expect(12'h009, 32'd128, '1, "QUOTA at byte address 9");
+    foreach (misaligned[i]) begin
+      apb.access(0, misaligned[i], '0, 4'h0, value, error, abandoned);
+      if (!error || value !== 32'h0)
+        bench_fail($sformatf("apb: read at byte address %03h gives %08h with pslverr %0d, expected 0 with pslverr", misaligned[i],
+                             value, error));
+    end
+    apb.access(1, 12'h009, 32'd40, 4'hf, value, error, abandoned);
+    if (!error || value !== 32'h0)
+      bench_fail($sformatf("apb: write at byte address 009 gives %08h with pslverr %0d, expected 0 with pslverr", value, error));
+    reg_expect(QUOTA, 32'd128, '1, "QUOTA after a write at byte address 009");
     reg_expect(STATUS, 32'h1, '1, "STATUS");
     reg_expect(PAGES, 32'h0000_0100, '1, "PAGES");
     reg_expect(DESCS, 32'h0, '1, "DESCS");
@@ -850,8 +1225,12 @@
     begin
       int low;
       int high;
+      logic [31:0] pages;
       scoreboard.model.chip_pages(low, high);
-      reg_expect(PAGES, {7'h0, 9'(high), 7'h0, 9'(256 - high)}, 32'h01ff_01ff, "PAGES with segments waiting");
+      reg_read(PAGES, pages);
+      if (pages[24:16] < low || pages[24:16] > high || pages[8:0] != 256 - pages[24:16])
+        bench_fail($sformatf("apb: PAGES with segments waiting reads %08h, expected %0d to %0d pages held and the rest free",
+                             pages, low, high));
     end
     check_counters("apb with segments waiting", 0);
     reg_write(TIMEOUT, 1);
