@@ -6,6 +6,7 @@ SIGNOFF_OUT := build/signoff
 include flow/flow.mk
 include flow/measure.mk
 include flow/checks.mk
+include flow/views.mk
 
 .DEFAULT_GOAL := ci
 

@@ -65,8 +65,8 @@ measure: measure-clocks measure-hold-cells measure-slvt measure-utilization
 # Each measurement must refuse its bad layout, and say why in its report.
 MEASURE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) MEASURE_DIR=$(MEASURE_DIR)/bad
 
-# $(call refuse,TARGET,REPORT,SETTINGS)
-define refuse
+# $(call refuse_layout,TARGET,REPORT,SETTINGS)
+define refuse_layout
 	@if $(MEASURE_MAKE) $(1) $(3) > $(MEASURE_DIR)/bad/$(1).out 2>&1; then \
 	  echo "$(1) passed a bad layout"; exit 1; \
 	elif ! grep -h FAIL $(MEASURE_DIR)/bad/$(2); then \
@@ -75,11 +75,11 @@ endef
 
 measure-bad:
 	@mkdir -p $(MEASURE_DIR)/bad
-	$(call refuse,measure-clocks,clocks.txt,MEASURE_ROUTED=$(MEASURE_CASES)/skewed_tree.def \
+	$(call refuse_layout,measure-clocks,clocks.txt,MEASURE_ROUTED=$(MEASURE_CASES)/skewed_tree.def \
 	  FUNC_SDC=$(MEASURE_CASES)/func.sdc SHIFT_SDC=$(MEASURE_CASES)/shift.sdc)
-	$(call refuse,measure-hold-cells,hold_cells.txt,MEASURE_ROUTED=$(MEASURE_CASES)/hold_heavy.def)
-	$(call refuse,measure-slvt,slvt.txt,MEASURE_ROUTED=$(MEASURE_CASES)/slvt_heavy.def)
-	$(call refuse,measure-utilization,utilization.txt,MEASURE_PLACED=$(MEASURE_CASES)/sparse.def)
+	$(call refuse_layout,measure-hold-cells,hold_cells.txt,MEASURE_ROUTED=$(MEASURE_CASES)/hold_heavy.def)
+	$(call refuse_layout,measure-slvt,slvt.txt,MEASURE_ROUTED=$(MEASURE_CASES)/slvt_heavy.def)
+	$(call refuse_layout,measure-utilization,utilization.txt,MEASURE_PLACED=$(MEASURE_CASES)/sparse.def)
 
 # LAYOUT PICTURE
 # The router draws none, so OpenROAD's viewer renders the placed DEF off screen.
