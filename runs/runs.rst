@@ -1,0 +1,200 @@
+Runs of the real design
+=======================
+
+Every run is the project's own flow on the RTL of the time given, all on
+2026-12-21, with PREFETCH_READS = 8 and 8 threads. Setup is at SS with the
+specification's uncertainty and 5% derates, hold at FF. Placed figures are
+per clock with ideal clocks (core_clk shown). Figures after the ECO are the
+flow's overall worst slack, extracted, both modes and both corners in one
+session. Overflow is the global route's overflow after the route stage's
+repair, with the number of gcell edges over the adjusted capacity (each with
+free tracks left) in parentheses where it was recorded. DRC is the router's
+violation count after the ECO. The runs are described in the records
+*Placement of the real design* and *Clock tree, hold and routing of the real
+design*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Run of
+     - RTL
+     - Stage reached
+     - Placed core_clk WNS / TNS (ps)
+     - Final WNS / TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2), utilization
+   * - A
+     - 10:47
+     - of 10:47, with the loop
+     - GDS
+     - -55.2 / -734.6
+     - +25.8 / 0
+     - +4.6
+     - 0
+     - 0
+     - 17,738, 58%
+   * - B
+     - after 11:02
+     - of 11:02, with the loop
+     - placement
+     - -447.2 / -102,068
+     -
+     - -4.0 (placed)
+     -
+     -
+     - 17,399, 57%
+   * - C
+     - 11:12
+     - of 11:10, with the loop
+     - placement
+     - -451.7 / -105,139
+     -
+     - -3.9 (placed)
+     -
+     -
+     - 17,388, 57%
+   * - D
+     - 11:16
+     - of 11:14, with the loop
+     - GDS
+     - -83.0 / -2,850
+     - -254.4 / not recorded
+     - +5.7
+     - 0
+     - 0
+     - 17,790, 58%
+   * - E
+     - after 11:24
+     - of about 11:24
+     - GDS
+     - +3.5 / 0
+     - +45.0 / 0
+     - +8.3
+     - 0 (48)
+     - 0
+     - 17,571, 57%
+   * - F
+     - after 11:32
+     - of 11:32
+     - placement
+     - +42.3 / 0
+     -
+     - -0.1 (placed)
+     -
+     -
+     - 17,519, 57%
+   * - G
+     - 11:37
+     - copy of 11:34
+     - GDS
+     - +21.7 / 0
+     - +6.1 / 0
+     - +4.6
+     - 0 (73)
+     - 3
+     - 17,810, 58%
+   * - H
+     - 11:53
+     - of 11:46
+     - GDS
+     - +40.0 / 0
+     - +50.6 / 0
+     - +6.0
+     - 0 (42)
+     - 0
+     - 17,794, 58%
+   * - I
+     - 12:10
+     - of 11:57
+     - GDS
+     - +46.9 / 0
+     - +59.1 / 0
+     - +3.2
+     - 0 (25)
+     - 0
+     - 17,820, 58%
+   * - J
+     - 12:32 to 12:38
+     - of 11:57, as in commit 7eba50c
+     - GDS
+     - +62.7 / 0
+     - +67.8 / 0
+     - +3.1
+     - 0 (44)
+     - 0
+     - 17,869, 58%
+   * - K
+     - 13:04 to 13:12
+     - commit 7eba50c, clean build
+     - GDS and views
+     - +62.7 / 0
+     - +67.8 / 0
+     - +3.1
+     - 0 (44)
+     - 0
+     - 17,869, 58%
+
+Notes on the runs:
+
+- A to D: the RTL had a combinational loop, so their timing is not
+  meaningful (*Placement of the real design*, section *A combinational
+  loop*). Run D's clock stage ended at -270.2 / -51,076 ps.
+- F: the main build's placement. Its equivalence check failed only because
+  the RTL changed between synthesis and the reference.
+- G: made on a copy of the RTL, before the M5 obstruction over the register
+  files' pin strips. Route and ECO again from its clock database with the
+  obstruction gave 0 violations, +5.6 ps setup and +4.8 ps hold.
+- J: the main build. Its synthesis inputs are those of commit 7eba50c
+  (2026-12-21 12:50), by the flow's input hash.
+- K: a fresh clone of commit 7eba50c with an empty build folder, with the
+  hand-off views added (``make flow-eco measure views``). Every database,
+  netlist, DEF and report of the flow and of ``make measure`` is the same file
+  as run J's, but for the CPU time and memory in the synthesis record. The GDS
+  differs only in the date fields of its library and cell headers.
+
+Wall time of run K by stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+   * - Synthesis
+     - 57 s
+   * - Floorplan and scan flops
+     - 3 s
+   * - Power grid
+     - 2 s
+   * - Placement and scan stitch
+     - 33 s
+   * - Clock tree
+     - 126 s
+   * - Route
+     - 129 s
+   * - ECO
+     - 84 s
+   * - GDS
+     - 16 s
+   * - Measurements
+     - 83 s
+   * - Hand-off views
+     - 313 s
+   * - Total
+     - 845 s (14 min)
+
+Run K's own checks from the clean build passed as well: ``make equiv`` on the
+placed netlist (EQUIVALENT, exit 0), ``make scan-shift`` on the ECO netlist
+(all 8 chains), ``make reset-x``, ``make check-floorplan`` (18,645 passed, 0
+failed) and the bad-input cases of the floorplan, flow, measurement, scan shift
+and reset checks. The measurements' bad-input target failed at first, on the
+committed files: ``flow/checks.mk`` defines a macro ``refuse`` of its own,
+which replaced the one of ``flow/measure.mk``, so ``make measure-bad`` ran the
+netlist checks' comparison and stopped. The macro of ``flow/measure.mk`` is
+now ``refuse_layout``, and the target passes.
+
+Not checked: the sign-off command's full run was made on none of these
+layouts, and ``make early`` was not run on run K. Equivalence of the placed
+netlist was proved for runs G, I, J and K.
