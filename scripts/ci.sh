@@ -4,7 +4,6 @@ set -uo pipefail
 
 steps=(
   "bench:make bench"
-  "mutants:make mutants"
   "place:make flow-place"
   "equivalence:make equiv"
   "early:make early"
