@@ -1,9 +1,9 @@
 Design review
 =============
 
-The architecture was reviewed before any design work by reviewers who had no
-part in it, and its control decisions were reviewed a second time before the
-RTL. Every finding was shown with a failing case worked through by hand. R1 to
+The architecture was reviewed before any design work, and its control
+decisions a second time before the RTL. Every finding comes with a failing
+case. R1 to
 R15 come from the first review and C1 to C6 from the second. The fixes are
 part of the RBM slice specification and the RBM slice interface.
 
@@ -24,7 +24,7 @@ part of the RBM slice specification and the RBM slice interface.
      - Line k of a segment goes to bank (s + k) mod 4, s being the running
        line count at its first line. A full holding register with a write
        waiting wins over a read.
-     - planned: line_rate, workload
+     - line_rate, workload
    * - R2
      - One late segment followed by in-order segments makes every insertion
        walk the whole held list on the link RF's single read port, about 23%
@@ -33,7 +33,7 @@ part of the RBM slice specification and the RBM slice interface.
      - The state word keeps the held tail too, so head and tail insertions
        need no walk. A free-page cache serves one-line segments. The
        specification gives the link RF port budget.
-     - planned: reorder, line_rate
+     - reorder, line_rate
    * - R3
      - An eviction that changes a flow's state outside the state pipeline is
        overwritten by a first line of that flow in DECIDE, and the held head
@@ -41,14 +41,14 @@ part of the RBM slice specification and the RBM slice interface.
      - Serious
      - Eviction (victim choice and write response) is a source of the state
        pipeline with a bounded wait.
-     - Murphi pipeline model; planned: spill
+     - Murphi pipeline model; spill
    * - R4
      - The kit's fakeram model ORs each write into the old word, so a reused
        page reads back wrong data, and the fakeregfile model has other ports.
      - Serious
      - The project writes its own models with plain overwrite and X where the
        macro gives no data.
-     - planned: line_rate
+     - line_rate
    * - R5
      - A segment released while its eviction is in flight is freed by the
        write response while egress still reads it, and another flow's bytes
@@ -56,7 +56,7 @@ part of the RBM slice specification and the RBM slice interface.
      - Serious
      - Every page has exactly one owner. A release during eviction passes the
        pages to egress, and the write response frees only the descriptor.
-     - Murphi message model; planned: spill
+     - Murphi message model; spill
    * - R6
      - A reset of core or mem alone leaves the FIFOs' Gray pointers
        disagreeing, and the other side replays stale commands.
@@ -64,7 +64,7 @@ part of the RBM slice specification and the RBM slice interface.
      - A reset of either domain holds both sides of all four FIFOs in reset
        until each side has seen the other enter and leave it. Responses to
        transactions from before the reset are discarded.
-     - planned: reset_core, reset_mem
+     - reset_core, reset_mem
    * - R7
      - A prefetch cancelled by a mem reset or failed by an error response
        leaves its release waiting forever, and an open frame blocks every
@@ -73,7 +73,7 @@ part of the RBM slice specification and the RBM slice interface.
      - Every spill operation ends as done, failed or cancelled. A failed or
        cancelled prefetch ends the release as a lost segment with
        ``out_gap``. A failed write leaves the segment on chip.
-     - Murphi message model; planned: spill_errors, reset_mem
+     - Murphi message model; spill_errors, reset_mem
    * - R8
      - Swapped one-line segments need more state updates than cycles, and
        chained releases starve behind ingress while held pages fill.
@@ -81,42 +81,42 @@ part of the RBM slice specification and the RBM slice interface.
      - One update releases the arriving segment and the next waiting one.
        Other sources take a slot after a bounded wait, and the specification
        states the worst ingress rate.
-     - Murphi pipeline model; planned: reorder
+     - Murphi pipeline model; reorder
    * - R9
      - After a reset of core or apb alone, the APB toggle handshake loses its
        phase and an access is replayed or invented.
      - Serious
      - A four-phase level handshake whose ends reset to 0, with
        ``apb_pready`` low while core is in reset or initializing.
-     - planned: reset_core, reset_apb, apb
+     - reset_core, reset_apb, apb
    * - R10
      - Pages 2k and 2k+1 share a link RF word, so a read and a write of
        different pages collide and the read returns X.
      - Minor
      - Word addresses are compared. The write goes first, and a read of the
        word written in that cycle is refused and asked again.
-     - planned: line_rate (collisions counted by an assertion)
+     - line_rate (traffic only: counting the collisions needs a probe inside the design, which the bench rules bar)
    * - R11
      - The quota was checked before the segment's length is known, and a
        prefetch found no pages.
      - Minor
      - A waiting segment is admitted only if held pages plus 32 fit the
        quota, and pages are reserved for every prefetch in flight.
-     - planned: spill
+     - spill
    * - R12
      - A synchronously reset ready stays high until the first edge in reset,
        so one transfer is accepted in reset.
      - Minor
      - Handshake outputs are gated with the synchronized reset, which asserts
        at once.
-     - planned: reset_core, reset_mem, reset_apb
+     - reset_core, reset_mem, reset_apb
    * - R13
      - A loss of more than 4,095 segments on one flow puts every later
        arrival behind the expected sequence, and the flow is locked out.
      - Minor
      - Waiting sequences lie within 127 of the expected one, and an arrival
        further ahead expires the gap at once.
-     - planned: reorder, timeout
+     - reorder, timeout
    * - R14
      - The crossings were bounded with ``-datapath_only``, which the timer
        does not accept.
@@ -138,7 +138,7 @@ part of the RBM slice specification and the RBM slice interface.
      - The flow-state word has a synced bit, cleared at initialization. The
        first segment of an unsynchronized flow sets the expected sequence and
        is released in order.
-     - Murphi message model; planned: reset_core
+     - Murphi message model; reset_core
    * - C2
      - A duplicate of an evicted segment waits on chip while the original is
        released, and its later release moves the expected sequence backwards.
@@ -146,14 +146,14 @@ part of the RBM slice specification and the RBM slice interface.
      - Before every release or expiry decision, a waiting head behind the
        expected sequence is dropped as late and its pages or descriptor
        freed. Of two heads with one sequence, the one on chip is released.
-     - Murphi message model; planned: reorder, spill
+     - Murphi message model; reorder, spill
    * - C3
      - Line-rate in-order traffic takes every page that egress frees, so the
        prefetch of the next segment to release never finds its pages.
      - Serious
      - 32 pages are reserved for the prefetch of the next segment to release,
        held pages never pass ``QUOTA``, and ``QUOTA`` is limited to 192.
-     - Murphi message model, Murphi pipeline model; planned: spill
+     - Murphi message model, Murphi pipeline model; spill
    * - C4
      - A mem reset abandons AXI transactions, and the memory controller then
        returns their responses or waits for the rest of a write burst after
@@ -162,7 +162,7 @@ part of the RBM slice specification and the RBM slice interface.
      - Port rule: ``mem_rst_n`` is released only after the memory controller
        has discarded every outstanding transaction of the slice, partial
        write bursts included.
-     - planned: reset_mem (assertion in the AXI model)
+     - reset_mem (assertion in the AXI model)
    * - C5
      - Where egress ends a frame depends on when the next segment of the flow
        is released, so no testbench can predict the framing.
@@ -170,7 +170,7 @@ part of the RBM slice specification and the RBM slice interface.
      - A frame is a run of consecutive segments of one flow, split points are
        free and frames never interleave. The testbench compares bytes per flow
        and checks boundaries against segment boundaries.
-     - planned: workload, reorder, timeout
+     - workload, reorder, timeout
    * - C6
      - The port budgets leave out up to 350 ps of clock insertion delay.
      - None
@@ -178,3 +178,9 @@ part of the RBM slice specification and the RBM slice interface.
        registers, where insertion cancels. The budgets keep 30 ps for the
        spread of those registers around the mean.
      - sign-off early run, clock tree script
+
+The names in the last column are the testbench's runs. At the commit named in
+the README, the runs reorder, line_rate, reset_core, reset_mem and spill_errors
+do not pass yet, and ``signoff/pending`` gives each miss with its figure. R14 is
+covered by the sign-off command's early run, which reads the SDC of both modes
+and passes, and R15 by the clock tree script in both modes.
