@@ -28,9 +28,12 @@ early: $(FLOW_BUILD)/place/$(DESIGN_TOP).def
 	signoff run $(CONFIG) --early $< --out $(SIGNOFF_OUT)/early
 
 # WHOLE SIGN-OFF
+# The project's own checks run first; a miss of one does not stop the others or the sign-off run.
 signoff: flow-eco
-	-$(MAKE) measure scan-shift reset-x
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/rbm
+	status=0; \
+	for target in measure scan-shift reset-x views; do $(MAKE) $$target || status=1; done; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/rbm || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 ci:
