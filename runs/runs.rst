@@ -137,6 +137,33 @@ design*.
      - 0
      - 17,869, 58%
 
+   * - L
+     - 13:29 to 13:32
+     - commit 87ab9e2
+     - placement
+     - +46.9 / 0
+     -
+     - -8.2 (placed, ideal clocks)
+     -
+     -
+     - 17,735, 57%
+   * - M
+     - 14:24 to 14:27
+     - commit 357410f, clean clone
+     - placement
+     - +0.9 / 0
+     -
+     - -6.6 (placed, ideal clocks)
+     -
+     -
+     - 17,686, 57%
+
+Runs L and M differ in the RTL by one constant in egress (the release list
+threshold), yet placed core_clk slack fell from +46.9 to +0.9 ps. Most of that
+is the spread between placements that the earlier runs I and J also showed, on
+top of the retimed state update of commit 87ab9e2. Neither run went past
+placement.
+
 Notes on the runs:
 
 - A to D: the RTL had a combinational loop, so their timing is not
