@@ -170,9 +170,10 @@ module egress
 
   // The engine holds back new releases while the queue fills and egress
   // drains it, as that costs no more than a few cycles. Once egress has read
-  // no line for 8 cycles (out_ready low), only the list's write queue limits
-  // the engine, and the queue itself never fills. A longer wait would refuse
-  // first lines long enough to drop in_ready with pages to spare.
+  // no line for 64 cycles (out_ready low), only the list's write queue limits
+  // the engine, and the queue itself never fills.
+  // Bursts of out_ready shorter than that keep the list out of use, because a
+  // segment that waits there is slower to load.
   logic [6:0] rq_still;      // cycles without a line read while the queue is busy
   logic       rq_stuck;
 
@@ -186,7 +187,7 @@ module egress
   end
 
   // While the list drains, new releases wait, so that it empties.
-  assign rq_stuck = rq_still == 7'd8;
+  assign rq_stuck = rq_still == 7'd64;
   assign rel_count = rq_stuck ? ow_count : ov_count != '0 ? 4'd4 + ow_count : rq_count;
   assign rq_head = rq[rq_rd];
   assign bypass = take_new && rq_count == '0 && ov_count == '0 && rel_valid != 2'b00;
