@@ -19,3 +19,14 @@ set_input_delay {*}[at_mean_arrival scan_clk] -max 3000 -add_delay [get_ports {s
 set_input_delay {*}[at_mean_arrival scan_clk] -min 0 -add_delay [get_ports {scan_in[*]}]
 set_output_delay {*}[at_mean_arrival scan_clk] -max 3000 -add_delay [get_ports {scan_out[*]}]
 set_output_delay {*}[at_mean_arrival scan_clk] -min 0 -add_delay [get_ports {scan_out[*]}]
+
+# FUNCTIONAL PORTS
+# Each port keeps its functional budget and gets its shift budget beside it, so that repair sees both. In
+# shift the APB flops are clocked after the mean scan_clk arrival, and their inputs missed hold when only
+# the functional view was repaired.
+set held_in [get_ports {in_valid in_data[*] in_flow[*] in_seq[*] in_start in_end in_bytes[*] out_ready axi_awready axi_wready axi_bid[*] axi_bresp[*] axi_bvalid axi_arready axi_rid[*] axi_rdata[*] axi_rresp[*] axi_rlast axi_rvalid apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
+set held_out [get_ports {in_ready out_valid out_data[*] out_flow[*] out_start out_end out_bytes[*] out_gap axi_awid[*] axi_awaddr[*] axi_awlen[*] axi_awsize[*] axi_awburst[*] axi_awvalid axi_wdata[*] axi_wstrb[*] axi_wlast axi_wvalid axi_bready axi_arid[*] axi_araddr[*] axi_arlen[*] axi_arsize[*] axi_arburst[*] axi_arvalid axi_rready apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}[at_mean_arrival scan_clk] -max 3000 -add_delay $held_in
+set_input_delay {*}[at_mean_arrival scan_clk] -min 0 -add_delay $held_in
+set_output_delay {*}[at_mean_arrival scan_clk] -max 3000 -add_delay $held_out
+set_output_delay {*}[at_mean_arrival scan_clk] -min 0 -add_delay $held_out

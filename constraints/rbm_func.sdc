@@ -56,12 +56,24 @@ set_max_delay -ignore_clock_latency 943 -from [get_ports {core_rst_n mem_rst_n a
 set_false_path -hold -from [get_ports {core_rst_n mem_rst_n apb_rst_n}] ;# release is sampled by the synchronizer
 
 # TEST PORTS
-# Scan data is still in functional mode. It is timed against core_clk like a data port so that no endpoint
-# stays open, and the chains on mem_clk fall under the core to mem bound below.
-set_input_delay {*}[at_mean_arrival core_clk] -max 471 [get_ports {scan_in[*]}]
-set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}[at_mean_arrival core_clk] -max 471 [get_ports {scan_out[*]}]
-set_output_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {scan_out[*]}]
+# Scan data still moves in functional mode. Each chain end is timed against the clock of the flops at that
+# end, so that no endpoint stays open and no chain end is a crossing. The flow fixes the split: chains 0 to
+# 4 are core flops, chain 4 ending on the APB segment behind its lockup latch, and chains 5 to 7 are mem
+# flops. Every end keeps the budget of the tester's scan pins, 471 ps, half the core_clk period.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set mem_scan_in [get_ports {scan_in[5] scan_in[6] scan_in[7]}]
+set mem_scan_out [get_ports {scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}[at_mean_arrival core_clk] -max 471 $core_scan_in
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 $core_scan_in
+set_output_delay {*}[at_mean_arrival core_clk] -max 471 $core_scan_out
+set_output_delay {*}[at_mean_arrival core_clk] -min 0 $core_scan_out
+set_output_delay {*}[at_mean_arrival apb_clk] -max 471 [get_ports {scan_out[4]}]
+set_output_delay {*}[at_mean_arrival apb_clk] -min 0 [get_ports {scan_out[4]}]
+set_input_delay {*}[at_mean_arrival mem_clk] -max 471 $mem_scan_in
+set_input_delay {*}[at_mean_arrival mem_clk] -min 0 $mem_scan_in
+set_output_delay {*}[at_mean_arrival mem_clk] -max 471 $mem_scan_out
+set_output_delay {*}[at_mean_arrival mem_clk] -min 0 $mem_scan_out
 
 # CROSSINGS
 # Every crossing passes a synchronizer or a Gray-coded FIFO. Each is bounded by the faster clock's period, so a

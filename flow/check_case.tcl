@@ -16,6 +16,10 @@ switch $::env(CASE_CHECK) {
     read_constraints $::env(CASE_SDC)
     check_constrained $::env(CASE_REPORT)
   }
+  ports {
+    read_constraints $::env(CASE_SDC)
+    check_port_buffers
+  }
   macros {
     check_macros
   }

@@ -127,3 +127,45 @@ proc check_supplies {} {
   }
   return $pins
 }
+
+# PORT BUFFERS
+# Every port that switches must meet a buffer of its own, with no other cell on the port's net. Clock inputs
+# are left to the tree builder, whose root buffer stands at the port, and tied ports do not switch.
+proc port_buffer_faults {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set faults {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clock_ports} continue
+    set iterms [$net getITerms]
+    if {![llength $iterms]} continue
+    set buffered 1
+    foreach iterm $iterms {
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^TIE} [$master getName]]} {
+        set buffered -1
+        break
+      }
+      if {![regexp {^(BUF|HB)} [$master getName]] || ([$bterm getIoType] eq "OUTPUT" && [llength $iterms] > 1)} {
+        set buffered 0
+      }
+    }
+    if {$buffered == 0} {
+      lappend faults $bterm
+    }
+  }
+  return $faults
+}
+
+proc check_port_buffers {} {
+  set faults [lmap bterm [port_buffer_faults] { $bterm getName }]
+  if {[llength $faults]} {
+    check_failure "ports with no buffer of their own" $faults
+  }
+  return [llength [[ord::get_db_block] getBTerms]]
+}

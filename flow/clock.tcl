@@ -152,8 +152,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 3
+flow_note "port buffers put back: [buffer_open_ports]"
 detailed_placement
 check_placement -verbose
+flow_note "ports buffered: [check_port_buffers]"
 
 # REPORTS
 estimate_parasitics -placement

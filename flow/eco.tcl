@@ -25,8 +25,10 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-repair_timing -hold -hold_margin 3
+# Sign-off, one corner at a time, found shift hold at the ports up to 2 ps worse than this session does.
+repair_timing -hold -hold_margin 5
 repair_timing -setup -setup_margin 3
+flow_note "port buffers put back: [buffer_open_ports]"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -68,6 +70,7 @@ foreach vt {L SL} {
 filler_placement $fillers
 global_connect
 check_placement
+flow_note "ports buffered: [check_port_buffers]"
 
 # DATABASE
 # Written before extraction, which drops the router's patches.

@@ -35,6 +35,9 @@ export FLOOR_ASPECT ?= 1.2
 export FLOOR_CHANNEL ?= 10.0
 export FLOOR_HALO ?= 2.0
 export SCAN_CHAINS ?= 8
+# Of those, the last three are mem chains and the rest core chains, the last core chain ending on the APB
+# segment. The functional constraints time each chain's ends by this split.
+export SCAN_MEM_CHAINS ?= 3
 
 # PLACEMENT
 export PLACE_DENSITY ?= 0.62
@@ -54,7 +57,7 @@ endef
 # $(call stage,NAME,INPUT FILES,SCRIPT)
 define stage
 $(FLOW_BUILD)/$(1)/inputs.sha: FORCE $(2)
-	$$(call inputs_hash,$$@,$(2) flow/setup.tcl flow/checks.tcl flow/$(3) flow/flow.mk,$$(FLOW_ENV) $$(FLOOR_UTILIZATION) $$(FLOOR_ASPECT) $$(FLOOR_CHANNEL) $$(FLOOR_HALO) $$(SCAN_CHAINS) $$(PLACE_DENSITY) $$(PLACE_SEED))
+	$$(call inputs_hash,$$@,$(2) flow/setup.tcl flow/checks.tcl flow/$(3) flow/flow.mk,$$(FLOW_ENV) $$(FLOOR_UTILIZATION) $$(FLOOR_ASPECT) $$(FLOOR_CHANNEL) $$(FLOOR_HALO) $$(SCAN_CHAINS) $$(SCAN_MEM_CHAINS) $$(PLACE_DENSITY) $$(PLACE_SEED))
 
 $(FLOW_BUILD)/$(1)/$(DESIGN_TOP).odb: $(FLOW_BUILD)/$(1)/inputs.sha
 	@mkdir -p $(FLOW_BUILD)/$(1)/reports
@@ -134,6 +137,8 @@ check-flow-bad:
 	$(call flow_case,open_endpoint,constraints,logic.def,open_endpoint.sdc,fail,unconstrained endpoints)
 	$(call flow_case,illegal_macros,macros,illegal_macros.def,,fail,illegal macros)
 	$(call flow_case,open_supply,supplies,open_supply.def,,fail,unconnected supply pins)
+	$(call flow_case,good_ports,ports,buffered_ports.def,good.sdc,pass,)
+	$(call flow_case,open_port,ports,logic.def,good.sdc,fail,ports with no buffer of their own)
 
 .PHONY: FORCE check-flow-bad flow-synth flow-floorplan flow-power flow-place flow-clock flow-route flow-eco check-floorplan check-floorplan-bad
 FORCE:

@@ -10,7 +10,13 @@ set seed $::env(PLACE_SEED)
 global_placement -density $density -random_seed $seed -skip_routability
 
 # SCAN CHAINS
-flow_note "scan chains stitched: [stitch_scan_chains $::env(SCAN_CHAINS) $reports/chains.tsv]"
+flow_note "scan chains stitched: [stitch_scan_chains $::env(SCAN_CHAINS) $::env(SCAN_MEM_CHAINS) $reports/chains.tsv]"
+
+# PORT BUFFERS
+# The stitch has connected the scan ports, so every port now gets its buffer. The buffer command leaves out
+# inputs under case analysis, which are buffered by hand.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+flow_note "ports buffered by hand: [buffer_open_ports]"
 global_connect
 
 # scan_en reaches every flop and clock gate, so it gets a buffer tree.
@@ -20,12 +26,14 @@ set_max_fanout 24 [current_design]
 global_placement -timing_driven -density $density -random_seed $seed -incremental
 estimate_parasitics -placement
 repair_design
+flow_note "port buffers put back: [buffer_open_ports]"
 detailed_placement
 check_placement -verbose
 
 # CHECKS
 flow_note "macros legal: [check_macros]"
 flow_note "supply pins connected: [check_supplies]"
+flow_note "ports buffered: [check_port_buffers]"
 check_constrained $reports/constrained.txt
 
 # REPORTS

@@ -36,6 +36,7 @@ repair_timing -setup -setup_margin 5
 # Hold is only mended where it misses: a margin here padded about 1,100 ends that already met, and the
 # ECO stage repairs hold again on extracted wires.
 repair_timing -hold -hold_margin 0
+flow_note "port buffers put back: [buffer_open_ports]"
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

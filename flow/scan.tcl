@@ -116,9 +116,9 @@ proc output_net {inst pin} {
   return $net
 }
 
-# Splits the flops of each domain into chains by location, core and mem in proportion to their flops. The
-# APB flops join the last core chain behind a lockup latch clocked by that chain's clock.
-proc stitch_scan_chains {count report} {
+# Splits the flops of each domain into chains by location, the core chains first and the mem chains last.
+# The APB flops join the last core chain behind a lockup latch clocked by that chain's clock.
+proc stitch_scan_chains {count mem_chains report} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set domains [scan_domains]
@@ -127,10 +127,10 @@ proc stitch_scan_chains {count report} {
   dict for {name domain} $domains {
     dict lappend members $domain $name
   }
-  set core_count [llength [dict get $members core]]
-  set mem_count [llength [dict get $members mem]]
-  set mem_chains [expr {max(1, round($count * double($mem_count) / ($core_count + $mem_count)))}]
   set core_chains [expr {$count - $mem_chains}]
+  if {$mem_chains < 1 || $core_chains < 1} {
+    error "scan: $count chains cannot hold $mem_chains mem chains and a core chain"
+  }
   set band [expr {[[$block getCoreArea] dy] / 24}]
 
   set chains {}
@@ -140,6 +140,10 @@ proc stitch_scan_chains {count report} {
     for {set start 0} {$start < [llength $ordered]} {incr start $size} {
       lappend chains [list $domain [lrange $ordered $start [expr {$start + $size - 1}]]]
     }
+  }
+  set chain_domains [lmap chain $chains { lindex $chain 0 }]
+  if {$chain_domains ne [concat [lrepeat $core_chains core] [lrepeat $mem_chains mem]]} {
+    error "scan: chains came out as $chain_domains, not $core_chains core and $mem_chains mem"
   }
 
   set buffer [$db findMaster BUFx2_ASAP7_75t_L]

@@ -74,3 +74,35 @@ proc report_clock_slacks {file_name} {
   }
   close $file
 }
+
+# PORT BUFFERS
+# Repair can size a port buffer into a gate or take it out, so each stage puts back what is missing after
+# its repair.
+proc buffer_open_ports {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set count 0
+  foreach bterm [port_buffer_faults] {
+    set net [$bterm getNet]
+    set tag "$::env(FLOW_STAGE)_[regsub -all {\W} [$bterm getName] _]"
+    set buffer [odb::dbInst_create $block $master "port_buffer_$tag"]
+    set inner [odb::dbNet_create $block "port_net_$tag"]
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      $bterm connect $inner
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    }
+    set box [$bterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  return $count
+}

@@ -78,6 +78,15 @@ layout("logic.def", cells, [("VDD", "POWER", names), ("VSS", "GROUND", names)], 
 # The output inverter's ground pin is left open
 layout("open_supply.def", cells, [("VDD", "POWER", names), ("VSS", "GROUND", names[:2])], pins, nets)
 
+# The output inverter drives the port through a buffer of its own
+buffered = cells + [("output_buffer", "BUFx2_ASAP7_75t_L", 15984, 10260, "N", "PLACED")]
+buffered_nets = nets[:4] + [
+    ("inverted", [("output_inverter", "Y"), ("output_buffer", "A")]),
+    ("data_out", [("output_buffer", "Y"), ("PIN", "data_out")]),
+]
+buffered_names = [cell[0] for cell in buffered]
+layout("buffered_ports.def", buffered, [("VDD", "POWER", buffered_names), ("VSS", "GROUND", buffered_names)], pins, buffered_nets)
+
 # Four macros: one legal, one overlapping it, one off the grid, one reaching out of the core
 macros = [
     ("legal", "fakeram_256x64", 2160, 2160, "N", "FIXED"),
