@@ -157,7 +157,19 @@ design*.
      -
      -
      - 17,686, 57%
+   * - N
+     - 14:45 to 14:47
+     - commit ba821fc, clean clone
+     - placement
+     - +52.1 / 0
+     -
+     - -5.3 (placed, ideal clocks)
+     -
+     -
+     - 17,717, 57%
 
+Run N has the RTL of run L (the change of run M was taken back) and the
+flow's port buffers, both modes' port budgets and the fixed chain split.
 Runs L and M differ in the RTL by one constant in egress (the release list
 threshold), yet placed core_clk slack fell from +46.9 to +0.9 ps. Most of that
 is the spread between placements that the earlier runs I and J also showed, on

@@ -83,3 +83,38 @@ The misses, by cause:
 What was not checked by this run: the hand-off views, and IR drop with the
 supply fed at the ends of the M9 straps (the run fed it over the block's M9
 pins).
+
+After the run
+-------------
+
+The flow then buffered every port, gave repair the shift-mode budget of every
+functional port, and fixed the chain split at five core and three mem chains
+with each chain end timed against its own domain's clock (commit ba821fc). The
+main build was laid out again (run B of that change, RTL of commit 87ab9e2),
+and ``--only`` runs of the affected checks gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - full1216
+     - Run B
+   * - electrical/port_buffers
+     - 169 ports without a buffer
+     - 0
+   * - slack
+     - 39 of 42 items
+     - 42 of 42 items
+   * - Hold, shift, FF / TT / SS
+     - -5.4 / -2.7 / -0.9 ps
+     - +3.8 / +10.4 / +21.2 ps
+   * - Setup, func, SS
+     - +53.3 ps
+     - +41.3 ps
+   * - Crossings with no entry
+     - 13,354
+     - 0
+
+No whole run has been made on that layout yet. Shift hold is still tight at
+the APB inputs, whose registers are clocked 27 ps after the mean scan_clk
+arrival because their tree hangs from a deeper branch.
