@@ -45,6 +45,12 @@ set grid 0.432
 set margin 2.16
 set core_width [expr {round($core_width / $grid) * $grid}]
 set core_height [expr {round($core_height / 2.16) * 2.16}]
+
+# A frozen outline replaces the derived one.
+if {$::env(FLOOR_DIE_WIDTH) ne ""} {
+  set core_width [expr {$::env(FLOOR_DIE_WIDTH) - 2 * $margin}]
+  set core_height [expr {$::env(FLOOR_DIE_HEIGHT) - 2 * $margin}]
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 flow_note [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]

@@ -34,6 +34,9 @@ export FLOOR_UTILIZATION ?= 0.56
 export FLOOR_ASPECT ?= 1.2
 export FLOOR_CHANNEL ?= 10.0
 export FLOOR_HALO ?= 2.0
+# Frozen die in um; left empty, the floorplan derives the outline from the cells.
+export FLOOR_DIE_WIDTH ?=
+export FLOOR_DIE_HEIGHT ?=
 export SCAN_CHAINS ?= 8
 # Of those, the last three are mem chains and the rest core chains, the last core chain ending on the APB
 # segment. The functional constraints time each chain's ends by this split.
@@ -57,7 +60,7 @@ endef
 # $(call stage,NAME,INPUT FILES,SCRIPT)
 define stage
 $(FLOW_BUILD)/$(1)/inputs.sha: FORCE $(2)
-	$$(call inputs_hash,$$@,$(2) flow/setup.tcl flow/checks.tcl flow/$(3) flow/flow.mk,$$(FLOW_ENV) $$(FLOOR_UTILIZATION) $$(FLOOR_ASPECT) $$(FLOOR_CHANNEL) $$(FLOOR_HALO) $$(SCAN_CHAINS) $$(SCAN_MEM_CHAINS) $$(PLACE_DENSITY) $$(PLACE_SEED))
+	$$(call inputs_hash,$$@,$(2) flow/setup.tcl flow/checks.tcl flow/$(3) flow/flow.mk,$$(FLOW_ENV) $$(FLOOR_UTILIZATION) $$(FLOOR_ASPECT) $$(FLOOR_CHANNEL) $$(FLOOR_HALO) $$(FLOOR_DIE_WIDTH) $$(FLOOR_DIE_HEIGHT) $$(SCAN_CHAINS) $$(SCAN_MEM_CHAINS) $$(PLACE_DENSITY) $$(PLACE_SEED))
 
 $(FLOW_BUILD)/$(1)/$(DESIGN_TOP).odb: $(FLOW_BUILD)/$(1)/inputs.sha
 	@mkdir -p $(FLOW_BUILD)/$(1)/reports

@@ -57,7 +57,7 @@ measure-utilization: $(MEASURE_PLACED)
 	@mkdir -p $(MEASURE_DIR)
 	@rm -f $(MEASURE_DIR)/utilization.txt
 	@$(MEASURE_ENV) MEASURE_LAYOUT=$< MEASURE_REPORT=$(MEASURE_DIR)/utilization.txt MEASURE_UTILIZATION=$(UTILIZATION_PCT) \
-	  MEASURE_UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE_PCT) $(PNR) scripts/utilization.tcl > $(MEASURE_DIR)/utilization.log 2>&1; \
+	  MEASURE_UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE_PCT) MEASURE_ASPECT=$(FLOOR_ASPECT) $(PNR) scripts/utilization.tcl > $(MEASURE_DIR)/utilization.log 2>&1; \
 	  status=$$?; cat $(MEASURE_DIR)/utilization.txt; exit $$status
 
 measure: measure-clocks measure-hold-cells measure-slvt measure-utilization
