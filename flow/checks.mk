@@ -35,8 +35,15 @@ reset-x: $(CELL_MODELS)
 
 # BAD INPUTS
 # Each check must refuse its bad input for the reasons that input was made for, and pass the rest of it.
-SCAN_SHIFT_CASES := tests/cases/scan_shift_bad
-RESET_X_CASES := tests/cases/reset_x_bad
+# Their netlists are written at run time by the generators in tests/cases.
+SCAN_SHIFT_CASES := $(CHECKS_DIR)/bad/scan_shift_case
+RESET_X_CASES := $(CHECKS_DIR)/bad/reset_x_case
+
+$(SCAN_SHIFT_CASES)/rbm.v: tests/cases/scan_shift_bad/make_cases.py tests/cases/bad_netlist.py
+	@python3 -B $< $(dir $@)
+
+$(RESET_X_CASES)/rbm.v: tests/cases/reset_x_bad/make_cases.py tests/cases/bad_netlist.py
+	@python3 -B $< $(dir $@)
 
 # $(call refuse,NAME,COMMAND,MUST_FAIL,MUST_PASS): the report must hold each line of MUST_FAIL and none of MUST_PASS.
 define refuse
@@ -52,13 +59,13 @@ define refuse
 	echo "$(1): refused as expected"; grep '^FAIL' $(CHECKS_DIR)/bad/$(1).out | sed 's/^/  /'
 endef
 
-scan-shift-bad: $(CELL_MODELS)
+scan-shift-bad: $(CELL_MODELS) $(SCAN_SHIFT_CASES)/rbm.v
 	$(call refuse,scan_shift_chains,$(call scan_shift,$(SCAN_SHIFT_CASES)/rbm.v,$(SCAN_SHIFT_CASES)/chains.tsv,$(CHECKS_DIR)/bad/scan_shift_chains), \
 	  "chain 2:" "chain 3:" "chain 5:" "chain 6:","chain 0:" "chain 1:" "chain 4:" "chain 7:")
 	$(call refuse,scan_shift_missing,$(call scan_shift,$(CHECKS_DIR)/bad/absent.v,$(SCAN_SHIFT_CASES)/chains.tsv,$(CHECKS_DIR)/bad/scan_shift_missing), \
 	  "missing file",)
 
-reset-x-bad: $(CELL_MODELS)
+reset-x-bad: $(CELL_MODELS) $(RESET_X_CASES)/rbm.v
 	$(call refuse,reset_x_unknown,$(call reset_x,$(RESET_X_CASES)/rbm.v,$(CHECKS_DIR)/bad/reset_x_unknown), \
 	  "out_gap is unknown","in_ready" "out_valid" "initialization")
 	$(call refuse,reset_x_missing,$(call reset_x,$(CHECKS_DIR)/bad/absent.v,$(CHECKS_DIR)/bad/reset_x_missing), \
