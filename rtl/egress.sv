@@ -170,11 +170,12 @@ module egress
 
   // The engine holds back new releases while the queue fills and egress
   // drains it, as that costs no more than a few cycles. Once egress has read
-  // no line for 64 cycles (out_ready low), only the list's write queue limits
+  // no line for 8 cycles (out_ready low), only the list's write queue limits
   // the engine, and the queue itself never fills.
-  // Bursts of out_ready shorter than that keep the list out of use, because a
-  // segment that waits there is slower to load.
-  logic [6:0] rq_still;      // cycles without a line read while the queue is busy
+  // The hold must end within the time that ingress's two request slots cover,
+  // because in_ready may fall only for lack of pages. A longer hold refused
+  // in-order first lines until ingress stopped with the buffer nearly empty.
+  logic [3:0] rq_still;      // cycles without a line read while the queue is busy
   logic       rq_stuck;
 
   always_ff @(posedge clk) begin
@@ -183,11 +184,11 @@ module egress
     else if (er_valid && er_ready || rq_count < 4'd4)
       rq_still <= '0;
     else if (!rq_stuck)
-      rq_still <= rq_still + 7'd1;
+      rq_still <= rq_still + 4'd1;
   end
 
   // While the list drains, new releases wait, so that it empties.
-  assign rq_stuck = rq_still == 7'd64;
+  assign rq_stuck = rq_still == 4'd8;
   assign rel_count = rq_stuck ? ow_count : ov_count != '0 ? 4'd4 + ow_count : rq_count;
   assign rq_head = rq[rq_rd];
   assign bypass = take_new && rq_count == '0 && ov_count == '0 && rel_valid != 2'b00;

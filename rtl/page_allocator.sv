@@ -207,11 +207,12 @@ module page_allocator
     else if (wr_first[3])
       write_page_first = wr_page[3];
 
-    // A lower write that hits the word of the engine's decide read waits a cycle.
+    // A lower write that hits the word of the engine's decide read waits a
+    // cycle. The engine's own queued write goes first instead, because the
+    // engine drops a read of a word that its queue still holds, and a refused
+    // update that keeps asking would otherwise hold its own queue forever.
     engine_read_word_hit = 1'b0;
     if (rd_req[0] && !yield_decide) begin
-      if (wr_first[1] && wr_page[1][7:1] == rd_page[0][7:1])
-        engine_read_word_hit = 1'b1;
       if (wr_first[2] && wr_page[2][7:1] == rd_page[0][7:1])
         engine_read_word_hit = 1'b1;
       if (wr_first[3] && wr_page[3][7:1] == rd_page[0][7:1])

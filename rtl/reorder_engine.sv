@@ -33,6 +33,10 @@ module reorder_engine
   input  logic [BANK_W-1:0]      live_bank,
   input  logic                   ing_write_valid,   // ingress link write still queued
   input  logic [6:0]             ing_write_word,
+  input  logic                   ing_link_valid,    // ingress link write of this cycle
+  input  logic [PAGE_W-1:0]      ing_link_page,
+  input  logic [10:0]            ing_link_data,
+  input  logic [10:0]            ing_link_mask,
 
   // PAGE ALLOCATOR
   output logic                   mark_valid,
@@ -490,6 +494,9 @@ module reorder_engine
   logic              h_chain;        // more held segments follow
   logic              h_gap;
   logic              h_granted;      // its link read returns this cycle
+  logic              h_forward;      // refused, but ingress wrote its entry a cycle before
+  logic [10:0]       h_forward_entry;
+  logic              h_got;          // entry at hand this cycle
   logic              h_have;         // link kept, chain step to be repeated
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0]       h_entry;
@@ -856,7 +863,7 @@ module reorder_engine
   logic              has_evicted;
   logic              head_read_hint;   // the held head may leave in this update
 
-  assign head_stage_free = (!h_valid || (h_granted && !h_chain) || (d_valid && d_src == SRC_CHAIN)) && !unhold_full;
+  assign head_stage_free = (!h_valid || (h_got && !h_chain) || (d_valid && d_src == SRC_CHAIN)) && !unhold_full;
   // An update of the flow in the last two cycles may have restarted its gap;
   // such a scan request waits for the next pass.
   assign expired = d_expired && !(sel_w && w_gap_changed) && !(sel_w2 && w2_gap_changed);
@@ -886,7 +893,7 @@ module reorder_engine
     // first, so the flow waits for it too. While a chain runs, an arrival
     // beyond the tail may still be appended: the chain never reaches the tail
     // before the append is in the link write queue.
-    chain_busy = h_valid && (h_chain || !h_granted) && h_flow == d_flow;
+    chain_busy = h_valid && (h_chain || !h_got) && h_flow == d_flow;
     walk_hold = (walk_busy && walk_flow == d_flow) || ((x_walk || x_remove) && w_flow == d_flow);
     spill_hold = (spill_busy_valid[0] && spill_busy_flow[0] == d_flow)
                  || (spill_busy_valid[1] && spill_busy_flow[1] == d_flow)
@@ -1604,6 +1611,29 @@ module reorder_engine
   logic wq_hit_head;
   logic wq_hit_walk;
 
+  // Ingress writes a one-line segment's end entry in its decide cycle, so the
+  // head read of the next update often meets ingress's write of the word's
+  // other page and is refused. The chain and bank fields of the head then
+  // come from ingress's write of the cycle before, which is all that a head
+  // without a successor needs. Only a write one cycle old is used, because a
+  // held page is not freed and written again within that time.
+  logic              il_valid;
+  logic [PAGE_W-1:0] il_page;
+  logic [10:0]       il_data;
+  logic              forward_hit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      il_valid <= 1'b0;
+    else
+      il_valid <= ing_link_valid && ing_link_mask == 11'h7FF;
+    il_page <= ing_link_page;
+    il_data <= ing_link_data;
+  end
+
+  assign forward_hit = il_valid && il_page == act_head;
+  assign h_got = h_granted || (h_forward && !h_chain);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       h_valid <= 1'b0;
@@ -1613,16 +1643,19 @@ module reorder_engine
       h_chain <= 1'b0;
       h_gap <= 1'b0;
       h_granted <= 1'b0;
+      h_forward <= 1'b0;
+      h_forward_entry <= '0;
       h_have <= 1'b0;
       h_entry <= '0;
       h_inflight <= 1'b0;
       h_live <= 1'b0;
       h_bank <= '0;
     end else begin
-      if (h_valid && !h_granted && !h_have)
+      if (h_valid && !h_got && !h_have)
         h_granted <= walk_rd_gnt && !wq_hit_head;
-      if (h_valid && h_granted) begin
+      if (h_valid && h_got) begin
         h_granted <= 1'b0;
+        h_forward <= 1'b0;
         h_valid <= h_chain;
         h_have <= h_chain;
         h_entry <= rd_entry;
@@ -1644,6 +1677,8 @@ module reorder_engine
         h_chain <= head_more;
         h_gap <= head_gap && !rel_now;
         h_granted <= decide_rd_req && decide_rd_gnt && !wq_hit_decide;
+        h_forward <= decide_rd_req && forward_hit;
+        h_forward_entry <= il_data;
         h_have <= 1'b0;
         h_live <= live_active && live_first == act_head;
         h_bank <= live_bank;
@@ -1662,29 +1697,29 @@ module reorder_engine
                        || (x_wq_push && x_wq_item.page[7:1] == walk_cur[7:1])
                        || (ing_write_valid && ing_write_word == walk_cur[7:1]);
 
-  assign rel_valid[1] = h_valid && h_granted && h_release;
+  assign rel_valid[1] = h_valid && h_got && h_release;
   assign rel_flow[1] = h_flow;
   assign rel_page[1] = h_page;
   assign rel_bank[1] = h_bank;
   assign rel_gap[1] = h_gap;
   assign rel_entry_valid[1] = !h_live;
-  assign rel_entry[1] = rd_entry;
+  assign rel_entry[1] = h_granted ? rd_entry : {21'd0, h_forward_entry};
   assign rel_size_valid[1] = 1'b0;
   assign rel_lines[1] = '0;
   assign rel_bytes[1] = '0;
 
-  assign release_note_valid = h_valid && h_granted && h_release;
+  assign release_note_valid = h_valid && h_got && h_release;
   assign release_note_page = h_page;
 
   // The spill core learns of every held segment that leaves its list.
-  assign released_valid = h_valid && h_granted;
+  assign released_valid = h_valid && h_got;
   assign released_page = h_page;
 
   // The head stage asks again while its read is refused; ingress pauses so
   // that its writes leave the port free.
   logic head_retry;
 
-  assign head_retry = h_valid && !h_granted && !h_have;
+  assign head_retry = h_valid && !h_got && !h_have;
   assign pause_request = head_retry;
 
   // FREE QUEUE
@@ -1697,7 +1732,7 @@ module reorder_engine
       logic push_head;
       logic pop;
       logic [1:0] wr;
-      push_head = h_valid && h_granted && !h_release;
+      push_head = h_valid && h_got && !h_release;
       pop = chain_free_valid && chain_free_ready;
       wr = fq_wr;
       if (push_head) begin
