@@ -34,9 +34,10 @@ export FLOOR_UTILIZATION ?= 0.56
 export FLOOR_ASPECT ?= 1.2
 export FLOOR_CHANNEL ?= 10.0
 export FLOOR_HALO ?= 2.0
-# Frozen die in um; left empty, the floorplan derives the outline from the cells.
-export FLOOR_DIE_WIDTH ?=
-export FLOOR_DIE_HEIGHT ?=
+# Frozen die in um, derived by measure-utilization from the placed scan netlist of the frozen RTL (core
+# 195.264 x 162.000 um). Left empty, the floorplan derives the outline from the cells.
+export FLOOR_DIE_WIDTH ?= 199.584
+export FLOOR_DIE_HEIGHT ?= 166.320
 export SCAN_CHAINS ?= 8
 # Of those, the last three are mem chains and the rest core chains, the last core chain ending on the APB
 # segment. The functional constraints time each chain's ends by this split.
