@@ -19,7 +19,8 @@ class rbm_flow_state;
   longint hole_since_max[int];    // latest timer start of that gap
   int far_seq[$];                 // far-ahead arrivals that egress has not reached yet
   int far_nogap;                  // far-ahead arrivals on a flow with nothing waiting
-  int refill_late;                // sequence whose fresh copy the slice may take as behind, -1 for none
+  bit refill_late[int];           // sequences whose fresh copies the slice may take as behind
+  bit skip_free[int];             // sequences the slice has passed unsent, skipped with no timeout of their own
 
   function new(int flow);
     this.flow = flow;
@@ -39,7 +40,8 @@ class rbm_flow_state;
     hole_since.delete();
     hole_since_max.delete();
     far_seq.delete();
-    refill_late = -1;
+    refill_late.delete();
+    skip_free.delete();
   endfunction
 
   function bit uncertain();

@@ -266,6 +266,8 @@ class rbm_ref_model;
   // Takes a segment off the waiting list; an eviction that ended just before may not have been counted.
   function void unwait(rbm_flow_state f, int seq);
     rbm_segment seg = f.waiting[seq];
+    if (f.flow == trace_flow)
+      $display("trace %0d: %s leaves the waiting list, expected %0d", now, seg.name(), f.expected);
     f.waiting.delete(seq);
     seg.left_cycle = now;
     if (seg.evict_counted && now - seg.spill_cycle <= SPILL_SETTLE) begin
@@ -302,11 +304,13 @@ class rbm_ref_model;
       f.expected = seg.seq;
     end
     d = distance(seg.seq, f.expected);
-    if (f.refill_late == seg.seq && d == 0) begin
-      seg.maybe_dropped = 1;
-      seg.drop_kind = DROP_BY_LATE;
+    if (f.refill_late.exists(seg.seq)) begin
+      if (d == 0) begin
+        seg.maybe_dropped = 1;
+        seg.drop_kind = DROP_BY_LATE;
+      end
+      f.refill_late.delete(seg.seq);
     end
-    f.refill_late = -1;
     if (seg.flow == trace_flow)
       $display("trace %0d: ingress %s, expected %0d, distance %0d, %0d waiting", now, seg.name(), f.expected, d,
                f.waiting.num());
@@ -640,6 +644,9 @@ class rbm_ref_model;
           bench_fail($sformatf("egress flow %0d: skipped %s, which was waiting and not lost", f.flow, skipped.name()));
         end
         forget(f, skipped);
+      end else if (f.skip_free.exists(s)) begin
+        lenient = 1;
+        f.skip_free.delete(s);
       end else begin
         holes++;
       end
@@ -768,6 +775,9 @@ class rbm_ref_model;
         f.hole_since.delete(s);
         f.hole_since_max.delete(s);
       end
+    foreach (f.skip_free[s])
+      if (distance(s, f.next_out) >= SEQ_MOD / 2)
+        f.skip_free.delete(s);
   endfunction
 
   // Egress shows a release that the decision side has not made yet: the slice
@@ -785,6 +795,9 @@ class rbm_ref_model;
   endfunction
 
   function void forget(rbm_flow_state f, rbm_segment seg);
+    if (seg.flow == trace_flow)
+      $display("trace %0d: done with %s, sent %0d, maybe lost %0d, maybe dropped %0d", now, seg.name(), seg.sent, seg.maybe_lost,
+               seg.maybe_dropped);
     if (f.pending.exists(seg.seq) && f.pending[seg.seq] == seg)
       f.pending.delete(seg.seq);
     recent.push_back(seg);
@@ -879,6 +892,8 @@ class rbm_ref_model;
                              slot, identify(beats[0], 16)));
         return;
       end
+      if (seg.flow == trace_flow)
+        $display("trace %0d: eviction of %s to descriptor %0d", now, seg.name(), slot);
       slot_segment[slot] = seg;
       slot_responses[slot] = 0;
       slot_write_error[slot] = 0;
@@ -928,6 +943,8 @@ class rbm_ref_model;
     if (!slot_segment.exists(slot))
       return;
     seg = slot_segment[slot];
+    if (seg.flow == trace_flow)
+      $display("trace %0d: write response %0d of %s, error %0d", now, slot_responses[slot] + 1, seg.name(), error);
     slot_responses[slot]++;
     if (error)
       slot_write_error[slot] = 1;
@@ -984,6 +1001,8 @@ class rbm_ref_model;
       return;
     end
     seg = slot_segment[slot];
+    if (seg.flow == trace_flow)
+      $display("trace %0d: prefetch read of page %0d of %s, error %0d", now, page, seg.name(), error);
     if (page >= seg.pages())
       bench_fail($sformatf("axi: prefetch read of page %0d of %s, which has %0d pages", page, seg.name(), seg.pages()));
     if (error && !slot_read_error[slot]) begin
@@ -1004,19 +1023,48 @@ class rbm_ref_model;
   endfunction
 
   // LEFTOVERS
-  // After a long quiet spell, an uncertain segment that is next to send on its flow and has not left
-  // was dropped (or lost). The slice then expects its sequence again; the model takes the flow back
-  // there, with every unsent segment of it waiting, and the bench sends a fresh copy of that sequence.
+  // After a long quiet spell, the first unsent segment of a flow has not left if it is uncertain. A fresh copy
+  // that may have been behind was behind, so the slice has passed every such copy of the flow. Otherwise the
+  // segment was dropped or lost, and the slice still expects the sequences from the next to send up to it
+  // (unless it skipped a lost one): the model goes back there, with every unsent segment of the flow waiting,
+  // and the bench sends fresh copies of those sequences.
+  function rbm_segment first_pending(rbm_flow_state f);
+    rbm_segment best;
+    foreach (f.pending[s])
+      if (best == null || distance(s, f.next_out) < distance(best.seq, f.next_out))
+        best = f.pending[s];
+    return best;
+  endfunction
+
   function int resolve_stuck(ref int flows_out[$], ref int seqs_out[$], ref bit late_out[$]);
     int resolved = 0;
     foreach (flows[i]) begin
       rbm_flow_state f = flows[i];
-      rbm_segment seg;
-      if (!f.pending.exists(f.next_out))
+      rbm_segment seg = first_pending(f);
+      rbm_segment behind[$];
+      if (seg == null || !seg.uncertain())
         continue;
-      seg = f.pending[f.next_out];
-      if (!seg.uncertain())
+      ever_uncertain[i] = 1;
+      resolved++;
+
+      // copies that were behind
+      if (seg.maybe_dropped && seg.drop_kind == DROP_BY_LATE) begin
+        foreach (f.pending[s])
+          if (f.pending[s].maybe_dropped && f.pending[s].drop_kind == DROP_BY_LATE)
+            behind.push_back(f.pending[s]);
+        foreach (behind[k]) begin
+          $display("rbm_tb: flow %0d seq %0d was sent again and taken as behind at cycle %0d", i, behind[k].seq, now);
+          drop_late++;
+          f.skip_free[behind[k].seq] = 1;
+          forget(f, behind[k]);
+          if (f.waiting.exists(behind[k].seq))
+            unwait(f, behind[k].seq);
+        end
+        timeout_maybe++;
         continue;
+      end
+
+      // dropped or lost
       if (seg.maybe_lost)
         lost++;
       else
@@ -1027,17 +1075,27 @@ class rbm_ref_model;
       f.waiting.delete();
       foreach (f.pending[s])
         f.waiting[s] = f.pending[s];
-      f.expected = seg.seq;
+      f.expected = f.next_out;
+      while (f.skip_free.exists(f.expected) && f.expected != seg.seq)
+        f.expected = next_seq(f.expected);
       f.copies.delete();
       f.duplicates = 0;
       f.far_seq.delete();
       restart_timer(f, now, now);
-      ever_uncertain[i] = 1;
-      flows_out.push_back(i);
-      seqs_out.push_back(seg.seq);
-      late_out.push_back(seg.maybe_lost);
-      f.refill_late = seg.maybe_lost ? seg.seq : -1;
-      resolved++;
+      begin
+        int s = f.expected;
+        bit last;
+        do begin
+          bit may_be_late = s != seg.seq || seg.maybe_lost;
+          last = s == seg.seq;
+          flows_out.push_back(i);
+          seqs_out.push_back(s);
+          late_out.push_back(may_be_late);
+          if (may_be_late)
+            f.refill_late[s] = 1;
+          s = next_seq(s);
+        end while (!last);
+      end
     end
     return resolved;
   endfunction

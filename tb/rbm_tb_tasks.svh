@@ -63,8 +63,8 @@
   // judge and that stays next to send through a long quiet spell was dropped, and the flow is refilled.
   localparam int STUCK_QUIET = 3000;
 
-  function automatic bit long_quiet();
-    return now_cycle() - scoreboard.last_activity > STUCK_QUIET &&
+  function automatic bit long_quiet(longint since);
+    return now_cycle() - scoreboard.last_activity > STUCK_QUIET && now_cycle() - since > STUCK_QUIET &&
            $realtime - axi.last_address_time > STUCK_QUIET * core_period_ns;
   endfunction
 
@@ -75,19 +75,24 @@
     if (scoreboard.model.resolve_stuck(flows, seqs, late) == 0)
       return;
     foreach (flows[i]) begin
-      $display("rbm_tb: %s: flow %0d seq %0d never left, so it was dropped%s; a fresh copy follows at cycle %0d", what, flows[i],
-               seqs[i], late[i] ? " or lost" : "", now_cycle());
+      $display("rbm_tb: %s: flow %0d seq %0d sent again at cycle %0d%s", what, flows[i], seqs[i], now_cycle(),
+               late[i] ? ", the slice may take it as behind" : "");
       send_seq(flows[i], seqs[i], 16);
     end
   endtask
 
+  // Each resolution needs a quiet spell of its own, so that what it sent has had time to leave.
   task automatic wait_delivered(int limit, string what);
     longint start = now_cycle();
+    longint resolved = 0;
     while (ingress.backlog() > 0 || scoreboard.model.pending_total() > 0 || scoreboard.model.frame_open ||
            now_cycle() - scoreboard.last_activity < 16) begin
       @(posedge core_clk);
-      if (ingress.backlog() == 0 && !scoreboard.model.frame_open && scoreboard.model.pending_total() > 0 && long_quiet())
+      if (ingress.backlog() == 0 && !scoreboard.model.frame_open && scoreboard.model.pending_total() > 0 &&
+          long_quiet(resolved)) begin
         refill_stuck(what);
+        resolved = now_cycle();
+      end
       if (now_cycle() - start > limit) begin
         report_pending(what);
         return;
@@ -303,9 +308,24 @@
       bench_fail($sformatf("%s: %s reads %0d, expected %0d", what, name, seen, expected));
   endfunction
 
+  // A descriptor is freed by the last response of its operation, also when the segment was released
+  // during its eviction, so DESCS is judged once the AXI port is idle and the responses have crossed.
+  task automatic expect_descs_free(string what);
+    longint start = now_cycle();
+    while (axi.outstanding() > 0) begin
+      core_cycles(4);
+      if (now_cycle() - start > 20000) begin
+        bench_fail($sformatf("%s: %0d AXI transactions still outstanding after 20000 cycles", what, axi.outstanding()));
+        break;
+      end
+    end
+    core_cycles(SPILL_SETTLE);
+    reg_expect(DESCS, 32'h0, 32'h1ff, {what, ": DESCS when idle"});
+  endtask
+
   task automatic check_idle(string what);
     reg_expect(PAGES, 32'h0000_0100, 32'h01ff_01ff, {what, ": PAGES when idle"});
-    reg_expect(DESCS, 32'h0, 32'h1ff, {what, ": DESCS when idle"});
+    expect_descs_free(what);
   endtask
 
   // Every run ends here: everything out, counters and pages as the model has them.

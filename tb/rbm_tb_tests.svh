@@ -457,7 +457,7 @@
     core_cycles(400);
     expect_delta(EVICTS, evicts, 0, "EVICTS", "spill release during eviction");
     expect_delta(EVICT_FAILS, fails, 0, "EVICT_FAILS", "spill release during eviction");
-    reg_expect(DESCS, 32'h0, 32'h1ff, "spill release during eviction: DESCS");
+    expect_descs_free("spill release during eviction");
 
     // RELEASE BY A TIMEOUT DURING AN EVICTION
     phase("release by a timeout during an eviction");
@@ -553,7 +553,7 @@
     wait_delivered(20000, "spill evicted copy");
     core_cycles(200);
     expect_delta(DROP_LATE, late, 1, "DROP_LATE", "spill evicted copy");
-    reg_expect(DESCS, 32'h0, 32'h1ff, "spill evicted copy: DESCS");
+    expect_descs_free("spill evicted copy");
     check_idle("spill directed");
   endtask
 
@@ -709,6 +709,10 @@
     reg_write(QUOTA, 48);
     reg_write(TIMEOUT, 0);
     reg_write(PREFETCH, 2);
+
+    // A short memory latency lets evictions keep pace with the waiting segments, so that the error
+    // phases below see many of them instead of quota drops.
+    axi.latency_ns = 100.0;
 
     // WRITE ERRORS: SEGMENTS STAY ON CHIP
     phase("write errors: segments stay on chip");
@@ -921,8 +925,11 @@
       #0.1;
       core_rst_n = 1;
       wait_init("reset_core");
-      if (round == 0)
-        check_idle("reset_core after initialization");
+      // Old AXI transactions may still be outstanding, but no descriptor is in use after initialization.
+      if (round == 0) begin
+        reg_expect(PAGES, 32'h0000_0100, 32'h01ff_01ff, "reset_core after initialization: PAGES");
+        reg_expect(DESCS, 32'h0, 32'h1ff, "reset_core after initialization: DESCS");
+      end
       if (round == 1) begin
         reg_expect(TIMEOUT, 32'h123, 32'hfff, "reset_core: TIMEOUT written during the reset");
         scoreboard.model.set_timeout(32'h123, now_cycle(), now_cycle());
@@ -999,7 +1006,7 @@
       bench_fail($sformatf("reset_mem short: flow %0d seq %0d left after the mem reset lost it", flow, seq_add(missing, 1)));
     expect_delta(LOST, lost, 1, "LOST", "reset_mem short");
     expect_delta(CANCELS, cancels, 0, "CANCELS", "reset_mem short");
-    reg_expect(DESCS, 32'h0, 32'h1ff, "reset_mem short: DESCS");
+    expect_descs_free("reset_mem short");
     reg_write(TIMEOUT, 0);
     reg_write(PREFETCH, 2);
   endtask
