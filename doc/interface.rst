@@ -115,10 +115,18 @@ All ingress ports are in the ``core_clk`` domain. A line is transferred at a
 rising edge of ``core_clk`` at which ``in_valid`` and ``in_ready`` are both
 high. Once the source raises ``in_valid``, it must hold it and every other
 ingress input steady until the transfer. ``in_ready`` never depends on
-``in_valid`` within a cycle, and it may fall at any time, also in the middle
-of a segment. It is low during a core reset, during the initialization that
-follows it (at least 128 cycles, ``STATUS.init_done`` is 0), and while the
-page buffer has no page to spare (see `Quota and reserve`_).
+``in_valid`` within a cycle, and the source must accept it falling at any
+time, also in the middle of a segment. It is low during a core reset, during
+the initialization that follows it (at least 128 cycles, ``STATUS.init_done``
+is 0), and while the page buffer has no page to spare (see `Quota and
+reserve`_). Beyond these, it falls while out-of-order traffic keeps the
+reorder engine busy (see `Throughput and latency`_ and `Requests that
+meet`_), and while a release list drains: once egress has taken
+no line for 8 cycles, releases wait in a list in the link memory, and after
+``out_ready`` rises again new releases wait until that list has drained, at
+one segment every two cycles. While ``out_ready`` is low, ``in_ready``
+therefore never stays low for 8 cycles or more before the free pages reach
+the reserve.
 
 Segment format
 ~~~~~~~~~~~~~~
