@@ -167,6 +167,36 @@ design*.
      -
      -
      - 17,717, 57%
+   * - O
+     - 15:22 to 15:31
+     - commit 98481c8
+     - GDS
+     - +52.1 / 0
+     - +39.6 / 0
+     - +5.1
+     - 0 (78)
+     - 0
+     - 18,021, 57%
+   * - P
+     - 17:05 to 17:12
+     - commit 4555954
+     - clock tree, stopped
+     - +24.0 / 0
+     -
+     - -3.3 (placed, ideal clocks)
+     -
+     -
+     - 17,721, 57%
+   * - Q
+     - 17:13 to 17:22
+     - commit 4555954, frozen outline (commit cd5f7ee)
+     - GDS
+     - +33.2 / 0
+     - +41.0 / 0
+     - +5.7
+     - 0 (34)
+     - 0
+     - 17,980, 57%
 
 Run N has the RTL of run L (the change of run M was taken back) and the
 flow's port buffers, both modes' port budgets and the fixed chain split.
@@ -175,6 +205,15 @@ threshold), yet placed core_clk slack fell from +46.9 to +0.9 ps. Most of that
 is the spread between placements that the earlier runs I and J also showed, on
 top of the retimed state update of commit 87ab9e2. Neither run went past
 placement.
+
+Run O laid out the final commit of the trial netlist on the derived outline,
+and the whole sign-off run ``fullA`` was made on a copy of it (see
+*Sign-off runs on the final layouts*). Run P placed the RTL of commit 4555954,
+which fixed the reorder and line-rate misses, and its placed scan netlist gave
+the frozen outline: 17,721 um2 of cells, taps and macros at 56% and 1.2:1 make
+a core of 195.264 x 162.000 um and a die of 199.584 x 166.320 um. Run P was
+stopped once the outline was known. Run Q is the same RTL on the frozen
+outline, placed at 55.97%; the whole run ``fullB`` was made on a copy of it.
 
 Notes on the runs:
 
