@@ -955,8 +955,10 @@ choices given, and the testbench must accept every one of them.
      - The segment is released from its pages on chip, once, with its own
        bytes. The eviction issues no further burst. A burst already under
        way completes, with ``axi_wstrb`` = 0 on its remaining beats, and its
-       response only frees the descriptor. Neither ``EVICTS`` nor
-       ``EVICT_FAILS`` counts that eviction.
+       response only frees the descriptor. ``EVICTS`` never counts that
+       eviction, and ``EVICT_FAILS`` counts it only if one of its write
+       responses carried an error, so that a fault of the memory is
+       reported even for a copy that is no longer needed.
    * - Release (in order or after a timeout) of a segment whose prefetch
        is in flight
      - The release waits for the prefetch to end. Done, the segment is
