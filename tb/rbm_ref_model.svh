@@ -23,6 +23,9 @@ class rbm_ref_model;
   int unsigned drop_quota;
   int unsigned drop_window;
   int unsigned drop_either;       // certain drops that either DROP_WINDOW or DROP_QUOTA may count
+  int unsigned late_quota;        // certain drops that DROP_LATE or DROP_QUOTA may count
+  int unsigned late_window;       // certain drops that DROP_LATE or DROP_WINDOW may count
+  int unsigned late_either;       // certain drops that DROP_LATE, DROP_QUOTA or DROP_WINDOW may count
   int unsigned lost;
   int unsigned timeout_skips;
   int unsigned timeout_maybe;     // skips that TIMEOUTS may count or not
@@ -128,6 +131,9 @@ class rbm_ref_model;
     drop_quota = 0;
     drop_window = 0;
     drop_either = 0;
+    late_quota = 0;
+    late_window = 0;
+    late_either = 0;
     lost = 0;
     timeout_skips = 0;
     timeout_maybe = 0;
@@ -346,6 +352,11 @@ class rbm_ref_model;
     bit window_maybe;
     bit quota_maybe;
     if (f.waiting.exists(seg.seq)) begin
+      rbm_segment held = f.waiting[seg.seq];
+      if (held.maybe_dropped && !held.maybe_lost && held.drop_kind != DROP_BY_LATE && held.alternate == null) begin
+        admit_copy(f, held, seg);
+        return;
+      end
       drop_late++;
       f.duplicates++;
       f.copies.push_back(seg);
@@ -385,6 +396,57 @@ class rbm_ref_model;
       f.hole_since[f.expected] = now;
       f.hole_since_max[f.expected] = now;
     end
+  endfunction
+
+  // The copy is a duplicate only if the slice kept the held segment. If that one was dropped, the
+  // copy is decided as any segment ahead, with the held one off chip.
+  function void admit_copy(rbm_flow_state f, rbm_segment held, rbm_segment seg);
+    int low;
+    int high;
+    int flow_low;
+    int flow_high;
+    int count_low;
+    int count_high;
+    bit window_maybe;
+    bit quota_maybe;
+    flow_chip(f, flow_low, flow_high, count_low, count_high);
+    chip_pages(low, high);
+    high -= held.pages();
+    count_high--;
+    window_maybe = count_high >= HELD_CAP;
+    quota_maybe = high + CHIP_SLACK + SEG_PAGES_MAX > quota;
+    if (seg.flow == trace_flow)
+      $display("trace %0d: copy %s of a segment that may have been dropped: pages on chip %0d to %0d, flow's segments on chip %0d to %0d, quota %0d",
+               now, seg.name(), low, high, count_low, count_high, quota);
+    f.copies.push_back(seg);
+
+    // dropped either way
+    if (count_low >= HELD_CAP || low + SEG_PAGES_MAX > quota) begin
+      if (count_low >= HELD_CAP)
+        count_late_or(DROP_BY_WINDOW);
+      else
+        count_late_or(window_maybe ? DROP_BY_EITHER : DROP_BY_QUOTA);
+      note_drop(seg, "a duplicate or over the quota or the held cap");
+      return;
+    end
+
+    // kept either way, so the sequence waits for certain
+    if (!window_maybe && !quota_maybe) begin
+      count_late_or(held.drop_kind);
+      held.maybe_dropped = 0;
+      return;
+    end
+    held.alternate = seg;
+    held.alternate_kind = window_maybe ? (quota_maybe ? DROP_BY_EITHER : DROP_BY_WINDOW) : DROP_BY_QUOTA;
+  endfunction
+
+  // One of a segment and its copy was dropped, as a duplicate or by the admission rule of the kind given.
+  function void count_late_or(int kind);
+    case (kind)
+      DROP_BY_WINDOW: late_window++;
+      DROP_BY_EITHER: late_either++;
+      default: late_quota++;
+    endcase
   endfunction
 
   // With segments waiting, the arrival is dropped and the gap expires at once; the skip that
@@ -469,6 +531,14 @@ class rbm_ref_model;
       if (latest >= 0 && now >= latest)
         expire(f, earliest_expiry(f.gap_start_min), now);
     end
+  endfunction
+
+  // A segment ahead that arrives now is admitted whatever its length.
+  function bit room_ahead();
+    int low;
+    int high;
+    chip_pages(low, high);
+    return high + CHIP_SLACK + SEG_PAGES_MAX <= quota;
   endfunction
 
   // The stimulus keeps off a flow whose next decision could go either way.
@@ -689,7 +759,13 @@ class rbm_ref_model;
   endfunction
 
   function void count_drop(rbm_segment seg);
-    case (seg.drop_kind)
+    count_kind(seg.drop_kind);
+    if (seg.alternate != null)
+      count_kind(seg.alternate_kind);
+  endfunction
+
+  function void count_kind(int kind);
+    case (kind)
       DROP_BY_WINDOW: drop_window++;
       DROP_BY_EITHER: drop_either++;
       DROP_BY_LATE: drop_late++;
@@ -760,6 +836,8 @@ class rbm_ref_model;
     total_out++;
     seg.sent = 1;
     sent_cycle[seg.flow * SEQ_MOD + seg.seq] = now;
+    if (seg.maybe_dropped && seg.alternate != null)
+      count_late_or(seg.drop_kind);
     if (seg.maybe_lost || seg.maybe_dropped) begin
       seg.maybe_lost = 0;
       seg.maybe_dropped = 0;

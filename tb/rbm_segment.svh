@@ -22,6 +22,8 @@ class rbm_segment;
   longint left_cycle;         // core cycle at which the model took it off its waiting list
   int evictions_done;
   bit evict_counted;          // counted in EVICTS or EVICT_FAILS as certain
+  rbm_segment alternate;      // a copy that the slice keeps if this one was dropped
+  int alternate_kind;         // how that copy may itself have been dropped
 
   function new(int unsigned id, int flow, int seq, int length);
     this.id = id;

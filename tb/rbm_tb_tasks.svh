@@ -46,6 +46,14 @@
     end
   endtask
 
+  // Bounded, since a quota drop is allowed when evictions fall behind.
+  task automatic wait_room(int limit, string what);
+    longint start = now_cycle();
+    wait_taken(0, 20000, what);
+    while (!scoreboard.model.room_ahead() && now_cycle() - start < limit)
+      core_cycles(8);
+  endtask
+
   // Waits until the source is empty and neither port has moved for a while.
   task automatic wait_quiet(int quiet, int limit, string what);
     longint start = now_cycle();
@@ -187,14 +195,23 @@
       end
       IN_SEGMENTS: model.in_segments = 0;
       OUT_SEGMENTS: model.out_segments = 0;
-      DROP_LATE: model.drop_late = 0;
+      DROP_LATE: begin
+        model.drop_late = 0;
+        model.late_quota = 0;
+        model.late_window = 0;
+        model.late_either = 0;
+      end
       DROP_QUOTA: begin
         model.drop_quota = 0;
         model.drop_either = 0;
+        model.late_quota = 0;
+        model.late_either = 0;
       end
       DROP_WINDOW: begin
         model.drop_window = 0;
         model.drop_either = 0;
+        model.late_window = 0;
+        model.late_either = 0;
       end
       TIMEOUTS: begin
         model.timeout_skips = 0;
@@ -277,10 +294,12 @@
     end
     expect_count(what, "IN_SEGMENTS", value[0], model.in_segments);
     expect_count(what, "OUT_SEGMENTS", value[1], model.out_segments);
-    expect_count(what, "DROP_LATE", value[2], model.drop_late);
-    expect_range(what, "DROP_QUOTA", value[3], model.drop_quota, model.drop_either);
-    expect_range(what, "DROP_WINDOW", value[4], model.drop_window, model.drop_either);
-    expect_count(what, "DROP_QUOTA + DROP_WINDOW", value[3] + value[4], model.drop_quota + model.drop_window + model.drop_either);
+    expect_range(what, "DROP_LATE", value[2], model.drop_late, model.late_quota + model.late_window + model.late_either);
+    expect_range(what, "DROP_QUOTA", value[3], model.drop_quota, model.drop_either + model.late_quota + model.late_either);
+    expect_range(what, "DROP_WINDOW", value[4], model.drop_window, model.drop_either + model.late_window + model.late_either);
+    expect_count(what, "DROP_LATE + DROP_QUOTA + DROP_WINDOW", value[2] + value[3] + value[4],
+                 model.drop_late + model.drop_quota + model.drop_window + model.drop_either + model.late_quota +
+                 model.late_window + model.late_either);
     expect_count(what, "LOST", value[6], model.lost);
     expect_range(what, "TIMEOUTS", value[5], model.timeout_skips + model.far_gap + model.far_nogap, model.timeout_maybe);
     if (model.spill_counts_exact) begin

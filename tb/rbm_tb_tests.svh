@@ -399,12 +399,25 @@
   // SPILL
   // Builds waiting segments past the quota on many flows while out_ready is low, so the slice
   // evicts them, then fills the gaps so that they come back by prefetch.
-  task automatic spill_round(int first_flow, int flow_count, int ahead, int max_lines, bit stop_egress, string what);
+  // A paced round sends each segment ahead only once evictions have made room for it, so that
+  // it reaches its counts with evictions rather than quota drops.
+  localparam int ROOM_WAIT = 4000;
+
+  task automatic spill_round(int first_flow, int flow_count, int ahead, int max_lines, bit stop_egress, string what,
+                             bit paced = 0);
     int missing[FLOWS];
     if (stop_egress)
       egress.set_mode(egress.STOPPED);
-    for (int f = first_flow; f < first_flow + flow_count; f++)
-      open_gap(f, $urandom_range(ahead, 1), max_lines, missing[f]);
+    for (int f = first_flow; f < first_flow + flow_count; f++) begin
+      int count = $urandom_range(ahead, 1);
+      missing[f] = tx_next[f];
+      for (int k = 1; k <= count; k++) begin
+        if (paced)
+          wait_room(ROOM_WAIT, what);
+        send_seq(f, seq_add(missing[f], k), random_length(0, max_lines));
+      end
+      tx_next[f] = seq_add(missing[f], count + 1);
+    end
     wait_taken(0, 20000, what);
     core_cycles(400);
     for (int f = first_flow; f < first_flow + flow_count; f++) begin
@@ -599,8 +612,10 @@
     egress.burst_on = 20;
     egress.burst_off = 40;
     egress.set_mode(egress.BURSTS);
+
+    // Paced, so that the run reaches its count of segments out with evictions rather than quota drops
     reg_write(PREFETCH, 0);
-    spill_round(0, 16, 6, 12, 0, "spill distance 0");
+    spill_round(0, 16, 6, 12, 0, "spill distance 0", 1);
 
     // SEQUENCE WRAP WITH SEGMENTS IN EXTERNAL MEMORY
     phase("sequence wrap with segments in external memory");
@@ -706,30 +721,32 @@
     sync_flows(0, 32);
     sync_flows(40, 2);
     read_errors_directed();
-    reg_write(QUOTA, 48);
     reg_write(TIMEOUT, 0);
-    reg_write(PREFETCH, 2);
 
-    // A short memory latency lets evictions keep pace with the waiting segments, so that the error
-    // phases below see many of them instead of quota drops.
+    // A short memory latency, short segments and paced rounds let evictions keep pace with the
+    // waiting segments, so that the error phases below see many of them instead of quota drops.
+    // PREFETCH 0 brings back only the next segment, so an evicted segment is not prefetched while
+    // its gap is still open and then evicted again.
+    reg_write(QUOTA, 96);
+    reg_write(PREFETCH, 0);
     axi.latency_ns = 100.0;
 
     // WRITE ERRORS: SEGMENTS STAY ON CHIP
     phase("write errors: segments stay on chip");
     axi.write_error_percent = 30;
-    spill_round(0, 12, 5, 24, 1, "spill_errors writes");
+    spill_round(0, 12, 8, 8, 1, "spill_errors writes", 1);
     axi.write_error_percent = 0;
 
     // READ ERRORS: SEGMENTS ARE LOST AND SKIPPED
     phase("read errors: segments are lost and skipped");
     axi.read_error_percent = 30;
-    spill_round(12, 12, 5, 24, 1, "spill_errors reads");
+    spill_round(12, 12, 8, 8, 1, "spill_errors reads", 1);
 
     // BOTH
     phase("both");
     axi.write_error_percent = 15;
     axi.read_error_percent = 15;
-    spill_round(0, 16, 5, 16, 1, "spill_errors both");
+    spill_round(0, 16, 8, 8, 1, "spill_errors both", 1);
     axi.write_error_percent = 0;
     axi.read_error_percent = 0;
     drain("spill_errors");
