@@ -17,6 +17,10 @@ bench:
 mutants:
 	signoff run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
 
+# The bench, its coverage and the mutants in one run, as CI makes it
+function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
 coverage:
 	signoff run $(CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
 
@@ -39,4 +43,4 @@ signoff: flow-eco
 ci:
 	bash scripts/ci.sh
 
-.PHONY: bench mutants coverage model early signoff ci
+.PHONY: bench mutants coverage function model early signoff ci

@@ -3,7 +3,7 @@
 set -uo pipefail
 
 steps=(
-  "bench:make bench"
+  "function:make function"
   "place:make flow-place"
   "equivalence:make equiv"
   "early:make early"
