@@ -1206,6 +1206,7 @@ module reorder_engine
                     head_action = HEAD_RELEASE;
                     next.expected = exp_p1;
                     free_now = 1'b1;
+                    drop_late = 1'b1;
                   end else begin
                     rel_now = 1'b1;
                     rel_now_sized = 1'b1;
@@ -1220,6 +1221,7 @@ module reorder_engine
                   // not yet its turn: it waits in the held list
                   if ((has_held && (word.e_res == word.h_res || word.e_res == word.t_res))) begin
                     free_now = 1'b1;
+                    drop_late = 1'b1;
                   end else begin
                     hold_new = 1'b1;
                     mark_now = 1'b1;
@@ -1229,6 +1231,9 @@ module reorder_engine
             end
 
             REQ_ADVANCE: begin
+              // The discarded copy is a duplicate, unless a mem reset has
+              // already counted it lost.
+              drop_late = d_status == ST_OK;
               if (word.e_head == d_desc) begin
                 next.e_head = d_next;
                 next.e_res = d_res;

@@ -947,6 +947,9 @@ module spill_core
   // of its flow, so the prefetch and discard reports go first.
   logic pf_report;
   logic ds_report;
+  logic ev_desc_live;
+  logic pf_desc_live;
+  logic ds_desc_live;
 
   assign pf_report = pf_state == PF_REPORT && !lw_pending;
   assign ds_report = ds_state == DS_REPORT;
@@ -966,6 +969,7 @@ module spill_core
       sp_kind = REQ_ADVANCE;
       sp_flow = ds_flow;
       sp_desc = ds_desc;
+      sp_status = ds_desc_live ? ST_OK : ST_SKIP;
       sp_next = ds_info.next;
       sp_res = ds_next_info.seq[6:0];
     end else if (pf_report) begin
@@ -988,10 +992,6 @@ module spill_core
 
   // A descriptor is given back when its segment no longer needs it. A mem
   // reset has already freed every descriptor taken before it.
-  logic ev_desc_live;
-  logic pf_desc_live;
-  logic ds_desc_live;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ev_desc_live <= 1'b0;
