@@ -179,8 +179,10 @@ part of the RBM slice specification and the RBM slice interface.
        spread of those registers around the mean.
      - sign-off early run, clock tree script
 
-The names in the last column are the testbench's runs. At the commit named in
-the README, the runs reorder, line_rate, reset_core, reset_mem and spill_errors
-do not pass yet, and ``signoff/pending`` gives each miss with its figure. R14 is
+The names in the last column are the testbench's runs, and every run passes
+at the commit named in the README. The directed bench adds R3, R7 and R12
+corners that the traffic of these runs does not reach: evicted lists built at
+head and tail, a mem reset with evicted segments and operations in flight, a
+core reset with write beats owed and double reset pulses. R14 is
 covered by the sign-off command's early run, which reads the SDC of both modes
 and passes, and R15 by the clock tree script in both modes.

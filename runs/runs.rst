@@ -197,6 +197,16 @@ design*.
      - 0 (34)
      - 0
      - 17,980, 57%
+   * - R
+     - 18:53 to 19:03
+     - commit 3915294, frozen outline
+     - GDS
+     - +20.4 / 0
+     - +59.3 / 0
+     - +5.2
+     - 0 (59)
+     - 0
+     - 17,969, 57%
 
 Run N has the RTL of run L (the change of run M was taken back) and the
 flow's port buffers, both modes' port budgets and the fixed chain split.
@@ -214,6 +224,10 @@ the frozen outline: 17,721 um2 of cells, taps and macros at 56% and 1.2:1 make
 a core of 195.264 x 162.000 um and a die of 199.584 x 166.320 um. Run P was
 stopped once the outline was known. Run Q is the same RTL on the frozen
 outline, placed at 55.97%; the whole run ``fullB`` was made on a copy of it.
+Run R is the RTL of commit 3915294, which counts a dropped copy of an evicted
+segment, on the frozen outline. It is the final layout: the whole run
+``fullC`` was made on a copy of it, and ``make measure``, ``make
+scan-shift``, ``make reset-x`` and ``make equiv`` ran on it.
 
 Notes on the runs:
 
