@@ -280,7 +280,7 @@ def check_chains(check, layout, settings, chains_path):
             master = layout.components[owner][0] if owner != "PIN" else ""
             if master.startswith(("BUF", "HB")):
                 net = pins_of[owner].get("A")
-            elif master.startswith("INV"):
+            elif master.startswith(("INV", "CKINV")):
                 net = pins_of[owner].get("A")
                 inverted = not inverted
             else:
