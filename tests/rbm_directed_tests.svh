@@ -258,6 +258,62 @@
     reg_write(PREFETCH, 0);
     stall_percent = 20;
 
+    // TAIL JOIN BEHIND A DISTANT HEAD
+    // The slice numbers descriptors in turn after a reset, so flow 30 keeps
+    // 105 in descriptor 1 and, after three evictions of flow 31, 103 in
+    // descriptor 5 at its head. 108 and 110 then join behind the tail.
+    reg_write(QUOTA, 64);
+    send_segment(30, 100, 16);
+    expect_release(30, 100, 16);
+    evict_one(30, 105, 40, evicts);
+    send_segment(31, 200, 16);
+    expect_release(31, 200, 16);
+    evict_one(31, 202, 20, evicts);
+    evict_one(31, 203, 21, evicts);
+    evict_one(31, 204, 22, evicts);
+    evict_one(30, 103, 30, evicts);
+    evict_one(30, 108, 50, evicts);
+    evict_one(30, 110, 19, evicts);
+    reg_write(QUOTA, 128);
+    for (int seq = 101; seq <= 110; seq++)
+      expect_release(30, seq, seq == 105 ? 40 : seq == 103 ? 30 : seq == 108 ? 50 : seq == 110 ? 19 : 24);
+    for (int seq = 101; seq <= 109; seq++)
+      if (!(seq inside {103, 105, 108}))
+        send_segment(30, seq, 24);
+    expect_release(31, 201, 33);
+    for (int seq = 202; seq <= 204; seq++)
+      expect_release(31, seq, 18 + seq - 200);
+    send_segment(31, 201, 33);
+    drain();
+    check_idle();
+    check_balance();
+    evicts = 0;
+    clear_counters();
+
+    // EVICTED LIST ACROSS A RESIDUE WRAP
+    // The expected sequence 251 sits just below a multiple of 128, so the
+    // evicted head 255 and tail 260 lie on either side of it. 257 falls
+    // between them, and every segment must still leave in order.
+    reg_write(QUOTA, 64);
+    send_segment(32, 250, 16);
+    expect_release(32, 250, 16);
+    evict_one(32, 260, 30, evicts);
+    evict_one(32, 255, 31, evicts);
+    send_segment(32, 257, 32);
+    repeat (400)
+      @(posedge core_clk);
+    reg_write(QUOTA, 128);
+    for (int seq = 251; seq <= 260; seq++)
+      expect_release(32, seq, seq == 260 ? 30 : seq == 255 ? 31 : seq == 257 ? 32 : 20);
+    for (int seq = 251; seq <= 259; seq++)
+      if (!(seq inside {255, 257}))
+        send_segment(32, seq, 20);
+    drain();
+    check_idle();
+    check_balance();
+    evicts = 0;
+    clear_counters();
+
     // DUPLICATE OF AN EVICTED ENTRY BEHIND THE HEAD
     // Flow 22 evicts 3003, 3006 and 3009. A second 3006 waits on chip, so
     // when it is released the evicted copy is discarded from the list.
