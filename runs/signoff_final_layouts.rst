@@ -1,0 +1,171 @@
+Sign-off runs on the final layouts
+==================================
+
+Three whole runs of ``signoff run signoff/rbm.toml`` were made on saved
+copies of routed ECO databases, each with ``-j 8`` and its own output folder,
+both modes at SS, TT and FF.
+
+- ``fullA``: the layout of run O (commit 98481c8, the derived outline of
+  197.856 x 166.320 um), started 15:35 on 2026-12-21, 89 minutes. The bench
+  was that of commit 98481c8.
+- ``fullB``: the layout of run Q (RTL of commit 4555954 on the frozen outline
+  of 199.584 x 166.320 um), started 17:43 with ``--record``, 83 minutes. The
+  bench was that of commit 20a0c40.
+- ``fullC``: the layout of run R (RTL of commit 3915294 on the frozen outline),
+  started 19:03 with ``--record``, 81 minutes. The benches were those of commit
+  fdaccdb.
+
+Two runs of the function checks alone (``--only
+lock,design,bench,coverage,mutants``, as ``make function`` runs them in CI)
+went beside them: ``funcD`` on commit fdaccdb (19:05, ``-j 4``, 51 minutes)
+and ``funcE`` on commit 79ebe2a with the two tests for surviving mutants
+(20:22, ``-j 7``).
+
+Run fullA
+---------
+
+The verdict was SIGNOFF OPEN with 24 checks passed. Every check of logic,
+timing, layout and decks passed, and only the function group and the record
+stayed open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench
+     - 12 of 18 items: reorder (both seeds), line_rate, reset_core,
+       reset_mem and spill_errors failed as ``signoff/pending`` listed
+   * - gatesim
+     - 12 of 24 items: both netlists failed the same six runs as the RTL,
+       with the same messages, from every start
+   * - coverage, mutants
+     - not judged while a bench run fails
+   * - record
+     - no row in ``runs/signoff.csv``
+
+Figures of run fullA:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Setup slack, func (ps)
+     - +41.3
+     - +222.6
+     - +285.4
+   * - Hold slack, func (ps)
+     - +29.4
+     - +16.7
+     - +9.8
+   * - Hold slack, shift (ps)
+     - +21.2
+     - +10.4
+     - +3.8
+
+Static IR drop was 2.69% on VDD and 2.42% on VSS, power 98.0 mW on the
+workload run at TT, clock slew 27.7 ps, port skew 11.9 ps, DRC 0 markers
+beyond the stock blocks' rules, LVS clean and 0 router violations. The worst
+shift-mode hold path still runs from the APB address inputs into the bridge's
+request registers::
+
+    hold/shift/FF: 0.00378 ns (at least 0), apb_paddr[7] to u_bridge.request_addr[7]$_DFFE_PP_/D
+
+Run fullB
+---------
+
+The verdict was SIGNOFF FAIL with 24 checks passed. Every check of logic,
+timing, layout and decks passed again on the frozen outline. The bench failed
+spill (DROP_LATE 3 against 4) and spill_errors (1 failed eviction in the
+model against the 3 that the run needs), both listed; gate simulation failed
+the same two runs from every start, and coverage and mutants were not judged.
+The record check failed only because its pending row was still in place while
+the run wrote the record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Setup slack, func (ps)
+     - +48.3
+     - +221.3
+     - +285.8
+   * - Hold slack, func (ps)
+     - +30.3
+     - +17.8
+     - +10.5
+   * - Hold slack, shift (ps)
+     - +25.7
+     - +12.3
+     - +5.7
+
+Static IR drop was 2.51%, power 97.8 mW, clock slew 27.9 ps, port skew
+10.0 ps, DRC 0 markers beyond the stock blocks' rules, LVS clean, 0 router
+violations, 56,778 cells after synthesis and a die of 33,194.8 um2.
+
+Run fullC
+---------
+
+This is the sign-off run of the final layout, and ``runs/signoff.csv`` holds
+its figures. Its verdict was SIGNOFF FAIL with 25 checks passed, open:
+mutants, failed: coverage, gatesim and record. The three failures are all of
+one kind::
+
+    fail pending/*: nothing fails under the pending row rbm:coverage: remove the row
+
+The rows for coverage, gate simulation and the record were removed from
+``signoff/pending`` after the run had read it. Under them every item passed:
+coverage 95.4% of lines and 92.9% of branches over both benches (93.6% and
+90.5% by the main bench alone), all 24 gate-level runs on the synthesized and
+the final netlist from every start, and the record written. The one real miss
+is the mutant bar over all modules::
+
+    fail all: 73.333 % (at least 85), 22 of 30 caught (2 others proved equivalent, 1 set aside)
+    pass control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Setup slack, func (ps)
+     - +64.0
+     - +223.1
+     - +292.9
+   * - Hold slack, func (ps)
+     - +31.5
+     - +17.0
+     - +10.1
+   * - Setup slack, shift (ns)
+     - +4.520
+     - +4.571
+     - +4.600
+   * - Hold slack, shift (ps)
+     - +21.4
+     - +10.0
+     - +2.2
+
+Worst paths::
+
+    setup/func/SS: 0.063969 ns (at least 0), u_engine.u_state_ram.u_macro/rdata_out[57] to u_engine.w_word[5]$_SDFF_PP0_/D
+    hold/func/FF: 0.010108 ns (at least 0), u_egress.fd1_page[1][5]$_DFFE_PP_/QN to u_egress.fd1_page[1][4]$_DFFE_PP_/SI
+    hold/shift/FF: 0.002159 ns (at least 0), apb_paddr[7] to u_bridge.request_addr[7]$_DFFE_PP_/D
+
+Static IR drop was 2.51% on VDD (17.5 mV at the link register file) and 2.24%
+on VSS, power 98.0 mW on the workload run at TT, clock slew 24.6 ps, port
+skew 17.3 ps, DRC 0 markers beyond the stock blocks' rules, LVS clean, 0
+router violations, 56,665 cells after synthesis, 64,021 placed, and a die of
+33,194.8 um2.
+
+Not checked by these runs: the hand-off views (``make views``) of the final
+layout, and IR drop with the supply fed at the chip's bumps rather than over
+the block's M9 pins. Shift-mode hold at the APB address inputs, at +2.2 ps at
+FF, is the smallest margin of the design.
