@@ -19,7 +19,9 @@ Two runs of the function checks alone (``--only
 lock,design,bench,coverage,mutants``, as ``make function`` runs them in CI)
 went beside them: ``funcD`` on commit fdaccdb (19:05, ``-j 4``, 51 minutes)
 and ``funcE`` on commit 79ebe2a with the two tests for surviving mutants
-(20:22, ``-j 7``).
+(20:22, ``-j 7``, 33 minutes). Both ended SIGNOFF PARTIAL with lock, design,
+bench and coverage passed and mutants open: 22 of 30 over all modules in
+funcD, 24 of 30 in funcE, and 19 of 20 in control logic in both.
 
 Run fullA
 ---------
@@ -164,6 +166,10 @@ on VSS, power 98.0 mW on the workload run at TT, clock slew 24.6 ps, port
 skew 17.3 ps, DRC 0 markers beyond the stock blocks' rules, LVS clean, 0
 router violations, 56,665 cells after synthesis, 64,021 placed, and a die of
 33,194.8 um2.
+
+Run funcE, on the same RTL with the two new directed tests, caught 24 of 30
+over all modules; the survivors are listed in ``signoff/pending`` with the
+reason each is not caught.
 
 Not checked by these runs: the hand-off views (``make views``) of the final
 layout, and IR drop with the supply fed at the chip's bumps rather than over
