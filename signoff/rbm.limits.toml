@@ -75,3 +75,8 @@ min = 16.9
 [[goal]]
 figure = "bench_latency_cycles" # in-order segment, first line in to first line out
 max = 10
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"        # frozen at RTL freeze: 199.584 x 166.320 um, 56% utilization, 1.2:1
+max = 33195
