@@ -70,7 +70,7 @@
       "+test=reset_mem",
       "+test=reset_apb",
       "+test=apb",
-      "+test=reorder +seed=2"
+      "+test=directed"
     ]
   },
   "spec": "doc/interface.rst",

@@ -29,14 +29,6 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
-# DIRECTED BENCH
-# Register corners, evicted lists, resets with spill operations in flight and held-list corners that the
-# main bench's traffic does not reach.
-[[extra_bench]]
-top = "rbm_directed_tb"
-files = ["tests/rbm_directed_tb.sv"]
-plusargs = ["+test=registers", "+test=spill", "+test=resets", "+test=corners", "+test=duplicates"]
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -125,17 +125,110 @@ module rbm_tb;
   logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
 
+  // SLICE INPUTS
+  // A directed run drives the slice from the directed sections' own agents, and the main agents then stay
+  // in reset.
+  bit directed_run;
+  logic           directed_core_rst_n;
+  logic           directed_mem_rst_n;
+  logic           directed_apb_rst_n;
+  logic           directed_in_valid;
+  logic [127:0]   directed_in_data;
+  logic [6:0]     directed_in_flow;
+  logic [12:0]    directed_in_seq;
+  logic           directed_in_start;
+  logic           directed_in_end;
+  logic [4:0]     directed_in_bytes;
+  logic           directed_out_ready;
+  logic           directed_axi_awready;
+  logic           directed_axi_wready;
+  logic [7:0]     directed_axi_bid;
+  logic [1:0]     directed_axi_bresp;
+  logic           directed_axi_bvalid;
+  logic           directed_axi_arready;
+  logic [7:0]     directed_axi_rid;
+  logic [127:0]   directed_axi_rdata;
+  logic [1:0]     directed_axi_rresp;
+  logic           directed_axi_rlast;
+  logic           directed_axi_rvalid;
+  logic [11:0]    directed_apb_paddr;
+  logic           directed_apb_psel;
+  logic           directed_apb_penable;
+  logic           directed_apb_pwrite;
+  logic [31:0]    directed_apb_pwdata;
+  logic [3:0]     directed_apb_pstrb;
+  logic [2:0]     directed_apb_pprot;
+  logic           slice_core_rst_n;
+  logic           slice_mem_rst_n;
+  logic           slice_apb_rst_n;
+  logic           slice_in_valid;
+  logic [127:0]   slice_in_data;
+  logic [6:0]     slice_in_flow;
+  logic [12:0]    slice_in_seq;
+  logic           slice_in_start;
+  logic           slice_in_end;
+  logic [4:0]     slice_in_bytes;
+  logic           slice_out_ready;
+  logic           slice_axi_awready;
+  logic           slice_axi_wready;
+  logic [7:0]     slice_axi_bid;
+  logic [1:0]     slice_axi_bresp;
+  logic           slice_axi_bvalid;
+  logic           slice_axi_arready;
+  logic [7:0]     slice_axi_rid;
+  logic [127:0]   slice_axi_rdata;
+  logic [1:0]     slice_axi_rresp;
+  logic           slice_axi_rlast;
+  logic           slice_axi_rvalid;
+  logic [11:0]    slice_apb_paddr;
+  logic           slice_apb_psel;
+  logic           slice_apb_penable;
+  logic           slice_apb_pwrite;
+  logic [31:0]    slice_apb_pwdata;
+  logic [3:0]     slice_apb_pstrb;
+  logic [2:0]     slice_apb_pprot;
+
+  assign slice_core_rst_n = directed_run ? directed_core_rst_n : core_rst_n;
+  assign slice_mem_rst_n = directed_run ? directed_mem_rst_n : mem_rst_n;
+  assign slice_apb_rst_n = directed_run ? directed_apb_rst_n : apb_rst_n;
+  assign slice_in_valid = directed_run ? directed_in_valid : in_valid;
+  assign slice_in_data = directed_run ? directed_in_data : in_data;
+  assign slice_in_flow = directed_run ? directed_in_flow : in_flow;
+  assign slice_in_seq = directed_run ? directed_in_seq : in_seq;
+  assign slice_in_start = directed_run ? directed_in_start : in_start;
+  assign slice_in_end = directed_run ? directed_in_end : in_end;
+  assign slice_in_bytes = directed_run ? directed_in_bytes : in_bytes;
+  assign slice_out_ready = directed_run ? directed_out_ready : out_ready;
+  assign slice_axi_awready = directed_run ? directed_axi_awready : axi_awready;
+  assign slice_axi_wready = directed_run ? directed_axi_wready : axi_wready;
+  assign slice_axi_bid = directed_run ? directed_axi_bid : axi_bid;
+  assign slice_axi_bresp = directed_run ? directed_axi_bresp : axi_bresp;
+  assign slice_axi_bvalid = directed_run ? directed_axi_bvalid : axi_bvalid;
+  assign slice_axi_arready = directed_run ? directed_axi_arready : axi_arready;
+  assign slice_axi_rid = directed_run ? directed_axi_rid : axi_rid;
+  assign slice_axi_rdata = directed_run ? directed_axi_rdata : axi_rdata;
+  assign slice_axi_rresp = directed_run ? directed_axi_rresp : axi_rresp;
+  assign slice_axi_rlast = directed_run ? directed_axi_rlast : axi_rlast;
+  assign slice_axi_rvalid = directed_run ? directed_axi_rvalid : axi_rvalid;
+  assign slice_apb_paddr = directed_run ? directed_apb_paddr : apb_paddr;
+  assign slice_apb_psel = directed_run ? directed_apb_psel : apb_psel;
+  assign slice_apb_penable = directed_run ? directed_apb_penable : apb_penable;
+  assign slice_apb_pwrite = directed_run ? directed_apb_pwrite : apb_pwrite;
+  assign slice_apb_pwdata = directed_run ? directed_apb_pwdata : apb_pwdata;
+  assign slice_apb_pstrb = directed_run ? directed_apb_pstrb : apb_pstrb;
+  assign slice_apb_pprot = directed_run ? directed_apb_pprot : apb_pprot;
+
   // The ID nets are eight bits wide, so the bench follows any PREFETCH_READS.
   rbm dut (
-    .core_clk, .core_rst_n, .mem_clk, .mem_rst_n, .apb_clk, .apb_rst_n,
-    .in_valid, .in_ready, .in_data, .in_flow, .in_seq, .in_start, .in_end, .in_bytes,
-    .out_valid, .out_ready, .out_data, .out_flow, .out_start, .out_end, .out_bytes, .out_gap,
-    .axi_awid, .axi_awaddr, .axi_awlen, .axi_awsize, .axi_awburst, .axi_awvalid, .axi_awready,
-    .axi_wdata, .axi_wstrb, .axi_wlast, .axi_wvalid, .axi_wready,
-    .axi_bid, .axi_bresp, .axi_bvalid, .axi_bready,
-    .axi_arid, .axi_araddr, .axi_arlen, .axi_arsize, .axi_arburst, .axi_arvalid, .axi_arready,
-    .axi_rid, .axi_rdata, .axi_rresp, .axi_rlast, .axi_rvalid, .axi_rready,
-    .apb_paddr, .apb_psel, .apb_penable, .apb_pwrite, .apb_pwdata, .apb_pstrb, .apb_pprot,
+    .core_clk, .core_rst_n(slice_core_rst_n), .mem_clk, .mem_rst_n(slice_mem_rst_n), .apb_clk, .apb_rst_n(slice_apb_rst_n),
+    .in_valid(slice_in_valid), .in_ready, .in_data(slice_in_data), .in_flow(slice_in_flow), .in_seq(slice_in_seq), .in_start(slice_in_start), .in_end(slice_in_end), .in_bytes(slice_in_bytes),
+    .out_valid, .out_ready(slice_out_ready), .out_data, .out_flow, .out_start, .out_end, .out_bytes, .out_gap,
+    .axi_awid, .axi_awaddr, .axi_awlen, .axi_awsize, .axi_awburst, .axi_awvalid, .axi_awready(slice_axi_awready),
+    .axi_wdata, .axi_wstrb, .axi_wlast, .axi_wvalid, .axi_wready(slice_axi_wready),
+    .axi_bid(slice_axi_bid), .axi_bresp(slice_axi_bresp), .axi_bvalid(slice_axi_bvalid), .axi_bready,
+    .axi_arid, .axi_araddr, .axi_arlen, .axi_arsize, .axi_arburst, .axi_arvalid, .axi_arready(slice_axi_arready),
+    .axi_rid(slice_axi_rid), .axi_rdata(slice_axi_rdata), .axi_rresp(slice_axi_rresp), .axi_rlast(slice_axi_rlast), .axi_rvalid(slice_axi_rvalid), .axi_rready,
+    .apb_paddr(slice_apb_paddr), .apb_psel(slice_apb_psel), .apb_penable(slice_apb_penable), .apb_pwrite(slice_apb_pwrite), .apb_pwdata(slice_apb_pwdata), .apb_pstrb(slice_apb_pstrb), .apb_pprot(slice_apb_pprot),
     .apb_prdata, .apb_pready, .apb_pslverr,
     .scan_clk, .scan_mode, .scan_en, .scan_in, .scan_out
   );
@@ -169,12 +262,29 @@ module rbm_tb;
     .apb_prdata, .apb_pready, .apb_pslverr
   );
 
+  rbm_directed directed (
+    .core_clk, .mem_clk, .apb_clk, .active(directed_run),
+    .core_rst_n(directed_core_rst_n), .mem_rst_n(directed_mem_rst_n), .apb_rst_n(directed_apb_rst_n),
+    .in_valid(directed_in_valid), .in_ready, .in_data(directed_in_data), .in_flow(directed_in_flow), .in_seq(directed_in_seq),
+    .in_start(directed_in_start), .in_end(directed_in_end), .in_bytes(directed_in_bytes),
+    .out_valid, .out_ready(directed_out_ready), .out_data, .out_flow, .out_start, .out_end, .out_bytes, .out_gap,
+    .axi_awid, .axi_awaddr, .axi_awlen, .axi_awsize, .axi_awburst, .axi_awvalid, .axi_awready(directed_axi_awready),
+    .axi_wdata, .axi_wstrb, .axi_wlast, .axi_wvalid, .axi_wready(directed_axi_wready),
+    .axi_bid(directed_axi_bid), .axi_bresp(directed_axi_bresp), .axi_bvalid(directed_axi_bvalid), .axi_bready,
+    .axi_arid, .axi_araddr, .axi_arlen, .axi_arsize, .axi_arburst, .axi_arvalid, .axi_arready(directed_axi_arready),
+    .axi_rid(directed_axi_rid), .axi_rdata(directed_axi_rdata), .axi_rresp(directed_axi_rresp), .axi_rlast(directed_axi_rlast),
+    .axi_rvalid(directed_axi_rvalid), .axi_rready,
+    .apb_paddr(directed_apb_paddr), .apb_psel(directed_apb_psel), .apb_penable(directed_apb_penable),
+    .apb_pwrite(directed_apb_pwrite), .apb_pwdata(directed_apb_pwdata), .apb_pstrb(directed_apb_pstrb),
+    .apb_pprot(directed_apb_pprot), .apb_prdata, .apb_pready, .apb_pslverr
+  );
+
   rbm_protocol_checker protocol (
-    .core_clk, .core_rst_n, .mem_clk, .mem_rst_n, .apb_clk, .apb_rst_n,
-    .in_valid, .in_ready, .out_valid, .out_ready, .out_data, .out_flow, .out_start, .out_end, .out_bytes, .out_gap,
-    .axi_awaddr, .axi_awvalid, .axi_awready, .axi_wdata, .axi_wstrb, .axi_wlast, .axi_wvalid, .axi_wready,
-    .axi_bvalid, .axi_bready, .axi_arid, .axi_araddr, .axi_arvalid, .axi_arready, .axi_rvalid, .axi_rready,
-    .apb_psel, .apb_penable, .apb_pready
+    .core_clk, .core_rst_n(slice_core_rst_n), .mem_clk, .mem_rst_n(slice_mem_rst_n), .apb_clk, .apb_rst_n(slice_apb_rst_n),
+    .in_valid(slice_in_valid), .in_ready, .out_valid, .out_ready(slice_out_ready), .out_data, .out_flow, .out_start, .out_end, .out_bytes, .out_gap,
+    .axi_awaddr, .axi_awvalid, .axi_awready(slice_axi_awready), .axi_wdata, .axi_wstrb, .axi_wlast, .axi_wvalid, .axi_wready(slice_axi_wready),
+    .axi_bvalid(slice_axi_bvalid), .axi_bready, .axi_arid, .axi_araddr, .axi_arvalid, .axi_arready(slice_axi_arready), .axi_rvalid(slice_axi_rvalid), .axi_rready,
+    .apb_psel(slice_apb_psel), .apb_penable(slice_apb_penable), .apb_pready
   );
 
   // RUN CONTROL
@@ -184,6 +294,23 @@ module rbm_tb;
   int unsigned stimulus_id;
   int tx_next[FLOWS];           // next in-order sequence that the stimulus means to send
   bit background;               // forked stimulus runs while set
+
+  // A directed run holds the main agents in reset and runs the named sections, each from a power-up.
+  task automatic run_directed();
+    string sections;
+    if (!$value$plusargs("sections=%s", sections))
+      sections = "registers,spill,resets,corners,duplicates";
+    core_rst_n = 0;
+    mem_rst_n = 0;
+    apb_rst_n = 0;
+    directed_run = 1;
+    directed.run(sections);
+    if (bench_errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", bench_errors);
+    $finish;
+  endtask
 
   `include "rbm_tb_tasks.svh"
   `include "rbm_tb_tests.svh"
@@ -199,6 +326,8 @@ module rbm_tb;
       tx_next[f] = $urandom_range(SEQ_MOD - 1);
     $display("rbm_tb: test %s seed %0d core period %0.3f ns", test_name, seed, core_period_ns);
 
+    if (test_name == "directed")
+      run_directed();
     power_up();
     case (test_name)
       "workload": test_workload();

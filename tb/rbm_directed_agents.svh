@@ -141,7 +141,7 @@
   endfunction
 
   always @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n || !active) begin
       in_frame = 0;
     end else if (out_valid && out_ready) begin
       int flow;
@@ -262,7 +262,7 @@
   endfunction
 
   always @(posedge mem_clk) begin
-    if (!mem_rst_n) begin
+    if (!mem_rst_n || !active) begin
       mem_up_cycles = 0;
       aw_queue.delete();
       w_data.delete();
@@ -376,10 +376,6 @@
       end
     end
   end
-
-  function automatic int agent_errors();
-    return 0;
-  endfunction
 
   // RESET AND START
   task automatic wait_init();

@@ -1,0 +1,134 @@
+`timescale 1ns/1ps
+module rbm_directed (
+  input  logic         core_clk,
+  input  logic         mem_clk,
+  input  logic         apb_clk,
+  input  logic         active,
+  output logic         core_rst_n = 1,
+  output logic         mem_rst_n = 1,
+  output logic         apb_rst_n = 1,
+  output logic         in_valid = 0,
+  input  logic         in_ready,
+  output logic [127:0] in_data = '0,
+  output logic [6:0]   in_flow = '0,
+  output logic [12:0]  in_seq = '0,
+  output logic         in_start = 0,
+  output logic         in_end = 0,
+  output logic [4:0]   in_bytes = 5'd16,
+  input  logic         out_valid,
+  output logic         out_ready = 1,
+  input  logic [127:0] out_data,
+  input  logic [6:0]   out_flow,
+  input  logic         out_start,
+  input  logic         out_end,
+  input  logic [4:0]   out_bytes,
+  input  logic         out_gap,
+  input  logic [7:0]   axi_awid,
+  input  logic [39:0]  axi_awaddr,
+  input  logic [7:0]   axi_awlen,
+  input  logic [2:0]   axi_awsize,
+  input  logic [1:0]   axi_awburst,
+  input  logic         axi_awvalid,
+  output logic         axi_awready = 0,
+  input  logic [127:0] axi_wdata,
+  input  logic [15:0]  axi_wstrb,
+  input  logic         axi_wlast,
+  input  logic         axi_wvalid,
+  output logic         axi_wready = 0,
+  output logic [7:0]   axi_bid = '0,
+  output logic [1:0]   axi_bresp = '0,
+  output logic         axi_bvalid = 0,
+  input  logic         axi_bready,
+  input  logic [7:0]   axi_arid,
+  input  logic [39:0]  axi_araddr,
+  input  logic [7:0]   axi_arlen,
+  input  logic [2:0]   axi_arsize,
+  input  logic [1:0]   axi_arburst,
+  input  logic         axi_arvalid,
+  output logic         axi_arready = 0,
+  output logic [7:0]   axi_rid = '0,
+  output logic [127:0] axi_rdata = '0,
+  output logic [1:0]   axi_rresp = '0,
+  output logic         axi_rlast = 0,
+  output logic         axi_rvalid = 0,
+  input  logic         axi_rready,
+  output logic [11:0]  apb_paddr = '0,
+  output logic         apb_psel = 0,
+  output logic         apb_penable = 0,
+  output logic         apb_pwrite = 0,
+  output logic [31:0]  apb_pwdata = '0,
+  output logic [3:0]   apb_pstrb = '0,
+  output logic [2:0]   apb_pprot = '0,
+  input  logic [31:0]  apb_prdata,
+  input  logic         apb_pready,
+  input  logic         apb_pslverr
+);
+  import rbm_tb_pkg::bench_fail;
+  
+  // REGISTER MAP
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] CTRL = 12'h004;
+  localparam logic [11:0] QUOTA = 12'h008;
+  localparam logic [11:0] TIMEOUT = 12'h00C;
+  localparam logic [11:0] PREFETCH = 12'h010;
+  localparam logic [11:0] SPILL_BASE_LO = 12'h014;
+  localparam logic [11:0] SPILL_BASE_HI = 12'h018;
+  localparam logic [11:0] STATUS = 12'h01C;
+  localparam logic [11:0] PAGES = 12'h020;
+  localparam logic [11:0] DESCS = 12'h024;
+  localparam logic [11:0] IN_SEGMENTS = 12'h040;
+  localparam logic [11:0] OUT_SEGMENTS = 12'h044;
+  localparam logic [11:0] DROP_LATE = 12'h048;
+  localparam logic [11:0] DROP_QUOTA = 12'h04C;
+  localparam logic [11:0] DROP_WINDOW = 12'h050;
+  localparam logic [11:0] TIMEOUTS = 12'h054;
+  localparam logic [11:0] LOST = 12'h058;
+  localparam logic [11:0] EVICTS = 12'h05C;
+  localparam logic [11:0] EVICT_FAILS = 12'h060;
+  localparam logic [11:0] PREFETCHES = 12'h064;
+  localparam logic [11:0] PREFETCH_FAILS = 12'h068;
+  localparam logic [11:0] CANCELS = 12'h06C;
+  localparam int COUNTERS = 12;
+  localparam int SEQ_MOD = 8192;
+
+  // CHECKING
+  string section;
+
+  function automatic void fail(string message);
+    bench_fail($sformatf("%s: %s", section, message));
+  endfunction
+
+  function automatic void expect_equal(string what, longint actual, longint expected);
+    if (actual != expected)
+      fail($sformatf("%s is %0d (0x%0h), expected %0d (0x%0h)", what, actual, actual, expected, expected));
+  endfunction
+
+  `include "rbm_directed_agents.svh"
+  `include "rbm_directed_tests.svh"
+
+  // SECTIONS
+  // Each section starts from a power-up of all three domains.
+  task automatic run(string sections);
+    string names [$];
+    int first = 0;
+    for (int i = 0; i <= sections.len(); i++)
+      if (i == sections.len() || sections[i] == ",") begin
+        names.push_back(sections.substr(first, i - 1));
+        first = i + 1;
+      end
+    foreach (names[i]) begin
+      section = names[i];
+      $display("rbm_directed: section %s at %0.3f ns", section, $realtime);
+      power_up();
+      case (section)
+        "registers": test_registers();
+        "spill": test_spill();
+        "resets": test_resets();
+        "corners": test_corners();
+        "duplicates": test_duplicates();
+        default: fail("unknown section");
+      endcase
+    end
+  endtask
+
+endmodule
