@@ -180,8 +180,8 @@ part of the RBM slice specification and the RBM slice interface.
      - sign-off early run, clock tree script
 
 The names in the last column are the testbench's runs, and every run passes
-at the commit named in the README. The directed bench adds R3, R7 and R12
-corners that the traffic of these runs does not reach: evicted lists built at
+at the commit named in the README. The directed run's sections add R3, R7
+and R12 corners that the traffic of these runs does not reach: evicted lists built at
 head and tail, a mem reset with evicted segments and operations in flight, a
 core reset with write beats owed and double reset pulses. R14 is
 covered by the sign-off command's early run, which reads the SDC of both modes

@@ -121,7 +121,8 @@ the initialization that follows it (at least 128 cycles, ``STATUS.init_done``
 is 0), and while the page buffer has no page to spare (see `Quota and
 reserve`_). Beyond these, it falls while out-of-order traffic keeps the
 reorder engine busy (see `Throughput and latency`_ and `Requests that
-meet`_), and while a release list drains: once egress has taken
+meet`_), while four released segments wait for egress and egress is taking
+lines (see `Throughput and latency`_), and while a release list drains: once egress has taken
 no line for 8 cycles, releases wait in a list in the link memory, and after
 ``out_ready`` rises again new releases wait until that list has drained, at
 one segment every two cycles. While ``out_ready`` is low, ``in_ready``
@@ -418,11 +419,21 @@ The slice takes one line a cycle at ingress and sends one line a cycle at
 egress, without bank conflicts, for in-order segments of any length from one
 line up, one-line segments back to back included. At 943 ps this is
 16 bytes / 0.943 ns = 16.97 GB/s each way. The workload run of the testbench
-measures it over a window in which the source offers a line every cycle,
-``out_ready`` is high and every line carries 16 bytes. It prints
+measures it over a window that starts with the slice empty, in which the
+source offers a line every cycle, ``out_ready`` is high and every line
+carries 16 bytes. It prints
 ``FIGURE ingress_gbps`` and ``FIGURE egress_gbps``, each of which must be at
 least 16.9. A segment whose last line is partial makes the frame shorter at
 egress, and the slice may then lose at most one cycle per frame.
+
+Once egress has fallen behind ingress (after ``out_ready`` was low for a
+while), the lag stays as long as both sides run at line rate. Each released
+segment then waits in the release queue until egress reaches it, and a new
+release waits while four do. One-line segments that arrive meanwhile
+therefore hold ``in_ready`` low, at most one cycle for each line by which
+egress was behind, and line rate resumes once egress has caught up. The
+workload run checks this bound after a phase with ``out_ready`` high 90% of
+the time.
 
 The latency of a segment is the number of ``core_clk`` cycles from the
 ingress transfer of its first line to the egress transfer of the line that

@@ -21,6 +21,7 @@ module rbm_apb_driver
   bit busy;
   int unsigned accesses;
   int longest_wait;
+  rbm_random draws;
 
   initial begin
     apb_paddr = '0;
@@ -31,6 +32,7 @@ module rbm_apb_driver
     apb_pstrb = '0;
     apb_pprot = '0;
     busy = 0;
+    draws = new(STREAM_APB);
   end
 
   // One access. An apb reset abandons it (abandoned = 1); waiting past the limit fails.
@@ -47,9 +49,9 @@ module rbm_apb_driver
     // setup phase
     apb_paddr = address;
     apb_pwrite = write;
-    apb_pwdata = write ? wdata : 32'($urandom);
+    apb_pwdata = write ? wdata : 32'(draws.next());
     apb_pstrb = write ? strobe : 4'h0;
-    apb_pprot = 3'($urandom);
+    apb_pprot = 3'(draws.next());
     apb_psel = 1;
     apb_penable = 0;
     @(posedge clk);

@@ -93,6 +93,7 @@ module rbm_axi_memory
   int unsigned max_reads_outstanding;
   int unsigned discarded;
   realtime last_address_time;
+  rbm_random draws;
 
   initial begin
     latency_ns = 500.0;
@@ -120,6 +121,7 @@ module rbm_axi_memory
     axi_rlast = 0;
     beats_in_burst = 0;
     current_read = -1;
+    draws = new(STREAM_AXI);
   end
 
   function automatic int outstanding();
@@ -162,7 +164,7 @@ module rbm_axi_memory
       forced--;
       return 1;
     end
-    return $urandom_range(99) < percent;
+    return draws.range(99) < percent;
   endfunction
 
   function automatic void complete_write();
@@ -270,9 +272,9 @@ module rbm_axi_memory
         read.id = int'(axi_arid);
         read.address = axi_araddr;
         read.epoch = epoch_now();
-        read.due = $realtime + latency_ns + jitter_ns * $urandom_range(1000) / 1000.0;
+        read.due = $realtime + latency_ns + jitter_ns * draws.range(1000) / 1000.0;
         read.beat = 0;
-        read.error_beat = draw_error(fail_reads, read_error_percent) ? int'($urandom_range(3)) : -1;
+        read.error_beat = draw_error(fail_reads, read_error_percent) ? int'(draws.range(3)) : -1;
         if (read.error_beat >= 0)
           read_errors++;
         reads.push_back(read);
@@ -305,14 +307,18 @@ module rbm_axi_memory
           foreach (reads[i])
             if (reads[i].due <= $realtime && !hold_r)
               ready_reads.push_back(i);
-          current_read = (ready_reads.size() > 0) ? ready_reads[$urandom_range(ready_reads.size() - 1)] : -1;
+          current_read = (ready_reads.size() > 0) ? ready_reads[draws.range(ready_reads.size() - 1)] : -1;
         end
         if (current_read >= 0) begin
           automatic read_t read = reads[current_read];
           automatic longint word = (read.address >> 4) + read.beat;
           axi_rvalid <= 1;
           axi_rid <= 8'(read.id);
-          axi_rdata <= memory.exists(word) ? memory[word] : {4{32'hdead_beef}};
+          // An if and not ?:, because Verilator reads a wide element ahead of the test and so creates it.
+          if (memory.exists(word))
+            axi_rdata <= memory[word];
+          else
+            axi_rdata <= {4{32'hdead_beef}};
           axi_rresp <= (read.error_beat == read.beat) ? 2'b10 : 2'b00;
           axi_rlast <= (read.beat == 3);
         end else begin
@@ -321,9 +327,9 @@ module rbm_axi_memory
       end
 
       // READIES
-      axi_awready <= ($urandom_range(99) < ready_percent);
-      axi_wready <= ($urandom_range(99) < ready_percent) && !hold_w;
-      axi_arready <= ($urandom_range(99) < ready_percent) && !hold_ar;
+      axi_awready <= (draws.range(99) < ready_percent);
+      axi_wready <= (draws.range(99) < ready_percent) && !hold_w;
+      axi_arready <= (draws.range(99) < ready_percent) && !hold_ar;
     end
   end
 

@@ -63,7 +63,11 @@ module rbm_directed (
   input  logic         apb_pready,
   input  logic         apb_pslverr
 );
-  import rbm_tb_pkg::bench_fail;
+  import rbm_tb_pkg::*;
+
+  // The test thread and the AXI memory each draw from a generator of their own.
+  rbm_random draw = new(STREAM_DIRECTED);
+  rbm_random axi_draw = new(STREAM_DIRECTED_AXI);
   
   // REGISTER MAP
   localparam logic [11:0] ID = 12'h000;
@@ -89,7 +93,6 @@ module rbm_directed (
   localparam logic [11:0] PREFETCH_FAILS = 12'h068;
   localparam logic [11:0] CANCELS = 12'h06C;
   localparam int COUNTERS = 12;
-  localparam int SEQ_MOD = 8192;
 
   // CHECKING
   string section;

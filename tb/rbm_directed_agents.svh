@@ -10,7 +10,7 @@
     apb_pwrite = write;
     apb_pwdata = write ? wdata : 32'hDEAD_BEEF;
     apb_pstrb = write ? strobe : 4'h0;
-    apb_pprot = 3'($urandom);
+    apb_pprot = 3'(draw.next());
     apb_psel = 1;
     apb_penable = 0;
     @(posedge apb_clk);
@@ -83,8 +83,8 @@
       int count = (line == lines - 1) ? length - 16 * line : 16;
       logic [127:0] data;
       for (int b = 0; b < 16; b++)
-        data[8 * b +: 8] = (b < count) ? seg_byte(flow, seq, 16 * line + b) : 8'($urandom);
-      while ($urandom_range(99) < bubble_percent) begin
+        data[8 * b +: 8] = (b < count) ? seg_byte(flow, seq, 16 * line + b) : 8'(draw.next());
+      while (draw.range(99) < bubble_percent) begin
         in_valid = 0;
         @(posedge core_clk);
         #(DRIVE_DELAY);
@@ -349,9 +349,9 @@
       end
 
       // outputs for the next edge
-      axi_awready <= #(DRIVE_DELAY) !hold_aw && $urandom_range(99) >= stall_percent;
-      axi_wready <= #(DRIVE_DELAY) !hold_w && $urandom_range(99) >= stall_percent;
-      axi_arready <= #(DRIVE_DELAY) !hold_ar && $urandom_range(99) >= stall_percent;
+      axi_awready <= #(DRIVE_DELAY) !hold_aw && axi_draw.range(99) >= stall_percent;
+      axi_wready <= #(DRIVE_DELAY) !hold_w && axi_draw.range(99) >= stall_percent;
+      axi_arready <= #(DRIVE_DELAY) !hold_ar && axi_draw.range(99) >= stall_percent;
       if (!axi_bvalid || axi_bready) begin
         axi_bvalid <= #(DRIVE_DELAY) 0;
         if (!hold_b && b_queue.size() > 0) begin
@@ -362,10 +362,10 @@
       end
       if (!axi_rvalid || axi_rready) begin
         axi_rvalid <= #(DRIVE_DELAY) 0;
-        if (!hold_r && reads.size() > 0 && $urandom_range(99) >= stall_percent) begin
+        if (!hold_r && reads.size() > 0 && axi_draw.range(99) >= stall_percent) begin
           int pick;
           logic [39:0] address;
-          pick = $urandom_range(reads.size() - 1);
+          pick = axi_draw.range(reads.size() - 1);
           address = reads[pick].addr + 16 * reads[pick].beat;
           axi_rvalid <= #(DRIVE_DELAY) 1;
           axi_rid <= #(DRIVE_DELAY) reads[pick].id;
@@ -420,7 +420,7 @@
 
   task automatic clear_counters();
     for (int i = 0; i < COUNTERS; i++)
-      reg_write(12'(IN_SEGMENTS + 4 * i), $urandom, 4'($urandom));
+      reg_write(12'(IN_SEGMENTS + 4 * i), draw.next(), 4'(draw.next()));
   endtask
 
   // Idle state: nothing waits, every page is free and no descriptor is used.

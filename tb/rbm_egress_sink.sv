@@ -1,5 +1,7 @@
 `timescale 1ns/1ps
-module rbm_egress_sink (
+module rbm_egress_sink
+  import rbm_tb_pkg::*;
+(
   input  logic clk,
   output logic out_ready
 );
@@ -14,6 +16,7 @@ module rbm_egress_sink (
   int burst_on;                 // BURSTS: longest run high
   int burst_off;                // BURSTS: longest run low
   int remaining;
+  rbm_random draws;
 
   initial begin
     out_ready = 0;
@@ -22,6 +25,7 @@ module rbm_egress_sink (
     burst_on = 40;
     burst_off = 40;
     remaining = 0;
+    draws = new(STREAM_EGRESS);
   end
 
   function automatic void set_mode(int new_mode, int percent = 70);
@@ -33,11 +37,11 @@ module rbm_egress_sink (
   always @(posedge clk) begin
     case (mode)
       ALWAYS: out_ready <= 1;
-      RANDOM: out_ready <= ($urandom_range(99) < ready_percent);
+      RANDOM: out_ready <= (draws.range(99) < ready_percent);
       BURSTS: begin
         if (remaining == 0) begin
           out_ready <= !out_ready;
-          remaining = out_ready ? $urandom_range(burst_off, 1) : $urandom_range(burst_on, 1);
+          remaining = out_ready ? draws.range(burst_off, 1) : draws.range(burst_on, 1);
         end else begin
           remaining--;
         end

@@ -23,6 +23,7 @@ module rbm_ingress_driver
   int unsigned lines_sent;
   int unsigned segments_sent;
   int unsigned segments_cut;    // cut by a core reset
+  rbm_random draws;
 
   initial begin
     in_valid = 0;
@@ -35,6 +36,7 @@ module rbm_ingress_driver
     bubble_percent = 0;
     paused = 0;
     active = 0;
+    draws = new(STREAM_INGRESS);
   end
 
   function automatic void send(rbm_segment seg);
@@ -58,7 +60,7 @@ module rbm_ingress_driver
     logic [127:0] data;
     for (int b = 0; b < 16; b++) begin
       int position = index * 16 + b;
-      data[8 * b +: 8] = (position < seg.data.size()) ? seg.data[position] : 8'($urandom);
+      data[8 * b +: 8] = (position < seg.data.size()) ? seg.data[position] : 8'(draws.next());
     end
     return data;
   endfunction
@@ -89,7 +91,7 @@ module rbm_ingress_driver
         active = 1;
         line = 0;
       end
-      if (active && (line > 0 || !paused) && ($urandom_range(99) >= bubble_percent)) begin
+      if (active && (line > 0 || !paused) && (draws.range(99) >= bubble_percent)) begin
         automatic int last = current.lines() - 1;
         automatic logic [127:0] data = line_data(current, line);
         automatic logic [6:0] flow = current.flow[6:0];

@@ -1114,8 +1114,9 @@ class rbm_ref_model;
     return best;
   endfunction
 
+  // The flows are counted in a queue, because Verilator returns a plain counter here at its initial value.
   function int resolve_stuck(ref int flows_out[$], ref int seqs_out[$], ref bit late_out[$]);
-    int resolved = 0;
+    int resolved[$];
     foreach (flows[i]) begin
       rbm_flow_state f = flows[i];
       rbm_segment seg = first_pending(f);
@@ -1123,7 +1124,7 @@ class rbm_ref_model;
       if (seg == null || !seg.uncertain())
         continue;
       ever_uncertain[i] = 1;
-      resolved++;
+      resolved.push_back(i);
 
       // copies that were behind
       if (seg.maybe_dropped && seg.drop_kind == DROP_BY_LATE) begin
@@ -1175,7 +1176,7 @@ class rbm_ref_model;
         end while (!last);
       end
     end
-    return resolved;
+    return resolved.size();
   endfunction
 
   function bit sent_since(int flow, int seq, longint cycle);

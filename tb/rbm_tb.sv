@@ -294,6 +294,8 @@ module rbm_tb;
   int unsigned stimulus_id;
   int tx_next[FLOWS];           // next in-order sequence that the stimulus means to send
   bit background;               // forked stimulus runs while set
+  rbm_random draws;
+  rbm_random background_draws;  // the forked stream's own, so its values do not depend on thread order
 
   // A directed run holds the main agents in reset and runs the named sections, each from a power-up.
   task automatic run_directed();
@@ -318,12 +320,12 @@ module rbm_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    void'($urandom(seed));
+    seed = bench_seed();
+    draws = new(STREAM_TEST);
+    background_draws = new(STREAM_BACKGROUND);
     min_segments = 100;
     foreach (tx_next[f])
-      tx_next[f] = $urandom_range(SEQ_MOD - 1);
+      tx_next[f] = draws.range(SEQ_MOD - 1);
     $display("rbm_tb: test %s seed %0d core period %0.3f ns", test_name, seed, core_period_ns);
 
     if (test_name == "directed")

@@ -30,6 +30,16 @@ package rbm_tb_pkg;
   localparam int CHIP_SLACK = 2;          // pages the slice may count on chip beyond the model's bound
   localparam int SPILL_SETTLE = 64;       // core cycles for a spill ending at the port to reach the core
 
+  // RANDOM STREAMS
+  localparam int STREAM_TEST = 1;
+  localparam int STREAM_BACKGROUND = 2;
+  localparam int STREAM_INGRESS = 3;
+  localparam int STREAM_EGRESS = 4;
+  localparam int STREAM_AXI = 5;
+  localparam int STREAM_APB = 6;
+  localparam int STREAM_DIRECTED = 7;
+  localparam int STREAM_DIRECTED_AXI = 8;
+
   int unsigned bench_errors;
 
   function automatic void bench_fail(string message);
@@ -38,6 +48,14 @@ package rbm_tb_pkg;
       $display("BENCH FAIL %0.3f ns: %s", $realtime, message);
   endfunction
 
+  function automatic int unsigned bench_seed();
+    int seed;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    return seed;
+  endfunction
+
+  `include "rbm_random.svh"
   `include "rbm_segment.svh"
   `include "rbm_flow_state.svh"
   `include "rbm_ref_model.svh"

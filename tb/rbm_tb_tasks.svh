@@ -362,10 +362,18 @@
   endtask
 
   // STIMULUS
-  function automatic rbm_segment make_segment(int flow, int seq, int length);
+  // Stimulus draws come from the test's own generator unless a forked stream passes its own.
+  function automatic rbm_random draws_of(rbm_random from);
+    if (from == null)
+      return draws;
+    return from;
+  endfunction
+
+  function automatic rbm_segment make_segment(int flow, int seq, int length, rbm_random from = null);
     rbm_segment seg = new(stimulus_id++, flow, seq & (SEQ_MOD - 1), length);
+    rbm_random source = draws_of(from);
     repeat (length)
-      seg.data.push_back(8'($urandom));
+      seg.data.push_back(8'(source.next()));
     seg.complete = 1;
     return seg;
   endfunction
@@ -378,20 +386,21 @@
   endfunction
 
   // Mixed lengths: many one- and two-line segments, some long ones, partial last lines.
-  function automatic int random_length(bit full_lines, int max_lines = SEG_LINES_MAX);
+  function automatic int random_length(bit full_lines, int max_lines = SEG_LINES_MAX, rbm_random from = null);
+    rbm_random source = draws_of(from);
     int lines;
-    int pick = $urandom_range(99);
+    int pick = source.range(99);
     if (pick < 30)
       lines = 1;
     else if (pick < 50)
       lines = 2;
     else if (pick < 80)
-      lines = $urandom_range(16, 3);
+      lines = source.range(16, 3);
     else
-      lines = $urandom_range(SEG_LINES_MAX, 17);
+      lines = source.range(SEG_LINES_MAX, 17);
     if (lines > max_lines)
       lines = max_lines;
-    return full_lines ? lines * 16 : (lines - 1) * 16 + $urandom_range(16, 1);
+    return full_lines ? lines * 16 : (lines - 1) * 16 + source.range(16, 1);
   endfunction
 
   task automatic send(rbm_segment seg);
@@ -402,19 +411,21 @@
     send(make_segment(flow, seq, length));
   endtask
 
-  task automatic send_in_order(int flow, int length);
-    send(make_segment(flow, tx_next[flow], length));
+  task automatic send_in_order(int flow, int length, rbm_random from = null);
+    send(make_segment(flow, tx_next[flow], length, from));
     tx_next[flow] = (tx_next[flow] + 1) & (SEQ_MOD - 1);
   endtask
 
   // In-order traffic spread over a set of flows, keeping the source busy.
-  task automatic stream(int segments, int first_flow, int flow_count, bit full_lines, int max_lines = SEG_LINES_MAX);
+  task automatic stream(int segments, int first_flow, int flow_count, bit full_lines, int max_lines = SEG_LINES_MAX,
+                        rbm_random from = null);
+    rbm_random source = draws_of(from);
     for (int i = 0; i < segments; i++) begin
-      int flow = first_flow + $urandom_range(flow_count - 1);
+      int flow = first_flow + source.range(flow_count - 1);
       wait_taken(2, 40000, "stream");
       while (!scoreboard.model.flow_settled(flow))
-        flow = first_flow + $urandom_range(flow_count - 1);
-      send_in_order(flow, random_length(full_lines, max_lines));
+        flow = first_flow + source.range(flow_count - 1);
+      send_in_order(flow, random_length(full_lines, max_lines, source), source);
     end
   endtask
 
@@ -502,16 +513,16 @@
       rbm_segment mixed[$];
       for (int f = first_flow; f < first_flow + flow_count; f++) begin
         rbm_segment one_flow[$];
-        int size = $urandom_range(block, 2);
+        int size = draws.range(block, 2);
         for (int k = 0; k < size; k++)
           one_flow.push_back(make_segment(f, seq_add(tx_next[f], k), random_length(0, max_lines)));
-        one_flow.shuffle();
+        shuffle_segments(one_flow);
         tx_next[f] = seq_add(tx_next[f], size);
         foreach (one_flow[i])
           order.push_back(one_flow[i]);
       end
       while (order.size() > 0) begin
-        int pick = $urandom_range(order.size() - 1);
+        int pick = draws.range(order.size() - 1);
         int flow = order[pick].flow;
         int first = -1;
         foreach (order[i])
@@ -526,6 +537,16 @@
       end
     end
   endtask
+
+  // Fisher-Yates with the test's generator
+  function automatic void shuffle_segments(ref rbm_segment items[$]);
+    for (int i = items.size() - 1; i > 0; i--) begin
+      int j = draws.range(i);
+      rbm_segment held = items[i];
+      items[i] = items[j];
+      items[j] = held;
+    end
+  endfunction
 
   // Leaves the flow's next sequence missing and sends the ones after it; returns the missing one.
   task automatic open_gap(int flow, int ahead, int max_lines, output int missing);

@@ -1,19 +1,43 @@
   // WORKLOAD
-  // Sustained in-order traffic; the middle phase has full lines, a line offered every cycle
-  // and out_ready high, and gives both throughput figures.
+  // Sustained in-order traffic. The measured phase starts from an empty slice and has full lines, a line
+  // offered every cycle and out_ready high, and gives both throughput figures.
   task automatic test_workload();
     real ingress_rate;
     real egress_rate;
+    longint lag_lines;
+    longint recovery_stalls;
     min_segments = 400;
 
     egress.set_mode(egress.RANDOM, 90);
     stream(150, 0, 32, 0);
 
+    // Egress has fallen behind by lag_lines. With line-rate traffic both ways the lag stays, and ingress
+    // pays it off only where one-line segments fill the release queue, at most one cycle for each line.
+    phase("line rate in and out after egress fell behind");
+    lag_lines = scoreboard.in_lines - scoreboard.out_lines;
+    recovery_stalls = scoreboard.in_stalls;
     egress.set_mode(egress.ALWAYS);
     background = 1;
     fork
       while (background)
-        stream(1, 0, 32, 1);
+        stream(1, 0, 32, 1, SEG_LINES_MAX, background_draws);
+    join_none
+    core_cycles(4000);
+    background = 0;
+    wait_delivered(20000, "workload recovery");
+    recovery_stalls = scoreboard.in_stalls - recovery_stalls;
+    $display("rbm_tb: workload: egress %0d lines behind, ingress stalled %0d cycles while line rate resumed",
+             lag_lines, recovery_stalls);
+    if (recovery_stalls > lag_lines)
+      bench_fail($sformatf("workload: ingress stalled %0d cycles after egress fell %0d lines behind",
+                           recovery_stalls, lag_lines));
+
+    // Line rate both ways from an empty slice.
+    phase("line rate in and out");
+    background = 1;
+    fork
+      while (background)
+        stream(1, 0, 32, 1, SEG_LINES_MAX, background_draws);
     join_none
     core_cycles(300);
     window_open();
@@ -43,7 +67,7 @@
     min_segments = 80;
     egress.set_mode(egress.ALWAYS);
     for (int i = 0; i < 120; i++) begin
-      int flow = $urandom_range(FLOWS - 1);
+      int flow = draws.range(FLOWS - 1);
       wait_quiet(6, 4000, "latency");
       scoreboard.model.latency_probe = 1;
       send_in_order(flow, (i < lengths.size()) ? lengths[i] : random_length(0, 8));
@@ -200,7 +224,7 @@
     flow = 31;
     missing = tx_next[flow];
     for (int k = 1; k <= HELD_CAP + 1; k++)
-      send_seq(flow, seq_add(missing, k), 16 * $urandom_range(2, 1));
+      send_seq(flow, seq_add(missing, k), 16 * draws.range(2, 1));
     wait_taken(0, 20000, test_name);
     send_seq(flow, missing, 16);
     send_seq(flow, seq_add(missing, HELD_CAP + 2), 16);
@@ -290,13 +314,13 @@
     background = 1;
     fork
       while (background)
-        stream(1, 64, 8, 0, 2);
+        stream(1, 64, 8, 0, 2, background_draws);
     join_none
 
     // ONE GAP PER FLOW
     phase("one gap per flow");
     for (int f = 0; f < 8; f++)
-      open_gap(f, $urandom_range(3, 1), 6, missing[f]);
+      open_gap(f, draws.range(3, 1), 6, missing[f]);
     core_cycles(2 * TICK_CYCLES + TICK_CYCLES + 200);
 
     // LATE ARRIVAL OF A SKIPPED SEQUENCE
@@ -384,7 +408,7 @@
     reg_write(TIMEOUT, 2);
     scoreboard.model.strict_expiry = 0;
     for (int f = 24; f < 32; f++)
-      open_gap(f, $urandom_range(4, 1), 8, missing[f]);
+      open_gap(f, draws.range(4, 1), 8, missing[f]);
     wait_taken(4, 40000, test_name);
     egress.set_mode(egress.STOPPED);
     core_cycles(4 * TICK_CYCLES);
@@ -409,7 +433,7 @@
     if (stop_egress)
       egress.set_mode(egress.STOPPED);
     for (int f = first_flow; f < first_flow + flow_count; f++) begin
-      int count = $urandom_range(ahead, 1);
+      int count = draws.range(ahead, 1);
       missing[f] = tx_next[f];
       for (int k = 1; k <= count; k++) begin
         if (paced)
@@ -592,7 +616,7 @@
     phase("release during an eviction in flight");
     egress.set_mode(egress.STOPPED);
     for (int f = 12; f < 24; f++)
-      open_gap(f, $urandom_range(5, 2), 24, missing);
+      open_gap(f, draws.range(5, 2), 24, missing);
     wait_taken(0, 20000, "spill release during eviction");
     egress.set_mode(egress.ALWAYS);
     wait_evict_writes(scoreboard.model.total_evict_writes + 1, 20000, "spill release during eviction");
@@ -872,7 +896,7 @@
     egress.burst_off = 20;
     egress.set_mode(egress.BURSTS);
     for (int f = first_flow; f < first_flow + flow_count; f++)
-      open_gap(f, $urandom_range(4, 2), 24, missing);
+      open_gap(f, draws.range(4, 2), 24, missing);
   endtask
 
   // Queues at once: waiting for room in the source would starve behind the background stream.
@@ -904,7 +928,7 @@
     background = 1;
     fork
       while (background)
-        stream(1, 16, 8, 0, 24);
+        stream(1, 16, 8, 0, 24, background_draws);
     join_none
     for (int round = 0; round < 2; round++) begin
       longint lines_before;
@@ -917,7 +941,7 @@
       phase("reset in mid-traffic, an apb access waiting across it");
       // The first round holds the source back over the reset, so the counters can be read at 0;
       // the second offers a line in the first cycle after it.
-      #(core_period_ns * $urandom_range(90, 10) / 100.0);
+      #(core_period_ns * draws.range(90, 10) / 100.0);
       core_rst_n = 0;
       ingress.paused = (round == 0);
       fork
@@ -1039,7 +1063,7 @@
     background = 1;
     fork
       while (background)
-        stream(1, 16, 8, 0, 24);
+        stream(1, 16, 8, 0, 24, background_draws);
     join_none
     for (int round = 0; round < 2; round++) begin
       busy_traffic(0, 12);
@@ -1055,7 +1079,7 @@
 
       // RESET WITH EVICTIONS AND PREFETCHES IN FLIGHT
       phase("reset with evictions and prefetches in flight");
-      #($urandom_range(1200, 100) / 1000.0);
+      #(draws.range(1200, 100) / 1000.0);
       mem_rst_n = 0;
       scoreboard.model.mem_reset();
       polls = 0;
@@ -1099,7 +1123,7 @@
     background = 1;
     fork
       while (background)
-        stream(1, 0, 16, 0, 16);
+        stream(1, 0, 16, 0, 16, background_draws);
     join_none
     egress.set_mode(egress.RANDOM, 80);
     for (int round = 0; round < 3; round++) begin
