@@ -988,17 +988,45 @@ Power grid
 ~~~~~~~~~~
 
 Signals route on M2 to M7 (M1 only inside the cells), and M8 and M9 carry
-power only. The grid has M1
-and M2 rails, an M5 and M6 mesh over the cells (5.4 um pitch), M5 straps
-over the macros to reach their M4 pins, and M8 and M9 straps every 21.6 um
-joined to the mesh by via stacks. M6 and M8 run in the same direction, so
-narrow M7 straps (0.544 um) under the M9 straps join them. Macros stand on a
-2.16 um grid in y (rows and M4 tracks) and in R0 or MY only, because MX would
-put their M4 pins off the tracks.
-Static IR drop is judged with the supply fed at the ends of the M9 straps on
-the north and south edges and 3 mW on every SRAM (33 mW for the 11), and must
-stay within 3% per rail. When the slice sits in a hierarchy, this limit is
-shared with the levels above, since their drops add.
+power only. The grid has:
+
+* M1 and M2 rails, and an M5 and M6 mesh over the cells at 5.4 um pitch;
+* M7 straps (0.544 um) every 21.6 um, which carry the via stacks from M6 to
+  M8, because M6 and M8 run in the same direction;
+* M8 and M9 straps of 1.6 um across the whole core, VDD and VSS alternating,
+  every 5.4 um for each rail. The M9 straps are the block's supply pins;
+* over each macro, M5 straps every 1.08 um on its M4 supply bars and M7
+  straps every 5.4 um, which take the macro's current up to M8.
+
+Macros stand on a 2.16 um grid in y (rows and M4 tracks) and in R0 or MY
+only, because MX would put their M4 pins off the tracks.
+
+The chip is flip-chip and places the slice four times, so the supply comes
+from bumps over the block, which land on its M9 straps. The *RBM slice
+integration notes* (section *Power*) give their places: a checkerboard of VDD
+and VSS at 43.2 um pitch, 10 bumps for each rail, each with a pad of 16 um
+that covers at least two M9 straps of its rail. Static IR drop is judged with
+each rail fed only on its straps under those pads and with 3 mW on every SRAM
+(33 mW for the 11), and must stay within 3% per rail. Feeding the straps at
+their north and south ends instead would need the chip's own M9 around every
+copy, and would carry the whole current along 162 um of strap.
+
+The sizes follow from where the current flows:
+
+* The workload draws 98 mW at TT, 140 mA per rail at 0.7 V. The macros take
+  72 mW of it (39 mW by their Liberty views and 3 mW each on top), so a
+  register file draws 12.6 mA and a page RAM 8.6 mA through its M4 bars.
+* Each crossing of an M5 and an M6 strap has one pair of V5 cuts, about
+  5.9 ohm. With M5 only every 5.4 um, a register file reached M6 through 14
+  crossings, and one of them carrying 1.6 mA lost 9 mV. The macro grid gives
+  a register file 49 crossings for each rail and a page RAM 120.
+* At 0.4 ohm a square, 1.6 um of M8 or M9 every 5.4 um gives each rail about
+  1.35 ohm a square across the block, a quarter of what straps every 21.6 um
+  gave, and it spreads each bump's current before it goes down.
+
+With these, the drop is 1.5% on VDD and 1.6% on VSS (run S). When the slice
+sits in a hierarchy, the limit is shared with the levels above, since their
+drops add, so about 1.3% is left for the package and the bumps.
 
 Timing budgets
 --------------

@@ -207,6 +207,16 @@ design*.
      - 0 (59)
      - 0
      - 17,969, 57%
+   * - S
+     - 22:42 to 22:47
+     - commit 6f11f40, grid for the chip's bumps, 4 threads
+     - GDS
+     - +20.4 / 0
+     - +24.6 / 0
+     - +5.0
+     - 0 (51)
+     - 0
+     - 17,975, 57%
 
 Run N has the RTL of run L (the change of run M was taken back) and the
 flow's port buffers, both modes' port budgets and the fixed chain split.
@@ -290,3 +300,123 @@ now ``refuse_layout``, and the target passes.
 Not checked: the sign-off command's full run was made on none of these
 layouts, and ``make early`` was not run on run K. Equivalence of the placed
 netlist was proved for runs G, I, J and K.
+
+Power grid for the chip's bumps
+-------------------------------
+
+The whole runs fed the grid over the full length of every M9 strap, which is
+the sign-off command's default and which no chip does. The chip is flip-chip,
+so the IR check now takes the supply only where the bumps of the integration
+notes land (*RBM slice integration notes*, section *Power*): 10 bumps for each
+rail in a checkerboard at 43.2 um pitch, with 16 um pads. The sources in
+``signoff/rbm.toml`` are one point per strap width on every M9 strap of the
+rail under a pad, written by ``scripts/bump_sources.py`` from the routed DEF.
+Each run below is ``--only power,ir`` with its own output folder, on the
+layout of the main build at commit 6f11f40 (the same RTL and flow as run R),
+or on run S. The runs ``signoff_ir_pins`` and ``signoff_ir_ends`` read a copy
+of the configuration with no sources, and with one point at each end of every
+M9 strap.
+
+On the old grid (M8 and M9 straps of 1.6 um every 21.6 um, M5 only every
+5.4 um over the macros) the bumps gave::
+
+    fail drop/VDD: 7.2377 % (at most 3), 50.7 mV at u_allocator.u_link_ram.u_macro (108.94, 19.104)
+    fail drop/VSS: 6.1196 % (at most 3), 42.8 mV at u_page_buffer.g_bank[3].u_bank.u_hi.u_macro (188.72, 22.944)
+
+The voltage maps showed two causes:
+
+- Below M9 (the default feed, which holds M9 ideal) the logic dropped 3 to
+  4 mV and the macros 9 to 18 mV. The macros draw 72 of the 98 mW. In
+  ``ir/VDD.current.csv`` the link register file's 12.6 mA reached M6 through
+  14 crossings of an M5 and an M6 strap, each with one pair of V5 cuts, up to
+  1.6 mA in one, and M6 then carried it up to 8 um sideways to the one M7
+  strap at x = 113 um.
+- Above M9, the straps every 21.6 um gave each rail about 5.4 ohm a square,
+  and M8 and M9 ended at x = 181 um, so the high RAMs of banks 1 and 3 on the
+  east edge had none over them but at their west edge. Fed at the strap ends
+  instead, the same grid dropped 5.4% and 6.1%, worst at bank 1's high RAM.
+
+The fix in ``flow/power.tcl``, run S:
+
+- M8 and M9 straps of 1.6 um every 5.4 um for each rail across the whole core
+  (power only, so no routing track is lost), so every bump pad covers two or
+  three straps of its rail;
+- a macro grid with M5 straps every 1.08 um and M7 straps every 5.4 um over
+  each macro, joined to the core's M6 and M8. A register file now has 49 V5
+  crossings for each rail and a page RAM 120;
+- the core's M7 straps centred in the core (offset 10.8 um), so the east edge
+  has one too, and no halo on the macro grid, because with one the core's M5
+  straps stopped short of the rails beside the macros (a grid warning on six
+  rails).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (output folder)
+     - Grid
+     - Feed
+     - VDD
+     - VSS
+   * - ``signoff_ir_pins``
+     - old
+     - all of every M9 strap (default)
+     - 2.51%, 17.5 mV at the link register file
+     - 2.24%, 15.7 mV at bank 1's high RAM
+   * - ``signoff_ir_ends``
+     - old
+     - north and south ends of the M9 straps
+     - 5.42%, 37.9 mV at bank 1's high RAM
+     - 6.14%, 43.0 mV at bank 1's high RAM
+   * - ``signoff_ir_before``
+     - old
+     - bumps
+     - 7.24%, 50.7 mV at the link register file
+     - 6.12%, 42.8 mV at bank 3's high RAM
+   * - ``signoff_ir_after``
+     - run S
+     - bumps
+     - 1.48%, 10.4 mV at a port buffer on the north edge
+     - 1.64%, 11.5 mV at the state register file
+
+Power was 98.0 mW in every run. The VDD bumps carry 9 to 27 mA each, 140 mA
+in all, the most at (92.16, 18.36) over the state register file.
+
+Signal routing hardly changed: 634,233 um of wire against 634,309, and over
+the macros 6.1 mm of M5 (7.8 before) and 3.5 mm of M7 (4.6). The run
+``signoff_check`` (``--only slack,electrical,routing,drc``) on run S passed
+every item, and so did ``signoff_check2`` (``--only grid,macros,lvs,drc``
+with ``--seed 2``, so that the deck ran on other windows). Each DRC run covers
+68 of the die's 340 windows, and its markers lie only in the rules that stock
+blocks break too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Setup slack, func (ps)
+     - +29.1
+     - +218.5
+     - +287.4
+   * - Hold slack, func (ps)
+     - +32.1
+     - +17.9
+     - +10.4
+   * - Hold slack, shift (ps)
+     - +21.1
+     - +10.4
+     - +2.4
+
+Setup at SS is 35 ps below run R's +64.0 (fullC). The worst path is now in
+the APB counters (``u_regs.counter[1][0]`` to ``u_regs.counter[1][31]``);
+run S placed exactly as run R did, so the loss comes from the tree and the
+routes. Shift-mode hold at the APB address inputs stays the smallest margin
+(+2.4 ps at FF, +2.2 in fullC).
+
+Not checked: the whole sign-off run on run S (function, logic, antenna,
+clocks and the record among others), the hand-off views, the drop in the
+package and the bumps, which the chip owns, and current density, for which
+the kit gives no limit. The drop is at TT on the workload's activity and rests
+on the macros' Liberty power and 3 mW each, so it is an estimate.
