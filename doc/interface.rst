@@ -245,7 +245,10 @@ takes ceil(n / 4) pages, from 1 to 32. Waiting segments on chip may take at
 most ``QUOTA`` pages (reset 128, at most 192). A segment ahead within the
 window is admitted on chip only if the pages of all waiting segments on chip
 plus 32 do not exceed ``QUOTA``, because its length is not known at its
-first line. Otherwise it is dropped and counted in ``DROP_QUOTA``.
+first line. Otherwise it is dropped and counted in ``DROP_QUOTA``. A
+released segment's pages stop counting as waiting one at a time behind the
+release, up to four cycles a page in release order, so a first line decided
+meanwhile may still see them, and its admission is then free.
 
 To keep room, the slice evicts waiting segments to external memory before the
 quota is reached. Once the waiting pages on chip plus 64 exceed ``QUOTA``, it

@@ -63,6 +63,8 @@ class rbm_ref_model;
   rbm_segment recent[$];
   rbm_segment discarded[$];       // segments that a core reset threw away
   rbm_segment last_evicted;
+  rbm_segment leaving[$];         // off the waiting list, perhaps still counted on chip by the slice
+  longint unhold_cycle;           // when the slice may have stopped counting every page in leaving
   int unsigned evicted_after_release;   // write responses for segments already released
 
   longint now;
@@ -120,6 +122,8 @@ class rbm_ref_model;
     slot_reads.delete();
     slot_read_error.delete();
     recent.delete();
+    leaving.delete();
+    unhold_cycle = 0;
     clear_counts();
     core_epoch++;
   endfunction
@@ -255,9 +259,18 @@ class rbm_ref_model;
     end
   endfunction
 
+  // A released segment's pages stop counting one by one behind the release, up to four cycles a page
+  // (RBM slice interface, Quota and reserve), so until then they count in the upper bound alone.
   function void chip_pages(output int low, output int high);
+    rbm_segment still[$];
     low = 0;
     high = 0;
+    foreach (leaving[i])
+      if (now <= leaving[i].unheld_cycle) begin
+        high += leaving[i].pages();
+        still.push_back(leaving[i]);
+      end
+    leaving = still;
     foreach (flows[f]) begin
       int pages_low;
       int pages_high;
@@ -274,6 +287,13 @@ class rbm_ref_model;
     rbm_segment seg = f.waiting[seq];
     if (f.flow == trace_flow)
       $display("trace %0d: %s leaves the waiting list, expected %0d", now, seg.name(), f.expected);
+    if (chip_status(seg) != 0) begin
+      if (unhold_cycle < now)
+        unhold_cycle = now;
+      unhold_cycle += UNHOLD_CYCLES * seg.pages();
+      seg.unheld_cycle = unhold_cycle + SPILL_SETTLE;
+      leaving.push_back(seg);
+    end
     f.waiting.delete(seq);
     seg.left_cycle = now;
     if (seg.evict_counted && now - seg.spill_cycle <= SPILL_SETTLE) begin

@@ -20,6 +20,7 @@ class rbm_segment;
   int spill_state;            // SPILL_NONE to SPILL_BACK, as seen at the AXI port
   longint spill_cycle;        // core cycle of the last change of spill_state
   longint left_cycle;         // core cycle at which the model took it off its waiting list
+  longint unheld_cycle;       // last core cycle at which the slice may still count its pages as waiting
   int evictions_done;
   bit evict_counted;          // counted in EVICTS or EVICT_FAILS as certain
   rbm_segment alternate;      // a copy that the slice keeps if this one was dropped

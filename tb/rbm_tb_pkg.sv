@@ -29,6 +29,7 @@ package rbm_tb_pkg;
   localparam int SPILL_GONE = 6;
   localparam int CHIP_SLACK = 2;          // pages the slice may count on chip beyond the model's bound
   localparam int SPILL_SETTLE = 64;       // core cycles for a spill ending at the port to reach the core
+  localparam int UNHOLD_CYCLES = 4;       // core cycles for the slice to stop counting one page of a released segment
 
   // RANDOM STREAMS
   localparam int STREAM_TEST = 1;

@@ -628,6 +628,8 @@
       if (f != flow)
         send_seq(f, scoreboard.model.expected_of(f), 16);
     wait_delivered(40000, "spill release during eviction");
+    for (int f = 12; f < 24; f++)
+      resync(f, "spill release during eviction");
 
     // PREFETCH DISTANCE 4, OUT_READY IN BURSTS
     phase("prefetch distance 4, out_ready in bursts");
