@@ -117,9 +117,9 @@ high. Once the source raises ``in_valid``, it must hold it and every other
 ingress input steady until the transfer. ``in_ready`` never depends on
 ``in_valid`` within a cycle, and the source must accept it falling at any
 time, also in the middle of a segment. It is low during a core reset, during
-the initialization that follows it (at least 128 cycles, ``STATUS.init_done``
-is 0), and while the page buffer has no page to spare (see `Quota and
-reserve`_). Beyond these, it falls while out-of-order traffic keeps the
+the initialization that follows it (140 cycles, ``STATUS.init_done`` is 0,
+see `Accesses right after a reset`_), and while the page buffer has no page
+to spare (see `Quota and reserve`_). Beyond these, it falls while out-of-order traffic keeps the
 reorder engine busy (see `Throughput and latency`_ and `Requests that
 meet`_), while four released segments wait for egress and egress is taking
 lines (see `Throughput and latency`_), and while a release list drains: once egress has taken
@@ -872,11 +872,13 @@ Core reset
   external memory are gone and are not counted anywhere, and so is a
   segment of which only some lines were accepted. The source starts again
   with a new segment (``in_start``). After release the slice initializes
-  its memories for at least 128 cycles (every state word and link word is
-  written once) with ``in_ready`` low and ``STATUS.init_done`` 0. It then takes segments, and every flow is
-  unsynchronized. Registers hold their reset values, and counters read 0.
-  The crossing to the mem domain is reset as well, and the mem side
-  finishes its AXI transactions as given under `Reset of the AXI port`_.
+  its memories (every state word and link word is written once) and fills
+  its free-page cache, with ``in_ready`` low and ``STATUS.init_done`` 0, for
+  the cycles given under `Accesses right after a reset`_. It then takes
+  segments, and every flow is unsynchronized. Registers hold their reset
+  values, and counters read 0. The crossing to the mem domain is reset as
+  well, and the mem side finishes its AXI transactions as given under
+  `Reset of the AXI port`_.
 
 Mem reset
   The AXI port stops at once, as given under `Reset of the AXI port`_. The
@@ -904,26 +906,81 @@ acted on after it.
 Accesses right after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The first transfer that each port can take after a reset of one domain alone
+falls on a fixed edge. Edges are counted on the clock of the domain that was
+reset, and edge 1 is the first rising edge after the reset pin rises, which
+must happen clear of that edge's recovery and removal window. The
+synchronizer takes two edges, so the logic of the domain leaves reset after
+edge 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Reset
+     - Port
+     - First transfer
+   * - ``core_rst_n``
+     - ``in_ready``
+     - Low through edge 140 and high after it, so a line offered from the
+       first cycle is taken at edge 141. Edges 3 to 130 write every state
+       word and link word, and the free-page cache then takes four pages at
+       two cycles each.
+   * - ``core_rst_n``
+     - ``out_valid``
+     - Low until the first released line reaches egress. A one-line segment
+       taken at edge 141 is offered from edge 147 and, with ``out_ready``
+       high, leaves at edge 148.
+   * - ``core_rst_n``
+     - ``apb_pready``
+     - An access that waits for initialization completes at the seventh
+       rising edge of ``apb_clk`` after core edge 140. The bridge sees the
+       core ready after the second of these edges, starts the request at
+       the third and completes it four edges later, as every access.
+   * - ``mem_rst_n``
+     - ``axi_rready``
+     - High after edge 2, so an R beat can be taken from edge 3.
+   * - ``mem_rst_n``
+     - ``axi_bready``
+     - High after edge 3, so a B response can be taken from edge 4.
+   * - ``mem_rst_n``
+     - ``axi_awvalid``, ``axi_arvalid``
+     - Low through edge 9 at least, because the crossing must come back up
+       first, so the first address transfer is at edge 10 or later. It then
+       waits for the next eviction or prefetch that the core starts, which
+       can be up to one scan pass (128 core cycles) later.
+   * - ``apb_rst_n``
+     - ``apb_pready``
+     - An access with its setup phase at edge 1 completes at edge 9. The
+       bridge leaves reset after edge 2 and sees the core ready after
+       edge 4, so the request starts at edge 5. From the start of its
+       request every access completes four edges later, so an access
+       outside any reset with its setup phase at edge S completes at edge
+       S + 5.
+   * - ``mem_rst_n``, ``apb_rst_n``
+     - ``in_ready``, ``out_valid``
+     - Not affected. A line offered during either reset is taken at the
+       next edge if the slice was ready for it before.
+   * - ``mem_rst_n``
+     - ``apb_pready``
+     - Not affected. An access during a mem reset completes at edge S + 5.
+
+The rows for ``apb_pready`` cross between clocks and hold for the periods
+given under `Clocks and resets`_. In silicon, a synchronizer that samples a
+level while it changes may add one edge. The testbench offers a transfer from
+the first cycle after each release and checks the edge at which it is taken.
+
 * An APB access that starts while the core domain is in reset or
-  initializing waits, with ``apb_pready`` low, until initialization ends. It
-  then completes normally. A read returns the value after the reset, and a
-  write takes effect after it.
+  initializing waits, with ``apb_pready`` low, until initialization ends. A
+  read returns the value after the reset, and a write takes effect after it.
 * An APB access that the core performed just before a core reset asserts
   either completes with its response from before the reset, or is performed
   again after initialization. Which one is free. Every access is safe to
   repeat, since no read has a side effect and a counter write only
   clears.
-* An APB access that starts in the first ``apb_clk`` cycle after
-  ``apb_rst_n`` is released waits until the bridge leaves reset (two edges)
-  and then completes normally.
-* An APB access during or right after a mem reset completes normally.
-  ``STATUS.mem_in_reset`` reads 1 until the crossing to the mem domain has
+* ``STATUS.mem_in_reset`` reads 1 until the crossing to the mem domain has
   come back up.
-* A line offered at ingress in the first cycle after ``core_rst_n`` is
-  released is accepted only after initialization. A line offered during or
-  right after a mem or APB reset is accepted as usual.
-* The first AXI transaction after ``mem_rst_n`` is released comes only after
-  the crossing has come back up, with IDs starting afresh.
+* The first AXI transaction after a mem reset starts the read IDs afresh.
 
 Requests that meet
 ------------------

@@ -65,8 +65,9 @@ module rbm_directed (
 );
   import rbm_tb_pkg::*;
 
-  // The test thread and the AXI memory each draw from a generator of their own.
+  // The test thread, a forked egress pattern and the AXI memory each draw from a generator of their own.
   rbm_random draw = new(STREAM_DIRECTED);
+  rbm_random egress_draw = new(STREAM_DIRECTED_EGRESS);
   rbm_random axi_draw = new(STREAM_DIRECTED_AXI);
   
   // REGISTER MAP
@@ -108,6 +109,7 @@ module rbm_directed (
 
   `include "rbm_directed_agents.svh"
   `include "rbm_directed_tests.svh"
+  `include "rbm_directed_starts.svh"
 
   // SECTIONS
   // Each section starts from a power-up of all three domains.
@@ -129,6 +131,9 @@ module rbm_directed (
         "resets": test_resets();
         "corners": test_corners();
         "duplicates": test_duplicates();
+        "starts": test_starts();
+        "releases": test_releases();
+        "mix": test_mix();
         default: fail("unknown section");
       endcase
     end

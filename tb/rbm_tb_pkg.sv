@@ -40,6 +40,7 @@ package rbm_tb_pkg;
   localparam int STREAM_APB = 6;
   localparam int STREAM_DIRECTED = 7;
   localparam int STREAM_DIRECTED_AXI = 8;
+  localparam int STREAM_DIRECTED_EGRESS = 9;
 
   int unsigned bench_errors;
 
