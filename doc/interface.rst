@@ -1043,6 +1043,15 @@ choices given, and the testbench must accept every one of them.
    * - Duplicate of a waiting segment, in any combination of on chip and
        external memory
      - Exactly one copy is released (see `Duplicates`_).
+   * - Mem reset against the drop of an evicted copy whose other copy has
+       just been released
+     - The evicted copy is counted once, in ``DROP_LATE`` or in ``LOST``.
+       Which one is free.
+   * - Mem reset against the end of a prefetch, shortly after its last read
+       beat
+     - Free. Either the prefetch is done and its segment is released in
+       turn, or it is cancelled and its segment is lost. It is counted once
+       either way.
    * - Gap expiry against an in-order arrival that fills the gap
      - Order free. Either the arrival is released and the waiting segments
        follow, or the gap expires first and the arrival is then behind and

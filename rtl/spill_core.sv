@@ -805,7 +805,11 @@ module spill_core
           pf_info <= dr_desc;
           pf_pages <= 6'(dr_desc.lines[6:2]) + 6'd1;
           need = 10'(dr_desc.lines[6:2]) + 10'd1 + (pf_next_flag ? 10'd0 : 10'(PREFETCH_RESERVE));
-          if (!mem_up || {1'b0, free_pages} < need) begin
+          if (!mem_up || pf_cancelled) begin
+            pf_reserved <= '0;
+            pf_status <= ST_CANCEL;
+            pf_state <= PF_REPORT;
+          end else if ({1'b0, free_pages} < need) begin
             pf_reserved <= '0;
             pf_status <= ST_SKIP;
             pf_state <= PF_REPORT;
@@ -950,6 +954,7 @@ module spill_core
   logic ev_desc_live;
   logic pf_desc_live;
   logic ds_desc_live;
+  logic ds_duplicate;     // the dropped copy counts in DROP_LATE
 
   assign pf_report = pf_state == PF_REPORT && !lw_pending;
   assign ds_report = ds_state == DS_REPORT;
@@ -969,7 +974,7 @@ module spill_core
       sp_kind = REQ_ADVANCE;
       sp_flow = ds_flow;
       sp_desc = ds_desc;
-      sp_status = ds_desc_live ? ST_OK : ST_SKIP;
+      sp_status = ds_duplicate ? ST_OK : ST_SKIP;
       sp_next = ds_info.next;
       sp_res = ds_next_info.seq[6:0];
     end else if (pf_report) begin
@@ -991,19 +996,25 @@ module spill_core
   assign ds_accept = sp_accept && sp_accept_kind == REQ_ADVANCE;
 
   // A descriptor is given back when its segment no longer needs it. A mem
-  // reset has already freed every descriptor taken before it.
+  // reset has already freed every descriptor taken before it. A drop that
+  // starts before a mem reset still counts its copy in DROP_LATE, and the
+  // reset leaves that copy out of LOST. One that starts after it names a
+  // descriptor whose copy the reset has already counted lost.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ev_desc_live <= 1'b0;
       pf_desc_live <= 1'b0;
       ds_desc_live <= 1'b0;
+      ds_duplicate <= 1'b0;
     end else begin
       if (take_desc)
         ev_desc_live <= 1'b1;
       if (pf_state == PF_IDLE && prefetch_start)
         pf_desc_live <= 1'b1;
-      if (ds_state == DS_IDLE && discard_start)
-        ds_desc_live <= 1'b1;
+      if (ds_state == DS_IDLE && discard_start) begin
+        ds_desc_live <= spill_ok;
+        ds_duplicate <= spill_ok;
+      end
       if (mem_fall) begin
         ev_desc_live <= 1'b0;
         pf_desc_live <= 1'b0;
@@ -1035,9 +1046,16 @@ module spill_core
   assign prefetch_active_flow = pf_flow;
 
   // Every evicted segment still listed at a mem reset is counted lost, one a
-  // cycle, and so is a segment whose prefetch failed or was cancelled.
+  // cycle, and so is a segment whose prefetch failed or was cancelled. A
+  // prefetch refused for want of pages has left its segment listed.
   logic [DESC_W:0] lost_left;
   logic            lost_now;
+  logic            sweep_pending;
+  logic            pf_read_done;
+
+  // A prefetch whose reads have all returned reports before the sweep starts,
+  // so that it still finds its flow's evicted list and releases its segment.
+  assign pf_read_done = pf_state inside {PF_CLOSE, PF_NEXT_READ, PF_NEXT_WAIT, PF_NEXT_WRITE, PF_REPORT};
 
   assign lost_now = pf_accept && (pf_status == ST_FAIL || pf_status == ST_CANCEL);
 
@@ -1045,11 +1063,14 @@ module spill_core
     if (!rst_n) begin
       lost_left <= '0;
       sweep_start <= 1'b0;
+      sweep_pending <= 1'b0;
     end else begin
-      sweep_start <= mem_fall;
+      sweep_start <= (mem_fall || sweep_pending) && !pf_read_done;
+      sweep_pending <= (mem_fall || sweep_pending) && pf_read_done;
       if (mem_fall)
         lost_left <= used_count - 9'(ev_desc != '0 && ev_state != EV_IDLE)
-                     - 9'(pf_state != PF_IDLE);
+                     - 9'(pf_state != PF_IDLE && !(pf_state == PF_REPORT && pf_status == ST_SKIP))
+                     - 9'(ds_state != DS_IDLE && ds_desc_live);
       else if (lost_left != '0 && !lost_now)
         lost_left <= lost_left - 9'd1;
     end

@@ -110,6 +110,7 @@ module rbm_directed (
   `include "rbm_directed_agents.svh"
   `include "rbm_directed_tests.svh"
   `include "rbm_directed_starts.svh"
+  `include "rbm_directed_spill_resets.svh"
 
   // SECTIONS
   // Each section starts from a power-up of all three domains.
@@ -134,6 +135,8 @@ module rbm_directed (
         "starts": test_starts();
         "releases": test_releases();
         "mix": test_mix();
+        "discard_reset": test_discard_reset();
+        "prefetch_reset": test_prefetch_reset();
         default: fail("unknown section");
       endcase
     end

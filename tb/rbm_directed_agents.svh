@@ -76,9 +76,16 @@
   localparam realtime DRIVE_DELAY = 0.05;
   int unsigned lines_in;
 
+  // After one line has waited INGRESS_WAIT cycles, the section sends nothing more.
+  localparam int INGRESS_WAIT = 40000;
+  bit ingress_stuck;
+
   task automatic send_segment(input int flow, input int seq, input int length, input int bubble_percent = 0);
     int lines = (length + 15) / 16;
+    int waited = 0;
     bit taken;
+    if (ingress_stuck)
+      return;
     for (int line = 0; line < lines; line++) begin
       int count = (line == lines - 1) ? length - 16 * line : 16;
       logic [127:0] data;
@@ -99,8 +106,15 @@
       do begin
         @(posedge core_clk);
         taken = in_ready;
-      end while (!taken);
+        waited++;
+      end while (!taken && waited < INGRESS_WAIT);
       #(DRIVE_DELAY);
+      if (!taken) begin
+        fail($sformatf("in_ready stays low for %0d cycles in sequence %0d of flow %0d", INGRESS_WAIT, seq, flow));
+        ingress_stuck = 1;
+        in_valid = 0;
+        return;
+      end
       lines_in++;
       in_valid = 0;
       in_start = 0;
@@ -391,6 +405,7 @@
 
   task automatic power_up();
     spill_base = 40'h5A_3C18_0000;
+    ingress_stuck = 0;
     #0.2;
     core_rst_n = 0;
     mem_rst_n = 0;

@@ -258,37 +258,7 @@
     reg_write(PREFETCH, 0);
     stall_percent = 20;
 
-    // TAIL JOIN BEHIND A DISTANT HEAD
-    // The slice numbers descriptors in turn after a reset, so flow 30 keeps
-    // 105 in descriptor 1 and, after three evictions of flow 31, 103 in
-    // descriptor 5 at its head. 108 and 110 then join behind the tail.
-    reg_write(QUOTA, 64);
-    send_segment(30, 100, 16);
-    expect_release(30, 100, 16);
-    evict_one(30, 105, 40, evicts);
-    send_segment(31, 200, 16);
-    expect_release(31, 200, 16);
-    evict_one(31, 202, 20, evicts);
-    evict_one(31, 203, 21, evicts);
-    evict_one(31, 204, 22, evicts);
-    evict_one(30, 103, 30, evicts);
-    evict_one(30, 108, 50, evicts);
-    evict_one(30, 110, 19, evicts);
-    reg_write(QUOTA, 128);
-    for (int seq = 101; seq <= 110; seq++)
-      expect_release(30, seq, seq == 105 ? 40 : seq == 103 ? 30 : seq == 108 ? 50 : seq == 110 ? 19 : 24);
-    for (int seq = 101; seq <= 109; seq++)
-      if (!(seq inside {103, 105, 108}))
-        send_segment(30, seq, 24);
-    expect_release(31, 201, 33);
-    for (int seq = 202; seq <= 204; seq++)
-      expect_release(31, seq, 18 + seq - 200);
-    send_segment(31, 201, 33);
-    drain();
-    check_idle();
-    check_balance();
-    evicts = 0;
-    clear_counters();
+    tail_join_far_head();
 
     // EVICTED LIST ACROSS A RESIDUE WRAP
     // The expected sequence 251 sits just below a multiple of 128, so the

@@ -34,7 +34,6 @@ class rbm_ref_model;
   int unsigned evicts;
   int unsigned evict_fails;
   int unsigned evicts_extra;      // evictions that EVICTS may count or not
-  int unsigned evict_fails_extra;
   int unsigned prefetches;
   int unsigned prefetch_fails;
   bit spill_counts_exact;
@@ -66,6 +65,8 @@ class rbm_ref_model;
   rbm_segment leaving[$];         // off the waiting list, perhaps still counted on chip by the slice
   longint unhold_cycle;           // when the slice may have stopped counting every page in leaving
   int unsigned evicted_after_release;   // write responses for segments already released
+  bit slot_failed[int];           // the eviction in the descriptor's space has had an error response
+  int unsigned fails_after_send;  // failed evictions whose segment had left before the error response
 
   longint now;
   longint sent_cycle[int];        // by flow x 8192 + sequence, the cycle its segment last left
@@ -119,6 +120,7 @@ class rbm_ref_model;
     slot_segment.delete();
     slot_responses.delete();
     slot_write_error.delete();
+    slot_failed.delete();
     slot_reads.delete();
     slot_read_error.delete();
     recent.delete();
@@ -146,7 +148,6 @@ class rbm_ref_model;
     evicts = 0;
     evict_fails = 0;
     evicts_extra = 0;
-    evict_fails_extra = 0;
     prefetches = 0;
     prefetch_fails = 0;
     spill_counts_exact = 1;
@@ -165,6 +166,7 @@ class rbm_ref_model;
     slot_segment.delete();
     slot_responses.delete();
     slot_write_error.delete();
+    slot_failed.delete();
     slot_reads.delete();
     slot_read_error.delete();
     spill_counts_exact = 0;
@@ -298,15 +300,9 @@ class rbm_ref_model;
     seg.left_cycle = now;
     if (seg.evict_counted && now - seg.spill_cycle <= SPILL_SETTLE) begin
       seg.evict_counted = 0;
-      if (seg.spill_state == SPILL_FAILED) begin
-        if (evict_fails > 0)
-          evict_fails--;
-        evict_fails_extra++;
-      end else begin
-        if (evicts > 0)
-          evicts--;
-        evicts_extra++;
-      end
+      if (evicts > 0)
+        evicts--;
+      evicts_extra++;
     end
   endfunction
 
@@ -982,6 +978,7 @@ class rbm_ref_model;
         any = 1;
     if (page == 0) begin
       slot_segment.delete(slot);
+      slot_failed[slot] = 0;
       if (!any)
         return;
       seg = find_evicted(beats, strobes);
@@ -1038,6 +1035,15 @@ class rbm_ref_model;
     int slot = int'((address - spill_base) >> 11) & (DESCS - 1);
     rbm_segment seg;
     bit unsure;
+
+    // Every eviction with an error response counts once in EVICT_FAILS, also one
+    // whose segment was released during it, and counts nothing else.
+    if (error && slot_failed.exists(slot) && !slot_failed[slot]) begin
+      slot_failed[slot] = 1;
+      evict_fails++;
+      if (slot_segment.exists(slot) && slot_segment[slot].sent)
+        fails_after_send++;
+    end
     if (!slot_segment.exists(slot))
       return;
     seg = slot_segment[slot];
@@ -1062,12 +1068,8 @@ class rbm_ref_model;
     if (!in_waiting(seg))
       evicted_after_release++;
     seg.spill_cycle = now;
-    seg.evict_counted = !unsure;
+    seg.evict_counted = !unsure && !slot_write_error[slot];
     if (slot_write_error[slot]) begin
-      if (unsure)
-        evict_fails_extra++;
-      else
-        evict_fails++;
       seg.spill_state = SPILL_FAILED;
       slot_segment.delete(slot);
     end else begin

@@ -301,7 +301,7 @@ module rbm_tb;
   task automatic run_directed();
     string sections;
     if (!$value$plusargs("sections=%s", sections))
-      sections = "registers,spill,resets,corners,duplicates,starts,releases,mix";
+      sections = "registers,spill,resets,corners,duplicates,starts,releases,mix,discard_reset,prefetch_reset";
     core_rst_n = 0;
     mem_rst_n = 0;
     apb_rst_n = 0;
@@ -352,7 +352,7 @@ module rbm_tb;
   initial begin
     realtime limit_ns;
     if (!$value$plusargs("watchdog_us=%f", limit_ns))
-      limit_ns = 400.0;
+      limit_ns = $test$plusargs("test=directed") ? 1200.0 : 400.0;
     #(limit_ns * 1000.0);
     $display("BENCH FAIL %0.3f ns: watchdog, test %s did not finish (source backlog %0d, %0d segments pending, in_valid %0d in_ready %0d out_valid %0d out_ready %0d, %0d AXI transactions held)",
              $realtime, test_name, ingress.backlog(), scoreboard.model.pending_total(), in_valid, in_ready, out_valid, out_ready,

@@ -224,10 +224,7 @@
         model.evicts = 0;
         model.evicts_extra = 0;
       end
-      EVICT_FAILS: begin
-        model.evict_fails = 0;
-        model.evict_fails_extra = 0;
-      end
+      EVICT_FAILS: model.evict_fails = 0;
       PREFETCHES: model.prefetches = 0;
       PREFETCH_FAILS: model.prefetch_fails = 0;
       default: ;
@@ -304,7 +301,7 @@
     expect_range(what, "TIMEOUTS", value[5], model.timeout_skips + model.far_gap + model.far_nogap, model.timeout_maybe);
     if (model.spill_counts_exact) begin
       expect_range(what, "EVICTS", value[7], model.evicts, model.evicts_extra);
-      expect_range(what, "EVICT_FAILS", value[8], model.evict_fails, model.evict_fails_extra);
+      expect_count(what, "EVICT_FAILS", value[8], model.evict_fails);
       expect_count(what, "PREFETCHES", value[9], model.prefetches);
       expect_count(what, "PREFETCH_FAILS", value[10], model.prefetch_fails);
       expect_count(what, "CANCELS", value[11], 0);

@@ -631,6 +631,10 @@
     for (int f = 12; f < 24; f++)
       resync(f, "spill release during eviction");
 
+    // A segment ahead that the quota refused is sent again by the next round.
+    for (int f = 12; f < 24; f++)
+      resync(f, "spill release during eviction");
+
     // PREFETCH DISTANCE 4, OUT_READY IN BURSTS
     phase("prefetch distance 4, out_ready in bursts");
     reg_write(PREFETCH, 4);
@@ -739,6 +743,41 @@
     axi.fail_reads = 0;
   endtask
 
+  // WRITE ERROR AFTER THE SEGMENT HAS LEFT
+  // The write responses of an eviction are held until its segment, released
+  // during the eviction, has left on egress. The first response carries an
+  // error, and EVICT_FAILS still counts the eviction.
+  task automatic write_error_after_send();
+    int flow = 44;
+    int missing;
+    longint mark;
+    logic [31:0] evicts;
+    logic [31:0] fails;
+    phase("write error after the segment has left");
+    reg_write(QUOTA, 40);
+    reg_write(PREFETCH, 0);
+    wait_quiet(200, 20000, "spill_errors after send");
+    expect_descs_free("spill_errors before the write error");
+    read_counter(EVICTS, evicts);
+    read_counter(EVICT_FAILS, fails);
+    missing = tx_next[flow];
+    axi.hold_b = 1;
+    axi.fail_writes = 1;
+    mark = now_cycle();
+    send_seq(flow, seq_add(missing, 1), 200);
+    wait_evict_writes(scoreboard.model.total_evict_writes + 1, 20000, "spill_errors after send");
+    send_seq(flow, missing, 16);
+    wait_sent(flow, seq_add(missing, 1), mark, "spill_errors after send");
+    core_cycles(100);
+    axi.hold_b = 0;
+    tx_next[flow] = seq_add(missing, 2);
+    wait_delivered(20000, "spill_errors after send");
+    core_cycles(400);
+    expect_delta(EVICTS, evicts, 0, "EVICTS", "spill_errors after send");
+    expect_delta(EVICT_FAILS, fails, 1, "EVICT_FAILS", "spill_errors after send");
+    expect_descs_free("spill_errors after send");
+  endtask
+
   task automatic test_spill_errors();
     min_segments = 200;
     reg_write(QUOTA, 48);
@@ -746,7 +785,9 @@
     egress.set_mode(egress.ALWAYS);
     sync_flows(0, 32);
     sync_flows(40, 2);
+    sync_flows(44, 1);
     read_errors_directed();
+    write_error_after_send();
     reg_write(TIMEOUT, 0);
 
     // A short memory latency, short segments and paced rounds let evictions keep pace with the
@@ -779,6 +820,9 @@
     expect_at_least("spill_errors", "EVICT_FAILS", scoreboard.model.evict_fails, 3);
     expect_at_least("spill_errors", "PREFETCH_FAILS", scoreboard.model.prefetch_fails, 3);
     expect_at_least("spill_errors", "LOST", scoreboard.model.lost, 3);
+    $display("rbm_tb: spill_errors %0d failed evictions whose segment had left before the error response",
+             scoreboard.model.fails_after_send);
+    expect_at_least("spill_errors", "failed evictions of segments already sent", scoreboard.model.fails_after_send, 1);
   endtask
 
   // LINE RATE
