@@ -104,5 +104,8 @@ proc buffer_open_ports {} {
     $buffer setPlacementStatus PLACED
     incr count
   }
+  if {$count > 0} {
+    global_connect
+  }
   return $count
 }
