@@ -87,10 +87,14 @@ proc buffer_open_ports {} {
     set tag "$::env(FLOW_STAGE)_[regsub -all {\W} [$bterm getName] _]"
     set buffer [odb::dbInst_create $block $master "port_buffer_$tag"]
     set inner [odb::dbNet_create $block "port_net_$tag"]
+    # The port keeps its own net, so the netlist needs no assign between two names.
     if {[$bterm getIoType] eq "OUTPUT"} {
-      $bterm connect $inner
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $inner
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
     } else {
       foreach iterm [$net getITerms] {
         $iterm disconnect
