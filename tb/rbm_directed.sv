@@ -111,6 +111,7 @@ module rbm_directed (
   `include "rbm_directed_tests.svh"
   `include "rbm_directed_starts.svh"
   `include "rbm_directed_spill_resets.svh"
+  `include "rbm_directed_page_chains.svh"
 
   // SECTIONS
   // Each section starts from a power-up of all three domains.
@@ -137,6 +138,7 @@ module rbm_directed (
         "mix": test_mix();
         "discard_reset": test_discard_reset();
         "prefetch_reset": test_prefetch_reset();
+        "page_chains": test_page_chains();
         default: fail("unknown section");
       endcase
     end
