@@ -112,6 +112,7 @@ module rbm_directed (
   `include "rbm_directed_starts.svh"
   `include "rbm_directed_spill_resets.svh"
   `include "rbm_directed_page_chains.svh"
+  `include "rbm_directed_head_reads.svh"
 
   // SECTIONS
   // Each section starts from a power-up of all three domains.
@@ -139,6 +140,7 @@ module rbm_directed (
         "discard_reset": test_discard_reset();
         "prefetch_reset": test_prefetch_reset();
         "page_chains": test_page_chains();
+        "head_reads": test_head_reads();
         default: fail("unknown section");
       endcase
     end
