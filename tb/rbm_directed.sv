@@ -113,6 +113,7 @@ module rbm_directed (
   `include "rbm_directed_spill_resets.svh"
   `include "rbm_directed_page_chains.svh"
   `include "rbm_directed_head_reads.svh"
+  `include "rbm_directed_bank_slots.svh"
 
   // SECTIONS
   // Each section starts from a power-up of all three domains.
@@ -141,6 +142,7 @@ module rbm_directed (
         "prefetch_reset": test_prefetch_reset();
         "page_chains": test_page_chains();
         "head_reads": test_head_reads();
+        "bank_slots": test_bank_slots();
         default: fail("unknown section");
       endcase
     end

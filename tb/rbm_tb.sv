@@ -301,7 +301,7 @@ module rbm_tb;
   task automatic run_directed();
     string sections;
     if (!$value$plusargs("sections=%s", sections))
-      sections = "registers,spill,resets,corners,duplicates,starts,releases,mix,discard_reset,prefetch_reset,page_chains,head_reads";
+      sections = "registers,spill,resets,corners,duplicates,starts,releases,mix,discard_reset,prefetch_reset,page_chains,head_reads,bank_slots";
     core_rst_n = 0;
     mem_rst_n = 0;
     apb_rst_n = 0;
