@@ -217,6 +217,16 @@ design*.
      - 0 (51)
      - 0
      - 17,975, 57%
+   * - T
+     - 01:57 to 02:04, on 2026-12-22
+     - commit 2d6cb0d (RTL of 9fedc0b), from a clean checkout
+     - GDS
+     - +34.8 / 0
+     - +43.8 / 0
+     - +5.3
+     - 0 (60)
+     - 0
+     - 18,006, 57%
 
 Run N has the RTL of run L (the change of run M was taken back) and the
 flow's port buffers, both modes' port budgets and the fixed chain split.
@@ -297,8 +307,13 @@ which replaced the one of ``flow/measure.mk``, so ``make measure-bad`` ran the
 netlist checks' comparison and stopped. The macro of ``flow/measure.mk`` is
 now ``refuse_layout``, and the target passes.
 
-Not checked: the sign-off command's full run was made on none of these
-layouts, and ``make early`` was not run on run K. Equivalence of the placed
+Run T is ``make signoff`` from a clean checkout of commit 2d6cb0d: the RTL
+of commit 9fedc0b (the two mem reset hazards fixed in the spill core), the
+grid of run S, and port buffers that keep their port's net. It is the final
+layout, and the whole run ``cleanA`` was made on it (see *Sign-off runs on
+the final layouts*).
+Not checked: the sign-off command's full run was made on none of runs A
+to N, and ``make early`` was not run on run K. Equivalence of the placed
 netlist was proved for runs G, I, J and K.
 
 Power grid for the chip's bumps

@@ -1,7 +1,7 @@
 Sign-off runs on the final layouts
 ==================================
 
-Three whole runs of ``signoff run signoff/rbm.toml`` were made on saved
+The first three whole runs of ``signoff run signoff/rbm.toml`` were made on saved
 copies of routed ECO databases, each with ``-j 8`` and its own output folder,
 both modes at SS, TT and FF.
 
@@ -175,3 +175,81 @@ Not checked by these runs: the hand-off views (``make views``) of the final
 layout, and IR drop with the supply fed at the chip's bumps rather than over
 the block's M9 pins. Shift-mode hold at the APB address inputs, at +2.2 ps at
 FF, is the smallest margin of the design.
+
+Run cleanA, from a clean checkout
+---------------------------------
+
+``make signoff`` ran on a fresh clone of commit 2d6cb0d with an empty build
+folder, from 01:57 to about 03:00 on 2026-12-22: the flow to GDS (run T), then
+``make measure``, ``make scan-shift``, ``make reset-x`` and ``make views``,
+then the whole sign-off run without ``-j``. The project's own checks all
+passed. The sign-off verdict was SIGNOFF FAIL with 27 checks passed, the
+mutant bar open under its pending row, and ``record`` failed, because
+``runs/signoff.csv`` still held run fullC's figures::
+
+    fail bench_cycles: 16350, recorded as 13243 (within 265)
+    fail synth_cells: 58631, recorded as 56665 (within 1.13e+03)
+    fail wire_length_um: 6.5243e+05, recorded as 6.3434e+05 (within 1.27e+04)
+
+The workload run is longer since it measures line rate from an empty slice,
+synthesis of the RTL of commit 9fedc0b gives 58,631 cells (area 15,905 um2
+against 15,834), and the denser grid of run S moved the routing. The run
+``rec1`` (``--only bench,size,routing,record --record`` on run T's layout)
+renewed those three figures in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - SS
+     - TT
+     - FF
+   * - Setup slack, func (ps)
+     - +49.9
+     - +199.8
+     - +265.8
+   * - Hold slack, func (ps)
+     - +31.5
+     - +17.6
+     - +10.0
+   * - Setup slack, shift (ns)
+     - +4.488
+     - +4.542
+     - +4.572
+   * - Hold slack, shift (ps)
+     - +28.0
+     - +17.2
+     - +6.9
+
+Worst paths::
+
+    setup/func/SS: 0.049928 ns (at least 0), u_regs.counter[3][0]$_SDFFE_PP0P_/QN to u_regs.counter[3][31]$_SDFFE_PP0P_/D
+    hold/func/FF: 0.009963 ns (at least 0), u_spill_axi.g_slot[5].g_row[0].row_data[35]$_DFF_P_/QN to u_spill_axi.g_slot[5].g_row[0].row_data[76]$_DFF_P_/SI
+    hold/shift/FF: 0.006932 ns (at least 0), u_regs.u_core_end.response_rdata[8]$_DFFE_PP_/QN to u_bridge.prdata[8]$_DFF_P_/D
+    drop/VDD: 1.3939 % (at most 3), 9.76 mV at sram_clock_buffer_4 (177.768, 162.81)
+    drop/VSS: 1.8796 % (at most 3), 13.2 mV at sram_clock_buffer_0 (102.168, 34.02)
+
+IR drop was judged at the bumps of the integration notes, power 98.1 mW on the
+workload run at TT. Coverage was 96.8% of lines and 94.7% of branches, all
+from the main testbench. Clock slew 28.3 ps, core_clk port skew 15.3 ps at
+SS, DRC 0 markers beyond the stock blocks' rules (68 of 340 windows), LVS
+clean, 0 router violations, gate simulation passed on both netlists.
+Mutants: 23 of 30 over all modules and 19 of 20 in control logic, on the
+bench of commit 2d6cb0d.
+
+Run func4 (``--only lock,design,bench,coverage,mutants``, ``-j 7``) ran the
+function checks again on commit 16b0c59, whose three new directed sections
+were written for surviving mutants 0, 8 and 32. Lock, design, bench and
+coverage passed (96.8% of lines, 94.7% of branches), and the mutant bar was
+met: 26 of 30 over all modules and 19 of 20 in control logic. Its only
+failed item was the pending row for mutants, which had nothing left under
+it, and the row was removed. The four survivors are a link write data bit
+that both write masks keep out of the RAM (21), a reset constant of the
+engine flags memory that the first state write after reset overwrites before
+any read (31), and the page allocator's refused-run count (23) and
+free-page cache count (25), which change only in_ready timing that the
+interface document leaves open.
+
+Not checked by cleanA: the tests added after commit 2d6cb0d (they change
+only the bench), and DRC outside the 68 windows drawn.
+

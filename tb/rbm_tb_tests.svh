@@ -628,8 +628,6 @@
       if (f != flow)
         send_seq(f, scoreboard.model.expected_of(f), 16);
     wait_delivered(40000, "spill release during eviction");
-    for (int f = 12; f < 24; f++)
-      resync(f, "spill release during eviction");
 
     // A segment ahead that the quota refused is sent again by the next round.
     for (int f = 12; f < 24; f++)
