@@ -1,7 +1,7 @@
 name,figure,value
-rbm,bench_cycles,13243
+rbm,bench_cycles,16350
 rbm,bench_egress_gbps,16.95
-rbm,bench_ingress_gbps,16.95
+rbm,bench_ingress_gbps,16.97
 rbm,bench_latency_cycles,7
 rbm,bench_reorder_chain_gbps,8.44
 rbm,bench_reorder_pairs_gbps,16.92
@@ -15,6 +15,6 @@ rbm,max_delays_ns,0.943
 rbm,period_ns,0.943
 rbm,power_mw,97.9601
 rbm,setup_slack_ns,0.063969
-rbm,synth_cells,56665
+rbm,synth_cells,58631
 rbm,timed_endpoints,67414
-rbm,wire_length_um,634344
+rbm,wire_length_um,652433

@@ -195,7 +195,8 @@ The workload run is longer since it measures line rate from an empty slice,
 synthesis of the RTL of commit 9fedc0b gives 58,631 cells (area 15,905 um2
 against 15,834), and the denser grid of run S moved the routing. The run
 ``rec1`` (``--only bench,size,routing,record --record`` on run T's layout)
-renewed those three figures in ``runs/signoff.csv``.
+renewed those three figures (and the bench's others) in ``runs/signoff.csv``; its
+other rows still hold run fullC's figures, which lie within 2% of cleanA's.
 
 .. list-table::
    :header-rows: 1
