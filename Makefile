@@ -33,10 +33,12 @@ early: $(FLOW_BUILD)/place/$(DESIGN_TOP).def
 
 # WHOLE SIGN-OFF
 # The project's own checks run first; a miss of one does not stop the others or the sign-off run.
+# SIGNOFF_FLAGS takes --release for the release bars and --record to renew runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: flow-eco
 	status=0; \
 	for target in measure scan-shift reset-x views; do $(MAKE) $$target || status=1; done; \
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/rbm || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rbm || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

@@ -186,3 +186,103 @@ head and tail, a mem reset with evicted segments and operations in flight, a
 core reset with write beats owed and double reset pulses. R14 is
 covered by the sign-off command's early run, which reads the SDC of both modes
 and passes, and R15 by the clock tree script in both modes.
+
+Findings after the freeze
+-------------------------
+
+The RTL was frozen once every run passed. The findings below came later, from
+hazards traced by reasoning, from mutants that survived the testbench and from
+the layout's own checks. Each one has a test or a run, and each change to the
+RTL since the freeze names its failing test in its commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - With a held copy and an evicted copy of one sequence, the prefetch's
+       report released the held copy and freed the prefetched pages without
+       a count.
+     - Minor
+     - Both prefetch-report branches that free a copy count it in
+       ``DROP_LATE`` (commit 3915294).
+     - directed ``duplicates``
+   * - F2
+     - A mem reset in the two cycles between the engine reading a discard
+       report and taking it counts the copy in both ``LOST`` and
+       ``DROP_LATE``.
+     - Minor
+     - A discard that starts before the reset is marked as a ``DROP_LATE``
+       copy, and the reset's sweep leaves it out (commit 9fedc0b).
+     - directed ``discard_reset``
+   * - F3
+     - A prefetch that ends OK after a mem reset cleared its flow's evicted
+       list frees its pages without a count.
+     - Serious
+     - The reset's sweep waits until a prefetch whose reads have all
+       returned has reported (commit 9fedc0b).
+     - directed ``prefetch_reset``
+   * - F4
+     - When a prefetch completes for the next segment of a flow, a waiting
+       on-chip copy of the sequence after it is released without dropping its
+       evicted copy, which is later released a second time.
+     - Serious
+     - See the commit that fixes the reorder engine.
+     - directed ``prefetch_duplicate``
+   * - F5
+     - The testbench's reference model counted a write error in
+       ``EVICT_FAILS`` only while its segment was released but not yet sent,
+       where the interface document counts every write response with an
+       error.
+     - Minor
+     - The model counts every write error; the bench run reaches a write
+       error after its segment has left, with an exact count.
+     - spill_errors
+   * - F6
+     - The duplicates test depended on the order of descriptors after a
+       reset and caught a fault only by a hang.
+     - Minor
+     - The test checks the outcome that the section *Duplicates* of the
+       RBM slice interface fixes.
+     - directed ``duplicates``
+   * - F7
+     - The two simulators gave different port traces on the spill run, since
+       every draw came from the simulator's own random generator.
+     - Minor
+     - Each drawing process of the testbench owns a SplitMix64 generator
+       seeded from ``+seed``. Three faults of Verilator 5.046 are avoided in
+       the testbench and recorded with their evidence in
+       ``runs/simulators.rst``.
+     - every run, in both simulators
+   * - F8
+     - The cycle at which each port first takes a transfer after its reset
+       was left open, so a reset released one edge early survived as a
+       mutant.
+     - Minor
+     - The section *Accesses right after a reset* of the RBM slice interface
+       gives that edge for each port and reset.
+     - directed ``starts``
+   * - F9
+     - The static IR drop was judged with the supply fed over the whole
+       length of the M9 straps, which no chip gives.
+     - Serious
+     - Judged at flip-chip bumps on a 43.2 um checkerboard, which the
+       integration notes require of the chip; M8 and M9 straps every 5.4 um
+       per rail and a macro grid over each SRAM bring the drop to under 2%.
+     - sign-off ``ir``, power grid record in ``runs/runs.rst``
+
+Surviving mutants with an effect at the ports were answered by directed
+sections: ``releases`` (the release walk's link-word collision), ``mix``,
+``page_chains`` (egress losing its look-ahead of the next page's link entry),
+``head_reads`` (the engine reading a held head for every first line) and
+``bank_slots`` (a page bank granting an eviction the cycle that egress took).
+Four mutants survive them. A masked link write-data bit and a reset constant of
+the engine's flags memory that is overwritten before any read cannot be seen at
+the ports. The allocator's refused-run count and free-page cache count change
+only the timing of ``in_ready``, which the interface document leaves open
+beyond its throughput bound.
