@@ -37,11 +37,14 @@ measure-clocks: $(MEASURE_ROUTED)
 	  $(call clock_run,$<,$$1,$$2,$$libs,$$sdc,$(MEASURE_DIR)/clocks.txt) > $(MEASURE_DIR)/clocks_$$1_$$2.log 2>&1 || status=1; \
 	done; cat $(MEASURE_DIR)/clocks.txt; exit $$status
 
-# Cells added for hold, as a share of the standard-cell area of the routed layout
+# Cells added for hold, as a share of the standard-cell area of the routed layout. Hold repair names every
+# cell it adds hold<N>.
+HOLD_CELL_PATTERN := ^hold[0-9]+$$
+
 measure-hold-cells: $(MEASURE_ROUTED)
 	@mkdir -p $(MEASURE_DIR)
 	@rm -f $(MEASURE_DIR)/hold_cells.txt
-	@$(MEASURE_ENV) MEASURE_LAYOUT=$< MEASURE_REPORT=$(MEASURE_DIR)/hold_cells.txt MEASURE_HOLD_PATTERN='^hold[0-9]+$$' \
+	@$(MEASURE_ENV) MEASURE_LAYOUT=$< MEASURE_REPORT=$(MEASURE_DIR)/hold_cells.txt MEASURE_HOLD_PATTERN='$(HOLD_CELL_PATTERN)' \
 	  MEASURE_HOLD_LIMIT=$(HOLD_CELL_LIMIT_PCT) $(PNR) scripts/hold_cells.tcl > $(MEASURE_DIR)/hold_cells.log 2>&1; \
 	  status=$$?; cat $(MEASURE_DIR)/hold_cells.txt; exit $$status
 
@@ -81,6 +84,45 @@ measure-bad:
 	$(call refuse_layout,measure-slvt,slvt.txt,MEASURE_ROUTED=$(MEASURE_CASES)/slvt_heavy.def)
 	$(call refuse_layout,measure-utilization,utilization.txt,MEASURE_PLACED=$(MEASURE_CASES)/sparse.def)
 
+# HOLD CLOSURE RECORD
+# Hold cells of a routed layout by class and place, with the hold and gating slack of the sign-off run made
+# on it. The tables and the picture are committed with the run record.
+HOLD_LAYOUT ?= $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb
+HOLD_SIGNOFF ?= $(SIGNOFF_OUT)/rbm
+HOLD_DIR ?= $(FLOW_BUILD)/hold_record
+HOLD_TABLES ?= runs/hold_closure_tables.rst
+HOLD_PICTURE ?= runs/hold_closure_cells.png
+HOLD_CASES := $(HOLD_DIR)/bad
+
+# $(call hold_record,LAYOUT,SIGN-OFF FOLDER,WORK FOLDER,TABLES,PICTURE)
+hold_record = mkdir -p $(3) && rm -f $(3)/layout.tsv $(3)/layout.txt && \
+  $(MEASURE_ENV) MEASURE_LAYOUT=$(1) MEASURE_REPORT=$(3)/layout.txt MEASURE_TABLE=$(3)/layout.tsv \
+  $(PNR) scripts/hold_layout.tcl > $(3)/layout.log 2>&1 && \
+  python3 -B scripts/hold_record.py --layout $(1) --table $(3)/layout.tsv --signoff $(2) \
+  --pattern '$(HOLD_CELL_PATTERN)' --limit $(HOLD_CELL_LIMIT_PCT) --near $(FLOOR_CHANNEL) --tables $(4) \
+  --picture $(5) --cells $(3)/cells.tsv --source "make hold-record"
+
+hold-record:
+	@$(call hold_record,$(HOLD_LAYOUT),$(HOLD_SIGNOFF),$(HOLD_DIR),$(HOLD_TABLES),$(HOLD_PICTURE)) \
+	  || { grep -h FAIL $(HOLD_DIR)/layout.log; exit 1; }
+
+# The record must give every class to its chain in the good case, and refuse each bad report folder.
+$(HOLD_CASES)/rbm.def: tests/cases/hold_record_bad/make_cases.py
+	@python3 -B $< $(dir $@)
+
+# $(call hold_case,NAME): the record on the case layout and the report folder NAME
+hold_case = $(call hold_record,$(HOLD_CASES)/rbm.def,$(HOLD_CASES)/$(1),$(HOLD_CASES)/$(1).work,$(HOLD_CASES)/$(1).rst,$(HOLD_CASES)/$(1).png)
+
+hold-record-bad: $(HOLD_CASES)/rbm.def
+	@$(call hold_case,good) > $(HOLD_CASES)/good.out 2>&1 \
+	  || { cat $(HOLD_CASES)/good.out; echo "hold-record: refused the good case"; exit 1; }
+	@cut -f1,6 $(HOLD_CASES)/good.work/cells.tsv | sort | diff - $(HOLD_CASES)/expected.tsv \
+	  || { echo "hold-record: wrong classes in the good case"; exit 1; }
+	@echo "hold-record: good case classed as expected"
+	$(call refuse,hold_no_shift_hold,$(call hold_case,no_shift_hold),"no hold paths in",)
+	$(call refuse,hold_unparsed_slack,$(call hold_case,unparsed_slack),"unparsed line",)
+	$(call refuse,hold_other_layout,$(call hold_case,other_layout),"the sign-off report was made on another layout",)
+
 # LAYOUT PICTURE
 # The router draws none, so OpenROAD's viewer renders the placed DEF off screen.
 PICTURE := $(FLOW_BUILD)/place/$(DESIGN_TOP).png
@@ -98,4 +140,5 @@ $(PICTURE): $(MEASURE_PLACED) scripts/layout_picture.tcl flow/measure.mk
 layout-picture: $(PICTURE)
 	cp $< doc/layout_placed.png
 
-.PHONY: layout-picture measure measure-clocks measure-hold-cells measure-slvt measure-utilization measure-bad
+.PHONY: layout-picture measure measure-clocks measure-hold-cells measure-slvt measure-utilization measure-bad \
+  hold-record hold-record-bad

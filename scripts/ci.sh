@@ -12,6 +12,7 @@ steps=(
   "scan_shift_bad_input:make scan-shift-bad"
   "reset_x_bad_input:make reset-x-bad"
   "measure_bad_input:make measure-bad"
+  "hold_record_bad_input:make hold-record-bad"
   "flow_checks_bad_input:make check-flow-bad"
 )
 
