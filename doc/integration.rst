@@ -1,66 +1,171 @@
 RBM slice integration notes
 ===========================
 
-The slice is one flat hard block, ``rbm``, placed four times on the chip. These
-notes give what the chip's top needs beyond the ports and registers of the
-interface document.
+The slice is one flat hard block, ``rbm``, that the chip places four times.
+Segments come in on the west edge and frames leave on the east edge. The AXI4
+master to the memory controller is on the north edge, and the APB slave, the
+test pins, ``core_clk``, ``apb_clk`` and the resets are on the south edge.
+These notes give what the chip's top needs beyond the ports and registers of
+the *RBM slice interface*.
 
-Outline and pins
-----------------
+Each figure names the run that made it. Run T is the final layout (*Runs of
+the real design*), and cleanA is the whole sign-off run on it (*Sign-off runs
+on the final layouts*). The figures stand in tables so that they can be
+renewed from the next run when the layout is rebuilt.
 
-The die is 199.584 um wide and 166.320 um high (1.2:1), frozen at RTL freeze.
-
-Pins sit on the die edge by interface, so that each neighbour sees its bus in
-bit order along one edge:
+Outline
+-------
 
 .. list-table::
    :header-rows: 1
+   :widths: 24 60 16
 
-   * - Edge
-     - Layer
-     - Pins, in order
-   * - West
-     - M4
-     - ``in_valid``, ``in_ready``, ``in_start``, ``in_end``, ``in_flow``, ``in_seq``, ``in_bytes``, ``in_data``
-   * - East
-     - M4
-     - ``out_valid``, ``out_ready``, ``out_start``, ``out_end``, ``out_gap``, ``out_flow``, ``out_bytes``, ``out_data``
-   * - North
-     - M5
-     - AXI write address and data, ``mem_clk``, ``mem_rst_n``, write response, read address, read data
-   * - South
-     - M5
-     - APB, ``apb_clk``, ``apb_rst_n``, ``core_clk``, ``core_rst_n``, then the test pins
+   * - Item
+     - Value
+     - Run
+   * - Die (outline)
+     - 199.584 x 166.320 um, 33,194.8 um2, origin at its lower left corner
+     - T
+   * - Core
+     - 195.264 x 162.000 um, from (2.16, 2.16) to (197.424, 164.160)
+     - T
+   * - Rows and sites
+     - 616 rows of 0.27 um and 3,696 sites of 0.054 um across the die
+     - T
+   * - Signal pins
+     - 821: 157 on the west edge and 145 on the east on M4, 408 on the north
+       edge and 111 on the south on M5
+     - T
+   * - Supply pins
+     - ``VDD`` and ``VSS``, 36 M9 straps each (see `Power`_)
+     - T
 
-The flow writes the exact pin placement as a script
-(``build/flow/floorplan/reports/pins.tcl``), which the top can source to place
-its own pins opposite the block's.
+The outline was frozen at RTL freeze, and its area is a goal of the
+specification's limits. Each signal pin is 0.024 um wide and reaches 0.2 um
+into the block from the die edge. M4 pins are centred on y = 0.012 + 0.048 k
+and M5 pins on x = 0.012 + 0.048 k, the kit's track grids counted from the
+block's origin. The west and east pins lie between the bank macros of the
+corners, from y = 48.4 to 116.8 um.
 
-Signal routing uses M1 to M7. M8 and M9 carry only the supply straps.
+Orientation
+~~~~~~~~~~~
+
+Ingress must stay on the west and egress on the east, which leaves two
+orientations:
+
+* R0, as laid out;
+* MX, mirrored about the horizontal axis. North and south swap, so the AXI
+  pins and ``mem_clk`` face south, and the APB, test, ``core_clk``,
+  ``apb_clk`` and reset pins face north. The memory controller is then
+  south of that copy.
+
+MY and R180 put ingress on the east, and R90 and R270 put it on a north or
+south edge. An MX copy differs from an R0 copy in two more ways:
+
+* Its west and east pins lie on y = 166.308 - 0.048 k from its origin, half
+  an M4 pitch off the grid of an R0 copy placed a whole bump pitch away
+  (43.2 um is 900 M4 pitches). The top either moves that copy by 0.024 um
+  in y or reaches its pins off grid. The north and south pins keep their
+  tracks.
+* Its bumps change rails, as given under `Power`_.
+
+No layout or check has been run on a mirrored copy.
+
+Spacing between copies
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block needs no halo. Its cells and supply grid stop about
+2.15 um inside the outline, and its pins sit on the edge. The spacing
+between copies follows from the bump array that they share and from the
+routing that the top needs to the edge pins.
+
+Copies share one bump array when their origins (the lower left corner of each
+placed outline) lie a whole number of 43.2 um pitches apart in x and in y.
+The sum of the two numbers must be even between copies of one orientation and
+odd between an R0 and an MX copy, so that each place keeps its rail. The
+closest spacings are then:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 20 30
+
+   * - Neighbour
+     - Origins apart in x and y
+     - Gap between outlines
+     - Orientations
+   * - East or west
+     - 216.0 um, 0
+     - 16.416 um
+     - one R0, one MX
+   * - East or west
+     - 216.0 um, 43.2 um
+     - 16.416 um
+     - both the same
+   * - East or west
+     - 259.2 um, 0
+     - 59.616 um
+     - both the same
+   * - North or south
+     - 0, 172.8 um
+     - 6.48 um
+     - both the same
+   * - North or south
+     - 43.2 um, 172.8 um
+     - 6.48 um
+     - one R0, one MX
+   * - North or south
+     - 0, 216.0 um
+     - 49.68 um
+     - one R0, one MX
+
+The pads of the west bump column reach 2.24 um past the west edge into the
+gap. Note that a gap of 6.48 um holds 135 M4 tracks, far fewer than the 408
+pins of a north edge.
+
+Layers
+------
+
+The abstract LEF obstructs M1 to M9 over the whole outline, and the Vt
+implant layers with them. The top routes nothing across the block on any
+metal layer. Inside the block, signals use M2 to M7 (M1 only within the
+cells), and cleanA found no signal net above M7. M8 and M9 carry only the
+supply straps, 1.6 um wide, with VDD and VSS alternating every 2.7 um over the
+whole core. What the top places over the block is the bump pads and their V9
+cuts onto the M9 straps.
 
 Power
 -----
 
-The chip feeds the block from flip-chip bumps over it, and the block's drop
-is judged with its supply fed there and nowhere else. Its M9 straps are the
-supply pins: upright, 1.6 um wide and 162 um long (y = 2.151 to 164.169 um),
-VDD and VSS alternating every 2.7 um, so that each rail has a strap every
-5.4 um. The first VSS strap is centred at x = 3.96 um and the first VDD strap
-at x = 6.66 um. Positions count from the block's origin with the block in R0.
-
-The chip must provide:
-
-* a bump over the block at every place in the table below, in a checkerboard
-  at 43.2 um pitch in x and in y (columns at x = 5.76 + 43.2 c, c = 0 to 4,
-  rows at y = 18.36 + 43.2 r, r = 0 to 3, VDD where c + r is even);
-* a pad under each bump that contacts the M9 straps of its own rail over at
-  least 16 x 16 um centred on the bump, with V9 cuts along the whole width of
-  every such strap. Each pad then covers two or three straps of its rail;
-* 140 mA per rail at the workload's 98 mW (TT, 0.7 V), up to about 30 mA on
-  the bumps next to the register files on the south edge.
+The chip is flip-chip, and the supply comes from bumps over the block. The
+block's static drop is judged with each rail fed at those bumps and nowhere
+else. Its M9 straps are its supply pins:
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 44 16 28
+
+   * - Rail
+     - Strap centres (x, um)
+     - Width
+     - Extent in y
+   * - VDD
+     - 6.66 + 5.4 k, k = 0 to 35
+     - 1.6 um
+     - 2.151 to 164.169 um
+   * - VSS
+     - 3.96 + 5.4 k, k = 0 to 35
+     - 1.6 um
+     - 2.151 to 164.169 um
+
+The bumps stand on a checkerboard at 43.2 um pitch, in columns at
+x = 5.76 + 43.2 c (c = 0 to 4) and rows at y = 18.36 + 43.2 r (r = 0 to 3),
+VDD where c + r is even. ``scripts/bump_sources.py`` holds this plan and
+turns it into the sign-off run's feed points. The places, in the block's
+coordinates (R0):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
 
    * - Rail
      - Bumps (x, y in um)
@@ -73,54 +178,584 @@ The chip must provide:
        (92.16, 61.56), (92.16, 147.96), (135.36, 18.36), (135.36, 104.76),
        (178.56, 61.56), (178.56, 147.96)
 
-With these, static drop within the block is 1.5% on VDD and 1.6% on VSS
-(run S), of a limit of 3% per rail that the block shares with the package and the bumps.
-One array of bumps serves all four copies if each copy's origin lies on it
-at the same offset, that is, if the copies stand a whole number of 43.2 um
-pitches apart in x and in y, with an even sum of the two numbers. A copy
-placed mirrored (MY) needs the bump places mirrored with it (x becomes
-199.584 - x). The west column stands 5.76 um inside the west edge, so its
-pads reach 2.24 um past that edge.
+At each place the chip must provide a pad of at least 16 x 16 um centred on
+the bump, with V9 cuts over the whole width of each M9 strap of the bump's
+rail under it, and no contact to the other rail. Each pad then covers two or
+three straps of its rail wholly, 28 strap contacts for VDD and 24 for VSS.
+The sign-off run holds each of these straps ideal over the 16 um under its
+pad, in 1.6 um squares (280 points for VDD, 240 for VSS), and feeds the grid
+nowhere else.
 
-Clocks and modes
-----------------
+A copy placed MX keeps its straps in x, and its bump rows map onto each other
+(y becomes 166.32 - y), but each place changes rail. Counted from the placed
+outline's origin, an MX copy needs VSS where an R0 copy has VDD, and the
+reverse. In the block's coordinates the places and rails are those of the
+table above, and the drop below holds for both orientations.
 
-Each functional clock enters on its own pin and passes a clock mux at the root
-of its own tree, which selects ``scan_clk`` when ``scan_mode`` is 1. The top
-must hold ``scan_mode`` and ``scan_en`` at 0 and ``scan_clk`` low in functional
-operation, and may change ``scan_mode`` only with every clock stopped and the
-block in reset. The block's port budgets count from the mean arrival of each
-clock at its registers, so the top need not know the insertion delay of the
-block's trees to meet them. The insertion delays measured on the routed block are
-in the README's table.
+Workload power
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 44 16
+
+   * - Figure
+     - Value
+     - Run
+   * - Total
+     - 98.13 mW
+     - cleanA
+   * - SRAM macros
+     - 71.93 mW, of which 33 mW is the 3 mW added for each of the 11
+     - cleanA
+   * - Registers
+     - 15.49 mW
+     - cleanA
+   * - Clock tree
+     - 6.60 mW
+     - cleanA
+   * - Other logic
+     - 4.11 mW
+     - cleanA
+   * - Leakage, within the total
+     - 1.53 mW
+     - cleanA
+   * - Current per rail
+     - 140 mA
+     - cleanA
+   * - Four slices
+     - 392.5 mW, four times the total
+     - cleanA
+
+Power is at TT (0.70 V, 25 C) in functional mode, on the activity of the
+testbench's workload run on the final netlist. The window is the whole run,
+15,417.7 ns or 16,349 cycles of ``core_clk`` at 943 ps, from reset through
+initialization and sustained in-order traffic at 16.97 GB/s in and 16.95 GB/s
+out. The spill port made no AXI transfer in that run, and evictions and
+prefetches add power that is not counted here. The activity comes from a
+simulation without cell delays, which leaves out glitch power. The SRAM power
+rests on the SRAMs' typical-only views and on the 3 mW added to each, and
+these figures are estimates.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 36 16
+
+   * - Rail
+     - Drop
+     - Worst point (um)
+     - Run
+   * - VDD
+     - 1.39% (9.76 mV)
+     - ``sram_clock_buffer_4`` at (177.768, 162.810)
+     - cleanA
+   * - VSS
+     - 1.88% (13.2 mV)
+     - ``sram_clock_buffer_0`` at (102.168, 34.020)
+     - cleanA
+   * - Current of a VDD bump
+     - 8.4 to 27.0 mA
+     - most at (92.16, 18.36), over the state register file
+     - cleanA
+
+The drop is static, at the workload power above. The bump currents are
+summed at the edges of each pad from the current map of the sign-off run.
+The specification's 3% per rail is shared with the levels above, since their
+drops add. This leaves 1.61% (11.2 mV) on VDD and 1.12% (7.8 mV) on VSS for
+the package, the bumps and the chip. Current density was not judged, because
+the kit gives no limit for it.
+
+Clocks
+------
+
+Each functional clock enters on a pin of its own and passes a clock mux at the
+root of its tree, which selects ``scan_clk`` when ``scan_mode`` is 1. The mux
+is free of glitches only while both of its clocks are stopped low, so
+``scan_mode`` changes only with all clocks stopped and the block in reset.
+In functional operation the top holds ``scan_mode`` and ``scan_en`` at 0 and
+``scan_clk`` low, as the functional constraints assume. In shift it holds
+``core_clk``, ``mem_clk`` and ``apb_clk`` low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 14 30 24
+
+   * - Clock
+     - Period
+     - Edge
+     - Pin centre (um)
+     - Sinks
+   * - ``core_clk``
+     - 943 ps
+     - south
+     - (160.188, 0)
+     - 10,474
+   * - ``mem_clk``
+     - 1250 ps
+     - north
+     - (100.476, 166.320)
+     - 5,648
+   * - ``apb_clk``
+     - 10 ns
+     - south
+     - (156.732, 0)
+     - 84
+   * - ``scan_clk``
+     - 10 ns
+     - south
+     - (163.644, 0)
+     - all three trees
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Latency runs from the clock pin to the clock pins of the flops, latches and
+SRAMs, through the clock gates. It was taken with the sign-off constraints
+(``BUFx4_ASAP7_75t_L`` driving the clock pin, 5% derates, extracted wires).
+In shift mode ``scan_clk`` drives all three trees. All figures are in ps, on
+run T.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 14 12 16 12 12
+
+   * - Tree
+     - Mode
+     - Corner
+     - Earliest
+     - Mean
+     - Latest (insertion)
+     - Skew
+     - Source
+   * - core
+     - func
+     - SS
+     - 225.6
+     - 273.5
+     - 293.1
+     - 67.5
+     - measure
+   * - core
+     - func
+     - FF
+     - 134.7
+     - 161.6
+     - 175.5
+     - 40.8
+     - measure
+   * - mem
+     - func
+     - SS
+     - 234.7
+     - 242.3
+     - 252.1
+     - 17.4
+     - measure
+   * - mem
+     - func
+     - FF
+     - 134.2
+     - 140.2
+     - 148.5
+     - 14.2
+     - measure
+   * - apb
+     - func
+     - SS
+     - 190.9
+     - 192.8
+     - 193.8
+     - 2.9
+     - session
+   * - apb
+     - func
+     - FF
+     - 113.7
+     - 115.6
+     - 116.3
+     - 2.6
+     - session
+   * - core
+     - shift
+     - SS
+     - 288.8
+     - 336.7
+     - 356.3
+     - 67.5
+     - measure
+   * - core
+     - shift
+     - FF
+     - 167.6
+     - 194.4
+     - 208.4
+     - 40.8
+     - measure
+   * - mem
+     - shift
+     - SS
+     - 321.8
+     - 329.4
+     - 339.1
+     - 17.4
+     - measure
+   * - mem
+     - shift
+     - FF
+     - 183.1
+     - 189.2
+     - 197.4
+     - 14.2
+     - measure
+   * - apb
+     - shift
+     - SS
+     - 338.3
+     - 340.2
+     - 341.2
+     - 2.9
+     - session
+   * - apb
+     - shift
+     - FF
+     - 195.1
+     - 197.0
+     - 197.8
+     - 2.6
+     - session
+
+Rows marked measure are from ``make measure`` in the build of cleanA. The
+apb rows come from the same measurement, with the apb tree added, run in a
+separate session on run T's routed DEF, because ``make measure`` covers only
+the core and mem trees, which have limits. The specification's limits (80 ps
+of skew, 350 ps of insertion in ``func`` at SS) apply to core and mem, and
+``scan_clk`` has no insertion limit. The earliest core sinks are the SRAM
+clock pins, which are clocked early on purpose (*RBM slice specification*,
+section *Timing budgets*). In shift mode the means of the core and mem trees
+lie 7.4 ps apart at SS and 5.3 ps at FF.
+
+Balancing at the top
+~~~~~~~~~~~~~~~~~~~~
+
+Each port budget counts from the mean arrival of its clock at the block's
+registers (SRAMs and clock gates left out, midway between early and late), and
+the SDC names as reference the register nearest that mean. The top therefore
+balances the registers that face the block against that mean, not against the
+block's clock pin. The means of the sign-off run, in ps, with the largest
+distance of a port register from the mean:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 14 22 12
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+     - Largest distance (SS)
+     - Run
+   * - ``core_clk``
+     - 256.8
+     - 189.9
+     - 152.6
+     - 15.3
+     - cleanA
+   * - ``mem_clk``
+     - 222.6
+     - 163.1
+     - 129.6
+     - 5.1
+     - cleanA
+   * - ``apb_clk``
+     - 180.8
+     - 134.8
+     - 109.0
+     - 1.1
+     - cleanA
+   * - ``scan_clk``, shift
+     - 313.0
+     - 228.6
+     - 181.1
+     - 18.8
+     - cleanA
+
+Latency in the views
+~~~~~~~~~~~~~~~~~~~~
+
+The Liberty views carry the latency of each clock pin as a minimum and a
+maximum clock-tree path. The maximum is the arrival at the latest sink without
+the driving cell and without the derates, which the top adds. Measured that way
+on run T, the latest ``core_clk`` sink arrives at 267.8 ps at SS, against the
+model's 268.9 ps. The rising edge at an input transition of 0 ps, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 20 18
+
+   * - Clock pin
+     - SS
+     - TT
+     - FF
+     - Run
+   * - ``core_clk``
+     - 194.9 to 268.9
+     - 147.2 to 200.1
+     - 120.1 to 162.2
+     - T
+   * - ``mem_clk``
+     - 202.9 to 235.3
+     - 148.2 to 172.9
+     - 116.7 to 138.8
+     - T
+   * - ``apb_clk``
+     - 168.3 to 177.7
+     - 126.0 to 132.4
+     - 101.7 to 107.2
+     - T
+   * - ``scan_clk``
+     - 244.8 to 320.5
+     - 183.2 to 237.2
+     - 147.9 to 190.8
+     - T
+
+Port budgets
+------------
+
+The constraints (``constraints/rbm_func.sdc`` and ``constraints/rbm_shift.sdc``
+with ``constraints/rbm_environment.sdc``) give each interface its budget
+against the mean arrival of its clock, as above. The minimum input and output
+delays are 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 36 16 14
+
+   * - Interface
+     - Clock
+     - Ports
+     - Input and output delay
+     - Load
+   * - Ingress
+     - ``core_clk``
+     - ``in_*`` in, ``in_ready`` out
+     - 425 ps
+     - 4 fF
+   * - Egress
+     - ``core_clk``
+     - ``out_ready`` in, the other ``out_*`` out
+     - 375 ps
+     - 4 fF
+   * - AXI4 master
+     - ``mem_clk``
+     - ``axi_*``
+     - 690 ps
+     - 10 fF
+   * - APB4 slave
+     - ``apb_clk``
+     - ``apb_p*``
+     - 5 ns
+     - 4 fF
+   * - Scan ends in ``func``
+     - ``core_clk``
+     - ``scan_in[4:0]``, ``scan_out[3:0]``
+     - 471 ps
+     - 4 fF
+   * - Scan ends in ``func``
+     - ``apb_clk``
+     - ``scan_out[4]``
+     - 471 ps
+     - 4 fF
+   * - Scan ends in ``func``
+     - ``mem_clk``
+     - ``scan_in[7:5]``, ``scan_out[7:5]``
+     - 471 ps
+     - 4 fF
+   * - Every port in ``shift``
+     - ``scan_clk``
+     - all but the clocks, resets, ``scan_mode`` and ``scan_en``
+     - 3 ns
+     - as above
+
+Setup uncertainty is 3% of each period (28.29 ps on ``core_clk``, 37.5 ps on
+``mem_clk``, 300 ps on ``apb_clk`` and ``scan_clk``), and hold uncertainty is
+8 ps. Cells and wires take a derate of 5%, the SRAMs 10%. The three reset pins
+are bounded at 943 ps from the pin, without clock latency and without a hold
+check. ``scan_mode`` and ``scan_en`` are constants in both modes.
+
+The block's constraints drive each input with ``BUFx4_ASAP7_75t_L``.
+The Liberty views were written from the same constraints with that driving cell
+taken out, because the top gives the real drivers. The SDC of each mode, as
+written for run T, still names ``BUFx4_ASAP7_75t_L`` on all inputs, the clock
+pins included, so the top replaces those lines with the real drivers. The 10 fF
+load on ``axi_*`` also lands on the AXI inputs.
+
+Note that 45 signal pins have no arc in the Liberty views. Of these, 29 are
+constant outputs (``axi_awid``, ``axi_awlen``, ``axi_awsize``,
+``axi_awburst``, ``axi_arlen``, ``axi_arsize``, ``axi_arburst``), whose values
+the *RBM slice interface* gives in section *AXI4 master*. The other 16 are
+inputs that are not read (``in_bytes[4]``, ``apb_pprot``,
+``apb_pwdata[18:12]``, ``axi_bid``, ``axi_bresp[0]``, ``axi_rresp[0]``).
 
 Resets
 ------
 
-``core_rst_n``, ``mem_rst_n`` and ``apb_rst_n`` are asynchronous, active low and
-independent. Each must stay low for at least four cycles of its own clock, with
-that clock running. A reset of one domain alone is allowed at any time, with the
-outcome that the interface document gives.
+``core_rst_n``, ``mem_rst_n`` and ``apb_rst_n`` are asynchronous, active low
+and independent. Each is asserted without a clock edge and released through a
+two-flop synchronizer in its own domain. It must stay low for at least four
+cycles of its clock, with that clock running, because the flops behind the
+synchronizer reset synchronously. A release close to a clock edge may cost one
+more edge in the synchronizer.
 
-The memory controller must discard every outstanding transaction of this slice,
-partial write bursts included, before it releases ``mem_rst_n``. The block cannot
-tell a late response to a transaction from before the reset from a new one.
+At power-up ``scan_mode`` and ``scan_en`` are at 0 before any clock starts, and
+the three resets are held low while the clocks run. They may then be released
+in any order. The rules that bind the top:
+
+* ``mem_rst_n`` is released only after the memory controller has discarded
+  every outstanding transaction of this slice, partial write bursts included.
+  When ``mem_rst_n`` asserts, the slice drops all AXI valids and readies at once,
+  without a handshake, so the controller's port must be reset or drained with
+  it. The testbench checks this rule with an assertion in its AXI model.
+* A core reset alone leaves the AXI protocol intact. The memory side completes
+  the bursts it has started, with zero strobes on the beats still owed, and
+  drops the responses.
+* An APB reset alone resets only the bridge, and the registers keep their
+  values.
+* After each core reset the registers return to their reset values, with
+  ``SPILL_BASE_LO`` and ``SPILL_BASE_HI`` at 0 and ``CTRL.spill_enable`` at 1.
+  Software therefore clears ``spill_enable``, writes the spill base and sets
+  ``spill_enable`` again before traffic starts.
+* An APB access that starts during a core reset or the initialization after
+  it waits with ``apb_pready`` low until initialization ends. A time-out of
+  the control fabric must allow for that wait.
+
+The edge at which each port takes its first transfer after each reset is given
+in the *RBM slice interface*, section *Accesses right after a reset*. What a
+reset of one domain alone does at the ports is given in its section *Resets*.
 
 Test
 ----
 
-Eight scan chains are stitched by location in the layout: five in the core
-domain and three in the mem domain. The last core chain carries the APB flops
-behind a lockup latch. ``SDFHx1`` has only an inverting output, so every stage
-of a chain inverts; the chain list that the flow writes gives each chain's
-length, order and inversion. ``scan_en`` reaches the flops and the clock gates
-over a buffer tree.
+The test pins are on the south edge: ``scan_clk``, ``scan_mode``, ``scan_en``,
+``scan_in[7:0]`` and ``scan_out[7:0]``. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``. The chains are stitched by location after placement and again
+in the order of the clock tree, and the clock stage writes the final order to
+``build/flow/clock/reports/chains.tsv`` (chain, position, domain, instance). The
+scan shift simulation of run T shifted all eight chains through the ECO netlist in
+that order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 16 40 14
+
+   * - Chain
+     - Domain
+     - Length
+     - Contents
+     - Run
+   * - 0 to 3
+     - core
+     - 2,092 each
+     - core flops
+     - T
+   * - 4
+     - core, apb
+     - 2,172
+     - 2,090 core flops, a lockup latch, 82 APB flops
+     - T
+   * - 5 to 7
+     - mem
+     - 1,882 each
+     - mem flops
+     - T
+
+The chains hold 16,186 flops, all but the six of the reset synchronizers. The
+kit's scan flops (``SDFHx1`` to ``SDFHx4``) have only an inverting output, so
+the data inverts at every stage, but each chain has an even count of
+inversions and none inverts from end to end. The longest chain sets a load to 2,172 shifts, 21.7 us at
+``scan_clk``'s 10 ns.
+
+Shift mode is timed with ``scan_mode`` and ``scan_en`` at 1 and the functional
+clocks held low. ``scan_clk`` runs at 10 ns with 300 ps of setup and 8 ps of
+hold uncertainty, and all ports except the clocks, resets and mode pins have
+3 ns of input and output delay against it. In functional mode the scan ends are
+timed against the clock of the flops at each end, as in the port budgets above.
+``scan_en`` reaches the flops and the clock gates over a buffer tree.
 
 Hand-off views
 --------------
 
-``make views`` writes the GDS, the abstract LEF, Liberty timing views at SS, TT
-and FF (each written in a session with that corner alone, from an SDC without the
-driving cells), the final netlist, SPEF at each corner, the SDC of both modes and
-the pin placement script under ``build/views/``. The SRAM macros have only a
-typical Liberty in the kit, so every figure that rests on them is an estimate.
+``make views`` writes the views from the ECO database into ``build/views/``.
+The views of run T were written in the build of cleanA.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - What it is
+   * - ``build/views/rbm.gds``
+     - Layout of the routed block, with the kit's standard-cell layouts merged
+       in. The SRAM macros stay empty cells, because the kit has no layout for
+       them.
+   * - ``build/views/rbm.lef``
+     - Abstract: outline, signal pins on M4 and M5, supply pins on M9, and
+       obstructions on M1 to M9 over the whole outline.
+   * - ``build/views/rbm_ss.lib``, ``rbm_tt.lib``, ``rbm_ff.lib``
+     - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
+       0 C), with the arcs of both modes and the latency of each clock pin.
+   * - ``build/views/rbm.v``
+     - Netlist of the routed block after the ECO, with fill, decap and tap
+       cells.
+   * - ``build/views/rbm_ss.spef``, ``rbm_tt.spef``, ``rbm_ff.spef``
+     - Parasitics of the routed block. The kit has one extraction model, so
+       the three files hold the same parasitics within rounding.
+   * - ``build/views/rbm_func.sdc``, ``rbm_shift.sdc``
+     - Constraints of each mode as read on the extracted block, with each port
+       budget against the register at its clock's mean arrival.
+   * - ``build/views/rbm_pins.tcl``
+     - Pin placement script written by the floorplan.
+   * - ``doc/pin_order.csv``
+     - Pin order table for the top.
+
+Pin order
+---------
+
+The pin order table, ``doc/pin_order.csv``, is generated from the routed
+database, so that the top can place its pins and buses opposite the
+block's, edge by edge.
+
+Open items
+----------
+
+These points of the runs matter to the chip:
+
+* The design is not signed off, because no single whole run has yet passed
+  all checks. In cleanA only the run record failed, since its file held an
+  earlier layout's figures, and the mutant bar was open under its pending row.
+  A later function run met that bar on the same RTL.
+* All timing, power and IR figures rest on the SRAMs' typical-only views, and
+  are estimates.
+* Power was taken at TT only, on a workload without spill traffic and without
+  glitches.
+* The IR drop leaves out the package and the bumps. The current of each VSS
+  bump is not given, because the same sum at the pad edges gives 164 mA
+  against the 140 mA of the rail and so counts current that passes through a
+  pad.
+* The DRC deck ran on 68 of the die's 340 windows in cleanA, and its markers
+  lie only in rules that stock blocks break too. The kit has no LVS deck and no
+  antenna rules, so LVS traced the metal to the cells' pins without devices,
+  and antennas were not checked. The SRAMs are black boxes in the GDS.
+* Hold margins inside the block are small: +10.0 ps in ``func`` and +6.9 ps in
+  ``shift``, both at FF (cleanA), with 5% derates and 8 ps of hold uncertainty.
+  A chip that signs off with larger margins needs a new hold pass on the block.
+* Only shift mode is timed for test. Capture (``scan_mode`` at 1, ``scan_en``
+  at 0) has no constraints, and the switching of ``scan_en`` is timed only
+  during the layout, against ``scan_clk`` with 3 ns.
+* The views of run T were only read back after writing. Their timing has not
+  been compared with the block's timing in the sign-off run, and the chain list is not among
+  them.
+* The apb tree is not part of ``make measure``, and its figures come from a
+  separate session.
