@@ -9,6 +9,11 @@ views_libs = $(if $(filter ss,$(1)),$(LIBS_SLOW),$(if $(filter ff,$(1)),$(LIBS_F
 
 VIEWS_ENV = $(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB)
 
+# Signals route on M1 to M7, which the abstract blocks over the whole die. M8 and M9 hold only the supply
+# straps, which the abstract gives as the VDD and VSS pins.
+VIEWS_BLOCKED_LAYERS := M1 M2 M3 M4 M5 M6 M7
+VIEWS_SUPPLY_LAYERS := M8 M9
+
 # The timing views see the layout's own constraints, both modes at once, with the inputs' driving cell left
 # out: the top gives its own drivers, and a driver named here would be counted into every arc from a port.
 VIEWS_ENVIRONMENT := $(VIEWS_DIR)/environment.sdc
@@ -33,11 +38,11 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_pins.tcl: $(FLOW_BUILD)/floorplan/$(DESIGN_TOP).odb
 	@mkdir -p $(dir $@)
 	cp $(FLOW_BUILD)/floorplan/reports/pins.tcl $@
 
-$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(VIEWS_DB) flow/views.tcl
+$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(VIEWS_DB) flow/views.tcl flow/views.mk
 	@mkdir -p $(dir $@)
 	@echo "views: abstract"
-	@$(VIEWS_ENV) VIEWS_STEP=abstract $(PNR) flow/views.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
-	  || (tail -20 $(VIEWS_DIR)/abstract.log; exit 1)
+	@$(VIEWS_ENV) VIEWS_STEP=abstract VIEWS_BLOCKED_LAYERS="$(VIEWS_BLOCKED_LAYERS)" \
+	  $(PNR) flow/views.tcl > $(VIEWS_DIR)/abstract.log 2>&1 || (tail -20 $(VIEWS_DIR)/abstract.log; exit 1)
 
 # $(call views_corner,CORNER)
 define views_corner
@@ -61,13 +66,95 @@ $(foreach mode,func shift,$(eval $(call views_mode,$(mode))))
 VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v _pins.tcl _func.sdc _shift.sdc \
   $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef))
 
-# Every view is read back in a session of its own, and a view that is missing or unreadable fails.
-views: $(VIEWS)
-	@$(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEWS_LIBS="$(call views_libs,ss)" \
+# CHECKS OF THE VIEWS
+# The abstract is held to the DEF of the same database, and each corner's model to the layout's own timing at
+# its ports, which a session of its own extracts and times again.
+VIEWS_CHECK_DIR := $(VIEWS_DIR)/check
+VIEWS_DEF := $(FLOW_BUILD)/eco/$(DESIGN_TOP).def
+
+check_abstract = python3 -B scripts/check_abstract.py --lef $(1) --def $(2) --macro $(3) \
+  --blocked "$(VIEWS_BLOCKED_LAYERS)" --supply-layers "$(VIEWS_SUPPLY_LAYERS)"
+check_timing_model = python3 -B scripts/check_timing_model.py --model $(1) --ports $(2) --cell $(3)
+
+# $(call views_ports,CORNER)
+define views_ports
+$(VIEWS_CHECK_DIR)/ports_$(1).tsv: $(VIEWS_DB) $(VIEWS_TIMING_SDC) scripts/port_timing.tcl flow/checks.tcl
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@echo "views: port timing of the layout at $(1)"
+	@PORTS_LIBS="$(call views_libs,$(1))" PORTS_DB=$(VIEWS_DB) PORTS_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  PORTS_SDC="$(VIEWS_TIMING_SDC)" PORTS_REPORT=$$@ $$(PNR) scripts/port_timing.tcl > $(VIEWS_CHECK_DIR)/ports_$(1).log 2>&1 \
+	  || (tail -20 $(VIEWS_CHECK_DIR)/ports_$(1).log; rm -f $$@; exit 1)
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_ports,$(corner))))
+
+VIEWS_PORTS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK_DIR)/ports_$(corner).tsv)
+
+# Every view is read back in a session of its own, and a view that is missing or unreadable fails. Every
+# check runs, and any one that fails fails the target.
+views: $(VIEWS) $(VIEWS_PORTS) $(VIEWS_DEF)
+	@status=0; \
+	$(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEWS_LIBS="$(call views_libs,ss)" \
 	  VIEWS_MODELS="$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib)" \
 	  VIEWS_NETLIST=$(VIEWS_DIR)/$(DESIGN_TOP).v VIEWS_SPEF=$(VIEWS_DIR)/$(DESIGN_TOP)_ss.spef \
 	  VIEWS_MODE_SDC="$(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc $(VIEWS_DIR)/$(DESIGN_TOP)_shift.sdc" \
-	  $(PNR) flow/views_check.tcl > $(VIEWS_DIR)/check.log 2>&1; status=$$?; \
-	  grep -h '^views:' $(VIEWS_DIR)/check.log; [ $$status -eq 0 ] || tail -5 $(VIEWS_DIR)/check.log; exit $$status
+	  $(PNR) flow/views_check.tcl > $(VIEWS_DIR)/check.log 2>&1 || { tail -5 $(VIEWS_DIR)/check.log; status=1; }; \
+	grep -h '^views:' $(VIEWS_DIR)/check.log; \
+	$(call check_abstract,$(VIEWS_DIR)/$(DESIGN_TOP).lef,$(VIEWS_DEF),$(DESIGN_TOP)) || status=1; \
+	for corner in $(VIEWS_CORNERS); do \
+	  $(call check_timing_model,$(VIEWS_DIR)/$(DESIGN_TOP)_$$corner.lib,$(VIEWS_CHECK_DIR)/ports_$$corner.tsv,$(DESIGN_TOP)) \
+	    || status=1; \
+	done; \
+	exit $$status
 
-.PHONY: views
+# PIN ORDER
+# The table of the top's pins, from the routed database, goes into the documents.
+PIN_ORDER := doc/pin_order.csv
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_pin_order.csv: $(VIEWS_DB) scripts/pin_order.tcl
+	@mkdir -p $(dir $@)
+	@PIN_ORDER_DB=$< PIN_ORDER_TABLE=$@.new $(PNR) scripts/pin_order.tcl > $(VIEWS_DIR)/pin_order.log 2>&1 \
+	  || (tail -5 $(VIEWS_DIR)/pin_order.log; rm -f $@.new; exit 1)
+	@mv $@.new $@
+
+pin-order: $(VIEWS_DIR)/$(DESIGN_TOP)_pin_order.csv
+	cp $< $(PIN_ORDER)
+	@grep -h '^pin_order:' $(VIEWS_DIR)/pin_order.log
+
+# BAD VIEWS
+# Each check must pass its small good case and refuse each bad one for its own reason. The cases are written
+# at run time by tests/cases/views_bad/make_cases.py.
+VIEWS_CASES := $(CHECKS_DIR)/bad/views
+
+$(VIEWS_CASES)/good.lef: tests/cases/views_bad/make_cases.py
+	@python3 -B $< $(dir $@)
+
+views-bad: $(VIEWS_CASES)/good.lef
+	@$(call check_abstract,$(VIEWS_CASES)/good.lef,$(VIEWS_CASES)/block.def,block) > $(VIEWS_CASES)/good_lef.out 2>&1 \
+	  || { cat $(VIEWS_CASES)/good_lef.out; echo "check_abstract refused a good abstract"; exit 1; }
+	@$(call check_timing_model,$(VIEWS_CASES)/good.lib,$(VIEWS_CASES)/ports.tsv,block) > $(VIEWS_CASES)/good_lib.out 2>&1 \
+	  || { cat $(VIEWS_CASES)/good_lib.out; echo "check_timing_model refused a good model"; exit 1; }
+	@echo "views-bad: both checks passed their good cases"
+	$(call refuse,moved_pin,$(call check_abstract,$(VIEWS_CASES)/moved_pin.lef,$(VIEWS_CASES)/block.def,block), \
+	  "LEF moved_pin.lef: pin data_out differs","LEF moved_pin.lef: pin data_in" "LEF moved_pin.lef: layer")
+	$(call refuse,extra_pin,$(call check_abstract,$(VIEWS_CASES)/extra_pin.lef,$(VIEWS_CASES)/block.def,block), \
+	  "LEF extra_pin.lef: pin spare of the LEF is not in the DEF","LEF extra_pin.lef: pin data")
+	$(call refuse,missing_supply,$(call check_abstract,$(VIEWS_CASES)/missing_supply.lef,$(VIEWS_CASES)/block.def,block), \
+	  "LEF missing_supply.lef: pin VSS of the DEF is missing" "LEF missing_supply.lef: no ground pin",)
+	$(call refuse,strap_obstruction,$(call check_abstract,$(VIEWS_CASES)/strap_obstruction.lef,$(VIEWS_CASES)/block.def,block), \
+	  "LEF strap_obstruction.lef: layer M9 carries" "LEF strap_obstruction.lef: supply pin VDD is on M9",)
+	$(call refuse,wrong_size,$(call check_abstract,$(VIEWS_CASES)/wrong_size.lef,$(VIEWS_CASES)/block.def,block), \
+	  "LEF wrong_size.lef: macro size",)
+	$(call refuse,shifted_arc,$(call check_timing_model,$(VIEWS_CASES)/shifted_arc.lib,$(VIEWS_CASES)/ports.tsv,block), \
+	  "Liberty shifted_arc.lib: data_out clock-to-output late rise from clk: model","Liberty shifted_arc.lib: data_in")
+	$(call refuse,shifted_check,$(call check_timing_model,$(VIEWS_CASES)/shifted_check.lib,$(VIEWS_CASES)/ports.tsv,block), \
+	  "Liberty shifted_check.lib: data_in hold fall against clk: model","Liberty shifted_check.lib: data_out")
+	$(call refuse,missing_port,$(call check_timing_model,$(VIEWS_CASES)/missing_port.lib,$(VIEWS_CASES)/ports.tsv,block), \
+	  "Liberty missing_port.lib: data_out is missing from the model",)
+	$(call refuse,missing_arc,$(call check_timing_model,$(VIEWS_CASES)/missing_arc.lib,$(VIEWS_CASES)/ports.tsv,block), \
+	  "Liberty missing_arc.lib: data_in setup rise against clk: no such arc",)
+	$(call refuse,unparsed_line,$(call check_timing_model,$(VIEWS_CASES)/unparsed_line.lib,$(VIEWS_CASES)/ports.tsv,block), \
+	  "Liberty unparsed_line.lib: line",)
+	$(call refuse,missing_model,$(call check_timing_model,$(VIEWS_CASES)/absent.lib,$(VIEWS_CASES)/ports.tsv,block), \
+	  "Liberty absent.lib: .Errno 2. No such file",)
+
+.PHONY: views pin-order views-bad

@@ -14,6 +14,7 @@ steps=(
   "measure_bad_input:make measure-bad"
   "hold_record_bad_input:make hold-record-bad"
   "flow_checks_bad_input:make check-flow-bad"
+  "views_bad_input:make views-bad"
 )
 
 passed=0

@@ -1,0 +1,133 @@
+Hand-off views of run T
+=======================
+
+We built the hand-off views from run T's routed ECO database, the final
+layout (see *Sign-off runs on the final layouts*), with ``make views`` on a
+copy of that run's flow folder, on 2026-12-22 from 04:31 with 4 threads. We
+call this run V. Every layout stage was up to date by its input hash. Make
+still ran synthesis and the GDS stream again, because both are also keyed on
+the dates of their scripts, which a fresh checkout makes newer than the copied
+outputs. The netlist came out identical, so no layout stage followed, and the
+GDS differs from run T's only in its date fields.
+
+Abstract
+--------
+
+The abstract of run T's own views blocked every layer in use over the whole
+die, M8, M9 and the Vt layers included, and its supply pins were the M9 straps
+alone. The new check of the abstract against the DEF of the same database
+refused it with ten failures, among them::
+
+    FAIL: LEF rbm.lef: pin VDD differs: 30 shapes missing and 0 extra, first M8 (3.976, 5.41, 196.46, 7.01)
+    FAIL: LEF rbm.lef: supply pin VDD is on M9, not on M8 M9
+    FAIL: LEF rbm.lef: layer M8 carries an obstruction
+    FAIL: LEF rbm.lef: layer M9 carries an obstruction
+    FAIL: LEF rbm.lef: layer LVTN carries an obstruction
+
+The abstract step now gives the M8 straps of VDD and VSS to their pins, in its
+own session only, and keeps the obstructions on M1 to M7. The database is not
+changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Abstract
+     - Run T's views
+     - Run V
+   * - DEF pins matched in layer and shape
+     - 821 of 823
+     - 823 of 823
+   * - Supply pin layers
+     - M9
+     - M8 and M9 (30 M8 and 36 M9 straps a rail)
+   * - Layers with obstructions
+     - M1 to M9, LVTN, LVTP, SLVTN, SLVTP
+     - M1 to M7, each over the whole die
+   * - Failures of the check
+     - 10
+     - 0
+
+Timing models
+-------------
+
+The Liberty files of run V are the same files as run T's. Each corner's model
+is compared with the layout's own timing at that corner, in a session of its
+own that extracts the database again and reads the same constraints as the
+model's session (both modes at once, no driving cell). Every port that the
+constraints time against a clock is compared:
+
+* inputs, the setup and hold constraints against each clock of the port's
+  input delays, at zero slew on the port and on the clock, against the
+  layout's required times with clock uncertainty left out and the derates kept;
+* outputs, the early and late clock-to-output delay from each clock that
+  launches a path to the port, at the constraints' load plus the pin's own
+  capacitance, against the layout's arrival without derates.
+
+A value passes within 2 ps or 1%, whichever is larger, which covers the
+linear interpolation of the tables while a wrong arc, corner or load moves a
+value by far more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Ports compared
+     - Values
+     - Worst difference
+     - At
+   * - SS
+     - 768 (348 inputs, 420 outputs)
+     - 6,140
+     - 0.81 ps
+     - ``axi_wvalid``, late rise from scan_clk
+   * - TT
+     - 768
+     - 6,140
+     - 0.52 ps
+     - ``apb_prdata[21]``, late rise from scan_clk
+   * - FF
+     - 768
+     - 6,140
+     - 0.55 ps
+     - ``in_ready``, late rise from scan_clk
+
+Two conventions of the model came out of the comparison. Its delays are
+nominal, and the top derates them like any cell's, while its setup and hold
+constraints carry the block's derates, which the top does not apply to a
+check. Its load axis is the net's total capacitance, the pin's own included,
+and the pin's capacitance is the block's wire to the pin (up to 3.7 fF on
+``apb_prdata``). In a one-cell top the router's timer and OpenSTA both count
+it into the load (7.73 fF on ``apb_prdata[10]`` under a load of 4 fF). Read
+without it, the model would be up to 31 ps early at the outputs.
+
+A real model with one setup value shifted by 10 ps failed the check
+(``in_valid setup rise against core_clk: model 147.69 ps, layout 137.69 ps``),
+and ``make views-bad`` refuses the small bad abstracts and models for their
+own reasons.
+
+Pin order
+---------
+
+``make pin-order`` wrote ``doc/pin_order.csv`` from run T's database: 157
+pins on the west edge and 145 on the east (M4), 408 on the north and 111 on
+the south (M5). Every position equals the pin's centre in the DEF.
+
+Not checked
+-----------
+
+* Ports left out of the comparison at every corner: the four clock inputs
+  (pulse width, period and clock-tree arcs), the three resets and
+  ``scan_mode``, which the constraints time against no clock while the model
+  times them against every clock, and 45 ports with no timed path in the
+  layout and no arc in the model (tied outputs and unused inputs). Six arcs of
+  ``scan_en`` against core_clk, mem_clk and apb_clk are not compared either,
+  since the constraints time that port against scan_clk alone.
+* The models away from zero slew and the constraints' load, and their
+  transition tables, pin capacitances and limits.
+* The GDS against the DEF. It holds the kit's cell layouts, and the SRAM
+  cells are empty, as the kit has no layout for them. The netlist, SPEF and
+  the SDC of each mode are only read back.
+* The pin order table against the abstract, by make. Both come from the same
+  database.
+* The SRAM views are typical only, so every model figure that rests on them
+  is an estimate.
