@@ -12,7 +12,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 SYNTH_REFERENCE := $(SYNTH_DIR)/reference.v
 SYNTH_LIBS := $(LIBS_SLOW) $(MACRO_LIBS)
 
-$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha tools/synth.tcl
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@mkdir -p $(SYNTH_DIR)/reports
 	@echo "flow: synthesis"
 	@rm -rf $(SYNTH_DIR)/stages
@@ -31,7 +31,9 @@ $(SYNTH_REFERENCE): $(SYNTH_DIR)/inputs.sha
 	  || (tail -20 $(SYNTH_DIR)/reference.log; exit 1)
 
 # LAYOUT
-PNR := $(PNR_TOOL) -exit -threads $(TOOL_THREADS)
+# Every router session reads the hooks, which hold the steps that use the router's own commands.
+PNR_HOOKS := tools/hooks.tcl
+PNR := PNR_HOOKS=$(PNR_HOOKS) $(PNR_TOOL) -exit -threads $(TOOL_THREADS)
 
 # EQUIVALENCE
 # The last netlist of the layout against the RTL, in functional mode (scan_en and scan_mode at 0). The checker
