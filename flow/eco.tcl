@@ -6,8 +6,7 @@ set_propagated_clock [all_clocks]
 
 # PARASITICS
 # The round starts from the routed layout's own extraction, so repair sees what sign-off will see.
-set_extraction_rules_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_for_timing $::env(FLOW_PLATFORM)/rcx_patterns.rules
 report_worst_slack -max > $reports/before.txt
 report_worst_slack -min >> $reports/before.txt
 
@@ -79,7 +78,7 @@ write_def [file rootname $::env(FLOW_OUT)].def
 write_verilog [file rootname $::env(FLOW_OUT)].v
 
 # REPORTS
-extract_parasitics -for_timing
+extract_for_timing $::env(FLOW_PLATFORM)/rcx_patterns.rules
 report_checks -path_delay max -group_path_count 3 > $reports/setup.txt
 report_checks -path_delay min -group_path_count 3 > $reports/hold.txt
 report_worst_slack -max > $reports/summary.txt

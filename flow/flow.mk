@@ -61,7 +61,7 @@ endef
 # $(call stage,NAME,INPUT FILES,SCRIPT)
 define stage
 $(FLOW_BUILD)/$(1)/inputs.sha: FORCE $(2)
-	$$(call inputs_hash,$$@,$(2) flow/setup.tcl flow/checks.tcl flow/$(3) flow/flow.mk,$$(FLOW_ENV) $$(FLOOR_UTILIZATION) $$(FLOOR_ASPECT) $$(FLOOR_CHANNEL) $$(FLOOR_HALO) $$(FLOOR_DIE_WIDTH) $$(FLOOR_DIE_HEIGHT) $$(SCAN_CHAINS) $$(SCAN_MEM_CHAINS) $$(PLACE_DENSITY) $$(PLACE_SEED))
+	$$(call inputs_hash,$$@,$(2) flow/setup.tcl flow/checks.tcl flow/$(3) flow/flow.mk $(PNR_HOOKS),$$(FLOW_ENV) $$(FLOOR_UTILIZATION) $$(FLOOR_ASPECT) $$(FLOOR_CHANNEL) $$(FLOOR_HALO) $$(FLOOR_DIE_WIDTH) $$(FLOOR_DIE_HEIGHT) $$(SCAN_CHAINS) $$(SCAN_MEM_CHAINS) $$(PLACE_DENSITY) $$(PLACE_SEED))
 
 $(FLOW_BUILD)/$(1)/$(DESIGN_TOP).odb: $(FLOW_BUILD)/$(1)/inputs.sha
 	@mkdir -p $(FLOW_BUILD)/$(1)/reports
@@ -91,7 +91,11 @@ $(FLOW_BUILD)/eco/$(DESIGN_TOP).def: $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 GDS_EMPTY := fake.*
 
-$(FLOW_BUILD)/%/$(DESIGN_TOP).gds: $(FLOW_BUILD)/%/$(DESIGN_TOP).def flow/stream.py
+.PRECIOUS: $(FLOW_BUILD)/%/stream.sha
+$(FLOW_BUILD)/%/stream.sha: FORCE
+	$(call inputs_hash,$@,flow/stream.py $(CELL_GDS),$(GDS_EMPTY))
+
+$(FLOW_BUILD)/%/$(DESIGN_TOP).gds: $(FLOW_BUILD)/%/$(DESIGN_TOP).def $(FLOW_BUILD)/%/stream.sha
 	@echo "flow: gds of $*"
 	@klayout -zz -rd def=$< -rd gds=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cells="$(CELL_GDS)" -rd empty='$(GDS_EMPTY)' \

@@ -64,8 +64,7 @@ write_def [file rootname $::env(FLOW_OUT)].def
 write_verilog [file rootname $::env(FLOW_OUT)].v
 
 # REPORTS
-set_extraction_rules_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_for_timing $::env(FLOW_PLATFORM)/rcx_patterns.rules
 report_checks -path_delay max -group_path_count 3 > $reports/setup.txt
 report_checks -path_delay min -group_path_count 3 > $reports/hold.txt
 report_worst_slack -max > $reports/summary.txt

@@ -22,6 +22,9 @@ if {$::env(FLOW_STAGE) eq "floorplan"} {
   read_db $::env(FLOW_IN)
 }
 
+# ROUTER HOOKS
+source $::env(PNR_HOOKS)
+
 # CONSTRAINTS
 # Behind the tree, port budgets count from the registers' mean clock arrival; without this flag the SDC
 # would time every port against an ideal edge and hold repair would pad each input by the whole insertion.

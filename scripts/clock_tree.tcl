@@ -26,9 +26,9 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 source $::env(MEASURE_WIRE_RC)
+source $::env(PNR_HOOKS)
 if {$routed} {
-  set_extraction_rules_file $::env(MEASURE_RULES)
-  extract_parasitics -for_timing
+  extract_for_timing $::env(MEASURE_RULES)
 } else {
   estimate_parasitics -placement
 }
