@@ -320,12 +320,18 @@ one of three ways:
      - A mem reset. The segment is lost. ``CANCELS`` and ``LOST`` count
        one each.
 
-A lost segment is never released. If it is the next segment to release, it
-is skipped at once. Otherwise its sequence number becomes an ordinary gap,
-which ends by the gap timeout or a far-ahead arrival. Either way the frame
-that carries the next segment of the flow has ``out_gap`` set. A mem reset
-also loses every segment that waits in external memory with no prefetch in
-flight, and each lost segment counts one in ``LOST``.
+A lost segment is never released. A segment whose prefetch fails or is
+cancelled while it is the next segment to release is skipped at once.
+Otherwise its sequence number becomes an ordinary gap, which ends by the gap
+timeout or a far-ahead arrival. Either way the frame that carries the next
+segment of the flow has ``out_gap`` set.
+
+A mem reset also loses every segment that waits in external memory with no
+prefetch in flight, and each such segment counts one in ``LOST`` but not in
+``CANCELS``. It is not skipped at once, even when it is the next segment to
+release. Its sequence number becomes an ordinary gap as above, and the
+segments of the flow that wait behind it are released once that gap expires,
+which ``TIMEOUTS`` counts.
 
 Accounting
 ~~~~~~~~~~

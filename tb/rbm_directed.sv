@@ -70,30 +70,7 @@ module rbm_directed (
   rbm_random egress_draw = new(STREAM_DIRECTED_EGRESS);
   rbm_random axi_draw = new(STREAM_DIRECTED_AXI);
   
-  // REGISTER MAP
-  localparam logic [11:0] ID = 12'h000;
-  localparam logic [11:0] CTRL = 12'h004;
-  localparam logic [11:0] QUOTA = 12'h008;
-  localparam logic [11:0] TIMEOUT = 12'h00C;
-  localparam logic [11:0] PREFETCH = 12'h010;
-  localparam logic [11:0] SPILL_BASE_LO = 12'h014;
-  localparam logic [11:0] SPILL_BASE_HI = 12'h018;
-  localparam logic [11:0] STATUS = 12'h01C;
-  localparam logic [11:0] PAGES = 12'h020;
-  localparam logic [11:0] DESCS = 12'h024;
-  localparam logic [11:0] IN_SEGMENTS = 12'h040;
-  localparam logic [11:0] OUT_SEGMENTS = 12'h044;
-  localparam logic [11:0] DROP_LATE = 12'h048;
-  localparam logic [11:0] DROP_QUOTA = 12'h04C;
-  localparam logic [11:0] DROP_WINDOW = 12'h050;
-  localparam logic [11:0] TIMEOUTS = 12'h054;
-  localparam logic [11:0] LOST = 12'h058;
-  localparam logic [11:0] EVICTS = 12'h05C;
-  localparam logic [11:0] EVICT_FAILS = 12'h060;
-  localparam logic [11:0] PREFETCHES = 12'h064;
-  localparam logic [11:0] PREFETCH_FAILS = 12'h068;
-  localparam logic [11:0] CANCELS = 12'h06C;
-  localparam int COUNTERS = 12;
+  `include "rbm_registers.svh"
 
   // CHECKING
   string section;
@@ -114,6 +91,7 @@ module rbm_directed (
   `include "rbm_directed_page_chains.svh"
   `include "rbm_directed_head_reads.svh"
   `include "rbm_directed_bank_slots.svh"
+  `include "rbm_directed_prefetch_duplicate.svh"
 
   // SECTIONS
   // Each section starts from a power-up of all three domains.
@@ -143,6 +121,7 @@ module rbm_directed (
         "page_chains": test_page_chains();
         "head_reads": test_head_reads();
         "bank_slots": test_bank_slots();
+        "prefetch_duplicate": test_prefetch_duplicate();
         default: fail("unknown section");
       endcase
     end

@@ -426,11 +426,9 @@
   endtask
 
   task automatic check_counters(input logic [31:0] values [COUNTERS]);
-    string names [COUNTERS] = '{"IN_SEGMENTS", "OUT_SEGMENTS", "DROP_LATE", "DROP_QUOTA", "DROP_WINDOW", "TIMEOUTS", "LOST",
-                                "EVICTS", "EVICT_FAILS", "PREFETCHES", "PREFETCH_FAILS", "CANCELS"};
     for (int i = 0; i < COUNTERS; i++)
       if (values[i] != 32'hFFFF_FFFF)
-        reg_check(12'(IN_SEGMENTS + 4 * i), values[i], names[i]);
+        reg_check(12'(IN_SEGMENTS + 4 * i), values[i], COUNTER_NAMES[i]);
   endtask
 
   task automatic clear_counters();
@@ -449,7 +447,7 @@
     logic [31:0] value [COUNTERS];
     for (int i = 0; i < COUNTERS; i++)
       reg_read(12'(IN_SEGMENTS + 4 * i), value[i]);
-    if (value[0] != value[1] + value[2] + value[3] + value[4] + value[6])
+    if (value[0] != accounted(value))
       fail($sformatf("IN_SEGMENTS %0d against OUT_SEGMENTS %0d, DROP_LATE %0d, DROP_QUOTA %0d, DROP_WINDOW %0d, LOST %0d",
                      value[0], value[1], value[2], value[3], value[4], value[6]));
   endtask

@@ -133,10 +133,8 @@
   endtask
 
   function automatic void check_change(string round, int change [COUNTERS], int index, int expected);
-    string names [COUNTERS] = '{"IN_SEGMENTS", "OUT_SEGMENTS", "DROP_LATE", "DROP_QUOTA", "DROP_WINDOW", "TIMEOUTS", "LOST",
-                                "EVICTS", "EVICT_FAILS", "PREFETCHES", "PREFETCH_FAILS", "CANCELS"};
     if (change[index] != expected)
-      fail($sformatf("%s: %s counted %0d, expected %0d", round, names[index], change[index], expected));
+      fail($sformatf("%s: %s counted %0d, expected %0d", round, COUNTER_NAMES[index], change[index], expected));
   endfunction
 
   function automatic void check_sum(string round, int change [COUNTERS]);
@@ -271,8 +269,17 @@
     foreach (change[i])
       if (i inside {2, 3, 4, 8, 10})
         check_change(round, change, i, 0);
-    if (change[5] > lost || change[11] > lost)
-      fail($sformatf("%s: TIMEOUTS %0d and CANCELS %0d with base + 2 %s", round, change[5], change[11], lost ? "lost" : "released"));
+    if (change[11] > lost)
+      fail($sformatf("%s: CANCELS %0d with base + 2 released", round, change[11]));
+
+    // A base + 2 lost without a cancel leaves a gap that expires, even when it was next to release. The RBM
+    // slice interface (External memory) has a cancelled next segment skipped at once, but the slice lets its
+    // gap expire instead when the sweep after the reset reaches the flow first, so after a cancel this check
+    // still takes TIMEOUTS of 0 or 1.
+    if (lost && change[11] == 0)
+      check_change(round, change, 5, 1);
+    else if (change[5] > lost)
+      fail($sformatf("%s: TIMEOUTS %0d with base + 2 %s", round, change[5], lost ? "cancelled" : "released"));
     check_idle();
     outcomes = {outcomes, change[0] != change[1] + change[6] || change[6] != 1 + lost ? "x" : !lost ? "r" : change[11] != 0 ? "c" : "l"};
   endtask
@@ -281,7 +288,9 @@
   // The flow keeps base + 3 in external memory and base + 4 to base + 17 and
   // base + 30 on chip. The arrival of base + 1 starts the prefetch of base + 3,
   // and base + 25 then walks the held list while the prefetch ends, which
-  // holds back its report while the sweep after a mem reset goes on.
+  // holds back its report while the sweep after a mem reset goes on. base + 2
+  // arrives after the reset, so a lost base + 3 was not next to release and
+  // leaves a gap that expires.
   localparam int WALK_DELAY = 14;
 
   task automatic prefetch_walk_round(input int flow, input int base, input int offset, inout string outcomes);
@@ -329,8 +338,9 @@
     foreach (change[i])
       if (i inside {2, 3, 4, 8, 10})
         check_change(round, change, i, 0);
-    if (change[5] > lost || change[11] > lost)
-      fail($sformatf("%s: TIMEOUTS %0d and CANCELS %0d with base + 3 %s", round, change[5], change[11], lost ? "lost" : "released"));
+    check_change(round, change, 5, lost);
+    if (change[11] > lost)
+      fail($sformatf("%s: CANCELS %0d with base + 3 released", round, change[11]));
     check_idle();
     outcomes = {outcomes, change[0] != change[1] + change[6] || change[6] != lost ? "x" : !lost ? "r" : change[11] != 0 ? "c" : "l"};
   endtask
@@ -340,7 +350,7 @@
   // free pages, so that base + 4 and base + 1 leave 32. The prefetch of
   // base + 3, one ahead of the expected sequence, then needs 33 and reports
   // that it did nothing, while mem_rst_n asserts around it. base + 3 is
-  // always lost.
+  // always lost, and since base + 2 arrives after the reset, its gap expires.
   task automatic prefetch_refused_round(input int flow, input int base, input int offset, inout string outcomes);
     int change [COUNTERS];
     string round = $sformatf("flow %0d refused for pages, reset at %0d", flow, offset);
@@ -391,8 +401,9 @@
     foreach (change[i])
       if (i inside {2, 3, 4, 8, 9, 10})
         check_change(round, change, i, 0);
-    if (change[5] > 1 || change[11] > 1)
-      fail($sformatf("%s: TIMEOUTS %0d and CANCELS %0d", round, change[5], change[11]));
+    check_change(round, change, 5, 1);
+    if (change[11] > 1)
+      fail($sformatf("%s: CANCELS %0d", round, change[11]));
     check_idle();
     outcomes = {outcomes, change[0] != change[1] + change[6] || change[6] != 1 ? "x" : change[11] != 0 ? "c" : "l"};
   endtask

@@ -426,6 +426,56 @@
     check_idle();
     reg_write(TIMEOUT, 0);
 
+    // MEM RESET WITH THE NEXT SEGMENT IN EXTERNAL MEMORY
+    // The read of 7102 on flow 36 is held, so no other prefetch can start.
+    // 7201 then makes the evicted 7202 of flow 37 next to release, and the
+    // reset loses it without a cancel. Its sequence stays a gap, so 7203
+    // waits while TIMEOUT is 0 and leaves with out_gap once the gap expires.
+    clear_counters();
+    evicts = 0;
+    reg_write(QUOTA, 64);
+    send_segment(36, 7100, 16);
+    expect_release(36, 7100, 16);
+    send_segment(37, 7200, 16);
+    expect_release(37, 7200, 16);
+    evict_one(36, 7102, 40, evicts);
+    evict_one(37, 7202, 40, evicts);
+    reg_write(QUOTA, 128);
+    send_segment(37, 7203, 24);
+    hold_r = 1;
+    expect_release(36, 7101, 16);
+    send_segment(36, 7101, 16);
+    begin
+      int waited = 0;
+      while (reads.size() < 1 && waited < 5000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (reads.size() < 1)
+        fail("the prefetch of 7102 issued no read");
+    end
+    expect_release(37, 7201, 16);
+    expect_release(37, 7203, 24, 1);
+    send_segment(37, 7201, 16);
+    repeat (500)
+      @(posedge core_clk);
+    if (reads.size() != 1)
+      fail($sformatf("%0d reads outstanding beside the held prefetch of 7102, expected 1", reads.size()));
+    mem_reset_pulse();
+    hold_r = 0;
+    wait_mem_up();
+    repeat (1000)
+      @(posedge core_clk);
+    if (expected[37].size() != 1)
+      fail("7203 left while the gap at the lost 7202 could not expire");
+    reg_check(TIMEOUTS, 32'd0, "TIMEOUTS with the gap at 7202 open");
+    reg_write(TIMEOUT, 1);
+    drain();
+    counts = '{7, 5, 0, 0, 0, 1, 2, 2, 0, 0, 0, 1};
+    check_counters(counts);
+    check_idle();
+    reg_write(TIMEOUT, 0);
+
     // CORE RESET WITH WRITE BEATS OWED
     // The write data channel is held, so the eviction has bursts whose beats
     // are still to come when the core resets. The mem side pads them.

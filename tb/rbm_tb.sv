@@ -3,30 +3,9 @@ module rbm_tb;
   import rbm_pkg::*;
   import rbm_tb_pkg::*;
 
-  // REGISTER MAP
-  localparam logic [11:0] ID = 12'h000;
-  localparam logic [11:0] CTRL = 12'h004;
-  localparam logic [11:0] QUOTA = 12'h008;
-  localparam logic [11:0] TIMEOUT = 12'h00C;
-  localparam logic [11:0] PREFETCH = 12'h010;
-  localparam logic [11:0] SPILL_BASE_LO = 12'h014;
-  localparam logic [11:0] SPILL_BASE_HI = 12'h018;
-  localparam logic [11:0] STATUS = 12'h01C;
-  localparam logic [11:0] PAGES = 12'h020;
-  localparam logic [11:0] DESCS = 12'h024;
-  localparam logic [11:0] IN_SEGMENTS = 12'h040;
-  localparam logic [11:0] OUT_SEGMENTS = 12'h044;
-  localparam logic [11:0] DROP_LATE = 12'h048;
-  localparam logic [11:0] DROP_QUOTA = 12'h04C;
-  localparam logic [11:0] DROP_WINDOW = 12'h050;
-  localparam logic [11:0] TIMEOUTS = 12'h054;
-  localparam logic [11:0] LOST = 12'h058;
-  localparam logic [11:0] EVICTS = 12'h05C;
-  localparam logic [11:0] EVICT_FAILS = 12'h060;
-  localparam logic [11:0] PREFETCHES = 12'h064;
-  localparam logic [11:0] PREFETCH_FAILS = 12'h068;
-  localparam logic [11:0] CANCELS = 12'h06C;
-  localparam longint BASE = 40'hA5_C3B8_0000;
+  `include "rbm_registers.svh"
+
+  localparam longint BASE = 40'hA5_C3B8_0000;   // spill region of the main runs
 
   // CLOCKS
   real core_period_ns;
@@ -128,163 +107,97 @@ module rbm_tb;
   // SLICE INPUTS
   // A directed run drives the slice from the directed sections' own agents, and the main agents then stay
   // in reset.
-  bit directed_run;
-  logic           directed_core_rst_n;
-  logic           directed_mem_rst_n;
-  logic           directed_apb_rst_n;
-  logic           directed_in_valid;
-  logic [127:0]   directed_in_data;
-  logic [6:0]     directed_in_flow;
-  logic [12:0]    directed_in_seq;
-  logic           directed_in_start;
-  logic           directed_in_end;
-  logic [4:0]     directed_in_bytes;
-  logic           directed_out_ready;
-  logic           directed_axi_awready;
-  logic           directed_axi_wready;
-  logic [7:0]     directed_axi_bid;
-  logic [1:0]     directed_axi_bresp;
-  logic           directed_axi_bvalid;
-  logic           directed_axi_arready;
-  logic [7:0]     directed_axi_rid;
-  logic [127:0]   directed_axi_rdata;
-  logic [1:0]     directed_axi_rresp;
-  logic           directed_axi_rlast;
-  logic           directed_axi_rvalid;
-  logic [11:0]    directed_apb_paddr;
-  logic           directed_apb_psel;
-  logic           directed_apb_penable;
-  logic           directed_apb_pwrite;
-  logic [31:0]    directed_apb_pwdata;
-  logic [3:0]     directed_apb_pstrb;
-  logic [2:0]     directed_apb_pprot;
-  logic           slice_core_rst_n;
-  logic           slice_mem_rst_n;
-  logic           slice_apb_rst_n;
-  logic           slice_in_valid;
-  logic [127:0]   slice_in_data;
-  logic [6:0]     slice_in_flow;
-  logic [12:0]    slice_in_seq;
-  logic           slice_in_start;
-  logic           slice_in_end;
-  logic [4:0]     slice_in_bytes;
-  logic           slice_out_ready;
-  logic           slice_axi_awready;
-  logic           slice_axi_wready;
-  logic [7:0]     slice_axi_bid;
-  logic [1:0]     slice_axi_bresp;
-  logic           slice_axi_bvalid;
-  logic           slice_axi_arready;
-  logic [7:0]     slice_axi_rid;
-  logic [127:0]   slice_axi_rdata;
-  logic [1:0]     slice_axi_rresp;
-  logic           slice_axi_rlast;
-  logic           slice_axi_rvalid;
-  logic [11:0]    slice_apb_paddr;
-  logic           slice_apb_psel;
-  logic           slice_apb_penable;
-  logic           slice_apb_pwrite;
-  logic [31:0]    slice_apb_pwdata;
-  logic [3:0]     slice_apb_pstrb;
-  logic [2:0]     slice_apb_pprot;
+  typedef struct packed {
+    logic         core_rst_n;
+    logic         mem_rst_n;
+    logic         apb_rst_n;
+    logic         in_valid;
+    logic [127:0] in_data;
+    logic [6:0]   in_flow;
+    logic [12:0]  in_seq;
+    logic         in_start;
+    logic         in_end;
+    logic [4:0]   in_bytes;
+    logic         out_ready;
+    logic         axi_awready;
+    logic         axi_wready;
+    logic [7:0]   axi_bid;
+    logic [1:0]   axi_bresp;
+    logic         axi_bvalid;
+    logic         axi_arready;
+    logic [7:0]   axi_rid;
+    logic [127:0] axi_rdata;
+    logic [1:0]   axi_rresp;
+    logic         axi_rlast;
+    logic         axi_rvalid;
+    logic [11:0]  apb_paddr;
+    logic         apb_psel;
+    logic         apb_penable;
+    logic         apb_pwrite;
+    logic [31:0]  apb_pwdata;
+    logic [3:0]   apb_pstrb;
+    logic [2:0]   apb_pprot;
+  } slice_inputs_t;
 
-  assign slice_core_rst_n = directed_run ? directed_core_rst_n : core_rst_n;
-  assign slice_mem_rst_n = directed_run ? directed_mem_rst_n : mem_rst_n;
-  assign slice_apb_rst_n = directed_run ? directed_apb_rst_n : apb_rst_n;
-  assign slice_in_valid = directed_run ? directed_in_valid : in_valid;
-  assign slice_in_data = directed_run ? directed_in_data : in_data;
-  assign slice_in_flow = directed_run ? directed_in_flow : in_flow;
-  assign slice_in_seq = directed_run ? directed_in_seq : in_seq;
-  assign slice_in_start = directed_run ? directed_in_start : in_start;
-  assign slice_in_end = directed_run ? directed_in_end : in_end;
-  assign slice_in_bytes = directed_run ? directed_in_bytes : in_bytes;
-  assign slice_out_ready = directed_run ? directed_out_ready : out_ready;
-  assign slice_axi_awready = directed_run ? directed_axi_awready : axi_awready;
-  assign slice_axi_wready = directed_run ? directed_axi_wready : axi_wready;
-  assign slice_axi_bid = directed_run ? directed_axi_bid : axi_bid;
-  assign slice_axi_bresp = directed_run ? directed_axi_bresp : axi_bresp;
-  assign slice_axi_bvalid = directed_run ? directed_axi_bvalid : axi_bvalid;
-  assign slice_axi_arready = directed_run ? directed_axi_arready : axi_arready;
-  assign slice_axi_rid = directed_run ? directed_axi_rid : axi_rid;
-  assign slice_axi_rdata = directed_run ? directed_axi_rdata : axi_rdata;
-  assign slice_axi_rresp = directed_run ? directed_axi_rresp : axi_rresp;
-  assign slice_axi_rlast = directed_run ? directed_axi_rlast : axi_rlast;
-  assign slice_axi_rvalid = directed_run ? directed_axi_rvalid : axi_rvalid;
-  assign slice_apb_paddr = directed_run ? directed_apb_paddr : apb_paddr;
-  assign slice_apb_psel = directed_run ? directed_apb_psel : apb_psel;
-  assign slice_apb_penable = directed_run ? directed_apb_penable : apb_penable;
-  assign slice_apb_pwrite = directed_run ? directed_apb_pwrite : apb_pwrite;
-  assign slice_apb_pwdata = directed_run ? directed_apb_pwdata : apb_pwdata;
-  assign slice_apb_pstrb = directed_run ? directed_apb_pstrb : apb_pstrb;
-  assign slice_apb_pprot = directed_run ? directed_apb_pprot : apb_pprot;
+  bit directed_run;
+  slice_inputs_t main_inputs;
+  wire slice_inputs_t directed_inputs;
+  slice_inputs_t slice;
+
+  assign main_inputs = '{core_rst_n, mem_rst_n, apb_rst_n, in_valid, in_data, in_flow, in_seq, in_start, in_end, in_bytes, out_ready,
+                         axi_awready, axi_wready, axi_bid, axi_bresp, axi_bvalid, axi_arready, axi_rid, axi_rdata, axi_rresp, axi_rlast,
+                         axi_rvalid, apb_paddr, apb_psel, apb_penable, apb_pwrite, apb_pwdata, apb_pstrb, apb_pprot};
+  assign slice = directed_run ? directed_inputs : main_inputs;
 
   // The ID nets are eight bits wide, so the bench follows any PREFETCH_READS.
   rbm dut (
-    .core_clk, .core_rst_n(slice_core_rst_n), .mem_clk, .mem_rst_n(slice_mem_rst_n), .apb_clk, .apb_rst_n(slice_apb_rst_n),
-    .in_valid(slice_in_valid), .in_ready, .in_data(slice_in_data), .in_flow(slice_in_flow), .in_seq(slice_in_seq), .in_start(slice_in_start), .in_end(slice_in_end), .in_bytes(slice_in_bytes),
-    .out_valid, .out_ready(slice_out_ready), .out_data, .out_flow, .out_start, .out_end, .out_bytes, .out_gap,
-    .axi_awid, .axi_awaddr, .axi_awlen, .axi_awsize, .axi_awburst, .axi_awvalid, .axi_awready(slice_axi_awready),
-    .axi_wdata, .axi_wstrb, .axi_wlast, .axi_wvalid, .axi_wready(slice_axi_wready),
-    .axi_bid(slice_axi_bid), .axi_bresp(slice_axi_bresp), .axi_bvalid(slice_axi_bvalid), .axi_bready,
-    .axi_arid, .axi_araddr, .axi_arlen, .axi_arsize, .axi_arburst, .axi_arvalid, .axi_arready(slice_axi_arready),
-    .axi_rid(slice_axi_rid), .axi_rdata(slice_axi_rdata), .axi_rresp(slice_axi_rresp), .axi_rlast(slice_axi_rlast), .axi_rvalid(slice_axi_rvalid), .axi_rready,
-    .apb_paddr(slice_apb_paddr), .apb_psel(slice_apb_psel), .apb_penable(slice_apb_penable), .apb_pwrite(slice_apb_pwrite), .apb_pwdata(slice_apb_pwdata), .apb_pstrb(slice_apb_pstrb), .apb_pprot(slice_apb_pprot),
+    .core_clk, .core_rst_n(slice.core_rst_n), .mem_clk, .mem_rst_n(slice.mem_rst_n), .apb_clk, .apb_rst_n(slice.apb_rst_n),
+    .in_valid(slice.in_valid), .in_ready, .in_data(slice.in_data), .in_flow(slice.in_flow), .in_seq(slice.in_seq), .in_start(slice.in_start), .in_end(slice.in_end), .in_bytes(slice.in_bytes),
+    .out_valid, .out_ready(slice.out_ready), .out_data, .out_flow, .out_start, .out_end, .out_bytes, .out_gap,
+    .axi_awid, .axi_awaddr, .axi_awlen, .axi_awsize, .axi_awburst, .axi_awvalid, .axi_awready(slice.axi_awready),
+    .axi_wdata, .axi_wstrb, .axi_wlast, .axi_wvalid, .axi_wready(slice.axi_wready),
+    .axi_bid(slice.axi_bid), .axi_bresp(slice.axi_bresp), .axi_bvalid(slice.axi_bvalid), .axi_bready,
+    .axi_arid, .axi_araddr, .axi_arlen, .axi_arsize, .axi_arburst, .axi_arvalid, .axi_arready(slice.axi_arready),
+    .axi_rid(slice.axi_rid), .axi_rdata(slice.axi_rdata), .axi_rresp(slice.axi_rresp), .axi_rlast(slice.axi_rlast), .axi_rvalid(slice.axi_rvalid), .axi_rready,
+    .apb_paddr(slice.apb_paddr), .apb_psel(slice.apb_psel), .apb_penable(slice.apb_penable), .apb_pwrite(slice.apb_pwrite), .apb_pwdata(slice.apb_pwdata), .apb_pstrb(slice.apb_pstrb), .apb_pprot(slice.apb_pprot),
     .apb_prdata, .apb_pready, .apb_pslverr,
     .scan_clk, .scan_mode, .scan_en, .scan_in, .scan_out
   );
 
   // BENCH
-  rbm_ingress_driver ingress (
-    .clk(core_clk), .rst_n(core_rst_n),
-    .in_valid, .in_ready, .in_data, .in_flow, .in_seq, .in_start, .in_end, .in_bytes
-  );
+  // Every agent port that is not named here meets the net of its own name.
+  rbm_ingress_driver ingress (.clk(core_clk), .rst_n(core_rst_n), .*);
 
   rbm_egress_sink egress (.clk(core_clk), .out_ready);
 
-  rbm_scoreboard scoreboard (
-    .clk(core_clk), .rst_n(core_rst_n),
-    .in_valid, .in_ready, .in_data, .in_flow, .in_seq, .in_start, .in_end, .in_bytes,
-    .out_valid, .out_ready, .out_data, .out_flow, .out_start, .out_end, .out_bytes, .out_gap
-  );
+  rbm_scoreboard scoreboard (.clk(core_clk), .rst_n(core_rst_n), .*);
 
-  rbm_axi_memory axi (
-    .clk(mem_clk), .rst_n(mem_rst_n), .core_rst_n,
-    .axi_awid, .axi_awaddr, .axi_awlen, .axi_awsize, .axi_awburst, .axi_awvalid, .axi_awready,
-    .axi_wdata, .axi_wstrb, .axi_wlast, .axi_wvalid, .axi_wready,
-    .axi_bid, .axi_bresp, .axi_bvalid, .axi_bready,
-    .axi_arid, .axi_araddr, .axi_arlen, .axi_arsize, .axi_arburst, .axi_arvalid, .axi_arready,
-    .axi_rid, .axi_rdata, .axi_rresp, .axi_rlast, .axi_rvalid, .axi_rready
-  );
+  rbm_axi_memory axi (.clk(mem_clk), .rst_n(mem_rst_n), .*);
 
-  rbm_apb_driver apb (
-    .clk(apb_clk), .rst_n(apb_rst_n),
-    .apb_paddr, .apb_psel, .apb_penable, .apb_pwrite, .apb_pwdata, .apb_pstrb, .apb_pprot,
-    .apb_prdata, .apb_pready, .apb_pslverr
-  );
+  rbm_apb_driver apb (.clk(apb_clk), .rst_n(apb_rst_n), .*);
 
   rbm_directed directed (
-    .core_clk, .mem_clk, .apb_clk, .active(directed_run),
-    .core_rst_n(directed_core_rst_n), .mem_rst_n(directed_mem_rst_n), .apb_rst_n(directed_apb_rst_n),
-    .in_valid(directed_in_valid), .in_ready, .in_data(directed_in_data), .in_flow(directed_in_flow), .in_seq(directed_in_seq),
-    .in_start(directed_in_start), .in_end(directed_in_end), .in_bytes(directed_in_bytes),
-    .out_valid, .out_ready(directed_out_ready), .out_data, .out_flow, .out_start, .out_end, .out_bytes, .out_gap,
-    .axi_awid, .axi_awaddr, .axi_awlen, .axi_awsize, .axi_awburst, .axi_awvalid, .axi_awready(directed_axi_awready),
-    .axi_wdata, .axi_wstrb, .axi_wlast, .axi_wvalid, .axi_wready(directed_axi_wready),
-    .axi_bid(directed_axi_bid), .axi_bresp(directed_axi_bresp), .axi_bvalid(directed_axi_bvalid), .axi_bready,
-    .axi_arid, .axi_araddr, .axi_arlen, .axi_arsize, .axi_arburst, .axi_arvalid, .axi_arready(directed_axi_arready),
-    .axi_rid(directed_axi_rid), .axi_rdata(directed_axi_rdata), .axi_rresp(directed_axi_rresp), .axi_rlast(directed_axi_rlast),
-    .axi_rvalid(directed_axi_rvalid), .axi_rready,
-    .apb_paddr(directed_apb_paddr), .apb_psel(directed_apb_psel), .apb_penable(directed_apb_penable),
-    .apb_pwrite(directed_apb_pwrite), .apb_pwdata(directed_apb_pwdata), .apb_pstrb(directed_apb_pstrb),
-    .apb_pprot(directed_apb_pprot), .apb_prdata, .apb_pready, .apb_pslverr
+    .active(directed_run),
+    .core_rst_n(directed_inputs.core_rst_n), .mem_rst_n(directed_inputs.mem_rst_n), .apb_rst_n(directed_inputs.apb_rst_n),
+    .in_valid(directed_inputs.in_valid), .in_data(directed_inputs.in_data), .in_flow(directed_inputs.in_flow),
+    .in_seq(directed_inputs.in_seq), .in_start(directed_inputs.in_start), .in_end(directed_inputs.in_end),
+    .in_bytes(directed_inputs.in_bytes), .out_ready(directed_inputs.out_ready),
+    .axi_awready(directed_inputs.axi_awready), .axi_wready(directed_inputs.axi_wready), .axi_bid(directed_inputs.axi_bid),
+    .axi_bresp(directed_inputs.axi_bresp), .axi_bvalid(directed_inputs.axi_bvalid), .axi_arready(directed_inputs.axi_arready),
+    .axi_rid(directed_inputs.axi_rid), .axi_rdata(directed_inputs.axi_rdata), .axi_rresp(directed_inputs.axi_rresp),
+    .axi_rlast(directed_inputs.axi_rlast), .axi_rvalid(directed_inputs.axi_rvalid),
+    .apb_paddr(directed_inputs.apb_paddr), .apb_psel(directed_inputs.apb_psel), .apb_penable(directed_inputs.apb_penable),
+    .apb_pwrite(directed_inputs.apb_pwrite), .apb_pwdata(directed_inputs.apb_pwdata), .apb_pstrb(directed_inputs.apb_pstrb),
+    .apb_pprot(directed_inputs.apb_pprot),
+    .*
   );
 
   rbm_protocol_checker protocol (
-    .core_clk, .core_rst_n(slice_core_rst_n), .mem_clk, .mem_rst_n(slice_mem_rst_n), .apb_clk, .apb_rst_n(slice_apb_rst_n),
-    .in_valid(slice_in_valid), .in_ready, .out_valid, .out_ready(slice_out_ready), .out_data, .out_flow, .out_start, .out_end, .out_bytes, .out_gap,
-    .axi_awaddr, .axi_awvalid, .axi_awready(slice_axi_awready), .axi_wdata, .axi_wstrb, .axi_wlast, .axi_wvalid, .axi_wready(slice_axi_wready),
-    .axi_bvalid(slice_axi_bvalid), .axi_bready, .axi_arid, .axi_araddr, .axi_arvalid, .axi_arready(slice_axi_arready), .axi_rvalid(slice_axi_rvalid), .axi_rready,
-    .apb_psel(slice_apb_psel), .apb_penable(slice_apb_penable), .apb_pready
+    .core_clk, .core_rst_n(slice.core_rst_n), .mem_clk, .mem_rst_n(slice.mem_rst_n), .apb_clk, .apb_rst_n(slice.apb_rst_n),
+    .in_valid(slice.in_valid), .in_ready, .out_valid, .out_ready(slice.out_ready), .out_data, .out_flow, .out_start, .out_end, .out_bytes, .out_gap,
+    .axi_awaddr, .axi_awvalid, .axi_awready(slice.axi_awready), .axi_wdata, .axi_wstrb, .axi_wlast, .axi_wvalid, .axi_wready(slice.axi_wready),
+    .axi_bvalid(slice.axi_bvalid), .axi_bready, .axi_arid, .axi_araddr, .axi_arvalid, .axi_arready(slice.axi_arready), .axi_rvalid(slice.axi_rvalid), .axi_rready,
+    .apb_psel(slice.apb_psel), .apb_penable(slice.apb_penable), .apb_pready
   );
 
   // RUN CONTROL
@@ -301,7 +214,7 @@ module rbm_tb;
   task automatic run_directed();
     string sections;
     if (!$value$plusargs("sections=%s", sections))
-      sections = "registers,spill,resets,corners,duplicates,starts,releases,mix,discard_reset,prefetch_reset,page_chains,head_reads,bank_slots";
+      sections = "registers,spill,resets,corners,duplicates,starts,releases,mix,discard_reset,prefetch_reset,page_chains,head_reads,bank_slots,prefetch_duplicate";
     core_rst_n = 0;
     mem_rst_n = 0;
     apb_rst_n = 0;

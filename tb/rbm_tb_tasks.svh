@@ -283,9 +283,9 @@
   // COUNTERS
   task automatic check_counters(string what, bit idle = 1);
     rbm_ref_model model = scoreboard.model;
-    logic [31:0] value [12];
+    logic [31:0] value [COUNTERS];
     logic [11:0] address = IN_SEGMENTS;
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < COUNTERS; i++) begin
       reg_read(address, value[i]);
       address += 4;
     end
@@ -306,9 +306,9 @@
       expect_count(what, "PREFETCH_FAILS", value[10], model.prefetch_fails);
       expect_count(what, "CANCELS", value[11], 0);
     end
-    if (idle && value[0] != value[1] + value[2] + value[3] + value[4] + value[6])
+    if (idle && value[0] != accounted(value))
       bench_fail($sformatf("%s: IN_SEGMENTS %0d is not OUT + DROP_LATE + DROP_QUOTA + DROP_WINDOW + LOST = %0d", what,
-                           value[0], value[1] + value[2] + value[3] + value[4] + value[6]));
+                           value[0], accounted(value)));
     $display("rbm_tb: %s counters in %0d out %0d late %0d quota %0d window %0d timeouts %0d lost %0d evicts %0d/%0d prefetches %0d/%0d cancels %0d",
              what, value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7], value[8], value[9], value[10],
              value[11]);
