@@ -231,7 +231,8 @@ Duplicates
 
 A segment whose sequence number equals that of a waiting segment of its flow
 is a duplicate. Exactly one copy of every sequence number is released, and
-every other copy is dropped and counted once in ``DROP_LATE``. A duplicate
+every other copy is dropped and counted once in ``DROP_LATE``, or in ``LOST``
+when it is lost in external memory. A duplicate
 may be dropped on arrival or kept until its turn. The expected sequence never
 moves backwards, because a waiting copy that falls behind E is dropped before
 any release or expiry decision of its flow. Which copy is released is free,
@@ -320,11 +321,15 @@ one of three ways:
      - A mem reset. The segment is lost. ``CANCELS`` and ``LOST`` count
        one each.
 
-A lost segment is never released. A segment whose prefetch fails or is
-cancelled while it is the next segment to release is skipped at once.
-Otherwise its sequence number becomes an ordinary gap, which ends by the gap
-timeout or a far-ahead arrival. Either way the frame that carries the next
-segment of the flow has ``out_gap`` set.
+A lost segment is never released. When a copy of the same sequence waits on
+chip (see *Duplicates*), that copy is released in its place, in order and
+without ``out_gap``. Otherwise a segment whose prefetch fails while it is the
+next segment to release is skipped at once. One whose prefetch a mem reset
+cancels while it is next is skipped at once as well, unless the sweep after
+the reset reaches its flow before the cancel does; it then becomes an ordinary
+gap, as below. Every other lost segment leaves its sequence number as an
+ordinary gap, which ends by the gap timeout or a far-ahead arrival. Either way
+the frame that carries the next segment of the flow has ``out_gap`` set.
 
 A mem reset also loses every segment that waits in external memory with no
 prefetch in flight, and each such segment counts one in ``LOST`` but not in

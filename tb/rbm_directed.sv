@@ -122,6 +122,10 @@ module rbm_directed (
         "head_reads": test_head_reads();
         "bank_slots": test_bank_slots();
         "prefetch_duplicate": test_prefetch_duplicate();
+        "lost_duplicate": test_lost_duplicate();
+        "chain_duplicates": test_chain_duplicates();
+        "failed_duplicate": test_failed_duplicate(0);
+        "cancelled_duplicate": test_failed_duplicate(1);
         default: fail("unknown section");
       endcase
     end

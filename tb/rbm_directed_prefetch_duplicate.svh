@@ -51,3 +51,146 @@
     check_idle();
     check_balance();
   endtask
+
+  // LOST PREFETCH AGAINST A DUPLICATE ON CHIP
+  // As above on flow 6, with a read error on the prefetch of 102. 102 is
+  // skipped, one copy of 103 leaves and the other is dropped as late.
+  task automatic test_lost_duplicate();
+    logic [31:0] counts [COUNTERS];
+    int evicts = 0;
+
+    set_base();
+    stall_percent = 0;
+    reg_write(TIMEOUT, 0);
+    reg_write(PREFETCH, 0);
+    reg_write(QUOTA, 64);
+    send_segment(6, 100, 16);
+    expect_release(6, 100, 16);
+    evict_one(6, 102, 40, evicts);
+    evict_one(6, 103, 50, evicts);
+    reg_write(QUOTA, 128);
+    send_segment(6, 103, 50);
+    fail_reads = 1;
+    expect_release(6, 101, 20);
+    expect_release(6, 103, 50, 1);
+    send_segment(6, 101, 20);
+    drain();
+
+    expect_release(6, 104, 16);
+    expect_release(6, 105, 16);
+    send_segment(6, 104, 16);
+    send_segment(6, 105, 16);
+    drain();
+    reg_write(TIMEOUT, 1);
+    repeat (2 * (256 + EXPIRY_MARGIN))
+      @(posedge core_clk);
+    drain();
+    reg_write(TIMEOUT, 0);
+
+    counts = '{7, 5, 1, 0, 0, 0, 1, 2, 0, 32'hFFFF_FFFF, 1, 0};
+    check_counters(counts);
+    check_idle();
+    check_balance();
+  endtask
+
+  // TWO DUPLICATES IN A ROW
+  // Flow 7 keeps 102 to 104 in external memory and second copies of 103 and
+  // 104 on chip. Once the prefetch of 102 is done, the release walk meets
+  // both duplicates in turn, and each step must see the evicted list after
+  // the drop that the step before it started.
+  task automatic test_chain_duplicates();
+    logic [31:0] counts [COUNTERS];
+    int evicts = 0;
+
+    set_base();
+    stall_percent = 0;
+    reg_write(TIMEOUT, 0);
+    reg_write(PREFETCH, 0);
+    reg_write(QUOTA, 64);
+    send_segment(7, 100, 16);
+    expect_release(7, 100, 16);
+    evict_one(7, 102, 40, evicts);
+    evict_one(7, 103, 50, evicts);
+    evict_one(7, 104, 60, evicts);
+    reg_write(QUOTA, 128);
+    send_segment(7, 103, 50);
+    send_segment(7, 104, 60);
+    expect_release(7, 101, 20);
+    expect_release(7, 102, 40);
+    expect_release(7, 103, 50);
+    expect_release(7, 104, 60);
+    send_segment(7, 101, 20);
+    drain();
+
+    expect_release(7, 105, 16);
+    expect_release(7, 106, 16);
+    send_segment(7, 105, 16);
+    send_segment(7, 106, 16);
+    drain();
+    reg_write(TIMEOUT, 1);
+    repeat (2 * (256 + EXPIRY_MARGIN))
+      @(posedge core_clk);
+    drain();
+    reg_write(TIMEOUT, 0);
+
+    counts = '{9, 7, 2, 0, 0, 0, 0, 3, 0, 32'hFFFF_FFFF, 0, 0};
+    check_counters(counts);
+    check_idle();
+    check_balance();
+  endtask
+
+  // PREFETCH OF A DUPLICATE THAT FAILS
+  // Flow 8 holds a copy of 103 on chip while its evicted copy is prefetched
+  // ahead of its turn. The prefetch fails (read error, or cancelled by a mem
+  // reset) while 103 is the next to release. The copy on chip then leaves in
+  // its place, once, and nothing of the flow stays behind E.
+  task automatic test_failed_duplicate(input bit by_reset);
+    logic [31:0] counts [COUNTERS];
+    int evicts = 0;
+
+    set_base();
+    stall_percent = 0;
+    reg_write(TIMEOUT, 0);
+    reg_write(PREFETCH, 0);
+    reg_write(QUOTA, 64);
+    send_segment(8, 100, 16);
+    expect_release(8, 100, 16);
+    evict_one(8, 102, 40, evicts);
+    evict_one(8, 103, 50, evicts);
+    reg_write(QUOTA, 128);
+    send_segment(8, 103, 50);
+    reg_write(PREFETCH, 1);
+    wait_counter(PREFETCHES, 1, "PREFETCHES of 102 before its turn");
+
+    // The read data of the second prefetch is held back until it is the next to release.
+    hold_r = 1;
+    fail_reads = by_reset ? 0 : 1;
+    expect_release(8, 101, 20);
+    expect_release(8, 102, 40);
+    expect_release(8, 103, 50);
+    expect_release(8, 104, 16);
+    expect_release(8, 105, 16);
+    send_segment(8, 101, 20);
+    repeat (300) @(posedge core_clk);
+    if (by_reset) begin
+      mem_reset_pulse();
+      hold_r = 0;
+      wait_mem_up();
+    end else begin
+      hold_r = 0;
+    end
+    repeat (1000) @(posedge core_clk);
+    send_segment(8, 104, 16);
+    send_segment(8, 105, 16);
+    drain();
+    reg_write(TIMEOUT, 1);
+    repeat (2 * (256 + EXPIRY_MARGIN))
+      @(posedge core_clk);
+    drain();
+    reg_write(TIMEOUT, 0);
+
+    counts = '{7, 6, 0, 0, 0, 0, 1, 2, 0, 32'hFFFF_FFFF, !by_reset, by_reset};
+    check_counters(counts);
+    check_idle();
+    check_balance();
+  endtask
