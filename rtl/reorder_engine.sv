@@ -849,6 +849,7 @@ module reorder_engine
   (* keep *) logic [4:0] count_p1;
   (* keep *) logic [4:0] count_m1;
   logic              c2_dup;         // the head to release has the evicted head's sequence
+  logic              next_dup;       // the held head has the sequence of the next evicted entry
   logic              allow_head;
   // The candidate sequences are kept apart, so that synthesis builds each
   // beside the decision instead of one shared adder behind it.
@@ -924,6 +925,11 @@ module reorder_engine
     act_res = (d_src == SRC_CHAIN) ? d_entry[14:8] : word.h_res;
     c2_dup = has_evicted && word.e_res == act_res && d_src != SRC_SPILL;
     allow_head = !(c2_dup && ev_here);
+
+    // A finished prefetch leaves the held head to the scan when the next
+    // evicted entry holds the same sequence, because only a release from the
+    // word that names that entry drops its copy.
+    next_dup = d_next != '0 && d_res == word.h_res;
 
     // A head release without a chain leaves the list empty, so an arrival
     // ahead within the window may become the new only node while that release
@@ -1189,12 +1195,19 @@ module reorder_engine
                 next.e_res = d_res;
                 if (d_status != ST_OK) begin
                   // lost: a release that waits for it skips the sequence
-                  if (ev_off == '0) begin
+                  if (ev_off == '0 && has_held && head_off == '0) begin
+                    // a held copy of the lost sequence is released in its place
+                    head_action = HEAD_RELEASE;
+                    next.expected = exp_p1;
+                    exp_moved = 1'b1;
+                  end else if (ev_off == '0) begin
                     next.expected = exp_p1;
                     exp_moved = 1'b1;
                     set_skip = 1'b1;
                     head_gap = 1'b1;
-                    if (has_held && head_off == 7'd1) begin
+                    if (has_held && head_off == 7'd1 && next_dup) begin
+                      set_kick = 1'b1;
+                    end else if (has_held && head_off == 7'd1) begin
                       head_action = HEAD_RELEASE;
                       next.expected = exp_p2;
                     end
@@ -1211,7 +1224,9 @@ module reorder_engine
                     rel_now = 1'b1;
                     rel_now_sized = 1'b1;
                     next.expected = exp_p1;
-                    if (has_held && head_off == 7'd1) begin
+                    if (has_held && head_off == 7'd1 && next_dup) begin
+                      set_kick = 1'b1;
+                    end else if (has_held && head_off == 7'd1) begin
                       head_action = HEAD_RELEASE;
                       head_gap = 1'b0;
                       next.expected = exp_p2;
@@ -1302,6 +1317,10 @@ module reorder_engine
         if ((walk_start || remove_start) && (walk_busy || walk_fix_req || x_walk || x_remove))
           retry = 1'b1;
         if (discard && (spill_busy_valid[0] || x_discard))
+          retry = 1'b1;
+        // A chain step judges the evicted head from its word, which a drop of
+        // that head still in flight has not yet advanced.
+        if (d_src == SRC_CHAIN && spill_hold)
           retry = 1'b1;
         if (order_retry)
           retry = 1'b1;
