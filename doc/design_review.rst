@@ -232,9 +232,39 @@ RTL since the freeze names its failing test in its commit.
        on-chip copy of the sequence after it is released without dropping its
        evicted copy, which is later released a second time.
      - Serious
-     - See the commit that fixes the reorder engine.
-     - directed ``prefetch_duplicate``
+     - The engine leaves that release to the scan, whose duplicate check
+       drops the evicted copy (commit a796722).
+     - directed ``prefetch_duplicate``, ``lost_duplicate``
    * - F5
+     - Two evicted segments in a row each have an on-chip copy. The release
+       walk judges the second against the evicted head that the first
+       release is still dropping, and releases its copy without dropping the
+       evicted one, which leaves later a second time.
+     - Serious
+     - A chain step waits while a drop of its flow's evicted head is in
+       flight (commit a796722).
+     - directed ``chain_duplicates``
+   * - F6
+     - The prefetch of an evicted copy fails, or a mem reset cancels it,
+       while its on-chip copy waits at the expected sequence. The sequence is
+       skipped and the on-chip copy stays behind the expected sequence, to
+       leave later out of order.
+     - Serious
+     - The on-chip copy is released in place of the lost one (commit
+       a796722), as the sections *Duplicates* and *External memory* of the
+       RBM slice interface now state.
+     - directed ``failed_duplicate``, ``cancelled_duplicate``
+   * - F7
+     - A segment that a mem reset loses with no prefetch in flight, while it
+       is the next to release, waits for the gap timeout, where the
+       interface document read as if it were skipped at once. A cancelled
+       prefetch of the next segment is skipped at once only when the cancel
+       reaches the engine before the sweep after the reset.
+     - Minor
+     - No change to the RTL. The section *External memory* of the RBM slice
+       interface states both outcomes.
+     - directed ``resets``
+   * - F8
      - The testbench's reference model counted a write error in
        ``EVICT_FAILS`` only while its segment was released but not yet sent,
        where the interface document counts every write response with an
@@ -243,14 +273,14 @@ RTL since the freeze names its failing test in its commit.
      - The model counts every write error; the bench run reaches a write
        error after its segment has left, with an exact count.
      - spill_errors
-   * - F6
+   * - F9
      - The duplicates test depended on the order of descriptors after a
        reset and caught a fault only by a hang.
      - Minor
      - The test checks the outcome that the section *Duplicates* of the
        RBM slice interface fixes.
      - directed ``duplicates``
-   * - F7
+   * - F10
      - The two simulators gave different port traces on the spill run, since
        every draw came from the simulator's own random generator.
      - Minor
@@ -259,7 +289,7 @@ RTL since the freeze names its failing test in its commit.
        the testbench and recorded with their evidence in
        ``runs/simulators.rst``.
      - every run, in both simulators
-   * - F8
+   * - F11
      - The cycle at which each port first takes a transfer after its reset
        was left open, so a reset released one edge early survived as a
        mutant.
@@ -267,7 +297,7 @@ RTL since the freeze names its failing test in its commit.
      - The section *Accesses right after a reset* of the RBM slice interface
        gives that edge for each port and reset.
      - directed ``starts``
-   * - F9
+   * - F12
      - The static IR drop was judged with the supply fed over the whole
        length of the M9 straps, which no chip gives.
      - Serious
