@@ -57,23 +57,5 @@ foreach vt {L SL} {
 filler_placement $fillers
 global_connect
 
-# DATABASE
-# Written before extraction, which drops the router's patches.
-write_db $::env(FLOW_OUT)
-write_def [file rootname $::env(FLOW_OUT)].def
-write_verilog [file rootname $::env(FLOW_OUT)].v
-
-# REPORTS
-extract_for_timing $::env(FLOW_PLATFORM)/rcx_patterns.rules
-report_checks -path_delay max -group_path_count 3 > $reports/setup.txt
-report_checks -path_delay min -group_path_count 3 > $reports/hold.txt
-report_worst_slack -max > $reports/summary.txt
-report_worst_slack -min >> $reports/summary.txt
-report_design_area >> $reports/summary.txt
-set file [open $reports/summary.txt]
-foreach line [split [string trim [read $file]] "\n"] {
-  flow_note $line
-}
-close $file
-flow_note "router violations: [llength [regexp -all -inline {violation type} [read [set file [open $reports/drc.rpt]]]]]"
-close $file
+# DATABASE AND REPORTS
+write_routed $reports
