@@ -126,6 +126,7 @@ module rbm_directed (
         "chain_duplicates": test_chain_duplicates();
         "failed_duplicate": test_failed_duplicate(0);
         "cancelled_duplicate": test_failed_duplicate(1);
+        "unhold_load": test_unhold_load();
         default: fail("unknown section");
       endcase
     end

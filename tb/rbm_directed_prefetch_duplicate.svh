@@ -194,3 +194,73 @@
     check_idle();
     check_balance();
   endtask
+
+  // QUOTA RELEASE UNDER LINE-RATE FIRST LINES
+  // A released segment's pages stop counting as waiting within four cycles
+  // a page of its release (RBM slice interface, Quota and reserve), also
+  // while one-line segments on other flows keep the engine deciding a first
+  // line in every cycle. Flow 20 holds a 32-page segment; its gap is filled
+  // in the middle of such a stream, and the waiting pages must read 0 once
+  // that bound and the settling time have passed.
+  localparam int LOAD_FLOWS = 4;
+  localparam int LOAD_SEGMENTS = 480;
+  localparam int LOAD_GAP_AT = 40;
+
+  task automatic test_unhold_load();
+    logic [31:0] pages;
+    int next_seq [LOAD_FLOWS];
+
+    set_base();
+    stall_percent = 0;
+    reg_write(TIMEOUT, 0);
+    expect_release(20, 499, 16);
+    send_segment(20, 499, 16);
+    drain();
+    send_segment(20, 501, 2048);
+    repeat (20) @(posedge core_clk);
+    reg_read(PAGES, pages);
+    if (pages[24:16] != 9'd32)
+      fail($sformatf("PAGES reads %0d waiting pages with the 2048-byte segment held, expected 32", pages[24:16]));
+
+    foreach (next_seq[f])
+      next_seq[f] = 1000 * f;
+    expect_release(20, 500, 16);
+    expect_release(20, 501, 2048);
+    fork
+      begin
+        wait (gap_filled);
+        repeat (UNHOLD_CYCLES * 32 + SPILL_SETTLE) @(posedge core_clk);
+        reg_read(PAGES, pages);
+        if (pages[24:16] != 9'd0)
+          fail($sformatf("PAGES reads %0d waiting pages %0d cycles after the release of 32, expected 0",
+                         pages[24:16], UNHOLD_CYCLES * 32 + SPILL_SETTLE));
+      end
+      begin
+        gap_filled = 0;
+        out_ready = 1;
+        for (int i = 0; i < LOAD_SEGMENTS; i++) begin
+          int f = i % LOAD_FLOWS;
+          if (i == LOAD_GAP_AT) begin
+            send_segment(20, 500, 16);
+            gap_filled = 1;
+          end
+          expect_release(24 + f, next_seq[f], 16);
+          send_segment(24 + f, next_seq[f], 16);
+          next_seq[f]++;
+        end
+      end
+    join
+    drain();
+
+    counts_load();
+    check_idle();
+    check_balance();
+  endtask
+
+  bit gap_filled;
+
+  task automatic counts_load();
+    logic [31:0] counts [COUNTERS];
+    counts = '{LOAD_SEGMENTS + 3, LOAD_SEGMENTS + 3, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    check_counters(counts);
+  endtask

@@ -214,7 +214,7 @@ module rbm_tb;
   task automatic run_directed();
     string sections;
     if (!$value$plusargs("sections=%s", sections))
-      sections = "registers,spill,resets,corners,duplicates,starts,releases,mix,discard_reset,prefetch_reset,page_chains,head_reads,bank_slots,prefetch_duplicate,lost_duplicate,chain_duplicates,failed_duplicate,cancelled_duplicate";
+      sections = "registers,spill,resets,corners,duplicates,starts,releases,mix,discard_reset,prefetch_reset,page_chains,head_reads,bank_slots,prefetch_duplicate,lost_duplicate,chain_duplicates,failed_duplicate,cancelled_duplicate,unhold_load";
     core_rst_n = 0;
     mem_rst_n = 0;
     apb_rst_n = 0;
