@@ -8,8 +8,8 @@ test pins, ``core_clk``, ``apb_clk`` and the resets are on the south edge.
 These notes give what the chip's top needs beyond the ports and registers of
 the *RBM slice interface*.
 
-Each figure names the run that made it. Run T is the final layout (*Runs of
-the real design*), and cleanA is the whole sign-off run on it (*Sign-off runs
+Each figure names the run that made it. Run U is the final layout (*Runs of
+the real design*), and checkU is the whole sign-off run on it (*Sign-off runs
 on the final layouts*). The figures stand in tables so that they can be
 renewed from the next run when the layout is rebuilt.
 
@@ -25,20 +25,21 @@ Outline
      - Run
    * - Die (outline)
      - 199.584 x 166.320 um, 33,194.8 um2, origin at its lower left corner
-     - T
+     - U
    * - Core
      - 195.264 x 162.000 um, from (2.16, 2.16) to (197.424, 164.160)
-     - T
+     - U
    * - Rows and sites
      - 616 rows of 0.27 um and 3,696 sites of 0.054 um across the die
-     - T
+     - U
    * - Signal pins
      - 821: 157 on the west edge and 145 on the east on M4, 408 on the north
        edge and 111 on the south on M5
-     - T
+     - U
    * - Supply pins
-     - ``VDD`` and ``VSS``, 36 M9 straps each (see `Power`_)
-     - T
+     - ``VDD`` and ``VSS``, 36 M9 straps each, and in the abstract also 30 M8
+       straps each (see `Power`_)
+     - U
 
 The outline was frozen at RTL freeze, and its area is a goal of the
 specification's limits. Each signal pin is 0.024 um wide and reaches 0.2 um
@@ -125,20 +126,23 @@ pins of a north edge.
 Layers
 ------
 
-The abstract LEF obstructs M1 to M9 over the whole outline, and the Vt
-implant layers with them. The top routes nothing across the block on any
-metal layer. Inside the block, signals use M2 to M7 (M1 only within the
-cells), and cleanA found no signal net above M7. M8 and M9 carry only the
-supply straps, 1.6 um wide, with VDD and VSS alternating every 2.7 um over the
-whole core. What the top places over the block is the bump pads and their V9
-cuts onto the M9 straps.
+The abstract LEF obstructs M1 to M7 over the whole outline, and gives the
+M8 and M9 straps as the ``VDD`` and ``VSS`` pins. Inside the block, signals
+use M2 to M7 (M1 only within the cells), and checkU found no signal net above
+M7. M8 and M9 carry only the supply straps, 1.6 um wide, with VDD and VSS
+alternating every 2.7 um over the whole core. The top routes nothing across
+the block on any metal layer. Note that the abstract does not block the
+1.1 um gaps between the M8 and M9 straps, so the top must put its own routing
+blockage on M8 and M9 over the block. What the top places over the block is
+the bump pads and their V9 cuts onto the M9 straps.
 
 Power
 -----
 
 The chip is flip-chip, and the supply comes from bumps over the block. The
 block's static drop is judged with each rail fed at those bumps and nowhere
-else. Its M9 straps are its supply pins:
+else. Its M9 straps are its supply pins, and the abstract adds the M8 straps
+(VDD at y = 6.21 + 5.4 k, VSS at y = 3.51 + 5.4 k, k = 0 to 29):
 
 .. list-table::
    :header-rows: 1
@@ -203,29 +207,29 @@ Workload power
      - Value
      - Run
    * - Total
-     - 98.13 mW
-     - cleanA
+     - 98.22 mW
+     - checkU
    * - SRAM macros
-     - 71.93 mW, of which 33 mW is the 3 mW added for each of the 11
-     - cleanA
+     - 71.94 mW, of which 33 mW is the 3 mW added for each of the 11
+     - checkU
    * - Registers
      - 15.49 mW
-     - cleanA
+     - checkU
    * - Clock tree
-     - 6.60 mW
-     - cleanA
+     - 6.61 mW
+     - checkU
    * - Other logic
-     - 4.11 mW
-     - cleanA
+     - 4.19 mW
+     - checkU
    * - Leakage, within the total
      - 1.53 mW
-     - cleanA
+     - checkU
    * - Current per rail
      - 140 mA
-     - cleanA
+     - checkU
    * - Four slices
-     - 392.5 mW, four times the total
-     - cleanA
+     - 392.9 mW, four times the total
+     - checkU
 
 Power is at TT (0.70 V, 25 C) in functional mode, on the activity of the
 testbench's workload run on the final netlist. The window is the whole run,
@@ -249,22 +253,22 @@ Static IR drop
      - Worst point (um)
      - Run
    * - VDD
-     - 1.39% (9.76 mV)
-     - ``sram_clock_buffer_4`` at (177.768, 162.810)
-     - cleanA
+     - 1.45% (10.1 mV)
+     - ``sram_clock_buffer_5`` at (173.070, 162.810)
+     - checkU
    * - VSS
-     - 1.88% (13.2 mV)
-     - ``sram_clock_buffer_0`` at (102.168, 34.020)
-     - cleanA
+     - 1.86% (13.0 mV)
+     - ``sram_clock_buffer_1`` at (97.308, 34.020)
+     - checkU
    * - Current of a VDD bump
-     - 8.4 to 27.0 mA
+     - 8.7 to 27.1 mA
      - most at (92.16, 18.36), over the state register file
-     - cleanA
+     - checkU
 
 The drop is static, at the workload power above. The bump currents are
 summed at the edges of each pad from the current map of the sign-off run.
 The specification's 3% per rail is shared with the levels above, since their
-drops add. This leaves 1.61% (11.2 mV) on VDD and 1.12% (7.8 mV) on VSS for
+drops add. This leaves 1.55% (10.9 mV) on VDD and 1.14% (8.0 mV) on VSS for
 the package, the bumps and the chip. Current density was not judged, because
 the kit gives no limit for it.
 
@@ -316,7 +320,7 @@ Latency runs from the clock pin to the clock pins of the flops, latches and
 SRAMs, through the clock gates. It was taken with the sign-off constraints
 (``BUFx4_ASAP7_75t_L`` driving the clock pin, 5% derates, extracted wires).
 In shift mode ``scan_clk`` drives all three trees. All figures are in ps, on
-run T.
+run U.
 
 .. list-table::
    :header-rows: 1
@@ -333,109 +337,109 @@ run T.
    * - core
      - func
      - SS
-     - 225.6
-     - 273.5
-     - 293.1
-     - 67.5
+     - 226.7
+     - 273.0
+     - 294.8
+     - 68.2
      - measure
    * - core
      - func
      - FF
-     - 134.7
-     - 161.6
-     - 175.5
-     - 40.8
+     - 134.9
+     - 162.1
+     - 178.5
+     - 43.6
      - measure
    * - mem
      - func
      - SS
-     - 234.7
-     - 242.3
-     - 252.1
-     - 17.4
+     - 243.6
+     - 250.5
+     - 260.1
+     - 16.4
      - measure
    * - mem
      - func
      - FF
-     - 134.2
-     - 140.2
-     - 148.5
-     - 14.2
+     - 139.2
+     - 145.7
+     - 153.1
+     - 13.9
      - measure
    * - apb
      - func
      - SS
-     - 190.9
-     - 192.8
-     - 193.8
-     - 2.9
+     - 189.9
+     - 192.7
+     - 193.9
+     - 4.0
      - session
    * - apb
      - func
      - FF
-     - 113.7
-     - 115.6
-     - 116.3
-     - 2.6
+     - 113.5
+     - 115.0
+     - 116.9
+     - 3.3
      - session
    * - core
      - shift
      - SS
-     - 288.8
-     - 336.7
-     - 356.3
-     - 67.5
-     - measure
-   * - core
-     - shift
-     - FF
-     - 167.6
-     - 194.4
-     - 208.4
-     - 40.8
-     - measure
-   * - mem
-     - shift
-     - SS
-     - 321.8
-     - 329.4
-     - 339.1
-     - 17.4
-     - measure
-   * - mem
-     - shift
-     - FF
-     - 183.1
-     - 189.2
-     - 197.4
-     - 14.2
-     - measure
-   * - apb
-     - shift
-     - SS
-     - 338.3
-     - 340.2
+     - 294.8
      - 341.2
-     - 2.9
+     - 363.0
+     - 68.2
+     - measure
+   * - core
+     - shift
+     - FF
+     - 170.1
+     - 197.3
+     - 213.8
+     - 43.6
+     - measure
+   * - mem
+     - shift
+     - SS
+     - 328.3
+     - 335.1
+     - 344.7
+     - 16.4
+     - measure
+   * - mem
+     - shift
+     - FF
+     - 186.9
+     - 193.4
+     - 200.8
+     - 13.9
+     - measure
+   * - apb
+     - shift
+     - SS
+     - 325.6
+     - 328.4
+     - 329.6
+     - 4.0
      - session
    * - apb
      - shift
      - FF
-     - 195.1
-     - 197.0
-     - 197.8
-     - 2.6
+     - 187.8
+     - 189.3
+     - 191.1
+     - 3.3
      - session
 
-Rows marked measure are from ``make measure`` in the build of cleanA. The
+Rows marked measure are from ``make measure`` in the build of checkU. The
 apb rows come from the same measurement, with the apb tree added, run in a
-separate session on run T's routed DEF, because ``make measure`` covers only
+separate session on run U's routed DEF, because ``make measure`` covers only
 the core and mem trees, which have limits. The specification's limits (80 ps
 of skew, 350 ps of insertion in ``func`` at SS) apply to core and mem, and
 ``scan_clk`` has no insertion limit. The earliest core sinks are the SRAM
 clock pins, which are clocked early on purpose (*RBM slice specification*,
 section *Timing budgets*). In shift mode the means of the core and mem trees
-lie 7.4 ps apart at SS and 5.3 ps at FF.
+lie 6.1 ps apart at SS and 3.9 ps at FF.
 
 Balancing at the top
 ~~~~~~~~~~~~~~~~~~~~
@@ -458,29 +462,29 @@ distance of a port register from the mean:
      - Largest distance (SS)
      - Run
    * - ``core_clk``
-     - 256.8
-     - 189.9
-     - 152.6
-     - 15.3
-     - cleanA
+     - 255.0
+     - 188.9
+     - 152.1
+     - 12.6
+     - checkU
    * - ``mem_clk``
-     - 222.6
-     - 163.1
-     - 129.6
-     - 5.1
-     - cleanA
+     - 230.9
+     - 169.6
+     - 135.0
+     - 4.2
+     - checkU
    * - ``apb_clk``
-     - 180.8
-     - 134.8
-     - 109.0
+     - 179.7
+     - 133.6
+     - 107.7
      - 1.1
-     - cleanA
+     - checkU
    * - ``scan_clk``, shift
-     - 313.0
-     - 228.6
-     - 181.1
-     - 18.8
-     - cleanA
+     - 318.5
+     - 232.8
+     - 184.7
+     - 10.9
+     - checkU
 
 Latency in the views
 ~~~~~~~~~~~~~~~~~~~~
@@ -488,8 +492,8 @@ Latency in the views
 The Liberty views carry the latency of each clock pin as a minimum and a
 maximum clock-tree path. The maximum is the arrival at the latest sink without
 the driving cell and without the derates, which the top adds. Measured that way
-on run T, the latest ``core_clk`` sink arrives at 267.8 ps at SS, against the
-model's 268.9 ps. The rising edge at an input transition of 0 ps, in ps:
+on run U, the latest ``core_clk`` sink arrives at 271.8 ps at SS, against the
+model's 272.4 ps. The rising edge at an input transition of 0 ps, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -501,25 +505,25 @@ model's 268.9 ps. The rising edge at an input transition of 0 ps, in ps:
      - FF
      - Run
    * - ``core_clk``
-     - 194.9 to 268.9
-     - 147.2 to 200.1
-     - 120.1 to 162.2
-     - T
+     - 199.2 to 272.4
+     - 148.7 to 203.6
+     - 120.0 to 165.9
+     - U
    * - ``mem_clk``
-     - 202.9 to 235.3
-     - 148.2 to 172.9
-     - 116.7 to 138.8
-     - T
+     - 209.4 to 242.8
+     - 154.2 to 178.2
+     - 122.1 to 143.1
+     - U
    * - ``apb_clk``
-     - 168.3 to 177.7
-     - 126.0 to 132.4
-     - 101.7 to 107.2
-     - T
+     - 168.9 to 178.4
+     - 125.7 to 133.1
+     - 101.0 to 108.0
+     - U
    * - ``scan_clk``
-     - 244.8 to 320.5
-     - 183.2 to 237.2
-     - 147.9 to 190.8
-     - T
+     - 252.0 to 326.9
+     - 186.6 to 242.7
+     - 149.2 to 195.9
+     - U
 
 Port budgets
 ------------
@@ -588,7 +592,7 @@ check. ``scan_mode`` and ``scan_en`` are constants in both modes.
 The block's constraints drive each input with ``BUFx4_ASAP7_75t_L``.
 The Liberty views were written from the same constraints with that driving cell
 taken out, because the top gives the real drivers. The SDC of each mode, as
-written for run T, still names ``BUFx4_ASAP7_75t_L`` on all inputs, the clock
+written for run U, still names ``BUFx4_ASAP7_75t_L`` on all inputs, the clock
 pins included, so the top replaces those lines with the real drivers. The 10 fF
 load on ``axi_*`` also lands on the AXI inputs.
 
@@ -643,7 +647,7 @@ The test pins are on the south edge: ``scan_clk``, ``scan_mode``, ``scan_en``,
 ``scan_out[i]``. The chains are stitched by location after placement and again
 in the order of the clock tree, and the clock stage writes the final order to
 ``build/flow/clock/reports/chains.tsv`` (chain, position, domain, instance). The
-scan shift simulation of run T shifted all eight chains through the ECO netlist in
+scan shift simulation of run U shifted all eight chains through the ECO netlist in
 that order:
 
 .. list-table::
@@ -659,17 +663,17 @@ that order:
      - core
      - 2,092 each
      - core flops
-     - T
+     - U
    * - 4
      - core, apb
      - 2,172
      - 2,090 core flops, a lockup latch, 82 APB flops
-     - T
+     - U
    * - 5 to 7
      - mem
      - 1,882 each
      - mem flops
-     - T
+     - U
 
 The chains hold 16,186 flops, all but the six of the reset synchronizers. The
 kit's scan flops (``SDFHx1`` to ``SDFHx4``) have only an inverting output, so
@@ -688,7 +692,7 @@ Hand-off views
 --------------
 
 ``make views`` writes the views from the ECO database into ``build/views/``.
-The views of run T were written in the build of cleanA.
+The views of run U were written in the build of checkU.
 
 .. list-table::
    :header-rows: 1
@@ -701,8 +705,8 @@ The views of run T were written in the build of cleanA.
        in. The SRAM macros stay empty cells, because the kit has no layout for
        them.
    * - ``build/views/rbm.lef``
-     - Abstract: outline, signal pins on M4 and M5, supply pins on M9, and
-       obstructions on M1 to M9 over the whole outline.
+     - Abstract: outline, signal pins on M4 and M5, supply pins on M8 and
+       M9, and obstructions on M1 to M7 over the whole outline.
    * - ``build/views/rbm_ss.lib``, ``rbm_tt.lib``, ``rbm_ff.lib``
      - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
        0 C), with the arcs of both modes and the latency of each clock pin.
@@ -720,12 +724,55 @@ The views of run T were written in the build of cleanA.
    * - ``doc/pin_order.csv``
      - Pin order table for the top.
 
+``make views`` reads every view back and checks the abstract and the timing
+models against the layout. The abstract matched all 823 pins of the DEF in
+layer and shape. Each Liberty view was compared with the block's own port
+timing at its corner, on the extracted layout under the same constraints, for
+the setup and hold constraints of the inputs and the clock-to-output delays of
+the outputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 48 16
+
+   * - Corner
+     - Ports compared
+     - Worst difference
+     - Run
+   * - SS
+     - 768
+     - 0.79 ps (``scan_out[1]``, late fall from ``scan_clk``)
+     - U
+   * - TT
+     - 768
+     - 0.57 ps (``scan_out[1]``, late fall from ``scan_clk``)
+     - U
+   * - FF
+     - 768
+     - 0.58 ps (``axi_rready``, late rise from ``scan_clk``)
+     - U
+
+The four clock pins, the three resets and ``scan_mode`` are not compared,
+because the constraints time them against no clock, and neither are the 45
+pins without arcs.
+
 Pin order
 ---------
 
-The pin order table, ``doc/pin_order.csv``, is generated from the routed
-database, so that the top can place its pins and buses opposite the
-block's, edge by edge.
+The pin order table, ``doc/pin_order.csv``, is generated from the routed ECO
+database by ``make pin-order``, so that the top can place its pins and buses
+opposite the block's, edge by edge. Each row gives the port, its edge, its
+order along the edge, its layer and its position in um. The order counts from
+the south end of the west and east edges and from the west end of the north
+and south edges, and the position is the pin's centre along its edge, from the
+block's origin in R0. On run U the table holds 157 pins on the west edge and
+145 on the east on M4, and 408 on the north edge and 111 on the south on M5.
+
+The table is written for R0. In a copy placed MX, the west and east pins keep
+their edge and move to y' = 166.320 - y, so their order along the edge
+reverses (order' = n + 1 - order, where n is the number of pins on that edge).
+The north and south pins swap edges at the same x and keep their order. No
+pin changes layer.
 
 Open items
 ----------
@@ -733,9 +780,8 @@ Open items
 These points of the runs matter to the chip:
 
 * The design is not signed off, because no single whole run has yet passed
-  all checks. In cleanA only the run record failed, since its file held an
-  earlier layout's figures, and the mutant bar was open under its pending row.
-  A later function run met that bar on the same RTL.
+  all checks. In checkU only the mutant check failed. The testbench caught 25
+  of 30 mutants (83.3%) against a bar of 85%.
 * All timing, power and IR figures rest on the SRAMs' typical-only views, and
   are estimates.
 * Power was taken at TT only, on a workload without spill traffic and without
@@ -744,18 +790,16 @@ These points of the runs matter to the chip:
   bump is not given, because the same sum at the pad edges gives 164 mA
   against the 140 mA of the rail and so counts current that passes through a
   pad.
-* The DRC deck ran on 68 of the die's 340 windows in cleanA, and its markers
+* The DRC deck ran on 68 of the die's 340 windows in checkU, and its markers
   lie only in rules that stock blocks break too. The kit has no LVS deck and no
   antenna rules, so LVS traced the metal to the cells' pins without devices,
   and antennas were not checked. The SRAMs are black boxes in the GDS.
-* Hold margins inside the block are small: +10.0 ps in ``func`` and +6.9 ps in
-  ``shift``, both at FF (cleanA), with 5% derates and 8 ps of hold uncertainty.
+* Hold margins inside the block are small: +10.0 ps in ``func`` and +6.7 ps in
+  ``shift``, both at FF (checkU), with 5% derates and 8 ps of hold uncertainty.
   A chip that signs off with larger margins needs a new hold pass on the block.
 * Only shift mode is timed for test. Capture (``scan_mode`` at 1, ``scan_en``
   at 0) has no constraints, and the switching of ``scan_en`` is timed only
   during the layout, against ``scan_clk`` with 3 ns.
-* The views of run T were only read back after writing. Their timing has not
-  been compared with the block's timing in the sign-off run, and the chain list is not among
-  them.
+* The chain list is not among the hand-off views.
 * The apb tree is not part of ``make measure``, and its figures come from a
   separate session.

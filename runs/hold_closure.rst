@@ -6,8 +6,8 @@ route stage and the ECO, as the record *Clock tree, hold and routing of the
 real design* describes. This record shows where the cells it added went, what
 they serve, and how much hold margin is left in each mode at SS and FF.
 
-The figures below are those of the final layout, run T, and of the whole
-sign-off run on it, cleanA. Everything under `Figures`_ is written by
+The figures below are those of the final layout, run U, and of the whole
+sign-off run on it, checkU. Everything under `Figures`_ is written by
 ``make hold-record`` from the routed ECO database and the sign-off report
 folder (``HOLD_LAYOUT`` and ``HOLD_SIGNOFF``, by default the ones under
 ``build/``), in a few seconds. When the layout is rebuilt, the target writes
@@ -80,7 +80,7 @@ Figures
 
 .. image:: hold_closure_cells.png
    :width: 600
-   :alt: Hold cells of run T on the die, coloured by class: port inputs along the west and north
+   :alt: Hold cells of run U on the die, coloured by class: port inputs along the west and north
          edges, SRAM inputs beside the descriptor RAM and bank 1, crossings near the die centre
 
 The picture shows the die with north up, the macros in grey and one dot for
@@ -106,10 +106,10 @@ Thinnest margin
 ---------------
 
 In run R (sign-off run fullC) the smallest margin of the design was shift-mode
-hold at the APB address inputs, +2.2 ps at FF. In run T the APB inputs have
-+8.0 ps there (table of input ports by interface). The thinnest margin of run
-T is now the APB read data crossing from the core (``response_rdata`` to the
-bridge's ``prdata``), +6.9 ps in shift mode at FF. Both are timed only in shift
+hold at the APB address inputs, +2.2 ps at FF. In run U the APB inputs have
++9.4 ps there (table of input ports by interface). The thinnest margin of run
+U is now the APB read data crossing from the core (``response_rdata`` to the
+bridge's ``prdata``), +6.7 ps in shift mode at FF (+6.9 ps in run T). Both are timed only in shift
 mode, where ``scan_clk`` clocks both sides of the crossing. Functional hold is
 thinnest at scan hops.
 
@@ -128,5 +128,6 @@ Not checked
   ``scan_in`` pin to the first flop of a chain counts as a port input.
 - SRAM macros have no functional clock in the timing table, so a path from an
   SRAM output is never counted as a crossing.
-- The figures are those of run T and cleanA only. The generator has not yet
-  run on the layout that follows the next RTL change.
+- The figures are those of run U and checkU. Run T had 898 hold cells
+  (0.53%); the engine fix of run U moved placement, and its hold repair added
+  1,602 (0.95%). The cause of that rise was not traced.

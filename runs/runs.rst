@@ -227,6 +227,16 @@ design*.
      - 0 (60)
      - 0
      - 18,006, 57%
+   * - U
+     - 06:35 to 06:39, on 2026-12-22
+     - commit a796722 (the engine's duplicate fixes), by ``make signoff``
+     - GDS
+     - +21.6 / 0
+     - +27.5 / 0
+     - +5.1
+     - 0 (77)
+     - 0
+     - 18,016, 57%
 
 Run N has the RTL of run L (the change of run M was taken back) and the
 flow's port buffers, both modes' port budgets and the fixed chain split.
@@ -310,8 +320,18 @@ now ``refuse_layout``, and the target passes.
 Run T is ``make signoff`` from a clean checkout of commit 2d6cb0d: the RTL
 of commit 9fedc0b (the two mem reset hazards fixed in the spill core), the
 grid of run S, and port buffers that keep their port's net. It is the final
-layout, and the whole run ``cleanA`` was made on it (see *Sign-off runs on
-the final layouts*).
+layout of that RTL, and the whole run ``cleanA`` was made on it (see
+*Sign-off runs on the final layouts*).
+
+Run U is ``make signoff`` on commit a796722, whose reorder engine leaves a
+duplicate's release to the scan and releases the on-chip copy of a lost
+sequence. Nothing else changed but the router's extraction, now called
+through a hook with the same commands, which rebuilt run T's layout
+unchanged (identical routed and ECO DEF). The fix adds logic behind the
+state RAM's read: the worst path after the ECO runs from
+``u_engine.u_state_ram`` to ``u_engine.h_chain`` at +27.5 ps, against +43.8
+ps in run T, and the placed core_clk slack fell from +34.8 to +21.6 ps. Hold
+and routing did not change in kind. Run U is the final layout.
 Not checked: the sign-off command's full run was made on none of runs A
 to N, and ``make early`` was not run on run K. Equivalence of the placed
 netlist was proved for runs G, I, J and K.

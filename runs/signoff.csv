@@ -5,16 +5,16 @@ rbm,bench_ingress_gbps,16.97
 rbm,bench_latency_cycles,7
 rbm,bench_reorder_chain_gbps,8.44
 rbm,bench_reorder_pairs_gbps,16.92
-rbm,cell_area_um2,10957.5
+rbm,cell_area_um2,11003.8
 rbm,core_area_um2,31632.8
 rbm,die_area_um2,33194.8
 rbm,excepted_endpoints,2716
 rbm,exceptions,18
-rbm,hold_slack_ns,0.002159
+rbm,hold_slack_ns,0.006692
 rbm,max_delays_ns,0.943
 rbm,period_ns,0.943
-rbm,power_mw,97.9601
-rbm,setup_slack_ns,0.063969
-rbm,synth_cells,58631
-rbm,timed_endpoints,67414
-rbm,wire_length_um,652433
+rbm,power_mw,98.2244
+rbm,setup_slack_ns,0.031479
+rbm,synth_cells,56150
+rbm,timed_endpoints,67422
+rbm,wire_length_um,645174

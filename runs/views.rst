@@ -112,8 +112,68 @@ Pin order
 pins on the west edge and 145 on the east (M4), 408 on the north and 111 on
 the south (M5). Every position equals the pin's centre in the DEF.
 
+Views of run U
+--------------
+
+Run U's views were written by ``make views`` inside checkU's ``make signoff``,
+from run U's routed ECO database, and went through the same checks as run V's.
+Every view was read back, the abstract passed its check against the DEF, and
+each Liberty view passed the comparison with the layout's own port timing at
+its corner::
+
+    views: LEF rbm.lef: macro 199.584 x 166.32 um, 823 of 823 DEF pins matched in layer and shape, supplies VDD VSS with 132 straps
+    views: LEF rbm.lef: obstructions on M1 M2 M3 M4 M5 M6 M7
+    views: Liberty rbm_ss.lib: worst difference 0.79 ps (scan_out[1] clock-to-output late fall from scan_clk: model 577.22, layout 576.43)
+    views: Liberty rbm_ss.lib: passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run V
+     - Run U
+   * - Netlist read back
+     - 163,780 cells, 821 ports
+     - 164,062 cells, 821 ports
+   * - DEF pins matched in layer and shape
+     - 823 of 823
+     - 823 of 823
+   * - Supply straps in the abstract
+     - 132 (30 M8 and 36 M9 a rail)
+     - 132 (30 M8 and 36 M9 a rail)
+   * - Layers with obstructions
+     - M1 to M7
+     - M1 to M7
+   * - Liberty pins and arc sets, each corner
+     - 821 and 3,106
+     - 821 and 3,106
+   * - Ports compared, each corner
+     - 768, 6,140 values
+     - 768, 6,140 values
+   * - Worst difference at SS
+     - 0.81 ps (``axi_wvalid``, late rise from scan_clk)
+     - 0.79 ps (``scan_out[1]``, late fall from scan_clk)
+   * - Worst difference at TT
+     - 0.52 ps (``apb_prdata[21]``, late rise from scan_clk)
+     - 0.57 ps (``scan_out[1]``, late fall from scan_clk)
+   * - Worst difference at FF
+     - 0.55 ps (``in_ready``, late rise from scan_clk)
+     - 0.58 ps (``axi_rready``, late rise from scan_clk)
+
+The same ports were left out as in run V: the four clock inputs, the three
+resets and ``scan_mode``, the 45 ports with no timed path, and the six arcs of
+``scan_en`` against the functional clocks. The pin order table written from
+run U's database with the same script is identical to run T's.
+
+Synthesis and the GDS stream are now keyed on the content of their inputs, as
+the layout stages are, so a fresh checkout beside a copied build no longer
+reruns them. Run U does not show this, because the engine fix changed the RTL
+and synthesis had to run again.
+
 Not checked
 -----------
+
+These points hold for the views of both runs.
 
 * Ports left out of the comparison at every corner: the four clock inputs
   (pulse width, period and clock-tree arcs), the three resets and
