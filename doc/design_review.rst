@@ -305,14 +305,52 @@ RTL since the freeze names its failing test in its commit.
        integration notes require of the chip; M8 and M9 straps every 5.4 um
        per rail and a macro grid over each SRAM bring the drop to under 2%.
      - sign-off ``ir``, power grid record in ``runs/runs.rst``
+   * - F13
+     - With ``out_ready`` low, filling a gap that releases a 32-page waiting
+       segment with a chain of 15 one-line segments behind it held
+       ``in_ready`` low for 21 cycles in a row while 197 pages were free.
+       The chain's decide reads and the unhold walk take every cycle of the
+       link read port, so the free-page cache gets no refill. The interface
+       document says that ``in_ready`` never stays low for 8 cycles with
+       ``out_ready`` low before the free pages reach the reserve, and also
+       that a chained release keeps the engine busy; which rule governs this
+       case is not settled.
+     - Minor
+     - Open. Found in the four-state simulator while searching for a test
+       for mutant 23, not made a directed section, and the RTL is unchanged.
+     - none
 
 Surviving mutants with an effect at the ports were answered by directed
 sections: ``releases`` (the release walk's link-word collision), ``mix``,
 ``page_chains`` (egress losing its look-ahead of the next page's link entry),
 ``head_reads`` (the engine reading a held head for every first line) and
 ``bank_slots`` (a page bank granting an eviction the cycle that egress took).
-Four mutants survive them. A masked link write-data bit and a reset constant of
-the engine's flags memory that is overwritten before any read cannot be seen at
-the ports. The allocator's refused-run count and free-page cache count change
-only the timing of ``in_ready``, which the interface document leaves open
-beyond its throughput bound.
+Five mutants survive them at the RTL of commit a796722, against the four that
+the bar allows. We traced each:
+
+- A link write-data bit that both write masks keep out of the RAM (21), and
+  the reset value of an ingress slot's wait flag, which is written whenever
+  its slot becomes busy and read only with it (5), cannot reach a port.
+- A reset constant of the engine's flags memory (31) sets the prefetch want
+  of flow 34 after a core reset. The prefetch distance register resets to 2
+  while the engine's copy of it resets to 0, so the change that the engine
+  sees in the second cycle clears every want before the gap scan reads any
+  flow. A directed section that streams one-line segments from the first
+  transfer after a core reset, with ``PREFETCH`` written 0 first, showed no
+  difference at the ports, and was not kept.
+- The allocator's refused-run count (23) and the free-page cache count (25)
+  change only the timing of ``in_ready``. With 23, the decide read no longer
+  yields to the unhold walk, but every decide read that wins either takes a
+  cache page or is a chain step, which comes at most every other cycle, so a
+  walk of P pages still ends within about 3P + 8 cycles, inside the
+  interface document's four cycles a page. The section ``unhold_load`` and
+  four further scenarios (load on flows with held segments, late one-line
+  load, three 32-page releases, a chain behind a 32-page release) gave walk
+  times within two cycles of the original's. 25 acts only when the cache
+  holds eight pages, which needs the chain walker, so a drop, eviction or
+  duplicate, for which the document already lets ``in_ready`` fall. Over the
+  whole directed run the case arose once, and ``in_ready`` was the same in
+  every cycle.
+
+The mutant bar over all modules therefore stays open (25 of 30 against 26),
+listed in ``signoff/pending``.
