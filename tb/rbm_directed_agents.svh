@@ -6,16 +6,16 @@
     int waited = 0;
     @(posedge apb_clk);
     #1;
-    apb_paddr = address;
-    apb_pwrite = write;
-    apb_pwdata = write ? wdata : 32'hDEAD_BEEF;
-    apb_pstrb = write ? strobe : 4'h0;
-    apb_pprot = 3'(draw.next());
-    apb_psel = 1;
-    apb_penable = 0;
+    apb_paddr <= address;
+    apb_pwrite <= write;
+    apb_pwdata <= write ? wdata : 32'hDEAD_BEEF;
+    apb_pstrb <= write ? strobe : 4'h0;
+    apb_pprot <= 3'(draw.next());
+    apb_psel <= 1;
+    apb_penable <= 0;
     @(posedge apb_clk);
     #1;
-    apb_penable = 1;
+    apb_penable <= 1;
     forever begin
       @(posedge apb_clk);
       if (apb_pready)
@@ -29,8 +29,8 @@
     apb_last_rdata = apb_prdata;
     apb_last_error = apb_pslverr;
     #1;
-    apb_psel = 0;
-    apb_penable = 0;
+    apb_psel <= 0;
+    apb_penable <= 0;
   endtask
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] wdata, input logic [3:0] strobe = 4'hF);
@@ -73,6 +73,8 @@
   // INGRESS SOURCE
   // Inputs change a little after the edge, because the slice clocks its
   // flops through the scan clock multiplexer, a few deltas behind the port.
+  // Every slice input is also driven with a nonblocking assignment, so a
+  // change made on an edge reaches the slice and the monitors after it.
   localparam realtime DRIVE_DELAY = 0.05;
   int unsigned lines_in;
 
@@ -86,23 +88,31 @@
     bit taken;
     if (ingress_stuck)
       return;
+
+    // A call can come at any phase, after an APB access for one, and a line
+    // offered on a core edge is taken at that edge or the next depending on
+    // event order. The first line therefore goes out just after an edge.
+    if (!core_clk)
+      @(posedge core_clk);
+    #(DRIVE_DELAY);
+
     for (int line = 0; line < lines; line++) begin
       int count = (line == lines - 1) ? length - 16 * line : 16;
       logic [127:0] data;
       for (int b = 0; b < 16; b++)
         data[8 * b +: 8] = (b < count) ? seg_byte(flow, seq, 16 * line + b) : 8'(draw.next());
       while (draw.range(99) < bubble_percent) begin
-        in_valid = 0;
+        in_valid <= 0;
         @(posedge core_clk);
         #(DRIVE_DELAY);
       end
-      in_valid = 1;
-      in_data = data;
-      in_flow = 7'(flow);
-      in_seq = 13'(seq);
-      in_start = line == 0;
-      in_end = line == lines - 1;
-      in_bytes = 5'(count);
+      in_valid <= 1;
+      in_data <= data;
+      in_flow <= 7'(flow);
+      in_seq <= 13'(seq);
+      in_start <= line == 0;
+      in_end <= line == lines - 1;
+      in_bytes <= 5'(count);
       do begin
         @(posedge core_clk);
         taken = in_ready;
@@ -112,13 +122,13 @@
       if (!taken) begin
         fail($sformatf("in_ready stays low for %0d cycles in sequence %0d of flow %0d", INGRESS_WAIT, seq, flow));
         ingress_stuck = 1;
-        in_valid = 0;
+        in_valid <= 0;
         return;
       end
       lines_in++;
-      in_valid = 0;
-      in_start = 0;
-      in_end = 0;
+      in_valid <= 0;
+      in_start <= 0;
+      in_end <= 0;
     end
   endtask
 
@@ -218,7 +228,7 @@
   // Wait until every expected segment has left, with out_ready high.
   task automatic drain(input int limit_cycles = 60000);
     int waited = 0;
-    out_ready = 1;
+    out_ready <= 1;
     while (pending_releases() != 0 && waited < limit_cycles) begin
       @(posedge core_clk);
       waited++;
@@ -383,7 +393,10 @@
           address = reads[pick].addr + 16 * reads[pick].beat;
           axi_rvalid <= #(DRIVE_DELAY) 1;
           axi_rid <= #(DRIVE_DELAY) reads[pick].id;
-          axi_rdata <= #(DRIVE_DELAY) memory.exists(address) ? memory[address] : {4{32'hBAD0_0BAD}};
+          if (memory.exists(address))
+            axi_rdata <= #(DRIVE_DELAY) memory[address];
+          else
+            axi_rdata <= #(DRIVE_DELAY) {4{32'hBAD0_0BAD}};
           axi_rresp <= #(DRIVE_DELAY) reads[pick].error ? 2'b10 : 2'b00;
           axi_rlast <= #(DRIVE_DELAY) reads[pick].beat == 3;
         end
@@ -407,14 +420,14 @@
     spill_base = 40'h5A_3C18_0000;
     ingress_stuck = 0;
     #0.2;
-    core_rst_n = 0;
-    mem_rst_n = 0;
-    apb_rst_n = 0;
+    core_rst_n <= 0;
+    mem_rst_n <= 0;
+    apb_rst_n <= 0;
     repeat (8)
       @(posedge apb_clk);
-    core_rst_n = 1;
-    mem_rst_n = 1;
-    apb_rst_n = 1;
+    core_rst_n <= 1;
+    mem_rst_n <= 1;
+    apb_rst_n <= 1;
     wait_init();
   endtask
 
@@ -432,8 +445,13 @@
   endtask
 
   task automatic clear_counters();
-    for (int i = 0; i < COUNTERS; i++)
-      reg_write(12'(IN_SEGMENTS + 4 * i), draw.next(), 4'(draw.next()));
+    for (int i = 0; i < COUNTERS; i++) begin
+      logic [3:0] strobe;
+      logic [31:0] value;
+      strobe = 4'(draw.next());
+      value = draw.next();
+      reg_write(12'(IN_SEGMENTS + 4 * i), value, strobe);
+    end
   endtask
 
   // Idle state: nothing waits, every page is free and no descriptor is used.

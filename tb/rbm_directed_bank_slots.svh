@@ -31,7 +31,7 @@
     bank_slots_running = 1;
     fork
       while (bank_slots_running) begin
-        out_ready = egress_draw.range(1);
+        out_ready <= egress_draw.range(1);
         repeat (egress_draw.range(2, 1))
           @(posedge core_clk);
         #(DRIVE_DELAY);

@@ -28,7 +28,7 @@
     drain();
 
     // backlog taken while egress is stopped
-    out_ready = 0;
+    out_ready <= 0;
     for (int s = 0; s < CHAIN_SEGMENTS; s++) begin
       expect_release(CHAIN_FLOW, 300 + s, 16 * CHAIN_LINES);
       send_segment(CHAIN_FLOW, 300 + s, 16 * CHAIN_LINES);
@@ -38,7 +38,7 @@
     #(DRIVE_DELAY);
 
     // drain at line rate against late arrivals
-    out_ready = 1;
+    out_ready <= 1;
     fork
       while (draining) begin
         @(posedge core_clk);
@@ -64,13 +64,13 @@
         #(DRIVE_DELAY);
         for (int b = 0; b < 16; b++)
           data[8 * b +: 8] = seg_byte(LATE_FLOW, 0, b);
-        in_valid = 1;
-        in_data = data;
-        in_flow = 7'(LATE_FLOW);
-        in_seq = 13'd0;
-        in_start = 1;
-        in_end = 1;
-        in_bytes = 5'd16;
+        in_valid <= 1;
+        in_data <= data;
+        in_flow <= 7'(LATE_FLOW);
+        in_seq <= 13'd0;
+        in_start <= 1;
+        in_end <= 1;
+        in_bytes <= 5'd16;
         waited = 0;
         do begin
           @(posedge core_clk);
@@ -79,9 +79,9 @@
         if (!in_ready)
           fail("a late line is not taken");
         #(DRIVE_DELAY);
-        in_valid = 0;
-        in_start = 0;
-        in_end = 0;
+        in_valid <= 0;
+        in_start <= 0;
+        in_end <= 0;
         late_sent++;
       end
     join

@@ -237,7 +237,7 @@
       end
       begin
         gap_filled = 0;
-        out_ready = 1;
+        out_ready <= 1;
         for (int i = 0; i < LOAD_SEGMENTS; i++) begin
           int f = i % LOAD_FLOWS;
           if (i == LOAD_GAP_AT) begin

@@ -75,11 +75,11 @@
         repeat (RESET_LEAD + offset)
           @(posedge core_clk);
         #0.1;
-        mem_rst_n = 0;
+        mem_rst_n <= 0;
         repeat (6)
           @(posedge mem_clk);
         #0.1;
-        mem_rst_n = 1;
+        mem_rst_n <= 1;
       end
       begin
         repeat (RESET_LEAD)
@@ -365,7 +365,7 @@
     expect_release(flow, base, 16);
     evict_one(flow, base + 3, 60, evicts);
     reg_write(QUOTA, 128);
-    out_ready = 0;
+    out_ready <= 0;
     for (int i = 0; i < 6; i++) begin
       send_segment(filler, filler_seq, 2048);
       expect_release(filler, filler_seq, 2048);
@@ -386,7 +386,7 @@
     maybe_lost[flow * SEQ_MOD + base + 3] = 1;
     reset_around(offset, flow, base + 1);
     wait_mem_up();
-    out_ready = 1;
+    out_ready <= 1;
     wait_release_of(flow, base + 2);
     send_segment(flow, base + 2, 16);
     reg_write(TIMEOUT, 1);

@@ -4,19 +4,19 @@
     logic [127:0] data;
     for (int b = 0; b < 16; b++)
       data[8 * b +: 8] = seg_byte(flow, seq, b);
-    in_valid = 1;
-    in_data = data;
-    in_flow = 7'(flow);
-    in_seq = 13'(seq);
-    in_start = 1;
-    in_end = 1;
-    in_bytes = 5'd16;
+    in_valid <= 1;
+    in_data <= data;
+    in_flow <= 7'(flow);
+    in_seq <= 13'(seq);
+    in_start <= 1;
+    in_end <= 1;
+    in_bytes <= 5'd16;
   endtask
 
   task automatic withdraw_line();
-    in_valid = 0;
-    in_start = 0;
-    in_end = 0;
+    in_valid <= 0;
+    in_start <= 0;
+    in_end <= 0;
   endtask
 
   // TIMED APB ACCESS
@@ -24,16 +24,16 @@
   // Returns the times of the edges from the setup edge to the completing one.
   task automatic apb_timed_read(input logic [11:0] address, output real edges [$], output logic [31:0] rdata);
     edges.delete();
-    apb_paddr = address;
-    apb_pwrite = 0;
-    apb_pwdata = 32'hDEAD_BEEF;
-    apb_pstrb = 4'h0;
-    apb_psel = 1;
-    apb_penable = 0;
+    apb_paddr <= address;
+    apb_pwrite <= 0;
+    apb_pwdata <= 32'hDEAD_BEEF;
+    apb_pstrb <= 4'h0;
+    apb_psel <= 1;
+    apb_penable <= 0;
     @(posedge apb_clk);
     edges.push_back($realtime);
     #(DRIVE_DELAY);
-    apb_penable = 1;
+    apb_penable <= 1;
     do begin
       @(posedge apb_clk);
       edges.push_back($realtime);
@@ -44,8 +44,8 @@
     else if (apb_pslverr)
       fail($sformatf("timed read of %03h got pslverr", address));
     #(DRIVE_DELAY);
-    apb_psel = 0;
-    apb_penable = 0;
+    apb_psel <= 0;
+    apb_penable <= 0;
   endtask
 
   // INGRESS DURING ANOTHER DOMAIN'S RESET
@@ -85,13 +85,13 @@
     // initialization.
     @(posedge core_clk);
     #(DRIVE_DELAY);
-    core_rst_n = 0;
+    core_rst_n <= 0;
     fork
       begin
         repeat (40)
           @(posedge core_clk);
         #(DRIVE_DELAY);
-        core_rst_n = 1;
+        core_rst_n <= 1;
         expect_release(52, 700, 16);
         offer_line(52, 700);
         taken_edge = 0;
@@ -130,13 +130,13 @@
     // Ingress and APB go on as usual while the mem domain is in reset.
     @(posedge mem_clk);
     #(DRIVE_DELAY);
-    mem_rst_n = 0;
+    mem_rst_n <= 0;
     fork
       begin
         repeat (6)
           @(posedge mem_clk);
         #(DRIVE_DELAY);
-        mem_rst_n = 1;
+        mem_rst_n <= 1;
         for (int edge_number = 1; edge_number <= 6; edge_number++) begin
           @(posedge mem_clk);
           expect_equal($sformatf("axi_rready at mem edge %0d", edge_number), axi_rready, edge_number >= 3);
@@ -149,13 +149,13 @@
     join
     @(posedge apb_clk);
     #(DRIVE_DELAY);
-    mem_rst_n = 0;
+    mem_rst_n <= 0;
     fork
       begin
         repeat (4)
           @(posedge apb_clk);
         #(DRIVE_DELAY);
-        mem_rst_n = 1;
+        mem_rst_n <= 1;
       end
       begin
         @(posedge apb_clk);
@@ -179,13 +179,13 @@
     send_segment(54, 900, 16);
     @(posedge mem_clk);
     #(DRIVE_DELAY);
-    mem_rst_n = 0;
+    mem_rst_n <= 0;
     send_segment(54, 903, 300);
     repeat (300)
       @(posedge core_clk);
     @(posedge mem_clk);
     #(DRIVE_DELAY);
-    mem_rst_n = 1;
+    mem_rst_n <= 1;
     for (int edge_number = 1; edge_number <= 9; edge_number++) begin
       @(posedge mem_clk);
       if (axi_awvalid || axi_arvalid)
@@ -205,13 +205,13 @@
     // The read is set up at edge 1 and completes at edge 9.
     @(posedge apb_clk);
     #(DRIVE_DELAY);
-    apb_rst_n = 0;
+    apb_rst_n <= 0;
     fork
       begin
         repeat (6)
           @(posedge apb_clk);
         #(DRIVE_DELAY);
-        apb_rst_n = 1;
+        apb_rst_n <= 1;
         apb_timed_read(QUOTA, apb_edges, rdata);
         expect_equal("QUOTA read right after an APB reset", rdata, 128);
         expect_equal("apb_clk edges from setup to completion after an APB reset", apb_edges.size(), 9);
@@ -263,7 +263,7 @@
       expect_release(release_flow, release_seq + 1, 16);
       expect_release(release_flow, release_seq + 2, length);
       if (round % 2 == 1)
-        out_ready = 0;
+        out_ready <= 0;
       send_segment(release_flow, release_seq + 1, 16);
       repeat (round / 26)
         @(posedge core_clk);
@@ -303,7 +303,7 @@
       int base = 1 + 7 * round;
       for (int seq = base + 1; seq <= base + 6; seq++)
         send_segment(121, seq, 64 + 16 * ((seq + round) % 5));
-      out_ready = 0;
+      out_ready <= 0;
       for (int count = 0; count < 6 + round; count++) begin
         expect_release(120, next_line, 16);
         send_segment(120, next_line, 16);
@@ -353,8 +353,10 @@
     mix_running = 1;
     fork
       while (mix_running) begin
-        out_ready = egress_draw.range(99) < 60;
-        repeat (egress_draw.range(out_ready ? 30 : 25, 1))
+        bit ready;
+        ready = egress_draw.range(99) < 60;
+        out_ready <= ready;
+        repeat (egress_draw.range(ready ? 30 : 25, 1))
           @(posedge core_clk);
         #(DRIVE_DELAY);
       end

@@ -315,11 +315,11 @@
   task automatic mem_reset_pulse();
     @(posedge mem_clk);
     #0.1;
-    mem_rst_n = 0;
+    mem_rst_n <= 0;
     repeat (6)
       @(posedge mem_clk);
     #0.1;
-    mem_rst_n = 1;
+    mem_rst_n <= 1;
   endtask
 
   task automatic wait_mem_up();
@@ -363,12 +363,12 @@
     reg_write(QUOTA, 128);
     @(posedge mem_clk);
     #0.1;
-    mem_rst_n = 0;
+    mem_rst_n <= 0;
     reg_read(STATUS, value);
     if (!value[1])
       fail("STATUS.mem_in_reset is 0 during a mem reset");
     #0.1;
-    mem_rst_n = 1;
+    mem_rst_n <= 1;
     hold_b = 0;
     wait_mem_up();
     reg_check(DESCS, 32'h0, "DESCS after a mem reset");
@@ -494,10 +494,10 @@
         fail("the eviction of 8002 issued no write bursts");
     end
     drain();
-    core_rst_n = 0;
+    core_rst_n <= 0;
     repeat (6)
       @(posedge core_clk);
-    core_rst_n = 1;
+    core_rst_n <= 1;
     padded_check = 1;
     hold_w = 0;
     wait_init();
@@ -531,18 +531,18 @@
     wait_mem_up();
     spill_round_trip(34, 500);
     for (int gap = 1; gap <= 8; gap++) begin
-      core_rst_n = 0;
+      core_rst_n <= 0;
       repeat (5)
         @(posedge core_clk);
-      core_rst_n = 1;
+      core_rst_n <= 1;
       repeat (gap)
         @(posedge core_clk);
       #0.1;
-      core_rst_n = 0;
+      core_rst_n <= 0;
       repeat (5)
         @(posedge core_clk);
       #0.1;
-      core_rst_n = 1;
+      core_rst_n <= 1;
       repeat (gap * 3)
         @(posedge mem_clk);
     end
