@@ -779,9 +779,14 @@ Open items
 
 These points of the runs matter to the chip:
 
-* The design is not signed off, because no single whole run has yet passed
-  all checks. In checkU only the mutant check failed. The testbench caught 25
-  of 30 mutants (83.3%) against a bar of 85%.
+* The design is not signed off. In checkU, and in the release run cleanB on
+  the same layout, only the mutant check missed: the testbench caught 25 of
+  30 mutants (83.3%) against a bar of 85%. The two survivors that reach a
+  port change only the timing of ``in_ready``.
+* With ``out_ready`` low, a gap fill that releases a 32-page waiting segment
+  with a chain of waiting segments behind it held ``in_ready`` low for 21
+  cycles in a row while pages were free (finding F13 of the design review).
+  The source must accept such a stall.
 * All timing, power and IR figures rest on the SRAMs' typical-only views, and
   are estimates.
 * Power was taken at TT only, on a workload without spill traffic and without

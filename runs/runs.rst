@@ -331,7 +331,10 @@ unchanged (identical routed and ECO DEF). The fix adds logic behind the
 state RAM's read: the worst path after the ECO runs from
 ``u_engine.u_state_ram`` to ``u_engine.h_chain`` at +27.5 ps, against +43.8
 ps in run T, and the placed core_clk slack fell from +34.8 to +21.6 ps. Hold
-and routing did not change in kind. Run U is the final layout.
+and routing did not change in kind. Run U is the final layout. The flow
+rebuilt it to the same ECO DEF from an empty build folder on a replaced
+machine (checkV) and from a fresh clone (cleanB), 11 minutes from synthesis
+to the views.
 Not checked: the sign-off command's full run was made on none of runs A
 to N, and ``make early`` was not run on run K. Equivalence of the placed
 netlist was proved for runs G, I, J and K.

@@ -254,3 +254,80 @@ interface document leaves open.
 Not checked by cleanA: the tests added after commit 2d6cb0d (they change
 only the bench), and DRC outside the 68 windows drawn.
 
+
+Runs checkU, checkV and cleanB on run U
+---------------------------------------
+
+Run U is the final layout: the RTL of commit a796722, with the engine's
+duplicate fixes, on the frozen outline. Three whole runs were made on it.
+
+- ``checkU``: ``make signoff SIGNOFF_FLAGS=--record`` on commit a796722, in a
+  developer's build, on 2026-12-22. It wrote ``runs/signoff.csv``.
+- ``checkV``: ``make signoff`` on commit db23832 (the bench's section
+  ``unhold_load`` added) on a replaced build machine with an empty build
+  folder. The flow rebuilt run U's ECO DEF to the byte (MD5
+  01b172e4e83bbef7d2743d556d765682), and the sign-off run took 41 minutes.
+- ``cleanB``: the release run, ``make signoff SIGNOFF_FLAGS=--release`` on a
+  fresh clone of commit 1faa480, whose directed bench drives the slice's inputs
+  just after the clock edges (``runs/simulators.rst``). The flow from an empty
+  build folder to the views took 11 minutes, and it rebuilt the same ECO DEF.
+
+The release run cleanB took 34 minutes after the views and ended::
+
+    SIGNOFF FAIL rbm (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its only miss is the mutant bar over all modules, the row that
+``signoff/pending`` lists and that a release run does not allow. The lock
+check had nothing to compare in the clone's folder, and passed in checkV. The
+record check passed on all 21 figures of ``runs/signoff.csv``. The bench's new
+input timing left the mutant results as they were: the same five survivors
+over all modules and 19 of 20 in control logic.
+
+The three runs gave the same timing, IR, power, routing and coverage figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - SS
+     - TT
+     - FF
+   * - Setup slack, func (ps)
+     - +31.5
+     - +181.9
+     - +255.1
+   * - Hold slack, func (ps)
+     - +30.7
+     - +17.5
+     - +10.0
+   * - Setup slack, shift (ns)
+     - +4.526
+     - +4.573
+     - +4.599
+   * - Hold slack, shift (ps)
+     - +21.0
+     - +12.2
+     - +6.7
+
+Worst paths, from checkV's report::
+
+    setup/func/SS: 0.031479 ns (at least 0), u_engine.u_state_ram.u_macro/rdata_out[0] to u_ingress.cur_drop$_SDFFE_PP0P_/D
+    hold/func/FF: 0.010005 ns (at least 0), u_page_buffer.g_bank[3].u_bank.hold_data[50]$_DFF_P_/QN to u_page_buffer.g_bank[3].u_bank.hold_data[80]$_DFF_P_/SI
+    hold/shift/FF: 0.006692 ns (at least 0), u_regs.u_core_end.response_rdata[10]$_DFFE_PP_/QN to u_bridge.prdata[10]$_DFF_P_/D
+    drop/VDD: 1.448 % (at most 3), 10.1 mV at sram_clock_buffer_5 (173.07, 162.81)
+    drop/VSS: 1.8629 % (at most 3), 13 mV at sram_clock_buffer_1 (97.308, 34.02)
+    fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+
+Power was 98.22 mW on the workload run at TT, coverage 97.2% of lines and
+95.4% of branches from the main testbench, 0 router violations, 0 opens and
+0 shorts in 66,129 signal nets, DRC 0 markers beyond the stock blocks' rules
+(68 of 340 windows), LVS clean by tracing the metal to the cells' pins, gate
+simulation passed on both netlists from every start, and equivalence passed
+with scan held off. ``make measure`` gave 68.2 ps of core_clk skew and
+294.8 ps of insertion at SS in func, 1,602 hold cells (0.95% of cell area),
+2.29% SLVT cells and 55.96% utilization. The scan shift, the four-state reset
+check and the view checks passed (Liberty within 0.79 ps of the layout at
+every corner).
+
+Not checked by these runs: DRC outside the 68 windows drawn, and antennas
+(the kit has no rules).
