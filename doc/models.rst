@@ -194,6 +194,9 @@ What they leave out
 * The quota is checked on admission only. Eviction is allowed whenever a flow has a gap.
 * Counters and registers are not modelled, apart from the effects of spill_enable being 1.
 * At this size the next-to-release prefetch never needs the reserve: the messages model also passes without that privilege.
+* Neither model was changed or run again for the engine's duplicate fixes of commit a796722. Whether the messages model's
+  rules for a sequence with both an on-chip and an evicted copy match the fixed engine was not checked, so those rules rest
+  on the directed sections alone.
 
 Running
 -------
