@@ -242,7 +242,15 @@ Run func4 (``--only lock,design,bench,coverage,mutants``, ``-j 7``) ran the
 function checks again on commit 16b0c59, whose three new directed sections
 were written for surviving mutants 0, 8 and 32. Lock, design, bench and
 coverage passed (96.8% of lines, 94.7% of branches), and the mutant bar was
-met: 26 of 30 over all modules and 19 of 20 in control logic. Its only
+met: 26 of 30 over all modules and 19 of 20 in control logic.
+
+The sign-off command refuses ``--record`` beside ``--release``, so a second
+run on the same clone, ``make signoff SIGNOFF_FLAGS=--record`` (35 minutes),
+renewed ``runs/signoff.csv``. It ended::
+
+    SIGNOFF OPEN rbm (not signed off): 26 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+and wrote the same 19 figures that the file already held. Its only
 failed item was the pending row for mutants, which had nothing left under
 it, and the row was removed. The four survivors are a link write data bit
 that both write masks keep out of the RAM (21), a reset constant of the
