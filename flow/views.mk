@@ -2,7 +2,8 @@
 # Written from the ECO database into $(VIEWS_DIR): GDS, abstract LEF, Liberty and SPEF at each corner, the
 # netlist, the SDC of each mode and the pin placement for the top.
 VIEWS_DIR ?= build/views
-VIEWS_DB := $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb
+VIEWS_DB ?= $(FLOW_BUILD)/eco/$(DESIGN_TOP).odb
+VIEWS_LAYOUT := $(basename $(VIEWS_DB))
 VIEWS_CORNERS := ss tt ff
 LIBS_TYPICAL := $(call kit_libs,TT)
 views_libs = $(if $(filter ss,$(1)),$(LIBS_SLOW),$(if $(filter ff,$(1)),$(LIBS_FAST),$(LIBS_TYPICAL))) $(MACRO_LIBS)
@@ -10,9 +11,12 @@ views_libs = $(if $(filter ss,$(1)),$(LIBS_SLOW),$(if $(filter ff,$(1)),$(LIBS_F
 VIEWS_ENV = $(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB)
 
 # Signals route on M1 to M7, which the abstract blocks over the whole die. M8 and M9 hold only the supply
-# straps, which the abstract gives as the VDD and VSS pins.
+# straps, which the abstract gives as the VDD and VSS pins, and blocks everywhere else.
 VIEWS_BLOCKED_LAYERS := M1 M2 M3 M4 M5 M6 M7
 VIEWS_SUPPLY_LAYERS := M8 M9
+# The M8 and M9 obstructions stop at the kit's minimum spacing (0.04 um) from every strap, so that the top's
+# V9 cuts and their landing stay legal up to the strap's edges. That slit is too narrow for any other wire.
+VIEWS_PIN_CLEARANCE := 0.04
 
 # The timing views see the layout's own constraints, both modes at once, with the inputs' driving cell left
 # out: the top gives its own drivers, and a driver named here would be counted into every arc from a port.
@@ -26,23 +30,30 @@ $(VIEWS_ENVIRONMENT): constraints/rbm_environment.sdc
 	@grep -v '^set_driving_cell' $< > $@
 	@! grep -q 'set_driving_cell' $@
 
-$(VIEWS_DIR)/$(DESIGN_TOP).gds: $(FLOW_BUILD)/eco/$(DESIGN_TOP).gds
+$(VIEWS_DIR)/$(DESIGN_TOP).gds: $(VIEWS_LAYOUT).gds
 	@mkdir -p $(dir $@)
 	cp $< $@
 
 $(VIEWS_DIR)/$(DESIGN_TOP).v: $(VIEWS_DB)
 	@mkdir -p $(dir $@)
-	cp $(FLOW_BUILD)/eco/$(DESIGN_TOP).v $@
+	cp $(VIEWS_LAYOUT).v $@
 
 $(VIEWS_DIR)/$(DESIGN_TOP)_pins.tcl: $(FLOW_BUILD)/floorplan/$(DESIGN_TOP).odb
 	@mkdir -p $(dir $@)
 	cp $(FLOW_BUILD)/floorplan/reports/pins.tcl $@
 
-$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(VIEWS_DB) flow/views.tcl flow/views.mk
+# The writer blocks every layer in use over the whole die. The script keeps that on the signal layers only
+# and cuts the supply layers open around the pins.
+$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(VIEWS_DB) flow/views.tcl flow/abstract_obstruction.py flow/views.mk
 	@mkdir -p $(dir $@)
 	@echo "views: abstract"
-	@$(VIEWS_ENV) VIEWS_STEP=abstract VIEWS_BLOCKED_LAYERS="$(VIEWS_BLOCKED_LAYERS)" \
-	  $(PNR) flow/views.tcl > $(VIEWS_DIR)/abstract.log 2>&1 || (tail -20 $(VIEWS_DIR)/abstract.log; exit 1)
+	@$(VIEWS_ENV) VIEWS_STEP=abstract $(PNR) flow/views.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
+	  || (tail -20 $(VIEWS_DIR)/abstract.log; exit 1)
+	@python3 -B flow/abstract_obstruction.py --source $@.full --target $@ --blocked "$(VIEWS_BLOCKED_LAYERS)" \
+	  --supply-layers "$(VIEWS_SUPPLY_LAYERS)" --clearance $(VIEWS_PIN_CLEARANCE) >> $(VIEWS_DIR)/abstract.log 2>&1 \
+	  || (tail -5 $(VIEWS_DIR)/abstract.log; rm -f $@; exit 1)
+	@rm $@.full
+	@grep -h '^views: abstract' $(VIEWS_DIR)/abstract.log
 
 # $(call views_corner,CORNER)
 define views_corner
@@ -70,10 +81,11 @@ VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v _pins.tcl _func.sdc
 # The abstract is held to the DEF of the same database, and each corner's model to the layout's own timing at
 # its ports, which a session of its own extracts and times again.
 VIEWS_CHECK_DIR := $(VIEWS_DIR)/check
-VIEWS_DEF := $(FLOW_BUILD)/eco/$(DESIGN_TOP).def
+VIEWS_DEF := $(VIEWS_LAYOUT).def
 
 check_abstract = python3 -B scripts/check_abstract.py --lef $(1) --def $(2) --macro $(3) \
-  --blocked "$(VIEWS_BLOCKED_LAYERS)" --supply-layers "$(VIEWS_SUPPLY_LAYERS)"
+  --blocked "$(VIEWS_BLOCKED_LAYERS) $(VIEWS_SUPPLY_LAYERS)" --supply-layers "$(VIEWS_SUPPLY_LAYERS)" \
+  --clearance $(VIEWS_PIN_CLEARANCE)
 check_timing_model = python3 -B scripts/check_timing_model.py --model $(1) --ports $(2) --cell $(3)
 
 # $(call views_ports,CORNER)
@@ -141,7 +153,15 @@ views-bad: $(VIEWS_CASES)/good.lef
 	$(call refuse,missing_supply,$(call check_abstract,$(VIEWS_CASES)/missing_supply.lef,$(VIEWS_CASES)/block.def,block), \
 	  "LEF missing_supply.lef: pin VSS of the DEF is missing" "LEF missing_supply.lef: no ground pin",)
 	$(call refuse,strap_obstruction,$(call check_abstract,$(VIEWS_CASES)/strap_obstruction.lef,$(VIEWS_CASES)/block.def,block), \
-	  "LEF strap_obstruction.lef: layer M9 carries" "LEF strap_obstruction.lef: supply pin VDD is on M9",)
+	  "LEF strap_obstruction.lef: layer M9 has 1 obstructions within 0.04 um of supply pin VDD" \
+	  "LEF strap_obstruction.lef: supply pin VDD is on M9" "LEF strap_obstruction.lef: layer M8 is open",)
+	$(call refuse,open_gap,$(call check_abstract,$(VIEWS_CASES)/open_gap.lef,$(VIEWS_CASES)/block.def,block), \
+	  "LEF open_gap.lef: layer M9 is open over 52.3776 um2 outside the obstructions and pins", \
+	  "LEF open_gap.lef: layer M8" "LEF open_gap.lef: layer M9 has")
+	$(call refuse,open_layer,$(call check_abstract,$(VIEWS_CASES)/open_layer.lef,$(VIEWS_CASES)/block.def,block), \
+	  "LEF open_layer.lef: layer M8 is open","LEF open_layer.lef: layer M9")
+	$(call refuse,pad_obstruction,$(call check_abstract,$(VIEWS_CASES)/pad_obstruction.lef,$(VIEWS_CASES)/block.def,block), \
+	  "LEF pad_obstruction.lef: layer V9 carries an obstruction","LEF pad_obstruction.lef: layer M")
 	$(call refuse,wrong_size,$(call check_abstract,$(VIEWS_CASES)/wrong_size.lef,$(VIEWS_CASES)/block.def,block), \
 	  "LEF wrong_size.lef: macro size",)
 	$(call refuse,shifted_arc,$(call check_timing_model,$(VIEWS_CASES)/shifted_arc.lib,$(VIEWS_CASES)/ports.tsv,block), \

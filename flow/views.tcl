@@ -4,7 +4,7 @@ set step $::env(VIEWS_STEP)
 
 # ABSTRACT
 # The supply pins of the layout are its M9 straps. The M8 straps join them here, in this session only, so that
-# the top can also land on M8.
+# the abstract gives the net of every shape that the top sees on M8 and M9.
 if {$step eq "abstract"} {
   read_db $::env(VIEWS_DB)
   set block [ord::get_db_block]
@@ -20,32 +20,7 @@ if {$step eq "abstract"} {
     }
   }
   write_abstract_lef -bloat_occupied_layers $out/$top.lef.full
-
-  # The writer blocks every layer in use, the Vt layers and the strap layers included. Only the signal
-  # layers stay blocked, so that M8 and M9 hold nothing but the supply pins.
-  set blocked $::env(VIEWS_BLOCKED_LAYERS)
-  set source [open $out/$top.lef.full]
-  set target [open $out/$top.lef w]
-  set in_obstruction 0
-  set keep 1
-  while {[gets $source line] >= 0} {
-    set words [regexp -all -inline {\S+} $line]
-    if {[lindex $words 0] eq "OBS"} {
-      set in_obstruction 1
-    } elseif {$in_obstruction && [lindex $words 0] eq "END"} {
-      set in_obstruction 0
-      set keep 1
-    } elseif {$in_obstruction && [lindex $words 0] eq "LAYER"} {
-      set keep [expr {[lindex $words 1] in $blocked}]
-    }
-    if {$keep} {
-      puts $target $line
-    }
-  }
-  close $source
-  close $target
-  file delete $out/$top.lef.full
-  puts "views: [file size $out/$top.lef] bytes of LEF"
+  puts "views: [file size $out/$top.lef.full] bytes of LEF from the writer"
 }
 
 # ONE CORNER

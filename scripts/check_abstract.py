@@ -240,7 +240,33 @@ def read_lef(path, name):
 
 
 # COMPARISON
-def compare(macro, layout, blocked_layers, supply_layers):
+def overlap(first, second):
+    return min(first[2], second[2]) > max(first[0], second[0]) and min(first[3], second[3]) > max(first[1], second[1])
+
+
+def uncovered(outline, boxes):
+    """Area of the outline that no box covers, and the first open grid cell."""
+    xs = sorted({outline[0], outline[2]} | {min(max(box[k], outline[0]), outline[2]) for box in boxes for k in (0, 2)})
+    ys = sorted({outline[1], outline[3]} | {min(max(box[k], outline[1]), outline[3]) for box in boxes for k in (1, 3)})
+    column = {x: index for index, x in enumerate(xs)}
+    row = {y: index for index, y in enumerate(ys)}
+    covered = [bytearray(len(xs) - 1) for _ in range(len(ys) - 1)]
+    for box in boxes:
+        a0, a1 = (column[min(max(box[k], outline[0]), outline[2])] for k in (0, 2))
+        b0, b1 = (row[min(max(box[k], outline[1]), outline[3])] for k in (1, 3))
+        for index in range(b0, b1):
+            covered[index][a0:a1] = b"\x01" * (a1 - a0)
+    area = 0
+    first = None
+    for j, cells in enumerate(covered):
+        for i, cell in enumerate(cells):
+            if not cell:
+                area += (xs[i + 1] - xs[i]) * (ys[j + 1] - ys[j])
+                first = first or (xs[i], ys[j], xs[i + 1], ys[j + 1])
+    return area, first
+
+
+def compare(macro, layout, blocked_layers, supply_layers, clearance):
     failures = []
     dbu = layout["units"]
     x0, y0, x1, y1 = layout["die"]
@@ -289,13 +315,36 @@ def compare(macro, layout, blocked_layers, supply_layers):
             failures.append("supply pin %s is on %s, not on %s" % (name, " ".join(sorted(layers)) or "no layer",
                                                                    " ".join(supply_layers)))
 
-    die = (0, 0, x1 - x0, y1 - y0)
-    obstructed = set(macro["obstructions"])
-    for layer in sorted(obstructed - set(blocked_layers)):
+    # OBSTRUCTIONS
+    # Every blocked layer must be covered over the outline by obstructions and pins, where a supply pin also
+    # covers its clearance. The obstruction itself stays out of that clearance, or the top could not land on
+    # the pin.
+    outline = (0, 0, x1 - x0, y1 - y0)
+    margin = round(clearance * dbu)
+    supply_shapes = defaultdict(list)
+    for name in supplies:
+        for layer, (a0, b0, a1, b1) in lef_pins.get(name, ()):
+            if layer in supply_layers:
+                supply_shapes[layer].append((name, (a0 - margin, b0 - margin, a1 + margin, b1 + margin)))
+    pin_shapes = defaultdict(list)
+    for shapes in lef_pins.values():
+        for layer, box in shapes:
+            pin_shapes[layer].append(box)
+    obstructions = {layer: [to_dbu(box) for box in boxes] for layer, boxes in macro["obstructions"].items()}
+    for layer in sorted(set(obstructions) - set(blocked_layers)):
         failures.append("layer %s carries an obstruction" % layer)
     for layer in blocked_layers:
-        if die not in {to_dbu(box) for box in macro["obstructions"].get(layer, [])}:
-            failures.append("layer %s is not blocked over the die" % layer)
+        cover = obstructions.get(layer, []) + pin_shapes[layer] + [box for _, box in supply_shapes[layer]]
+        area, first = uncovered(outline, cover)
+        if area:
+            failures.append("layer %s is open over %.4f um2 outside the obstructions and pins, first piece %s" % (
+                layer, area / dbu ** 2, tuple(value / dbu for value in first)))
+        for name, keep_out in supply_shapes[layer]:
+            hits = [box for box in obstructions.get(layer, []) if overlap(box, keep_out)]
+            if hits:
+                failures.append("layer %s has %d obstructions within %g um of supply pin %s, first %s" % (
+                    layer, len(hits), clearance, name, tuple(value / dbu for value in hits[0])))
+                break
     return matched, supplies, failures
 
 
@@ -304,15 +353,17 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--macro", required=True)
-    parser.add_argument("--blocked", required=True, help="layers that must be blocked over the whole die")
+    parser.add_argument("--blocked", required=True, help="layers that must be blocked over the die but for the pins")
     parser.add_argument("--supply-layers", required=True, help="layers of the supply straps, which are pins")
+    parser.add_argument("--clearance", required=True, type=float, help="um kept open around each supply pin")
     options = parser.parse_args()
     supply_layers = options.supply_layers.split()
     label = "LEF %s" % options.lef.split("/")[-1]
     try:
         layout = read_def(options.layout, supply_layers)
         macro = read_lef(options.lef, options.macro)
-        matched, supplies, failures = compare(macro, layout, options.blocked.split(), supply_layers)
+        matched, supplies, failures = compare(macro, layout, options.blocked.split(), supply_layers,
+                                             options.clearance)
     except (Unreadable, ValueError, IndexError) as error:
         print("FAIL: %s: %s" % (label, error))
         return 1

@@ -24,6 +24,8 @@ M9_STRAPS = {"VDD": [4000, 14800], "VSS": [9400]}
 M8_STRAPS = {"VDD": [3000, 13800], "VSS": [8400]}
 STRAP_HALF = 800
 STRAP_LOW, STRAP_HIGH = 1000, 15000
+M8_LOW, M8_HIGH = 1000, 19000
+CLEARANCE = 40
 
 
 def write(name, lines):
@@ -57,7 +59,7 @@ def block_def():
         first = True
         for y in M8_STRAPS[net]:
             lead = "+ ROUTED" if first else "NEW"
-            lines.append(f"      {lead} M8 1600 + SHAPE STRIPE ( 1000 {y} ) ( 19000 {y} )")
+            lines.append(f"      {lead} M8 1600 + SHAPE STRIPE ( {M8_LOW} {y} ) ( {M8_HIGH} {y} )")
             first = False
         for x in M9_STRAPS[net]:
             lines.append(f"      NEW M9 1600 + SHAPE STRIPE ( {x} {STRAP_LOW} ) ( {x} {STRAP_HIGH} )")
@@ -73,8 +75,26 @@ def um(value):
     return "%g" % (value / DBU)
 
 
+def strap_obstruction(layer, skip=0):
+    """M9 is cut into columns between the straps, M8 into rows. The gap numbered skip is left open if not 0."""
+    if layer == "M9":
+        edges = sorted(x + side * (STRAP_HALF + CLEARANCE) for straps in M9_STRAPS.values() for x in straps
+                       for side in (-1, 1))
+        low, high, length = STRAP_LOW - CLEARANCE, STRAP_HIGH + CLEARANCE, DIE[0]
+    else:
+        edges = sorted(y + side * (STRAP_HALF + CLEARANCE) for straps in M8_STRAPS.values() for y in straps
+                       for side in (-1, 1))
+        low, high, length = M8_LOW - CLEARANCE, M8_HIGH + CLEARANCE, DIE[1]
+    gaps = list(zip([0] + edges[1::2], edges[0::2] + [length]))
+    boxes = [(0, 0, length, low), (0, high, length, DIE[1] if layer == "M9" else DIE[0])]
+    boxes += [(start, low, end, high) for number, (start, end) in enumerate(gaps, 1) if number != skip]
+    if layer == "M8":
+        boxes = [(y0, x0, y1, x1) for x0, y0, x1, y1 in boxes]
+    return [f"     RECT  {' '.join(um(value) for value in box)} ;" for box in boxes]
+
+
 def abstract(size=DIE, moved=None, extra=False, drop=(), obstructed=("M1", "M2", "M3", "M4", "M5", "M6", "M7"),
-             strap_layers=("M8", "M9")):
+             strap_layers=("M8", "M9"), cut=("M8", "M9"), open_gap=0):
     lines = ["VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', 'DIVIDERCHAR "/" ;', "UNITS", "    DATABASE MICRONS 1000 ;",
              "END UNITS", "", "MACRO block", "  FOREIGN block 0 0 ;", "  CLASS BLOCK ;",
              f"  SIZE {um(size[0])} BY {um(size[1])} ;"]
@@ -97,11 +117,13 @@ def abstract(size=DIE, moved=None, extra=False, drop=(), obstructed=("M1", "M2",
         if "M8" in strap_layers:
             lines.append("      LAYER M8 ;")
             for y in M8_STRAPS[net]:
-                lines.append(f"        RECT 1 {um(y - STRAP_HALF)} 19 {um(y + STRAP_HALF)} ;")
+                lines.append(f"        RECT {um(M8_LOW)} {um(y - STRAP_HALF)} {um(M8_HIGH)} {um(y + STRAP_HALF)} ;")
         lines += ["    END", f"  END {net}"]
     lines.append("  OBS")
     for layer in obstructed:
         lines += [f"    LAYER {layer} ;", f"     RECT  0 0 {um(DIE[0])} {um(DIE[1])} ;"]
+    for layer in cut:
+        lines += [f"    LAYER {layer} ;"] + strap_obstruction(layer, open_gap if layer == "M9" else 0)
     lines += ["  END", "END block", "END LIBRARY"]
     return lines
 
@@ -190,7 +212,10 @@ write("moved_pin.lef", abstract(moved="data_out"))
 write("extra_pin.lef", abstract(extra=True))
 write("missing_supply.lef", abstract(drop=("VSS",)))
 write("strap_obstruction.lef", abstract(obstructed=("M1", "M2", "M3", "M4", "M5", "M6", "M7", "M9"),
-                                        strap_layers=("M9",)))
+                                        strap_layers=("M9",), cut=()))
+write("open_gap.lef", abstract(open_gap=3))
+write("open_layer.lef", abstract(cut=("M9",)))
+write("pad_obstruction.lef", abstract(obstructed=("M1", "M2", "M3", "M4", "M5", "M6", "M7", "V9")))
 write("wrong_size.lef", abstract(size=(DIE[0] + 216, DIE[1])))
 write("ports.tsv", PORTS)
 write("good.lib", model())
