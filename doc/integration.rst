@@ -126,15 +126,41 @@ pins of a north edge.
 Layers
 ------
 
-The abstract LEF obstructs M1 to M7 over the whole outline, and gives the
-M8 and M9 straps as the ``VDD`` and ``VSS`` pins. Inside the block, signals
-use M2 to M7 (M1 only within the cells), and checkU found no signal net above
-M7. M8 and M9 carry only the supply straps, 1.6 um wide, with VDD and VSS
-alternating every 2.7 um over the whole core. The top routes nothing across
-the block on any metal layer. Note that the abstract does not block the
-1.1 um gaps between the M8 and M9 straps, so the top must put its own routing
-blockage on M8 and M9 over the block. What the top places over the block is
-the bump pads and their V9 cuts onto the M9 straps.
+Inside the block, signals use M2 to M7 (M1 only within the cells), and checkU
+found no signal net above M7. M8 and M9 carry only the supply straps, 1.6 um
+wide, with VDD and VSS alternating every 2.7 um over the whole core. The top
+routes nothing across the block on any metal layer, and the abstract LEF
+holds the whole blockage, so the top draws none of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Layer
+     - Abstract
+   * - M1 to M7
+     - Obstructed over the whole outline. The signal pins on M4 and M5 lie
+       under it at the edges.
+   * - M8, M9
+     - The straps are the ``VDD`` and ``VSS`` pins. The rest of the outline
+       is obstructed, except a slit of 0.04 um along every strap.
+   * - V9, Pad
+     - Not obstructed.
+
+What the top places over the block is the bump pads and their V9 cuts onto the
+M9 straps (see `Power`_), and the abstract keeps both legal. The slit is the
+kit's minimum spacing on M8 and M9, so a V9 array that fills a strap's width
+stays at that spacing from the obstruction, and no wire of another net fits
+beside a strap (it would need 0.12 um). The M8 straps are reached only through
+the M9 straps of their rail, as inside the block.
+
+Note that the kit asks for 1.0 um beside a shape wider than 1 um over a run of
+1.8 um or more. The straps keep it among themselves (1.1 um apart), but a
+checker that applies it between a pad's landing and the obstruction would
+flag a landing that fills the strap's width. The router's DRC did not, in a
+trial with V9 cuts flush with both edges of two straps (*Hand-off views of
+run T*, section *Obstruction over M8 and M9*). No whole top has been routed
+or checked with this abstract.
 
 Power
 -----
@@ -706,7 +732,7 @@ The views of run U were written in the build of checkU.
        them.
    * - ``build/views/rbm.lef``
      - Abstract: outline, signal pins on M4 and M5, supply pins on M8 and
-       M9, and obstructions on M1 to M7 over the whole outline.
+       M9, and obstructions as given under `Layers`_.
    * - ``build/views/rbm_ss.lib``, ``rbm_tt.lib``, ``rbm_ff.lib``
      - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
        0 C), with the arcs of both modes and the latency of each clock pin.
@@ -726,7 +752,9 @@ The views of run U were written in the build of checkU.
 
 ``make views`` reads every view back and checks the abstract and the timing
 models against the layout. The abstract matched all 823 pins of the DEF in
-layer and shape. Each Liberty view was compared with the block's own port
+layer and shape. Its check also fails on any part of M1 to M9 that is left
+open outside the obstructions and pins, and the abstract of release 1.0,
+written again with the M8 and M9 obstruction, passed it. Each Liberty view was compared with the block's own port
 timing at its corner, on the extracted layout under the same constraints, for
 the setup and hold constraints of the inputs and the clock-to-output delays of
 the outputs:

@@ -25,8 +25,9 @@ refused it with ten failures, among them::
     FAIL: LEF rbm.lef: layer LVTN carries an obstruction
 
 The abstract step now gives the M8 straps of VDD and VSS to their pins, in its
-own session only, and keeps the obstructions on M1 to M7. The database is not
-changed.
+own session only, and kept the obstructions on M1 to M7 in run V. The database
+is not changed. M8 and M9 are obstructed since release 1.0 (see
+`Obstruction over M8 and M9`_).
 
 .. list-table::
    :header-rows: 1
@@ -170,10 +171,86 @@ the layout stages are, so a fresh checkout beside a copied build no longer
 reruns them. Run U does not show this, because the engine fix changed the RTL
 and synthesis had to run again.
 
+Obstruction over M8 and M9
+--------------------------
+
+The abstracts of runs V and U left M8 and M9 open between the straps, so the
+integration notes asked the top to draw its own routing blockage over the
+block. The abstract now holds that blockage. The writer still blocks every
+layer in use over the whole die, which would also cover the supply pins, so a
+step after it (``flow/abstract_obstruction.py``) keeps the writer's
+obstructions on M1 to M7 only and tiles M8 and M9 over the outline less each
+supply strap grown by 0.04 um, the kit's minimum spacing on both layers. V9
+and the pad layer stay free for the bumps and their cuts.
+
+The check of the abstract now covers M1 to M9. A layer fails where any part
+of the outline lies outside its obstructions and pins, with each supply pin
+counting 0.04 um wider, and a supply layer fails where an obstruction comes
+within 0.04 um of a strap. On the abstract of the release run cleanB it
+reports::
+
+    FAIL: LEF rbm.lef: layer M8 is open over 13916.3136 um2 outside the obstructions and pins, first piece (0.0, 0.0, 2.848, 2.67)
+    FAIL: LEF rbm.lef: layer M9 is open over 13587.4368 um2 outside the obstructions and pins, first piece (0.0, 0.0, 3.12, 2.111)
+
+We wrote the views again from release 1.0's routed ECO database (a copy of
+cleanB's flow folder, DEF MD5 01b172e4e83bbef7d2743d556d765682) with
+``make views`` and 2 threads. Every layout stage was up to date by its input
+hash, so only the views ran, in 6 minutes, and the DEF is unchanged. Every
+view was read back, and the abstract and the three Liberty views passed::
+
+    views: abstract obstruction on M8 in 124 rectangles around 60 pin shapes
+    views: abstract obstruction on M9 in 75 rectangles around 72 pin shapes
+    views: LEF rbm.lef: macro 199.584 x 166.32 um, 823 of 823 DEF pins matched in layer and shape, supplies VDD VSS with 132 straps
+    views: LEF rbm.lef: obstructions on M1 M2 M3 M4 M5 M6 M7 M8 M9
+    views: LEF rbm.lef: passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Abstract of release 1.0
+     - cleanB
+     - With the M8 and M9 obstruction
+   * - Layers with obstructions
+     - M1 to M7
+     - M1 to M9
+   * - Obstruction rectangles on M8 and M9
+     - none
+     - 124 and 75
+   * - Open on M8 outside the obstructions and pins
+     - 13,916.3 um2
+     - none
+   * - Open on M9 outside the obstructions and pins
+     - 13,587.4 um2
+     - none
+   * - DEF pins matched in layer and shape
+     - 823 of 823
+     - 823 of 823
+   * - Size of the LEF
+     - 134,953 bytes
+     - 142,477 bytes
+   * - Failures of the check
+     - 2
+     - 0
+
+Every other view is byte for byte the same as cleanB's, and the Liberty views
+kept run U's worst differences (0.79, 0.57 and 0.58 ps). ``make views-bad`` refuses three
+new small abstracts: one with a strap gap left open on M9, one without an M8
+obstruction, and one with an obstruction on V9. Its old case with M9 blocked
+over the whole die now fails for the obstruction over the pins.
+
+We also placed the block once in a small top in OpenROAD, drew V9 cuts as
+wires onto the two VDD straps under the bump at (92.16, 18.36), nine across
+each strap's width with the outer cuts flush with its edges, and ran the
+router's DRC. These trial scripts were not kept. The cuts gave no violation on
+M9 with the new abstract, and a cut moved 0.02 um past a strap's edge gave a
+short against the obstruction. An M9 wire of another net in a strap gap gave
+a short against the obstruction and spacing violations against both straps.
+The pad itself was not drawn, so the trial says nothing about the pad layer.
+
 Not checked
 -----------
 
-These points hold for the views of both runs.
+These points hold for the views of every run here.
 
 * Ports left out of the comparison at every corner: the four clock inputs
   (pulse width, period and clock-tree arcs), the three resets and
@@ -189,5 +266,10 @@ These points hold for the views of both runs.
   the SDC of each mode are only read back.
 * The pin order table against the abstract, by make. Both come from the same
   database.
+* Routing of a top with the abstract. The router's DRC ran only on the V9 cuts
+  and the wire of the trial above. The kit asks for 1.0 um beside a shape
+  wider than 1 um over a run of 1.8 um or more, and a checker that applies it
+  between a pad's landing and the obstruction would need more than the 0.04 um
+  slit. The router's DRC did not.
 * The SRAM views are typical only, so every model figure that rests on them
   is an estimate.
