@@ -106,7 +106,10 @@ hold-record:
 	@$(call hold_record,$(HOLD_LAYOUT),$(HOLD_SIGNOFF),$(HOLD_DIR),$(HOLD_TABLES),$(HOLD_PICTURE)) \
 	  || { grep -h FAIL $(HOLD_DIR)/layout.log; exit 1; }
 
-# The record must give every class to its chain in the good case, and refuse each bad report folder.
+# The record must give every class to its chain in the good case, and refuse each bad report folder. The
+# comparison splits the good case against itself, and refuses a stage list that misses some of its cells.
+HOLD_CASE_STAGES = case=$(HOLD_CASES)/good.work/stages/case.names
+
 $(HOLD_CASES)/rbm.def: tests/cases/hold_record_bad/make_cases.py
 	@python3 -B $< $(dir $@)
 
@@ -122,6 +125,64 @@ hold-record-bad: $(HOLD_CASES)/rbm.def
 	$(call refuse,hold_no_shift_hold,$(call hold_case,no_shift_hold),"no hold paths in",)
 	$(call refuse,hold_unparsed_slack,$(call hold_case,unparsed_slack),"unparsed line",)
 	$(call refuse,hold_other_layout,$(call hold_case,other_layout),"the sign-off report was made on another layout",)
+	@{ $(call hold_stage_names,$(HOLD_CASES)/good.work,case=$(HOLD_CASES)/rbm.def) && \
+	  $(call hold_compare,one,$(HOLD_CASES)/good.work,$(HOLD_CASE_STAGES),two,$(HOLD_CASES)/good.work,$(HOLD_CASE_STAGES),$(HOLD_CASES)/compare.rst); } \
+	  > $(HOLD_CASES)/compare.out 2>&1 || { cat $(HOLD_CASES)/compare.out; echo "hold-compare: refused the good case"; exit 1; }
+	@echo "hold-compare: good case split"
+	@head -3 $(HOLD_CASES)/good.work/stages/case.names > $(HOLD_CASES)/part.names
+	$(call refuse,hold_compare_stages,$(call hold_compare,one,$(HOLD_CASES)/good.work,case=$(HOLD_CASES)/part.names,two,$(HOLD_CASES)/good.work,$(HOLD_CASE_STAGES),$(HOLD_CASES)/compare_bad.rst),"5 hold cells of run one are in no stage",)
+
+# HOLD CELLS OF TWO LAYOUTS
+# The hold cells of the layout of HOLD_DIR against those of a base layout, each recorded first by
+# hold-record, split by class, place, clock, endpoint and the stage that added them. A cell belongs to the
+# first stage layout, in flow order, that holds it. The stage lists are NAME=LAYOUT words.
+HOLD_LABEL ?= new
+HOLD_BASE_LABEL ?= base
+HOLD_BASE_DIR ?=
+HOLD_STAGE_LAYOUTS ?= $(foreach stage,clock route eco,$(stage)=$(FLOW_BUILD)/$(stage)/$(DESIGN_TOP).odb)
+HOLD_BASE_STAGE_LAYOUTS ?=
+HOLD_COMPARE ?= $(HOLD_DIR)/compare.rst
+
+stage_name = $(firstword $(subst =, ,$(1)))
+stage_layout = $(word 2,$(subst =, ,$(1)))
+
+# $(call hold_stage_names,RECORD FOLDER,STAGE LAYOUTS)
+hold_stage_names = mkdir -p $(1)/stages && $(foreach entry,$(2),rm -f $(1)/stages/$(call stage_name,$(entry)).txt && \
+  $(MEASURE_ENV) MEASURE_LAYOUT=$(call stage_layout,$(entry)) MEASURE_REPORT=$(1)/stages/$(call stage_name,$(entry)).txt \
+  MEASURE_TABLE=$(1)/stages/$(call stage_name,$(entry)).names MEASURE_HOLD_PATTERN='$(HOLD_CELL_PATTERN)' \
+  $(PNR) scripts/hold_names.tcl > $(1)/stages/$(call stage_name,$(entry)).log 2>&1 && cat $(1)/stages/$(call stage_name,$(entry)).txt &&) true
+
+# $(call hold_stage_arguments,RECORD FOLDER,STAGE LAYOUTS)
+hold_stage_arguments = $(foreach entry,$(2),$(call stage_name,$(entry))=$(1)/stages/$(call stage_name,$(entry)).names)
+
+# $(call hold_compare,BASE LABEL,BASE FOLDER,BASE STAGES,LABEL,FOLDER,STAGES,TABLES)
+hold_compare = python3 -B scripts/hold_compare.py --run $(1) $(2) $(3) --run $(4) $(5) $(6) --near $(FLOOR_CHANNEL) \
+  --tables $(7) --source "make hold-compare"
+
+hold-compare:
+	@test -n "$(HOLD_BASE_DIR)" -a -n "$(HOLD_BASE_STAGE_LAYOUTS)" \
+	  || { echo "hold-compare: set HOLD_BASE_DIR and HOLD_BASE_STAGE_LAYOUTS"; exit 1; }
+	@$(call hold_stage_names,$(HOLD_BASE_DIR),$(HOLD_BASE_STAGE_LAYOUTS))
+	@$(call hold_stage_names,$(HOLD_DIR),$(HOLD_STAGE_LAYOUTS))
+	@$(call hold_compare,$(HOLD_BASE_LABEL),$(HOLD_BASE_DIR),$(call hold_stage_arguments,$(HOLD_BASE_DIR),$(HOLD_BASE_STAGE_LAYOUTS)),$(HOLD_LABEL),$(HOLD_DIR),$(call hold_stage_arguments,$(HOLD_DIR),$(HOLD_STAGE_LAYOUTS)),$(HOLD_COMPARE))
+
+# HOLD REPAIR TRIAL
+# One stage of the flow replayed from the database that it starts from, up to its hold repair, with the
+# endpoints counted by hold slack before and after. TRIAL_FIRST_MARGIN runs a repair at that margin first, and
+# TRIAL_PATHS names endpoint pins, or START>END pairs of pins, whose worst hold paths are reported in full.
+TRIAL_STAGE ?= route
+TRIAL_IN ?= $(FLOW_BUILD)/clock/$(DESIGN_TOP).odb
+TRIAL_DIR ?= $(FLOW_BUILD)/hold_trial
+TRIAL_FIRST_MARGIN ?=
+TRIAL_PATHS ?=
+
+hold-trial:
+	@mkdir -p $(TRIAL_DIR)/reports
+	@$(FLOW_ENV) FLOW_STAGE=$(TRIAL_STAGE) FLOW_IN=$(TRIAL_IN) FLOW_OUT=$(TRIAL_DIR)/$(DESIGN_TOP).odb \
+	  FLOW_REPORTS=$(TRIAL_DIR)/reports TRIAL_REPORT=$(TRIAL_DIR)/trial.tsv \
+	  $(if $(TRIAL_FIRST_MARGIN),TRIAL_FIRST_MARGIN=$(TRIAL_FIRST_MARGIN)) $(if $(TRIAL_PATHS),TRIAL_PATHS='$(TRIAL_PATHS)') \
+	  $(PNR) scripts/hold_trial.tcl > $(TRIAL_DIR)/trial.log 2>&1 || (tail -20 $(TRIAL_DIR)/trial.log; exit 1)
+	@cat $(TRIAL_DIR)/trial.tsv
 
 # LAYOUT PICTURE
 # The router draws none, so OpenROAD's viewer renders the placed DEF off screen.
@@ -141,4 +202,4 @@ layout-picture: $(PICTURE)
 	cp $< doc/layout_placed.png
 
 .PHONY: layout-picture measure measure-clocks measure-hold-cells measure-slvt measure-utilization measure-bad \
-  hold-record hold-record-bad
+  hold-record hold-record-bad hold-compare hold-trial

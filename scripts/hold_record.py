@@ -223,6 +223,12 @@ def classify(layout, domains, timed_inputs):
     return cells
 
 
+def chain_clock(domains, detail):
+    """Functional clock of the endpoint that names the chain; SRAM pins and output ports have none."""
+    pin = detail.rpartition(" to ")[2]
+    return domains.get(pin.rpartition("/")[0], "none")
+
+
 def endpoint_class(layout, domains, gates, end, start):
     """Class of a timing endpoint, by the rules of the hold cells; the startpoint is a pin, an instance or a port."""
     inst, _, pin = end.rpartition("/")
@@ -636,7 +642,7 @@ def main():
             kind, head, detail = classes[name]
             cell = layout.cells[name]
             file.write(f"{name}\t{cell['master']}\t{cell['area']:.6f}\t{cell['x']:.3f}\t{cell['y']:.3f}\t"
-                       f"{kind}\t{head}\t{detail}\n")
+                       f"{kind}\t{head}\t{detail}\t{chain_clock(domains, detail)}\n")
     counts = Counter(kind for kind, _, _ in classes.values())
     for kind in CLASSES:
         print(f"{kind}: {counts[kind]}")
