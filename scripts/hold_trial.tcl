@@ -1,10 +1,5 @@
-# Replays one stage of the flow up to its hold repair and stops there. Before each repair, and after the hold
-# repair, it counts the endpoints by hold slack at the fast corner and by where their worst path starts, and it
-# counts the hold cells that the repair added. With TRIAL_FIRST_MARGIN set, a repair at that margin runs
-# first, and TRIAL_PATHS names endpoint pins (or START>END pairs) whose worst paths are reported in full.
-# Slacks are in the kit's unit, ps.
 set trial_report $::env(TRIAL_REPORT)
-set trial_bins {0 1 3 5 10 20}
+set trial_bins {0 1 3 5 10 20} ;# ps, the kit's unit
 set trial_ports {in_ out_ axi_ apb_ scan_}
 
 proc trial_line {text} {
@@ -131,6 +126,9 @@ proc trial_tables {suffix} {
 }
 
 # REPAIR WRAPPER
+# The stage's own script runs, and each repair first counts the endpoints. The hold repair is also counted
+# after, with the hold cells it added, and then the session ends. TRIAL_FIRST_MARGIN runs a hold repair at
+# that margin ahead of the stage's own.
 rename repair_timing flow_repair_timing
 proc repair_timing {args} {
   if {"-hold" ni $args} {
