@@ -113,6 +113,195 @@ bridge's ``prdata``), +6.7 ps in shift mode at FF (+6.9 ps in run T). Both are t
 mode, where ``scan_clk`` clocks both sides of the crossing. Functional hold is
 thinnest at scan hops.
 
+Hold cells of run T against run U
+---------------------------------
+
+Run U has 1,602 hold cells (0.95%) where run T had 898 (0.53%), although the
+flow did not change between them and only the reorder engine's RTL did. We
+rebuilt run T in a clone of commit 2d6cb0d with ``make flow-eco
+TOOL_THREADS=4`` and timed it with ``signoff run signoff/rbm.toml --only
+slack -j 4`` (run slackT, which is enough for the record). The rebuild gave
+run T's recorded figures: 898 hold cells, +43.8 ps setup and +5.3 ps hold
+after the ECO, 18,006 um2, and the same sign-off slacks as cleanA (+49.9 ps
+setup at SS, +10.0 and +6.9 ps hold at FF in func and shift). Run U is
+cleanB's build of release 1.0, with checkU's report folder. ``make
+hold-record`` wrote both records into ``build/``, and ``make hold-compare``
+split them:
+
+.. list-table:: Hold cells of run T and run U
+   :header-rows: 1
+
+   * - Class
+     - T, clock
+     - U, clock
+     - T, route
+     - U, route
+     - T, ECO
+     - U, ECO
+     - T, all
+     - U, all
+   * - SRAM inputs
+     - 83
+     - 238
+     - 50
+     - 131
+     - 14
+     - 41
+     - 147
+     - 410
+   * - Port inputs
+     - 292
+     - 303
+     - 320
+     - 785
+     - 29
+     - 10
+     - 641
+     - 1,098
+   * - Scan hops
+     - 2
+     - 4
+     - 16
+     - 9
+     - 10
+     - 7
+     - 28
+     - 20
+   * - Crossings and synchronizers
+     - 39
+     - 31
+     - 33
+     - 10
+     - 1
+     - 6
+     - 73
+     - 47
+   * - Other
+     - 0
+     - 10
+     - 8
+     - 17
+     - 1
+     - 0
+     - 9
+     - 27
+   * - All
+     - 416
+     - 586
+     - 427
+     - 952
+     - 55
+     - 64
+     - 898
+     - 1,602
+
+A cell counts for the stage whose layout first holds it. No clock-gate
+enable has a cell in either run. The rise lies in four groups of endpoints,
+which hold 670 cells in run T and 1,405 in run U, while all other endpoints
+together went from 228 cells to 197:
+
+.. list-table:: Endpoints that gained hold cells
+   :header-rows: 1
+
+   * - Endpoints
+     - Run T
+     - Run U
+   * - Ingress inputs to ``u_ingress.skid``
+     - 326
+     - 628
+   * - ``axi_rdata`` to ``u_spill_axi.r_data_q``
+     - 262
+     - 431
+   * - Write data of the page banks (``wd_in``)
+     - 82
+     - 333
+   * - Write data of the state RAM (``wdata_in``)
+     - 0
+     - 13
+
+By place the rise is spread over the die's north half (north-west 216 to
+502, north-east 430 to 672) and the west edge (south-west 231 to 391), that
+is along the ingress pins, beside bank 0 (3 to 157 cells within 10 um),
+bank 1 (208 to 365) and the descriptor RAM (135 to 221). By clock, core_clk
+endpoints went from 408 to 685, mem_clk from 290 to 476, and SRAM pins from
+147 to 410.
+
+The cause is in the netlist and the clock tree that the new RTL was built
+into, not in the flow. Synthesis of the fixed RTL gave 56,150 cells against
+58,631, so placement and the trees were built anew, and the macros stayed
+where they were. Both runs ran the same stage scripts with the same margins.
+The only flow change, the extraction hook, left run T's routed and ECO DEF
+unchanged. ``make hold-trial`` replays a stage from its input database up to
+its hold repair and counts the endpoints by hold slack at FF. Its replays
+gave each run's own count exactly (clock stage 417 and 599, route stage 426
+and 909), so the figures below are those that repair saw.
+
+- Route stage, port inputs (+465 cells). This stage mends the endpoints that
+  miss hold and also pads those that meet it narrowly, to about 20 ps. On
+  global-route wires, before any repair of the stage, run U had 257 ingress
+  endpoints under 5 ps and 485 under 10 ps (run T: 0 and 79), and 95 AXI
+  read endpoints under 5 ps and 203 under 10 ps (run T: 0 and 21). Run T's
+  repair found no miss and added 426 cells, all padding. Run U's found three
+  endpoints 0.08 ps short and added 909. A replay that mended those three
+  first, without padding (``TRIAL_FIRST_MARGIN=-0.01``), needed 98 cells and
+  then 741 for the padding, so the misses themselves are not the cause.
+- The ingress margin was lost in the tree. On ``in_data[2]`` to
+  ``u_ingress.skid[1][29]`` the budget's reference register is clocked at
+  151.5 ps in run T and 148.4 ps in run U, and the skid register at 175.8 ps
+  and 188.8 ps, through a slower branch. The data path is 10.7 ps longer in
+  run U (cells of the clock stage), and the slack still falls from +11.6 to
+  +6.1 ps (+9.4 to -0.08 ps in the shift view). In the sign-off timing of
+  the final layouts at FF, the 308 skid registers are clocked on average
+  1.4 ps before the functional reference in run T and 4.3 ps after it in run
+  U (+0.9 and +6.0 ps against the shift reference). On ``axi_rdata[103]``
+  the read-data register is clocked 23.5 ps after its reference in run T and
+  30.5 ps in run U, in the route stage's timing. The sign-off timing shows no
+  such change there (+3.4 and +2.9 ps on average), so that part comes from
+  the reference register that the route stage takes at its mean.
+- Clock stage, SRAM write data (+155 cells, and +81 and +27 later). Before
+  this stage's repair the 128 write-data endpoints of bank 0 kept 25.2 and
+  26.4 ps on average (high and low half) in run T and 6.2 and 5.4 ps in run
+  U, with 114 of them under 10 ps (none in run T). The logic from
+  ``hold_data`` to ``wd_in`` is 24 to 28 ps shorter in run U's netlist (71
+  ps on average in run T, 47 and 44 ps in run U), ``hold_data`` is clocked
+  7 ps earlier, and the RAMs 4 ps later. At bank 1 the shift-mode paths
+  from the AXI read-data FIFO took the lead, with 22 endpoints under 10 ps
+  against 4. ``u_rdata_fifo.storage[4][110]`` to the high half's
+  ``wd_in[28]`` kept +40.2 ps in run T and +1.0 ps in run U, with three
+  cells on the data path instead of four (89.9 ps against 120.5), the FIFO
+  register clocked 7.4 ps later and the RAM 15.9 ps later.
+- The trees as a whole barely moved. ``make measure-clocks`` gives at FF a
+  core_clk skew of 40.8 ps (run T) and 43.6 ps (run U), insertion 175.5 and
+  178.5 ps, and a mem_clk skew of 14.2 and 13.9 ps. Placement did not move
+  the register groups against their RAMs either: the ``hold_data`` registers
+  of banks 0 and 1 sit within 2 um of where they were, and the skid registers
+  5 um further west.
+
+In short, the engine fix changed the synthesized netlist as a whole. The new
+placement and trees put the ingress skid registers on a later branch of the
+core_clk tree and made the page banks' write-data logic shallower, so wide
+buses that had 10 to 30 ps of hold slack came close to zero. Hold repair then
+bought that margin back with cells, most of them as the route stage's
+padding. The count stays far under the 8% limit, and it moves with each
+rebuild of these buses, so a rebuild's count says little about a design
+change.
+
+The records, the split and the trials are rerun as follows, where ``<run>``
+is the build folder of run T's clone or the copy of cleanB's build::
+
+    make hold-record HOLD_LAYOUT=<run>/flow/eco/rbm.odb HOLD_SIGNOFF=<sign-off folder> \
+      HOLD_DIR=build/hold_<run> HOLD_TABLES=build/hold_<run>/tables.rst HOLD_PICTURE=build/hold_<run>/cells.png
+    make hold-compare HOLD_BASE_LABEL=T HOLD_BASE_DIR=build/hold_T HOLD_BASE_STAGE_LAYOUTS="clock=... route=... eco=..." \
+      HOLD_LABEL=U HOLD_DIR=build/hold_U HOLD_STAGE_LAYOUTS="clock=... route=... eco=..."
+    make hold-trial TRIAL_STAGE=route TRIAL_IN=<run>/flow/clock/rbm.odb TRIAL_DIR=build/trial/<run>_route
+    make hold-trial TRIAL_STAGE=clock TRIAL_IN=<run>/flow/place/rbm.odb TRIAL_DIR=build/trial/<run>_clock
+
+Not checked here: the trials ran with 4 threads where runs T and U had 8
+(their counts still matched), and the rebuilt run T has 84 gcell edges over
+capacity after the route stage's repair against the 60 recorded for run T.
+We did not try the route stage with a hold margin just under zero, which
+would drop the padding and leave more to the ECO stage.
+
 Not checked
 -----------
 
@@ -128,6 +317,6 @@ Not checked
   ``scan_in`` pin to the first flop of a chain counts as a port input.
 - SRAM macros have no functional clock in the timing table, so a path from an
   SRAM output is never counted as a crossing.
-- The figures are those of run U and checkU. Run T had 898 hold cells
-  (0.53%); the engine fix of run U moved placement, and its hold repair added
-  1,602 (0.95%). The cause of that rise was not traced.
+- The figures are those of run U and checkU. Run T's own record (run slackT)
+  was written into the build folder only, and `Hold cells of run T against
+  run U`_ gives its split.
