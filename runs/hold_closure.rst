@@ -296,6 +296,11 @@ is the build folder of run T's clone or the copy of cleanB's build::
     make hold-trial TRIAL_STAGE=route TRIAL_IN=<run>/flow/clock/rbm.odb TRIAL_DIR=build/trial/<run>_route
     make hold-trial TRIAL_STAGE=clock TRIAL_IN=<run>/flow/place/rbm.odb TRIAL_DIR=build/trial/<run>_clock
 
+A layout built on top of this one, such as a functional ECO on its routed
+database, is split the same way with its own layout as one more stage after
+``eco`` in ``HOLD_STAGE_LAYOUTS``, so that the cells it adds form a row of
+their own.
+
 Not checked here: the trials ran with 4 threads where runs T and U had 8
 (their counts still matched), and the rebuilt run T has 84 gcell edges over
 capacity after the route stage's repair against the 60 recorded for run T.

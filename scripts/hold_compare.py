@@ -109,6 +109,10 @@ def label(text):
     return text[0].upper() + text[1:]
 
 
+def stage_label(stage):
+    return re.sub(r"^eco", "ECO ", stage).rstrip() if stage.startswith("eco") else label(stage)
+
+
 def literal(text):
     return f"``{text}``"
 
@@ -127,7 +131,7 @@ def split_table(title, heading, base, new, key, values, names=None):
 
 
 def stage_class_table(base, new, stages):
-    header = ["Class"] + [f"{label(stage)}, {run.label}" for stage in stages for run in (base, new)]
+    header = ["Class"] + [f"{stage_label(stage)}, {run.label}" for stage in stages for run in (base, new)]
     rows = []
     for kind in CLASSES + ("all",):
         row = [label(kind)]
@@ -188,7 +192,7 @@ def main():
         lines += split_table("Hold cells by class", "Class", base, new, "class", CLASSES,
                              {kind: label(kind) for kind in CLASSES})
         lines += split_table("Hold cells by the stage that added them", "Stage", base, new, "stage", stages,
-                             {stage: label(stage) for stage in stages})
+                             {stage: stage_label(stage) for stage in stages})
         lines += stage_class_table(base, new, stages)
         lines += split_table("Hold cells by quadrant of the die", "Region", base, new, "quadrant", QUADRANTS,
                              {quadrant: label(quadrant) for quadrant in QUADRANTS})
