@@ -237,14 +237,16 @@ gave each run's own count exactly (clock stage 417 and 599, route stage 426
 and 909), so the figures below are those that repair saw.
 
 - Route stage, port inputs (+465 cells). This stage mends the endpoints that
-  miss hold and also pads those that meet it narrowly, to about 20 ps. On
-  global-route wires, before any repair of the stage, run U had 257 ingress
-  endpoints under 5 ps and 485 under 10 ps (run T: 0 and 79), and 95 AXI
-  read endpoints under 5 ps and 203 under 10 ps (run T: 0 and 21). Run T's
+  miss hold and also pads those that meet it narrowly. In both runs it lifted
+  nearly every ingress and AXI read endpoint past 20 ps. On global-route
+  wires, before any repair of the stage, run U had 257 endpoints of the
+  ingress inputs under 5 ps and 485 under 10 ps (run T: 0 and 79), and 95 of
+  the AXI inputs under 5 ps and 203 under 10 ps (run T: 0 and 21). Run T's
   repair found no miss and added 426 cells, all padding. Run U's found three
-  endpoints 0.08 ps short and added 909. A replay that mended those three
-  first, without padding (``TRIAL_FIRST_MARGIN=-0.01``), needed 98 cells and
-  then 741 for the padding, so the misses themselves are not the cause.
+  endpoints 0.08 ps short and added 909. A replay that first repaired at a
+  margin of -0.01 ps (``TRIAL_FIRST_MARGIN=-0.01``), where nothing is
+  padded, added 98 cells there and 741 in the stage's own repair, 839 in
+  all, so the three misses are not what doubled the count.
 - The ingress margin was lost in the tree. On ``in_data[2]`` to
   ``u_ingress.skid[1][29]`` the budget's reference register is clocked at
   151.5 ps in run T and 148.4 ps in run U, and the skid register at 175.8 ps
