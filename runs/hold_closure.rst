@@ -284,9 +284,8 @@ placement and trees put the ingress skid registers on a later branch of the
 core_clk tree and made the page banks' write-data logic shallower, so wide
 buses that had 10 to 30 ps of hold slack came close to zero. Hold repair then
 bought that margin back with cells, most of them as the route stage's
-padding. The count stays far under the 8% limit, and it moves with each
-rebuild of these buses, so a rebuild's count says little about a design
-change.
+padding. The count stays far under the 8% limit, but any change that
+rebuilds the netlist can move it this much without a change to these paths.
 
 The records, the split and the trials are rerun as follows, where ``<run>``
 is the build folder of run T's clone or the copy of cleanB's build::
