@@ -124,7 +124,8 @@ slack -j 4`` (run slackT, which is enough for the record). The rebuild gave
 run T's recorded figures: 898 hold cells, +43.8 ps setup and +5.3 ps hold
 after the ECO, 18,006 um2, and the same sign-off slacks as cleanA (+49.9 ps
 setup at SS, +10.0 and +6.9 ps hold at FF in func and shift). Run U is
-cleanB's build of release 1.0, with checkU's report folder. ``make
+cleanB's build of release 1.0, with the report folder of the last whole run
+in that build (``--record``, on the ECO DEF that checkU timed). ``make
 hold-record`` wrote both records into ``build/``, and ``make hold-compare``
 split them:
 
