@@ -1,0 +1,13 @@
+# NETLIST COMPARISON
+# The equivalence checker compares two netlists with registers paired by name and writes the compare points
+# that differ, one a line, as the cone script names endpoints. COMPARE_EQUAL fails on any difference.
+COMPARE_CLOCKS := core_clk mem_clk apb_clk scan_clk
+COMPARE_WALL ?= 1200
+COMPARE_NETLISTS = python3 tools/compare_netlists.py --top $(DESIGN_TOP) --libs $(SYNTH_LIBS) \
+  --clocks $(COMPARE_CLOCKS) --threads $(TOOL_THREADS) --wall $(COMPARE_WALL)
+
+# The layout's netlist holds scan, taps and fill, which the synthesized one lacks: scan is held off and its
+# outputs are left out, and cells without logic are dropped.
+LAYOUT_CELLS_WITHOUT_LOGIC := TAPCELL_ASAP7_75t_L $(foreach vt,L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+COMPARE_EQUAL = $(COMPARE_NETLISTS) --hold scan_en=0 scan_mode=0 --drop-output scan_out \
+  --ignore-cells $(LAYOUT_CELLS_WITHOUT_LOGIC) --expect-equal

@@ -1,0 +1,119 @@
+#!/usr/bin/env python3
+"""Compares two netlists register by register with eqcheck and lists the compare points that differ."""
+
+import argparse
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+from equiv import without_port
+
+
+def box_pins(netlist):
+    """Instances of the netlist, to split a box pin's name into instance and pin."""
+    names = set()
+    for line in open(netlist):
+        match = re.match(r"\s*\w+\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", line)
+        if match:
+            names.add(match.group(1).lstrip("\\"))
+    return names
+
+
+def endpoint(name, instances, ports):
+    """The checker's name of a compare point, as the flow's cone script writes endpoints."""
+    if name.endswith(":data"):
+        return "register:%s:D" % name[:-len(":data")].split("$")[0]
+    if ":" in name:
+        sys.exit("compare: a difference at %s, which is no data input" % name)
+    if name in ports:
+        return "port:" + name
+    parts = name.split(".")
+    for cut in range(len(parts) - 1, 0, -1):
+        instance = ".".join(parts[:cut])
+        if instance in instances:
+            return "box:%s:%s" % (instance, ".".join(parts[cut:]))
+    sys.exit("compare: no instance for the difference at %s" % name)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--golden", required=True)
+    parser.add_argument("--candidate", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--libs", required=True, nargs="+")
+    parser.add_argument("--clocks", required=True, nargs="+")
+    parser.add_argument("--work", required=True, help="a real folder, not reached through a link")
+    parser.add_argument("--out", required=True, help="the differing endpoints, one a line")
+    parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("--wall", type=int, default=1200)
+    parser.add_argument("--hold", nargs="*", default=[], help="inputs held, as NAME=VALUE")
+    parser.add_argument("--drop-output", nargs="*", default=[], help="outputs that become wires in both")
+    parser.add_argument("--ignore-cells", nargs="*", default=[], help="cells without logic, such as taps and fill")
+    parser.add_argument("--expect-equal", action="store_true", help="exit 1 unless the netlists are equal")
+    args = parser.parse_args()
+
+    work = os.path.realpath(args.work)
+    inputs = os.path.join(work, "in")
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(inputs)
+    for source, name in ((args.golden, "golden.v"), (args.candidate, "candidate.v")):
+        shutil.copy(source, os.path.join(inputs, name))
+        for port in args.drop_output:
+            text = without_port(os.path.join(inputs, name), port)
+            with open(os.path.join(inputs, name), "w") as handle:
+                handle.write(text)
+
+    # Registers are paired by name, so a difference stays at the register whose next state changed.
+    libs = ", ".join("'%s'" % os.path.realpath(lib) for lib in args.libs)
+    job = f"""input_paths: ['in/golden.v', 'in/candidate.v']
+verilog_design1_top: '{args.top}'
+verilog_design2_top: '{args.top}'
+liberty_files: [{libs}]
+registers: paired
+mode: strict
+clock: [{", ".join(args.clocks)}]
+control_rule: off
+constants: {{{", ".join(args.hold).replace("=", ": ")}}}
+ignored_cells: [{", ".join(args.ignore_cells)}]
+threads: {args.threads}
+budget_wall_s: {args.wall}
+max_reported_differences: 100000
+report_json: 'report.json'
+log_file: 'equiv.log'
+"""
+    with open(os.path.join(work, "job.yaml"), "w") as handle:
+        handle.write(job)
+    result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work)
+    if result.returncode not in (0, 1):
+        sys.exit("compare: no answer from the checker (exit %d), see %s" % (result.returncode, work))
+
+    report = json.load(open(os.path.join(work, "report.json")))
+    comparison = report["comparison"]
+    if comparison.get("differences_truncated"):
+        sys.exit("compare: the checker cut its list of differences short")
+    if comparison["differences_found"] != len(comparison.get("differences", [])):
+        sys.exit("compare: the checker found %d differences and listed %d" %
+                 (comparison["differences_found"], len(comparison.get("differences", []))))
+    instances = box_pins(args.candidate)
+    ports = set()
+    for line in open(args.candidate):
+        match = re.match(r"\s*output\s+(\[(\d+):(\d+)\]\s*)?(\w+)\s*;", line)
+        if match and match.group(1):
+            high, low = int(match.group(2)), int(match.group(3))
+            ports.update("%s[%d]" % (match.group(4), bit) for bit in range(min(high, low), max(high, low) + 1))
+        elif match:
+            ports.add(match.group(4))
+    points = sorted({endpoint(entry["candidate"], instances, ports) for entry in comparison["differences"]})
+    with open(args.out, "w") as handle:
+        handle.write("".join(point + "\n" for point in points))
+    print("compare: %s, %d compare points differ" % (report["verdict"], len(points)))
+    if args.expect_equal and (result.returncode != 0 or points):
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
