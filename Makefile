@@ -7,6 +7,7 @@ include flow/flow.mk
 include flow/measure.mk
 include flow/checks.mk
 include flow/views.mk
+include flow/eco1.mk
 
 .DEFAULT_GOAL := ci
 
