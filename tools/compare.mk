@@ -7,7 +7,8 @@ COMPARE_NETLISTS = python3 tools/compare_netlists.py --top $(DESIGN_TOP) --libs 
   --clocks $(COMPARE_CLOCKS) --threads $(TOOL_THREADS) --wall $(COMPARE_WALL)
 
 # The layout's netlist holds scan, taps and fill, which the synthesized one lacks: scan is held off and its
-# outputs are left out, and cells without logic are dropped.
+# outputs are left out, cells without logic are dropped, and the lockup latches, which only the layout has,
+# are allowed as registers without a partner.
 LAYOUT_CELLS_WITHOUT_LOGIC := TAPCELL_ASAP7_75t_L $(foreach vt,L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 COMPARE_EQUAL = $(COMPARE_NETLISTS) --hold scan_en=0 scan_mode=0 --drop-output scan_out \
-  --ignore-cells $(LAYOUT_CELLS_WITHOUT_LOGIC) --expect-equal
+  --ignore-cells $(LAYOUT_CELLS_WITHOUT_LOGIC) --free-registers --expect-equal

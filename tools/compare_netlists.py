@@ -53,6 +53,8 @@ def main():
     parser.add_argument("--drop-output", nargs="*", default=[], help="outputs that become wires in both")
     parser.add_argument("--ignore-cells", nargs="*", default=[], help="cells without logic, such as taps and fill")
     parser.add_argument("--expect-equal", action="store_true", help="exit 1 unless the netlists are equal")
+    parser.add_argument("--free-registers", action="store_true",
+                        help="registers of one netlist only (scan lockups) are allowed; names still pair the rest")
     args = parser.parse_args()
 
     work = os.path.realpath(args.work)
@@ -68,12 +70,12 @@ def main():
 
     # Registers are paired by name, so a difference stays at the register whose next state changed.
     libs = ", ".join("'%s'" % os.path.realpath(lib) for lib in args.libs)
+    registers = "registers: free\nmode: replace" if args.free_registers else "registers: paired\nmode: strict"
     job = f"""input_paths: ['in/golden.v', 'in/candidate.v']
 verilog_design1_top: '{args.top}'
 verilog_design2_top: '{args.top}'
 liberty_files: [{libs}]
-registers: paired
-mode: strict
+{registers}
 clock: [{", ".join(args.clocks)}]
 control_rule: off
 constants: {{{", ".join(args.hold).replace("=", ": ")}}}
