@@ -77,9 +77,16 @@ $(ECO1_LAYOUT)/$(DESIGN_TOP).def $(ECO1_LAYOUT)/$(DESIGN_TOP).v: $(ECO1_LAYOUT)/
 eco1-gds: $(ECO1_LAYOUT)/$(DESIGN_TOP).def
 	@$(ECO1_MAKE) $(ECO1_LAYOUT)/$(DESIGN_TOP).gds
 
+# EQUIVALENCE
+# The ECO's netlist against the patched synthesized netlist, with scan held off.
+eco1-equiv: $(ECO1_LAYOUT)/$(DESIGN_TOP).v
+	@$(COMPARE_EQUAL) --golden $(ECO1_SYNTH) --candidate $< --work $(ECO1_BUILD)/equiv \
+	  --out $(ECO1_BUILD)/equiv/differences.txt > $(ECO1_BUILD)/equiv.log 2>&1; \
+	  status=$$?; tail -1 $(ECO1_BUILD)/equiv.log; exit $$status
+
 # TARGETS
 flow-eco1: eco1-gds
 
-.PHONY: eco1-synth eco1-gds flow-eco1
+.PHONY: eco1-synth eco1-gds eco1-equiv flow-eco1
 
 endif
