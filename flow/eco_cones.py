@@ -577,6 +577,38 @@ def main():
         layout_inst, layout_pin, _ = layout_points[point]
         connections.append(("pin", layout_inst, layout_pin, source))
 
+    # RELEASED CONES
+    # Gates of the routed netlist whose every load lies in the fan-in of the changed endpoints: the most that
+    # the patch can leave without a load.
+    fan_in = set()
+    pending = [layout_points[point][2] for point in changed if point in layout_points]
+    ending = set((layout_points[point][0], layout_points[point][1]) for point in changed if point in layout_points)
+    while pending:
+        net = pending.pop()
+        if net not in layout.driver or layout.cones.leaf(net) is not None:
+            continue
+        inst = layout.driver[net][0]
+        if inst in fan_in or layout.insts[inst][0] == "assign":
+            continue
+        fan_in.add(inst)
+        cell_name, pins = layout.insts[inst]
+        pending.extend(pins[name] for name in cells[cell_name].inputs)
+    exclusive = set(fan_in)
+    while True:
+        shared = set()
+        for inst in exclusive:
+            cell_name, pins = layout.insts[inst]
+            for pin, net in pins.items():
+                if pin in cells[cell_name].outputs and (net in layout_ports or any(
+                        load not in exclusive and (load, load_pin) not in ending
+                        for load, load_pin in layout.loads[net])):
+                    shared.add(inst)
+        if not shared:
+            break
+        exclusive -= shared
+    print("cones: %d gates of the layout feed the changed endpoints, %d of them nothing else" %
+          (len(fan_in), len(exclusive)))
+
     # PLAN
     # One line a new cell with its pin connections, then one line an endpoint to reconnect. A net is
     # old:NAME (in the routed database) or new:NAME.
