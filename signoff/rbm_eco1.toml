@@ -138,7 +138,7 @@ except = ["_089071_", "_089072_", "_089077_", "_089078_", "_089079_", "_091306_"
 reason = "The listed gates fed only the old fan-in of the link read port and its arbitration registers. The patch leaves them without a load, and the ECO stage removes them. No other start cell moves, because every cell but the new and resized ones is locked through legalization."
 
 # GOALS OF THE ECO
-# Each bound is derived from the patch in eco/eco1/README.rst.
+# Each bound is derived in the notes of the first functional ECO, section Bounds.
 [[goal]]
 figure = "cells_added"
 max = 132

@@ -1,0 +1,186 @@
+First functional ECO
+====================
+
+Release 1.1 changes the read arbitration of the link register file in the page allocator, so that the
+free-page cache gets its refill while the chain's decide reads and the unhold walk keep the port busy
+(finding F13 of the design review). The RTL and the bench of release 1.0 stay as they are. The change is
+two patches in this folder, ``rtl.patch`` and ``tb.patch``, and the layout is release 1.0's routed
+database with the patched logic brought in by a scripted stage.
+
+Build
+-----
+
+``make flow-eco1`` builds everything under ``build/eco1``, each step again only when the content of its
+inputs changes:
+
+- ``rtl/`` and ``tb/`` are copied and both patches applied with ``patch -p1 --fuzz=0``. A missing patch,
+  or one that does not apply exactly, stops make.
+- The copy is synthesized with the flow's own synthesis recipe and settings, so registers keep their
+  names (``build/eco1/synth/rbm.v``).
+- The changed endpoints are found, and the cells that the routed database lacks are listed
+  (``build/eco1/cones``, see `Changed endpoints`_).
+- The ECO stage edits release 1.0's routed database (``build/flow/eco/rbm.odb``) and writes the database,
+  DEF, netlist, GDS and reports to ``build/eco1/layout``.
+
+``make eco1-equiv`` proves the ECO's netlist equal to the patched synthesized netlist, with scan held off.
+The sign-off configuration is ``signoff/rbm_eco1.toml``.
+
+Changed endpoints
+-----------------
+
+An endpoint is a register's data pin, an input pin of an SRAM or clock gate, or an output port.
+Registers are matched by name between release 1.0's synthesized netlist, the patched one and the routed
+database, whose scan flops were swapped in under the same names. ``flow/eco_cones.py`` gives each net a
+key that names its function as built from gates, read through buffers, inverter pairs, drive strength and
+Vt. Then, for each endpoint:
+
+- equal keys in both netlists prove the fan-in unchanged;
+- otherwise both cones are simulated on 8,192 random vectors with the same values at the shared leaves,
+  in blocks where each leaf has its own bias, and a difference proves a change;
+- the rest is logic that synthesis restructured, and the equivalence checker, run on the two synthesized
+  netlists with registers paired by name, decides it.
+
+The script stops if the checker misses a change that the simulation proved, or finds one where the keys
+are equal. Synthesis restructured about 11,000 cones that did not change, and random vectors missed two
+changed endpoints (``raddr_in[4]`` and ``refill_page[0]``) that need a rare condition, so the checker's
+list is what makes the set exact.
+
+For the patch at the time of writing, 20 endpoints changed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Endpoint
+     - Found by
+   * - ``u_allocator.u_link_ram.u_macro`` ``raddr_in[0]`` to ``raddr_in[6]``
+     - simulation and checker, ``raddr_in[4]`` by the checker alone
+   * - ``u_allocator.read_half``
+     - simulation and checker
+   * - ``u_allocator.refill_page[0]`` to ``[7]``
+     - simulation and checker, bit 0 by the checker alone
+   * - ``u_allocator.refill_wait``, ``unhold_wait``
+     - simulation and checker
+   * - ``u_allocator.refused_run[0]``, ``[1]``
+     - simulation and checker
+
+The new fan-in of each changed endpoint is copied from the patched netlist, from the endpoint back to the
+first net that the routed database already has. A net is taken from the database where its key matches, or
+where its simulated values and its support match and the values are neither almost all 0 nor almost all 1.
+The equivalence check of the result proves every such match.
+
+ECO stage
+---------
+
+``flow/eco1.tcl`` runs on the router with OpenROAD's commands:
+
+- Fill is removed and every placed cell is locked. The new cells are created and connected, and each
+  changed endpoint moves to its new source. For a scan flop that is the ``D`` pin, since the scan mux is
+  inside the flop.
+- Gates left without a load are removed, and so are the gates that fed only them. Clock tree cells, taps,
+  ties, registers, port buffers and scan cells stay.
+- Each new cell starts at the mean of the pins that it connects to and is legalized with everything else
+  locked.
+- The nets of new cells, and the nets that lost a pin, lose their wires and are routed again
+  (incremental global route, then detailed route).
+- Setup and hold are repaired on the extracted wires, in up to two rounds. Setup repair sizes cells in
+  place and moves none. Hold repair runs with every cell and net that was in the database before held
+  (dont_touch), because it would otherwise pad ends elsewhere that meet hold narrowly. The nets that repair
+  changed are routed again.
+- Fill, supply connections, the database, DEF, netlist and GDS follow, with ``reports/changes.tsv`` (every
+  cell added, removed, resized or moved) and the slack of each clock before and after.
+
+Results
+-------
+
+These figures come from the patch at the time of writing, on commit 59fb0a4. The stage's slacks are the
+router's, on its extraction at both corners (setup at SS, hold at FF). The sign-off figures are those of
+``signoff run signoff/rbm_eco1.toml --only frozen,slack,routing -j 8``, run ``eco1_check``, against release
+1.0's sign-off run cleanB, and give the worst slack of each mode over all clocks and corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - Stage, 1.0
+     - Stage, ECO
+     - Sign-off, 1.0
+     - Sign-off, ECO
+   * - Setup slack, ``core_clk`` or functional mode (ps)
+     - 27.5
+     - 6.8
+     - 31.5
+     - 23.7
+   * - Hold slack, ``core_clk`` or functional mode (ps)
+     - 10.3
+     - 10.3
+     - 10.0
+     - 10.0
+   * - Hold slack, ``scan_clk`` or shift mode (ps)
+     - 5.1
+     - 5.1
+     - 6.7
+     - 6.7
+   * - Cells added
+     -
+     - 112
+     -
+     - 112
+   * - Cells removed
+     -
+     - 44
+     -
+     - 44
+   * - Cells resized
+     -
+     - 18
+     -
+     - 18
+   * - Cells moved
+     -
+     - 0
+     -
+     - 0
+   * - Nets rerouted
+     -
+     - 343
+     -
+     - 437
+   * - Router violations
+     - 0
+     - 0
+     - 0
+     - 0
+
+Right after the patch, before repair, ``core_clk`` missed setup by 60 ps on seven paths into the link
+register file's read address, since the refill's new priority adds a level of selection to the read address.
+One round of setup repair (18 cells sized, none moved) brought it to +6.8 ps. The stage counts the nets of
+changed cells and of pins that left, and sign-off counts every net whose wiring differs from the start,
+which includes neighbours that the router moved aside.
+
+Run times, with 8 threads: patched copy under 1 s, synthesis 32 s, netlist comparison 5 s, cone script
+25 s, ECO stage 60 s (of which route and repair about 10 s), GDS 15 s, ``make eco1-equiv`` 30 s, and the
+sign-off run of frozen, slack and routing 5.5 minutes.
+
+Bounds
+------
+
+The goals of ``signoff/rbm_eco1.toml`` bound the ECO by what the patch needs:
+
+- Cells added: the 112 cells of the new cones, and at most one repair cell per changed endpoint (20), so
+  132.
+- Cells removed: the released gates whose every load lies in the fan-in of the changed endpoints, which is
+  all that the patch can leave without a load. The cone script counts 49.
+- Cells resized: setup repair sizes cells on the late paths into the changed endpoints. We allow two per
+  changed endpoint, so 40.
+- Cells moved: 0, because every cell but the new and resized ones is locked through legalization.
+- Nets rerouted: each signal pin of an added, removed or resized cell joins at most one net, so the sum of
+  those pins bounds the nets that the patch touches: 541, 272 and 58, so 871.
+
+Not run
+-------
+
+The bench, gate-level simulation, coverage, mutants, the RTL and crossing checks, power, IR drop, DRC and
+LVS of release 1.1 were not run here. ``tb.patch`` is empty so far, so the bench of the patched copy equals
+release 1.0's.
