@@ -22,6 +22,52 @@ def box_pins(netlist):
     return names
 
 
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);\s*$", re.S | re.M)
+REGISTER_CELL = re.compile(r"^(DFF|SDF|DHL|DLL)")
+
+
+def registers(text):
+    found = {}
+    for match in INSTANCE.finditer(text):
+        if REGISTER_CELL.match(match.group(1)):
+            found[match.group(2).lstrip("\\").split("$")[0]] = match
+    return found
+
+
+def cut_registers(golden, candidate):
+    """Registers that only the candidate has become inputs of both netlists, so that every other register
+    keeps its partner; what reads them then differs from the golden, which leaves the input unread."""
+    golden_text = open(golden).read()
+    candidate_text = open(candidate).read()
+    golden_registers = registers(golden_text)
+    cuts = []
+    for base, match in sorted(registers(candidate_text).items(), key=lambda item: -item[1].start()):
+        if base in golden_registers:
+            continue
+        output = re.search(r"\.QN?\(\s*(\\\S+\s|[\w$\[\]]+)\s*\)", match.group(3))
+        if not output:
+            sys.exit("compare: no output on the new register %s" % base)
+        candidate_text = candidate_text[:match.start()] + candidate_text[match.end():]
+        cuts.append((base, output.group(1).strip().lstrip("\\")))
+    # Each cut net is renamed to a port name of its own, since net names differ between the netlists.
+    ports = []
+    for base, net in cuts:
+        port = "cut_" + re.sub(r"\W", "_", base)
+        if net.startswith("\\") or not re.match(r"^[A-Za-z_]\w*$", net):
+            candidate_text = candidate_text.replace("\\%s " % net, port + " ")
+        else:
+            candidate_text = re.sub(r"(?<![\w$\\])%s(?![\w$])" % re.escape(net), port, candidate_text)
+        ports.append(port)
+    for path, text in ((golden, golden_text), (candidate, candidate_text)):
+        for port in ports:
+            text = re.sub(r"(module\s+\w+\s*\()", r"\g<1>%s, " % port, text, count=1)
+            text = re.sub(r"(\);)", r"\1\n  input %s;" % port, text, count=1)
+            text = re.sub(r"^\s*wire\s+%s\s*;\s*$" % port, "", text, flags=re.M)
+        with open(path, "w") as handle:
+            handle.write(text)
+    return [base for base, _ in cuts]
+
+
 def endpoint(name, instances, ports):
     """The checker's name of a compare point, as the flow's cone script writes endpoints."""
     if name.endswith(":data"):
@@ -53,6 +99,8 @@ def main():
     parser.add_argument("--drop-output", nargs="*", default=[], help="outputs that become wires in both")
     parser.add_argument("--ignore-cells", nargs="*", default=[], help="cells without logic, such as taps and fill")
     parser.add_argument("--expect-equal", action="store_true", help="exit 1 unless the netlists are equal")
+    parser.add_argument("--cut-new-registers", action="store_true",
+                        help="registers of the candidate alone become inputs of both netlists")
     parser.add_argument("--free-registers", action="store_true",
                         help="registers of one netlist only (scan lockups) are allowed; names still pair the rest")
     args = parser.parse_args()
@@ -67,6 +115,10 @@ def main():
             text = without_port(os.path.join(inputs, name), port)
             with open(os.path.join(inputs, name), "w") as handle:
                 handle.write(text)
+
+    if args.cut_new_registers:
+        cuts = cut_registers(os.path.join(inputs, "golden.v"), os.path.join(inputs, "candidate.v"))
+        print("compare: %d registers of the candidate alone cut: %s" % (len(cuts), ", ".join(cuts)))
 
     # Registers are paired by name, so a difference stays at the register whose next state changed.
     libs = ", ".join("'%s'" % os.path.realpath(lib) for lib in args.libs)
