@@ -48,7 +48,7 @@ $(ECO1_CONES)/inputs.sha: FORCE $(ECO1_SYNTH)
 
 $(ECO1_CONES)/differences.txt: $(ECO1_CONES)/inputs.sha
 	@echo "flow: netlists compared"
-	@$(COMPARE_NETLISTS) --golden $(RELEASE_BUILD)/synth/$(DESIGN_TOP).v --candidate $(ECO1_SYNTH) \
+	@$(COMPARE_DIFFERENCES) --golden $(RELEASE_BUILD)/synth/$(DESIGN_TOP).v --candidate $(ECO1_SYNTH) \
 	  --work $(ECO1_BUILD)/compare --out $@ > $(ECO1_CONES)/compare.log 2>&1 \
 	  || (tail -20 $(ECO1_CONES)/compare.log; rm -f $@; exit 1)
 	@tail -1 $(ECO1_CONES)/compare.log
@@ -62,13 +62,13 @@ $(ECO1_CONES)/plan.tsv: $(ECO1_CONES)/differences.txt
 
 # LAYOUT
 $(ECO1_LAYOUT)/inputs.sha: FORCE $(ECO1_CONES)/plan.tsv
-	$(call inputs_hash,$@,$(ECO1_START) $(ECO1_CONES)/plan.tsv flow/setup.tcl flow/checks.tcl flow/eco1.tcl flow/eco1.mk $(PNR_HOOKS),$(FLOW_ENV))
+	$(call inputs_hash,$@,$(ECO1_START) $(ECO1_CONES)/plan.tsv $(RELEASE_BUILD)/clock/reports/chains.tsv flow/setup.tcl flow/checks.tcl flow/scan.tcl flow/eco1.tcl flow/eco1.mk $(PNR_HOOKS),$(FLOW_ENV))
 
 $(ECO1_LAYOUT)/$(DESIGN_TOP).odb: $(ECO1_LAYOUT)/inputs.sha
 	@mkdir -p $(ECO1_LAYOUT)/reports
 	@echo "flow: eco1"
 	@$(FLOW_ENV) FLOW_STAGE=eco1 FLOW_IN=$(ECO1_START) FLOW_OUT=$@ FLOW_REPORTS=$(ECO1_LAYOUT)/reports \
-	  ECO_PLAN=$(ECO1_CONES)/plan.tsv $(PNR) flow/eco1.tcl > $(ECO1_LAYOUT)/eco1.log 2>&1 \
+	  ECO_PLAN=$(ECO1_CONES)/plan.tsv ECO_CHAINS=$(RELEASE_BUILD)/clock/reports/chains.tsv $(PNR) flow/eco1.tcl > $(ECO1_LAYOUT)/eco1.log 2>&1 \
 	  || (tail -40 $(ECO1_LAYOUT)/eco1.log; exit 1)
 	@grep -h '^flow:' $(ECO1_LAYOUT)/eco1.log || true
 

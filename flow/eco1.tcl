@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/scan.tcl
 
 set reports $::env(FLOW_REPORTS)
 set block [ord::get_db_block]
@@ -92,6 +93,7 @@ set added {}
 set endpoints {}
 set touched {}
 set left {}
+set stitched_after {}
 while {[gets $plan line] >= 0} {
   lassign [split $line "\t"] kind name pin connections
   if {$kind eq "cell"} {
@@ -105,6 +107,48 @@ while {[gets $plan line] >= 0} {
       [$inst findITerm $pin_name] connect [plan_net $source]
     }
     lappend added $inst
+    continue
+  }
+  # A new register is the scan twin of the synthesized one, clocked and scan-enabled like its reference
+  # and stitched into the chain right behind it.
+  if {$kind eq "register"} {
+    set twin [scan_twin $pin]
+    if {$twin eq ""} {
+      error "eco: no scan twin for $name ($pin)"
+    }
+    set inst [odb::dbInst_create $block [$db findMaster $twin] $name]
+    foreach connection $connections {
+      lassign [split $connection =] pin_name source
+      [$inst findITerm $pin_name] connect [plan_net $source]
+    }
+    lappend added $inst
+    continue
+  }
+  if {$kind eq "chain"} {
+    set inst [$block findInst $name]
+    set stitched 0
+    foreach reference $connections {
+      set previous [$block findInst $reference]
+      set chain_net [[$previous findITerm QN] getNet]
+      set next ""
+      foreach iterm [$chain_net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          set next $iterm
+        }
+      }
+      if {$next eq ""} continue
+      [$inst findITerm CLK] connect [[$previous findITerm CLK] getNet]
+      [$inst findITerm SE] connect [[$previous findITerm SE] getNet]
+      [$inst findITerm SI] connect $chain_net
+      $next disconnect
+      $next connect [[$inst findITerm QN] getNet]
+      dict set stitched_after [$previous getName] [$inst getName]
+      set stitched 1
+      break
+    }
+    if {!$stitched} {
+      error "eco: no reference of $name has a next stage on its chain"
+    }
     continue
   }
   if {$kind eq "port"} {
@@ -362,6 +406,31 @@ flow_note "eco: [dict get $counts added] cells added, [dict get $counts removed]
 set file [open $reports/rerouted.txt w]
 puts $file [join [lsort [dict keys $rerouted]] "\n"]
 close $file
+
+# SCAN CHAINS
+# The release's chain list with every new register behind its reference, for the scan shift check.
+set file [open $::env(ECO_CHAINS)]
+set lines [list [gets $file]]
+set position 0
+set chain ""
+while {[gets $file line] >= 0} {
+  lassign [split $line "\t"] index - domain instance kind
+  if {$index ne $chain} {
+    set chain $index
+    set position 0
+  }
+  lappend lines [join [list $index $position $domain $instance $kind] "\t"]
+  incr position
+  if {[dict exists $stitched_after $instance]} {
+    lappend lines [join [list $index $position $domain [dict get $stitched_after $instance] flop] "\t"]
+    incr position
+  }
+}
+close $file
+set file [open $reports/chains.tsv w]
+puts $file [join $lines "\n"]
+close $file
+flow_note "eco: [dict size $stitched_after] registers added to the scan chains"
 
 # DATABASE AND REPORTS
 write_routed $reports

@@ -474,8 +474,11 @@ def main():
     for point, state, found_by in rows:
         if state in ("changed", "added", "removed"):
             print("cones: %s %s (%s)" % (state, point, found_by or "names"))
-    if any(state in ("added", "removed") for _, state, _ in rows):
-        sys.exit("cones: the patch adds or removes endpoints, which this stage does not build")
+    # A register that the patch drops stays in the layout with its old fan-in, since it is on a scan chain.
+    # Only new registers can be added: an SRAM or a port cannot.
+    for point, state, _ in rows:
+        if state == "added" and not point.startswith("register:"):
+            sys.exit("cones: the patch adds %s, which this stage cannot build" % point)
 
     # NETS OF THE ROUTED NETLIST
     # A net of the patched cone is taken from the routed netlist where its key matches, or else where its
@@ -521,6 +524,36 @@ def main():
         if VECTORS // 64 < ones < VECTORS - VECTORS // 64:
             by_word[word].append(net)
 
+    # NEW REGISTERS
+    # A new register is clocked, scan-enabled and stitched like the released register beside it in the
+    # patched netlist: one that shares its clock net and the longest start of its name. The stage takes the
+    # first of those references that has a next stage on its chain.
+    new_registers = {}
+    layout_registers = {}
+    for inst, (cell_name, pins) in layout.insts.items():
+        if cell_name != "assign" and cells[cell_name].kind == "register":
+            layout_registers[register_base(inst)] = inst
+    for point in changed:
+        if point in old_points:
+            continue
+        inst, _, _ = new_points[point]
+        cell_name, pins = patched.insts[inst]
+        clock = pins.get("CLK")
+        references = []
+        for other, (other_cell, other_pins) in patched.insts.items():
+            if other == inst or other_cell == "assign" or cells[other_cell].kind != "register":
+                continue
+            if other_pins.get("CLK") == clock and register_base(other) in layout_registers:
+                shared = len(os.path.commonprefix([other, inst]))
+                references.append((-shared, other))
+        if not references:
+            sys.exit("cones: no released register shares the clock of the new register %s" % inst)
+        new_registers[register_base(inst)] = {
+            "name": inst, "cell": cell_name,
+            "references": [layout_registers[register_base(other)] for _, other in sorted(references)[:8]],
+            "outputs": {pin: ("new", "%s_%s" % (args.prefix, re.sub(r"\W", "_", register_base(inst)) + "_" + pin))
+                        for pin in cells[cell_name].outputs if pin in pins}}
+
     # PATCHED CONES
     new_cells = {}
     new_nets = {}
@@ -535,8 +568,14 @@ def main():
             net_source[net] = ("old", by_key[key])
             reused["key"] += 1
             return net_source[net]
-        if leaf_name(key) is not None:
-            raise SystemExit("cones: leaf %s of the patched netlist is not in the routed netlist" % leaf_name(key))
+        leaf = leaf_name(key)
+        if leaf is not None and leaf.startswith("register:"):
+            base, pin = leaf[len("register:"):].rsplit(":", 1)
+            if base in new_registers and pin in new_registers[base]["outputs"]:
+                net_source[net] = new_registers[base]["outputs"][pin]
+                return net_source[net]
+        if leaf is not None:
+            raise SystemExit("cones: leaf %s of the patched netlist is not in the routed netlist" % leaf)
         word = patched.simulator.word(net)
         candidates = by_word.get(word, [])
         if candidates:
@@ -569,6 +608,9 @@ def main():
     for point in changed:
         inst, pin, net = new_points[point]
         source = realize(net)
+        if point not in old_points:
+            new_registers[register_base(inst)]["D"] = source
+            continue
         if point.startswith("port:"):
             connections.append(("port", point[5:], "", source))
             continue
@@ -610,18 +652,25 @@ def main():
           (len(fan_in), len(exclusive)))
 
     # PLAN
-    # One line a new cell with its pin connections, then one line an endpoint to reconnect. A net is
-    # old:NAME (in the routed database) or new:NAME.
+    # One line a new cell with its pin connections, then each new register with the released registers
+    # that its chain place may follow, then one line an endpoint to reconnect. A net is old:NAME (in the
+    # routed database) or new:NAME.
     with open(os.path.join(args.out, "plan.tsv"), "w") as handle:
         handle.write("kind\tname\tcell_or_pin\tconnections\n")
         for inst, entry in new_cells.items():
             pins = " ".join("%s=%s:%s" % (pin, kind, net) for pin, (kind, net) in entry["pins"].items())
             handle.write("cell\t%s\t%s\t%s\n" % (entry["name"], entry["cell"], pins))
+        for entry in new_registers.values():
+            pins = {"D": entry["D"]}
+            pins.update(entry["outputs"])
+            handle.write("register\t%s\t%s\t%s\n" % (entry["name"], entry["cell"], " ".join(
+                "%s=%s:%s" % (pin, kind, net) for pin, (kind, net) in pins.items())))
+            handle.write("chain\t%s\t\t%s\n" % (entry["name"], " ".join(entry["references"])))
         for kind, name, pin, (source_kind, net) in connections:
             handle.write("%s\t%s\t%s\t%s:%s\n" % (kind, name, pin, source_kind, net))
-    print("cones: %d endpoints changed, %d new cells, %d new nets, %d nets of the layout reused (%d by key, "
-          "%d by word)" % (len(changed), len(new_cells), len(new_nets), reused["key"] + reused["word"],
-                           reused["key"], reused["word"]))
+    print("cones: %d endpoints changed, %d new registers, %d new cells, %d new nets, %d nets of the layout "
+          "reused (%d by key, %d by word)" % (len(changed), len(new_registers), len(new_cells), len(new_nets),
+                                             reused["key"] + reused["word"], reused["key"], reused["word"]))
 
 
 if __name__ == "__main__":
