@@ -60,6 +60,35 @@ proc changed_nets {before} {
   return $nets
 }
 
+# Detailed route, and once more for the nets that the report names where the first pass left violations.
+proc detailed_route_clean {report} {
+  detailed_route -output_drc $report -verbose 0
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set count [llength [regexp -all -inline {violation type} $text]]
+  if {$count == 0} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set nets {}
+  foreach {- sources} [regexp -all -inline -line {srcs:(.*)$} $text] {
+    foreach source $sources {
+      regsub {^net:} $source {} name
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets $name $net
+      }
+    }
+  }
+  flow_note "eco: $count router violations, [dict size $nets] nets routed once more"
+  global_route -start_incremental
+  route_again $nets
+  global_route -end_incremental
+  detailed_route -output_drc $report -verbose 0
+  return $count
+}
+
 proc route_again {nets} {
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
@@ -285,7 +314,7 @@ foreach name $left {
 }
 route_again $rerouted
 global_route -end_incremental
-detailed_route -output_drc $reports/drc_patch.rpt -verbose 0
+detailed_route_clean $reports/drc_patch.rpt
 
 # REPAIR
 # Setup and hold are judged on the extracted wires of the patched layout. Every other endpoint met both
@@ -353,7 +382,7 @@ for {set round 1} {$round <= 2} {incr round} {
   route_again $repaired
   set rerouted [dict merge $rerouted $repaired]
   global_route -end_incremental
-  detailed_route -output_drc $reports/drc.rpt -verbose 0
+  detailed_route_clean $reports/drc.rpt
 }
 check_placement
 check_wiring
