@@ -41,7 +41,9 @@ Vt. Then, for each endpoint:
   netlists with registers paired by name, decides it.
 
 The script stops if the checker misses a change that the simulation proved, or finds one where the keys
-are equal. Synthesis restructured about 11,000 cones that did not change, and random vectors missed two
+are equal. A register that the patch adds has no partner in release 1.0's netlist, and the checker then
+used its whole budget (770 s) without an answer. Its output is made an input of both netlists for the
+comparison instead, so that what reads it shows as a difference. Synthesis restructured about 11,000 cones that did not change, and random vectors missed two
 changed endpoints (``raddr_in[4]`` and ``refill_page[0]``) that need a rare condition, so the checker's
 list is what makes the set exact.
 
@@ -79,10 +81,16 @@ ECO stage
   inside the flop.
 - Gates left without a load are removed, and so are the gates that fed only them. Clock tree cells, taps,
   ties, registers, port buffers and scan cells stay.
+- A register that the patch adds is the scan twin of its synthesized cell. It takes the clock net and scan
+  enable of the released register beside it in the patched netlist (one on the same clock net, with the
+  longest common start of its name) and joins that register's chain right behind it. The stage writes the
+  chain list with it, for the scan shift check. A register that the patch drops stays, with its old
+  fan-in, because it is on a chain.
 - Each new cell starts at the mean of the pins that it connects to and is legalized with everything else
   locked.
 - The nets of new cells, and the nets that lost a pin, lose their wires and are routed again
-  (incremental global route, then detailed route).
+  (incremental global route, then detailed route). Where the detailed route leaves violations, the nets
+  that its report names are routed once more.
 - Setup and hold are repaired on the extracted wires, in up to two rounds. Setup repair sizes cells in
   place and moves none. Hold repair runs with every cell and net that was in the database before held
   (dont_touch), because it would otherwise pad ends elsewhere that meet hold narrowly. The nets that repair
