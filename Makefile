@@ -1,7 +1,11 @@
 # RBM SLICE
 SHELL := /bin/bash
 CONFIG := signoff/rbm.toml
+ECO1_CONFIG := signoff/rbm_eco1.toml
 SIGNOFF_OUT := build/signoff
+
+# Release 1.1 is the layout that integration takes, so the hand-off views come from the first ECO's database.
+VIEWS_DB ?= build/eco1/layout/rbm.odb
 
 include flow/flow.mk
 include flow/measure.mk
@@ -12,18 +16,25 @@ include flow/eco1.mk
 .DEFAULT_GOAL := ci
 
 # FUNCTION
+# Release 1.0 keeps its lock, design and bench. Coverage and mutants are judged on release 1.1's patched copy.
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+	signoff run $(CONFIG) --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/bench
 
 mutants:
 	signoff run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
 
-# The bench, its coverage and the mutants in one run, as CI makes it
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 coverage:
 	signoff run $(CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
+
+eco1-bench: $(ECO1_BUILD)/patched
+	signoff run $(ECO1_CONFIG) --only design,bench -j 4 --out $(SIGNOFF_OUT)/eco1_bench
+
+# The bench, its coverage and the mutants on the patched copy, as CI makes them
+eco1-function: $(ECO1_BUILD)/patched
+	signoff run $(ECO1_CONFIG) --only design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/eco1_function
 
 model:
 	$(MAKE) -C model model BUILD=$(abspath build/model)
@@ -32,18 +43,74 @@ model:
 early: $(FLOW_BUILD)/place/$(DESIGN_TOP).def
 	signoff run $(CONFIG) --early $< --out $(SIGNOFF_OUT)/early
 
+# PROJECT CHECKS OF RELEASE 1.1
+# The measurements, the scan shift, the four-state reset check and the hold record on the ECO's layout. Its
+# placement before the tree is release 1.0's, so utilization is measured there, and its chain list is the
+# one that the ECO stage writes.
+ECO1_CHECKS = CHECKS_DIR=$(ECO1_BUILD)/checks MEASURE_DIR=$(ECO1_BUILD)/measure \
+  MEASURE_ROUTED=$(ECO1_LAYOUT)/$(DESIGN_TOP).def SCAN_NETLIST=$(ECO1_LAYOUT)/$(DESIGN_TOP).v \
+  SCAN_CHAIN_LIST=$(ECO1_LAYOUT)/reports/chains.tsv RESET_X_NETLIST=$(ECO1_LAYOUT)/$(DESIGN_TOP).v
+
+eco1-checks: flow-eco1
+	status=0; \
+	for target in measure scan-shift reset-x; do $(MAKE) --no-print-directory $$target $(ECO1_CHECKS) || status=1; done; \
+	exit $$status
+
+# The hold record of release 1.1 needs its sign-off run's report folder.
+eco1-hold-record:
+	$(MAKE) --no-print-directory hold-record HOLD_LAYOUT=$(ECO1_LAYOUT)/$(DESIGN_TOP).odb HOLD_SIGNOFF=$(SIGNOFF_OUT)/rbm_eco1 \
+	  HOLD_DIR=$(ECO1_BUILD)/hold_record HOLD_TABLES=$(ECO1_BUILD)/hold_record/tables.rst \
+	  HOLD_PICTURE=$(ECO1_BUILD)/hold_record/cells.png
+
+# ECO PICTURE
+# The routed ECO layout with every cell that the ECO added or resized marked in red.
+ECO1_PICTURE := $(ECO1_BUILD)/picture/layout_eco1.png
+
+$(ECO1_PICTURE): $(ECO1_LAYOUT)/$(DESIGN_TOP).def scripts/eco_picture.tcl
+	@mkdir -p $(dir $@)
+	@awk -F '\t' 'NR > 1 && ($$2 == "added" || $$2 == "resized") { print $$1 }' $(ECO1_LAYOUT)/reports/changes.tsv > $(dir $@)cells.txt
+	@QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" PICTURE_DEF=$< PICTURE_CELLS=$(dir $@)cells.txt \
+	  PICTURE_OUT=$@.full.png PICTURE_DRAW=$(dir $@)draw.txt PICTURE_WIDTH=1200 \
+	  openroad -no_init -threads 1 -exit scripts/eco_picture.tcl > $(dir $@)picture.log 2>&1 \
+	  || (tail -5 $(dir $@)picture.log; rm -f $@; exit 1)
+	@grep -h '^picture:' $(dir $@)picture.log
+	@convert $@.full.png -fill none -stroke '#ff0000' -strokewidth 4 -draw "$$(tr '\n' ' ' < $(dir $@)draw.txt)" \
+	  -resize $(PICTURE_WIDTH)x -colors 48 $@ && rm $@.full.png
+	@test -s $@ || (echo "no picture written"; exit 1)
+
+eco1-picture: $(ECO1_PICTURE)
+	cp $< doc/layout_eco1.png
+
 # WHOLE SIGN-OFF
-# The project's own checks run first; a miss of one does not stop the others or the sign-off run.
-# SIGNOFF_FLAGS takes --release for the release bars and --record to renew runs/signoff.csv.
+# Release 1.0 from a clean checkout to GDS with its own checks and sign-off run, then the first ECO on its
+# routed database with the same checks, the views and its own sign-off run. Release 1.0's sign-off run goes
+# on beside the ECO stage and its checks; the two sign-off runs never overlap. A miss of one step does not
+# stop the others. SIGNOFF_FLAGS goes to release 1.1's run: --release for the release bars, or --record, in a
+# run of its own, to renew its rows of runs/signoff.csv. Release 1.0's run takes only --record, since its
+# mutant bar stays open.
 SIGNOFF_FLAGS ?=
+RELEASE_SIGNOFF_FLAGS ?= $(filter --record,$(SIGNOFF_FLAGS))
+
 signoff: flow-eco
 	status=0; \
-	for target in measure scan-shift reset-x views; do $(MAKE) $$target || status=1; done; \
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rbm || status=1; \
+	for target in measure scan-shift reset-x; do $(MAKE) --no-print-directory $$target || status=1; done; \
+	mkdir -p $(SIGNOFF_OUT); \
+	signoff run $(CONFIG) $(RELEASE_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rbm > $(SIGNOFF_OUT)/rbm.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	$(MAKE) --no-print-directory views eco1-picture || status=1; \
+	$(MAKE) --no-print-directory pin-order PIN_ORDER=$(ECO1_BUILD)/pin_order.csv || status=1; \
+	cmp doc/pin_order.csv $(ECO1_BUILD)/pin_order.csv || { echo "the ECO changed the pin order"; status=1; }; \
+	wait $$release || status=1; \
+	tail -1 $(SIGNOFF_OUT)/rbm.log; \
+	$(MAKE) --no-print-directory hold-record HOLD_TABLES=$(FLOW_BUILD)/hold_record/tables.rst \
+	  HOLD_PICTURE=$(FLOW_BUILD)/hold_record/cells.png || status=1; \
+	signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rbm_eco1 || status=1; \
+	$(MAKE) --no-print-directory eco1-hold-record || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
 ci:
 	bash scripts/ci.sh
 
-.PHONY: bench mutants coverage function model early signoff ci
+.PHONY: bench mutants coverage function eco1-bench eco1-function model early eco1-checks eco1-hold-record \
+  eco1-picture signoff ci
