@@ -4,6 +4,7 @@ import gzip
 import os
 import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -356,6 +357,132 @@ class Simulator:
         return value
 
 
+# PROOF OF A MATCH
+# A match by random words is taken only once a SAT solver finds no input on which the two nets differ.
+# Random words alone once took a net that differed in a rare case.
+FUNCTION_TOKEN = re.compile(r"\s*([()!*+^]|\w+)")
+
+
+def parse_function(text):
+    tokens = FUNCTION_TOKEN.findall(text)
+    position = [0]
+
+    def peek():
+        return tokens[position[0]] if position[0] < len(tokens) else None
+
+    def take():
+        position[0] += 1
+        return tokens[position[0] - 1]
+
+    def unary():
+        token = take()
+        if token == "!":
+            return ("not", unary())
+        if token == "(":
+            inner = either()
+            take()
+            return inner
+        return ("const", token == "1") if token in ("0", "1") else ("pin", token)
+
+    def both():
+        terms = [unary()]
+        while peek() == "*":
+            take()
+            terms.append(unary())
+        return terms[0] if len(terms) == 1 else ("and", terms)
+
+    def exclusive():
+        terms = [both()]
+        while peek() == "^":
+            take()
+            terms.append(both())
+        result = terms[0]
+        for term in terms[1:]:
+            result = ("xor", [result, term])
+        return result
+
+    def either():
+        terms = [exclusive()]
+        while peek() == "+":
+            take()
+            terms.append(exclusive())
+        return terms[0] if len(terms) == 1 else ("or", terms)
+
+    return either()
+
+
+class Miter:
+    def __init__(self):
+        self.count = 0
+        self.clauses = []
+        self.leaves = {}
+
+    def variable(self):
+        self.count += 1
+        return self.count
+
+    def encode(self, tree, pins):
+        kind = tree[0]
+        if kind == "pin":
+            return pins[tree[1]]
+        if kind == "not":
+            return -self.encode(tree[1], pins)
+        if kind == "const":
+            literal = self.variable()
+            self.clauses.append([literal if tree[1] else -literal])
+            return literal
+        inputs = [self.encode(term, pins) for term in tree[1]]
+        output = self.variable()
+        if kind == "and":
+            self.clauses += [[-output, literal] for literal in inputs] + [[output] + [-literal for literal in inputs]]
+        elif kind == "or":
+            self.clauses += [[output, -literal] for literal in inputs] + [[-output] + inputs]
+        else:
+            a, b = inputs
+            self.clauses += [[-output, a, b], [-output, -a, -b], [output, -a, b], [output, a, -b]]
+        return output
+
+    def net(self, netlist, net, memo):
+        if net in memo:
+            return memo[net]
+        leaf = netlist.cones.leaf(net)
+        if leaf is not None:
+            if leaf not in self.leaves:
+                self.leaves[leaf] = self.variable()
+                if leaf.startswith("const:"):
+                    self.clauses.append([self.leaves[leaf] if leaf == "const:1" else -self.leaves[leaf]])
+            literal = self.leaves[leaf]
+        else:
+            inst, pin = netlist.driver[net]
+            cell_name, pins = netlist.insts[inst]
+            if cell_name == "assign":
+                literal = self.net(netlist, pins["A"], memo)
+            else:
+                cell = netlist.cells[cell_name]
+                if (cell_name, pin) not in PARSED:
+                    PARSED[(cell_name, pin)] = parse_function(cell.outputs[pin])
+                literal = self.encode(PARSED[(cell_name, pin)],
+                                      {name: self.net(netlist, pins[name], memo) for name in cell.inputs})
+        memo[net] = literal
+        return literal
+
+
+PARSED = {}
+
+
+def proved_equal(first, first_net, second, second_net, work):
+    miter = Miter()
+    a = miter.net(first, first_net, {})
+    b = miter.net(second, second_net, {})
+    miter.clauses += [[a, b], [-a, -b]]
+    path = os.path.join(work, "miter.cnf")
+    with open(path, "w") as handle:
+        handle.write("p cnf %d %d\n" % (miter.count, len(miter.clauses)))
+        handle.write("".join(" ".join(map(str, clause)) + " 0\n" for clause in miter.clauses))
+    result = subprocess.run(["z3", "-dimacs", "-T:20", path], capture_output=True, text=True)
+    return result.stdout.startswith("s UNSATISFIABLE")
+
+
 def support(netlist, cones, net, memo):
     if net in memo:
         return memo[net]
@@ -559,6 +686,7 @@ def main():
     new_nets = {}
     net_source = {}
     reused = {"key": 0, "word": 0}
+    refused = {"word": 0}
 
     def realize(net):
         if net in net_source:
@@ -582,10 +710,12 @@ def main():
             wanted = support(patched, patched.cones, net, patched_support)
             fitting = [candidate for candidate in candidates
                        if support(layout, layout.cones, candidate, layout_support) == wanted]
-            if fitting:
-                net_source[net] = ("old", min(fitting, key=preferred))
-                reused["word"] += 1
-                return net_source[net]
+            for candidate in sorted(fitting, key=preferred):
+                if proved_equal(patched, net, layout, candidate, args.out):
+                    net_source[net] = ("old", candidate)
+                    reused["word"] += 1
+                    return net_source[net]
+                refused["word"] += 1
         inst, pin = patched.driver[net]
         cell_name, pins = patched.insts[inst]
         if cell_name == "assign":
@@ -669,8 +799,9 @@ def main():
         for kind, name, pin, (source_kind, net) in connections:
             handle.write("%s\t%s\t%s\t%s:%s\n" % (kind, name, pin, source_kind, net))
     print("cones: %d endpoints changed, %d new registers, %d new cells, %d new nets, %d nets of the layout "
-          "reused (%d by key, %d by word)" % (len(changed), len(new_registers), len(new_cells), len(new_nets),
-                                             reused["key"] + reused["word"], reused["key"], reused["word"]))
+          "reused (%d by key, %d by word and proof), %d matches by word refused" % (
+              len(changed), len(new_registers), len(new_cells), len(new_nets), reused["key"] + reused["word"],
+              reused["key"], reused["word"], refused["word"]))
 
 
 if __name__ == "__main__":
