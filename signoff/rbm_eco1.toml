@@ -129,27 +129,28 @@ reason = "held stable from before the acknowledge rises until the synchronized r
 [frozen]
 start = "build/flow/eco/rbm.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_089071_", "_089072_", "_089077_", "_089078_", "_089079_", "_091306_", "_091312_", "_091313_", "_091314_",
-          "_091315_", "_091316_", "_091317_", "_091318_", "_091319_", "_091320_", "_091321_", "_091322_",
-          "_091323_", "_091324_", "_091325_", "_091326_", "_091327_", "_091328_", "_091329_", "_091330_",
-          "_091331_", "_091332_", "_091333_", "_091334_", "_091335_", "_091336_", "_091337_", "_091338_",
-          "_091339_", "_091340_", "_091341_", "_091342_", "_091343_", "_091344_", "_091345_", "_091346_",
-          "_091347_", "_091349_", "_093883_"]
+except = ["_066769_", "_089068_", "_089069_", "_089070_", "_089071_", "_089072_", "_089077_", "_089078_", "_089079_",
+          "_091305_", "_091306_", "_091307_", "_091308_", "_091312_", "_091313_", "_091314_", "_091315_",
+          "_091316_", "_091317_", "_091318_", "_091319_", "_091320_", "_091321_", "_091322_", "_091323_",
+          "_091324_", "_091325_", "_091326_", "_091327_", "_091328_", "_091329_", "_091330_", "_091331_",
+          "_091332_", "_091333_", "_091334_", "_091335_", "_091336_", "_091337_", "_091338_", "_091339_",
+          "_091340_", "_091341_", "_091342_", "_091343_", "_091344_", "_091345_", "_091346_", "_091347_",
+          "_091349_", "_091350_", "_093865_", "_093866_", "_093883_"]
 reason = "The listed gates fed only the old fan-in of the link read port and its arbitration registers. The patch leaves them without a load, and the ECO stage removes them. No other start cell moves, because every cell but the new and resized ones is locked through legalization."
 
 # GOALS OF THE ECO
 # Each bound is derived in the notes of the first functional ECO, section Bounds.
 [[goal]]
 figure = "cells_added"
-max = 132
+max = 156
 
 [[goal]]
 figure = "cells_removed"
-max = 49
+max = 101
 
 [[goal]]
 figure = "cells_resized"
-max = 40
+max = 44
 
 [[goal]]
 figure = "cells_moved"
@@ -157,4 +158,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 871
+max = 998

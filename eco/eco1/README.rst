@@ -41,13 +41,14 @@ Vt. Then, for each endpoint:
   netlists with registers paired by name, decides it.
 
 The script stops if the checker misses a change that the simulation proved, or finds one where the keys
-are equal. A register that the patch adds has no partner in release 1.0's netlist, and the checker then
-used its whole budget (770 s) without an answer. Its output is made an input of both netlists for the
-comparison instead, so that what reads it shows as a difference. Synthesis restructured about 11,000 cones that did not change, and random vectors missed two
-changed endpoints (``raddr_in[4]`` and ``refill_page[0]``) that need a rare condition, so the checker's
-list is what makes the set exact.
+are equal. Synthesis restructured about 11,300 cones that did not change, and random vectors missed five
+changed endpoints that need a rare condition, so the checker's list is what makes the set exact.
 
-For the patch at the time of writing, 20 endpoints changed:
+A register that the patch adds has no partner in release 1.0's netlist, and the checker then used its
+whole budget (770 s) without an answer. Its output is made an input of both netlists for the comparison
+instead, so that what reads it shows as a difference. The patch of this folder adds no register.
+
+For the patch of this folder, 22 endpoints changed:
 
 .. list-table::
    :header-rows: 1
@@ -55,21 +56,26 @@ For the patch at the time of writing, 20 endpoints changed:
 
    * - Endpoint
      - Found by
-   * - ``u_allocator.u_link_ram.u_macro`` ``raddr_in[0]`` to ``raddr_in[6]``
+   * - ``u_allocator.u_link_ram.u_macro`` ``raddr_in[0]`` to ``raddr_in[6]``, ``ren_in``
      - simulation and checker, ``raddr_in[4]`` by the checker alone
    * - ``u_allocator.read_half``
      - simulation and checker
    * - ``u_allocator.refill_page[0]`` to ``[7]``
-     - simulation and checker, bit 0 by the checker alone
+     - simulation and checker, bits 0, 1, 4 and 6 by the checker alone
    * - ``u_allocator.refill_wait``, ``unhold_wait``
      - simulation and checker
+   * - ``u_allocator.walk_wait``
+     - checker
    * - ``u_allocator.refused_run[0]``, ``[1]``
      - simulation and checker
 
 The new fan-in of each changed endpoint is copied from the patched netlist, from the endpoint back to the
-first net that the routed database already has. A net is taken from the database where its key matches, or
-where its simulated values and its support match and the values are neither almost all 0 nor almost all 1.
-The equivalence check of the result proves every such match.
+first net that the routed database already has. A net is taken from the database where its key matches.
+It is also taken where its random values and its support match, the values are neither almost all 0 nor
+almost all 1, and a SAT solver (z3, on a miter of the two cones) finds no input on which they differ. The
+proof is needed: on this patch, matching by random values alone took a net that differed in a rare case,
+and the equivalence check of the ECO's netlist failed at ``raddr_in[4]`` 305 cycles after power-up. With
+the proof, 88 matches were taken and 11 refused, and the patch needs 134 cells instead of 122.
 
 ECO stage
 ---------
@@ -101,10 +107,10 @@ ECO stage
 Results
 -------
 
-These figures come from the patch at the time of writing, on commit 59fb0a4. The stage's slacks are the
-router's, on its extraction at both corners (setup at SS, hold at FF). The sign-off figures are those of
-``signoff run signoff/rbm_eco1.toml --only frozen,slack,routing -j 8``, run ``eco1_check``, against release
-1.0's sign-off run cleanB, and give the worst slack of each mode over all clocks and corners.
+These figures come from the patch of this folder on commit e4b72da. The stage's slacks are the router's,
+on its extraction at both corners (setup at SS, hold at FF). The sign-off figures are those of ``signoff
+run signoff/rbm_eco1.toml --only frozen,slack,routing -j 8``, run ``eco1_check``, against release 1.0's
+sign-off run cleanB, and give the worst slack of each mode over all clocks and corners.
 
 .. list-table::
    :header-rows: 1
@@ -117,9 +123,9 @@ router's, on its extraction at both corners (setup at SS, hold at FF). The sign-
      - Sign-off, ECO
    * - Setup slack, ``core_clk`` or functional mode (ps)
      - 27.5
-     - 6.8
+     - 7.7
      - 31.5
-     - 23.7
+     - 18.7
    * - Hold slack, ``core_clk`` or functional mode (ps)
      - 10.3
      - 10.3
@@ -127,24 +133,24 @@ router's, on its extraction at both corners (setup at SS, hold at FF). The sign-
      - 10.0
    * - Hold slack, ``scan_clk`` or shift mode (ps)
      - 5.1
-     - 5.1
+     - 5.0
      - 6.7
      - 6.7
    * - Cells added
      -
-     - 112
+     - 134
      -
-     - 112
+     - 134
    * - Cells removed
      -
-     - 44
+     - 54
      -
-     - 44
+     - 54
    * - Cells resized
      -
-     - 18
+     - 14
      -
-     - 18
+     - 14
    * - Cells moved
      -
      - 0
@@ -152,43 +158,58 @@ router's, on its extraction at both corners (setup at SS, hold at FF). The sign-
      - 0
    * - Nets rerouted
      -
-     - 343
+     - 406
      -
-     - 437
+     - 509
    * - Router violations
      - 0
      - 0
      - 0
      - 0
 
-Right after the patch, before repair, ``core_clk`` missed setup by 60 ps on seven paths into the link
-register file's read address, since the refill's new priority adds a level of selection to the read address.
-One round of setup repair (18 cells sized, none moved) brought it to +6.8 ps. The stage counts the nets of
-changed cells and of pins that left, and sign-off counts every net whose wiring differs from the start,
-which includes neighbours that the router moved aside.
+Right after the patch, before repair, ``core_clk`` missed setup by 52 ps on nine paths into the link
+register file's read address. One round of setup repair (14 cells sized, among them 12 swapped to SLVT,
+none moved) brought it to +7.7 ps. Hold needed no new cell. The stage counts the nets of changed cells and
+of pins that left, and sign-off counts every net whose wiring differs from the start, which includes
+neighbours that the router moved aside.
 
-Run times, with 8 threads: patched copy under 1 s, synthesis 32 s, netlist comparison 5 s, cone script
-25 s, ECO stage 60 s (of which route and repair about 10 s), GDS 15 s, ``make eco1-equiv`` 30 s, and the
-sign-off run of frozen, slack and routing 5.5 minutes.
+Other checks of the result:
+
+- ``signoff run signoff/rbm_eco1.toml --only equiv,structure,placement,electrical,goals -j 8`` (run
+  ``eco1_more``): equiv, structure, placement and electrical pass, and so does the die area goal. The five
+  goals of the ECO pass in ``--only frozen,goals`` (run ``eco1_goals``). The bench and latency goals need
+  the bench, which was not run.
+- ``make eco1-equiv``: the checker proves the ECO's netlist equal to the patched synthesized netlist, with
+  scan held off (14 s).
+- ``make scan-shift SCAN_NETLIST=build/eco1/layout/rbm.v SCAN_CHAIN_LIST=build/eco1/layout/reports/chains.tsv``
+  passes on all eight chains.
+- ``make measure-slvt measure-hold-cells MEASURE_ROUTED=build/eco1/layout/rbm.def``: SLVT is 2.33% of
+  the cells (2.29% in release 1.0, limit 32%), and the hold cells stay at 1,602, 0.95% of the standard-cell
+  area (limit 8%).
+- A variant of an earlier draft of the patch, with one added register, was built too: the register joined chain 3,
+  the netlist was proved equal to its synthesis and the scan shift passed.
+
+Run times, with 8 threads: patched copy under 1 s, synthesis 49 s of CPU (about 35 s), netlist comparison
+5 s, cone script 25 s, ECO stage 50 s (of which route and repair about 10 s), GDS 15 s, and the sign-off
+run of frozen, slack and routing 6 minutes.
 
 Bounds
 ------
 
 The goals of ``signoff/rbm_eco1.toml`` bound the ECO by what the patch needs:
 
-- Cells added: the 112 cells of the new cones, and at most one repair cell per changed endpoint (20), so
-  132.
+- Cells added: the 134 cells of the new cones, and at most one repair cell per changed endpoint (22), so
+  156.
 - Cells removed: the released gates whose every load lies in the fan-in of the changed endpoints, which is
-  all that the patch can leave without a load. The cone script counts 49.
+  all that the patch can leave without a load. The cone script counts 101.
 - Cells resized: setup repair sizes cells on the late paths into the changed endpoints. We allow two per
-  changed endpoint, so 40.
+  changed endpoint, so 44.
 - Cells moved: 0, because every cell but the new and resized ones is locked through legalization.
 - Nets rerouted: each signal pin of an added, removed or resized cell joins at most one net, so the sum of
-  those pins bounds the nets that the patch touches: 541, 272 and 58, so 871.
+  those pins bounds the nets that the patch touches: 638, 312 and 48, so 998.
 
 Not run
 -------
 
 The bench, gate-level simulation, coverage, mutants, the RTL and crossing checks, power, IR drop, DRC and
-LVS of release 1.1 were not run here. ``tb.patch`` is empty so far, so the bench of the patched copy equals
-release 1.0's.
+LVS of release 1.1 were not run here.
