@@ -89,13 +89,14 @@ eco1-picture: $(ECO1_PICTURE)
 # run of its own, to renew its rows of runs/signoff.csv. Release 1.0's run takes only --record, since its
 # mutant bar stays open.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 8
 RELEASE_SIGNOFF_FLAGS ?= $(filter --record,$(SIGNOFF_FLAGS))
 
 signoff: flow-eco
 	status=0; \
 	for target in measure scan-shift reset-x; do $(MAKE) --no-print-directory $$target || status=1; done; \
 	mkdir -p $(SIGNOFF_OUT); \
-	signoff run $(CONFIG) $(RELEASE_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rbm > $(SIGNOFF_OUT)/rbm.log 2>&1 & release=$$!; \
+	signoff run $(CONFIG) $(RELEASE_SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rbm > $(SIGNOFF_OUT)/rbm.log 2>&1 & release=$$!; \
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	$(MAKE) --no-print-directory views eco1-picture || status=1; \
 	$(MAKE) --no-print-directory pin-order PIN_ORDER=$(ECO1_BUILD)/pin_order.csv || status=1; \
@@ -104,7 +105,7 @@ signoff: flow-eco
 	tail -1 $(SIGNOFF_OUT)/rbm.log; \
 	$(MAKE) --no-print-directory hold-record HOLD_TABLES=$(FLOW_BUILD)/hold_record/tables.rst \
 	  HOLD_PICTURE=$(FLOW_BUILD)/hold_record/cells.png || status=1; \
-	signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rbm_eco1 || status=1; \
+	signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rbm_eco1 || status=1; \
 	$(MAKE) --no-print-directory eco1-hold-record || status=1; \
 	exit $$status
 

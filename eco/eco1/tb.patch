@@ -27,10 +27,10 @@ index f678739..a3f4f6e 100644
      end
 diff --git a/tb/rbm_directed_refill.svh b/tb/rbm_directed_refill.svh
 new file mode 100644
-index 0000000..e4127ca
+index 0000000..211554a
 --- /dev/null
 +++ b/tb/rbm_directed_refill.svh
-@@ -0,0 +1,436 @@
+@@ -0,0 +1,443 @@
 +  // INGRESS BOUND WITH EGRESS STOPPED
 +  // While out_ready is low, in_ready must not stay low for 8 cycles or more
 +  // before the free pages reach the reserve (RBM slice interface, sections
@@ -144,15 +144,17 @@ index 0000000..e4127ca
 +    out_ready <= 1;
 +  endtask
 +
-+  // One-line in-order segments on four flows, offered back to back.
++  // One-line in-order segments on four flows, offered back to back or with
++  // idle cycles before each.
 +  localparam int STREAM_FIRST_FLOW = 40;
 +  localparam int STREAM_FLOWS = 4;
 +  int stream_seq [STREAM_FLOWS];
 +  int stream_sent;
 +
-+  task automatic stream_segments(input int count);
++  task automatic stream_segments(input int count, input int idle = 0);
 +    for (int i = 0; i < count; i++) begin
 +      int f = stream_sent % STREAM_FLOWS;
++      repeat (idle) @(posedge core_clk);
 +      expect_release(STREAM_FIRST_FLOW + f, stream_seq[f], 16);
 +      send_segment(STREAM_FIRST_FLOW + f, stream_seq[f], 16);
 +      stream_seq[f]++;
@@ -232,7 +234,12 @@ index 0000000..e4127ca
 +  // segments behind it. With out_ready low and one-line segments arriving on
 +  // other flows, the gap fill releases all 16 in one chain. Release 1.0 held
 +  // in_ready low here for 21 cycles with 197 pages free.
++  // The first segments after egress stops come STREAM_IDLE cycles apart, so
++  // that releases have moved to the release list before the line-rate part.
++  // The step from the egress queue to the list is checked at line rate in
++  // stream_refill.
 +  localparam int STREAM_BEFORE = 8;
++  localparam int STREAM_IDLE = 12;
 +  localparam int STREAM_AFTER = 48;
 +
 +  task automatic test_chain_refill();
@@ -251,7 +258,7 @@ index 0000000..e4127ca
 +    // gap fill amid one-line segments, egress stopped
 +    stop_egress();
 +    stream_start();
-+    stream_segments(STREAM_BEFORE);
++    stream_segments(STREAM_BEFORE, STREAM_IDLE);
 +    expect_release(30, 501, 16);
 +    expect_chain(30);
 +    send_segment(30, 501, 16);
@@ -316,7 +323,7 @@ index 0000000..e4127ca
 +    hold_chain(31);
 +    stop_egress();
 +    stream_start();
-+    stream_segments(STREAM_BEFORE);
++    stream_segments(STREAM_BEFORE, STREAM_IDLE);
 +    expect_chain(31, CHAIN_BEHIND, 1);
 +    send_segment(31, 702, 16);
 +    stream_segments(STREAM_AFTER);
@@ -379,7 +386,7 @@ index 0000000..e4127ca
 +    hold_chain(33, COPY_BEHIND, 1);
 +    stop_egress();
 +    stream_start();
-+    stream_segments(STREAM_BEFORE);
++    stream_segments(STREAM_BEFORE, STREAM_IDLE);
 +    expect_release(33, 501, 16);
 +    expect_chain(33, COPY_BEHIND);
 +    send_segment(33, 501, 16);
