@@ -309,16 +309,63 @@ RTL since the freeze names its failing test in its commit.
      - With ``out_ready`` low, filling a gap that releases a 32-page waiting
        segment with a chain of 15 one-line segments behind it held
        ``in_ready`` low for 21 cycles in a row while 197 pages were free.
-       The chain's decide reads and the unhold walk take every cycle of the
-       link read port, so the free-page cache gets no refill. The interface
-       document says that ``in_ready`` never stays low for 8 cycles with
-       ``out_ready`` low before the free pages reach the reserve, and also
-       that a chained release keeps the engine busy; which rule governs this
-       case is not settled.
+       The chain's decide reads and the release walk take every cycle of the
+       link read port, so the free-page cache gets no refill. The ingress
+       bound of the interface document governs this case.
      - Minor
-     - Open. Found in the four-state simulator while searching for a test
-       for mutant 23, not made a directed section, and the RTL is unchanged.
-     - none
+     - Fixed in release 1.1 in the link read arbitration of the page
+       allocator. The chain walker or the refill reads ahead of the release
+       walk while the cache holds one page or none, and each refused cycle
+       of that read counts twice toward the decide read's yield.
+     - directed ``chain_refill`` (23 cycles on release 1.0, 5 on 1.1),
+       ``expiry_refill`` (23, 4), ``copy_refill`` (22, 5), and the
+       scoreboard's assertion of the ingress bound in every main run
+   * - F14
+     - With egress stopped, releases that filled the egress queue of four
+       were held for 8 more cycles before the release list took over,
+       because the hold was counted from the cycle the queue filled, not
+       from the last line at the egress port. One-line segments on four
+       flows then held ``in_ready`` low for 8 cycles with 240 pages free.
+     - Minor
+     - Fixed in release 1.1: the hold counts from the last line transferred
+       at egress.
+     - directed ``stream_refill`` (8 cycles on release 1.0, 2 on 1.1), main
+       runs ``reorder``, ``reset_core`` and ``reset_mem``
+   * - F15
+     - Ingress hands back the page of a dropped segment through the chain
+       queue of four, which waited while the chain walker freed a long chain
+       at about three cycles a page. After the eviction of a 32-page
+       segment, with late segments arriving, ``in_ready`` stayed low for 97
+       cycles with 185 pages free.
+     - Minor
+     - Fixed in release 1.1 for the eviction and the prefetch return: the
+       walker takes the queued chains in turn, a page of each, and reads
+       ahead of the release walk while three or four chains wait. Open
+       behind a chained release released by the gap timeout: the link read
+       port then serves the chain, the release walk, egress and the walker,
+       and ``in_ready`` stays low for 8 cycles (cycles 1582 to 1589 of the
+       section, 155 pages free). A lower threshold for the walker's
+       precedence (two chains waiting) gave the same 8 cycles.
+     - directed ``evict_refill`` (97 cycles on release 1.0, 7 on 1.1),
+       ``prefetch_refill`` (9, 5), ``timeout_refill`` (35, 8, failing)
+   * - F16
+     - A first line that fills a gap needs the head stage to release the
+       segment behind it, and a chain of another flow held that stage for
+       its whole length. With a second first line waiting, ``in_ready``
+       stayed low for 11 cycles (main run ``spill``) and 22 cycles
+       (``spill_errors``) with more than 180 pages free.
+     - Minor
+     - Fixed in release 1.1: while a chain holds the head stage and
+       ``out_ready`` was low the cycle before, a gap fill sends its own
+       segment at once and leaves the segments behind it to the gap scan.
+       With ``out_ready`` high the fill still waits for the chain.
+     - main runs ``spill`` and ``spill_errors``
+
+The cycle counts of F13 to F16 are the longest judged runs of ``in_ready``
+low at seed 1, from the bench runs (``--only design,bench``) of release 1.0
+and of release 1.1's patched copy, and from a local build of the directed run
+for the trial of F15. Findings F14 to F16 were found by the sections and the
+assertion written for F13.
 
 Surviving mutants with an effect at the ports were answered by directed
 sections: ``releases`` (the release walk's link-word collision), ``mix``,

@@ -129,6 +129,37 @@ one segment every two cycles. While ``out_ready`` is low, ``in_ready``
 therefore never stays low for 8 cycles or more before the free pages reach
 the reserve.
 
+Release 1.0 missed this bound when a gap fill released a 32-page segment
+with 15 one-line segments chained behind it. ``in_ready`` stayed low for 21
+cycles in a row with 197 pages free, because the walk that stops counting
+the released pages as waiting (see `Quota and reserve`_) kept the page
+cache from being refilled. In release 1.1 the cache is refilled ahead of
+that walk once it is nearly empty, and the pages of dropped segments are
+taken back ahead of it while they queue.
+
+In release 1.1 the 8 cycles are counted from the last line transferred at
+egress, whether or not four releases already waited when ``out_ready`` fell.
+Release 1.0 counted them only from the cycle in which the fourth release
+queued, and only once egress had also stopped reading lines into its output
+stage, so releases that reached egress after it had stopped were held up to
+8 cycles more. One-line segments on four flows then held ``in_ready`` low
+for 8 cycles in a row with 240 pages free.
+
+In release 1.1 the pages of dropped and evicted segments also come back in
+turn, a page of each waiting segment at a time, so a dropped one-line
+segment waits for one page of a long segment's return, not for all of it.
+Release 1.0 returned one segment completely before the next, and the
+eviction of a 32-page segment while late one-line segments were dropped held
+``in_ready`` low for 97 cycles in a row with 185 pages free.
+
+In release 1.1 a first line that fills a gap while ``out_ready`` is low does
+not wait for a chained release of another flow. Its own segment is released
+at once, and the waiting segments behind it are released later by the gap
+scan, in order. With ``out_ready`` high it still waits for the chain to end.
+Release 1.0 refused it until the chain had ended, and with a second first
+line waiting behind it ``in_ready`` stayed low for 11 cycles in a row with
+216 pages free (bench run spill, seed 1).
+
 Segment format
 ~~~~~~~~~~~~~~
 

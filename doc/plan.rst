@@ -314,6 +314,10 @@ by these users:
      - read
      - 1 per page
      - spare cycles
+   * - Held pages, walk of a released segment
+     - read
+     - 1 per page
+     - one per 4 cycles at least
    * - Chain walker, freeing a dropped or evicted segment
      - read
      - 1 per page
@@ -330,8 +334,39 @@ by these users:
 Ingress writes are never refused, because the line is already in flight.
 The engine's held-field writes wait in a queue of four. A write refused for
 a cycle pauses ingress in the next cycle, and so does a refused head-stage
-read, so every other user waits two or three cycles at most. The traffic of
-each kind of segment:
+read, so every other user waits two or three cycles at most.
+
+The engine's next-head read is asked in DECIDE, ahead of the decision, and
+keeps the port until another unit's reader or the release walk has been
+refused for three cycles in a row. It then yields a cycle, and a head action
+that found no grant reads again from the head stage.
+
+In release 1.1 the chain walker or the refill goes ahead of the release walk
+while the cache holds one page or none. So does the walker while three or
+four chains wait, since ingress then soon cannot hand back the page of a
+dropped segment. Each cycle in which that read is refused counts as two.
+With a chained release, a walk of a released segment and an empty cache all
+at once, the port then serves the next-head read in two cycles of four and
+the cache and the release walk in one each. The cache thus gains a page at
+least every four cycles, and the released segment still leaves the quota at
+four cycles a page. Release 1.0 kept the chain walker and the refill below
+the release walk and did not count them, so a chained release behind a
+32-page released segment left the cache empty for the whole walk and held
+``in_ready`` low for 21 cycles.
+
+Dropped and evicted segments come back through the chain walker, which takes
+its chains from a queue of four. Ingress stops taking lines once more than
+four of its own dropped segments wait for that queue. In release 1.1 the
+walker takes the queued chains in turn, one page each: after a page of a
+longer chain, the rest goes back to the queue with its remaining page bound
+(``chainq_left``, at most 31 pages after the first). The refill also reads
+in the walker's wait cycles. Every page still enters the cache once, at the
+read of its own link, which also unmarks it in the held-page bitmap. Release
+1.0 walked each chain to its end and refilled only while the walker was
+idle, so an evicted 32-page segment kept the pages of one-line segments
+dropped meanwhile in the queue for about 100 cycles.
+
+The traffic of each kind of segment:
 
 .. list-table::
    :header-rows: 1
@@ -412,6 +447,19 @@ is still running is retried, except that an arrival beyond the tail is
 appended while a chain runs. Updates of one flow therefore never overtake
 each other.
 
+A gap fill releases the held head behind it through the head stage, which a
+chain of another flow may hold. In release 1.1, when ``out_ready`` was low in
+the cycle before (``out_stopped``), such a fill releases only its own segment
+and sets the flow's kick flag, and the scan releases the held head once the
+stage is free. A far-ahead arrival that expires a gap does the same. This is
+the path that a fill already took while a prefetch of its flow was in
+flight. With egress running the fill waits for the chain instead, because
+the scan may take a pass of 128 flows to come back, and in a trial build
+without the ``out_ready`` term the held chains of the line-rate run fell to
+0.35 lines a cycle out. Release 1.0 refused the fill until the chain had
+ended, and a second first line behind it then stopped ingress for 11 cycles
+with ``out_ready`` low in the spill run.
+
 The stages of an in-order segment on a flow with no gap, counted in
 ``core_clk`` edges from the ingress handshake of its first line:
 
@@ -458,6 +506,18 @@ bank cycle and the stitcher's bubble at the end of the run before. Line k of
 a segment still arriving is read two cycles after its write, because
 ingress publishes the lines it has written one cycle late, and the read must
 not meet the write of the same line.
+
+Release queue. Egress queues up to eight releases. The engine holds a new
+release while four wait (six for a chain step), which costs a few cycles
+while egress drains the queue. Once no line has left the egress port for 8
+cycles, releases go to a list in the link RF instead, and only the list's
+queue of eight link writes limits the engine. In release 1.1 the count of 8
+(``rq_still``) restarts at every line transferred at the egress port.
+Release 1.0 restarted it at every line that egress read and held it at 0
+while fewer than four releases waited. With ``out_ready`` low, the output
+stage still takes about five lines, so a queue that filled after the port
+had stopped held first-line decisions, and with them ``in_ready``, for up to
+8 more cycles.
 
 Bypass. A state update of flow f writes the RF at the write-back edge, while
 the next update of f may already have read the old word. DECIDE takes the
