@@ -68,6 +68,26 @@ def cut_registers(golden, candidate):
     return [base for base, _ in cuts]
 
 
+def pair_renamed_registers(golden, candidate):
+    """A register whose flop type changed keeps its RTL name but gets another type suffix ($_SDFF_ against
+    $_SDFFE_), which the checker cannot pair. Such a register of the candidate takes the golden's name."""
+    golden_registers = registers(open(golden).read())
+    candidate_text = open(candidate).read()
+    renamed = []
+    for base, match in registers(candidate_text).items():
+        if base not in golden_registers:
+            continue
+        old = match.group(2)
+        new = golden_registers[base].group(2)
+        if old == new:
+            continue
+        candidate_text = candidate_text.replace(" %s " % old, " %s " % new, 1)
+        renamed.append(base)
+    with open(candidate, "w") as handle:
+        handle.write(candidate_text)
+    return renamed
+
+
 def endpoint(name, instances, ports):
     """The checker's name of a compare point, as the flow's cone script writes endpoints."""
     if name.endswith(":data"):
@@ -115,6 +135,10 @@ def main():
             text = without_port(os.path.join(inputs, name), port)
             with open(os.path.join(inputs, name), "w") as handle:
                 handle.write(text)
+
+    renamed = pair_renamed_registers(os.path.join(inputs, "golden.v"), os.path.join(inputs, "candidate.v"))
+    if renamed:
+        print("compare: %d registers of another flop type paired by name: %s" % (len(renamed), ", ".join(renamed)))
 
     if args.cut_new_registers:
         cuts = cut_registers(os.path.join(inputs, "golden.v"), os.path.join(inputs, "candidate.v"))
