@@ -152,14 +152,6 @@ Release 1.0 returned one segment completely before the next, and the
 eviction of a 32-page segment while late one-line segments were dropped held
 ``in_ready`` low for 97 cycles in a row with 185 pages free.
 
-In release 1.1 a first line that fills a gap while ``out_ready`` is low does
-not wait for a chained release of another flow. Its own segment is released
-at once, and the waiting segments behind it are released later by the gap
-scan, in order. With ``out_ready`` high it still waits for the chain to end.
-Release 1.0 refused it until the chain had ended, and with a second first
-line waiting behind it ``in_ready`` stayed low for 11 cycles in a row with
-216 pages free (bench run spill, seed 1).
-
 Segment format
 ~~~~~~~~~~~~~~
 

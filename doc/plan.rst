@@ -447,19 +447,6 @@ is still running is retried, except that an arrival beyond the tail is
 appended while a chain runs. Updates of one flow therefore never overtake
 each other.
 
-A gap fill releases the held head behind it through the head stage, which a
-chain of another flow may hold. In release 1.1, when ``out_ready`` was low in
-the cycle before (``out_stopped``), such a fill releases only its own segment
-and sets the flow's kick flag, and the scan releases the held head once the
-stage is free. A far-ahead arrival that expires a gap does the same. This is
-the path that a fill already took while a prefetch of its flow was in
-flight. With egress running the fill waits for the chain instead, because
-the scan may take a pass of 128 flows to come back, and in a trial build
-without the ``out_ready`` term the held chains of the line-rate run fell to
-0.35 lines a cycle out. Release 1.0 refused the fill until the chain had
-ended, and a second first line behind it then stopped ingress for 11 cycles
-with ``out_ready`` low in the spill run.
-
 The stages of an in-order segment on a flow with no gap, counted in
 ``core_clk`` edges from the ingress handshake of its first line:
 

@@ -171,7 +171,7 @@ while {[gets $plan line] >= 0} {
       [$inst findITerm SI] connect $chain_net
       $next disconnect
       $next connect [[$inst findITerm QN] getNet]
-      dict set stitched_after [$previous getName] [$inst getName]
+      dict lappend stitched_after [$previous getName] [$inst getName]
       set stitched 1
       break
     }
@@ -450,16 +450,23 @@ while {[gets $file line] >= 0} {
   }
   lappend lines [join [list $index $position $domain $instance $kind] "\t"]
   incr position
+  # Each register goes in right behind its reference, so the last one stitched comes first.
   if {[dict exists $stitched_after $instance]} {
-    lappend lines [join [list $index $position $domain [dict get $stitched_after $instance] flop] "\t"]
-    incr position
+    foreach register [lreverse [dict get $stitched_after $instance]] {
+      lappend lines [join [list $index $position $domain $register flop] "\t"]
+      incr position
+    }
   }
 }
 close $file
 set file [open $reports/chains.tsv w]
 puts $file [join $lines "\n"]
 close $file
-flow_note "eco: [dict size $stitched_after] registers added to the scan chains"
+set stitched 0
+dict for {reference registers} $stitched_after {
+  incr stitched [llength $registers]
+}
+flow_note "eco: $stitched registers added to the scan chains"
 
 # DATABASE AND REPORTS
 write_routed $reports
