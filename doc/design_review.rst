@@ -350,21 +350,25 @@ RTL since the freeze names its failing test in its commit.
        ``prefetch_refill`` (9, 5), ``timeout_refill`` (35, 8, failing)
    * - F16
      - A first line that fills a gap needs the head stage to release the
-       segment behind it, and a chain of another flow held that stage for
+       segment behind it, and a chain of another flow holds that stage for
        its whole length. With a second first line waiting, ``in_ready``
-       stayed low for 11 cycles (main run ``spill``) and 22 cycles
-       (``spill_errors``) with more than 180 pages free.
+       stays low for 11 cycles (main run ``spill``, cycles 17759 to 17769,
+       216 pages free) and 22 cycles (``spill_errors``, cycles 15844 to
+       15865, 183 pages free) on release 1.1's RTL.
      - Minor
-     - Fixed in release 1.1: while a chain holds the head stage and
-       ``out_ready`` was low the cycle before, a gap fill sends its own
-       segment at once and leaves the segments behind it to the gap scan.
-       With ``out_ready`` high the fill still waits for the chain.
-     - main runs ``spill`` and ``spill_errors``
+     - Open. A change that let a gap fill send its own segment at once while
+       a chain held the head stage and ``out_ready`` was low fixed both runs
+       in the bench, but it lengthened the decide stage's sequence compare
+       path into the ingress request slots. Brought into release 1.0's
+       routed database it missed setup by 97 ps on 165 endpoints, so it is
+       not part of release 1.1. It needs the term moved off that path, a
+       change of the engine's pipeline, and so a later ECO.
+     - main runs ``spill`` and ``spill_errors``, failing
 
 The cycle counts of F13 to F16 are the longest judged runs of ``in_ready``
 low at seed 1, from the bench runs (``--only design,bench``) of release 1.0
-and of release 1.1's patched copy, and from a local build of the directed run
-for the trial of F15. Findings F14 to F16 were found by the sections and the
+and of release 1.1's patched copy, and from local builds of the directed run
+for the trial of F15 and of the main runs for the trial of F16. Findings F14 to F16 were found by the sections and the
 assertion written for F13.
 
 Surviving mutants with an effect at the ports were answered by directed
