@@ -149,7 +149,8 @@ Sizes and results
      -
      - 2, 3
 
-Measured with four threads (``THREADS`` in the make call):
+Measured with four threads (``THREADS`` in the make call), and again with two threads by ``make model THREADS=2`` on commit
+6e9c5c4, whose models and RTL are those of commit a796722. Both runs found no error.
 
 .. list-table::
    :header-rows: 1
@@ -157,15 +158,18 @@ Measured with four threads (``THREADS`` in the make call):
    * - Model
      - States
      - Rules fired
-     - Time
+     - Time, four threads
+     - Time, two threads (6e9c5c4)
    * - ``rbm_messages.m``
      - 1,022,725
      - 8,365,447
      - 124 s
+     - 129 s
    * - ``rbm_pipeline.m``
      - 1,075,185
      - 4,188,140
      - 99 s
+     - 87 s
 
 More than half of each run is the liveness proof (exploration alone takes about 50 s and 26 s). Larger sizes were tried and cut back. An
 earlier form of the messages model, with a release queue and a command FIFO of two and a separate AXI step, took 592 s. The pipeline
@@ -194,9 +198,9 @@ What they leave out
 * The quota is checked on admission only. Eviction is allowed whenever a flow has a gap.
 * Counters and registers are not modelled, apart from the effects of spill_enable being 1.
 * At this size the next-to-release prefetch never needs the reserve: the messages model also passes without that privilege.
-* Neither model was changed or run again for the engine's duplicate fixes of commit a796722. Whether the messages model's
-  rules for a sequence with both an on-chip and an evicted copy match the fixed engine was not checked, so those rules rest
-  on the directed sections alone.
+* Neither model was changed for the engine's duplicate fixes of commit a796722. The run on commit 6e9c5c4 repeats the
+  earlier figures exactly, but whether the messages model's rules for a sequence with both an on-chip and an evicted copy
+  match the fixed engine was not checked, so those rules rest on the directed sections alone.
 
 Running
 -------
