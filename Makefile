@@ -27,6 +27,9 @@ coverage:
 model:
 	$(MAKE) -C model model BUILD=$(abspath build/model)
 
+model-faults:
+	$(MAKE) -C model faults BUILD=$(abspath build/model)
+
 # LAYOUT CHECKS BEFORE ROUTING
 early: $(FLOW_BUILD)/place/$(DESIGN_TOP).def
 	signoff run $(CONFIG) --early $< --out $(SIGNOFF_OUT)/early
@@ -45,4 +48,4 @@ signoff: flow-eco
 ci:
 	bash scripts/ci.sh
 
-.PHONY: bench mutants coverage function model early signoff ci
+.PHONY: bench mutants coverage function model model-faults early signoff ci

@@ -6,17 +6,31 @@ RUMUR ?= rumur
 CC ?= cc
 CFLAGS ?= -O2 -mcx16
 
-MODELS := rbm_messages rbm_pipeline
+MODELS := rbm_messages rbm_pipeline rbm_link_port
 
-.PHONY: model clean $(MODELS)
+# Seeded faults: each is a model with one rule undone, and the error that it must give.
+FAULTS := messages_lost_skip link_port_release_1_0
+messages_lost_skip.source := rbm_messages
+messages_lost_skip.edit := /rule "lost release"/,/==>/{/held\[f\]\[flow_state\[f\]\.expected\] = H_NONE/d}
+messages_lost_skip.error := lost sequence skipped while a copy of it waits on chip
+link_port_release_1_0.source := rbm_link_port
+link_port_release_1_0.edit := s/^  REFILL_FIRST: true;/  REFILL_FIRST: false;/
+link_port_release_1_0.error := alloc_valid low past its bound with free pages
+
+.PHONY: model faults clean $(MODELS) $(FAULTS)
 .SECONDARY:
 
 model: $(MODELS)
+
+faults: $(FAULTS)
 
 # Deadlock means a state with no rule enabled. The quiet rule and the clock
 # keep every good state live, so the default stuttering check would fire on them.
 $(BUILD)/%.c: $(MODEL_DIR)/%.m
 	@mkdir -p $(BUILD)
+	$(RUMUR) --deadlock-detection stuck --threads $(THREADS) --output $@ $<
+
+$(BUILD)/fault_%.c: $(BUILD)/fault_%.m
 	$(RUMUR) --deadlock-detection stuck --threads $(THREADS) --output $@ $<
 
 $(BUILD)/%: $(BUILD)/%.c
@@ -33,5 +47,22 @@ $(MODELS): %: $(BUILD)/%
 	fi; \
 	echo "$@: $$(grep 'states, ' $(BUILD)/$@.log | tr -s ' \t' ' ')"
 
+# A seeded fault passes only when its verifier stops on the expected error.
+.SECONDEXPANSION:
+$(BUILD)/fault_%.m: $(MODEL_DIR)/$$($$*.source).m
+	@mkdir -p $(BUILD)
+	sed -e '$($*.edit)' $< > $@
+	@! cmp -s $< $@ || { echo "$*: the edit changed nothing"; exit 1; }
+
+$(FAULTS): %: $(BUILD)/fault_%
+	@echo "seeding $@"
+	@status=0; timeout $(LIMIT) $(BUILD)/fault_$@ > $(BUILD)/fault_$@.log 2>&1 || status=$$?; \
+	if [ $$status -eq 124 ] || ! grep -qF "$($@.error)" $(BUILD)/fault_$@.log; then \
+	  tail -n 20 $(BUILD)/fault_$@.log; \
+	  echo "$@: FAILED (status $$status, expected error not found, log $(BUILD)/fault_$@.log)"; exit 1; \
+	fi; \
+	echo "$@: stopped on \"$($@.error)\" after $$(grep 'states, ' $(BUILD)/fault_$@.log | tr -s ' \t' ' ')"
+
 clean:
-	rm -f $(MODELS:%=$(BUILD)/%) $(MODELS:%=$(BUILD)/%.c) $(MODELS:%=$(BUILD)/%.log)
+	rm -f $(foreach name,$(MODELS) $(FAULTS:%=fault_%),$(BUILD)/$(name) $(BUILD)/$(name).c $(BUILD)/$(name).log) \
+	  $(FAULTS:%=$(BUILD)/fault_%.m)

@@ -215,6 +215,8 @@ end;
 procedure push_release(lost: boolean; f: flow_t; s: seq_t; p: page_t; gap: boolean);
 begin
   assert release_count < RELEASE_DEPTH "release queue overflow";
+  -- a copy waiting on chip is released in place of a lost one
+  assert !lost | held[f][s] = H_NONE "lost sequence skipped while a copy of it waits on chip";
   release[release_count].lost := lost;
   release[release_count].flow := f;
   release[release_count].seq := s;
