@@ -1,15 +1,17 @@
 Protocol models
 ===============
 
-The reorder engine's ordering and ownership rules were model-checked in Murphi before its RTL was written. There are two models
-in ``model/``, both run by ``make model`` with the rumur checker (Debian package ``rumur``). Each runs at the smallest size at
-which requests collide, and each finishes in a few minutes on four threads.
+The reorder engine's ordering and ownership rules were model-checked in Murphi before its RTL was written, and the link read port's
+arbitration was added for functional ECO 1. There are three models in ``model/``, all run by ``make model`` with the rumur checker
+(Debian package ``rumur``). Each runs at the smallest size at which requests collide and finishes within the 300 s limit.
 
 * ``rbm_messages.m`` has the messages between ingress, the reorder engine, egress, the spill engine and memory, one step per message.
 * ``rbm_pipeline.m`` has the flow-state pipeline cycle by cycle, with its arbiter, its LOOK, DECIDE and WRITE-BACK stages and the
   two-level bypass.
+* ``rbm_link_port.m`` has the read port of the link RF cycle by cycle, with its readers, the refused-run count and the free-page
+  cache.
 
-Both models carry data as the segment's identity (flow and sequence), so every page holds the identity of the segment written
+The first two carry data as the segment's identity (flow and sequence), so every page holds the identity of the segment written
 into it, and egress checks that it sends each segment's own data.
 
 Messages model
@@ -31,6 +33,10 @@ Any message that the receiving state does not expect (a write response or read d
 descriptor) is an error. The model evicts whenever a flow has a gap, not only at the quota, so it covers more interleavings than the
 design makes.
 
+A sequence is skipped as lost only when no copy of it waits on chip. When a prefetch fails or is cancelled, or a mem reset loses an
+evicted copy, while an on-chip copy waits at the expected sequence, the on-chip copy is released in its place. The model checks this
+where a lost release enters the release queue.
+
 Pipeline model
 --------------
 
@@ -50,6 +56,66 @@ Each update drops one stale head of each list, does its own work, releases the h
 evicted head and raises its flow's request again if work is left. The environment gives one event a cycle (a first line, a write
 response, a read ending, a quota request or a gap expiry). Egress takes one release a cycle. Late first lines of one flow come without
 limit, so ingress can take every slot.
+
+Link read port model
+--------------------
+
+The link RF has one read port. Its readers are served in a fixed order, and a reader that loses waits and asks again. Release 1.0
+serves them in the order of this table. The decide read steps back for one cycle once ``refused_run`` reaches 3, which happens after
+readers 1 to 3 or the unhold walk were refused three cycles in a row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reader
+     - Reads
+     - In the model
+   * - Decide read (``rd_req[0]``)
+     - the held head's link entry, asked ahead of the decision. It keeps the port when a write to its word refuses it.
+     - A first line asks two cycles after its page take. A chain step asks at most every other cycle, and not in the cycle after its
+       head read was granted.
+   * - Egress (``rd_req[1]``)
+     - the next page of a frame, the release list
+     - left out, since ``out_ready`` is low
+   * - Engine walker port (``rd_req[2]``)
+     - the head stage's retry of a refused decide read, the insertion walk
+     - the retry, asked every cycle until granted, with ingress paused meanwhile. The insertion walk is left out.
+   * - Spill core (``rd_req[3]``)
+     - the next page of an eviction
+     - one read, then at least six cycles before the next
+   * - Unhold walk
+     - the pages of a released held segment
+     - read, data, next read. Any data may end the walk.
+   * - Chain walker
+     - the pages of a freed chain, into the cache, while it holds 5 or fewer
+     - the same. A chain can be freed in any cycle.
+   * - Refill
+     - the free list's head, into the cache, while it holds 3 or fewer and the chain walker is idle
+     - the free list always holds pages above the reserve
+
+For release 1.1 the model counts a refused refill in ``refused_run`` and serves the refill right after reader 3, ahead of both walks,
+while the cache is empty. This is the planned form of functional ECO 1, and the constant ``REFILL_FIRST`` selects it. The model is
+to be compared with the ECO's RTL patch once that exists.
+
+Ingress takes a page in any cycle in which ``alloc_valid`` is high and it is not paused. ``alloc_valid`` is the allocator's register,
+set from the cache count of the next cycle as in the RTL, and ``in_ready`` follows it through the two-line skid buffer of ingress.
+The cache count runs from 0 to 8 as in the RTL, and pages carry no identity. The model checks:
+
+* ``alloc_valid`` never stays low for 8 cycles in a row while pages are free, which is the bound of the RBM slice interface,
+  section Ingress, with ``out_ready`` low;
+* every read of the unhold walk is granted within 7 cycles and every read of the chain walker within 14, so both walks finish;
+* at most one read is granted in a cycle, no reader is granted while its data is due, and no page is taken from an empty cache.
+
+The wait bounds are the worst waits found (see `Sizes and results`_). The release 1.1 form fails the first check:
+
+* A chain is freed, so the chain walker fills the cache and the refill stays idle. Ingress takes the last four cache pages. First
+  lines and then the steps of a chained release ask the decide read every other cycle, and the unhold walk reads in the cycles
+  between. The chain walker's refusals are not counted in ``refused_run``, so the decide read never yields, and ``alloc_valid`` is low
+  for 8 cycles. It stays low until the unhold walk ends, about 64 cycles for a 32-page segment.
+
+With no chain freed, the release 1.1 form keeps every run of ``alloc_valid`` low within 6 cycles. When the chain walker is also
+counted in ``refused_run`` and served ahead of the unhold walk on an empty cache, the same holds with chains freed, but an unhold
+read may then wait 10 cycles. The figures are in `Sizes and results`_.
 
 Checks
 ------
@@ -72,6 +138,9 @@ Checks
    * - Sequence order at egress, skips only with out_gap
      - assertion at egress
      - assertion at egress
+   * - A lost sequence is skipped only with no copy on chip
+     - assertion at the release queue
+     -
    * - State word heads match the lists
      -
      - invariant
@@ -82,7 +151,8 @@ Checks
      - every state can drain to quiet (liveness)
      - a pending slot waits at most (WAIT + 1) x SLOTS - 1 cycles
 
-Every check has been seen to fail on a seeded fault:
+Every check has been seen to fail on a seeded fault. The faults marked kept are edits that ``make model-faults`` applies to a copy
+of the model, and each passes only when its verifier stops on the error named.
 
 .. list-table::
    :header-rows: 1
@@ -111,6 +181,29 @@ Every check has been seen to fail on a seeded fault:
    * - Bound of 7 cycles with WAIT = 2
      - pipeline
      - a source waited past its bound (the worst wait is 8 cycles)
+   * - Lost release without its guard against an on-chip copy, as the engine before commit a796722 (kept,
+       ``messages_lost_skip``)
+     - messages
+     - lost sequence skipped while a copy of it waits on chip, after a duplicate held on chip, a timeout to its sequence and
+       a mem reset that loses the evicted copy
+   * - Arbitration of release 1.0 (kept, ``link_port_release_1_0``)
+     - link port
+     - ``alloc_valid`` low past its bound, the starved refill of finding F13
+   * - Unhold bound of 6 cycles (kept, ``link_port_unhold_6``)
+     - link port
+     - unhold walk read waited past its bound
+   * - ``alloc_valid`` bound of 20 cycles (kept, ``link_port_walker``)
+     - link port
+     - chain walker read waited past its bound
+   * - Unhold walk served on its own priority chain (kept, ``link_port_double_grant``)
+     - link port
+     - two reads granted in one cycle
+   * - Refill asked while its data is due (kept, ``link_port_refill_twice``)
+     - link port
+     - refill read granted with its data due
+   * - Page take without ``alloc_valid`` (kept, ``link_port_empty_take``)
+     - link port
+     - page taken from an empty cache
 
 Sizes and results
 -----------------
@@ -149,8 +242,9 @@ Sizes and results
      -
      - 2, 3
 
-Measured with four threads (``THREADS`` in the make call), and again with two threads by ``make model THREADS=2`` on commit
-6e9c5c4, whose models and RTL are those of commit a796722. Both runs found no error.
+Measured with four threads (``THREADS`` in the make call), then with two threads by ``make model THREADS=2`` on commit 6e9c5c4,
+whose models and RTL are those of commit a796722, and on commit 32498ea, which adds the lost-skip check and the link port model.
+The messages and pipeline models found no error in any of these runs.
 
 .. list-table::
    :header-rows: 1
@@ -160,21 +254,83 @@ Measured with four threads (``THREADS`` in the make call), and again with two th
      - Rules fired
      - Time, four threads
      - Time, two threads (6e9c5c4)
+     - Time, two threads (32498ea)
    * - ``rbm_messages.m``
      - 1,022,725
      - 8,365,447
      - 124 s
      - 129 s
+     - 123 s
    * - ``rbm_pipeline.m``
      - 1,075,185
      - 4,188,140
      - 99 s
      - 87 s
+     - 84 s
+   * - ``rbm_link_port.m``
+     - 20,516 at the error
+     - 679,216
+     -
+     -
+     - 1 s, fails
 
-More than half of each run is the liveness proof (exploration alone takes about 50 s and 26 s). Larger sizes were tried and cut back. An
-earlier form of the messages model, with a release queue and a command FIFO of two and a separate AXI step, took 592 s. The pipeline
-model with two descriptors had not finished exploring after 1.8 million states, with three sequence numbers per flow it ran past
-600 s, and with out_ready free it took 469 s.
+More than half of each passing run is the liveness proof (exploration alone takes about 50 s and 26 s). Larger sizes were tried and
+cut back. An earlier form of the messages model, with a release queue and a command FIFO of two and a separate AXI step, took 592 s.
+The pipeline model with two descriptors had not finished exploring after 1.8 million states, with three sequence numbers per flow it
+ran past 600 s, and with out_ready free it took 469 s.
+
+The link port model stops on ``alloc_valid low past its bound with free pages``, with the trace described under `Link read port
+model`_. The number of states at the stop varies a little from run to run with two threads. ``make model`` therefore fails until the
+arbitration of release 1.1 bounds the chain walker too. This counterexample is not yet a directed section of the testbench.
+
+The worst runs and waits below come from trial edits of ``rbm_link_port.m`` at commit 32498ea, each run to the end with the same
+checker and compiler flags, with only the check named turned into a count and its bound raised one cycle at a time up to 20. They
+are not kept in ``model/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - ``alloc_valid`` low
+     - Unhold read wait
+     - Chain walker read wait
+   * - Release 1.0
+     - no bound up to 20, also with no chain freed
+     - 5
+     - no bound up to 20
+   * - Release 1.1 as modelled
+     - no bound up to 20, 6 with no chain freed
+     - 7
+     - no bound up to 20
+   * - Release 1.1 with the chain walker also counted in ``refused_run`` and served ahead of the unhold walk on an empty cache
+     - 6
+     - 10
+     - 14
+   * - The same, with insertion walks of any length on the engine walker port
+     - 11
+     -
+     -
+
+The bounds of the model (7 cycles for an unhold read, 14 for a chain walker read) are the worst waits of these forms. The interface
+document's four cycles a page for the unhold walk is a rate over the whole walk, which the model does not measure.
+
+Duplicate fixes of commit a796722
+---------------------------------
+
+Commit a796722 changed three things in the engine, findings F4, F5 and F6 of the design review:
+
+* When a prefetch of the next segment ends and the held head at the sequence after it is also the next evicted entry, the head is
+  left to the scan, whose release drops the evicted copy (F4).
+* A chain step waits while a drop of its flow's evicted head is in flight (F5).
+* A lost prefetch whose sequence has an on-chip copy at the expected sequence releases that copy in its place (F6).
+
+The messages model already released the on-chip copy in place of a lost one, and it now checks that rule. The F6 case is reached at
+its size, also through a mem reset that loses an evicted copy with no prefetch in flight, and the seeded fault
+``messages_lost_skip`` shows that the check catches the engine's behaviour before the fix. F4 and F5 are faults of the state word,
+which names the evicted head while a release moves past it, and of the head stage and chain step. The messages model keeps its lists
+as sets without heads, and the pipeline model has no duplicates, no head stage and no chain step, so neither model covers F4 or F5.
+Adding them to the pipeline model needs a third sequence number per flow, and that model already ran past 600 s with three. They
+rest on the directed sections ``prefetch_duplicate``, ``lost_duplicate`` and ``chain_duplicates``.
 
 What they leave out
 -------------------
@@ -198,13 +354,22 @@ What they leave out
 * The quota is checked on admission only. Eviction is allowed whenever a flow has a gap.
 * Counters and registers are not modelled, apart from the effects of spill_enable being 1.
 * At this size the next-to-release prefetch never needs the reserve: the messages model also passes without that privilege.
-* Neither model was changed for the engine's duplicate fixes of commit a796722. The run on commit 6e9c5c4 repeats the
-  earlier figures exactly, but whether the messages model's rules for a sequence with both an on-chip and an evicted copy
-  match the fixed engine was not checked, so those rules rest on the directed sections alone.
+* The link port model leaves out egress reads and frees (``out_ready`` is low), the prefetch's page takes, the reserve compare,
+  reads refused by a write to their word, the decide read's forward from ingress's write, the unhold walk's stop at the page that
+  ingress fills, the insertion walk, and the lengths of the walks. Its cadence of decide reads (a chain step at most every other
+  cycle, a first line two cycles after its take) and of the spill core's reads is taken from the RTL and is not checked.
+* In the link port model ``in_ready`` is judged by ``alloc_valid``. The skid buffer and the pause of ingress, which can keep
+  ``in_ready`` low a cycle longer, are left out.
 
 Running
 -------
 
-``make model`` builds each verifier in ``/var/cache/rbm/model`` (``BUILD`` sets another folder), runs it with a limit of 300 s
-(``LIMIT``) and fails on any error, on a run past the limit and on a log without the checker's summary. ``make clean`` removes the
-generated C, the verifiers and the logs. The C is compiled with ``-O2 -mcx16`` and the verifiers use four threads.
+``make model`` builds each verifier in ``build/model`` of the checkout (``make -C model`` alone uses ``/var/cache/rbm/model``, and
+``BUILD`` sets another folder), runs it with a limit of 300 s (``LIMIT``) and fails on any error, on a run past the limit and on a
+log without the checker's summary. ``make model-faults`` runs the kept seeded faults the same way and fails unless each stops on its
+own error. ``make -C model clean`` removes the generated models, C, verifiers and logs. The C is compiled with ``-O2 -mcx16`` and
+the verifiers use four threads unless ``THREADS`` says otherwise.
+
+Both targets install nothing and are not part of CI. They need ``rumur`` and a C compiler on the path, and fail when either is
+missing. They create their build folder and do not read ``HOME``. Both were run with ``HOME`` unset, with it empty and with it an
+empty folder, each time into a new build folder.

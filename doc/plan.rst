@@ -1224,7 +1224,8 @@ Page ownership, the endings of spill operations and the order of releases
 were model-checked in Murphi before the reorder engine's RTL, in a message
 model and a pipeline model at the smallest size at which requests collide.
 Their sizes, checks and what they leave out are given in the document
-Protocol models. ``make model`` runs both outside CI.
+Protocol models. A third model, of the link read port, checks the refill
+arbitration of functional ECO 1. ``make model`` runs all three outside CI.
 
 The models found one fault of the plan:
 
