@@ -268,11 +268,11 @@ The messages and pipeline models found no error in any of these runs.
      - 87 s
      - 84 s
    * - ``rbm_link_port.m``
-     - 20,516 at the error
-     - 679,216
+     - 20,516 to 68,490 at the error
+     - 679,216 to 3,517,952
      -
      -
-     - 1 s, fails
+     - 1 s to 4 s, fails
 
 More than half of each passing run is the liveness proof (exploration alone takes about 50 s and 26 s). Larger sizes were tried and
 cut back. An earlier form of the messages model, with a release queue and a command FIFO of two and a separate AXI step, took 592 s.
@@ -280,8 +280,9 @@ The pipeline model with two descriptors had not finished exploring after 1.8 mil
 ran past 600 s, and with out_ready free it took 469 s.
 
 The link port model stops on ``alloc_valid low past its bound with free pages``, with the trace described under `Link read port
-model`_. The number of states at the stop varies a little from run to run with two threads. ``make model`` therefore fails until the
-arbitration of release 1.1 bounds the chain walker too. This counterexample is not yet a directed section of the testbench.
+model`_, an 11-cycle trace in every one of nine runs on commits 32498ea and 065be91. The number of states at the stop depends on the
+timing of the two threads. ``make model`` therefore fails until the arbitration of release 1.1 bounds the chain walker too. This
+counterexample is not yet a directed section of the testbench.
 
 The worst runs and waits below come from trial edits of ``rbm_link_port.m`` at commit 32498ea, each run to the end with the same
 checker and compiler flags, with only the check named turned into a count and its bound raised one cycle at a time up to 20. They

@@ -59,7 +59,8 @@ $(MODELS): %: $(BUILD)/%
 	grep -q "No error found" $(BUILD)/$@.log || [ $$status -ne 0 ] || status=1; \
 	if [ $$status -ne 0 ]; then \
 	  grep -v "states explored in\|liveness constraints proved" $(BUILD)/$@.log | tail -n 60; \
-	  echo "$@: FAILED (status $$status, log $(BUILD)/$@.log)"; exit 1; \
+	  echo "$@: FAILED (status $$status, log $(BUILD)/$@.log)"; \
+	  grep -A2 "error trace for the error" $(BUILD)/$@.log | tail -n 1; exit 1; \
 	fi; \
 	echo "$@: $$(grep 'states, ' $(BUILD)/$@.log | tr -s ' \t' ' ')"
 
