@@ -8,20 +8,21 @@ CFLAGS ?= -O2 -mcx16
 
 MODELS := rbm_messages rbm_pipeline rbm_link_port
 
-# Seeded faults: each is a model with one rule undone, and the error that it must give.
-FAULTS := messages_lost_skip link_port_release_1_0 link_port_unhold_6 link_port_walker \
+# Seeded faults: each is a model with one rule undone or one bound lowered, and the error that it
+# must give. Two of them also free no chain, so that the chain walker's own failure comes later.
+FAULTS := messages_lost_skip link_port_release_1_0 link_port_unhold_8 link_port_walker \
   link_port_double_grant link_port_refill_twice link_port_empty_take
 messages_lost_skip.source := rbm_messages
 messages_lost_skip.edit := /rule "lost release"/,/==>/{/held\[f\]\[flow_state\[f\]\.expected\] = H_NONE/d}
 messages_lost_skip.error := lost sequence skipped while a copy of it waits on chip
 link_port_release_1_0.source := rbm_link_port
-link_port_release_1_0.edit := s/^  REFILL_FIRST: true;/  REFILL_FIRST: false;/
+link_port_release_1_0.edit := s/^  REFILL_FIRST: true;/  REFILL_FIRST: false;/; s/^    if chain_freed then/    if false \& chain_freed then/
 link_port_release_1_0.error := alloc_valid low past its bound with free pages
-link_port_unhold_6.source := rbm_link_port
-link_port_unhold_6.edit := s/^  UNHOLD_BOUND: 7;/  UNHOLD_BOUND: 6;/
-link_port_unhold_6.error := unhold walk read waited past its bound
+link_port_unhold_8.source := rbm_link_port
+link_port_unhold_8.edit := s/^  UNHOLD_BOUND: 9;/  UNHOLD_BOUND: 8;/; s/^    if chain_freed then/    if false \& chain_freed then/
+link_port_unhold_8.error := unhold walk read waited past its bound
 link_port_walker.source := rbm_link_port
-link_port_walker.edit := s/^  LOW_BOUND: 7;/  LOW_BOUND: 20;/
+link_port_walker.edit := s/^  REFILL_FIRST: true;/  REFILL_FIRST: false;/
 link_port_walker.error := chain walker read waited past its bound
 link_port_double_grant.source := rbm_link_port
 link_port_double_grant.edit := s/^    elsif unhold_want then/    end; if unhold_want then/
@@ -30,7 +31,7 @@ link_port_refill_twice.source := rbm_link_port
 link_port_refill_twice.edit := s/^    refill_want := !walk_busy & !refill_wait &/    refill_want := !walk_busy \&/
 link_port_refill_twice.error := refill read granted with its data due
 link_port_empty_take.source := rbm_link_port
-link_port_empty_take.edit := s/^    & (take -> alloc_ok & !pause)/    \& (take -> !pause)/
+link_port_empty_take.edit := s/(take -> alloc_ok & /(take -> /
 link_port_empty_take.error := page taken from an empty cache
 
 .PHONY: model faults clean $(MODELS) $(FAULTS)
@@ -66,7 +67,7 @@ $(MODELS): %: $(BUILD)/%
 
 # A seeded fault passes only when its verifier stops on the expected error.
 .SECONDEXPANSION:
-$(BUILD)/fault_%.m: $(MODEL_DIR)/$$($$*.source).m
+$(BUILD)/fault_%.m: $(MODEL_DIR)/$$($$*.source).m $(MODEL_DIR)/Makefile
 	@mkdir -p $(BUILD)
 	sed -e '$($*.edit)' $< > $@
 	@! cmp -s $< $@ || { echo "$*: the edit changed nothing"; exit 1; }

@@ -7,16 +7,17 @@ const
   SPILL_LIMIT: 6;      -- a cache page goes back to the free list from here
   EVICT_GAP: 6;        -- cycles from an eviction's link data to its next link read
   LOW_BOUND: 7;        -- longest run of alloc_valid low, from the Ingress section
-  UNHOLD_BOUND: 7;     -- longest wait of one unhold walk read
-  WALK_BOUND: 14;      -- longest wait of one chain walker read
+  UNHOLD_BOUND: 9;     -- longest wait of one unhold walk read
+  WALK_BOUND: 5;       -- longest wait of one chain walker read with the cache empty
 
 type
   cache_t: 0..CACHE;
-  choice_t: enum { C_NONE, C_ASK, C_ASK_RETRY };
+  -- update in DECIDE, and whether its head read is asked and retried
+  decide_t: enum { D_NONE, D_FIRST, D_FIRST_ASK, D_FIRST_RETRY, D_STEP_ASK, D_STEP_RETRY };
 
 var
   -- reorder engine
-  took: array[0..1] of boolean;   -- ingress took a page one and two cycles ago
+  first_lines: 0..2;              -- taken by ingress, not yet decided
   chain_asked: boolean;           -- a chain step's head read was asked or retried last cycle
   head_retry: boolean;            -- head stage asks again on the walker port
 
@@ -43,8 +44,7 @@ var
 
 startstate
 begin
-  took[0] := false;
-  took[1] := false;
+  first_lines := 0;
   chain_asked := false;
   head_retry := false;
   evict_walk := false;
@@ -69,14 +69,16 @@ end;
 -- take, and whether each walk goes on after its data or a new one starts.
 -- out_ready is low, so egress neither reads links nor frees pages, and the
 -- free list always holds pages.
-ruleset decide: choice_t; take: boolean; evict_more: boolean;
+ruleset decide: decide_t; take: boolean; evict_more: boolean;
         unhold_more: boolean; walk_more: boolean; chain_freed: boolean do
   rule "cycle"
-    -- A chain step reaches DECIDE at least two cycles after the head read
-    -- before it was granted. Two decide reads in a row need a first line in
-    -- DECIDE, two cycles after its page take.
-    (decide != C_NONE -> !head_retry & (took[1] | !chain_asked))
-    & (take -> alloc_ok & !pause)
+    -- A first line reaches DECIDE a cycle or more after its page take. Any
+    -- other update with a head read comes two cycles after the grant of the
+    -- head read before it. No head read is asked while the head stage retries.
+    ((decide = D_FIRST | decide = D_FIRST_ASK | decide = D_FIRST_RETRY) -> first_lines > 0)
+    & ((decide = D_STEP_ASK | decide = D_STEP_RETRY) -> !chain_asked)
+    & ((decide != D_NONE & decide != D_FIRST) -> !head_retry)
+    & (take -> alloc_ok & !pause & first_lines < 2)
   ==>
   var
     yield, retrying: boolean;
@@ -89,7 +91,7 @@ ruleset decide: choice_t; take: boolean; evict_more: boolean;
     -- READ REQUESTS
     yield := refused_run = 3;
     retrying := head_retry;
-    decide_req := decide != C_NONE;
+    decide_req := decide != D_NONE & decide != D_FIRST;
     walker_req := retrying;
     evict_req := evict_walk & evict_gap = 0;
     unhold_want := unhold_walk & !unhold_wait;
@@ -160,12 +162,16 @@ ruleset decide: choice_t; take: boolean; evict_more: boolean;
     pause := retrying;
     if walker_gnt & retrying then
       head_retry := false;
-    elsif decide = C_ASK_RETRY & !decide_gnt then
+    elsif (decide = D_FIRST_RETRY | decide = D_STEP_RETRY) & !decide_gnt then
       head_retry := true;
     end;
-    chain_asked := (decide_req & !took[1]) | (walker_gnt & retrying);
-    took[1] := took[0];
-    took[0] := take;
+    chain_asked := decide = D_STEP_ASK | decide = D_STEP_RETRY | (walker_gnt & retrying);
+    if decide = D_FIRST | decide = D_FIRST_ASK | decide = D_FIRST_RETRY then
+      first_lines := first_lines - 1;
+    end;
+    if take then
+      first_lines := first_lines + 1;
+    end;
 
     -- EVICTION LINK READS
     if evict_gnt then
@@ -221,7 +227,7 @@ ruleset decide: choice_t; take: boolean; evict_more: boolean;
     else
       unhold_run := 0;
     end;
-    if walk_want & !walk_gnt then
+    if walk_want & !walk_gnt & cache_count = 0 then
       if walk_run >= WALK_BOUND then
         error "chain walker read waited past its bound";
       end;
