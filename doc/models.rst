@@ -72,8 +72,8 @@ readers 1 to 3 or the unhold walk were refused three cycles in a row.
      - In the model
    * - Decide read (``rd_req[0]``)
      - the held head's link entry, asked ahead of the decision. It keeps the port when a write to its word refuses it.
-     - A first line asks two cycles after its page take. A chain step asks at most every other cycle, and not in the cycle after its
-       head read was granted.
+     - A first line waits in one of ingress's two slots and may reach DECIDE from the cycle after its page take. Any other update
+       with a head read (a chain step, a scan or spill update) comes two cycles after the grant of the head read before it.
    * - Egress (``rd_req[1]``)
      - the next page of a frame, the release list
      - left out, since ``out_ready`` is low
@@ -103,19 +103,23 @@ The cache count runs from 0 to 8 as in the RTL, and pages carry no identity. The
 
 * ``alloc_valid`` never stays low for 8 cycles in a row while pages are free, which is the bound of the RBM slice interface,
   section Ingress, with ``out_ready`` low;
-* every read of the unhold walk is granted within 7 cycles and every read of the chain walker within 14, so both walks finish;
+* every read of the unhold walk is granted within 9 cycles, so the walk finishes;
+* with the cache empty, every read of the chain walker is granted within 5 cycles, so the walker refills the cache in time for the
+  first check. With pages in the cache it waits behind the unhold walk, and it finishes once that walk ends;
 * at most one read is granted in a cycle, no reader is granted while its data is due, and no page is taken from an empty cache.
 
-The wait bounds are the worst waits found (see `Sizes and results`_). The release 1.1 form fails the first check:
+The unhold bound is the worst wait of the release 1.1 form, and the chain walker's bound is the worst wait of the form below that
+also counts the walker. The release 1.1 form fails the chain walker check, and the first check with it:
 
-* A chain is freed, so the chain walker fills the cache and the refill stays idle. Ingress takes the last four cache pages. First
-  lines and then the steps of a chained release ask the decide read every other cycle, and the unhold walk reads in the cycles
-  between. The chain walker's refusals are not counted in ``refused_run``, so the decide read never yields, and ``alloc_valid`` is low
-  for 8 cycles. It stays low until the unhold walk ends, about 64 cycles for a 32-page segment.
+* A chain is freed, so the chain walker fills the cache and the refill stays idle. Four first lines take the last four cache pages
+  and ask their head reads in the cycles after. The steps of a chained release then ask the decide read every other cycle, and the
+  unhold walk reads in the cycles between. The chain walker's refusals are not counted in ``refused_run``, so the decide read never
+  yields. The walker waits 6 cycles with the cache empty, and ``alloc_valid`` stays low until the unhold walk ends, about 64 cycles
+  for a 32-page segment.
 
 With no chain freed, the release 1.1 form keeps every run of ``alloc_valid`` low within 6 cycles. When the chain walker is also
-counted in ``refused_run`` and served ahead of the unhold walk on an empty cache, the same holds with chains freed, but an unhold
-read may then wait 10 cycles. The figures are in `Sizes and results`_.
+counted in ``refused_run`` and served ahead of the unhold walk on an empty cache, the same holds with chains freed, and the walker
+waits at most 5 cycles on an empty cache, but an unhold read may then wait 11 cycles. The figures are in `Sizes and results`_.
 
 Checks
 ------
@@ -186,15 +190,15 @@ of the model, and each passes only when its verifier stops on the error named.
      - messages
      - lost sequence skipped while a copy of it waits on chip, after a duplicate held on chip, a timeout to its sequence and
        a mem reset that loses the evicted copy
-   * - Arbitration of release 1.0 (kept, ``link_port_release_1_0``)
+   * - Arbitration of release 1.0, with no chain freed (kept, ``link_port_release_1_0``)
      - link port
      - ``alloc_valid`` low past its bound, the starved refill of finding F13
-   * - Unhold bound of 6 cycles (kept, ``link_port_unhold_6``)
-     - link port
-     - unhold walk read waited past its bound
-   * - ``alloc_valid`` bound of 20 cycles (kept, ``link_port_walker``)
+   * - Arbitration of release 1.0 (kept, ``link_port_walker``)
      - link port
      - chain walker read waited past its bound
+   * - Unhold bound of 8 cycles, with no chain freed (kept, ``link_port_unhold_8``)
+     - link port
+     - unhold walk read waited past its bound
    * - Unhold walk served on its own priority chain (kept, ``link_port_double_grant``)
      - link port
      - two reads granted in one cycle
@@ -243,7 +247,7 @@ Sizes and results
      - 2, 3
 
 Measured with four threads (``THREADS`` in the make call), then with two threads by ``make model THREADS=2`` on commit 6e9c5c4,
-whose models and RTL are those of commit a796722, and on commit 32498ea, which adds the lost-skip check and the link port model.
+whose models and RTL are those of commit a796722, and on commit e2c2e00, which adds the lost-skip check and the link port model.
 The messages and pipeline models found no error in any of these runs.
 
 .. list-table::
@@ -254,39 +258,39 @@ The messages and pipeline models found no error in any of these runs.
      - Rules fired
      - Time, four threads
      - Time, two threads (6e9c5c4)
-     - Time, two threads (32498ea)
+     - Time, two threads (e2c2e00)
    * - ``rbm_messages.m``
      - 1,022,725
      - 8,365,447
      - 124 s
      - 129 s
-     - 123 s
+     - 133 s
    * - ``rbm_pipeline.m``
      - 1,075,185
      - 4,188,140
      - 99 s
      - 87 s
-     - 84 s
+     - 88 s
    * - ``rbm_link_port.m``
-     - 20,516 to 68,490 at the error
-     - 679,216 to 3,517,952
+     - 27,652 to 35,328 at the error
+     - 1,730,112 to 2,343,744
      -
      -
-     - 1 s to 4 s, fails
+     - 2 s to 3 s, fails
 
 More than half of each passing run is the liveness proof (exploration alone takes about 50 s and 26 s). Larger sizes were tried and
 cut back. An earlier form of the messages model, with a release queue and a command FIFO of two and a separate AXI step, took 592 s.
 The pipeline model with two descriptors had not finished exploring after 1.8 million states, with three sequence numbers per flow it
 ran past 600 s, and with out_ready free it took 469 s.
 
-The link port model stops on ``alloc_valid low past its bound with free pages``, with the trace described under `Link read port
-model`_, an 11-cycle trace in every one of nine runs on commits 32498ea and 065be91. The number of states at the stop depends on the
+The link port model stops on ``chain walker read waited past its bound`` in every one of nine runs of its verifier from commit
+e2c2e00, with the trace described under `Link read port model`_ (9 or 10 cycles). The number of states at the stop depends on the
 timing of the two threads. ``make model`` therefore fails until the arbitration of release 1.1 bounds the chain walker too. This
 counterexample is not yet a directed section of the testbench.
 
-The worst runs and waits below come from trial edits of ``rbm_link_port.m`` at commit 32498ea, each run to the end with the same
-checker and compiler flags, with only the check named turned into a count and its bound raised one cycle at a time up to 20. They
-are not kept in ``model/``.
+The worst runs and waits below come from trial edits of ``rbm_link_port.m`` at commit e2c2e00, each run to the end with the same
+checker and compiler flags. In each, the checks not named were turned into counts, and the bound of the check named was raised one
+cycle at a time up to 20. The edits are not kept in ``model/``.
 
 .. list-table::
    :header-rows: 1
@@ -294,26 +298,26 @@ are not kept in ``model/``.
    * - Form
      - ``alloc_valid`` low
      - Unhold read wait
-     - Chain walker read wait
+     - Chain walker read wait, cache empty
    * - Release 1.0
      - no bound up to 20, also with no chain freed
      - 5
      - no bound up to 20
    * - Release 1.1 as modelled
      - no bound up to 20, 6 with no chain freed
-     - 7
+     - 9
      - no bound up to 20
    * - Release 1.1 with the chain walker also counted in ``refused_run`` and served ahead of the unhold walk on an empty cache
      - 6
-     - 10
-     - 14
-   * - The same, with insertion walks of any length on the engine walker port
      - 11
+     - 5
+   * - The same, with insertion walks of any length on the engine walker port
+     - 17
      -
      -
 
-The bounds of the model (7 cycles for an unhold read, 14 for a chain walker read) are the worst waits of these forms. The interface
-document's four cycles a page for the unhold walk is a rate over the whole walk, which the model does not measure.
+The interface document's four cycles a page for the unhold walk is a rate over the whole walk, which the model does not measure.
+A single unhold read already waits 5 cycles in release 1.0.
 
 Duplicate fixes of commit a796722
 ---------------------------------
@@ -357,8 +361,9 @@ What they leave out
 * At this size the next-to-release prefetch never needs the reserve: the messages model also passes without that privilege.
 * The link port model leaves out egress reads and frees (``out_ready`` is low), the prefetch's page takes, the reserve compare,
   reads refused by a write to their word, the decide read's forward from ingress's write, the unhold walk's stop at the page that
-  ingress fills, the insertion walk, and the lengths of the walks. Its cadence of decide reads (a chain step at most every other
-  cycle, a first line two cycles after its take) and of the spill core's reads is taken from the RTL and is not checked.
+  ingress fills, the insertion walk, and the lengths of the walks. Its cadence of decide reads (an update with a head read two
+  cycles after the grant of the one before, a first line from the cycle after its take) and of the spill core's reads is taken
+  from the RTL and is not checked.
 * In the link port model ``in_ready`` is judged by ``alloc_valid``. The skid buffer and the pause of ingress, which can keep
   ``in_ready`` low a cycle longer, are left out.
 
@@ -372,5 +377,6 @@ own error. ``make -C model clean`` removes the generated models, C, verifiers an
 the verifiers use four threads unless ``THREADS`` says otherwise.
 
 Both targets install nothing and are not part of CI. They need ``rumur`` and a C compiler on the path, and fail when either is
-missing. They create their build folder and do not read ``HOME``. Both were run with ``HOME`` unset, with it empty and with it an
-empty folder, each time into a new build folder.
+missing. They create their build folder and do not read ``HOME``. Both were run on commit 065be91 with ``HOME`` unset, with it
+empty and with it an empty folder, each time into a new build folder, and ``make model`` again on commit e2c2e00 with ``HOME``
+empty.
