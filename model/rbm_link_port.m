@@ -1,14 +1,15 @@
 -- SIZES
 const
-  REFILL_FIRST: true;  -- release 1.1: refill counted in refused_run, ahead of the walks with an empty cache
+  FILL_FIRST: true;    -- release 1.1: walker or refill ahead of the unhold walk with one page or none cached
+  FILL_LIMIT: 1;
   CACHE: 8;
   WALK_LIMIT: 5;       -- chain walker reads while the cache holds at most this
   REFILL_LIMIT: 3;
   SPILL_LIMIT: 6;      -- a cache page goes back to the free list from here
   EVICT_GAP: 6;        -- cycles from an eviction's link data to its next link read
   LOW_BOUND: 7;        -- longest run of alloc_valid low, from the Ingress section
-  UNHOLD_BOUND: 9;     -- longest wait of one unhold walk read
-  WALK_BOUND: 5;       -- longest wait of one chain walker read with the cache empty
+  UNHOLD_BOUND: 5;     -- longest wait of one unhold walk read, as in release 1.0
+  WALK_BOUND: 5;       -- longest wait of one chain walker read with the cache empty, as for the unhold walk
 
 type
   cache_t: 0..CACHE;
@@ -81,7 +82,7 @@ ruleset decide: decide_t; take: boolean; evict_more: boolean;
     & (take -> alloc_ok & !pause & first_lines < 2)
   ==>
   var
-    yield, retrying: boolean;
+    yield, retrying, fill_first: boolean;
     decide_req, walker_req, evict_req, unhold_want, walk_want, refill_want: boolean;
     decide_gnt, walker_gnt, evict_gnt, unhold_gnt, walk_gnt, refill_gnt: boolean;
     grants: 0..6;
@@ -97,6 +98,7 @@ ruleset decide: decide_t; take: boolean; evict_more: boolean;
     unhold_want := unhold_walk & !unhold_wait;
     walk_want := walk_busy & !walk_wait & cache_count <= WALK_LIMIT;
     refill_want := !walk_busy & !refill_wait & cache_count <= REFILL_LIMIT;
+    fill_first := FILL_FIRST & cache_count <= FILL_LIMIT & !walk_wait & !refill_wait;
 
     -- READ ARBITRATION
     decide_gnt := false;
@@ -111,9 +113,7 @@ ruleset decide: decide_t; take: boolean; evict_more: boolean;
       walker_gnt := true;
     elsif evict_req then
       evict_gnt := true;
-    elsif REFILL_FIRST & refill_want & cache_count = 0 then
-      refill_gnt := true;
-    elsif unhold_want then
+    elsif unhold_want & !fill_first then
       unhold_gnt := true;
     elsif walk_want then
       walk_gnt := true;
@@ -134,8 +134,11 @@ ruleset decide: decide_t; take: boolean; evict_more: boolean;
     assert !(refill_gnt & refill_wait) "refill read granted with its data due";
 
     -- REFUSED RUN
-    if (walker_req & !walker_gnt) | (evict_req & !evict_gnt) | (unhold_want & !unhold_gnt)
-       | (REFILL_FIRST & refill_want & !refill_gnt) then
+    -- A refused cache fill counts two cycles, so the decide read yields two
+    -- cycles in four.
+    if fill_first & !walk_gnt & !refill_gnt then
+      refused_run := refused_run = 0 ? 2 : 3;
+    elsif (walker_req & !walker_gnt) | (evict_req & !evict_gnt) | (unhold_want & !unhold_gnt) then
       if refused_run < 3 then refused_run := refused_run + 1; end;
     else
       refused_run := 0;
