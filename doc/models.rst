@@ -93,9 +93,9 @@ readers 1 to 3 or the unhold walk were refused three cycles in a row.
      - the free list's head, into the cache, while it holds 3 or fewer and the chain walker is idle
      - the free list always holds pages above the reserve
 
-For release 1.1 the model counts a refused refill in ``refused_run`` and serves the refill right after reader 3, ahead of both walks,
-while the cache is empty. This is the planned form of functional ECO 1, and the constant ``REFILL_FIRST`` selects it. The model is
-to be compared with the ECO's RTL patch once that exists.
+For release 1.1 (commit f861ca2) the chain walker or the refill goes ahead of the unhold walk while the cache holds one page or
+none and neither has data due, and such a cache fill that is refused counts two cycles toward the decide read's yield. The
+constant ``FILL_FIRST`` selects this order, and ``make model-faults`` runs release 1.0's.
 
 Ingress takes a page in any cycle in which ``alloc_valid`` is high and it is not paused. ``alloc_valid`` is the allocator's register,
 set from the cache count of the next cycle as in the RTL, and ``in_ready`` follows it through the two-line skid buffer of ingress.
@@ -103,23 +103,22 @@ The cache count runs from 0 to 8 as in the RTL, and pages carry no identity. The
 
 * ``alloc_valid`` never stays low for 8 cycles in a row while pages are free, which is the bound of the RBM slice interface,
   section Ingress, with ``out_ready`` low;
-* every read of the unhold walk is granted within 9 cycles, so the walk finishes;
-* with the cache empty, every read of the chain walker is granted within 5 cycles, so the walker refills the cache in time for the
-  first check. With pages in the cache it waits behind the unhold walk, and it finishes once that walk ends;
+* every read of the unhold walk is granted within 5 cycles, the worst wait of release 1.0, so the walk finishes no slower than
+  before;
+* with the cache empty, every read of the chain walker is granted within 5 cycles as well, so the walker refills the cache in time
+  for the first check. With pages in the cache it may wait behind the unhold walk, and it finishes once that walk ends;
 * at most one read is granted in a cycle, no reader is granted while its data is due, and no page is taken from an empty cache.
 
-The unhold bound is the worst wait of the release 1.1 form, and the chain walker's bound is the worst wait of the form below that
-also counts the walker. The release 1.1 form fails the chain walker check, and the first check with it:
+Release 1.1 keeps ``alloc_valid`` and the chain walker within their bounds, but fails the unhold check:
 
-* A chain is freed, so the chain walker fills the cache and the refill stays idle. Four first lines take the last four cache pages
-  and ask their head reads in the cycles after. The steps of a chained release then ask the decide read every other cycle, and the
-  unhold walk reads in the cycles between. The chain walker's refusals are not counted in ``refused_run``, so the decide read never
-  yields. The walker waits 6 cycles with the cache empty, and ``alloc_valid`` stays low until the unhold walk ends, about 64 cycles
-  for a 32-page segment.
+* Ingress takes a page every other cycle, so the cache holds one or two pages and the refill reads in every other cycle. Each first
+  line asks its head read in a cycle in which the decide read yields, and the head stage asks again in the next cycle on the engine
+  walker port, ahead of the unhold walk. In the other cycles the cache holds one page with no data due, so the refill goes first.
+  The unhold walk gets no read while this lasts, and the run stops after 6 cycles of waiting.
 
-With no chain freed, the release 1.1 form keeps every run of ``alloc_valid`` low within 6 cycles. When the chain walker is also
-counted in ``refused_run`` and served ahead of the unhold walk on an empty cache, the same holds with chains freed, and the walker
-waits at most 5 cycles on an empty cache, but an unhold read may then wait 11 cycles. The figures are in `Sizes and results`_.
+Release 1.0 fails the first check. With a freed chain, its chain walker is starved in the same way as the refill of finding F13,
+since its refusals are not counted either. A planned form that only counted the refill and served it ahead of both walks on an
+empty cache failed the chain walker check in that way. The figures are in `Sizes and results`_.
 
 Checks
 ------
@@ -196,7 +195,7 @@ of the model, and each passes only when its verifier stops on the error named.
    * - Arbitration of release 1.0 (kept, ``link_port_walker``)
      - link port
      - chain walker read waited past its bound
-   * - Unhold bound of 8 cycles, with no chain freed (kept, ``link_port_unhold_8``)
+   * - None, release 1.1 itself (``make model``)
      - link port
      - unhold walk read waited past its bound
    * - Unhold walk served on its own priority chain (kept, ``link_port_double_grant``)
@@ -247,7 +246,8 @@ Sizes and results
      - 2, 3
 
 Measured with four threads (``THREADS`` in the make call), then with two threads by ``make model THREADS=2`` on commit 6e9c5c4,
-whose models and RTL are those of commit a796722, and on commit e2c2e00, which adds the lost-skip check and the link port model.
+whose models and RTL are those of commit a796722, and on commit e2c2e00, which adds the lost-skip check and the link port model in
+its planned form.
 The messages and pipeline models found no error in any of these runs.
 
 .. list-table::
@@ -276,21 +276,22 @@ The messages and pipeline models found no error in any of these runs.
      - 1,730,112 to 2,343,744
      -
      -
-     - 2 s to 3 s, fails
+     - 2 s to 3 s, fails (planned form)
 
 More than half of each passing run is the liveness proof (exploration alone takes about 50 s and 26 s). Larger sizes were tried and
 cut back. An earlier form of the messages model, with a release queue and a command FIFO of two and a separate AXI step, took 592 s.
 The pipeline model with two descriptors had not finished exploring after 1.8 million states, with three sequence numbers per flow it
 ran past 600 s, and with out_ready free it took 469 s.
 
-The link port model stops on ``chain walker read waited past its bound`` in every one of nine runs of its verifier from commit
-e2c2e00, with the trace described under `Link read port model`_ (9 or 10 cycles). The number of states at the stop depends on the
-timing of the two threads. ``make model`` therefore fails until the arbitration of release 1.1 bounds the chain walker too. This
-counterexample is not yet a directed section of the testbench.
+The link port model follows the read port of commit f861ca2 from commit ef1e979 on. Five runs of its verifier there stopped on
+``unhold walk read waited past its bound`` after 20,840 to 24,984 states and 1,240,064 to 1,799,072 rules, in 2 s to 3 s, with the
+trace described under `Link read port model`_ (11 or 12 cycles). The number of states at the stop depends on the timing of the two
+threads. At commit e2c2e00 the model had the planned form instead, and nine runs stopped on the chain walker check. ``make model``
+fails until the unhold walk keeps its bound. Neither counterexample is yet a directed section of the testbench.
 
-The worst runs and waits below come from trial edits of ``rbm_link_port.m`` at commit e2c2e00, each run to the end with the same
-checker and compiler flags. In each, the checks not named were turned into counts, and the bound of the check named was raised one
-cycle at a time up to 20. The edits are not kept in ``model/``.
+The worst runs and waits below come from trial edits of ``rbm_link_port.m``, each run to the end with the same checker and compiler
+flags. In each, the checks not named were turned into counts, and the bound of the check named was raised one cycle at a time up to
+20. The edits are not kept in ``model/``.
 
 .. list-table::
    :header-rows: 1
@@ -299,20 +300,20 @@ cycle at a time up to 20. The edits are not kept in ``model/``.
      - ``alloc_valid`` low
      - Unhold read wait
      - Chain walker read wait, cache empty
-   * - Release 1.0
+   * - Release 1.0 (commit e2c2e00)
      - no bound up to 20, also with no chain freed
      - 5
      - no bound up to 20
-   * - Release 1.1 as modelled
+   * - Planned form, refill only (commit e2c2e00)
      - no bound up to 20, 6 with no chain freed
      - 9
      - no bound up to 20
-   * - Release 1.1 with the chain walker also counted in ``refused_run`` and served ahead of the unhold walk on an empty cache
-     - 6
-     - 11
-     - 5
-   * - The same, with insertion walks of any length on the engine walker port
-     - 17
+   * - Release 1.1 (commit ef1e979)
+     - 5, also with no chain freed
+     - no bound up to 20
+     - 4
+   * - Release 1.1 with insertion walks of any length on the engine walker port (commit ef1e979)
+     - 16
      -
      -
 
