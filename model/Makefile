@@ -11,25 +11,27 @@ MODELS := rbm_messages rbm_pipeline rbm_link_port
 # Seeded faults: each is a model with one rule undone or one bound lowered, and the error that it
 # must give. Those after the first run release 1.0's order, whose unhold walk keeps its bound, and
 # one of them also frees no chain, so that the chain walker's own failure comes later.
+RELEASE_1_0 := s/^  FILL_FIRST: true; /  FILL_FIRST: false; /; s/^  TURNS: true; /  TURNS: false; /
+
 FAULTS := messages_lost_skip link_port_release_1_0 link_port_walker \
   link_port_double_grant link_port_refill_twice link_port_empty_take
 messages_lost_skip.source := rbm_messages
 messages_lost_skip.edit := /rule "lost release"/,/==>/{/held\[f\]\[flow_state\[f\]\.expected\] = H_NONE/d}
 messages_lost_skip.error := lost sequence skipped while a copy of it waits on chip
 link_port_release_1_0.source := rbm_link_port
-link_port_release_1_0.edit := s/^  FILL_FIRST: true; /  FILL_FIRST: false; /; s/^    if chain_freed then/    if false \& chain_freed then/
+link_port_release_1_0.edit := $(RELEASE_1_0); s/^    if chain_freed then/    if false \& chain_freed then/
 link_port_release_1_0.error := alloc_valid low past its bound with free pages
 link_port_walker.source := rbm_link_port
-link_port_walker.edit := s/^  FILL_FIRST: true; /  FILL_FIRST: false; /
+link_port_walker.edit := $(RELEASE_1_0)
 link_port_walker.error := chain walker read waited past its bound
 link_port_double_grant.source := rbm_link_port
-link_port_double_grant.edit := s/^  FILL_FIRST: true; /  FILL_FIRST: false; /; s/^    elsif unhold_want & !fill_first then/    end; if unhold_want \& !fill_first then/
+link_port_double_grant.edit := $(RELEASE_1_0); s/^    elsif unhold_want & !fill_first then/    end; if unhold_want \& !fill_first then/
 link_port_double_grant.error := two reads granted in one cycle
 link_port_refill_twice.source := rbm_link_port
-link_port_refill_twice.edit := s/^  FILL_FIRST: true; /  FILL_FIRST: false; /; s/^    refill_want := !walk_busy & !refill_wait &/    refill_want := !walk_busy \&/
+link_port_refill_twice.edit := $(RELEASE_1_0); s/ & !refill_wait & cache_count <= REFILL_LIMIT;/ \& cache_count <= REFILL_LIMIT;/
 link_port_refill_twice.error := refill read granted with its data due
 link_port_empty_take.source := rbm_link_port
-link_port_empty_take.edit := s/^  FILL_FIRST: true; /  FILL_FIRST: false; /; s/(take -> alloc_ok & /(take -> /
+link_port_empty_take.edit := $(RELEASE_1_0); s/(take -> alloc_ok & /(take -> /
 link_port_empty_take.error := page taken from an empty cache
 
 .PHONY: model faults clean $(MODELS) $(FAULTS)

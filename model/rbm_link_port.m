@@ -1,8 +1,10 @@
 -- SIZES
 const
-  FILL_FIRST: true;    -- release 1.1: walker or refill ahead of the unhold walk with one page or none cached
+  FILL_FIRST: true;    -- release 1.1: walker or refill ahead of the unhold walk
+  TURNS: true;         -- release 1.1: chains walked a page each in turn, refill in the walker's wait cycles
   FILL_LIMIT: 1;
   CACHE: 8;
+  CHAINQ: 4;
   WALK_LIMIT: 5;       -- chain walker reads while the cache holds at most this
   REFILL_LIMIT: 3;
   SPILL_LIMIT: 6;      -- a cache page goes back to the free list from here
@@ -30,7 +32,7 @@ var
   refused_run: 0..3;
   unhold_walk: boolean;
   unhold_wait: boolean;
-  chain_queued: boolean;
+  chains: 0..CHAINQ;              -- chains waiting for the walker
   walk_busy: boolean;
   walk_wait: boolean;
   refill_wait: boolean;
@@ -53,7 +55,7 @@ begin
   refused_run := 0;
   unhold_walk := false;
   unhold_wait := false;
-  chain_queued := false;
+  chains := 0;
   walk_busy := false;
   walk_wait := false;
   refill_wait := false;
@@ -86,7 +88,7 @@ ruleset decide: decide_t; take: boolean; evict_more: boolean;
     decide_req, walker_req, evict_req, unhold_want, walk_want, refill_want: boolean;
     decide_gnt, walker_gnt, evict_gnt, unhold_gnt, walk_gnt, refill_gnt: boolean;
     grants: 0..6;
-    push, spill: boolean;
+    push, spill, chain_push, chain_pop, chain_back: boolean;
     next_cache: 0..CACHE + 1;
   begin
     -- READ REQUESTS
@@ -97,8 +99,9 @@ ruleset decide: decide_t; take: boolean; evict_more: boolean;
     evict_req := evict_walk & evict_gap = 0;
     unhold_want := unhold_walk & !unhold_wait;
     walk_want := walk_busy & !walk_wait & cache_count <= WALK_LIMIT;
-    refill_want := !walk_busy & !refill_wait & cache_count <= REFILL_LIMIT;
-    fill_first := FILL_FIRST & cache_count <= FILL_LIMIT & !walk_wait & !refill_wait;
+    refill_want := (TURNS ? !(walk_busy & !walk_wait) : !walk_busy) & !refill_wait & cache_count <= REFILL_LIMIT;
+    fill_first := FILL_FIRST & !walk_wait & !refill_wait
+                  & (cache_count <= FILL_LIMIT | (walk_busy & chains >= CHAINQ - 1 & cache_count <= WALK_LIMIT));
 
     -- READ ARBITRATION
     decide_gnt := false;
@@ -199,18 +202,21 @@ ruleset decide: decide_t; take: boolean; evict_more: boolean;
     end;
 
     -- CHAIN WALKER AND REFILL
-    if walk_gnt then
-      walk_wait := true;
-    elsif walk_wait then
-      walk_wait := false;
-      walk_busy := walk_more;
-    elsif !walk_busy & chain_queued then
-      walk_busy := true;
-      chain_queued := false;
-    end;
+    -- In its data cycle the walker takes the next queued chain, and the rest
+    -- of the walked chain queues again behind it.
+    chain_pop := chains != 0 & (!walk_busy | (TURNS & walk_wait));
+    chain_back := TURNS & walk_wait & chains != 0 & walk_more;
+    chain_push := false;
     if chain_freed then
-      chain_queued := true;
+      chain_push := chains < CHAINQ;
     end;
+    if chain_pop then
+      walk_busy := true;
+    elsif walk_wait then
+      walk_busy := walk_more;
+    end;
+    walk_wait := walk_gnt;
+    chains := chains + (chain_push ? 1 : 0) + (chain_back ? 1 : 0) - (chain_pop ? 1 : 0);
     refill_wait := refill_gnt;
 
     -- BOUNDED WAITS
