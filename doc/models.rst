@@ -88,14 +88,22 @@ readers 1 to 3 or the unhold walk were refused three cycles in a row.
      - read, data, next read. Any data may end the walk.
    * - Chain walker
      - the pages of a freed chain, into the cache, while it holds 5 or fewer
-     - the same. A chain can be freed in any cycle.
+     - the same, from a queue of four chains. A chain can be freed in any cycle, and any data may end its walk.
    * - Refill
-     - the free list's head, into the cache, while it holds 3 or fewer and the chain walker is idle
+     - the free list's head, into the cache, while it holds 3 or fewer and the chain walker is idle or has its data due
      - the free list always holds pages above the reserve
 
-For release 1.1 (commit f861ca2) the chain walker or the refill goes ahead of the unhold walk while the cache holds one page or
-none and neither has data due, and such a cache fill that is refused counts two cycles toward the decide read's yield. The
-constant ``FILL_FIRST`` selects this order, and ``make model-faults`` runs release 1.0's.
+Release 1.1 changes the port in three ways, and the model follows the RTL of commit 397b9d3 from commit 4a66387 on:
+
+* The chain walker or the refill goes ahead of the unhold walk while the cache holds one page or none and neither has data due.
+  So does the walker while three or four chains wait and the cache holds 5 pages or fewer (``fill_first``). Such a read that is
+  refused counts two cycles toward the decide read's yield.
+* The walker takes the queued chains in turn, a page each. In its data cycle it takes the next chain, and the rest of the walked
+  chain queues again behind it (``chainq_left``).
+* The refill also reads in the walker's wait cycles.
+
+The constant ``FILL_FIRST`` selects the first change and ``TURNS`` the other two. ``make model-faults`` runs release 1.0's port
+with both false.
 
 Ingress takes a page in any cycle in which ``alloc_valid`` is high and it is not paused. ``alloc_valid`` is the allocator's register,
 set from the cache count of the next cycle as in the RTL, and ``in_ready`` follows it through the two-line skid buffer of ingress.
@@ -109,16 +117,75 @@ The cache count runs from 0 to 8 as in the RTL, and pages carry no identity. The
   for the first check. With pages in the cache it may wait behind the unhold walk, and it finishes once that walk ends;
 * at most one read is granted in a cycle, no reader is granted while its data is due, and no page is taken from an empty cache.
 
-Release 1.1 keeps ``alloc_valid`` and the chain walker within their bounds, but fails the unhold check:
-
-* Ingress takes a page every other cycle, so the cache holds one or two pages and the refill reads in every other cycle. Each first
-  line asks its head read in a cycle in which the decide read yields, and the head stage asks again in the next cycle on the engine
-  walker port, ahead of the unhold walk. In the other cycles the cache holds one page with no data due, so the refill goes first.
-  The unhold walk gets no read while this lasts, and the run stops after 6 cycles of waiting.
+Release 1.1 keeps ``alloc_valid`` and the chain walker within their bounds, but fails the unhold check, and its unhold walk can
+wait without bound. This is an open finding, described under `Open finding, unhold walk starved`_.
 
 Release 1.0 fails the first check. With a freed chain, its chain walker is starved in the same way as the refill of finding F13,
 since its refusals are not counted either. A planned form that only counted the refill and served it ahead of both walks on an
 empty cache failed the chain walker check in that way. The figures are in `Sizes and results`_.
+
+Open finding, unhold walk starved
+---------------------------------
+
+In release 1.1 the unhold walk can be refused a read in every cycle for as long as first lines with a head release keep arriving
+one every two cycles. The RBM slice interface, section Quota and reserve, lets the pages of a released segment stop counting as
+waiting at up to four cycles a page. While the walk gets no read, no page of the released segment leaves the quota, so first lines
+decided meanwhile still count those pages and may be dropped for quota. ``in_ready`` is not affected, because ingress still takes a
+page every other cycle.
+
+The pattern needs no freed chain. Once the refused unhold walk has driven ``refused_run`` to 3, the decide read yields in every
+cycle. Each first line with a head release is then refused in DECIDE and asked again by the head stage on the engine walker port in
+the next cycle, ahead of the unhold walk. Ingress pauses for a cycle after each such read and takes a page in the other, so the cache
+stays at one page and ``fill_first`` puts the refill ahead of the unhold walk in every cycle without data due. The two cycles repeat,
+and a spill core read now and then takes one of them. The yield therefore frees no cycle for the unhold walk, since every decide
+read that yields comes back one cycle later on a port above it.
+
+``make model`` on commit 4a66387 stops on ``unhold walk read waited past its bound`` after 6 cycles of waiting. With the bound
+raised to 20 in a trial edit, the run stops after 21 cycles without a grant. Key cycles of that trace (cycle 1 starts the walk,
+counts are after the cycle):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Engine and ingress
+     - Read granted
+     - ``cache_count``
+     - ``refused_run``
+   * - 2 to 4
+     - a chain step and two first lines ask head reads, ingress takes a page in each cycle
+     - decide read
+     - 3, 2, 1
+     - 1, 2, 3
+   * - 5
+     - a first line with a head release asks its head read, which yields
+     - refill (``fill_first``)
+     - 1
+     - 3
+   * - 6
+     - the head stage asks again, ingress takes a page and pauses in the next cycle
+     - engine walker port
+     - 1
+     - 3
+   * - 7 to 9
+     - as in cycles 5 and 6, then a spill core read is asked
+     - refill, engine walker port, refill
+     - 1
+     - 3
+   * - 10
+     - a chain step's head read yields
+     - spill core
+     - 2
+     - 3
+   * - 11 to 21
+     - as in cycles 5 and 6, with a first line's head read yielding to the spill core in cycle 17
+     - engine walker port and refill in turn, spill core in cycle 17
+     - 1 or 2
+     - 3
+
+The model takes the engine's cadence of head reads from the RTL and does not check it. Whether the engine can give a first line with
+a head release every two cycles for long while ``out_ready`` is low is open, and the counterexample is not yet a directed section of
+the testbench.
 
 Checks
 ------
@@ -208,6 +275,10 @@ of the model, and each passes only when its verifier stops on the error named.
      - link port
      - page taken from an empty cache
 
+``make model-faults THREADS=2`` on commit 4a66387 stopped each of the six kept faults on its own error, in 17 s in all. The five
+link port faults run release 1.0's port there, so no kept fault acts on the order of release 1.1, whose own run already stops on
+the unhold check.
+
 Sizes and results
 -----------------
 
@@ -246,8 +317,9 @@ Sizes and results
      - 2, 3
 
 Measured with four threads (``THREADS`` in the make call), then with two threads by ``make model THREADS=2`` on commit 6e9c5c4,
-whose models and RTL are those of commit a796722, and on commit e2c2e00, which adds the lost-skip check and the link port model in
-its planned form.
+whose models and RTL are those of commit a796722, on commit e2c2e00, which adds the lost-skip check and the link port model in
+its planned form, and on commit 4a66387, whose link port model has the port of release 1.1 (``make model`` took 232 s in all there
+and failed on the link port model).
 The messages and pipeline models found no error in any of these runs.
 
 .. list-table::
@@ -259,35 +331,40 @@ The messages and pipeline models found no error in any of these runs.
      - Time, four threads
      - Time, two threads (6e9c5c4)
      - Time, two threads (e2c2e00)
+     - Time, two threads (4a66387)
    * - ``rbm_messages.m``
      - 1,022,725
      - 8,365,447
      - 124 s
      - 129 s
      - 133 s
+     - 126 s, passes
    * - ``rbm_pipeline.m``
      - 1,075,185
      - 4,188,140
      - 99 s
      - 87 s
      - 88 s
+     - 89 s, passes
    * - ``rbm_link_port.m``
-     - 27,652 to 35,328 at the error
-     - 1,730,112 to 2,343,744
+     - 14,596 to 39,805 at the error (4a66387)
+     - 610,608 to 2,331,152 (4a66387)
      -
      -
      - 2 s to 3 s, fails (planned form)
+     - 0 s to 4 s, fails (release 1.1)
 
 More than half of each passing run is the liveness proof (exploration alone takes about 50 s and 26 s). Larger sizes were tried and
 cut back. An earlier form of the messages model, with a release queue and a command FIFO of two and a separate AXI step, took 592 s.
 The pipeline model with two descriptors had not finished exploring after 1.8 million states, with three sequence numbers per flow it
 ran past 600 s, and with out_ready free it took 469 s.
 
-The link port model follows the read port of commit f861ca2 from commit ef1e979 on. Five runs of its verifier there stopped on
-``unhold walk read waited past its bound`` after 20,840 to 24,984 states and 1,240,064 to 1,799,072 rules, in 2 s to 3 s, with the
-trace described under `Link read port model`_ (11 or 12 cycles). The number of states at the stop depends on the timing of the two
-threads. At commit e2c2e00 the model had the planned form instead, and nine runs stopped on the chain walker check. ``make model``
-fails until the unhold walk keeps its bound. Neither counterexample is yet a directed section of the testbench.
+On commit 4a66387 five runs of the link port model's verifier (one by ``make model``, four more of the same binary) stopped on
+``unhold walk read waited past its bound`` after 14,596 to 39,805 states and 610,608 to 2,331,152 rules, in 0 s to 4 s, with
+traces of 7 or 8 cycles of the kind described under `Open finding, unhold walk starved`_. The number of states at the stop depends
+on the timing of the two threads. Earlier forms failed too. With the port of commit f861ca2 (model commit ef1e979) five runs
+stopped on the same check after 20,840 to 24,984 states, and with the planned form (commit e2c2e00) nine runs stopped on the chain
+walker check. ``make model`` fails until the unhold walk keeps its bound.
 
 The worst runs and waits below come from trial edits of ``rbm_link_port.m``, each run to the end with the same checker and compiler
 flags. In each, the checks not named were turned into counts, and the bound of the check named was raised one cycle at a time up to
@@ -316,9 +393,17 @@ flags. In each, the checks not named were turned into counts, and the bound of t
      - 16
      -
      -
+   * - Release 1.0 (commit 4a66387)
+     - no bound up to 20, also with no chain freed
+     - 5
+     - no bound up to 20
+   * - Release 1.1, final RTL (commit 4a66387)
+     - 5, also with no chain freed
+     - no bound up to 20, also with no chain freed
+     - 4
 
 The interface document's four cycles a page for the unhold walk is a rate over the whole walk, which the model does not measure.
-A single unhold read already waits 5 cycles in release 1.0.
+A single unhold read already waits 5 cycles in release 1.0. A wait without bound, as in release 1.1, misses any such rate.
 
 Duplicate fixes of commit a796722
 ---------------------------------
@@ -362,7 +447,12 @@ What they leave out
 * At this size the next-to-release prefetch never needs the reserve: the messages model also passes without that privilege.
 * The link port model leaves out egress reads and frees (``out_ready`` is low), the prefetch's page takes, the reserve compare,
   reads refused by a write to their word, the decide read's forward from ingress's write, the unhold walk's stop at the page that
-  ingress fills, the insertion walk, and the lengths of the walks. Its cadence of decide reads (an update with a head read two
+  ingress fills, the insertion walk, and the lengths of the walks. Queued chains are counted and carry no page or
+  ``chainq_left``, so the rest of a chain that queues again may end at any page. The free list never runs empty, so
+  ``list_count`` and the refill's guard against the spill of a cache page are left out.
+* The link port model leaves out the two other changes of release 1.1. The hold of releases at egress (``rq_still``) and the
+  gap fill that goes alone beside a chain (``chain_hold``) change when head reads and unhold walks come, and the model lets both
+  come in any cycle that its cadence allows, but it does not check that the engine gives that cadence. Its cadence of decide reads (an update with a head read two
   cycles after the grant of the one before, a first line from the cycle after its take) and of the spill core's reads is taken
   from the RTL and is not checked.
 * In the link port model ``in_ready`` is judged by ``alloc_valid``. The skid buffer and the pause of ingress, which can keep
