@@ -401,9 +401,26 @@ flags. In each, the checks not named were turned into counts, and the bound of t
      - 5, also with no chain freed
      - no bound up to 20, also with no chain freed
      - 4
+   * - Release 1.1 with a refused cache fill counted one cycle (commit 4a66387)
+     - 6
+     - no bound up to 20
+     - 5
+   * - Release 1.1 without the turns of chains and the refill in the walker's wait cycles (commit 4a66387)
+     - 5
+     -
+     - 4
+   * - Release 1.1 without the walker ahead of the unhold walk while three or four chains wait (commit 4a66387)
+     - 5
+     -
+     - 4
 
 The interface document's four cycles a page for the unhold walk is a rate over the whole walk, which the model does not measure.
 A single unhold read already waits 5 cycles in release 1.0. A wait without bound, as in release 1.1, misses any such rate.
+
+The last two rows show a weakness of the model. Its checks give the same figures with or without the turns of chains and the
+walker's place ahead of the unhold walk while chains queue, because it has no chain lengths and no dropped segments waiting behind a
+long walk, which are what these parts of release 1.1 shorten. Those parts rest on the testbench. The double count of a refused cache
+fill is seen in the model, and without it the worst run of ``alloc_valid`` low grows from 5 to 6 cycles, still within the bound.
 
 Duplicate fixes of commit a796722
 ---------------------------------
