@@ -39,6 +39,9 @@ eco1-function: $(ECO1_BUILD)/patched
 model:
 	$(MAKE) -C model model BUILD=$(abspath build/model)
 
+model-faults:
+	$(MAKE) -C model faults BUILD=$(abspath build/model)
+
 # LAYOUT CHECKS BEFORE ROUTING
 early: $(FLOW_BUILD)/place/$(DESIGN_TOP).def
 	signoff run $(CONFIG) --early $< --out $(SIGNOFF_OUT)/early
@@ -113,5 +116,5 @@ signoff: flow-eco
 ci:
 	bash scripts/ci.sh
 
-.PHONY: bench mutants coverage function eco1-bench eco1-function model early eco1-checks eco1-hold-record \
-  eco1-picture signoff ci
+.PHONY: bench mutants coverage function eco1-bench eco1-function model model-faults early eco1-checks \
+  eco1-hold-record eco1-picture signoff ci

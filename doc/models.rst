@@ -1,15 +1,17 @@
 Protocol models
 ===============
 
-The reorder engine's ordering and ownership rules were model-checked in Murphi before its RTL was written. There are two models
-in ``model/``, both run by ``make model`` with the rumur checker (Debian package ``rumur``). Each runs at the smallest size at
-which requests collide, and each finishes in a few minutes on four threads.
+The reorder engine's ordering and ownership rules were model-checked in Murphi before its RTL was written, and the link read port's
+arbitration was added for functional ECO 1. There are three models in ``model/``, all run by ``make model`` with the rumur checker
+(Debian package ``rumur``). Each runs at the smallest size at which requests collide and finishes within the 300 s limit.
 
 * ``rbm_messages.m`` has the messages between ingress, the reorder engine, egress, the spill engine and memory, one step per message.
 * ``rbm_pipeline.m`` has the flow-state pipeline cycle by cycle, with its arbiter, its LOOK, DECIDE and WRITE-BACK stages and the
   two-level bypass.
+* ``rbm_link_port.m`` has the read port of the link RF cycle by cycle, with its readers, the refused-run count and the free-page
+  cache.
 
-Both models carry data as the segment's identity (flow and sequence), so every page holds the identity of the segment written
+The first two carry data as the segment's identity (flow and sequence), so every page holds the identity of the segment written
 into it, and egress checks that it sends each segment's own data.
 
 Messages model
@@ -31,6 +33,10 @@ Any message that the receiving state does not expect (a write response or read d
 descriptor) is an error. The model evicts whenever a flow has a gap, not only at the quota, so it covers more interleavings than the
 design makes.
 
+A sequence is skipped as lost only when no copy of it waits on chip. When a prefetch fails or is cancelled, or a mem reset loses an
+evicted copy, while an on-chip copy waits at the expected sequence, the on-chip copy is released in its place. The model checks this
+where a lost release enters the release queue.
+
 Pipeline model
 --------------
 
@@ -50,6 +56,136 @@ Each update drops one stale head of each list, does its own work, releases the h
 evicted head and raises its flow's request again if work is left. The environment gives one event a cycle (a first line, a write
 response, a read ending, a quota request or a gap expiry). Egress takes one release a cycle. Late first lines of one flow come without
 limit, so ingress can take every slot.
+
+Link read port model
+--------------------
+
+The link RF has one read port. Its readers are served in a fixed order, and a reader that loses waits and asks again. Release 1.0
+serves them in the order of this table. The decide read steps back for one cycle once ``refused_run`` reaches 3, which happens after
+readers 1 to 3 or the unhold walk were refused three cycles in a row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reader
+     - Reads
+     - In the model
+   * - Decide read (``rd_req[0]``)
+     - the held head's link entry, asked ahead of the decision. It keeps the port when a write to its word refuses it.
+     - A first line waits in one of ingress's two slots and may reach DECIDE from the cycle after its page take. Any other update
+       with a head read (a chain step, a scan or spill update) comes two cycles after the grant of the head read before it.
+   * - Egress (``rd_req[1]``)
+     - the next page of a frame, the release list
+     - left out, since ``out_ready`` is low
+   * - Engine walker port (``rd_req[2]``)
+     - the head stage's retry of a refused decide read, the insertion walk
+     - the retry, asked every cycle until granted, with ingress paused meanwhile. The insertion walk is left out.
+   * - Spill core (``rd_req[3]``)
+     - the next page of an eviction
+     - one read, then at least six cycles before the next
+   * - Unhold walk
+     - the pages of a released held segment
+     - read, data, next read. Any data may end the walk.
+   * - Chain walker
+     - the pages of a freed chain, into the cache, while it holds 5 or fewer
+     - the same, from a queue of four chains. A chain can be freed in any cycle, and any data may end its walk.
+   * - Refill
+     - the free list's head, into the cache, while it holds 3 or fewer and the chain walker is idle or has its data due
+     - the free list always holds pages above the reserve
+
+Release 1.1 changes the port in three ways, and the model follows the RTL of commit 397b9d3 from commit 4a66387 on:
+
+* The chain walker or the refill goes ahead of the unhold walk while the cache holds one page or none and neither has data due.
+  So does the walker while three or four chains wait and the cache holds 5 pages or fewer (``fill_first``). Such a read that is
+  refused counts two cycles toward the decide read's yield.
+* The walker takes the queued chains in turn, a page each. In its data cycle it takes the next chain, and the rest of the walked
+  chain queues again behind it (``chainq_left``).
+* The refill also reads in the walker's wait cycles.
+
+The constant ``FILL_FIRST`` selects the first change and ``TURNS`` the other two. ``make model-faults`` runs release 1.0's port
+with both false.
+
+Ingress takes a page in any cycle in which ``alloc_valid`` is high and it is not paused. ``alloc_valid`` is the allocator's register,
+set from the cache count of the next cycle as in the RTL, and ``in_ready`` follows it through the two-line skid buffer of ingress.
+The cache count runs from 0 to 8 as in the RTL, and pages carry no identity. The model checks:
+
+* ``alloc_valid`` never stays low for 8 cycles in a row while pages are free, which is the bound of the RBM slice interface,
+  section Ingress, with ``out_ready`` low;
+* every read of the unhold walk is granted within 5 cycles, the worst wait of release 1.0, so the walk finishes no slower than
+  before;
+* with the cache empty, every read of the chain walker is granted within 5 cycles as well, so the walker refills the cache in time
+  for the first check. With pages in the cache it may wait behind the unhold walk, and it finishes once that walk ends;
+* at most one read is granted in a cycle, no reader is granted while its data is due, and no page is taken from an empty cache.
+
+Release 1.1 keeps ``alloc_valid`` and the chain walker within their bounds, but fails the unhold check, and its unhold walk can
+wait without bound. This is an open finding, described under `Open finding, unhold walk starved`_.
+
+Release 1.0 fails the first check. With a freed chain, its chain walker is starved in the same way as the refill of finding F13,
+since its refusals are not counted either. A planned form that only counted the refill and served it ahead of both walks on an
+empty cache failed the chain walker check in that way. The figures are in `Sizes and results`_.
+
+Open finding, unhold walk starved
+---------------------------------
+
+In release 1.1 the unhold walk can be refused a read in every cycle for as long as first lines with a head release keep arriving
+one every two cycles. The RBM slice interface, section Quota and reserve, lets the pages of a released segment stop counting as
+waiting at up to four cycles a page. While the walk gets no read, no page of the released segment leaves the quota, so first lines
+decided meanwhile still count those pages and may be dropped for quota. ``in_ready`` is not affected, because ingress still takes a
+page every other cycle.
+
+The pattern needs no freed chain. Once the refused unhold walk has driven ``refused_run`` to 3, the decide read yields in every
+cycle. Each first line with a head release is then refused in DECIDE and asked again by the head stage on the engine walker port in
+the next cycle, ahead of the unhold walk. Ingress pauses for a cycle after each such read and takes a page in the other, so the cache
+stays at one page and ``fill_first`` puts the refill ahead of the unhold walk in every cycle without data due. The two cycles repeat,
+and a spill core read now and then takes one of them. The yield therefore frees no cycle for the unhold walk, since every decide
+read that yields comes back one cycle later on a port above it.
+
+``make model`` on commit 4a66387 stops on ``unhold walk read waited past its bound`` after 6 cycles of waiting. With the bound
+raised to 20 in a trial edit, the run stops after 21 cycles without a grant. Key cycles of that trace (cycle 1 starts the walk,
+counts are after the cycle):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Engine and ingress
+     - Read granted
+     - ``cache_count``
+     - ``refused_run``
+   * - 2 to 4
+     - a chain step and two first lines ask head reads, ingress takes a page in each cycle
+     - decide read
+     - 3, 2, 1
+     - 1, 2, 3
+   * - 5
+     - a first line with a head release asks its head read, which yields
+     - refill (``fill_first``)
+     - 1
+     - 3
+   * - 6
+     - the head stage asks again, ingress takes a page and pauses in the next cycle
+     - engine walker port
+     - 1
+     - 3
+   * - 7 to 9
+     - as in cycles 5 and 6, then a spill core read is asked
+     - refill, engine walker port, refill
+     - 1
+     - 3
+   * - 10
+     - a chain step's head read yields
+     - spill core
+     - 2
+     - 3
+   * - 11 to 21
+     - as in cycles 5 and 6, with a first line's head read yielding to the spill core in cycle 17
+     - engine walker port and refill in turn, spill core in cycle 17
+     - 1 or 2
+     - 3
+
+The model takes the engine's cadence of head reads from the RTL and does not check it. Whether the engine can give a first line with
+a head release every two cycles for long while ``out_ready`` is low is open, and the counterexample is not yet a directed section of
+the testbench.
 
 Checks
 ------
@@ -72,6 +208,9 @@ Checks
    * - Sequence order at egress, skips only with out_gap
      - assertion at egress
      - assertion at egress
+   * - A lost sequence is skipped only with no copy on chip
+     - assertion at the release queue
+     -
    * - State word heads match the lists
      -
      - invariant
@@ -82,7 +221,8 @@ Checks
      - every state can drain to quiet (liveness)
      - a pending slot waits at most (WAIT + 1) x SLOTS - 1 cycles
 
-Every check has been seen to fail on a seeded fault:
+Every check has been seen to fail on a seeded fault. The faults marked kept are edits that ``make model-faults`` applies to a copy
+of the model, and each passes only when its verifier stops on the error named.
 
 .. list-table::
    :header-rows: 1
@@ -111,6 +251,33 @@ Every check has been seen to fail on a seeded fault:
    * - Bound of 7 cycles with WAIT = 2
      - pipeline
      - a source waited past its bound (the worst wait is 8 cycles)
+   * - Lost release without its guard against an on-chip copy, as the engine before commit a796722 (kept,
+       ``messages_lost_skip``)
+     - messages
+     - lost sequence skipped while a copy of it waits on chip, after a duplicate held on chip, a timeout to its sequence and
+       a mem reset that loses the evicted copy
+   * - Arbitration of release 1.0, with no chain freed (kept, ``link_port_release_1_0``)
+     - link port
+     - ``alloc_valid`` low past its bound, the starved refill of finding F13
+   * - Arbitration of release 1.0 (kept, ``link_port_walker``)
+     - link port
+     - chain walker read waited past its bound
+   * - None, release 1.1 itself (``make model``)
+     - link port
+     - unhold walk read waited past its bound
+   * - Unhold walk served on its own priority chain (kept, ``link_port_double_grant``)
+     - link port
+     - two reads granted in one cycle
+   * - Refill asked while its data is due (kept, ``link_port_refill_twice``)
+     - link port
+     - refill read granted with its data due
+   * - Page take without ``alloc_valid`` (kept, ``link_port_empty_take``)
+     - link port
+     - page taken from an empty cache
+
+``make model-faults THREADS=2`` on commit 4a66387 stopped each of the six kept faults on its own error, in 17 s in all. The five
+link port faults run release 1.0's port there, so no kept fault acts on the order of release 1.1, whose own run already stops on
+the unhold check.
 
 Sizes and results
 -----------------
@@ -149,7 +316,11 @@ Sizes and results
      -
      - 2, 3
 
-Measured with four threads (``THREADS`` in the make call):
+Measured with four threads (``THREADS`` in the make call), then with two threads by ``make model THREADS=2`` on commit 6e9c5c4,
+whose models and RTL are those of commit a796722, on commit e2c2e00, which adds the lost-skip check and the link port model in
+its planned form, and on commit 4a66387, whose link port model has the port of release 1.1 (``make model`` took 232 s in all there
+and failed on the link port model).
+The messages and pipeline models found no error in any of these runs.
 
 .. list-table::
    :header-rows: 1
@@ -157,20 +328,117 @@ Measured with four threads (``THREADS`` in the make call):
    * - Model
      - States
      - Rules fired
-     - Time
+     - Time, four threads
+     - Time, two threads (6e9c5c4)
+     - Time, two threads (e2c2e00)
+     - Time, two threads (4a66387)
    * - ``rbm_messages.m``
      - 1,022,725
      - 8,365,447
      - 124 s
+     - 129 s
+     - 133 s
+     - 126 s, passes
    * - ``rbm_pipeline.m``
      - 1,075,185
      - 4,188,140
      - 99 s
+     - 87 s
+     - 88 s
+     - 89 s, passes
+   * - ``rbm_link_port.m``
+     - 14,596 to 39,805 at the error (4a66387)
+     - 610,608 to 2,331,152 (4a66387)
+     -
+     -
+     - 2 s to 3 s, fails (planned form)
+     - 0 s to 4 s, fails (release 1.1)
 
-More than half of each run is the liveness proof (exploration alone takes about 50 s and 26 s). Larger sizes were tried and cut back. An
-earlier form of the messages model, with a release queue and a command FIFO of two and a separate AXI step, took 592 s. The pipeline
-model with two descriptors had not finished exploring after 1.8 million states, with three sequence numbers per flow it ran past
-600 s, and with out_ready free it took 469 s.
+More than half of each passing run is the liveness proof (exploration alone takes about 50 s and 26 s). Larger sizes were tried and
+cut back. An earlier form of the messages model, with a release queue and a command FIFO of two and a separate AXI step, took 592 s.
+The pipeline model with two descriptors had not finished exploring after 1.8 million states, with three sequence numbers per flow it
+ran past 600 s, and with out_ready free it took 469 s.
+
+On commit 4a66387 five runs of the link port model's verifier (one by ``make model``, four more of the same binary) stopped on
+``unhold walk read waited past its bound`` after 14,596 to 39,805 states and 610,608 to 2,331,152 rules, in 0 s to 4 s, with
+traces of 7 or 8 cycles of the kind described under `Open finding, unhold walk starved`_. The number of states at the stop depends
+on the timing of the two threads. Earlier forms failed too. With the port of commit f861ca2 (model commit ef1e979) five runs
+stopped on the same check after 20,840 to 24,984 states, and with the planned form (commit e2c2e00) nine runs stopped on the chain
+walker check. ``make model`` fails until the unhold walk keeps its bound.
+
+The worst runs and waits below come from trial edits of ``rbm_link_port.m``, each run to the end with the same checker and compiler
+flags. In each, the checks not named were turned into counts, and the bound of the check named was raised one cycle at a time up to
+20. The edits are not kept in ``model/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - ``alloc_valid`` low
+     - Unhold read wait
+     - Chain walker read wait, cache empty
+   * - Release 1.0 (commit e2c2e00)
+     - no bound up to 20, also with no chain freed
+     - 5
+     - no bound up to 20
+   * - Planned form, refill only (commit e2c2e00)
+     - no bound up to 20, 6 with no chain freed
+     - 9
+     - no bound up to 20
+   * - Release 1.1 (commit ef1e979)
+     - 5, also with no chain freed
+     - no bound up to 20
+     - 4
+   * - Release 1.1 with insertion walks of any length on the engine walker port (commit ef1e979)
+     - 16
+     -
+     -
+   * - Release 1.0 (commit 4a66387)
+     - no bound up to 20, also with no chain freed
+     - 5
+     - no bound up to 20
+   * - Release 1.1, final RTL (commit 4a66387)
+     - 5, also with no chain freed
+     - no bound up to 20, also with no chain freed
+     - 4
+   * - Release 1.1 with a refused cache fill counted one cycle (commit 4a66387)
+     - 6
+     - no bound up to 20
+     - 5
+   * - Release 1.1 without the turns of chains and the refill in the walker's wait cycles (commit 4a66387)
+     - 5
+     -
+     - 4
+   * - Release 1.1 without the walker ahead of the unhold walk while three or four chains wait (commit 4a66387)
+     - 5
+     -
+     - 4
+
+The interface document's four cycles a page for the unhold walk is a rate over the whole walk, which the model does not measure.
+A single unhold read already waits 5 cycles in release 1.0. A wait without bound, as in release 1.1, misses any such rate.
+
+The last two rows show a weakness of the model. Its checks give the same figures with or without the turns of chains and the
+walker's place ahead of the unhold walk while chains queue, because it has no chain lengths and no dropped segments waiting behind a
+long walk, which are what these parts of release 1.1 shorten. Those parts rest on the testbench. The double count of a refused cache
+fill is seen in the model, and without it the worst run of ``alloc_valid`` low grows from 5 to 6 cycles, still within the bound.
+
+Duplicate fixes of commit a796722
+---------------------------------
+
+Commit a796722 changed three things in the engine, findings F4, F5 and F6 of the design review:
+
+* When a prefetch of the next segment ends and the held head at the sequence after it is also the next evicted entry, the head is
+  left to the scan, whose release drops the evicted copy (F4).
+* A chain step waits while a drop of its flow's evicted head is in flight (F5).
+* A lost prefetch whose sequence has an on-chip copy at the expected sequence releases that copy in its place (F6).
+
+The messages model already released the on-chip copy in place of a lost one, and it now checks that rule. The F6 case is reached at
+its size, also through a mem reset that loses an evicted copy with no prefetch in flight, and the seeded fault
+``messages_lost_skip`` shows that the check catches the engine's behaviour before the fix. F4 and F5 are faults of the state word,
+which names the evicted head while a release moves past it, and of the head stage and chain step. The messages model keeps its lists
+as sets without heads, and the pipeline model has no duplicates, no head stage and no chain step, so neither model covers F4 or F5.
+Adding them to the pipeline model needs a third sequence number per flow, and that model already ran past 600 s with three. They
+rest on the directed sections ``prefetch_duplicate``, ``lost_duplicate`` and ``chain_duplicates``.
 
 What they leave out
 -------------------
@@ -194,13 +462,29 @@ What they leave out
 * The quota is checked on admission only. Eviction is allowed whenever a flow has a gap.
 * Counters and registers are not modelled, apart from the effects of spill_enable being 1.
 * At this size the next-to-release prefetch never needs the reserve: the messages model also passes without that privilege.
-* Neither model was changed or run again for the engine's duplicate fixes of commit a796722. Whether the messages model's
-  rules for a sequence with both an on-chip and an evicted copy match the fixed engine was not checked, so those rules rest
-  on the directed sections alone.
+* The link port model leaves out egress reads and frees (``out_ready`` is low), the prefetch's page takes, the reserve compare,
+  reads refused by a write to their word, the decide read's forward from ingress's write, the unhold walk's stop at the page that
+  ingress fills, the insertion walk, and the lengths of the walks. Queued chains are counted and carry no page or
+  ``chainq_left``, so the rest of a chain that queues again may end at any page. The free list never runs empty, so
+  ``list_count`` and the refill's guard against the spill of a cache page are left out.
+* The link port model leaves out the two other changes of release 1.1. The hold of releases at egress (``rq_still``) and the
+  gap fill that goes alone beside a chain (``chain_hold``) change when head reads and unhold walks come, and the model lets both
+  come in any cycle that its cadence allows, but it does not check that the engine gives that cadence. Its cadence of decide reads (an update with a head read two
+  cycles after the grant of the one before, a first line from the cycle after its take) and of the spill core's reads is taken
+  from the RTL and is not checked.
+* In the link port model ``in_ready`` is judged by ``alloc_valid``. The skid buffer and the pause of ingress, which can keep
+  ``in_ready`` low a cycle longer, are left out.
 
 Running
 -------
 
-``make model`` builds each verifier in ``/var/cache/rbm/model`` (``BUILD`` sets another folder), runs it with a limit of 300 s
-(``LIMIT``) and fails on any error, on a run past the limit and on a log without the checker's summary. ``make clean`` removes the
-generated C, the verifiers and the logs. The C is compiled with ``-O2 -mcx16`` and the verifiers use four threads.
+``make model`` builds each verifier in ``build/model`` of the checkout (``make -C model`` alone uses ``/var/cache/rbm/model``, and
+``BUILD`` sets another folder), runs it with a limit of 300 s (``LIMIT``) and fails on any error, on a run past the limit and on a
+log without the checker's summary. ``make model-faults`` runs the kept seeded faults the same way and fails unless each stops on its
+own error. ``make -C model clean`` removes the generated models, C, verifiers and logs. The C is compiled with ``-O2 -mcx16`` and
+the verifiers use four threads unless ``THREADS`` says otherwise.
+
+Both targets install nothing and are not part of CI. They need ``rumur`` and a C compiler on the path, and fail when either is
+missing. They create their build folder and do not read ``HOME``. Both were run on commit 065be91 with ``HOME`` unset, with it
+empty and with it an empty folder, each time into a new build folder, and ``make model`` again on commit e2c2e00 with ``HOME``
+empty.
