@@ -3,7 +3,9 @@ First functional ECO
 
 Release 1.1 changes the read arbitration of the link register file in the page allocator, so that the
 free-page cache gets its refill while the chain's decide reads and the unhold walk keep the port busy
-(finding F13 of the design review). The RTL and the bench of release 1.0 stay as they are. The change is
+(finding F13 of the design review). The chain walker takes the queued chains in turn, a page of each, so
+that the page of a dropped segment does not wait for a long chain (F15), and egress counts its release hold
+from the last line at its port (F14). The RTL and the bench of release 1.0 stay as they are. The change is
 two patches in this folder, ``rtl.patch`` and ``tb.patch``, and the layout is release 1.0's routed
 database with the patched logic brought in by a scripted stage.
 
@@ -48,7 +50,7 @@ A register that the patch adds has no partner in release 1.0's netlist, and the 
 whole budget (770 s) without an answer. Its output is made an input of both netlists for the comparison
 instead, so that what reads it shows as a difference. The patch of this folder adds no register.
 
-For the patch of this folder, 22 endpoints changed:
+For the patch of this folder, 100 endpoints changed, 20 of them new registers:
 
 .. list-table::
    :header-rows: 1
@@ -56,18 +58,24 @@ For the patch of this folder, 22 endpoints changed:
 
    * - Endpoint
      - Found by
-   * - ``u_allocator.u_link_ram.u_macro`` ``raddr_in[0]`` to ``raddr_in[6]``, ``ren_in``
-     - simulation and checker, ``raddr_in[4]`` by the checker alone
-   * - ``u_allocator.read_half``
+   * - ``u_allocator.u_link_ram.u_macro`` ``raddr_in[0]`` to ``[6]`` and ``ren_in``
      - simulation and checker
-   * - ``u_allocator.refill_page[0]`` to ``[7]``
-     - simulation and checker, bits 0, 1, 4 and 6 by the checker alone
-   * - ``u_allocator.refill_wait``, ``unhold_wait``
+   * - ``u_allocator.chainq`` (32 bits), ``chainq_count``, ``chainq_rd``, ``chainq_wr``
+     - simulation and checker
+   * - ``u_allocator.chainq_left[0]`` to ``[3]``, 5 bits each (new)
+     - names
+   * - ``u_allocator.walk_busy``, ``walk_page``, ``walk_left``
      - simulation and checker
    * - ``u_allocator.walk_wait``
      - checker
-   * - ``u_allocator.refused_run[0]``, ``[1]``
+   * - ``u_allocator.refill_page``, ``refill_wait``, ``unhold_wait``, ``read_half``, ``refused_run``
      - simulation and checker
+   * - ``u_egress.rq_still[0]`` to ``[3]``
+     - simulation and checker
+
+Synthesis mapped ``chainq_wr`` to a flop without enable in the patched netlist, so its instance name has
+another type suffix. The comparison gives it the released name, since the checker pairs registers by
+name.
 
 The new fan-in of each changed endpoint is copied from the patched netlist, from the endpoint back to the
 first net that the routed database already has. A net is taken from the database where its key matches.
@@ -198,15 +206,16 @@ Bounds
 
 The goals of ``signoff/rbm_eco1.toml`` bound the ECO by what the patch needs:
 
-- Cells added: the 134 cells of the new cones, and at most one repair cell per changed endpoint (22), so
-  156.
+- Cells added: the 382 cells and registers of the new cones, and at most one repair cell per changed
+  endpoint (100), so 482.
 - Cells removed: the released gates whose every load lies in the fan-in of the changed endpoints, which is
-  all that the patch can leave without a load. The cone script counts 101.
+  all that the patch can leave without a load. The cone script counts 286.
 - Cells resized: setup repair sizes cells on the late paths into the changed endpoints. We allow two per
-  changed endpoint, so 44.
-- Cells moved: 0, because every cell but the new and resized ones is locked through legalization.
+  changed endpoint, so 200.
+- Cells moved: a resized cell is wider and may be shifted in its row by legalization, while every other
+  cell is locked, so at most the 41 resized cells.
 - Nets rerouted: each signal pin of an added, removed or resized cell joins at most one net, so the sum of
-  those pins bounds the nets that the patch touches: 638, 312 and 48, so 998.
+  those pins bounds the nets that the patch touches: 1,817, 881 and 132, so 2,830.
 
 Not run
 -------
