@@ -139,13 +139,14 @@ while {[gets $plan line] >= 0} {
     continue
   }
   # A new register is the scan twin of the synthesized one, clocked and scan-enabled like its reference
-  # and stitched into the chain right behind it.
+  # and stitched into the chain right behind it. Its name escapes the brackets of a bus bit as the
+  # database's own registers do, or the extracted parasitics would name another net.
   if {$kind eq "register"} {
     set twin [scan_twin $pin]
     if {$twin eq ""} {
       error "eco: no scan twin for $name ($pin)"
     }
-    set inst [odb::dbInst_create $block [$db findMaster $twin] $name]
+    set inst [odb::dbInst_create $block [$db findMaster $twin] [string map {[ \\[ ] \\]} $name]]
     foreach connection $connections {
       lassign [split $connection =] pin_name source
       [$inst findITerm $pin_name] connect [plan_net $source]
@@ -154,7 +155,7 @@ while {[gets $plan line] >= 0} {
     continue
   }
   if {$kind eq "chain"} {
-    set inst [$block findInst $name]
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
     set stitched 0
     foreach reference $connections {
       set previous [$block findInst $reference]
