@@ -237,6 +237,44 @@ design*.
      - 0 (77)
      - 0
      - 18,016, 57%
+   * - E1
+     - 23:48 on 2026-12-22
+     - release 1.0 with the refill patch alone (F13), ECO stage on run U
+     - GDS
+     - run U's
+     - +7.7 / 0
+     - +5.0
+     - none (incremental)
+     - 0
+     - 18,024, 57%
+   * - E2
+     - 01:25 on 2026-12-23
+     - E1's patch with the egress hold, the chain walker's turns and the engine's gap fill (F13 to F16)
+     - GDS, missed setup
+     - run U's
+     - -97.5 / -3,986.6
+     - +4.5
+     - none (incremental)
+     - 0
+     - 18,098, 57%
+   * - E3
+     - 01:37 on 2026-12-23
+     - E2 without the engine's gap fill (F13 to F15): release 1.1
+     - GDS
+     - run U's
+     - +9.2 / 0
+     - +5.1
+     - none (incremental)
+     - 0
+     - 18,041, 57%
+
+Runs E1 to E3 are the first functional ECO (``make flow-eco1``) on run U's
+routed database; the record *First functional ECO on release 1.0* describes
+them. Final figures are the ECO stage's own, both corners in one session.
+Run E2 brought 1,265 cells into the layout, and 165 endpoints missed setup on
+the decide stage's path into the ingress request slots, so the engine change
+was left out. Run E3 is release 1.1, built again unchanged by ``make
+signoff`` from a clean checkout.
 
 Run N has the RTL of run L (the change of run M was taken back) and the
 flow's port buffers, both modes' port budgets and the fixed chain split.

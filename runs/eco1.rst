@@ -1,0 +1,182 @@
+First functional ECO on release 1.0
+===================================
+
+Release 1.1 is release 1.0's routed database with the patch of ``eco/eco1`` brought in by the scripted
+ECO stage (``make flow-eco1``, described in the note ``eco/eco1/README.rst``). This record gives the tests
+that failed before, what the patch changed, what the stage touched and the sign-off figures before and
+after.
+
+The failing tests before
+------------------------
+
+We wrote the bench patch first and ran it on the released RTL (``signoff run signoff/rbm.toml --only
+design,bench`` with ``tb.patch`` alone, run ``tb_before``). Each directed section judges the ingress bound
+itself: with ``out_ready`` low and the free pages above the reserve, ``in_ready`` must not stay low 8
+cycles in a row. The scoreboard's assertion judges the same bound in every main run, wherever the
+reference model knows the free-page count. Lines from the run:
+
+.. code-block:: text
+
+   BENCH FAIL 347599.701 ns: chain_refill: in_ready low for 23 cycles in a row, cycles 1147 to 1169,
+     with out_ready low and at least 191 pages free
+   BENCH FAIL 350593.726 ns: stream_refill: in_ready low for 8 cycles in a row, cycles 679 to 686,
+     with out_ready low and at least 240 pages free
+   BENCH FAIL 361163.813 ns: timeout_refill: in_ready low for 35 cycles in a row, cycles 1585 to 1619,
+     with out_ready low and at least 166 pages free
+   %Error: rbm_scoreboard.sv:151: Assertion failed in rbm_tb.scoreboard.end_low_run: ingress: in_ready
+     low for 11 cycles in a row, cycles 17759 to 17769, with out_ready low and at least 216 pages free
+
+Section ``chain_refill`` is finding F13 of the design review. The other sections and the main runs found
+three more causes, F14 to F16. Cycle numbers count core cycles from the section's start, or the
+scoreboard's cycles in a main run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - Section or run
+     - Release 1.0 (cycles low)
+     - Release 1.1
+     - Finding
+   * - ``chain_refill``
+     - 9, 23
+     - 5
+     - F13, F14
+   * - ``expiry_refill``
+     - 9, 23
+     - 4
+     - F13, F14
+   * - ``copy_refill``
+     - 9, 22
+     - 5
+     - F13, F14
+   * - ``stream_refill``
+     - 8
+     - 2
+     - F14
+   * - ``late_refill``
+     - 6 (passes)
+     - 5
+     -
+   * - ``evict_refill``
+     - 9, 97
+     - 7
+     - F15
+   * - ``prefetch_refill``
+     - 9, 8, 8
+     - 5
+     - F15
+   * - ``timeout_refill``
+     - 35, 9, 9, 8
+     - 8 (fails)
+     - F15, open
+   * - main runs ``reorder``, ``reset_core``, ``reset_mem``
+     - 8, 10, 12
+     - pass
+     - F14
+   * - main runs ``spill``, ``spill_errors``
+     - 11, 8
+     - 11, 22 (fail)
+     - F16, open
+
+The release 1.1 figures are the longest judged runs printed by the directed run of the seed run
+``eco1_seed`` (``signoff run signoff/rbm_eco1.toml --only bench,...``) on the patched copy.
+
+The patch
+---------
+
+- Page allocator, link read arbitration: the chain walker or the refill reads ahead of the release walk
+  while the free-page cache holds one page or none, or while three or four chains wait, and each refused
+  cycle of that read counts twice toward the decide read's yield (F13).
+- Page allocator, chain walker: the queued chains are walked in turn, a page of each, and the rest of a
+  longer chain goes back into the queue with its own page bound (``chainq_left``, 20 new flops) (F15).
+- Egress: the release hold counts from the last line transferred at the egress port (F14).
+
+An engine change for F16 (a gap fill sends its own segment while another flow's chain holds the head
+stage) passed the bench, but in the ECO it lengthened the decide stage's sequence compare path into the
+ingress request slots and missed setup by 97 ps on 165 endpoints (worst path ``u_engine.d_src[2]`` to
+``u_ingress.slot_wait[1]``, 1,245 ps arrival against 1,148 ps required). It is not part of release 1.1.
+
+What the ECO stage touched
+--------------------------
+
+100 endpoints changed, 20 of them new registers. The stage added 362 gates and the 20 flops, removed the
+169 released gates that only the old fan-in used, and resized 41 cells in setup repair. Hold repair found
+nothing to do, so the ECO adds no hold cell. Sign-off's frozen check counts the changes against release
+1.0's routed DEF (run ``eco1_seed``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Goal
+   * - Cells added
+     - 382
+     - at most 482
+   * - Cells removed
+     - 169
+     - at most 286
+   * - Cells resized
+     - 41
+     - at most 200
+   * - Cells moved
+     - 2 (two resized cells shifted by legalization)
+     - at most 41
+   * - Nets rerouted
+     - 1,087
+     - at most 2,830
+   * - Ports, pins, pin order, outline, clock tree, placement
+     - kept, with the 20 new flops and the removed and shifted cells as listed exceptions
+     -
+
+The bounds are derived in the ECO note, section Bounds. The first ECO stage run of this patch counted 0
+moved cells, because it compares only unresized cells; sign-off counts every start cell.
+
+Timing before and after
+-----------------------
+
+Worst slack of each mode over all clocks, from sign-off's own extraction with 5% derates. Release 1.0 is
+the release run ``cleanB``; release 1.1 is run ``eco1_seed`` on the same layout as the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Release 1.0
+     - Release 1.1
+   * - Setup, func, SS / TT / FF
+     - +31.5 / +181.9 / +255.1
+     - +18.6 / +182.2 / +254.3
+   * - Hold, func, SS / TT / FF
+     - +30.7 / +17.5 / +10.0
+     - +30.7 / +17.5 / +10.0
+   * - Setup, shift, SS / TT / FF
+     - +804.5 / +850.7 / +874.7
+     - +804.3 / +850.6 / +874.6
+   * - Hold, shift, SS / TT / FF
+     - +21.0 / +12.2 / +6.7
+     - +21.0 / +12.2 / +6.6
+
+Right after the patch the ECO stage saw the link register file's read address miss setup. One round of
+setup repair, which sizes cells in place, brought the stage's own figure to +9.2 ps and sign-off's to
++18.6 ps. The worst setup path of release 1.1 ends at the read address of the link register file.
+
+Hold cells and the rest of sign-off
+-----------------------------------
+
+The hold cells stay at 1,602, 0.95% of the standard-cell area against the specification's 8%, because the
+ECO adds none (``make measure-hold-cells`` on the ECO layout). IR drop, DRC and LVS are those of the
+release run below.
+
+RELEASE_RUN_RESULTS
+
+Not run or not met
+------------------
+
+- ``timeout_refill`` still holds ``in_ready`` low 8 cycles (F15), and the main runs ``spill`` and
+  ``spill_errors`` fail on F16. The bench, the gate-level simulation of those runs and the mutant check,
+  which needs every run to pass first, are open in ``signoff/pending``. The mutants of release 1.1 were
+  therefore not judged.
+- The link read port model finds that the release walk can wait without bound while first lines that
+  release held segments keep coming (``doc/models.rst``). No directed section reproduces it yet.
