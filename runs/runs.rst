@@ -238,7 +238,7 @@ design*.
      - 0
      - 18,016, 57%
    * - E1
-     - 23:48 on 2026-12-22
+     - ended 23:55 on 2026-12-22
      - release 1.0 with the refill patch alone (F13), ECO stage on run U
      - GDS
      - run U's
@@ -248,7 +248,7 @@ design*.
      - 0
      - 18,024, 57%
    * - E2
-     - 01:25 on 2026-12-23
+     - ended 01:34 on 2026-12-23
      - E1's patch with the egress hold, the chain walker's turns and the engine's gap fill (F13 to F16)
      - GDS, missed setup
      - run U's
@@ -258,7 +258,7 @@ design*.
      - 0
      - 18,098, 57%
    * - E3
-     - 01:37 on 2026-12-23
+     - ended 01:38 on 2026-12-23
      - E2 without the engine's gap fill (F13 to F15): release 1.1
      - GDS
      - run U's

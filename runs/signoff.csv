@@ -18,3 +18,18 @@ rbm,setup_slack_ns,0.031479
 rbm,synth_cells,56150
 rbm,timed_endpoints,67422
 rbm,wire_length_um,645174
+rbm_eco1,bench_cycles,16350
+rbm_eco1,bench_egress_gbps,16.95
+rbm_eco1,bench_ingress_gbps,16.97
+rbm_eco1,bench_latency_cycles,7
+rbm_eco1,bench_reorder_chain_gbps,8.44
+rbm_eco1,bench_reorder_pairs_gbps,16.92
+rbm_eco1,excepted_endpoints,2716
+rbm_eco1,exceptions,18
+rbm_eco1,hold_slack_ns,0.006637
+rbm_eco1,max_delays_ns,0.943
+rbm_eco1,period_ns,0.943
+rbm_eco1,setup_slack_ns,0.018629
+rbm_eco1,synth_cells,57099
+rbm_eco1,timed_endpoints,67502
+rbm_eco1,wire_length_um,650913
