@@ -101,7 +101,7 @@ signoff: flow-eco
 	mkdir -p $(SIGNOFF_OUT); \
 	signoff run $(CONFIG) $(RELEASE_SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rbm > $(SIGNOFF_OUT)/rbm.log 2>&1 & release=$$!; \
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
-	$(MAKE) --no-print-directory views eco1-picture || status=1; \
+	$(MAKE) --no-print-directory views $(ECO1_PICTURE) || status=1; \
 	$(MAKE) --no-print-directory pin-order PIN_ORDER=$(ECO1_BUILD)/pin_order.csv || status=1; \
 	cmp doc/pin_order.csv $(ECO1_BUILD)/pin_order.csv || { echo "the ECO changed the pin order"; status=1; }; \
 	wait $$release || status=1; \
