@@ -717,8 +717,10 @@ timed against the clock of the flops at each end, as in the port budgets above.
 Hand-off views
 --------------
 
-``make views`` writes the views from the ECO database into ``build/views/``.
-The views of run U were written in the build of checkU.
+``make views`` writes the views of release 1.1 from the first ECO's routed
+database into ``build/views/``. The ECO kept every pin, the outline and the
+pin order of release 1.0, so the figures below that name run U hold for
+release 1.1 too except where ``runs/eco1.rst`` gives new ones.
 
 .. list-table::
    :header-rows: 1
