@@ -719,8 +719,8 @@ Hand-off views
 
 ``make views`` writes the views of release 1.1 from the first ECO's routed
 database into ``build/views/``. The ECO kept every pin, the outline and the
-pin order of release 1.0, so the figures below that name run U hold for
-release 1.1 too except where ``runs/eco1.rst`` gives new ones.
+pin order of release 1.0. Figures below that name run U are release 1.0's;
+``runs/eco1.rst`` and the README give release 1.1's.
 
 .. list-table::
    :header-rows: 1
