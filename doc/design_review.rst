@@ -365,6 +365,21 @@ RTL since the freeze names its failing test in its commit.
        change of the engine's pipeline, and so a later ECO.
      - main runs ``spill`` and ``spill_errors``, failing
 
+   * - F17
+     - In release 1.1 the refill and the chain walker read ahead of the
+       release walk, which stops counting a released segment's pages as
+       waiting. The link read port model finds a cycle-by-cycle pattern in
+       which first lines that release held segments keep the decide read
+       yielding and the refill takes the other cycles, so the release walk
+       waits without bound. The interface document lets released pages leave
+       the quota within four cycles a page.
+     - Minor
+     - Open. Whether the engine can send such first lines every two cycles
+       for long with ``out_ready`` low is not checked, and the release walk
+       of a 32-page segment took 2.5 to 2.8 cycles a page in the sections
+       above. No directed section reproduces the model's trace yet.
+     - Murphi link read port model (``make model``, failing)
+
 The cycle counts of F13 to F16 are the longest judged runs of ``in_ready``
 low at seed 1, from the bench runs (``--only design,bench``) of release 1.0
 and of release 1.1's patched copy, and from local builds of the directed run
