@@ -115,10 +115,10 @@ ECO stage
 Results
 -------
 
-These figures come from the patch of this folder on commit e4b72da. The stage's slacks are the router's,
-on its extraction at both corners (setup at SS, hold at FF). The sign-off figures are those of ``signoff
-run signoff/rbm_eco1.toml --only frozen,slack,routing -j 8``, run ``eco1_check``, against release 1.0's
-sign-off run cleanB, and give the worst slack of each mode over all clocks and corners.
+The figures of the frozen patch come from the ECO stage of run E3 and from the sign-off run
+``eco1_seed`` (``--only bench,size,routing,slack,power,sdc,constrained,exceptions,clocks,frozen,goals``)
+on the same layout, against release 1.0's release run ``cleanB``. The record ``runs/eco1.rst`` gives
+the timing of each mode and corner and the release run of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -131,9 +131,9 @@ sign-off run cleanB, and give the worst slack of each mode over all clocks and c
      - Sign-off, ECO
    * - Setup slack, ``core_clk`` or functional mode (ps)
      - 27.5
-     - 7.7
+     - 9.2
      - 31.5
-     - 18.7
+     - 18.6
    * - Hold slack, ``core_clk`` or functional mode (ps)
      - 10.3
      - 10.3
@@ -141,65 +141,56 @@ sign-off run cleanB, and give the worst slack of each mode over all clocks and c
      - 10.0
    * - Hold slack, ``scan_clk`` or shift mode (ps)
      - 5.1
-     - 5.0
+     - 5.1
      - 6.7
-     - 6.7
+     - 6.6
    * - Cells added
      -
-     - 134
+     - 382
      -
-     - 134
+     - 382
    * - Cells removed
      -
-     - 54
+     - 169
      -
-     - 54
+     - 169
    * - Cells resized
      -
-     - 14
+     - 41
      -
-     - 14
+     - 41
    * - Cells moved
      -
      - 0
      -
-     - 0
+     - 2
    * - Nets rerouted
      -
-     - 406
+     - 822
      -
-     - 509
+     - 1,087
    * - Router violations
      - 0
      - 0
      - 0
      - 0
 
-Right after the patch, before repair, ``core_clk`` missed setup by 52 ps on nine paths into the link
-register file's read address. One round of setup repair (14 cells sized, among them 12 swapped to SLVT,
-none moved) brought it to +7.7 ps. Hold needed no new cell. The stage counts the nets of changed cells and
-of pins that left, and sign-off counts every net whose wiring differs from the start, which includes
-neighbours that the router moved aside.
+Right after the patch, before repair, the link register file's read address missed setup. One round of
+setup repair (41 cells sized in place) brought it to +9.2 ps at the stage. Hold needed no new cell. The
+stage counts as moved only cells that it did not resize, while sign-off counts the two resized cells that
+legalization shifted in their rows. The stage counts the nets of changed cells and of pins that left, and
+sign-off counts every net whose wiring differs from the start, which includes neighbours that the router
+moved aside.
 
-Other checks of the result:
+Other checks of the result, in the release run's ``make signoff`` on a clean checkout (``cleanF``):
+``make eco1-checks`` (skew and insertion, hold cells 1,602 at 0.95%, SLVT 2.40%, the scan shift through
+all eight chains with the 20 new flops, the four-state reset check), the views and their checks, and the
+pin order, equal to release 1.0's. ``make eco1-equiv`` proves the ECO's netlist equal to the patched
+synthesized netlist (run in the working build).
 
-- ``signoff run signoff/rbm_eco1.toml --only equiv,structure,placement,electrical,goals -j 8`` (run
-  ``eco1_more``): equiv, structure, placement and electrical pass, and so does the die area goal. The five
-  goals of the ECO pass in ``--only frozen,goals`` (run ``eco1_goals``). The bench and latency goals need
-  the bench, which was not run.
-- ``make eco1-equiv``: the checker proves the ECO's netlist equal to the patched synthesized netlist, with
-  scan held off (14 s).
-- ``make scan-shift SCAN_NETLIST=build/eco1/layout/rbm.v SCAN_CHAIN_LIST=build/eco1/layout/reports/chains.tsv``
-  passes on all eight chains.
-- ``make measure-slvt measure-hold-cells MEASURE_ROUTED=build/eco1/layout/rbm.def``: SLVT is 2.33% of
-  the cells (2.29% in release 1.0, limit 32%), and the hold cells stay at 1,602, 0.95% of the standard-cell
-  area (limit 8%).
-- A variant of an earlier draft of the patch, with one added register, was built too: the register joined chain 3,
-  the netlist was proved equal to its synthesis and the scan shift passed.
-
-Run times, with 8 threads: patched copy under 1 s, synthesis 49 s of CPU (about 35 s), netlist comparison
-5 s, cone script 25 s, ECO stage 50 s (of which route and repair about 10 s), GDS 15 s, and the sign-off
-run of frozen, slack and routing 6 minutes.
+A first draft of the patch that also changed the reorder engine (run E2) brought 1,265 cells into the
+layout and missed setup by 97 ps on the decide stage's path into the ingress request slots. The engine
+change was left out of release 1.1.
 
 Bounds
 ------
@@ -220,5 +211,5 @@ The goals of ``signoff/rbm_eco1.toml`` bound the ECO by what the patch needs:
 Not run
 -------
 
-The bench, gate-level simulation, coverage, mutants, the RTL and crossing checks, power, IR drop, DRC and
-LVS of release 1.1 were not run here.
+The second run of ``make signoff`` with ``--record`` after the release run was not made (see
+``runs/eco1.rst``).
