@@ -166,10 +166,66 @@ Hold cells and the rest of sign-off
 -----------------------------------
 
 The hold cells stay at 1,602, 0.95% of the standard-cell area against the specification's 8%, because the
-ECO adds none (``make measure-hold-cells`` on the ECO layout). IR drop, DRC and LVS are those of the
-release run below.
+ECO adds none (``make measure-hold-cells`` on the ECO layout). LVS passed in the
+release run below; its DRC and IR drop had not ended.
 
-RELEASE_RUN_RESULTS
+The release run
+---------------
+
+``cleanF`` is ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit 384769a, beside the
+shared lock, with an empty ``HOME``, started at 02:36 on 2026-12-23. It rebuilt release 1.0 to GDS (its
+routed ECO DEF again MD5 01b172e4...), ran release 1.0's checks and sign-off run, built release 1.1 (its
+routed DEF equal to run E3's), and ran release 1.1's checks, views, picture and pin order, all of which
+passed. Two deviations, both made to fit the session:
+
+- While release 1.0's sign-off run was going, the clone was fast-forwarded to commit 634b0c4, which adds
+  only records, documents, the picture and release 1.1's rows of ``runs/signoff.csv``, so that release
+  1.1's run reads its own recorded figures.
+- ``make signoff`` was stopped at 03:30 once release 1.1's checks had passed, and release 1.1's sign-off
+  run was started by hand with the recipe's own command line (``signoff run signoff/rbm_eco1.toml
+  --release -j 8 --out build/signoff/rbm_eco1``), beside release 1.0's run instead of after it. The hold
+  record of release 1.0 was made by hand afterwards with the recipe's target.
+
+Release 1.0's run ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN rbm (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.1's release run had given these lines when the session had to close, 85 minutes after it
+started, while the simulator was still building the netlists for the gate-level simulation. Routing,
+coverage, DRC, gate-level simulation, the RTL comparison, mutants, power, IR drop, goals and record had not
+ended, so release 1.1 has no verdict of its own yet:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 43 s
+   PASS  size         2 of 2 items passed, 60 s
+   PASS  grid         7 of 7 items passed, 65 s
+   PASS  structure    7 of 7 items passed, 71 s
+   PASS  design       14 of 14 items passed, 191 s
+   PASS  frozen       7 of 7 items passed, 225 s
+   PASS  lvs          7 of 7 items passed, 314 s
+   PASS  electrical   13 of 13 items passed, 317 s
+   PASS  parasitics   3 of 3 items passed, 318 s
+   PASS  slack        42 of 42 items passed, 319 s
+   PASS  corners      11 of 11 items passed, 319 s
+   PASS  crossings    8 of 8 items passed, 541 s
+   PASS  macros       11 of 11 items passed, 2199 s
+   ERROR coverage     1 of 2 items passed, 2341 s
+   FAIL  bench        15 of 18 items passed, 2611 s
+   PASS  equiv        6 of 6 items passed, 2623 s
+   PASS  constrained  19 of 19 items passed, 2873 s
+   PASS  exceptions   3 of 3 items passed, 2873 s
+   PASS  clocks       16 of 16 items passed, 2873 s
+   PASS  sdc          23 of 23 items passed, 2874 s
+           error run: run test=spill of rbm_tb does not pass: %Error: rbm_scoreboard.sv:151: Assertion failed in rbm_tb.scoreboard.end_low_run: ingress: 
+           fail run/test=spill: %Error: rbm_scoreboard.sv:151: Assertion failed in rbm_tb.scoreboard.end_low_run: ingress: in_ready low for 11 cycles in 
+           fail run/test=spill_errors: %Error: rbm_scoreboard.sv:151: Assertion failed in rbm_tb.scoreboard.end_low_run: ingress: in_ready low for 22 cyc
+           fail run/test=directed: BENCH FAIL 361105.347 ns: timeout_refill: in_ready low for 8 cycles in a row, cycles 1582 to 1589, with out_ready low 
 
 Not run or not met
 ------------------
