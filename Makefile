@@ -17,24 +17,41 @@ include flow/eco1.mk
 
 # FUNCTION
 # Release 1.0 keeps its lock, design and bench. Coverage and mutants are judged on release 1.1's patched copy.
+# Each sign-off run gets its own core count, which CI shares out among the runs that it starts side by side.
+BENCH_JOBS ?= 4
+COVERAGE_JOBS ?= 4
+MUTANT_JOBS ?= 8
+
 bench:
-	signoff run $(CONFIG) --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/bench
+	signoff run $(CONFIG) --only lock,design,bench -j $(BENCH_JOBS) --out $(SIGNOFF_OUT)/bench
 
 mutants:
-	signoff run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
+	signoff run $(CONFIG) --only mutants -j $(MUTANT_JOBS) --out $(SIGNOFF_OUT)/mutants
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(MUTANT_JOBS) --out $(SIGNOFF_OUT)/function
 
 coverage:
-	signoff run $(CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
+	signoff run $(CONFIG) --only coverage -j $(COVERAGE_JOBS) --out $(SIGNOFF_OUT)/coverage
 
-eco1-bench: $(ECO1_BUILD)/patched
-	signoff run $(ECO1_CONFIG) --only design,bench -j 4 --out $(SIGNOFF_OUT)/eco1_bench
+# CI makes the patched copy once before its groups start and then clears ECO1_COPY, because two makes that
+# rebuild the copy at the same time remove each other's files.
+ECO1_COPY ?= $(ECO1_BUILD)/patched
 
-# The bench, its coverage and the mutants on the patched copy, as CI makes them
-eco1-function: $(ECO1_BUILD)/patched
-	signoff run $(ECO1_CONFIG) --only design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/eco1_function
+eco1-copy: $(ECO1_BUILD)/patched
+
+eco1-bench: $(ECO1_COPY)
+	signoff run $(ECO1_CONFIG) --only design,bench -j $(BENCH_JOBS) --out $(SIGNOFF_OUT)/eco1_bench
+
+eco1-coverage: $(ECO1_COPY)
+	signoff run $(ECO1_CONFIG) --only coverage -j $(COVERAGE_JOBS) --out $(SIGNOFF_OUT)/eco1_coverage
+
+eco1-mutants: $(ECO1_COPY)
+	signoff run $(ECO1_CONFIG) --only mutants -j $(MUTANT_JOBS) --out $(SIGNOFF_OUT)/eco1_mutants
+
+# The three checks of the patched copy in one sign-off run
+eco1-function: $(ECO1_COPY)
+	signoff run $(ECO1_CONFIG) --only design,bench,coverage,mutants -j $(MUTANT_JOBS) --out $(SIGNOFF_OUT)/eco1_function
 
 model:
 	$(MAKE) -C model model BUILD=$(abspath build/model)
@@ -43,8 +60,10 @@ model-faults:
 	$(MAKE) -C model faults BUILD=$(abspath build/model)
 
 # LAYOUT CHECKS BEFORE ROUTING
+EARLY_JOBS ?= 4
+
 early: $(FLOW_BUILD)/place/$(DESIGN_TOP).def
-	signoff run $(CONFIG) --early $< --out $(SIGNOFF_OUT)/early
+	signoff run $(CONFIG) --early $< -j $(EARLY_JOBS) --out $(SIGNOFF_OUT)/early
 
 # PROJECT CHECKS OF RELEASE 1.1
 # The measurements, the scan shift, the four-state reset check and the hold record on the ECO's layout. Its
@@ -116,5 +135,5 @@ signoff: flow-eco
 ci:
 	bash scripts/ci.sh
 
-.PHONY: bench mutants coverage function eco1-bench eco1-function model model-faults early eco1-checks \
-  eco1-hold-record eco1-picture signoff ci
+.PHONY: bench mutants coverage function eco1-copy eco1-bench eco1-coverage eco1-mutants eco1-function model \
+  model-faults early eco1-checks eco1-hold-record eco1-picture signoff ci
