@@ -12,11 +12,11 @@ Where the time goes
 -------------------
 
 We ran each sign-off check of the two function groups on its own, with its
-own ``--out`` folder and two cores, on commit 94065d7 on 2026-12-23. Runs T1
-to T3 ran side by side from 05:51, T4 and T5 from 06:17 and 06:24, while the
-machine carried other work (load average 9 to 12 on 15 cores). Wall and CPU
-times come from the shell's ``time``, the phases from the dates of the files
-in each run's folder.
+own ``--out`` folder and two cores, and the early run on four, on commit
+94065d7 on 2026-12-23. Runs T1 to T3 ran side by side from 05:51, and T4, T5
+and T6 from 06:17, 06:24 and 06:47, while the machine carried other work
+(load average 9 to 12 on 15 cores). Wall and CPU times come from the shell's
+``time``, the phases from the dates of the files in each run's folder.
 
 .. list-table::
    :header-rows: 1
@@ -63,6 +63,13 @@ in each run's folder.
      - 88
      - 899
      - 6 (twelve runs)
+   * - T6
+     - ``signoff run signoff/rbm.toml --early build/flow/place/rbm.def -j 4 --out build/signoff/time_early``
+     - 231
+     - 544
+     -
+     -
+     - 231 (timing of both modes)
 
 T3 is release 1.0's mutant check, in which every run of the bench passes, so
 it gives the cost of a mutant check that is judged in full. T4 stops after
@@ -108,7 +115,7 @@ thread counts, and the early run now takes four cores.
      - 1,488 (T1), 1,669 (T2), 1,712 (T4)
    * - flow through global placement, equivalence, early run, floorplan check
      - 52 to 75, 16 to 19, 183 to 230, 2
-     - the same (not rerun)
+     - the same, with 231 for the early run on four cores (T6)
    * - bad-input cases
      - a few seconds each
      - the same
