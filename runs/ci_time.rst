@@ -79,7 +79,7 @@ and F16), and T1 and T2 list the same three runs as open.
 Every check builds its own bench, and the build is most of its time. Two
 files of each build are far larger than the rest: one holds the directed
 bench's sections and the other the main bench's tasks, each as one
-coroutine of about 170,000 lines. The larger of the two (13.9 MB in release
+coroutine of 160,000 to 173,000 lines. The larger of the two (13.9 MB in release
 1.1's bench and mutant builds, 15.6 MB with line coverage, 11.3 MB in release
 1.0's mutant build) sets the length of the build, on one core, so a run gains
 nothing from more than two cores until its build is done. The sign-off
@@ -114,7 +114,7 @@ thread counts, and the early run now takes four cores.
      - most of 2,777 (one run, ``-j 8``)
      - 1,488 (T1), 1,669 (T2), 1,712 (T4)
    * - flow through global placement, equivalence, early run, floorplan check
-     - 52 to 75, 16 to 19, 183 to 230, 2
+     - 52 to 75, 16 to 19, 183 to 230, a few
      - the same, with 231 for the early run on four cores (T6)
    * - bad-input cases
      - a few seconds each
@@ -127,7 +127,7 @@ What was not run
 ----------------
 
 A whole ``make ci`` with the new split was not run, because it needs about
-ten cores in its build phase and this session had six. The expected wall time
+ten cores in its build phase and only six were free beside other work. The expected wall time
 is the longest of runs T1 to T5, which ran two or three at a time with the
 cores that CI gives the bench and coverage runs.
 Release 1.1's mutant check judged in full was not run either, since the bench
