@@ -141,3 +141,14 @@ and about 32 once they are judged in full (T4 plus about 180 s of proofs and
 mutant runs on eleven cores). Only a smaller file can lower it, for example
 the directed sections split so that the simulator emits them as separate
 functions rather than one coroutine.
+
+A trial of that split, on release 1.1's bench of commit 94065d7 with a
+local bound of 9 cycles in the directed sections, ran each directed section
+and each main test in a process of its own, started by an event. The largest
+file fell from 13.9 MB to 2.8 MB, and the build took 117 s on four cores
+(391 s of CPU) against 1,405 s. The runs changed, though: each process draws
+from a random stream of its own, so ``workload``, ``line_rate`` and
+``directed`` took other paths, and ``line_rate`` failed (0.424 lines a cycle
+out in its first case). Seven runs came out unchanged. The split was not
+taken into release 1.1's bench, since every run would first need its
+stimulus seeded per process and judged again.
