@@ -336,18 +336,19 @@ RTL since the freeze names its failing test in its commit.
        queue of four, which waited while the chain walker freed a long chain
        at about three cycles a page. After the eviction of a 32-page
        segment, with late segments arriving, ``in_ready`` stayed low for 97
-       cycles with 185 pages free.
+       cycles with 185 pages free. Behind a chained release released by the
+       gap timeout, the head reads that the engine asked again on its walker
+       port took one cycle in three and the release walk another, so the
+       walker returned a dropped page every third cycle, ingress stopped
+       with five dropped pages waiting and ``in_ready`` stayed low for 8
+       cycles (cycles 1582 to 1589 of the section, 155 pages free).
      - Minor
-     - Fixed in release 1.1 for the eviction and the prefetch return: the
-       walker takes the queued chains in turn, a page of each, and reads
-       ahead of the release walk while three or four chains wait. Open
-       behind a chained release released by the gap timeout: the link read
-       port then serves the chain, the release walk, egress and the walker,
-       and ``in_ready`` stays low for 8 cycles (cycles 1582 to 1589 of the
-       section, 155 pages free). A lower threshold for the walker's
-       precedence (two chains waiting) gave the same 8 cycles.
+     - Fixed in release 1.1: the walker takes the queued chains in turn, a
+       page of each, and reads ahead of the release walk while three or four
+       chains wait. A walker read ahead of the release walk also goes ahead
+       of the engine walker port and the spill core.
      - directed ``evict_refill`` (97 cycles on release 1.0, 7 on 1.1),
-       ``prefetch_refill`` (9, 5), ``timeout_refill`` (35, 8, failing)
+       ``prefetch_refill`` (9, 5), ``timeout_refill`` (35, 5)
    * - F16
      - A first line that fills a gap needs the head stage to release the
        segment behind it, and a chain of another flow holds that stage for
@@ -356,13 +357,26 @@ RTL since the freeze names its failing test in its commit.
        216 pages free) and 22 cycles (``spill_errors``, cycles 15844 to
        15865, 183 pages free) on release 1.1's RTL.
      - Minor
-     - Open. A change that let a gap fill send its own segment at once while
-       a chain held the head stage and ``out_ready`` was low fixed both runs
-       in the bench, but it lengthened the decide stage's sequence compare
-       path into the ingress request slots. Brought into release 1.0's
-       routed database it missed setup by 97 ps on 165 endpoints, so it is
-       not part of release 1.1. It needs the term moved off that path, a
-       change of the engine's pipeline, and so a later ECO.
+     - Open. Two changes were tried, and neither is part of release 1.1.
+       The first let a gap fill send its own segment at once while a chain
+       held the head stage and ``out_ready`` was low. It fixed both runs in
+       the bench, but it lengthened the decide stage's sequence compare path
+       into the ingress request slots, and brought into release 1.0's routed
+       database it missed setup by 97 ps on 165 endpoints. The second kept
+       that path as it was: with ``out_ready`` low, the chain step after a
+       refused first line of another flow released nothing, took the new
+       head, left the head stage to the refused line and the rest of the
+       chain to the scan, with its choice made from registers and applied at
+       the write-back registers. It met setup in the ECO (+17.4 ps at SS) and
+       fixed ``spill_errors``, but ``spill`` still held ``in_ready`` low for
+       8 cycles (cycles 17763 to 17770, 215 pages free), because a backed-up
+       release walk then stops every head release in the allocator. Together
+       with the allocator change of F15 it also sent, in a local build of
+       the directed run, a frame with its bytes 4 places off in the section
+       ``mix`` (byte 11 of sequence 258 of flow 92), which points to a
+       hazard between the yielded chain step and the head reads that the
+       walker now passes. Both need a change of
+       the engine's pipeline and a later ECO.
      - main runs ``spill`` and ``spill_errors``, failing
 
    * - F17
@@ -372,18 +386,28 @@ RTL since the freeze names its failing test in its commit.
        which first lines that release held segments keep the decide read
        yielding and the refill takes the other cycles, so the release walk
        waits without bound. The interface document lets released pages leave
-       the quota within four cycles a page.
+       the quota within four cycles a page. On the RTL, gap fills behind a
+       32-page release with ``out_ready`` low held one read of the walk for
+       11 cycles, and the walk of 32 reads took 132 cycles.
      - Minor
-     - Open. Whether the engine can send such first lines every two cycles
-       for long with ``out_ready`` low is not checked, and the release walk
-       of a 32-page segment took 2.5 to 2.8 cycles a page in the sections
-       above. No directed section reproduces the model's trace yet.
-     - Murphi link read port model (``make model``, failing)
+     - Fixed in release 1.1 for the refill: in the refill's data cycle,
+       while the decide read yields, the release walk goes ahead of the
+       engine walker port and the spill core. The walk then took 127 cycles
+       and waited 6 at most. Open in the model for the chain walker, whose
+       data cycles the walk does not take, because giving them to it held
+       ``in_ready`` low for 8 cycles in ``timeout_refill``. The model's trace
+       needs a gap fill taken every two cycles, and ingress takes one about
+       every third cycle after the head reads that the engine asks again.
+     - directed ``walk_fills`` (passes on release 1.1 before and after),
+       Murphi link read port model (``make model``, failing on the walker's
+       pattern)
 
 The cycle counts of F13 to F16 are the longest judged runs of ``in_ready``
 low at seed 1, from the bench runs (``--only design,bench``) of release 1.0
 and of release 1.1's patched copy, and from local builds of the directed run
-for the trial of F15 and of the main runs for the trial of F16. Findings F14 to F16 were found by the sections and the
+for the trials of F15 and F17 and of the main runs for the trial of F16. The
+walk times of F17 come from a local build of the directed run that logged the
+link read port's grants. Findings F14 to F16 were found by the sections and the
 assertion written for F13.
 
 Surviving mutants with an effect at the ports were answered by directed

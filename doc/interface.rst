@@ -150,7 +150,11 @@ turn, a page of each waiting segment at a time, so a dropped one-line
 segment waits for one page of a long segment's return, not for all of it.
 Release 1.0 returned one segment completely before the next, and the
 eviction of a 32-page segment while late one-line segments were dropped held
-``in_ready`` low for 97 cycles in a row with 185 pages free.
+``in_ready`` low for 97 cycles in a row with 185 pages free. It also held
+``in_ready`` low for 35 cycles in a row when the gap timeout released a
+32-page segment with 15 one-line segments chained behind it while late
+segments were dropped. Release 1.1 returns the pages of the dropped segments
+ahead of the engine's repeated head reads in that case.
 
 Segment format
 ~~~~~~~~~~~~~~

@@ -93,7 +93,8 @@ readers 1 to 3 or the unhold walk were refused three cycles in a row.
      - the free list's head, into the cache, while it holds 3 or fewer and the chain walker is idle or has its data due
      - the free list always holds pages above the reserve
 
-Release 1.1 changes the port in three ways, and the model follows the RTL of commit 397b9d3 from commit 4a66387 on:
+Release 1.1 changes the port in four ways. The model follows the RTL of commit 397b9d3 from commit 4a66387 on, and the fourth
+change, made in commit 6046b39, since then:
 
 * The chain walker or the refill goes ahead of the unhold walk while the cache holds one page or none and neither has data due.
   So does the walker while three or four chains wait and the cache holds 5 pages or fewer (``fill_first``). Such a read that is
@@ -101,9 +102,12 @@ Release 1.1 changes the port in three ways, and the model follows the RTL of com
 * The walker takes the queued chains in turn, a page each. In its data cycle it takes the next chain, and the rest of the walked
   chain queues again behind it (``chainq_left``).
 * The refill also reads in the walker's wait cycles.
+* The walker, when it reads ahead of the unhold walk, also goes ahead of the engine walker port and the spill core. So does the
+  unhold walk in the refill's data cycle while the decide read yields. The head stage asks a yielded decide read again on the
+  engine walker port, which would otherwise take back the yielded cycle one cycle later.
 
-The constant ``FILL_FIRST`` selects the first change and ``TURNS`` the other two. ``make model-faults`` runs release 1.0's port
-with both false.
+The constant ``FILL_FIRST`` selects the first and the fourth change and ``TURNS`` the other two. ``make model-faults`` runs release
+1.0's port with both false.
 
 Ingress takes a page in any cycle in which ``alloc_valid`` is high and it is not paused. ``alloc_valid`` is the allocator's register,
 set from the cache count of the next cycle as in the RTL, and ``in_ready`` follows it through the two-line skid buffer of ingress.
@@ -118,7 +122,7 @@ The cache count runs from 0 to 8 as in the RTL, and pages carry no identity. The
 * at most one read is granted in a cycle, no reader is granted while its data is due, and no page is taken from an empty cache.
 
 Release 1.1 keeps ``alloc_valid`` and the chain walker within their bounds, but fails the unhold check, and its unhold walk can
-wait without bound. This is an open finding, described under `Open finding, unhold walk starved`_.
+wait without bound behind the chain walker. This is an open finding, described under `Open finding, unhold walk starved`_.
 
 Release 1.0 fails the first check. With a freed chain, its chain walker is starved in the same way as the refill of finding F13,
 since its refusals are not counted either. A planned form that only counted the refill and served it ahead of both walks on an
@@ -127,22 +131,23 @@ empty cache failed the chain walker check in that way. The figures are in `Sizes
 Open finding, unhold walk starved
 ---------------------------------
 
-In release 1.1 the unhold walk can be refused a read in every cycle for as long as first lines with a head release keep arriving
-one every two cycles. The RBM slice interface, section Quota and reserve, lets the pages of a released segment stop counting as
-waiting at up to four cycles a page. While the walk gets no read, no page of the released segment leaves the quota, so first lines
-decided meanwhile still count those pages and may be dropped for quota. ``in_ready`` is not affected, because ingress still takes a
-page every other cycle.
+The RBM slice interface, section Quota and reserve, lets the pages of a released segment stop counting as waiting at up to four
+cycles a page. While the unhold walk gets no read, no page of the released segment leaves the quota, so first lines decided
+meanwhile still count those pages and may be dropped for quota. ``in_ready`` is not affected, because ingress still takes a page
+every other cycle.
 
-The pattern needs no freed chain. Once the refused unhold walk has driven ``refused_run`` to 3, the decide read yields in every
-cycle. Each first line with a head release is then refused in DECIDE and asked again by the head stage on the engine walker port in
-the next cycle, ahead of the unhold walk. Ingress pauses for a cycle after each such read and takes a page in the other, so the cache
-stays at one page and ``fill_first`` puts the refill ahead of the unhold walk in every cycle without data due. The two cycles repeat,
-and a spill core read now and then takes one of them. The yield therefore frees no cycle for the unhold walk, since every decide
-read that yields comes back one cycle later on a port above it.
+The starvation needs first lines with a head release arriving one every two cycles. Once the refused unhold walk has driven
+``refused_run`` to 3, the decide read yields in every cycle. Each such first line is then refused in DECIDE and asked again by the
+head stage on the engine walker port in the next cycle. Ingress pauses for a cycle after each such read and takes a page in the
+other, so the cache stays at one page and ``fill_first`` puts a cache fill ahead of the unhold walk in the cycle that the decide
+read yields. The read asked again then takes the fill's data cycle, and the two cycles repeat.
 
-``make model`` on commit 4a66387 stops on ``unhold walk read waited past its bound`` after 6 cycles of waiting. With the bound
-raised to 20 in a trial edit, the run stops after 21 cycles without a grant. Key cycles of that trace (cycle 1 starts the walk,
-counts are after the cycle):
+Until the fourth change above, the fill was the refill, and ``make model`` on commit 4a66387 stopped on ``unhold walk read waited
+past its bound`` after 6 cycles of waiting. The unhold walk now goes ahead of the engine walker port in the refill's data cycle,
+which breaks that pattern. It does not do so in the chain walker's data cycle. In a trial build of the directed run that also gave
+it those cycles, ``timeout_refill`` held ``in_ready`` low for 8 cycles, because the head reads asked again then waited behind both
+walks with ingress paused. The same pattern therefore remains with the chain walker busy on a freed chain and the cache at one
+page. Key cycles of the trace with the bound raised to 20 in a trial edit (cycle 1 starts the walk, counts are after the cycle):
 
 .. list-table::
    :header-rows: 1
@@ -153,38 +158,37 @@ counts are after the cycle):
      - ``cache_count``
      - ``refused_run``
    * - 2 to 4
-     - a chain step and two first lines ask head reads, ingress takes a page in each cycle
+     - a chain step and two first lines ask head reads, ingress takes a page in two cycles
      - decide read
-     - 3, 2, 1
+     - 3, 3, 2
      - 1, 2, 3
    * - 5
-     - a first line with a head release asks its head read, which yields
-     - refill (``fill_first``)
-     - 1
-     - 3
-   * - 6
-     - the head stage asks again, ingress takes a page and pauses in the next cycle
-     - engine walker port
-     - 1
-     - 3
-   * - 7 to 9
-     - as in cycles 5 and 6, then a spill core read is asked
-     - refill, engine walker port, refill
-     - 1
-     - 3
-   * - 10
-     - a chain step's head read yields
+     - a first line with a head release asks its head read, which yields, and a chain is freed
      - spill core
      - 2
      - 3
-   * - 11 to 21
-     - as in cycles 5 and 6, with a first line's head read yielding to the spill core in cycle 17
-     - engine walker port and refill in turn, spill core in cycle 17
+   * - 6
+     - the head stage asks again, ingress takes a page, the walker starts on the chain
+     - engine walker port
+     - 1
+     - 3
+   * - 7 to 17
+     - as in cycles 5 and 6, with a spill core read in cycle 12
+     - chain walker (``fill_first``) and engine walker port in turn
+     - 1
+     - 3
+   * - 18 to 21
+     - the chain ends, a second chain is freed and walked in the same way
+     - engine walker port, spill core, engine walker port, chain walker
      - 1 or 2
      - 3
 
-The model takes the engine's cadence of head reads from the RTL and does not check it. Whether the engine can give a first line with
-a head release every two cycles for long while ``out_ready`` is low is open, and the counterexample is not yet a directed section of
+The model takes the engine's cadence of head reads from the RTL and does not check it. On the RTL, ingress takes a first line
+with a head release only about every third cycle, since the skid buffer and the pause after each head read asked again are left
+out of the model. The directed section ``walk_fills`` sends such first lines at line rate behind a 32-page release with
+``out_ready`` low. It passes, and the walk is slowed but not stopped (32 reads in 127 cycles, one read waiting 6 cycles at most, in a
+local build that logged the port's grants). No section frees a long chain during such a walk. A trial that held a second copy of
+the 32-page segment for it found the copy dropped on arrival, which the interface allows, so the walker's pattern is not reached in
 the testbench.
 
 Checks
@@ -275,7 +279,8 @@ of the model, and each passes only when its verifier stops on the error named.
      - link port
      - page taken from an empty cache
 
-``make model-faults THREADS=2`` on commit 4a66387 stopped each of the six kept faults on its own error, in 17 s in all. The five
+``make model-faults THREADS=2`` on commit 4a66387 stopped each of the six kept faults on its own error, in 17 s in all, and again
+with the fourth change of release 1.1 in the model (RTL of commit 6046b39), in 24 s. The five
 link port faults run release 1.0's port there, so no kept fault acts on the order of release 1.1, whose own run already stops on
 the unhold check.
 
@@ -359,6 +364,12 @@ cut back. An earlier form of the messages model, with a release queue and a comm
 The pipeline model with two descriptors had not finished exploring after 1.8 million states, with three sequence numbers per flow it
 ran past 600 s, and with out_ready free it took 469 s.
 
+With the fourth change of release 1.1 (RTL of commit 6046b39 and its model), ``make model THREADS=2`` took 257 s. The messages
+model passed with 1,022,725 states in 139 s and the pipeline model with 1,075,185 states in 99 s. The link port model stopped on
+``unhold walk read waited past its bound`` after 35,578 states and 1,898,528 rules in 3 s, with the chain walker's trace described
+under `Open finding, unhold walk starved`_. With the unhold check turned into a count in a trial edit, the same model passed every
+other check (46,734 states, 3,610,080 rules, 6 s with two threads).
+
 On commit 4a66387 five runs of the link port model's verifier (one by ``make model``, four more of the same binary) stopped on
 ``unhold walk read waited past its bound`` after 14,596 to 39,805 states and 610,608 to 2,331,152 rules, in 0 s to 4 s, with
 traces of 7 or 8 cycles of the kind described under `Open finding, unhold walk starved`_. The number of states at the stop depends
@@ -413,6 +424,21 @@ flags. In each, the checks not named were turned into counts, and the bound of t
      - 5
      -
      - 4
+   * - Release 1.1 with the fourth change (RTL of commit 6046b39)
+     - within its bound of 7
+     - no bound up to 20
+     - within its bound of 5
+   * - The same with the unhold walk also ahead of the engine walker port in the walker's data cycle (trial)
+     - within its bound of 7
+     - 6
+     - within its bound of 5
+   * - The fourth change's refill part alone, without the walker ahead of the engine walker port (trial)
+     -
+     - no bound up to 20
+     -
+
+In the trial that gave the unhold walk the walker's data cycles as well, every check passed with the unhold bound at 6, but the
+same order in a local build of the directed run held ``in_ready`` low for 8 cycles in ``timeout_refill``, so it was not taken.
 
 The interface document's four cycles a page for the unhold walk is a rate over the whole walk, which the model does not measure.
 A single unhold read already waits 5 cycles in release 1.0. A wait without bound, as in release 1.1, misses any such rate.

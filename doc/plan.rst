@@ -354,6 +354,33 @@ the release walk and did not count them, so a chained release behind a
 32-page released segment left the cache empty for the whole walk and held
 ``in_ready`` low for 21 cycles.
 
+A head action whose next-head read yielded reads again on the engine walker
+port, which stands above the release walk and the cache fills, so the cycle
+that the read yields is taken back one cycle later. In release 1.1 two reads
+therefore also go ahead of the engine walker port and the spill core:
+
+* the chain walker, whenever it reads ahead of the release walk;
+* the release walk, in the cycle in which the refill's data returns while
+  the next-head read yields.
+
+The first keeps the pages of dropped segments coming back behind a chained
+release. Without it, a chained release
+by the gap timeout with late segments dropped meanwhile gave the walker one
+cycle in three, and ingress stopped for 8 cycles with five dropped pages
+waiting. The second keeps the release walk going while refills and first
+lines with a head release alternate. Without it, one read of the walk waited
+11 cycles. The release walk does not go ahead of those ports in the walker's
+data cycles, because the head reads asked again would then wait behind both
+walks while ingress pauses. Release 1.0 had neither, and its cache fills were
+below every reader.
+
+The lower readers see only whether one of the two walks is ahead, a term made
+from registers, and not the walks' own word checks. A cycle with a walk ahead
+therefore stays with the walks even when the word that they read is being
+written, and nothing reads in it. That keeps the two compares off the grant
+and address paths of the lower readers, which the ECO on release 1.0's
+routed database would otherwise have missed by 16 ps.
+
 Dropped and evicted segments come back through the chain walker, which takes
 its chains from a queue of four. Ingress stops taking lines once more than
 four of its own dropped segments wait for that queue. In release 1.1 the

@@ -1,6 +1,6 @@
 -- SIZES
 const
-  FILL_FIRST: true;    -- release 1.1: walker or refill ahead of the unhold walk
+  FILL_FIRST: true;    -- release 1.1: walker or refill ahead of the unhold walk, and the ports it passes
   TURNS: true;         -- release 1.1: chains walked a page each in turn, refill in the walker's wait cycles
   FILL_LIMIT: 1;
   CACHE: 8;
@@ -104,6 +104,9 @@ ruleset decide: decide_t; take: boolean; evict_more: boolean;
                   & (cache_count <= FILL_LIMIT | (walk_busy & chains >= CHAINQ - 1 & cache_count <= WALK_LIMIT));
 
     -- READ ARBITRATION
+    -- The walker that reads ahead of the unhold walk, and the unhold walk in
+    -- the refill's data cycle while the decide read yields, also go ahead of
+    -- the engine walker port and the spill core.
     decide_gnt := false;
     walker_gnt := false;
     evict_gnt := false;
@@ -112,6 +115,10 @@ ruleset decide: decide_t; take: boolean; evict_more: boolean;
     refill_gnt := false;
     if decide_req & !yield then
       decide_gnt := true;
+    elsif FILL_FIRST & yield & refill_wait & unhold_want then
+      unhold_gnt := true;
+    elsif fill_first & walk_want then
+      walk_gnt := true;
     elsif walker_req then
       walker_gnt := true;
     elsif evict_req then

@@ -29,7 +29,7 @@ index 391e7c6..66abd56 100644
      else if (!rq_stuck)
        rq_still <= rq_still + 4'd1;
 diff --git a/rtl/page_allocator.sv b/rtl/page_allocator.sv
-index 0e87a05..d8c2043 100644
+index 0e87a05..a3c12b3 100644
 --- a/rtl/page_allocator.sv
 +++ b/rtl/page_allocator.sv
 @@ -130,12 +130,15 @@ module page_allocator
@@ -101,7 +101,44 @@ index 0e87a05..d8c2043 100644
      else if ((rd_req[3:1] & ~rd_gnt[3:1]) != '0 || (unhold_want && !unhold_gnt))
        refused_run <= refused_run == 2'd3 ? 2'd3 : refused_run + 2'd1;
      else
-@@ -293,7 +312,7 @@ module page_allocator
+@@ -271,6 +290,21 @@ module page_allocator
+ 
+   assign yield_decide = refused_run == 2'd3;
+ 
++  // A walker read ahead of the release walk also goes ahead of the engine
++  // walker port and the spill core. The head stage asks a yielded decide read
++  // again on the walker port, which would otherwise take back the yielded
++  // cycle in the next one. In the refill's data cycle, while the decide read
++  // yields, the release walk goes ahead of them too, or refills and those
++  // repeated head reads could take every cycle between them. Both terms come
++  // from registers, apart from the release walk's own request, and the lower
++  // readers see only the terms and not the walks' word checks, which keeps
++  // those compares off their grant and address paths.
++  logic walk_ahead;
++  logic unhold_ahead;
++
++  assign walk_ahead = fill_first && walk_want;
++  assign unhold_ahead = yield_decide && refill_wait && unhold_want;
++
+   always_comb begin
+     rd_gnt = '0;
+     walk_gnt = 1'b0;
+@@ -287,13 +321,22 @@ module page_allocator
+       end else if (rd_req[1] && word_free(rd_page[1][7:1], write_any_first, write_page_first[7:1])) begin
+         rd_gnt[1] = 1'b1;
+         read_page = rd_page[1];
++      end else if (unhold_ahead || walk_ahead) begin
++        // the cycle stays with the walks even when their word is written
++        if (unhold_ahead && word_free(unhold_cur[7:1], write_any_first, write_page_first[7:1])) begin
++          unhold_gnt = 1'b1;
++          read_page = unhold_cur;
++        end else if (walk_ahead && word_free(walk_page[7:1], write_any_first, write_page_first[7:1])) begin
++          walk_gnt = 1'b1;
++          read_page = walk_page;
++        end
+       end else if (rd_req[2] && word_free(rd_page[2][7:1], write_any_first, write_page_first[7:1])) begin
+         rd_gnt[2] = 1'b1;
+         read_page = rd_page[2];
        end else if (rd_req[3] && word_free(rd_page[3][7:1], write_any_first, write_page_first[7:1])) begin
          rd_gnt[3] = 1'b1;
          read_page = rd_page[3];
@@ -110,7 +147,7 @@ index 0e87a05..d8c2043 100644
          unhold_gnt = 1'b1;
          read_page = unhold_cur;
        end else if (walk_want && word_free(walk_page[7:1], write_any_first, write_page_first[7:1])) begin
-@@ -354,6 +373,15 @@ module page_allocator
+@@ -354,6 +397,15 @@ module page_allocator
  
    // CHAIN WALKER
    // Pages of a freed chain go into the cache one by one, following the links.
@@ -126,7 +163,7 @@ index 0e87a05..d8c2043 100644
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        walk_busy <= 1'b0;
-@@ -362,12 +390,12 @@ module page_allocator
+@@ -362,12 +414,12 @@ module page_allocator
        walk_left <= '0;
      end else begin
        walk_wait <= walk_gnt;
@@ -142,7 +179,7 @@ index 0e87a05..d8c2043 100644
            walk_busy <= 1'b0;
          end else begin
            walk_page <= rd_entry[7:0];
-@@ -377,21 +405,28 @@ module page_allocator
+@@ -377,21 +429,28 @@ module page_allocator
      end
    end
  

@@ -1,5 +1,5 @@
 diff --git a/tb/rbm_directed.sv b/tb/rbm_directed.sv
-index f678739..a3f4f6e 100644
+index f678739..eb39609 100644
 --- a/tb/rbm_directed.sv
 +++ b/tb/rbm_directed.sv
 @@ -92,6 +92,7 @@ module rbm_directed (
@@ -10,7 +10,7 @@ index f678739..a3f4f6e 100644
  
    // SECTIONS
    // Each section starts from a power-up of all three domains.
-@@ -127,6 +128,14 @@ module rbm_directed (
+@@ -127,6 +128,15 @@ module rbm_directed (
          "failed_duplicate": test_failed_duplicate(0);
          "cancelled_duplicate": test_failed_duplicate(1);
          "unhold_load": test_unhold_load();
@@ -22,15 +22,16 @@ index f678739..a3f4f6e 100644
 +        "copy_refill": test_copy_refill();
 +        "evict_refill": test_evict_refill();
 +        "prefetch_refill": test_prefetch_refill();
++        "walk_fills": test_walk_fills();
          default: fail("unknown section");
        endcase
      end
 diff --git a/tb/rbm_directed_refill.svh b/tb/rbm_directed_refill.svh
 new file mode 100644
-index 0000000..211554a
+index 0000000..bd668e7
 --- /dev/null
 +++ b/tb/rbm_directed_refill.svh
-@@ -0,0 +1,443 @@
+@@ -0,0 +1,557 @@
 +  // INGRESS BOUND WITH EGRESS STOPPED
 +  // While out_ready is low, in_ready must not stay low for 8 cycles or more
 +  // before the free pages reach the reserve (RBM slice interface, sections
@@ -474,6 +475,120 @@ index 0000000..211554a
 +    counts = '{1 + 1 + 1 + CHAIN_BEHIND + 1 + late_sent, 1 + 1 + 1 + CHAIN_BEHIND + 1, late_sent, 0, 0, 0, 0, 1, 0, 1, 0, 0};
 +    finish_section(counts);
 +  endtask
++
++  // RELEASE WALK UNDER GAP FILLS
++  // Flow 36 waits with a 32-page segment and flows 60 to 123 with a one-line
++  // segment each. With egress stopped, the gap fill of flow 36 starts the
++  // walk of the released 32 pages, and one-line gap fills on the other flows
++  // follow at line rate, so that a first line with a head release reaches
++  // the engine every two cycles for as long as the walk may take. PAGES is
++  // read throughout. The released segment may still count the pages that
++  // four cycles a page allow after its gap fill, and a one-line segment
++  // counts until FILL_SETTLE cycles after its own gap fill was taken.
++  //
++  // Ingress takes a gap fill only every third cycle or so, because it pauses
++  // after each head read that the engine asks again, so the walk is slowed
++  // here but not stopped.
++  localparam int FILL_FLOW = 36;
++  localparam int FILL_FIRST_FLOW = 60;
++  localparam int FILL_FLOWS = 64;
++  localparam int FILL_SETTLE = 16;
++
++  longint fill_start;
++  longint fill_taken [$];
++
++  function automatic int fill_allowed(longint asked);
++    int allowed;
++    longint walked;
++    walked = (asked - fill_start - FILL_SETTLE) / UNHOLD_CYCLES;
++    allowed = walked < 0 ? 32 : walked >= 32 ? 0 : 32 - int'(walked);
++    allowed += FILL_FLOWS;
++    foreach (fill_taken[i])
++      if (asked - fill_taken[i] >= FILL_SETTLE)
++        allowed--;
++    return allowed;
++  endfunction
++
++  task automatic check_fill_pages(inout int reads);
++    logic [31:0] pages;
++    longint asked;
++    int allowed;
++    asked = section_cycle;
++    allowed = fill_allowed(asked);
++    reg_read(PAGES, pages);
++    reads++;
++    if (pages[24:16] > allowed)
++      fail($sformatf("PAGES reads %0d waiting pages in a read from cycle %0d, %0d cycles after the gap fill of 32 pages, at most %0d allowed",
++                     pages[24:16], asked, asked - fill_start, allowed));
++  endtask
++
++  task automatic test_walk_fills();
++    logic [31:0] counts [COUNTERS];
++    logic [31:0] pages;
++    bit filling;
++    int reads = 0;
++
++    set_base();
++    stall_percent = 0;
++    reg_write(TIMEOUT, 0);
++    reg_write(QUOTA, 192);
++    expect_release(FILL_FLOW, 500, 16);
++    send_segment(FILL_FLOW, 500, 16);
++    for (int f = 0; f < FILL_FLOWS; f++) begin
++      expect_release(FILL_FIRST_FLOW + f, 100, 16);
++      send_segment(FILL_FIRST_FLOW + f, 100, 16);
++    end
++    drain();
++    check_idle();
++    arm_bound();
++    send_segment(FILL_FLOW, 502, 2048);
++    for (int f = 0; f < FILL_FLOWS; f++)
++      send_segment(FILL_FIRST_FLOW + f, 102, 16);
++    repeat (20) @(posedge core_clk);
++    reg_read(PAGES, pages);
++    expect_equal("waiting pages before the gap fills", pages[24:16], 32 + FILL_FLOWS);
++
++    // gap fills, egress stopped
++    stop_egress();
++    expect_release(FILL_FLOW, 501, 16);
++    expect_release(FILL_FLOW, 502, 2048);
++    for (int f = 0; f < FILL_FLOWS; f++) begin
++      expect_release(FILL_FIRST_FLOW + f, 101, 16);
++      expect_release(FILL_FIRST_FLOW + f, 102, 16);
++    end
++    fill_taken.delete();
++    filling = 1;
++    fork
++      begin
++        send_segment(FILL_FLOW, 501, 16);
++        fill_start = section_cycle;
++        for (int f = 0; f < FILL_FLOWS; f++) begin
++          send_segment(FILL_FIRST_FLOW + f, 101, 16);
++          fill_taken.push_back(section_cycle);
++        end
++        filling = 0;
++      end
++      begin
++        wait (fill_taken.size() > 0);
++        while (filling)
++          check_fill_pages(reads);
++      end
++    join
++
++    // PAGES is sampled well after the cycle that a read is judged from, so
++    // the reads above let a slow walk pass. The fills last longer than four
++    // cycles for each of the 32 pages, so a read at their end catches it.
++    check_fill_pages(reads);
++    repeat (UNHOLD_CYCLES * 32 + FILL_SETTLE) @(posedge core_clk);
++    reg_read(PAGES, pages);
++    expect_equal("waiting pages after the gap fills", pages[24:16], 0);
++    $display("rbm_directed: %s: %0d reads of PAGES during the fills, the last gap fill %0d cycles after the first",
++             section, reads, fill_taken[$] - fill_start);
++
++    counts = '{3 + 3 * FILL_FLOWS, 3 + 3 * FILL_FLOWS, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
++    finish_section(counts);
++    reg_write(QUOTA, 128);
++  endtask
 diff --git a/tb/rbm_ref_model.svh b/tb/rbm_ref_model.svh
 index 11ea21d..5674163 100644
 --- a/tb/rbm_ref_model.svh
@@ -698,7 +813,7 @@ index 30d8252..71a6817 100644
    // Outcomes that the model cannot pin to a cycle
    bit maybe_dropped;
 diff --git a/tb/rbm_tb.sv b/tb/rbm_tb.sv
-index b4f281c..a1499e2 100644
+index b4f281c..0adf02c 100644
 --- a/tb/rbm_tb.sv
 +++ b/tb/rbm_tb.sv
 @@ -214,7 +214,7 @@ module rbm_tb;
@@ -706,7 +821,7 @@ index b4f281c..a1499e2 100644
      string sections;
      if (!$value$plusargs("sections=%s", sections))
 -      sections = "registers,spill,resets,corners,duplicates,starts,releases,mix,discard_reset,prefetch_reset,page_chains,head_reads,bank_slots,prefetch_duplicate,lost_duplicate,chain_duplicates,failed_duplicate,cancelled_duplicate,unhold_load";
-+      sections = "registers,spill,resets,corners,duplicates,starts,releases,mix,discard_reset,prefetch_reset,page_chains,head_reads,bank_slots,prefetch_duplicate,lost_duplicate,chain_duplicates,failed_duplicate,cancelled_duplicate,unhold_load,chain_refill,stream_refill,late_refill,expiry_refill,timeout_refill,copy_refill,evict_refill,prefetch_refill";
++      sections = "registers,spill,resets,corners,duplicates,starts,releases,mix,discard_reset,prefetch_reset,page_chains,head_reads,bank_slots,prefetch_duplicate,lost_duplicate,chain_duplicates,failed_duplicate,cancelled_duplicate,unhold_load,chain_refill,stream_refill,late_refill,expiry_refill,timeout_refill,copy_refill,evict_refill,prefetch_refill,walk_fills";
      core_rst_n = 0;
      mem_rst_n = 0;
      apb_rst_n = 0;
