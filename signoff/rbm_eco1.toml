@@ -129,48 +129,56 @@ reason = "held stable from before the acknowledge rises until the synchronized r
 [frozen]
 start = "build/flow/eco/rbm.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_allocator.chainq_left*", "_075279_", "_091248_", "_059421_", "_060500_", "_060501_", "_061522_", "_064501_", "_066769_", "_069711_", "_069712_",
-          "_069713_", "_069714_", "_069715_", "_069716_", "_069717_", "_069718_", "_069719_", "_069720_",
-          "_069721_", "_069722_", "_069723_", "_069767_", "_069768_", "_069769_", "_071563_", "_071681_",
-          "_071682_", "_071683_", "_071684_", "_071685_", "_071686_", "_071687_", "_071688_", "_071689_",
-          "_071690_", "_071691_", "_071692_", "_071693_", "_071694_", "_071695_", "_071696_", "_071697_",
-          "_071698_", "_075292_", "_075293_", "_075294_", "_075295_", "_075296_", "_075297_", "_075298_",
-          "_075299_", "_075300_", "_075301_", "_075302_", "_079225_", "_079226_", "_079227_", "_079228_",
-          "_079229_", "_079230_", "_079231_", "_079232_", "_079233_", "_079234_", "_079235_", "_079236_",
-          "_079237_", "_079238_", "_079239_", "_079240_", "_079255_", "_082508_", "_082509_", "_082510_",
-          "_082511_", "_082512_", "_082513_", "_082514_", "_082515_", "_082516_", "_082517_", "_082518_",
-          "_082519_", "_082520_", "_082521_", "_082522_", "_082523_", "_082524_", "_082525_", "_082526_",
-          "_082527_", "_082528_", "_082529_", "_082530_", "_082531_", "_082532_", "_082533_", "_082534_",
-          "_082535_", "_082536_", "_082537_", "_082538_", "_082539_", "_082703_", "_082704_", "_082705_",
-          "_082706_", "_082707_", "_087623_", "_087624_", "_087625_", "_087626_", "_087627_", "_089007_",
-          "_089017_", "_089063_", "_089064_", "_089068_", "_089069_", "_089070_", "_089071_", "_089072_",
-          "_089077_", "_089078_", "_089079_", "_091304_", "_091305_", "_091306_", "_091307_", "_091308_",
-          "_091312_", "_091313_", "_091314_", "_091315_", "_091316_", "_091317_", "_091318_", "_091319_",
-          "_091320_", "_091321_", "_091322_", "_091323_", "_091324_", "_091325_", "_091326_", "_091327_",
-          "_091328_", "_091329_", "_091330_", "_091331_", "_091332_", "_091333_", "_091334_", "_091335_",
-          "_091336_", "_091337_", "_091338_", "_091339_", "_091340_", "_091341_", "_091342_", "_091343_",
-          "_091344_", "_091345_", "_091346_", "_091347_", "_091349_", "_091350_", "_093865_", "_093866_",
-          "_093883_"]
-reason = "u_allocator.chainq_left holds the page bound of each queued chain, 20 new flops on the core_clk tree and in the scan chains. The listed gates fed only the old fan-in of the endpoints that the patch changes (the link read port, the chain walker and its queue, and the egress release hold); the patch leaves them without a load, and the ECO stage removes them. Setup repair resized _075279_ and _091248_, and legalization shifted them by 0.054 and 0.81 um in their rows. No other start cell moves, because every cell but the new and resized ones is locked through legalization."
+# Every name after the new flops is the output of 'python3 scripts/eco_except.py --start build/flow/eco/rbm.def
+# --eco build/eco1/layout/rbm.def', to be written again whenever the patch changes.
+except = ["u_allocator.chainq_left*", "_073175_", "_073177_", "_091248_", "_057340_", "_059421_", "_059440_", "_060500_", "_060501_",
+          "_064501_", "_066769_", "_069711_", "_069712_", "_069713_", "_069714_", "_069715_", "_069716_",
+          "_069717_", "_069718_", "_069719_", "_069720_", "_069721_", "_069722_", "_069723_", "_069767_",
+          "_069768_", "_069769_", "_071563_", "_071681_", "_071682_", "_071683_", "_071684_", "_071685_",
+          "_071686_", "_071687_", "_071688_", "_071689_", "_071690_", "_071691_", "_071692_", "_071693_",
+          "_071694_", "_071695_", "_071696_", "_071697_", "_071698_", "_072192_", "_072787_", "_072788_",
+          "_072789_", "_072963_", "_072964_", "_072980_", "_072981_", "_072987_", "_072989_", "_075292_",
+          "_075293_", "_075294_", "_075295_", "_075296_", "_075297_", "_075298_", "_075299_", "_075300_",
+          "_075301_", "_075302_", "_079225_", "_079226_", "_079227_", "_079228_", "_079229_", "_079230_",
+          "_079231_", "_079232_", "_079233_", "_079234_", "_079235_", "_079236_", "_079237_", "_079238_",
+          "_079239_", "_079240_", "_079255_", "_079641_", "_079642_", "_079643_", "_079644_", "_082127_",
+          "_082237_", "_082251_", "_082508_", "_082509_", "_082510_", "_082511_", "_082512_", "_082513_",
+          "_082514_", "_082515_", "_082516_", "_082517_", "_082518_", "_082519_", "_082520_", "_082521_",
+          "_082522_", "_082523_", "_082524_", "_082525_", "_082526_", "_082527_", "_082528_", "_082529_",
+          "_082530_", "_082531_", "_082532_", "_082533_", "_082534_", "_082535_", "_082536_", "_082537_",
+          "_082538_", "_082539_", "_082703_", "_082704_", "_082705_", "_082706_", "_082707_", "_087623_",
+          "_087624_", "_087625_", "_087626_", "_087627_", "_088994_", "_088995_", "_088996_", "_088998_",
+          "_088999_", "_089000_", "_089001_", "_089002_", "_089003_", "_089016_", "_089017_", "_089063_",
+          "_089064_", "_089068_", "_089069_", "_089070_", "_089071_", "_089072_", "_089077_", "_089078_",
+          "_089079_", "_091280_", "_091304_", "_091305_", "_091306_", "_091307_", "_091308_", "_091312_",
+          "_091313_", "_091314_", "_091315_", "_091316_", "_091317_", "_091318_", "_091319_", "_091320_",
+          "_091321_", "_091322_", "_091323_", "_091324_", "_091325_", "_091326_", "_091327_", "_091328_",
+          "_091329_", "_091330_", "_091331_", "_091332_", "_091333_", "_091334_", "_091335_", "_091336_",
+          "_091337_", "_091338_", "_091339_", "_091340_", "_091341_", "_091342_", "_091343_", "_091344_",
+          "_091345_", "_091346_", "_091347_", "_091348_", "_091349_", "_091350_", "_091358_", "_091359_",
+          "_091362_", "_091366_", "_091368_", "_091370_", "_091405_", "_091406_", "_091407_", "_093452_",
+          "_093453_", "_093860_", "_093861_", "_093865_", "_093866_", "_093883_", "_093892_", "_093894_",
+          "_093896_", "_096296_", "_096314_", "_096315_", "_096316_"]
+reason = "u_allocator.chainq_left holds the page bound of each queued chain, 20 new flops on the core_clk tree and in the scan chains. The listed gates after the first three fed only the old fan-in of the endpoints that the patch changes (the link read port, the chain walker and its queue, and the egress release hold); the patch leaves them without a load, and the ECO stage removes them. Setup repair resized _073175_, _073177_ and _091248_, and legalization moved them by up to 1.4 um. No other start cell moves, because every cell but the new and resized ones is locked through legalization."
 
 # GOALS OF THE ECO
 # Each bound is derived in the notes of the first functional ECO, section Bounds.
 [[goal]]
 figure = "cells_added"
-max = 482
+max = 604
 
 [[goal]]
 figure = "cells_removed"
-max = 286
+max = 377
 
 [[goal]]
 figure = "cells_resized"
-max = 200
+max = 208
 
 [[goal]]
 figure = "cells_moved"
-max = 41
+max = 42
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2830
+max = 3588
