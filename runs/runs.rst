@@ -267,14 +267,37 @@ design*.
      - none (incremental)
      - 0
      - 18,041, 57%
+   * - E4
+     - ended 07:39 on 2026-12-23
+     - E3 with the walker and the release walk ahead of the engine's repeated head reads (F15, F17)
+     - GDS, missed setup
+     - run U's
+     - -16.1 / -121.0
+     - +5.1
+     - none (incremental)
+     - 0
+     - 18,047, 57%
+   * - E5
+     - ended 07:56 on 2026-12-23
+     - E4 with the walks' word checks kept off the lower readers' grants: release 1.1
+     - GDS
+     - run U's
+     - +4.8 / 0
+     - +5.0
+     - none (incremental)
+     - 0
+     - 18,048, 57%
 
-Runs E1 to E3 are the first functional ECO (``make flow-eco1``) on run U's
+Runs E1 to E5 are the first functional ECO (``make flow-eco1``) on run U's
 routed database; the record *First functional ECO on release 1.0* describes
 them. Final figures are the ECO stage's own, both corners in one session.
 Run E2 brought 1,265 cells into the layout, and 165 endpoints missed setup on
 the decide stage's path into the ingress request slots, so the engine change
-was left out. Run E3 is release 1.1, built again unchanged by ``make
-signoff`` from a clean checkout.
+was left out. Run E3 was release 1.1 in the first release run ``cleanF``.
+Run E4 missed setup by 16 ps at the stage on the path from the ingress write
+queue count to the engine's walk state, through the new terms' word checks.
+Run E5 is release 1.1, built again unchanged by ``make signoff`` from a clean
+checkout.
 
 Run N has the RTL of run L (the change of run M was taken back) and the
 flow's port buffers, both modes' port budgets and the fixed chain split.

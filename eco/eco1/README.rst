@@ -4,8 +4,10 @@ First functional ECO
 Release 1.1 changes the read arbitration of the link register file in the page allocator, so that the
 free-page cache gets its refill while the chain's decide reads and the unhold walk keep the port busy
 (finding F13 of the design review). The chain walker takes the queued chains in turn, a page of each, so
-that the page of a dropped segment does not wait for a long chain (F15), and egress counts its release hold
-from the last line at its port (F14). The RTL and the bench of release 1.0 stay as they are. The change is
+that the page of a dropped segment does not wait for a long chain, and goes ahead of the engine's repeated
+head reads whenever it reads ahead of the release walk (F15). The release walk goes ahead of those reads in
+the refill's data cycle while the decide read yields (F17), and egress counts its release hold from the
+last line at its port (F14). The RTL and the bench of release 1.0 stay as they are. The change is
 two patches in this folder, ``rtl.patch`` and ``tb.patch``, and the layout is release 1.0's routed
 database with the patched logic brought in by a scripted stage.
 
@@ -50,7 +52,7 @@ A register that the patch adds has no partner in release 1.0's netlist, and the 
 whole budget (770 s) without an answer. Its output is made an input of both netlists for the comparison
 instead, so that what reads it shows as a difference. The patch of this folder adds no register.
 
-For the patch of this folder, 100 endpoints changed, 20 of them new registers:
+For the patch of this folder, 104 endpoints changed, 20 of them new registers:
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +72,8 @@ For the patch of this folder, 100 endpoints changed, 20 of them new registers:
      - checker
    * - ``u_allocator.refill_page``, ``refill_wait``, ``unhold_wait``, ``read_half``, ``refused_run``
      - simulation and checker
+   * - ``u_engine.walk_state`` (2 bits), ``u_engine.h_granted``, ``u_spill_core.ev_state`` (1 bit)
+     - simulation and checker
    * - ``u_egress.rq_still[0]`` to ``[3]``
      - simulation and checker
 
@@ -83,7 +87,9 @@ It is also taken where its random values and its support match, the values are n
 almost all 1, and a SAT solver (z3, on a miter of the two cones) finds no input on which they differ. The
 proof is needed: on this patch, matching by random values alone took a net that differed in a rare case,
 and the equivalence check of the ECO's netlist failed at ``raddr_in[4]`` 305 cycles after power-up. With
-the proof, 88 matches were taken and 11 refused, and the patch needs 134 cells instead of 122.
+the proof, 88 matches were taken and 11 refused on that first patch. On the patch of this folder, 457 nets
+of the layout are reused (242 by key, 215 by their values and the proof), none is refused, and the new
+cones hold 480 cells and the 20 registers.
 
 ECO stage
 ---------
@@ -115,10 +121,10 @@ ECO stage
 Results
 -------
 
-The figures of the frozen patch come from the ECO stage of run E3 and from the sign-off run
-``eco1_seed`` (``--only bench,size,routing,slack,power,sdc,constrained,exceptions,clocks,frozen,goals``)
-on the same layout, against release 1.0's release run ``cleanB``. The record ``runs/eco1.rst`` gives
-the timing of each mode and corner and the release run of release 1.1.
+The figures of the patch come from the ECO stage of run E5 and from the local sign-off runs ``e5_slack``
+(``--only slack,frozen,size``) and ``e5_frozen`` (``--only frozen,goals``) on the same layout, against
+release 1.0's release run ``cleanB``. The record ``runs/eco1.rst`` gives the timing of each mode and
+corner and the release runs of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -131,9 +137,9 @@ the timing of each mode and corner and the release run of release 1.1.
      - Sign-off, ECO
    * - Setup slack, ``core_clk`` or functional mode (ps)
      - 27.5
-     - 9.2
+     - 4.8
      - 31.5
-     - 18.6
+     - 20.7
    * - Hold slack, ``core_clk`` or functional mode (ps)
      - 10.3
      - 10.3
@@ -141,75 +147,74 @@ the timing of each mode and corner and the release run of release 1.1.
      - 10.0
    * - Hold slack, ``scan_clk`` or shift mode (ps)
      - 5.1
-     - 5.1
+     - 5.0
      - 6.7
-     - 6.6
+     - 6.9
    * - Cells added
      -
-     - 382
+     - 500
      -
-     - 382
+     - 500
    * - Cells removed
      -
-     - 169
+     - 218
      -
-     - 169
+     - 218
    * - Cells resized
      -
-     - 41
+     - 42
      -
-     - 41
+     - 42
    * - Cells moved
      -
      - 0
      -
-     - 2
+     - 3
    * - Nets rerouted
      -
-     - 822
+     - 1,118
      -
-     - 1,087
+     - 1,458
    * - Router violations
      - 0
      - 0
      - 0
      - 0
 
-Right after the patch, before repair, the link register file's read address missed setup. One round of
-setup repair (41 cells sized in place) brought it to +9.2 ps at the stage. Hold needed no new cell. The
-stage counts as moved only cells that it did not resize, while sign-off counts the two resized cells that
-legalization shifted in their rows. The stage counts the nets of changed cells and of pins that left, and
+Right after the patch, before repair, the link register file's read address and the engine's walk state
+missed setup by up to 101 ps. Setup repair (42 cells sized in place) brought it to +4.8 ps at the stage,
+and sign-off, with its own extraction, finds +20.7 ps. Hold needed no new cell. The stage counts as moved
+only cells that it did not resize, while sign-off counts the three resized cells that legalization moved,
+by up to 1.4 um. The stage counts the nets of changed cells and of pins that left, and
 sign-off counts every net whose wiring differs from the start, which includes neighbours that the router
 moved aside.
 
-Other checks of the result, in the release run's ``make signoff`` on a clean checkout (``cleanF``):
-``make eco1-checks`` (skew and insertion, hold cells 1,602 at 0.95%, SLVT 2.40%, the scan shift through
-all eight chains with the 20 new flops, the four-state reset check), the views and their checks, and the
-pin order, equal to release 1.0's. ``make eco1-equiv`` proves the ECO's netlist equal to the patched
-synthesized netlist (run in the working build).
+The project's own checks of the result (``make eco1-checks``: skew and insertion, hold cells, SLVT share,
+the scan shift through all eight chains with the 20 new flops, the four-state reset check; the views and
+their checks; the pin order against release 1.0's) run in ``make signoff`` and are recorded in
+``runs/eco1.rst``.
 
-A first draft of the patch that also changed the reorder engine (run E2) brought 1,265 cells into the
-layout and missed setup by 97 ps on the decide stage's path into the ingress request slots. The engine
-change was left out of release 1.1.
+Earlier drafts of the patch, recorded in ``runs/eco1.rst``:
+
+- run E2 also changed the reorder engine so that a gap fill sent its segment alone, brought 1,265 cells
+  into the layout and missed setup by 97 ps on the decide stage's path into the ingress request slots;
+- run E3 was the patch of the first release run ``cleanF``, without the precedence of F15 and F17
+  (382 cells added, +18.6 ps);
+- run E4 had the two precedence terms with their word checks in front of the lower readers and missed
+  setup by 16 ps at the stage, from the ingress write queue count to the engine's walk state.
 
 Bounds
 ------
 
 The goals of ``signoff/rbm_eco1.toml`` bound the ECO by what the patch needs:
 
-- Cells added: the 382 cells and registers of the new cones, and at most one repair cell per changed
-  endpoint (100), so 482.
+- Cells added: the 480 cells and 20 registers of the new cones, and at most one repair cell per changed
+  endpoint (104), so 604.
 - Cells removed: the released gates whose every load lies in the fan-in of the changed endpoints, which is
-  all that the patch can leave without a load. The cone script counts 286.
+  all that the patch can leave without a load. The cone script counts 377.
 - Cells resized: setup repair sizes cells on the late paths into the changed endpoints. We allow two per
-  changed endpoint, so 200.
-- Cells moved: a resized cell is wider and may be shifted in its row by legalization, while every other
-  cell is locked, so at most the 41 resized cells.
+  changed endpoint, so 208.
+- Cells moved: a resized cell is wider and may be moved by legalization, while every other cell is locked,
+  so at most the 42 resized cells.
 - Nets rerouted: each signal pin of an added, removed or resized cell joins at most one net, so the sum of
-  those pins bounds the nets that the patch touches: 1,817, 881 and 132, so 2,830.
-
-Not run
--------
-
-The second run of ``make signoff`` with ``--record`` after the release run was not made (see
-``runs/eco1.rst``).
+  those pins bounds the nets that the patch touches: 2,340, 1,113 and 135, so 3,588.
