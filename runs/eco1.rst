@@ -90,20 +90,33 @@ The patch
   cycle of that read counts twice toward the decide read's yield (F13).
 - Page allocator, chain walker: the queued chains are walked in turn, a page of each, and the rest of a
   longer chain goes back into the queue with its own page bound (``chainq_left``, 20 new flops) (F15).
+- Page allocator, link read arbitration: a walker read ahead of the release walk also goes ahead of the
+  engine walker port and the spill core, and so does the release walk in the refill's data cycle while the
+  decide read yields (F15 behind a timed-out chained release, F17). The lower readers see only these two
+  terms, which come from registers.
 - Egress: the release hold counts from the last line transferred at the egress port (F14).
 
-An engine change for F16 (a gap fill sends its own segment while another flow's chain holds the head
-stage) passed the bench, but in the ECO it lengthened the decide stage's sequence compare path into the
-ingress request slots and missed setup by 97 ps on 165 endpoints (worst path ``u_engine.d_src[2]`` to
-``u_ingress.slot_wait[1]``, 1,245 ps arrival against 1,148 ps required). It is not part of release 1.1.
+Two engine changes for F16 are not part of release 1.1. The first (a gap fill sends its own segment while
+another flow's chain holds the head stage) passed the bench, but in the ECO it lengthened the decide stage's
+sequence compare path into the ingress request slots and missed setup by 97 ps on 165 endpoints (run E2,
+worst path ``u_engine.d_src[2]`` to ``u_ingress.slot_wait[1]``, 1,245 ps arrival against 1,148 ps
+required). The second (the chain step after a refused first line of another flow yields the head stage)
+met setup in a trial ECO (+17.4 ps) and fixed ``spill_errors``, but left ``spill`` at 8 cycles, and with the
+allocator's new precedence it sent a frame with its bytes 4 places off in the directed section ``mix`` of
+a local build. Finding F16 of the design review gives both.
+
+The precedence terms first had the walks' own word checks in front of the lower readers (run E4), which
+missed setup by 16 ps at the ECO stage on the path from the ingress write queue count to the engine's walk
+state. In release 1.1 a cycle with a walk ahead stays with the walks even when their word is being
+written (run E5).
 
 What the ECO stage touched
 --------------------------
 
-100 endpoints changed, 20 of them new registers. The stage added 362 gates and the 20 flops, removed the
-169 released gates that only the old fan-in used, and resized 41 cells in setup repair. Hold repair found
-nothing to do, so the ECO adds no hold cell. Sign-off's frozen check counts the changes against release
-1.0's routed DEF (run ``eco1_seed``):
+104 endpoints changed, 20 of them new registers. The stage added 480 gates and the 20 flops, removed the
+218 released gates that only the old fan-in used, and resized 42 cells in setup repair. Hold repair found
+no violation and added no cell, so the ECO adds no hold cell. Sign-off's frozen check counts the changes
+against release 1.0's routed DEF (local run ``e5_frozen``, ``--only frozen,goals`` on run E5):
 
 .. list-table::
    :header-rows: 1
@@ -112,32 +125,34 @@ nothing to do, so the ECO adds no hold cell. Sign-off's frozen check counts the 
      - Result
      - Goal
    * - Cells added
-     - 382
-     - at most 482
+     - 500
+     - at most 604
    * - Cells removed
-     - 169
-     - at most 286
+     - 218
+     - at most 377
    * - Cells resized
-     - 41
-     - at most 200
+     - 42
+     - at most 208
    * - Cells moved
-     - 2 (two resized cells shifted by legalization)
-     - at most 41
+     - 3 (three resized cells moved by legalization, by up to 1.4 um)
+     - at most 42
    * - Nets rerouted
-     - 1,087
-     - at most 2,830
+     - 1,458
+     - at most 3,588
    * - Ports, pins, pin order, outline, clock tree, placement
-     - kept, with the 20 new flops and the removed and shifted cells as listed exceptions
+     - kept, with the 20 new flops and the removed and moved cells as listed exceptions
      -
 
-The bounds are derived in the ECO note, section Bounds. The first ECO stage run of this patch counted 0
-moved cells, because it compares only unresized cells; sign-off counts every start cell.
+The bounds are derived in the ECO note, section Bounds. The ECO stage counts 0 moved cells, because it
+compares only unresized cells, and 1,118 rerouted nets, because it counts only the nets that it rips up;
+sign-off counts every start cell and every net whose wiring differs.
 
 Timing before and after
 -----------------------
 
 Worst slack of each mode over all clocks, from sign-off's own extraction with 5% derates. Release 1.0 is
-the release run ``cleanB``; release 1.1 is run ``eco1_seed`` on the same layout as the release run.
+the release run ``cleanB``; release 1.1 is the local run ``e5_slack`` (``--only slack,frozen,size`` on
+run E5), the layout that the release runs rebuild.
 
 .. list-table::
    :header-rows: 1
@@ -147,20 +162,20 @@ the release run ``cleanB``; release 1.1 is run ``eco1_seed`` on the same layout 
      - Release 1.1
    * - Setup, func, SS / TT / FF
      - +31.5 / +181.9 / +255.1
-     - +18.6 / +182.2 / +254.3
+     - +20.7 / +180.7 / +255.0
    * - Hold, func, SS / TT / FF
      - +30.7 / +17.5 / +10.0
      - +30.7 / +17.5 / +10.0
    * - Setup, shift, SS / TT / FF
      - +804.5 / +850.7 / +874.7
-     - +804.3 / +850.6 / +874.6
+     - +804.8 / +850.9 / +874.9
    * - Hold, shift, SS / TT / FF
      - +21.0 / +12.2 / +6.7
-     - +21.0 / +12.2 / +6.6
+     - +21.5 / +12.6 / +6.9
 
-Right after the patch the ECO stage saw the link register file's read address miss setup. One round of
-setup repair, which sizes cells in place, brought the stage's own figure to +9.2 ps and sign-off's to
-+18.6 ps. The worst setup path of release 1.1 ends at the read address of the link register file.
+Right after the patch the ECO stage saw the link register file's read address and the engine's walk
+state miss setup by up to 101 ps. Setup repair, which sizes cells in place, brought the stage's own figure
+to +4.8 ps and sign-off's to +20.7 ps.
 
 Hold cells and the rest of sign-off
 -----------------------------------
