@@ -1,16 +1,17 @@
 diff --git a/tb/rbm_directed.sv b/tb/rbm_directed.sv
-index f678739..eb39609 100644
+index f678739..8b7da78 100644
 --- a/tb/rbm_directed.sv
 +++ b/tb/rbm_directed.sv
-@@ -92,6 +92,7 @@ module rbm_directed (
+@@ -92,6 +92,8 @@ module rbm_directed (
    `include "rbm_directed_head_reads.svh"
    `include "rbm_directed_bank_slots.svh"
    `include "rbm_directed_prefetch_duplicate.svh"
 +  `include "rbm_directed_refill.svh"
++  `include "rbm_directed_chain_turns.svh"
  
    // SECTIONS
    // Each section starts from a power-up of all three domains.
-@@ -127,6 +128,15 @@ module rbm_directed (
+@@ -127,6 +129,16 @@ module rbm_directed (
          "failed_duplicate": test_failed_duplicate(0);
          "cancelled_duplicate": test_failed_duplicate(1);
          "unhold_load": test_unhold_load();
@@ -23,9 +24,88 @@ index f678739..eb39609 100644
 +        "evict_refill": test_evict_refill();
 +        "prefetch_refill": test_prefetch_refill();
 +        "walk_fills": test_walk_fills();
++        "chain_turns": test_chain_turns();
          default: fail("unknown section");
        endcase
      end
+diff --git a/tb/rbm_directed_chain_turns.svh b/tb/rbm_directed_chain_turns.svh
+new file mode 100644
+index 0000000..71ca34f
+--- /dev/null
++++ b/tb/rbm_directed_chain_turns.svh
+@@ -0,0 +1,72 @@
++  // EVICTED CHAINS TAKING TURNS
++  // Four flows each hold a 32-page segment at 502 behind a gap at 501, and
++  // QUOTA 64 then evicts the four one after another while one-line segments
++  // arrive at line rate on other flows. While that stream runs, the chain
++  // walker gets few turns on the link read port, so the freed chains of the
++  // evictions gather in the chain queue and are then walked in turns, a page
++  // of each, with every rest going back to the queue under its own page
++  // bound. A bound stored for the wrong entry ends a walk early and leaves
++  // its last pages out of the free list. The gap fills then prefetch the four
++  // segments back, and every page must come back free.
++  //
++  // The stream is in order and egress runs. Late segments would not do,
++  // because the one-page chains of their drops are queued in between and
++  // each writes a full bound into the entries that a misplaced bound reaches.
++  localparam int TURN_FIRST_FLOW = 60;
++  localparam int TURN_FLOWS = 4;
++
++  task automatic test_chain_turns();
++    logic [31:0] counts [COUNTERS];
++    logic [31:0] pages;
++    bit stream_stop;
++    int segments;
++
++    set_base();
++    stall_percent = 0;
++    reg_write(TIMEOUT, 0);
++    reg_write(PREFETCH, 0);
++    reg_write(QUOTA, 192);
++    for (int f = 0; f < TURN_FLOWS; f++) begin
++      expect_release(TURN_FIRST_FLOW + f, 500, 16);
++      send_segment(TURN_FIRST_FLOW + f, 500, 16);
++    end
++    drain();
++    check_idle();
++
++    // long segments held
++    for (int f = 0; f < TURN_FLOWS; f++)
++      send_segment(TURN_FIRST_FLOW + f, 502, 2048);
++    repeat (20) @(posedge core_clk);
++    reg_read(PAGES, pages);
++    expect_equal("waiting pages with the long segments held", pages[24:16], 32 * TURN_FLOWS);
++
++    // evictions amid one-line segments
++    reg_write(QUOTA, 64);
++    stream_start();
++    stream_stop = 0;
++    fork
++      while (!stream_stop)
++        stream_segments(1);
++      begin
++        wait_counter(EVICTS, TURN_FLOWS, "EVICTS of the long segments", 1000);
++        repeat (200) @(posedge core_clk);
++        stream_stop = 1;
++      end
++    join
++    reg_write(QUOTA, 128);
++    drain();
++
++    // gap fills
++    for (int f = 0; f < TURN_FLOWS; f++) begin
++      expect_release(TURN_FIRST_FLOW + f, 501, 16);
++      expect_release(TURN_FIRST_FLOW + f, 502, 2048);
++      send_segment(TURN_FIRST_FLOW + f, 501, 16);
++    end
++    drain();
++
++    segments = 3 * TURN_FLOWS + stream_sent;
++    counts = '{segments, segments, 0, 0, 0, 0, 0, TURN_FLOWS, 0, TURN_FLOWS, 0, 0};
++    check_counters(counts);
++    check_idle();
++    check_balance();
++  endtask
 diff --git a/tb/rbm_directed_refill.svh b/tb/rbm_directed_refill.svh
 new file mode 100644
 index 0000000..bd668e7
@@ -813,7 +893,7 @@ index 30d8252..71a6817 100644
    // Outcomes that the model cannot pin to a cycle
    bit maybe_dropped;
 diff --git a/tb/rbm_tb.sv b/tb/rbm_tb.sv
-index b4f281c..0adf02c 100644
+index b4f281c..210f424 100644
 --- a/tb/rbm_tb.sv
 +++ b/tb/rbm_tb.sv
 @@ -214,7 +214,7 @@ module rbm_tb;
@@ -821,7 +901,7 @@ index b4f281c..0adf02c 100644
      string sections;
      if (!$value$plusargs("sections=%s", sections))
 -      sections = "registers,spill,resets,corners,duplicates,starts,releases,mix,discard_reset,prefetch_reset,page_chains,head_reads,bank_slots,prefetch_duplicate,lost_duplicate,chain_duplicates,failed_duplicate,cancelled_duplicate,unhold_load";
-+      sections = "registers,spill,resets,corners,duplicates,starts,releases,mix,discard_reset,prefetch_reset,page_chains,head_reads,bank_slots,prefetch_duplicate,lost_duplicate,chain_duplicates,failed_duplicate,cancelled_duplicate,unhold_load,chain_refill,stream_refill,late_refill,expiry_refill,timeout_refill,copy_refill,evict_refill,prefetch_refill,walk_fills";
++      sections = "registers,spill,resets,corners,duplicates,starts,releases,mix,discard_reset,prefetch_reset,page_chains,head_reads,bank_slots,prefetch_duplicate,lost_duplicate,chain_duplicates,failed_duplicate,cancelled_duplicate,unhold_load,chain_refill,stream_refill,late_refill,expiry_refill,timeout_refill,copy_refill,evict_refill,prefetch_refill,walk_fills,chain_turns";
      core_rst_n = 0;
      mem_rst_n = 0;
      apb_rst_n = 0;
