@@ -314,9 +314,10 @@ Hold cells of the first ECO
 
 Release 1.1 adds no hold cell and removes none. The ECO stage repairs hold with every cell and net that
 release 1.0 had held fixed, so that repair can pad only the new logic, and it found no hold miss there:
-the stage's worst hold slack stayed at +10.3 ps for ``core_clk`` and +5.1 ps for ``scan_clk``, and
-sign-off's at +10.0 ps in functional mode and +6.6 ps in shift mode at FF (run ``eco1_seed``, against
-+10.0 and +6.7 ps for release 1.0). The 1,602 hold cells of release 1.0 are therefore also release 1.1's,
+the stage's worst hold slack stayed at +10.3 ps for ``core_clk`` and was +5.0 ps for ``scan_clk`` (run
+E5), and sign-off's was +10.0 ps in functional mode and +6.9 ps in shift mode at FF (local run
+``e5_slack``, against +10.0 and +6.7 ps for release 1.0). The stage's hold repair reported no hold miss
+and inserted no buffer. The 1,602 hold cells of release 1.0 are therefore also release 1.1's,
 0.95% of the standard-cell area. The 20 new flops of the chain queue sit on the same ``core_clk`` leaf net
 as their released neighbours in the allocator, and their paths met hold without padding. The split by
 class and place is the one of run U above; ``make eco1-hold-record`` writes it for the ECO's layout from
