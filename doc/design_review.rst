@@ -444,3 +444,18 @@ the bar allows. We traced each:
 
 The mutant bar over all modules therefore stays open (25 of 30 against 26),
 listed in ``signoff/pending``.
+
+Release 1.1's mutants could not be judged by sign-off, because the main runs
+``spill`` and ``spill_errors`` fail with no mutant on (F16). A trial draw on
+release 1.1's RTL of commit 94065d7, run without those two runs, caught 25 of
+30 and 19 of 20 in control logic. Four survivors are those of release 1.0
+above (21, 23, 25, and the flags memory's reset constant, now 32). The fifth,
+new in release 1.1, writes the page bound of a chain that goes back into the
+chain walker's queue two entries away, so a younger long chain can take an
+older one's smaller bound and end its walk early. A section with the
+duplicates of four flows did not reach it, because a duplicate is dropped on
+arrival as a chain of one or two pages. The section ``chain_turns`` evicts
+four 32-page segments one after another, so that their chains take turns in
+the queue, and then checks every page free at idle; with the mutant 50 pages
+stay out of the free list. That was judged in a local build of the trial's
+mutated bench, not by sign-off.
