@@ -68,8 +68,12 @@ scoreboard's cycles in a main run.
      - F15
    * - ``timeout_refill``
      - 35, 9, 9, 8
-     - 8 (fails)
-     - F15, open
+     - 5
+     - F15
+   * - ``walk_fills``
+     - 7 (passes)
+     - 5
+     - F17
    * - main runs ``reorder``, ``reset_core``, ``reset_mem``
      - 8, 10, 12
      - pass
@@ -79,8 +83,10 @@ scoreboard's cycles in a main run.
      - 11, 22 (fail)
      - F16, open
 
-The release 1.1 figures are the longest judged runs printed by the directed run of the seed run
-``eco1_seed`` (``signoff run signoff/rbm_eco1.toml --only bench,...``) on the patched copy.
+The release 1.1 figures are the longest judged runs printed by the directed run of the release run
+``cleanG`` on the patched copy. The release 1.0 figures of ``walk_fills``, a section added with the
+precedence of F15 and F17, come from a local build of the directed run with release 1.0's RTL and
+release 1.1's bench, in which the section ``chain_turns`` also passes.
 
 The patch
 ---------
