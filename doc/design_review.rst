@@ -401,6 +401,21 @@ RTL since the freeze names its failing test in its commit.
      - directed ``walk_fills`` (passes on release 1.1 before and after),
        Murphi link read port model (``make model``, failing on the walker's
        pattern)
+   * - F18
+     - Four 32-page segments evicted one after another while late one-line
+       segments are dropped and egress is stopped: the walker returns the
+       freed chains in turns with the pages of the drops, and ``in_ready``
+       stays low for 8 cycles in a row seven times (cycles 2707 to 2714 of
+       the section and every 20 cycles after, 89 pages free) on release 1.1's
+       RTL. Found by a variant of the section written for the chain walker's
+       surviving mutant.
+     - Minor
+     - Open. Not traced: found after release 1.1's RTL was final. Each run
+       is exactly 8 cycles, as in ``timeout_refill`` before its fix, which
+       points to the same share of the link read port between the walker and
+       the engine's reads.
+     - directed ``evict_drops`` (97 cycles on release 1.0, 8 on 1.1,
+       failing)
 
 The cycle counts of F13 to F16 are the longest judged runs of ``in_ready``
 low at seed 1, from the bench runs (``--only design,bench``) of release 1.0
@@ -450,12 +465,14 @@ Release 1.1's mutants could not be judged by sign-off, because the main runs
 release 1.1's RTL of commit 94065d7, run without those two runs, caught 25 of
 30 and 19 of 20 in control logic. Four survivors are those of release 1.0
 above (21, 23, 25, and the flags memory's reset constant, now 32). The fifth,
-new in release 1.1, writes the page bound of a chain that goes back into the
-chain walker's queue two entries away, so a younger long chain can take an
-older one's smaller bound and end its walk early. A section with the
-duplicates of four flows did not reach it, because a duplicate is dropped on
-arrival as a chain of one or two pages. The section ``chain_turns`` evicts
-four 32-page segments one after another, so that their chains take turns in
-the queue, and then checks every page free at idle; with the mutant 50 pages
-stay out of the free list. That was judged in a local build of the trial's
+new in release 1.1, writes the full page bound of a newly queued chain
+two entries away in the chain walker's queue, so that the chain starts from
+whatever bound its own entry last held. A section with the duplicates of four
+flows did not reach it, because a duplicate is dropped on arrival as a chain
+of one or two pages. The section ``chain_turns`` evicts four 32-page segments
+one after another amid in-order one-line segments, so that their chains take
+turns in the queue and leave small bounds in its entries, and then evicts two
+more with the walker idle. With the mutant those two chains read bounds of 1
+and 2, and 59 pages stay out of the free list, which the idle check finds.
+That was judged in a local build of the trial's
 mutated bench, not by sign-off.

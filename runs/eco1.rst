@@ -74,6 +74,10 @@ scoreboard's cycles in a main run.
      - 7 (passes)
      - 5
      - F17
+   * - ``evict_drops``
+     - 9, 97, four times
+     - 8, seven times (fails)
+     - F15, F18 open
    * - main runs ``reorder``, ``reset_core``, ``reset_mem``
      - 8, 10, 12
      - pass
@@ -84,8 +88,8 @@ scoreboard's cycles in a main run.
      - F16, open
 
 The release 1.1 figures are the longest judged runs printed by the directed run of the release run
-``cleanG`` on the patched copy. The release 1.0 figures of ``walk_fills``, a section added with the
-precedence of F15 and F17, come from a local build of the directed run with release 1.0's RTL and
+``cleanG`` on the patched copy. The release 1.0 figures of ``walk_fills`` and ``evict_drops``, sections added
+after the first release run, come from a local build of the directed run with release 1.0's RTL and
 release 1.1's bench, in which the section ``chain_turns`` also passes.
 
 The patch

@@ -1,17 +1,18 @@
 diff --git a/tb/rbm_directed.sv b/tb/rbm_directed.sv
-index f678739..8b7da78 100644
+index f678739..2995687 100644
 --- a/tb/rbm_directed.sv
 +++ b/tb/rbm_directed.sv
-@@ -92,6 +92,8 @@ module rbm_directed (
+@@ -92,6 +92,9 @@ module rbm_directed (
    `include "rbm_directed_head_reads.svh"
    `include "rbm_directed_bank_slots.svh"
    `include "rbm_directed_prefetch_duplicate.svh"
 +  `include "rbm_directed_refill.svh"
 +  `include "rbm_directed_chain_turns.svh"
++  `include "rbm_directed_evict_drops.svh"
  
    // SECTIONS
    // Each section starts from a power-up of all three domains.
-@@ -127,6 +129,16 @@ module rbm_directed (
+@@ -127,6 +130,17 @@ module rbm_directed (
          "failed_duplicate": test_failed_duplicate(0);
          "cancelled_duplicate": test_failed_duplicate(1);
          "unhold_load": test_unhold_load();
@@ -25,15 +26,16 @@ index f678739..8b7da78 100644
 +        "prefetch_refill": test_prefetch_refill();
 +        "walk_fills": test_walk_fills();
 +        "chain_turns": test_chain_turns();
++        "evict_drops": test_evict_drops();
          default: fail("unknown section");
        endcase
      end
 diff --git a/tb/rbm_directed_chain_turns.svh b/tb/rbm_directed_chain_turns.svh
 new file mode 100644
-index 0000000..71ca34f
+index 0000000..c6334e3
 --- /dev/null
 +++ b/tb/rbm_directed_chain_turns.svh
-@@ -0,0 +1,72 @@
+@@ -0,0 +1,83 @@
 +  // EVICTED CHAINS TAKING TURNS
 +  // Four flows each hold a 32-page segment at 502 behind a gap at 501, and
 +  // QUOTA 64 then evicts the four one after another while one-line segments
@@ -42,14 +44,17 @@ index 0000000..71ca34f
 +  // evictions gather in the chain queue and are then walked in turns, a page
 +  // of each, with every rest going back to the queue under its own page
 +  // bound. A bound stored for the wrong entry ends a walk early and leaves
-+  // its last pages out of the free list. The gap fills then prefetch the four
-+  // segments back, and every page must come back free.
++  // its last pages out of the free list. Two more flows are then evicted
++  // with the walker idle, so that each new chain takes a queue entry whose
++  // last bound was stored by the turns and is small. The gap fills prefetch
++  // the six segments back, and every page must come back free.
 +  //
 +  // The stream is in order and egress runs. Late segments would not do,
 +  // because the one-page chains of their drops are queued in between and
 +  // each writes a full bound into the entries that a misplaced bound reaches.
 +  localparam int TURN_FIRST_FLOW = 60;
 +  localparam int TURN_FLOWS = 4;
++  localparam int TURN_LATER = 2;
 +
 +  task automatic test_chain_turns();
 +    logic [31:0] counts [COUNTERS];
@@ -62,7 +67,7 @@ index 0000000..71ca34f
 +    reg_write(TIMEOUT, 0);
 +    reg_write(PREFETCH, 0);
 +    reg_write(QUOTA, 192);
-+    for (int f = 0; f < TURN_FLOWS; f++) begin
++    for (int f = 0; f < TURN_FLOWS + TURN_LATER; f++) begin
 +      expect_release(TURN_FIRST_FLOW + f, 500, 16);
 +      send_segment(TURN_FIRST_FLOW + f, 500, 16);
 +    end
@@ -92,16 +97,97 @@ index 0000000..71ca34f
 +    reg_write(QUOTA, 128);
 +    drain();
 +
++    // later evictions, each walked alone
++    for (int f = TURN_FLOWS; f < TURN_FLOWS + TURN_LATER; f++)
++      send_segment(TURN_FIRST_FLOW + f, 502, 2048);
++    reg_write(QUOTA, 64);
++    wait_counter(EVICTS, TURN_FLOWS + TURN_LATER, "EVICTS of the later long segments", 1000);
++    reg_write(QUOTA, 128);
++    repeat (200) @(posedge core_clk);
++
 +    // gap fills
-+    for (int f = 0; f < TURN_FLOWS; f++) begin
++    for (int f = 0; f < TURN_FLOWS + TURN_LATER; f++) begin
 +      expect_release(TURN_FIRST_FLOW + f, 501, 16);
 +      expect_release(TURN_FIRST_FLOW + f, 502, 2048);
 +      send_segment(TURN_FIRST_FLOW + f, 501, 16);
 +    end
 +    drain();
 +
-+    segments = 3 * TURN_FLOWS + stream_sent;
-+    counts = '{segments, segments, 0, 0, 0, 0, 0, TURN_FLOWS, 0, TURN_FLOWS, 0, 0};
++    segments = 3 * (TURN_FLOWS + TURN_LATER) + stream_sent;
++    counts = '{segments, segments, 0, 0, 0, 0, 0, TURN_FLOWS + TURN_LATER, 0, TURN_FLOWS + TURN_LATER, 0, 0};
++    check_counters(counts);
++    check_idle();
++    check_balance();
++  endtask
+diff --git a/tb/rbm_directed_evict_drops.svh b/tb/rbm_directed_evict_drops.svh
+new file mode 100644
+index 0000000..dee1e1d
+--- /dev/null
++++ b/tb/rbm_directed_evict_drops.svh
+@@ -0,0 +1,67 @@
++  // EVICTIONS AMID DROPS
++  // Four flows each hold a 32-page segment at 502 behind a gap at 501. With
++  // late one-line segments dropped throughout and egress stopped, QUOTA 64
++  // evicts the four one after another, so the walker returns each freed
++  // 32-page chain in turns with the pages of the drops. The ingress bound is
++  // judged meanwhile. The gap fills then prefetch the four segments back with
++  // egress running, and every page must come back free.
++  localparam int DROP_FIRST_FLOW = 60;
++  localparam int DROP_FLOWS = 4;
++
++  task automatic test_evict_drops();
++    logic [31:0] counts [COUNTERS];
++    logic [31:0] pages;
++    int segments;
++
++    set_base();
++    stall_percent = 0;
++    reg_write(TIMEOUT, 0);
++    reg_write(PREFETCH, 0);
++    reg_write(QUOTA, 192);
++    late_stream_sync();
++    for (int f = 0; f < DROP_FLOWS; f++) begin
++      expect_release(DROP_FIRST_FLOW + f, 500, 16);
++      send_segment(DROP_FIRST_FLOW + f, 500, 16);
++    end
++    drain();
++    check_idle();
++
++    // four long segments held
++    arm_bound();
++    for (int f = 0; f < DROP_FLOWS; f++)
++      send_segment(DROP_FIRST_FLOW + f, 502, 2048);
++    repeat (20) @(posedge core_clk);
++    reg_read(PAGES, pages);
++    expect_equal("waiting pages with the long segments held", pages[24:16], 32 * DROP_FLOWS);
++
++    // evictions amid drops, egress stopped
++    stop_egress();
++    reg_write(QUOTA, 64);
++    late_stop = 0;
++    fork
++      late_stream();
++      begin
++        wait_counter(EVICTS, DROP_FLOWS, "EVICTS of the long segments", 1000);
++        repeat (200) @(posedge core_clk);
++        late_stop = 1;
++      end
++    join
++    reg_write(QUOTA, 128);
++    repeat (40) @(posedge core_clk);
++    disarm_bound();
++    start_egress();
++
++    // gap fills
++    for (int f = 0; f < DROP_FLOWS; f++) begin
++      expect_release(DROP_FIRST_FLOW + f, 501, 16);
++      expect_release(DROP_FIRST_FLOW + f, 502, 2048);
++      send_segment(DROP_FIRST_FLOW + f, 501, 16);
++    end
++    drain();
++
++    segments = 1 + 3 * DROP_FLOWS;
++    counts = '{segments + late_sent, segments, late_sent, 0, 0, 0, 0, DROP_FLOWS, 0, DROP_FLOWS, 0, 0};
 +    check_counters(counts);
 +    check_idle();
 +    check_balance();
@@ -893,7 +979,7 @@ index 30d8252..71a6817 100644
    // Outcomes that the model cannot pin to a cycle
    bit maybe_dropped;
 diff --git a/tb/rbm_tb.sv b/tb/rbm_tb.sv
-index b4f281c..210f424 100644
+index b4f281c..e925d2c 100644
 --- a/tb/rbm_tb.sv
 +++ b/tb/rbm_tb.sv
 @@ -214,7 +214,7 @@ module rbm_tb;
@@ -901,7 +987,7 @@ index b4f281c..210f424 100644
      string sections;
      if (!$value$plusargs("sections=%s", sections))
 -      sections = "registers,spill,resets,corners,duplicates,starts,releases,mix,discard_reset,prefetch_reset,page_chains,head_reads,bank_slots,prefetch_duplicate,lost_duplicate,chain_duplicates,failed_duplicate,cancelled_duplicate,unhold_load";
-+      sections = "registers,spill,resets,corners,duplicates,starts,releases,mix,discard_reset,prefetch_reset,page_chains,head_reads,bank_slots,prefetch_duplicate,lost_duplicate,chain_duplicates,failed_duplicate,cancelled_duplicate,unhold_load,chain_refill,stream_refill,late_refill,expiry_refill,timeout_refill,copy_refill,evict_refill,prefetch_refill,walk_fills,chain_turns";
++      sections = "registers,spill,resets,corners,duplicates,starts,releases,mix,discard_reset,prefetch_reset,page_chains,head_reads,bank_slots,prefetch_duplicate,lost_duplicate,chain_duplicates,failed_duplicate,cancelled_duplicate,unhold_load,chain_refill,stream_refill,late_refill,expiry_refill,timeout_refill,copy_refill,evict_refill,prefetch_refill,walk_fills,chain_turns,evict_drops";
      core_rst_n = 0;
      mem_rst_n = 0;
      apb_rst_n = 0;
