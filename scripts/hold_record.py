@@ -361,10 +361,14 @@ def item_slack(items, name):
 
 
 def check_layout_identity(layout_path, inputs):
-    definitions = [name for name in inputs if name.endswith(".def")]
-    if len(definitions) != 1:
-        fail(f"the sign-off report names {len(definitions)} layout DEFs, not one")
     candidate = layout_path if layout_path.suffix == ".def" else layout_path.with_suffix(".def")
+    # An ECO's report also names the DEF that its frozen check starts from, so the layout's own is the one
+    # at the candidate's path.
+    definitions = [name for name in inputs if name.endswith(".def")]
+    if len(definitions) > 1:
+        definitions = [name for name in definitions if Path(name).resolve() == candidate.resolve()]
+    if len(definitions) != 1:
+        fail(f"the sign-off report names {len(definitions)} layout DEFs at {candidate}, not one")
     if not candidate.is_file():
         fail(f"no DEF at {candidate} to match the sign-off report's layout")
     digest = hashlib.sha256()
