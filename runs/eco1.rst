@@ -194,70 +194,87 @@ The hold cells stay at 1,602, 0.95% of the standard-cell area against the specif
 ECO adds none (``make measure-hold-cells`` on the ECO layout). LVS passed in the
 release run below; its DRC and IR drop had not ended.
 
-The release run
----------------
+The release runs
+----------------
 
-``cleanF`` is ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit 384769a, beside the
-shared lock, with an empty ``HOME``, started at 02:36 on 2026-12-23. It rebuilt release 1.0 to GDS (its
-routed ECO DEF again MD5 01b172e4...), ran release 1.0's checks and sign-off run, built release 1.1 (its
-routed DEF equal to run E3's), and ran release 1.1's checks, views, picture and pin order, all of which
-passed. Two deviations, both made to fit the session:
+``cleanG`` is ``make signoff SIGNOFF_FLAGS=--release`` and ``cleanH`` is ``make signoff
+SIGNOFF_FLAGS=--record``, each on a clean clone of commit 8f96058 beside the shared lock, with an empty
+``HOME`` and ``SIGNOFF_JOBS=5``, started side by side at 09:28 on 2026-12-23. Both rebuilt release 1.0 to
+its routed ECO DEF (MD5 01b172e4...) and release 1.1 to run E5's (MD5 e66c76b0...). Release 1.1's own
+checks passed in both: skew and insertion, hold cells (1,602, 0.95%), SLVT share (2.44%), the scan shift
+through all eight chains, the four-state reset check, the views and the pin order, equal to release 1.0's.
+While both release 1.0 runs were in their gate-level phase, ``cleanH`` was paused for 27 minutes
+(10:24 to 10:51) to keep the machine's memory free, and then went on.
 
-- While release 1.0's sign-off run was going, the clone was fast-forwarded to commit 634b0c4, which adds
-  only records, documents, the picture and release 1.1's rows of ``runs/signoff.csv``, so that release
-  1.1's run reads its own recorded figures.
-- ``make signoff`` was stopped at 03:30 once release 1.1's checks had passed, and release 1.1's sign-off
-  run was started by hand with the recipe's own command line (``signoff run signoff/rbm_eco1.toml
-  --release -j 8 --out build/signoff/rbm_eco1``), beside release 1.0's run instead of after it. The hold
-  record of release 1.0 was made by hand afterwards with the recipe's target.
+An earlier start of the same two runs at 09:16 was stopped after twelve minutes, because processes of a
+run stopped before it were still writing into the new clones.
 
-Release 1.0's run ended:
+Release 1.0's runs ended:
 
 .. code-block:: text
 
-   SIGNOFF OPEN rbm (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+   cleanG  SIGNOFF OPEN rbm (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+   cleanH  SIGNOFF OPEN rbm (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Release 1.1's release run had given these lines when the session had to close, 85 minutes after it
-started, while the simulator was still building the netlists for the gate-level simulation. Routing,
-coverage, DRC, gate-level simulation, the RTL comparison, mutants, power, IR drop, goals and record had not
-ended, so release 1.1 has no verdict of its own yet:
+Release 1.1's release run in ``cleanG`` ended SIGNOFF FAIL. Every check passed but the four that judge
+the bench, and each of those failed only on the open rows of ``signoff/pending`` (F16, F18, and coverage
+and mutants, which need every run to pass), which a ``--release`` run does not accept:
 
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
    N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 43 s
-   PASS  size         2 of 2 items passed, 60 s
-   PASS  grid         7 of 7 items passed, 65 s
-   PASS  structure    7 of 7 items passed, 71 s
-   PASS  design       14 of 14 items passed, 191 s
-   PASS  frozen       7 of 7 items passed, 225 s
-   PASS  lvs          7 of 7 items passed, 314 s
-   PASS  electrical   13 of 13 items passed, 317 s
-   PASS  parasitics   3 of 3 items passed, 318 s
-   PASS  slack        42 of 42 items passed, 319 s
-   PASS  corners      11 of 11 items passed, 319 s
-   PASS  crossings    8 of 8 items passed, 541 s
-   PASS  macros       11 of 11 items passed, 2199 s
-   ERROR coverage     1 of 2 items passed, 2341 s
-   FAIL  bench        15 of 18 items passed, 2611 s
-   PASS  equiv        6 of 6 items passed, 2623 s
-   PASS  constrained  19 of 19 items passed, 2873 s
-   PASS  exceptions   3 of 3 items passed, 2873 s
-   PASS  clocks       16 of 16 items passed, 2873 s
-   PASS  sdc          23 of 23 items passed, 2874 s
-           error run: run test=spill of rbm_tb does not pass: %Error: rbm_scoreboard.sv:151: Assertion failed in rbm_tb.scoreboard.end_low_run: ingress: 
-           fail run/test=spill: %Error: rbm_scoreboard.sv:151: Assertion failed in rbm_tb.scoreboard.end_low_run: ingress: in_ready low for 11 cycles in 
-           fail run/test=spill_errors: %Error: rbm_scoreboard.sv:151: Assertion failed in rbm_tb.scoreboard.end_low_run: ingress: in_ready low for 22 cyc
-           fail run/test=directed: BENCH FAIL 361105.347 ns: timeout_refill: in_ready low for 8 cycles in a row, cycles 1582 to 1589, with out_ready low 
+   PASS  placement    4 of 4 items passed, 35 s
+   PASS  size         2 of 2 items passed, 45 s
+   PASS  structure    7 of 7 items passed, 51 s
+   PASS  grid         7 of 7 items passed, 54 s
+   PASS  design       14 of 14 items passed, 128 s
+   PASS  frozen       7 of 7 items passed, 145 s
+   PASS  lvs          7 of 7 items passed, 206 s
+   PASS  equiv        6 of 6 items passed, 239 s
+   PASS  crossings    8 of 8 items passed, 5420 s
+   PASS  parasitics   3 of 3 items passed, 5496 s
+   PASS  electrical   13 of 13 items passed, 5496 s
+   PASS  slack        42 of 42 items passed, 5499 s
+   PASS  corners      11 of 11 items passed, 5499 s
+   FAIL  bench        15 of 18 items passed, 5529 s
+   PASS  macros       11 of 11 items passed, 5532 s
+   ERROR coverage     1 of 2 items passed, 5651 s
+   PASS  power        6 of 6 items passed, 5655 s
+   PASS  routing      6 of 6 items passed, 5692 s
+   ERROR mutants      0 of 1 items passed, 5762 s
+   PASS  ir           2 of 2 items passed, 5894 s
+   PASS  constrained  19 of 19 items passed, 6099 s
+   PASS  exceptions   3 of 3 items passed, 6099 s
+   PASS  clocks       16 of 16 items passed, 6099 s
+   PASS  sdc          23 of 23 items passed, 6099 s
+   FAIL  gatesim      18 of 24 items passed, 6196 s
+   PASS  drc          3 of 3 items passed, 6250 s
+   PASS  rtl          6 of 6 items passed, 6271 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        9 of 9 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL rbm_eco1 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults
+   FAIL: the sign-off report names 2 layout DEFs, not one
+
+The goals passed (500 cells added, 218 removed, 42 resized, 3 moved, 1,458 nets rerouted), and so did the
+frozen check, DRC, LVS and IR drop (1.86% on the worst rail). The recipe's hold record of release 1.1 then
+stopped, because the ECO's report names two DEFs (the frozen check's start as well); after the script was
+changed to take the layout's own, ``make eco1-hold-record`` was run by hand in the same clone and wrote the
+record (1,602 hold cells, 0.95%).
+
+Release 1.1's run with ``--record`` in ``cleanH`` had passed every check that had ended (lock, placement,
+size, structure, grid, design, frozen, LVS, crossings, parasitics, electrical, slack, corners, macros and
+equivalence) when the session had to close, and the rest had not ended.
 
 Not run or not met
 ------------------
 
-- ``timeout_refill`` still holds ``in_ready`` low 8 cycles (F15), and the main runs ``spill`` and
-  ``spill_errors`` fail on F16. The bench, the gate-level simulation of those runs and the mutant check,
-  which needs every run to pass first, are open in ``signoff/pending``. The mutants of release 1.1 were
-  therefore not judged.
-- The link read port model finds that the release walk can wait without bound while first lines that
-  release held segments keep coming (``doc/models.rst``). No directed section reproduces it yet.
+- The main runs ``spill`` and ``spill_errors`` fail on F16, and the directed section ``evict_drops`` on
+  F18. The bench and the gate-level simulation of those runs are open in ``signoff/pending``, and so are
+  coverage and the mutants, which need every run to pass first. The mutants of release 1.1 were therefore
+  judged only in a trial draw without the failing runs (25 of 30, ``doc/design_review.rst``).
+- The link read port model still finds the release walk starved through the chain walker's data cycles
+  (F17, ``doc/models.rst``).
