@@ -265,16 +265,10 @@ stopped, because the ECO's report names two DEFs (the frozen check's start as we
 changed to take the layout's own, ``make eco1-hold-record`` was run by hand in the same clone and wrote the
 record (1,602 hold cells, 0.95%).
 
-Release 1.1's run with ``--record`` in ``cleanH`` had passed every check that had ended (lock, placement,
-size, structure, grid, design, frozen, LVS, crossings, parasitics, electrical, slack, corners, macros and
-equivalence) when the session had to close, and the rest had not ended.
+Release 1.1's run with ``--record`` in ``cleanH`` ended, with its figures written to ``runs/signoff.csv``:
 
-Not run or not met
-------------------
+.. code-block:: text
 
-- The main runs ``spill`` and ``spill_errors`` fail on F16, and the directed section ``evict_drops`` on
-  F18. The bench and the gate-level simulation of those runs are open in ``signoff/pending``, and so are
-  coverage and the mutants, which need every run to pass first. The mutants of release 1.1 were therefore
-  judged only in a trial draw without the failing runs (25 of 30, ``doc/design_review.rst``).
-- The link read port model still finds the release walk starved through the chain walker's data cycles
-  (F17, ``doc/models.rst``).
+   SIGNOFF OPEN rbm_eco1 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults, record
+
+Its hold record stopped as in ``cleanG``, since that clone has the script from before the change.
