@@ -116,6 +116,7 @@ check-floorplan: $(FLOW_BUILD)/place/$(DESIGN_TOP).odb
 
 # The check must refuse a layout that breaks the plan.
 check-floorplan-bad:
+	@mkdir -p $(FLOW_BUILD)
 	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/rbm.def \
 	  --settings tests/cases/floorplan_bad/settings.json > $(FLOW_BUILD)/floorplan_bad.log 2>&1; then \
 	  cat $(FLOW_BUILD)/floorplan_bad.log; echo "check_floorplan passed a bad layout"; exit 1; \
