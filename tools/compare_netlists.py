@@ -59,12 +59,8 @@ def cut_registers(golden, candidate):
             candidate_text = re.sub(r"(?<![\w$\\])%s(?![\w$])" % re.escape(net), port, candidate_text)
         ports.append(port)
     for path, text in ((golden, golden_text), (candidate, candidate_text)):
-        for port in ports:
-            text = re.sub(r"(module\s+\w+\s*\()", r"\g<1>%s, " % port, text, count=1)
-            text = re.sub(r"(\);)", r"\1\n  input %s;" % port, text, count=1)
-            text = re.sub(r"^\s*wire\s+%s\s*;\s*$" % port, "", text, flags=re.M)
         with open(path, "w") as handle:
-            handle.write(text)
+            handle.write(add_input_ports(text, ports))
     return [base for base, _ in cuts]
 
 
@@ -86,6 +82,66 @@ def pair_renamed_registers(golden, candidate):
     with open(candidate, "w") as handle:
         handle.write(candidate_text)
     return renamed
+
+
+def add_input_ports(text, ports):
+    """Declares each name as an input of the top module."""
+    for port in ports:
+        text = re.sub(r"(module\s+\w+\s*\()", r"\g<1>%s, " % port, text, count=1)
+        text = re.sub(r"(\);)", r"\1\n  input %s;" % port, text, count=1)
+        text = re.sub(r"^\s*wire\s+%s\s*;\s*$" % port, "", text, flags=re.M)
+    return text
+
+
+def instance_span(text, name):
+    """The start and end of the connection list of the named instance."""
+    match = re.search(r"^\s*\w+\s+\\?%s\s*\(" % re.escape(name), text, re.M)
+    if not match:
+        return None
+    return match.end(), text.index(");", match.end())
+
+
+def hold_point(text, name, port, instances):
+    """The compare point takes its value from the port instead of its own logic: a register's data input, a
+    bit of a box pin, or an output."""
+    if name.endswith(":data"):
+        span = instance_span(text, name[:-len(":data")])
+        if not span:
+            sys.exit("compare: no register %s to hold" % name)
+        body, count = re.subn(r"\.D\(\s*(\\\S+\s|[^()\s]+)\s*\)", ".D(%s)" % port, text[span[0]:span[1]], count=1)
+        if count != 1:
+            sys.exit("compare: no data pin on %s" % name)
+        return text[:span[0]] + body + text[span[1]:]
+    parts = name.split(".")
+    for cut in range(len(parts) - 1, 0, -1):
+        instance = ".".join(parts[:cut])
+        if instance not in instances:
+            continue
+        pin = re.match(r"^(\w+)(?:\[(\d+)\])?$", ".".join(parts[cut:]))
+        span = instance_span(text, instance)
+        if not pin or not span:
+            break
+        body = text[span[0]:span[1]]
+        connection = re.search(r"\.%s\(\s*(\{[^}]*\}|[^()]*?)\s*\)" % pin.group(1), body)
+        if not connection:
+            break
+        value = connection.group(1)
+        if pin.group(2) is None:
+            value = port
+        elif value.startswith("{"):
+            nets = [net.strip() for net in value[1:-1].split(",")]
+            nets[len(nets) - 1 - int(pin.group(2))] = port
+            value = "{ %s }" % ", ".join(nets)
+        else:
+            break
+        body = body[:connection.start(1)] + value + body[connection.end(1):]
+        return text[:span[0]] + body + text[span[1]:]
+    if re.search(r"^\s*output\s+%s\s*;" % re.escape(name), text, re.M):
+        header = re.search(r"module\s+\w+\s*\((.*?)\);", text, re.S)
+        kept = ", ".join(item.strip() for item in header.group(1).split(",") if item.strip() != name)
+        text = text[:header.start(1)] + kept + text[header.end(1):]
+        return re.sub(r"^(\s*)output\s+%s\s*;" % re.escape(name), r"\1wire %s;" % name, text, count=1, flags=re.M)
+    sys.exit("compare: cannot hold the compare point %s" % name)
 
 
 def endpoint(name, instances, ports):
@@ -164,17 +220,49 @@ log_file: 'equiv.log'
 """
     with open(os.path.join(work, "job.yaml"), "w") as handle:
         handle.write(job)
-    result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work)
-    if result.returncode not in (0, 1):
-        sys.exit("compare: no answer from the checker (exit %d), see %s" % (result.returncode, work))
-
-    report = json.load(open(os.path.join(work, "report.json")))
-    comparison = report["comparison"]
-    if comparison.get("differences_truncated"):
-        sys.exit("compare: the checker cut its list of differences short")
-    if comparison["differences_found"] != len(comparison.get("differences", [])):
-        sys.exit("compare: the checker found %d differences and listed %d" %
-                 (comparison["differences_found"], len(comparison.get("differences", []))))
+    # eqcheck 0.14.0 ends at the first difference that it finds, and lists the differing points from a
+    # diagnosis that may leave the others undecided, marking the list as cut short. The points listed are then
+    # held, in both netlists, at an input port of their own, and the checker runs again on the rest, until it
+    # decides every point. A comparison that must find the netlists equal stops at the first difference.
+    golden_path = os.path.join(inputs, "golden.v")
+    candidate_path = os.path.join(inputs, "candidate.v")
+    golden_instances = box_pins(golden_path)
+    candidate_instances = box_pins(candidate_path)
+    differences = {}
+    for run in range(1, 21):
+        result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work)
+        if result.returncode not in (0, 1):
+            sys.exit("compare: no answer from the checker (exit %d), see %s" % (result.returncode, work))
+        report = json.load(open(os.path.join(work, "report.json")))
+        comparison = report["comparison"]
+        listed = comparison.get("differences", [])
+        if comparison["differences_found"] != len(listed):
+            sys.exit("compare: the checker found %d differences and listed %d" %
+                     (comparison["differences_found"], len(listed)))
+        for entry in listed:
+            differences[entry["candidate"]] = entry
+        if not comparison.get("differences_truncated"):
+            break
+        if args.expect_equal:
+            break
+        if not listed:
+            sys.exit("compare: the checker cut its list of differences short and listed none")
+        print("compare: run %d listed %d differing points and left %s undecided; they are held for the next run"
+              % (run, len(listed), report.get("diagnosis", {}).get("undecided", "some")))
+        for path, key, found in ((golden_path, "golden", golden_instances),
+                                 (candidate_path, "candidate", candidate_instances)):
+            text = open(path).read()
+            ports = []
+            for number, entry in enumerate(listed):
+                port = "held_%d_%d" % (run, number)
+                text = hold_point(text, entry[key], port, found)
+                ports.append(port)
+            with open(path, "w") as handle:
+                handle.write(add_input_ports(text, ports))
+    else:
+        sys.exit("compare: the checker left points undecided in every run")
+    if args.expect_equal and comparison.get("differences_truncated"):
+        print("compare: the checker ended at a difference and marked its list as cut short")
     instances = box_pins(args.candidate)
     ports = set()
     for line in open(args.candidate):
@@ -184,10 +272,10 @@ log_file: 'equiv.log'
             ports.update("%s[%d]" % (match.group(4), bit) for bit in range(min(high, low), max(high, low) + 1))
         elif match:
             ports.add(match.group(4))
-    points = sorted({endpoint(entry["candidate"], instances, ports) for entry in comparison["differences"]})
+    points = sorted({endpoint(entry["candidate"], instances, ports) for entry in differences.values()})
     with open(args.out, "w") as handle:
         handle.write("".join(point + "\n" for point in points))
-    print("compare: %s, %d compare points differ" % (report["verdict"], len(points)))
+    print("compare: %s, %d compare points differ" % ("NOT-EQUIVALENT" if points else report["verdict"], len(points)))
     if args.expect_equal and (result.returncode != 0 or points):
         return 1
     return 0
