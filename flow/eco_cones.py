@@ -803,6 +803,16 @@ def main():
               len(changed), len(new_registers), len(new_cells), len(new_nets), reused["key"] + reused["word"],
               reused["key"], reused["word"], refused["word"]))
 
+    # The signal pins behind the bounds of the ECO's goals: each pin of an added, removed or resized cell joins
+    # at most one net that the ECO routes again, and setup repair resizes gates of the fan-in or new cells. A
+    # new register also has its clock and its scan input and enable.
+    new_pins = sum(len(entry["pins"]) for entry in new_cells.values())
+    new_pins += sum(4 + len(entry["outputs"]) for entry in new_registers.values())
+    removed_pins = sum(len(layout.insts[inst][1]) for inst in exclusive)
+    widest = max([len(layout.insts[inst][1]) for inst in fan_in] + [len(entry["pins"]) for entry in new_cells.values()])
+    print("cones: signal pins: %d on the new cells and registers, %d on the gates that feed nothing else, "
+          "at most %d on a gate of the fan-in or a new cell" % (new_pins, removed_pins, widest))
+
 
 if __name__ == "__main__":
     main()

@@ -45,7 +45,8 @@ def main():
                    if name in eco and not name.startswith("FILLER_") and cell[1:] != eco[name][1:])
     print(f"# {len(removed)} removed, {len(moved)} moved: {' '.join(moved)}", file=sys.stderr)
 
-    names = [f'"{name}"' for name in moved + removed]
+    # A DEF name may hold backslashes, which a TOML string doubles.
+    names = ['"%s"' % name.replace("\\", "\\\\") for name in moved + removed]
     lines = []
     line = ""
     for name in names:
