@@ -410,12 +410,18 @@ RTL since the freeze names its failing test in its commit.
        RTL. Found by a variant of the section written for the chain walker's
        surviving mutant.
      - Minor
-     - Open. Not traced: found after release 1.1's RTL was final. Each run
-       is exactly 8 cycles, as in ``timeout_refill`` before its fix, which
-       points to the same share of the link read port between the walker and
-       the engine's reads.
-     - directed ``evict_drops`` (97 cycles on release 1.0, 8 on 1.1,
-       failing)
+     - Fixed in release 1.1. Traced in a local build of the directed run
+       that logged ingress and the allocator each cycle: ingress stopped at
+       more than four queued drops, and the walker, turning among three or
+       four evicted chains, took a dropped one-line segment's page once in
+       about eight cycles. Such a page now goes straight into the free-page
+       cache with no link read and no turn, and the head of ingress's queue
+       is offered from registers. Freeing drops at line rate then let
+       ingress take a page every cycle, which held the prefetch of section
+       ``prefetch_refill``; a prefetch waiting for a page now gets every
+       other cycle.
+     - directed ``evict_drops`` (97 cycles on release 1.0, 8 on the first
+       form of release 1.1, 1 now in a local build; ``evict_refill`` 7 to 1)
 
 The cycle counts of F13 to F16 are the longest judged runs of ``in_ready``
 low at seed 1, from the bench runs (``--only design,bench``) of release 1.0

@@ -156,6 +156,12 @@ eviction of a 32-page segment while late one-line segments were dropped held
 segments were dropped. Release 1.1 returns the pages of the dropped segments
 ahead of the engine's repeated head reads in that case.
 
+The page of a dropped segment of one page goes straight back to the free
+pages in release 1.1, with no turn among the returning chains. With turns
+alone, four 32-page evictions amid dropped one-line segments held
+``in_ready`` low for 8 cycles in a row with 89 pages free. While a prefetch
+waits for a page, ingress takes a page at most every other cycle.
+
 Segment format
 ~~~~~~~~~~~~~~
 

@@ -393,6 +393,23 @@ read of its own link, which also unmarks it in the held-page bitmap. Release
 idle, so an evicted 32-page segment kept the pages of one-line segments
 dropped meanwhile in the queue for about 100 cycles.
 
+A dropped segment of four lines or fewer has one page, and ingress marks it
+so in its chain-free queue. In release 1.1 (from the second form of its
+patch) such a page needs no link read: the allocator puts it into the cache
+on the egress free port when egress returns no page, or else on the
+walker's port in a cycle that the walker and the refill leave free. It
+neither waits for ingress's link writes nor takes a turn in the chain queue.
+The head of ingress's queue is offered from registers, because the one-page
+mark read through the queue pointer reached the free-page count and missed
+setup by 191 ps in the ECO. With turns alone, four evicted 32-page chains
+left a dropped one-line segment one walk step in five, and ``in_ready``
+stayed low 8 cycles in a row (finding F18).
+
+Ingress that takes a page every cycle would hold a prefetch's page take for
+as long as lines arrive, once drops come back at that rate. While a
+prefetch waits for a page, ingress's page availability drops every other
+cycle.
+
 The traffic of each kind of segment:
 
 .. list-table::

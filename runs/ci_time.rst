@@ -123,14 +123,21 @@ thread counts, and the early run now takes four cores.
      - 2,777
      - about 1,710 now, about 1,900 once release 1.1's mutants are judged
 
-What was not run
-----------------
+Whole runs
+----------
 
-A whole ``make ci`` with the new split was not run, because it needs about
-ten cores in its build phase and only six were free beside other work. The expected wall time
-is the longest of runs T1 to T5, which ran two or three at a time with the
-cores that CI gives the bench and coverage runs.
-Release 1.1's mutant check judged in full was not run either, since the bench
+``.ci/run`` on a clean clone of commit 1d6beee with an empty ``HOME`` (run
+``ciG``, from 14:31 on 2026-12-23) took 1,822 s of wall time on 15 cores,
+with a local bench build of 8 jobs beside it for part of the time. Release
+1.1's mutant run took 1,727 s, its coverage 1,821 s, its bench 1,738 s and
+release 1.0's bench 853 s. One step failed: the floorplan check's bad-input
+case wrote its log into the flow's build folder, which a clean checkout
+lacks until the flow group, running beside it, creates it. Which of the
+two groups reaches its first step first decides the outcome, so earlier runs
+passed. The case now
+creates the folder itself (commit d90bc1c).
+
+Release 1.1's mutant check judged in full was not run, since the bench
 still fails. Its phase after the build is taken from T3 (656 s on two cores),
 scaled to eleven cores with the longest proof of about a minute left whole.
 

@@ -60,8 +60,8 @@ scoreboard's cycles in a main run.
      -
    * - ``evict_refill``
      - 9, 97
-     - 7
-     - F15
+     - 1
+     - F15, F18
    * - ``prefetch_refill``
      - 9, 8, 8
      - 5
@@ -76,8 +76,8 @@ scoreboard's cycles in a main run.
      - F17
    * - ``evict_drops``
      - 9, 97, four times
-     - 8, seven times (fails)
-     - F15, F18 open
+     - 1
+     - F15, F18
    * - main runs ``reorder``, ``reset_core``, ``reset_mem``
      - 8, 10, 12
      - pass
@@ -105,6 +105,12 @@ The patch
   decide read yields (F15 behind a timed-out chained release, F17). The lower readers see only these two
   terms, which come from registers.
 - Egress: the release hold counts from the last line transferred at the egress port (F14).
+- Ingress and page allocator: a dropped chain of one page is marked in ingress's chain-free queue, whose
+  head is offered from registers, and its page goes straight into the free-page cache, on the egress port
+  when egress returns no page or else on the walker's port in a cycle that the walker and the refill leave
+  free, with no link read and no turn in the chain queue (F18, 19 new flops). While a prefetch waits for a
+  page, ingress's page availability drops every other cycle, since drops freed at line rate otherwise let
+  ingress take a page every cycle and hold the prefetch of section ``prefetch_refill``.
 
 Two engine changes for F16 are not part of release 1.1. The first (a gap fill sends its own segment while
 another flow's chain holds the head stage) passed the bench, but in the ECO it lengthened the decide stage's
@@ -118,7 +124,9 @@ a local build. Finding F16 of the design review gives both.
 The precedence terms first had the walks' own word checks in front of the lower readers (run E4), which
 missed setup by 16 ps at the ECO stage on the path from the ingress write queue count to the engine's walk
 state. In release 1.1 a cycle with a walk ahead stays with the walks even when their word is being
-written (run E5).
+written (run E5). The one-page drop frees first read the one-page mark through ingress's queue pointer
+straight into the allocator, which missed setup by 191 ps at the ECO stage on the page availability
+register ``alloc_ok`` (a run not numbered, at 15:45); the offer registers fixed it (run E6).
 
 What the ECO stage touched
 --------------------------

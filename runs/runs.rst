@@ -287,8 +287,18 @@ design*.
      - none (incremental)
      - 0
      - 18,048, 57%
+   * - E6
+     - ended 16:04 on 2026-12-23
+     - E5 with the one-page drop frees and the prefetch's page share (F18): release 1.1
+     - GDS
+     - run U's
+     - +6.3 / 0
+     - +4.8
+     - none (incremental)
+     - 0
+     - 18,067, 57%
 
-Runs E1 to E5 are the first functional ECO (``make flow-eco1``) on run U's
+Runs E1 to E6 are the first functional ECO (``make flow-eco1``) on run U's
 routed database; the record *First functional ECO on release 1.0* describes
 them. Final figures are the ECO stage's own, both corners in one session.
 Run E2 brought 1,265 cells into the layout, and 165 endpoints missed setup on
@@ -296,8 +306,8 @@ the decide stage's path into the ingress request slots, so the engine change
 was left out. Run E3 was release 1.1 in the first release run ``cleanF``.
 Run E4 missed setup by 16 ps at the stage on the path from the ingress write
 queue count to the engine's walk state, through the new terms' word checks.
-Run E5 is release 1.1, built again unchanged by ``make signoff`` from a clean
-checkout.
+Run E5 was release 1.1 in the release runs ``cleanG`` and ``cleanH``. Run E6
+adds the fix of F18 and is release 1.1 now.
 
 Run N has the RTL of run L (the change of run M was taken back) and the
 flow's port buffers, both modes' port budgets and the fixed chain split.

@@ -7,7 +7,9 @@ free-page cache gets its refill while the chain's decide reads and the unhold wa
 that the page of a dropped segment does not wait for a long chain, and goes ahead of the engine's repeated
 head reads whenever it reads ahead of the release walk (F15). The release walk goes ahead of those reads in
 the refill's data cycle while the decide read yields (F17), and egress counts its release hold from the
-last line at its port (F14). The RTL and the bench of release 1.0 stay as they are. The change is
+last line at its port (F14). The page of a dropped one-page segment goes straight into the free-page cache,
+with no link read and no turn among the chains, and a prefetch that waits for a page gets every other cycle
+from ingress (F18). The RTL and the bench of release 1.0 stay as they are. The change is
 two patches in this folder, ``rtl.patch`` and ``tb.patch``, and the layout is release 1.0's routed
 database with the patched logic brought in by a scripted stage.
 
@@ -45,14 +47,17 @@ Vt. Then, for each endpoint:
   netlists with registers paired by name, decides it.
 
 The script stops if the checker misses a change that the simulation proved, or finds one where the keys
-are equal. Synthesis restructured about 11,300 cones that did not change, and random vectors missed five
+are equal. The checker ends at the first difference that it finds and lists the differing points from a
+diagnosis, which on this patch left 33,735 of 33,923 points undecided in most runs and marked its list as
+cut short. The comparison then holds the listed points at input ports of their own in both netlists and
+runs the checker again, which proved every other point equal. Synthesis restructured about 11,300 cones that did not change, and random vectors missed five
 changed endpoints that need a rare condition, so the checker's list is what makes the set exact.
 
 A register that the patch adds has no partner in release 1.0's netlist, and the checker then used its
 whole budget (770 s) without an answer. Its output is made an input of both netlists for the comparison
-instead, so that what reads it shows as a difference. The patch of this folder adds no register.
+instead, so that what reads it shows as a difference.
 
-For the patch of this folder, 104 endpoints changed, 20 of them new registers:
+For the patch of this folder, 227 endpoints changed, 39 of them new registers:
 
 .. list-table::
    :header-rows: 1
@@ -66,6 +71,17 @@ For the patch of this folder, 104 endpoints changed, 20 of them new registers:
      - simulation and checker
    * - ``u_allocator.chainq_left[0]`` to ``[3]``, 5 bits each (new)
      - names
+   * - ``u_ingress.fq_one`` (8 bits), ``dec_drop_one_q``, ``offer_valid``, ``offer_one``, ``offer_page``
+       (8 bits) (new)
+     - names
+   * - ``u_allocator.cache`` (64 bits), ``cache_count``, ``cache_wr``, ``clear_valid[0]`` and ``[1]``,
+       ``clear_page[0]`` and ``[1]``
+     - simulation and checker, 23 bits of ``cache`` checker alone
+   * - ``u_allocator.alloc_ok``
+     - checker
+   * - ``u_ingress.fq_count``, ``fq_rd``, ``u_engine.fq_count``, ``fq_rd``, ``u_spill_core.pf_state``
+       (2 bits)
+     - simulation and checker
    * - ``u_allocator.walk_busy``, ``walk_page``, ``walk_left``
      - simulation and checker
    * - ``u_allocator.walk_wait``
@@ -87,9 +103,9 @@ It is also taken where its random values and its support match, the values are n
 almost all 1, and a SAT solver (z3, on a miter of the two cones) finds no input on which they differ. The
 proof is needed: on this patch, matching by random values alone took a net that differed in a rare case,
 and the equivalence check of the ECO's netlist failed at ``raddr_in[4]`` 305 cycles after power-up. With
-the proof, 88 matches were taken and 11 refused on that first patch. On the patch of this folder, 457 nets
-of the layout are reused (242 by key, 215 by their values and the proof), none is refused, and the new
-cones hold 480 cells and the 20 registers.
+the proof, 88 matches were taken and 11 refused on that first patch. On the patch of this folder, 755 nets
+of the layout are reused (500 by key, 255 by their values and the proof), none is refused, and the new
+cones hold 908 cells and the 39 registers.
 
 ECO stage
 ---------
@@ -206,15 +222,20 @@ Earlier drafts of the patch, recorded in ``runs/eco1.rst``:
 Bounds
 ------
 
-The goals of ``signoff/rbm_eco1.toml`` bound the ECO by what the patch needs:
+The goals of ``signoff/rbm_eco1.toml`` bound the ECO by what the patch needs, from the counts that the cone
+search prints (``build/eco1/cones/cones.log``):
 
-- Cells added: the 480 cells and 20 registers of the new cones, and at most one repair cell per changed
-  endpoint (104), so 604.
+- Cells added: the 908 cells and 39 registers of the new cones, and at most one repair cell per changed
+  endpoint (227), so 1,174.
 - Cells removed: the released gates whose every load lies in the fan-in of the changed endpoints, which is
-  all that the patch can leave without a load. The cone script counts 377.
+  all that the patch can leave without a load. The cone search counts 721.
 - Cells resized: setup repair sizes cells on the late paths into the changed endpoints. We allow two per
-  changed endpoint, so 208.
+  changed endpoint, so 454.
 - Cells moved: a resized cell is wider and may be moved by legalization, while every other cell is locked,
-  so at most the 42 resized cells.
+  so at most the 454 cells that may be resized.
 - Nets rerouted: each signal pin of an added, removed or resized cell joins at most one net, so the sum of
-  those pins bounds the nets that the patch touches: 2,340, 1,113 and 135, so 3,588.
+  those pins bounds the nets that the patch touches. The new cells and registers have 4,522 (a register
+  counted with its clock and scan pins), the repair cells at most 2 each (454), the gates that feed nothing
+  else 3,544, and a resized gate at most 9 (the most on a gate of the fan-in or a new cell, so 4,086): 12,606.
+
+The bounds of the patch's first form (run E5) were 604, 377, 208, 42 and 3,588.
