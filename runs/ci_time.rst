@@ -137,6 +137,13 @@ two groups reaches its first step first decides the outcome, so earlier runs
 passed. The case now
 creates the folder itself (commit d90bc1c).
 
+Run ``ciH``, the same on a clean clone of commit 66c54d3 (release 1.1 with
+the fix of F18) from 16:20, passed all 16 steps in 2,058 s, while a whole
+``make signoff`` ran beside it with ``SIGNOFF_JOBS=10`` (load average up to
+25 on 15 cores). Release 1.1's coverage took 2,058 s, its mutants 1,980 s,
+its bench 1,941 s (open only on ``spill`` and ``spill_errors``, F16) and
+release 1.0's bench 1,112 s.
+
 Release 1.1's mutant check judged in full was not run, since the bench
 still fails. Its phase after the build is taken from T3 (656 s on two cores),
 scaled to eleven cores with the longest proof of about a minute left whole.
