@@ -34,34 +34,41 @@ def registers(text):
     return found
 
 
-def cut_registers(golden, candidate):
-    """Registers that only the candidate has become inputs of both netlists, so that every other register
-    keeps its partner; what reads them then differs from the golden, which leaves the input unread."""
-    golden_text = open(golden).read()
-    candidate_text = open(candidate).read()
-    golden_registers = registers(golden_text)
+def cut_unpaired(text, others):
+    """Removes the registers of a netlist that the other lacks and renames each one's output net to a port."""
     cuts = []
-    for base, match in sorted(registers(candidate_text).items(), key=lambda item: -item[1].start()):
-        if base in golden_registers:
+    for base, match in sorted(registers(text).items(), key=lambda item: -item[1].start()):
+        if base in others:
             continue
         output = re.search(r"\.QN?\(\s*(\\\S+\s|[\w$\[\]]+)\s*\)", match.group(3))
         if not output:
-            sys.exit("compare: no output on the new register %s" % base)
-        candidate_text = candidate_text[:match.start()] + candidate_text[match.end():]
+            sys.exit("compare: no output on the unpaired register %s" % base)
+        text = text[:match.start()] + text[match.end():]
         cuts.append((base, output.group(1).strip().lstrip("\\")))
     # Each cut net is renamed to a port name of its own, since net names differ between the netlists.
-    ports = []
     for base, net in cuts:
         port = "cut_" + re.sub(r"\W", "_", base)
         if net.startswith("\\") or not re.match(r"^[A-Za-z_]\w*$", net):
-            candidate_text = candidate_text.replace("\\%s " % net, port + " ")
+            text = text.replace("\\%s " % net, port + " ")
         else:
-            candidate_text = re.sub(r"(?<![\w$\\])%s(?![\w$])" % re.escape(net), port, candidate_text)
-        ports.append(port)
+            text = re.sub(r"(?<![\w$\\])%s(?![\w$])" % re.escape(net), port, text)
+    return text, [base for base, _ in cuts]
+
+
+def cut_registers(golden, candidate):
+    """Registers that only one netlist has become inputs of both, so that every other register keeps its
+    partner; what reads them then differs, since the other netlist leaves the input unread."""
+    golden_text = open(golden).read()
+    candidate_text = open(candidate).read()
+    golden_registers = registers(golden_text)
+    candidate_registers = registers(candidate_text)
+    candidate_text, added = cut_unpaired(candidate_text, golden_registers)
+    golden_text, dropped = cut_unpaired(golden_text, candidate_registers)
+    ports = ["cut_" + re.sub(r"\W", "_", base) for base in added + dropped]
     for path, text in ((golden, golden_text), (candidate, candidate_text)):
         with open(path, "w") as handle:
             handle.write(add_input_ports(text, ports))
-    return [base for base, _ in cuts]
+    return added, dropped
 
 
 def pair_renamed_registers(golden, candidate):
@@ -176,7 +183,7 @@ def main():
     parser.add_argument("--ignore-cells", nargs="*", default=[], help="cells without logic, such as taps and fill")
     parser.add_argument("--expect-equal", action="store_true", help="exit 1 unless the netlists are equal")
     parser.add_argument("--cut-new-registers", action="store_true",
-                        help="registers of the candidate alone become inputs of both netlists")
+                        help="registers of one netlist alone become inputs of both netlists")
     parser.add_argument("--free-registers", action="store_true",
                         help="registers of one netlist only (scan lockups) are allowed; names still pair the rest")
     args = parser.parse_args()
@@ -197,8 +204,9 @@ def main():
         print("compare: %d registers of another flop type paired by name: %s" % (len(renamed), ", ".join(renamed)))
 
     if args.cut_new_registers:
-        cuts = cut_registers(os.path.join(inputs, "golden.v"), os.path.join(inputs, "candidate.v"))
-        print("compare: %d registers of the candidate alone cut: %s" % (len(cuts), ", ".join(cuts)))
+        added, dropped = cut_registers(os.path.join(inputs, "golden.v"), os.path.join(inputs, "candidate.v"))
+        print("compare: %d registers of the candidate alone cut: %s" % (len(added), ", ".join(added)))
+        print("compare: %d registers of the golden alone cut: %s" % (len(dropped), ", ".join(dropped)))
 
     # Registers are paired by name, so a difference stays at the register whose next state changed.
     libs = ", ".join("'%s'" % os.path.realpath(lib) for lib in args.libs)
