@@ -357,7 +357,7 @@ RTL since the freeze names its failing test in its commit.
        216 pages free) and 22 cycles (``spill_errors``, cycles 15844 to
        15865, 183 pages free) on release 1.1's RTL.
      - Minor
-     - Open. Two changes were tried, and neither is part of release 1.1.
+     - Open. Three changes were tried, and none is part of release 1.1.
        The first let a gap fill send its own segment at once while a chain
        held the head stage and ``out_ready`` was low. It fixed both runs in
        the bench, but it lengthened the decide stage's sequence compare path
@@ -375,8 +375,28 @@ RTL since the freeze names its failing test in its commit.
        the directed run, a frame with its bytes 4 places off in the section
        ``mix`` (byte 11 of sequence 258 of flow 92), which points to a
        hazard between the yielded chain step and the head reads that the
-       walker now passes. Both need a change of
-       the engine's pipeline and a later ECO.
+       walker now passes.
+       The third, traced cycle by cycle in a local build, found the rest of
+       ``spill``'s run: the remaining chain step was refused on the
+       allocator's full release queue while the older request slot waited.
+       Once egress has taken no line for 8 cycles, the chain step after a
+       refused first line of another flow now gives up the head stage even
+       when it is refused itself. The ``mix`` corruption was a first line at
+       the sequence of a held head that waited only for the head stage: the
+       held copy was discarded and the late line sent. Now the held copy is
+       released and the line dropped, counted once in ``DROP_LATE``. All
+       twelve runs passed (``spill`` 2 cycles, ``spill_errors`` 5) in a local
+       build and in a sign-off bench run on the source. Brought into release
+       1.0's routed database (a trial of ``make flow-eco1`` on 2026-12-23),
+       synthesis restructured the engine so far that 949 endpoints changed
+       and 3,048 cells were added, the router left 22,030 violations and setup
+       missed by 49.2 ps on 87 endpoints. Its weaknesses were also left open:
+       segments given up wait for the gap scan (up to about 130 cycles) with
+       their pages still counted as waiting, a far-ahead first line of such a
+       flow is dropped for the window meanwhile, the trigger does not know
+       why the line was refused, and the late-copy rule had no case at seed 1
+       on the final form. A later ECO needs a form that synthesis keeps
+       local, and a directed section for the late copy.
      - main runs ``spill`` and ``spill_errors``, failing
 
    * - F17

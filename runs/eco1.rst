@@ -112,14 +112,18 @@ The patch
   page, ingress's page availability drops every other cycle, since drops freed at line rate otherwise let
   ingress take a page every cycle and hold the prefetch of section ``prefetch_refill``.
 
-Two engine changes for F16 are not part of release 1.1. The first (a gap fill sends its own segment while
+Three engine changes for F16 are not part of release 1.1. The first (a gap fill sends its own segment while
 another flow's chain holds the head stage) passed the bench, but in the ECO it lengthened the decide stage's
 sequence compare path into the ingress request slots and missed setup by 97 ps on 165 endpoints (run E2,
 worst path ``u_engine.d_src[2]`` to ``u_ingress.slot_wait[1]``, 1,245 ps arrival against 1,148 ps
 required). The second (the chain step after a refused first line of another flow yields the head stage)
 met setup in a trial ECO (+17.4 ps) and fixed ``spill_errors``, but left ``spill`` at 8 cycles, and with the
 allocator's new precedence it sent a frame with its bytes 4 places off in the directed section ``mix`` of
-a local build. Finding F16 of the design review gives both.
+a local build. The third (the chain step gives up the head stage whenever egress has stopped, and a late
+first line at a waiting head's sequence is dropped with the held copy released) passed every run, but in a
+trial ECO synthesis restructured the engine so far that 949 endpoints changed, 3,048 cells were added, the
+router left 22,030 violations and setup missed by 49.2 ps on 87 endpoints. Finding F16 of the design review
+gives all three.
 
 The precedence terms first had the walks' own word checks in front of the lower readers (run E4), which
 missed setup by 16 ps at the ECO stage on the path from the ingress write queue count to the engine's walk
