@@ -239,3 +239,11 @@ search prints (``build/eco1/cones/cones.log``):
   else 3,544, and a resized gate at most 9 (the most on a gate of the fan-in or a new cell, so 4,086): 12,606.
 
 The bounds of the patch's first form (run E5) were 604, 377, 208, 42 and 3,588.
+
+Trials not in the release
+-------------------------
+
+``trials/f16_head_yield.patch`` is the third change tried for finding F16, against the patched copy
+(``cd build/eco1 && patch -p1 < ../../eco/eco1/trials/f16_head_yield.patch``). With it every bench run
+passes in a local build, but its trial ECO missed setup and left router violations, as the design review
+gives under F16. It is kept so that a later ECO can start from it; ``make`` never applies it.
