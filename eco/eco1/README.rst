@@ -244,6 +244,6 @@ Trials not in the release
 -------------------------
 
 ``trials/f16_head_yield.patch`` is the third change tried for finding F16, against the patched copy
-(``cd build/eco1 && patch -p1 < ../../eco/eco1/trials/f16_head_yield.patch``). With it every bench run
+(``patch -p1 -d build/eco1 < eco/eco1/trials/f16_head_yield.patch``). With it every bench run
 passes in a local build, but its trial ECO missed setup and left router violations, as the design review
 gives under F16. It is kept so that a later ECO can start from it; ``make`` never applies it.
