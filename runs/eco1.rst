@@ -135,10 +135,10 @@ register ``alloc_ok`` (a run not numbered, at 15:45); the offer registers fixed 
 What the ECO stage touched
 --------------------------
 
-104 endpoints changed, 20 of them new registers. The stage added 480 gates and the 20 flops, removed the
-218 released gates that only the old fan-in used, and resized 42 cells in setup repair. Hold repair found
-no violation and added no cell, so the ECO adds no hold cell. Sign-off's frozen check counts the changes
-against release 1.0's routed DEF (local run ``e5_frozen``, ``--only frozen,goals`` on run E5):
+227 endpoints changed, 39 of them new registers. The stage added the 908 gates and 39 flops of the new
+cones and one hold buffer, removed the 519 released gates that only the old fan-in used, and resized 67
+cells in setup repair. Sign-off's frozen check counts the changes against release 1.0's routed DEF (clean
+run ``cleanI`` on run E6):
 
 .. list-table::
    :header-rows: 1
@@ -147,67 +147,102 @@ against release 1.0's routed DEF (local run ``e5_frozen``, ``--only frozen,goals
      - Result
      - Goal
    * - Cells added
-     - 500
-     - at most 604
+     - 949
+     - at most 1,174
    * - Cells removed
-     - 218
-     - at most 377
+     - 519
+     - at most 721
    * - Cells resized
-     - 42
-     - at most 208
+     - 67
+     - at most 454
    * - Cells moved
-     - 3 (three resized cells moved by legalization, by up to 1.4 um)
-     - at most 42
+     - 8 (resized cells moved by legalization)
+     - at most 454
    * - Nets rerouted
-     - 1,458
-     - at most 3,588
+     - 2,681
+     - at most 12,606
    * - Ports, pins, pin order, outline, clock tree, placement
-     - kept, with the 20 new flops and the removed and moved cells as listed exceptions
+     - kept, with the 39 new flops and the removed and moved cells as listed exceptions
      -
 
 The bounds are derived in the ECO note, section Bounds. The ECO stage counts 0 moved cells, because it
-compares only unresized cells, and 1,118 rerouted nets, because it counts only the nets that it rips up;
-sign-off counts every start cell and every net whose wiring differs.
+compares only unresized cells, and 1,979 rerouted nets, because it counts only the nets that it rips up;
+sign-off counts every start cell and every net whose wiring differs. The patch's first form (run E5) had
+500 cells added, 218 removed, 42 resized, 3 moved and 1,458 nets rerouted.
 
 Timing before and after
 -----------------------
 
 Worst slack of each mode over all clocks, from sign-off's own extraction with 5% derates. Release 1.0 is
-the release run ``cleanB``; release 1.1 is the local run ``e5_slack`` (``--only slack,frozen,size`` on
-run E5), the layout that the release runs rebuild.
+the release run ``cleanB``; release 1.1 is the clean run ``cleanI`` on run E6, and its first form the local
+run ``e5_slack`` on run E5.
 
 .. list-table::
    :header-rows: 1
 
    * - Slack (ps)
      - Release 1.0
+     - Release 1.1, first form
      - Release 1.1
    * - Setup, func, SS / TT / FF
      - +31.5 / +181.9 / +255.1
      - +20.7 / +180.7 / +255.0
+     - +21.3 / +180.7 / +254.5
    * - Hold, func, SS / TT / FF
      - +30.7 / +17.5 / +10.0
      - +30.7 / +17.5 / +10.0
+     - +30.7 / +17.5 / +9.9
    * - Setup, shift, SS / TT / FF
      - +804.5 / +850.7 / +874.7
      - +804.8 / +850.9 / +874.9
+     - +804.0 / +850.5 / +874.5
    * - Hold, shift, SS / TT / FF
      - +21.0 / +12.2 / +6.7
      - +21.5 / +12.6 / +6.9
+     - +20.8 / +12.1 / +6.5
 
-Right after the patch the ECO stage saw the link register file's read address and the engine's walk
-state miss setup by up to 101 ps. Setup repair, which sizes cells in place, brought the stage's own figure
-to +4.8 ps and sign-off's to +20.7 ps.
+Right after the patch of run E6 the stage missed setup at ``core_clk``; setup repair, which sizes cells in
+place, brought the stage's own figure to +6.3 ps and sign-off's to +21.3 ps.
 
 Hold cells and the rest of sign-off
 -----------------------------------
 
-The hold cells stay at 1,602, 0.95% of the standard-cell area against the specification's 8%, because the
-ECO adds none (``make measure-hold-cells`` on the ECO layout). LVS passed in the
-release run below; its DRC and IR drop had not ended.
+The stage's hold repair added one buffer, so release 1.1 has 1,603 hold cells, 0.94% of the standard-cell
+area against the specification's 8% (``make eco1-hold-record`` in ``cleanI``, see
+``runs/hold_closure.rst``). DRC, LVS, IR drop (1.86% on the worst rail) and every other layout check
+passed in ``cleanI``.
 
 The release runs
 ----------------
+
+``cleanI`` is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 66c54d3 (run E6's patch),
+with an empty ``HOME`` and ``SIGNOFF_JOBS=10``, started at 16:19 on 2026-12-23 and ended at 18:38, with CI
+run ``ciH`` beside it for its first 34 minutes. It rebuilt release 1.0's routed ECO DEF byte-identical (MD5
+01b172e4...) and release 1.1's to run E6's (MD5 f7c7f510...). Release 1.0 ended as before:
+
+.. code-block:: text
+
+   SIGNOFF OPEN rbm (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Release 1.1 ended SIGNOFF OPEN, open only on the rows of F16 in ``signoff/pending``. Its figures were
+written to ``runs/signoff.csv``. The directed run passes, ``evict_drops`` included:
+
+.. code-block:: text
+
+   OPEN  bench        16 of 18 items passed, 4180 s
+           fail run/test=spill: ... in_ready low for 11 cycles in a row, cycles 17759 to 17769, ...
+           fail run/test=spill_errors: ... in_ready low for 22 cycles in a row, cycles 15844 to 15865, ...
+   OPEN  gatesim      20 of 24 items passed, 4704 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF OPEN rbm_eco1 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults, record
+
+Release 1.1's own checks passed: skew and insertion (``core_clk`` 68.2 / 296.2 ps, 363.8 ps in shift),
+hold cells (1,603, 0.94%), SLVT share (2.52%), the scan shift through all eight chains with the 39 new
+flops, the four-state reset check, the views and the pin order, equal to release 1.0's. No run with
+``--release`` was made on this commit.
+
+The release runs of the first form follow.
+
 
 ``cleanG`` is ``make signoff SIGNOFF_FLAGS=--release`` and ``cleanH`` is ``make signoff
 SIGNOFF_FLAGS=--record``, each on a clean clone of commit 8f96058 beside the shared lock, with an empty

@@ -312,16 +312,18 @@ would drop the padding and leave more to the ECO stage.
 Hold cells of the first ECO
 ---------------------------
 
-Release 1.1 adds no hold cell and removes none. The ECO stage repairs hold with every cell and net that
-release 1.0 had held fixed, so that repair can pad only the new logic, and it found no hold miss there:
-the stage's worst hold slack stayed at +10.3 ps for ``core_clk`` and was +5.0 ps for ``scan_clk`` (run
-E5), and sign-off's was +10.0 ps in functional mode and +6.9 ps in shift mode at FF (local run
-``e5_slack``, against +10.0 and +6.7 ps for release 1.0). The stage's hold repair reported no hold miss
-and inserted no buffer. The 1,602 hold cells of release 1.0 are therefore also release 1.1's,
-0.95% of the standard-cell area. The 20 new flops of the chain queue sit on the same ``core_clk`` leaf net
-as their released neighbours in the allocator, and their paths met hold without padding. The split by
-class and place is the one of run U above; ``make eco1-hold-record`` writes it for the ECO's layout from
-its sign-off run.
+In its first form (run E5) release 1.1 added no hold cell and removed none. The ECO stage repairs hold
+with every cell and net that release 1.0 had held fixed, so that repair can pad only the new logic, and it
+found no hold miss there: sign-off's worst hold slack was +10.0 ps in functional mode and +6.9 ps in shift
+mode at FF (local run ``e5_slack``, against +10.0 and +6.7 ps for release 1.0).
+
+With the one-page drop frees (run E6) the stage's hold repair inserted one buffer, which the hold record
+classes as a scan hop, and warned that it could not repair every hold check within its margin; sign-off's worst hold slack
+is +9.9 ps in functional mode and +6.5 ps in shift mode at FF (clean run ``cleanI``). ``make
+eco1-hold-record`` in the same run classes 1,603 hold cells, 0.94% of the standard-cell area: 410 at SRAM
+inputs, 1,098 at port inputs, 21 scan hops (20 in release 1.0), 47 at crossings and synchronizers and 27
+others. The 39 new flops of the chain queue and of ingress's queue of dropped chains sit on the same
+``core_clk`` leaf nets as their released neighbours.
 
 Not checked
 -----------

@@ -279,16 +279,16 @@ Views of release 1.1
 
 From release 1.1 on, ``make views`` writes the views from the first ECO's routed database
 (``build/eco1/layout``), because that is the layout that integration takes. In the clean release run
-``cleanG`` of commit 8f96058 (``make signoff`` from a clean checkout) every view was read back and passed
+``cleanI`` of commit 66c54d3 (``make signoff`` from a clean checkout, run E6's layout) every view was read back and passed
 its check:
 
 .. code-block:: text
 
    views: LEF rbm.lef: macro 199.584 x 166.32 um, 823 of 823 DEF pins matched in layer and shape, supplies VDD VSS with 132 straps
    views: LEF rbm.lef: obstructions on M1 M2 M3 M4 M5 M6 M7 M8 M9
-   views: Liberty rbm_ss.lib: worst difference 0.80 ps (scan_out[1] clock-to-output late fall from scan_clk: model 577.59, layout 576.80)
-   views: Liberty rbm_tt.lib: worst difference 0.57 ps (scan_out[1] clock-to-output late fall from scan_clk: model 426.24, layout 425.67)
-   views: Liberty rbm_ff.lib: worst difference 0.58 ps (axi_rready clock-to-output late rise from scan_clk: model 327.24, layout 326.66)
+   views: Liberty rbm_ss.lib: worst difference 0.80 ps (scan_out[1] clock-to-output late fall from scan_clk: model 578.86, layout 578.07)
+   views: Liberty rbm_tt.lib: worst difference 0.57 ps (scan_out[1] clock-to-output late fall from scan_clk: model 427.29, layout 426.72)
+   views: Liberty rbm_ff.lib: worst difference 0.58 ps (axi_rready clock-to-output late rise from scan_clk: model 327.18, layout 326.60)
 
 The ECO moved no pin. The pin order table written from the ECO's database in the same run equals
 ``doc/pin_order.csv`` byte for byte (157 pins west, 408 north, 145 east, 111 south), which ``make

@@ -137,10 +137,10 @@ ECO stage
 Results
 -------
 
-The figures of the patch come from the ECO stage of run E5 and from the local sign-off runs ``e5_slack``
-(``--only slack,frozen,size``) and ``e5_frozen`` (``--only frozen,goals``) on the same layout, against
-release 1.0's release run ``cleanB``. The record ``runs/eco1.rst`` gives the timing of each mode and
-corner and the release runs of release 1.1.
+The figures of the patch come from the ECO stage of run E6 and from the clean run ``cleanI`` of the same
+layout (``make signoff SIGNOFF_FLAGS=--record``), against release 1.0's release run ``cleanB``. The record
+``runs/eco1.rst`` gives the timing of each mode and corner, the figures of the patch's first form (run E5)
+and the release runs.
 
 .. list-table::
    :header-rows: 1
@@ -153,60 +153,60 @@ corner and the release runs of release 1.1.
      - Sign-off, ECO
    * - Setup slack, ``core_clk`` or functional mode (ps)
      - 27.5
-     - 4.8
+     - 6.3
      - 31.5
-     - 20.7
+     - 21.3
    * - Hold slack, ``core_clk`` or functional mode (ps)
      - 10.3
      - 10.3
      - 10.0
-     - 10.0
+     - 9.9
    * - Hold slack, ``scan_clk`` or shift mode (ps)
      - 5.1
-     - 5.0
+     - 4.8
      - 6.7
-     - 6.9
+     - 6.5
    * - Cells added
      -
-     - 500
+     - 949
      -
-     - 500
+     - 949
    * - Cells removed
      -
-     - 218
+     - 519
      -
-     - 218
+     - 519
    * - Cells resized
      -
-     - 42
+     - 67
      -
-     - 42
+     - 67
    * - Cells moved
      -
      - 0
      -
-     - 3
+     - 8
    * - Nets rerouted
      -
-     - 1,118
+     - 1,979
      -
-     - 1,458
+     - 2,681
    * - Router violations
      - 0
      - 0
      - 0
      - 0
 
-Right after the patch, before repair, the link register file's read address and the engine's walk state
-missed setup by up to 101 ps. Setup repair (42 cells sized in place) brought it to +4.8 ps at the stage,
-and sign-off, with its own extraction, finds +20.7 ps. Hold needed no new cell. The stage counts as moved
-only cells that it did not resize, while sign-off counts the three resized cells that legalization moved,
-by up to 1.4 um. The stage counts the nets of changed cells and of pins that left, and
-sign-off counts every net whose wiring differs from the start, which includes neighbours that the router
-moved aside.
+Before repair, the patch's first draft of the drop frees missed setup by 191 ps on the allocator's page
+availability register, through the one-page mark read by ingress's queue pointer; offering the queue's
+head from registers removed that path. Setup repair (67 cells sized in place) brought the stage's figure
+to +6.3 ps, and sign-off, with its own extraction, finds +21.3 ps. Hold repair added one buffer. The stage
+counts as moved only cells that it did not resize, while sign-off counts the eight resized cells that
+legalization moved. The stage counts the nets of changed cells and of pins that left, and sign-off counts
+every net whose wiring differs from the start, which includes neighbours that the router moved aside.
 
 The project's own checks of the result (``make eco1-checks``: skew and insertion, hold cells, SLVT share,
-the scan shift through all eight chains with the 20 new flops, the four-state reset check; the views and
+the scan shift through all eight chains with the 39 new flops, the four-state reset check; the views and
 their checks; the pin order against release 1.0's) run in ``make signoff`` and are recorded in
 ``runs/eco1.rst``.
 
@@ -218,6 +218,8 @@ Earlier drafts of the patch, recorded in ``runs/eco1.rst``:
   (382 cells added, +18.6 ps);
 - run E4 had the two precedence terms with their word checks in front of the lower readers and missed
   setup by 16 ps at the stage, from the ingress write queue count to the engine's walk state.
+- run E5 was the patch of the release runs ``cleanG`` and ``cleanH``, without the one-page drop frees
+  (500 cells added, +20.7 ps at sign-off), where section ``evict_drops`` failed (F18).
 
 Bounds
 ------
