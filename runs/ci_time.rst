@@ -143,6 +143,8 @@ the fix of F18) from 16:20, passed all 16 steps in 2,058 s, while a whole
 25 on 15 cores). Release 1.1's coverage took 2,058 s, its mutants 1,980 s,
 its bench 1,941 s (open only on ``spill`` and ``spill_errors``, F16) and
 release 1.0's bench 1,112 s.
+Run ``ciJ`` on commit 14d5cb4, with the machine otherwise idle from 18:51,
+passed all 16 steps in 1,813 s.
 
 Release 1.1's mutant check judged in full was not run, since the bench
 still fails. Its phase after the build is taken from T3 (656 s on two cores),
