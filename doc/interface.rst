@@ -491,10 +491,16 @@ largest latency it saw.
 
 Out-of-order traffic costs extra cycles in the reorder engine. A waiting
 one-line segment needs two link writes (its end entry and its insertion in
-the held list) on one write port, and a chain releases one waiting segment
-every two cycles. The worst ingress rate for out-of-order one-line segments
-that join a held list at its head or tail is therefore 0.5 line a cycle
-(8.48 GB/s). Swapped pairs (sequence 2, 1, 4, 3, and so on) cost less,
+the held list) on one write port, and its page must be read from the free
+list, because held pages do not come back to the free-page cache. That read
+yields to the engine's own head reads, so one-line segments that join held
+lists at their head or tail behind open gaps on eight flows enter at 0.42
+line a cycle (7.1 GB/s). The chained release of a gap fill counts against
+that rate. A chain releases one waiting segment every two cycles, one chain
+runs at a time, and a first line of the chained flow waits for it unless it
+lands beyond the tail. Head joins with a fill after every 15 therefore enter
+at 0.27 line a cycle on one flow and 0.28 on eight, and tail joins with
+their fills at 0.5 line a cycle on one flow. Swapped pairs (sequence 2, 1, 4, 3, and so on) cost less,
 because one update releases the arriving segment together with the next
 waiting one, and they run at no less than 0.9 line a cycle, on one flow or
 over many. An arrival that falls between two segments already
@@ -633,7 +639,7 @@ a burst follow the order of the AW transfers, with ``axi_wlast`` on the
 fourth. A W beat may be offered before, with or after the AW transfer of its
 burst. Beats that hold lines of the segment have ``axi_wstrb`` all ones.
 Beats of the last page past the segment's last line have ``axi_wstrb`` = 0,
-and so has every beat that follows a release of the segment during its
+and so has every beat queued after a release of the segment during its
 eviction (see `Requests that meet`_).
 An eviction is failed when any of its bursts gets a response with
 ``BRESP[1]`` set. At most 8 write bursts are outstanding. The slice may
@@ -1000,14 +1006,16 @@ edge 2.
        edge 4, so the request starts at edge 5. From the start of its
        request every access completes four edges later, so an access
        outside any reset with its setup phase at edge S completes at edge
-       S + 5.
+       S + 5, or S + 6 when its setup phase directly follows the previous
+       access's completion.
    * - ``mem_rst_n``, ``apb_rst_n``
      - ``in_ready``, ``out_valid``
      - Not affected. A line offered during either reset is taken at the
        next edge if the slice was ready for it before.
    * - ``mem_rst_n``
      - ``apb_pready``
-     - Not affected. An access during a mem reset completes at edge S + 5.
+     - Not affected. An access during a mem reset completes as one outside
+       any reset.
 
 The rows for ``apb_pready`` cross between clocks and hold for the periods
 given under `Clocks and resets`_. In silicon, a synchronizer that samples a
@@ -1068,9 +1076,11 @@ choices given, and the testbench must accept every one of them.
        transactions shows it.
    * - Release of a segment whose eviction is in flight
      - The segment is released from its pages on chip, once, with its own
-       bytes. The eviction issues no further burst. A burst already under
-       way completes, with ``axi_wstrb`` = 0 on its remaining beats, and its
-       response only frees the descriptor. ``EVICTS`` never counts that
+       bytes. The eviction issues no new command. Bursts whose commands had
+       crossed to the mem side before the release still go out, with the
+       strobes that their beats had when queued, and every beat queued after
+       the release has ``axi_wstrb`` = 0. Their responses only free the
+       descriptor. ``EVICTS`` never counts that
        eviction, and ``EVICT_FAILS`` counts it only if one of its write
        responses carried an error, so that a fault of the memory is
        reported even for a copy that is no longer needed.
