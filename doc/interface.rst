@@ -127,7 +127,8 @@ no line for 8 cycles, releases wait in a list in the link memory, and after
 ``out_ready`` rises again new releases wait until that list has drained, at
 one segment every two cycles. While ``out_ready`` is low, ``in_ready``
 therefore never stays low for 8 cycles or more before the free pages reach
-the reserve.
+the reserve, except while first lines wait for a walk of their own flow's
+held list (see `Throughput and latency`_).
 
 Release 1.0 missed this bound when a gap fill released a 32-page segment
 with 15 one-line segments chained behind it. ``in_ready`` stayed low for 21
@@ -209,8 +210,22 @@ Release rules
 -------------
 
 A segment that is held on chip or kept in external memory is called waiting.
-The first line of every segment is decided on arrival, and the rest of the
-segment follows that decision.
+The first line of every segment is decided when the reorder engine takes
+it, and the rest of the segment follows that decision. The engine normally
+takes it two cycles after its ingress transfer, and later while one of these
+holds:
+
+* its flow's held list is being walked (see `Throughput and latency`_) or
+  released in a chain (two cycles a segment), or its evicted list is being
+  changed;
+* it releases a segment while four releases wait for egress, until egress
+  takes the next one or has taken no line for 8 cycles;
+* it releases a held segment while another flow's chain runs, or while two
+  released segments wait for their pages to stop counting (see `Quota and
+  reserve`_).
+
+First lines of one flow are decided in arrival order. A gap expiry that
+falls due while a first line waits may act first.
 
 In order
   The segment is released at once. It is sent on egress as its lines
@@ -280,9 +295,14 @@ most ``QUOTA`` pages (reset 128, at most 192). A segment ahead within the
 window is admitted on chip only if the pages of all waiting segments on chip
 plus 32 do not exceed ``QUOTA``, because its length is not known at its
 first line. Otherwise it is dropped and counted in ``DROP_QUOTA``. A
-released segment's pages stop counting as waiting one at a time behind the
-release, up to four cycles a page in release order, so a first line decided
-meanwhile may still see them, and its admission is then free.
+released segment's pages stop counting as waiting once its release has
+entered the egress queue, the first page at once and the others one at a
+time, up to four cycles a page, behind the pages of the segments released
+before it. A held segment enters that queue only while three releases or
+fewer wait there (five for one released in a chain), or once egress has
+taken no line for 8 cycles, so behind a slow egress its pages count until
+egress has taken the releases ahead of it. A first line decided meanwhile
+may still see them, and its admission is then free.
 
 To keep room, the slice evicts waiting segments to external memory before the
 quota is reached. Once the waiting pages on chip plus 64 exceed ``QUOTA``, it
@@ -505,7 +525,10 @@ because one update releases the arriving segment together with the next
 waiting one, and they run at no less than 0.9 line a cycle, on one flow or
 over many. An arrival that falls between two segments already
 waiting on chip walks the held list, about two cycles a node, and the next
-first line of the same flow waits until the walk ends. One-line segments of
+first line of the same flow waits until the walk ends, at most 40 cycles.
+Ingress keeps only two first lines waiting, so ``in_ready`` can stay low for
+as long. The removal of an evicted segment from the held list walks it in the
+same way. One-line segments of
 one flow that all land near the end of 15 waiting ones are the slowest
 pattern, at about one line every 32 cycles. The reorder run measures these
 rates.
@@ -1089,6 +1112,10 @@ choices given, and the testbench must accept every one of them.
      - The release waits for the prefetch to end. Done, the segment is
        released. Failed or cancelled, it is skipped as lost and the next
        frame of the flow has ``out_gap`` set.
+   * - First lines of different flows against a full quota
+     - Decided in the order that the engine takes them, which may differ
+       from arrival order while a flow waits for its own update (see
+       `Release rules`_). Which one is admitted is free.
    * - Eviction chosen for a flow whose first line is in the pipeline
      - Both go through the state pipeline one after the other. The victim
        stays listed until its eviction ends, so the decision on the first
