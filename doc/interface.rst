@@ -347,11 +347,11 @@ External memory
 ~~~~~~~~~~~~~~~
 
 An evicted segment comes back on chip by a prefetch before it is released.
-Only the first evicted segment of a flow is prefetched, once its sequence is
-within ``PREFETCH`` of E (the next to release included), and one prefetch
-runs at a time in the slice. A release of an evicted segment waits for its
-prefetch to end. Every eviction and prefetch ends in exactly
-one of three ways:
+Only the first evicted segment of a flow is prefetched, once its distance d
+from E is at most ``PREFETCH``, so ``PREFETCH`` = 0 prefetches only the next
+segment to release. One prefetch runs at a time in the slice. A release of
+an evicted segment waits for its prefetch to end. Every eviction and
+prefetch ends in exactly one of three ways:
 
 .. list-table::
    :header-rows: 1
@@ -376,13 +376,16 @@ one of three ways:
 
 A lost segment is never released. When a copy of the same sequence waits on
 chip (see *Duplicates*), that copy is released in its place, in order and
-without ``out_gap``. Otherwise a segment whose prefetch fails while it is the
-next segment to release is skipped at once. One whose prefetch a mem reset
-cancels while it is next is skipped at once as well, unless the sweep after
-the reset reaches its flow before the cancel does; it then becomes an ordinary
-gap, as below. Every other lost segment leaves its sequence number as an
-ordinary gap, which ends by the gap timeout or a far-ahead arrival. Either way
-the frame that carries the next segment of the flow has ``out_gap`` set.
+without ``out_gap``. Otherwise a segment whose prefetch fails while it is
+the next segment to release is skipped: E moves past that one sequence once
+every read of that prefetch is back. Until then an arrival of the flow is
+decided as if the prefetch still ran, so a copy of that sequence is dropped
+as a duplicate. One whose prefetch a mem reset cancels while it is next is
+skipped as well, unless the sweep after the reset reaches its flow
+before the cancel does; it then becomes an ordinary gap, as below. Every
+other lost segment leaves its sequence number as an ordinary gap, which ends
+by the gap timeout or a far-ahead arrival. Either way the frame that carries
+the next segment of the flow has ``out_gap`` set.
 
 A mem reset also loses every segment that waits in external memory with no
 prefetch in flight, and each such segment counts one in ``LOST`` but not in
@@ -811,7 +814,8 @@ Registers
    * - 0x010
      - ``PREFETCH``
      - RW
-     - [2:0] prefetch distance in sequence numbers, reset 2.
+     - [2:0] prefetch distance, the largest d at which an evicted segment is
+       prefetched (see `External memory`_), reset 2.
    * - 0x014
      - ``SPILL_BASE_LO``
      - RW
@@ -846,7 +850,10 @@ Registers
    * - 0x048
      - ``DROP_LATE``
      - RW
-     - Segments dropped as behind or as a duplicate.
+     - Segments dropped as behind or as a duplicate. A segment with more
+       than one reason to be dropped (a duplicate beyond the cap or the
+       quota, or one beyond both) is counted once, in the counter of any
+       one of its reasons.
    * - 0x04C
      - ``DROP_QUOTA``
      - RW
@@ -1103,7 +1110,10 @@ choices given, and the testbench must accept every one of them.
        crossed to the mem side before the release still go out, with the
        strobes that their beats had when queued, and every beat queued after
        the release has ``axi_wstrb`` = 0. Their responses only free the
-       descriptor. ``EVICTS`` never counts that
+       descriptor. The eviction stays in flight until the slice acts on its
+       last write response, within 16 core cycles of it, or within 16 core
+       cycles after a walk, chain or prefetch of its flow that runs then
+       has ended. ``EVICTS`` never counts that
        eviction, and ``EVICT_FAILS`` counts it only if one of its write
        responses carried an error, so that a fault of the memory is
        reported even for a copy that is no longer needed.
@@ -1128,8 +1138,8 @@ choices given, and the testbench must accept every one of them.
        just been released
      - The evicted copy is counted once, in ``DROP_LATE`` or in ``LOST``.
        Which one is free.
-   * - Mem reset against the end of a prefetch, shortly after its last read
-       beat
+   * - Mem reset within 100 core cycles after the last read beat of a
+       prefetch
      - Free. Either the prefetch is done and its segment is released in
        turn, or it is cancelled and its segment is lost. It is counted once
        either way.
