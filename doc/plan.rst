@@ -667,10 +667,42 @@ transactions as stale, so it drops them instead of passing them to the
 core.
 
 ``PREFETCH_READS`` sets the number of slots, and every slot holds 512 bits
-in flops, so the parameter is the main lever on size. The architecture
-planned 16 slots, 2.05 GB/s of refill over a 500 ns round trip against 12.8
-GB/s of AXI bandwidth at 800 MHz. The first synthesis set it to 8 (see
-`Size`_), which gives 1.02 GB/s.
+in flops, so the parameter is the main lever on size. The requirements'
+figure of about 2 GB/s at 16 slots is 16 x 64 B per 500 ns round trip, which
+assumes that reads keep every slot busy. One prefetch runs at a time,
+though, and a segment has at most 32 pages. A prefetch of N slots therefore
+takes ceil(32 / N) round trips plus the transfer of its last group of
+pages, at 5 ns a page (four beats at 800 MHz), and the refill of 32-page
+segments is 2048 B over that time:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``PREFETCH_READS``
+     - Round trips
+     - Time of a 32-page prefetch (ns)
+     - Refill (GB/s)
+   * - 8 to 10
+     - 4
+     - 2,040 to 2,010
+     - 1.00 to 1.02
+   * - 11 to 15
+     - 3
+     - 1,550 to 1,510
+     - 1.32 to 1.36
+   * - 16 to 31
+     - 2
+     - 1,080 to 1,005
+     - 1.90 to 2.04
+   * - 32
+     - 1
+     - 660
+     - 3.10
+
+A shorter segment still pays a whole round trip, so its refill is lower
+whatever the slot count. The AXI port itself would carry 12.8 GB/s. The
+first synthesis set the slots to 8 (see `Size`_), which gives 1.00 GB/s.
 
 Memories
 --------
@@ -1003,9 +1035,9 @@ A slot costs about 655 cells, so even 8 slots leave the slice above
 one nearest the target. The rest of the slice takes about 50,800 cells
 against the 27,000 planned, mainly because synthesis keeps every register
 (about 5% more cells) and the reorder engine and spill core hold more flops
-than planned. At 8 slots the refill rate over a 500 ns round trip is 8 x 64
-B / 500 ns = 1.02 GB/s, half the architecture's figure, and the AXI IDs are 3
-bits wide.
+than planned. At 8 slots a 32-page prefetch takes four round trips, so the
+refill is 1.00 GB/s over a 500 ns round trip (see `Spill engine`_), about
+half the requirements' figure, and the AXI IDs are 3 bits wide.
 
 At 8 slots the standard cells take 15,589 - 6,882 = 8,707 um2 before scan.
 Scan flops (SDFHx1, 0.3645 um2) replace 15,777 flops of 0.2916 um2, which
