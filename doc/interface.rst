@@ -523,18 +523,17 @@ that rate. A chain releases one waiting segment every two cycles, one chain
 runs at a time, and a first line of the chained flow waits for it unless it
 lands beyond the tail. Head joins with a fill after every 15 therefore enter
 at 0.27 line a cycle on one flow and 0.28 on eight, and tail joins with
-their fills at 0.5 line a cycle on one flow. Swapped pairs (sequence 2, 1, 4, 3, and so on) cost less,
-because one update releases the arriving segment together with the next
-waiting one, and they run at no less than 0.9 line a cycle, on one flow or
-over many. An arrival that falls between two segments already
-waiting on chip walks the held list, about two cycles a node, and the next
-first line of the same flow waits until the walk ends, at most 40 cycles.
-Ingress keeps only two first lines waiting, so ``in_ready`` can stay low for
-as long. The removal of an evicted segment from the held list walks it in the
-same way. One-line segments of
-one flow that all land near the end of 15 waiting ones are the slowest
-pattern, at about one line every 32 cycles. The reorder run measures these
-rates.
+their fills at 0.5 line a cycle on one flow. Swapped pairs (sequence 2, 1,
+4, 3, and so on) cost less, because one update releases the arriving segment
+together with the next waiting one, and they run at no less than 0.9 line a
+cycle, on one flow or over many. An arrival that falls between two segments
+already waiting on chip walks the held list, about two cycles a node, and
+the next first line of the same flow waits until the walk ends, at most 40
+cycles. Ingress keeps only two first lines waiting, so ``in_ready`` can stay
+low for as long. The removal of an evicted segment from the held list walks
+it in the same way. One-line segments of one flow that all land near the end
+of 15 waiting ones are the slowest pattern, at about one line every 32
+cycles. The reorder run measures these rates.
 
 AXI4 master
 -----------

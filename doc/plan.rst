@@ -578,17 +578,17 @@ egress, and the refill read, one outstanding, ranks below the engine's
 decide read, which it gets only when that read yields or the cache is nearly
 empty. Head or tail joins on eight flows therefore measured 0.42 line a
 cycle, not the 0.5 that the writes alone allow. The chain step counts
-against that rate. The head stage runs one chain at a time, and a first
-line of the chained flow that does not land beyond the tail is retried
-until the chain ends, so head joins with a fill after every 15 measured 0.27
-line a cycle on one flow and 0.28 on eight. Tail joins are appended while
-the chain runs and measured 0.50 with their fills on one flow. Swapped pairs need one slot a pair for the release and measured 0.91
-line a cycle on one flow, 0.96 on two and 0.99 on 32. An inner insertion
-reads one node every two cycles, so a walk over 14 nodes keeps its flow busy
-for about 30 cycles. Ingress holds two first-line requests, and a third
-first line waits, so one-line segments of one flow that all need long walks
-are the slowest pattern, at about one line every 32 cycles. That pattern is
-not measured yet.
+against that rate. The head stage runs one chain at a time, and a first line
+of the chained flow that does not land beyond the tail is retried until the
+chain ends, so head joins with a fill after every 15 measured 0.27 line a
+cycle on one flow and 0.28 on eight. Tail joins are appended while the chain
+runs and measured 0.50 with their fills on one flow. Swapped pairs need one
+slot a pair for the release and measured 0.91 line a cycle on one flow, 0.96
+on two and 0.99 on 32. An inner insertion reads one node every two cycles,
+so a walk over 14 nodes keeps its flow busy for about 30 cycles. Ingress
+holds two first-line requests, and a third first line waits, so one-line
+segments of one flow that all need long walks are the slowest pattern, at
+about one line every 32 cycles. That pattern is not measured yet.
 
 Spill engine
 ------------
