@@ -96,7 +96,7 @@ reason = "no register has bits 18 to 12, protection is not checked, writes use o
 scheme = "reset"
 from = ["core_rst_n", "mem_rst_n", "apb_rst_n"]
 modes = ["func"]
-reason = "each reset pin is released through the reset synchronizer of its own domain"
+reason = "each reset pin is released through the reset synchronizer of its own domain. The synchronized reset asserts without a clock edge and, apart from the APB request that the next entry covers, reaches only state of its own domain that the reset discards, and the handshake outputs that the interface gates at once (in_ready, out_valid, apb_pready and the AXI valids and readies). The one exception is a known fault of release 1.0, fixed in release 1.1, and this entry covers it. The synchronized mem reset enters core_up_mem, and through it the push enable of the read-data and completion FIFOs and the pop enable of the command and write-data FIFOs, so a mem reset can leave a write pointer that publishes a word whose storage kept an older value"
 
 [[crossing]]
 scheme = "reset"
