@@ -4,8 +4,8 @@ CONFIG := signoff/rbm.toml
 ECO1_CONFIG := signoff/rbm_eco1.toml
 SIGNOFF_OUT := build/signoff
 
-# Release 1.1 is the layout that integration takes, so the hand-off views come from the first ECO's database.
-VIEWS_DB ?= build/eco1/layout/rbm.odb
+# Release 1.1 is the layout that integration takes, so the hand-off views come from its database.
+VIEWS_DB ?= build/eco1/eco/rbm.odb
 
 include flow/flow.mk
 include flow/measure.mk
@@ -66,47 +66,37 @@ early: $(FLOW_BUILD)/place/$(DESIGN_TOP).def
 	signoff run $(CONFIG) --early $< -j $(EARLY_JOBS) --out $(SIGNOFF_OUT)/early
 
 # PROJECT CHECKS OF RELEASE 1.1
-# The measurements, the scan shift, the four-state reset check and the hold record on the ECO's layout. Its
-# placement before the tree is release 1.0's, so utilization is measured there, and its chain list is the
-# one that the ECO stage writes.
-ECO1_CHECKS = CHECKS_DIR=$(ECO1_BUILD)/checks MEASURE_DIR=$(ECO1_BUILD)/measure \
-  MEASURE_ROUTED=$(ECO1_LAYOUT)/$(DESIGN_TOP).def SCAN_NETLIST=$(ECO1_LAYOUT)/$(DESIGN_TOP).v \
-  SCAN_CHAIN_LIST=$(ECO1_LAYOUT)/reports/chains.tsv RESET_X_NETLIST=$(ECO1_LAYOUT)/$(DESIGN_TOP).v
+# The measurements, the scan shift, the four-state reset check and the hold record on release 1.1's own
+# layout, and the reset cone check on its patched RTL. Release 1.0's RTL fails the cone check (its mem
+# reset reaches the write side of the mem-to-core FIFOs), so that check runs on release 1.1 alone.
+ECO1_CHECKS_DIR := $(ECO1_BUILD)/checks
 
 eco1-checks: flow-eco1
 	status=0; \
-	for target in measure scan-shift reset-x; do $(MAKE) --no-print-directory $$target $(ECO1_CHECKS) || status=1; done; \
+	for target in measure scan-shift reset-x reset-cones; do \
+	  $(ECO1_MAKE) $$target CHECKS_DIR=$(ECO1_CHECKS_DIR) RESET_CONES_RTL=$(ECO1_BUILD)/rtl || status=1; \
+	done; \
 	exit $$status
+
+eco1-reset-cones: $(ECO1_COPY)
+	$(MAKE) --no-print-directory reset-cones RESET_CONES_RTL=$(ECO1_BUILD)/rtl CHECKS_DIR=$(ECO1_CHECKS_DIR)
 
 # The hold record of release 1.1 needs its sign-off run's report folder.
 eco1-hold-record:
-	$(MAKE) --no-print-directory hold-record HOLD_LAYOUT=$(ECO1_LAYOUT)/$(DESIGN_TOP).odb HOLD_SIGNOFF=$(SIGNOFF_OUT)/rbm_eco1 \
-	  HOLD_DIR=$(ECO1_BUILD)/hold_record HOLD_TABLES=$(ECO1_BUILD)/hold_record/tables.rst \
+	$(ECO1_MAKE) hold-record HOLD_SIGNOFF=$(SIGNOFF_OUT)/rbm_eco1 HOLD_TABLES=$(ECO1_BUILD)/hold_record/tables.rst \
 	  HOLD_PICTURE=$(ECO1_BUILD)/hold_record/cells.png
 
-# ECO PICTURE
-# The routed ECO layout with every cell that the ECO added or resized marked in red.
-ECO1_PICTURE := $(ECO1_BUILD)/picture/layout_eco1.png
+# LAYOUT PICTURE OF RELEASE 1.1
+ECO1_PICTURE := $(ECO1_BUILD)/place/$(DESIGN_TOP).png
 
-$(ECO1_PICTURE): $(ECO1_LAYOUT)/$(DESIGN_TOP).def scripts/eco_picture.tcl
-	@mkdir -p $(dir $@)
-	@awk -F '\t' 'NR > 1 && ($$2 == "added" || $$2 == "resized") { print $$1 }' $(ECO1_LAYOUT)/reports/changes.tsv > $(dir $@)cells.txt
-	@QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" PICTURE_DEF=$< PICTURE_CELLS=$(dir $@)cells.txt \
-	  PICTURE_OUT=$@.full.png PICTURE_DRAW=$(dir $@)draw.txt PICTURE_WIDTH=1200 \
-	  openroad -no_init -threads 1 -exit scripts/eco_picture.tcl > $(dir $@)picture.log 2>&1 \
-	  || (tail -5 $(dir $@)picture.log; rm -f $@; exit 1)
-	@grep -h '^picture:' $(dir $@)picture.log
-	@convert $@.full.png -fill none -stroke '#ff0000' -strokewidth 4 -draw "$$(tr '\n' ' ' < $(dir $@)draw.txt)" \
-	  -resize $(PICTURE_WIDTH)x -colors 48 $@ && rm $@.full.png
-	@test -s $@ || (echo "no picture written"; exit 1)
-
-eco1-picture: $(ECO1_PICTURE)
-	cp $< doc/layout_eco1.png
+eco1-picture: flow-eco1
+	$(ECO1_MAKE) $(ECO1_PICTURE)
+	cp $(ECO1_PICTURE) doc/layout_eco1.png
 
 # WHOLE SIGN-OFF
-# Release 1.0 from a clean checkout to GDS with its own checks and sign-off run, then the first ECO on its
-# routed database with the same checks, the views and its own sign-off run. Release 1.0's sign-off run goes
-# on beside the ECO stage and its checks; the two sign-off runs never overlap. A miss of one step does not
+# Release 1.0 from a clean checkout to GDS with its own checks and sign-off run, then release 1.1 to GDS
+# with the same checks, the views and its own sign-off run. Release 1.0's sign-off run goes on beside
+# release 1.1's layout and checks; the two sign-off runs never overlap. A miss of one step does not
 # stop the others. SIGNOFF_FLAGS goes to release 1.1's run: --release for the release bars, or --record, in a
 # run of its own, to renew its rows of runs/signoff.csv. Release 1.0's run takes only --record, since its
 # mutant bar stays open.
@@ -114,15 +104,16 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
 RELEASE_SIGNOFF_FLAGS ?= $(filter --record,$(SIGNOFF_FLAGS))
 
-signoff: flow-eco
+signoff: flow-eco flow-eco1
 	status=0; \
 	for target in measure scan-shift reset-x; do $(MAKE) --no-print-directory $$target || status=1; done; \
 	mkdir -p $(SIGNOFF_OUT); \
 	signoff run $(CONFIG) $(RELEASE_SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rbm > $(SIGNOFF_OUT)/rbm.log 2>&1 & release=$$!; \
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
-	$(MAKE) --no-print-directory views $(ECO1_PICTURE) || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(ECO1_MAKE) $(ECO1_PICTURE) || status=1; \
 	$(MAKE) --no-print-directory pin-order PIN_ORDER=$(ECO1_BUILD)/pin_order.csv || status=1; \
-	cmp doc/pin_order.csv $(ECO1_BUILD)/pin_order.csv || { echo "the ECO changed the pin order"; status=1; }; \
+	cmp doc/pin_order.csv $(ECO1_BUILD)/pin_order.csv || { echo "release 1.1 changed the pin order"; status=1; }; \
 	wait $$release || status=1; \
 	tail -1 $(SIGNOFF_OUT)/rbm.log; \
 	$(MAKE) --no-print-directory hold-record HOLD_TABLES=$(FLOW_BUILD)/hold_record/tables.rst \
@@ -136,4 +127,4 @@ ci:
 	bash scripts/ci.sh
 
 .PHONY: bench mutants coverage function eco1-copy eco1-bench eco1-coverage eco1-mutants eco1-function model \
-  model-faults early eco1-checks eco1-hold-record eco1-picture signoff ci
+  model-faults early eco1-checks eco1-reset-cones eco1-hold-record eco1-picture signoff ci
