@@ -33,6 +33,17 @@ scan-shift: $(CELL_MODELS)
 reset-x: $(CELL_MODELS)
 	@$(call reset_x,$(RESET_X_NETLIST),$(CHECKS_DIR)/reset_x)
 
+# RESET CONES
+# No reset synchronizer output may reach the data or enable input of a flop on the write side of a FIFO from
+# the mem domain to the core domain. Yosys elaborates and flattens the RTL of RESET_CONES_RTL, which can also
+# be release 1.1's patched copy (make eco1-copy reset-cones RESET_CONES_RTL=build/eco1/rtl).
+RESET_CONES_RTL ?= rtl
+reset_cones = python3 -B scripts/check_reset_cones.py --rtl $(1) --top $(DESIGN_TOP) --libs $(LIBS_SLOW) $(MACRO_LIBS) \
+  --work $(2) $(3)
+
+reset-cones:
+	@$(call reset_cones,$(RESET_CONES_RTL),$(CHECKS_DIR)/reset_cones)
+
 # BAD INPUTS
 # Each check must refuse its bad input for the reasons that input was made for, and pass the rest of it.
 # Their netlists are written at run time by the generators in tests/cases.
@@ -71,4 +82,16 @@ reset-x-bad: $(CELL_MODELS) $(RESET_X_CASES)/rbm.v
 	$(call refuse,reset_x_missing,$(call reset_x,$(CHECKS_DIR)/bad/absent.v,$(CHECKS_DIR)/bad/reset_x_missing), \
 	  "missing file",)
 
-.PHONY: scan-shift reset-x scan-shift-bad reset-x-bad
+# The cone check must refuse a design in which it finds no FIFO of the named module, none in the named
+# direction or no synchronizer, and a top that Yosys cannot elaborate.
+reset-cones-bad:
+	$(call refuse,reset_cones_no_fifo,$(call reset_cones,rtl,$(CHECKS_DIR)/bad/reset_cones_no_fifo,--fifo-module absent_fifo), \
+	  "no instance of module absent_fifo","no instance of module reset_sync")
+	$(call refuse,reset_cones_direction,$(call reset_cones,rtl,$(CHECKS_DIR)/bad/reset_cones_direction,--from-clock apb_clk), \
+	  "no async_fifo instance writes from apb_clk","no instance of module")
+	$(call refuse,reset_cones_no_sync,$(call reset_cones,rtl,$(CHECKS_DIR)/bad/reset_cones_no_sync,--sync-module absent_sync), \
+	  "no instance of module absent_sync","no instance of module async_fifo")
+	$(call refuse,reset_cones_yosys,$(call reset_cones,rtl,$(CHECKS_DIR)/bad/reset_cones_yosys,--top absent_top), \
+	  "Yosys ended",)
+
+.PHONY: scan-shift reset-x reset-cones scan-shift-bad reset-x-bad reset-cones-bad

@@ -19,8 +19,8 @@ groups=(
   "eco1_coverage:make eco1-coverage $eco1_flags"
   "eco1_bench:make eco1-bench $eco1_flags"
   "release_bench:make bench BENCH_JOBS=$build_jobs"
-  "place:make flow-place|equivalence:make equiv|early:make early|floorplan:make check-floorplan"
-  "floorplan_bad_input:make check-floorplan-bad|scan_shift_bad_input:make scan-shift-bad|reset_x_bad_input:make reset-x-bad|measure_bad_input:make measure-bad|hold_record_bad_input:make hold-record-bad|flow_checks_bad_input:make check-flow-bad|views_bad_input:make views-bad"
+  "place:make flow-place|equivalence:make equiv|early:make early|floorplan:make check-floorplan|reset_cones:make eco1-reset-cones ECO1_COPY="
+  "floorplan_bad_input:make check-floorplan-bad|scan_shift_bad_input:make scan-shift-bad|reset_x_bad_input:make reset-x-bad|measure_bad_input:make measure-bad|hold_record_bad_input:make hold-record-bad|flow_checks_bad_input:make check-flow-bad|views_bad_input:make views-bad|reset_cones_bad_input:make reset-cones-bad"
 )
 
 logs=build/ci
