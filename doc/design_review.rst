@@ -351,53 +351,24 @@ RTL since the freeze names its failing test in its commit.
        ``prefetch_refill`` (9, 5), ``timeout_refill`` (35, 5)
    * - F16
      - A first line that fills a gap needs the head stage to release the
-       segment behind it, and a chain of another flow holds that stage for
-       its whole length. With a second first line waiting, ``in_ready``
-       stays low for 11 cycles (main run ``spill``, cycles 17759 to 17769,
-       216 pages free) and 22 cycles (``spill_errors``, cycles 15844 to
-       15865, 183 pages free) on release 1.1's RTL.
+       segments behind it, and a chain of another flow holds that stage for
+       its whole length. Refused gap fills and late copies of the chaining
+       flow then fill both ingress request slots, and with ``out_ready`` low
+       ``in_ready`` stayed low up to 30 cycles where the fills of two or three
+       flows met (22 in main run ``spill_errors``, 11 in ``spill``).
      - Minor
-     - Open. Three changes were tried, and none is part of release 1.1.
-       The first let a gap fill send its own segment at once while a chain
-       held the head stage and ``out_ready`` was low. It fixed both runs in
-       the bench, but it lengthened the decide stage's sequence compare path
-       into the ingress request slots, and brought into release 1.0's routed
-       database it missed setup by 97 ps on 165 endpoints. The second kept
-       that path as it was: with ``out_ready`` low, the chain step after a
-       refused first line of another flow released nothing, took the new
-       head, left the head stage to the refused line and the rest of the
-       chain to the scan, with its choice made from registers and applied at
-       the write-back registers. It met setup in the ECO (+17.4 ps at SS) and
-       fixed ``spill_errors``, but ``spill`` still held ``in_ready`` low for
-       8 cycles (cycles 17763 to 17770, 215 pages free), because a backed-up
-       release walk then stops every head release in the allocator. Together
-       with the allocator change of F15 it also sent, in a local build of
-       the directed run, a frame with its bytes 4 places off in the section
-       ``mix`` (byte 11 of sequence 258 of flow 92), which points to a
-       hazard between the yielded chain step and the head reads that the
-       walker now passes.
-       The third, traced cycle by cycle in a local build, found the rest of
-       ``spill``'s run: the remaining chain step was refused on the
-       allocator's full release queue while the older request slot waited.
-       Once egress has taken no line for 8 cycles, the chain step after a
-       refused first line of another flow now gives up the head stage even
-       when it is refused itself. The ``mix`` corruption was a first line at
-       the sequence of a held head that waited only for the head stage: the
-       held copy was discarded and the late line sent. Now the held copy is
-       released and the line dropped, counted once in ``DROP_LATE``. All
-       twelve runs passed (``spill`` 2 cycles, ``spill_errors`` 5) in a local
-       build and in a sign-off bench run on the source. Brought into release
-       1.0's routed database (a trial of ``make flow-eco1`` on 2026-12-23),
-       synthesis restructured the engine so far that 949 endpoints changed
-       and 3,048 cells were added, the router left 22,030 violations and setup
-       missed by 49.2 ps on 87 endpoints. Its weaknesses were also left open:
-       segments given up wait for the gap scan (up to about 130 cycles) with
-       their pages still counted as waiting, a far-ahead first line of such a
-       flow is dropped for the window meanwhile, the trigger does not know
-       why the line was refused, and the late-copy rule had no case at seed 1
-       on the final form. A later ECO needs a form that synthesis keeps
-       local, and a directed section for the late copy.
-     - main runs ``spill`` and ``spill_errors``, failing
+     - Fixed in release 1.1: head releases decided while the stage is taken
+       wait in a queue of four in front of it, a gap fill that finds that
+       queue full releases its own segment and leaves the held list to the
+       gap scan, a late copy of a busy flow is dropped at once, and ingress
+       lets a younger request slot of another flow pass a refused one. Open:
+       a copy of a segment of a chain not yet released, arriving while the
+       chain waits, is still refused for the whole chain, and a copy of
+       several pages then stops ingress (46 cycles in a local probe). A list
+       left to the scan waits up to about 130 cycles with its pages counted
+       as waiting.
+     - directed ``meeting_fills`` (30 cycles before, 5 after), main runs
+       ``spill`` and ``spill_errors`` (11 and 22 before, 2 and 2 after)
 
    * - F17
      - In release 1.1 the refill and the chain walker read ahead of the
@@ -442,6 +413,81 @@ RTL since the freeze names its failing test in its commit.
        other cycle.
      - directed ``evict_drops`` (97 cycles on release 1.0, 8 on the first
        form of release 1.1, 1 now in a local build; ``evict_refill`` 7 to 1)
+   * - F19
+     - A cut-through segment whose source idles before the first line of a
+       later page: egress returned the page after reading its fourth line,
+       before ingress wrote the page's link entry, and the late write handed
+       a page of the segment out a second time. A waiting segment of another
+       flow then left with 64 of its 402 bytes.
+     - Critical
+     - Fixed in release 1.1: egress reads the fourth line of a later page only
+       once ingress has left the page.
+     - directed ``page_link_order``
+   * - F20
+     - A segment prefetched back before its turn into the page where the last
+       segment to end at ingress had started took that segment's length, and
+       its frame ran on past its end.
+     - Critical
+     - Fixed in release 1.1: ingress drops its segment-end record once a
+       prefetch takes that page again.
+     - directed ``prefetch_length``
+   * - F21
+     - With a gap open and no traffic, the tail within the prefetch distance
+       was evicted and prefetched back at once, about 300 times in 40,000
+       cycles, while 87 pages stayed on chip against a QUOTA of 128.
+     - Serious
+     - Fixed in release 1.1: the eviction scan takes a held tail beyond the
+       prefetch distance first, and a segment that came back by prefetch is
+       not evicted again before its flow takes a new held segment.
+     - directed ``quiet_evictions``
+   * - F22
+     - Seven 32-page segments prefetched back before their turn took 224
+       pages against a QUOTA of 192, and in-order traffic stopped for good.
+     - Critical
+     - Fixed in release 1.1: a prefetch ahead of its turn starts only while its
+       pages leave 256 - QUOTA pages free.
+     - directed ``prefetch_within_quota``
+   * - F23
+     - A segment prefetched back before its turn counted as one waiting page
+       in ``PAGES`` and against QUOTA.
+     - Serious
+     - Fixed in release 1.1: prefetch page takes are marked held, and the
+       release of such a segment clears them.
+     - directed ``prefetch_quota``
+   * - F24
+     - The mem reset synchronizer's output, which asserts between edges,
+       qualified the push of the mem-to-core FIFOs and the pop of the
+       core-to-mem ones, so a Gray pointer could publish a word whose storage
+       kept an older beat.
+     - Serious
+     - Fixed in release 1.1: those enables come from the registered crossing
+       state alone. Release 1.0 keeps the fault, and its crossing entry for
+       the reset pins says so.
+     - ``make eco1-reset-cones`` (the reset cone check on release 1.1's RTL)
+   * - F25
+     - A segment evicted alone within the prefetch distance was not
+       prefetched until E moved or ``PREFETCH`` was written.
+     - Minor
+     - Fixed in release 1.1 with F21: the update that joins an evicted
+       segment to its list, or meets a change of that list, keeps the flow's
+       prefetch request.
+     - directed ``prefetch_after_eviction``
+   * - F26
+     - A mem reset 1 or 2 mem cycles after an eviction's last write response
+       left the segment counted in ``EVICTS`` but in no fate counter.
+     - Serious
+     - Fixed in release 1.1: a done report that the engine has not taken when
+       the mem domain falls reads cancelled, and one taken just before joins
+       and counts in ``LOST``.
+     - directed ``eviction_end_reset``
+   * - F27
+     - ``PAGES`` read a page as free and waiting in one cycle (257 pages in
+       all) while an evicted segment's pages came back.
+     - Minor
+     - Fixed in release 1.1: the free count in ``PAGES`` is registered, in
+       step with the waiting count.
+     - directed ``evict_page_counts``, and a check of every ``PAGES`` read in
+       every run
 
 The cycle counts of F13 to F16 are the longest judged runs of ``in_ready``
 low at seed 1, from the bench runs (``--only design,bench``) of release 1.0

@@ -1,0 +1,173 @@
+Release 1.1: defects seen at the ports, and a whole run
+=======================================================
+
+Release 1.1 as of commit 305d354 (release 1.0 with the first form of the patch of ``eco/eco1``) was found
+to lose or corrupt data, hang, or break its own rules at the ports in ten ways. We wrote a test for each
+from the interface document, saw it fail on that release, mended the cause in the patch, and laid the
+result out once. The ECO stage on release 1.0's routed database could not carry the change, so release 1.1
+is now a whole run of the flow on its patched copy (run R1). This record gives the tests before and after,
+the three changes tried for F16, the layout trials and the sign-off figures.
+
+The failing tests before
+------------------------
+
+Each test ran in a local Verilator build of the bench on release 1.1 as of commit 305d354, seed 1. The
+directed sections are in the default list of the run ``directed``; the reset cone check is ``make
+eco1-reset-cones``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - Finding
+     - Test
+     - Failure on release 1.1 before
+   * - F19
+     - ``page_link_order``
+     - ``frame on flow 71 ends inside a segment``, ``flow 71: 1 segments never left, first sequence 52``,
+       ``PAGES at idle reads 000500fb, expected 00000100``
+   * - F20
+     - ``prefetch_length``
+     - ``round 5: sequence 8159 of 124 bytes, prefetched and released by its gap expiry, has a line of 16
+       bytes with out_end 0 at byte 128 of its frame, expected out_end on a 12-byte line at byte 124``
+   * - F21
+     - ``quiet_evictions``
+     - ``127 pages taken and 126 waiting on chip after 30498 cycles without traffic, above QUOTA - 64 =
+       64``, ``79 evictions and 79 read bursts in the 10000 cycles after``, ``EVICTS counted 316 for 120
+       waiting segments``
+   * - F22
+     - ``prefetch_within_quota``
+     - ``prefetched segments that are not next take up to 224 pages on chip (7 counted waiting) against
+       QUOTA 192``, ``in-order traffic stops: sequence 302 of flow 80 is not taken in 3000 cycles``
+   * - F23
+     - ``prefetch_quota``
+     - ``PAGES reads 248 free and 1 waiting with an 8-page segment prefetched back, expected 248 and 8``,
+       ``DROP_QUOTA ... reads 00000000, expected 00000001``
+   * - F24
+     - reset cone check
+     - ``reset cones: FAIL, 20 problems``, for example ``u_rdata_fifo: D (146 of 146 bits) of flop
+       u_rdata_fifo.storage[0] has u_mem_reset_sync.rst_n_out in its fan-in``
+   * - F25
+     - ``prefetch_after_eviction``
+     - ``sequence 102 of flow 10, 1 ahead of E with PREFETCH 2, is not prefetched 5114 cycles after its
+       eviction ended (0 read bursts, DESCS 1)``, and the same in the other two rounds
+   * - F26
+     - ``eviction_end_reset``
+     - ``mem reset 1 mem cycles after the last write response: 5 segments in against 4 out, ... 0 LOST``,
+       and the same at 2 mem cycles
+   * - F27
+     - ``evict_page_counts`` and the ``PAGES`` check of every run
+     - ``PAGES reads 000600fb, 251 free and 6 waiting, 257 pages in all against 256 in the buffer``
+   * - F16
+     - ``meeting_fills``, main runs ``spill`` and ``spill_errors``
+     - ``in_ready low for 30 cycles in a row, cycles 3570 to 3599, with out_ready low and at least 209
+       pages free`` (three runs of 8 or more); ``spill`` 11 and ``spill_errors`` 22 cycles
+
+The directed run took 395 us of simulated time before the new sections and takes 514 us with them,
+against its watchdog of 1,200 us. The reset
+cone check was also seen to fail on its four bad inputs (``make reset-cones-bad``).
+
+After the mends
+---------------
+
+In a local build of the final patch, every main run and every directed section passed at seed 1, and
+``spill``, ``spill_errors``, ``reorder`` and ``timeout`` at seeds 2 and 3. The change for F16 alone, on the patch of commit 305d354, also
+passed ``spill``, ``spill_errors``, ``reorder`` and ``timeout`` at seeds 2 to 5. The reset cone check
+passes. ``meeting_fills`` now has its longest judged ``in_ready`` low run at 5 cycles, and a local probe
+that printed the longest run of the main runs gave 2 cycles in ``spill`` and in ``spill_errors``. The
+sign-off run below judged the same runs.
+
+The three changes tried for F16
+-------------------------------
+
+Each was a separate commit on top of the others, judged by the longest judged ``in_ready`` low run at seed
+1 in a local build. ``fill_meet``, ``fill_flood`` and ``fill_copies`` are local probe sections (fills of
+two or three flows with copies of their own segments, fills of four to six flows with copies of flows
+already filled, and the same with copies of any waiting sequence), not part of the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - 1: queue of two for head releases, late lines of a busy flow dropped
+     - 2: queue of four, a younger slot passes a refused one
+     - 3: a fill that finds the queue full releases only itself
+   * - ``spill``
+     - 11
+     - 2
+     - 2
+     - 2
+   * - ``spill_errors``
+     - 22
+     - 24
+     - 10
+     - 2
+   * - ``fill_meet``
+     - 24
+     - 5
+     - 5
+     - 5
+   * - ``fill_flood``
+     - 36
+     - not run
+     - not run
+     - 5
+   * - ``fill_copies``
+     - 46
+     - not run
+     - not run
+     - 46
+
+The third is in release 1.1. ``fill_copies`` still fails: a copy of a segment of a chain that has not been
+released yet, arriving while the chain waits, is refused for the whole chain, and a copy of several pages
+then stops ingress. This is listed under F16 in the design review. A held list that a full queue leaves to
+the gap scan waits up to about 130 cycles with its pages counted as waiting; no test checks that case.
+
+Layout
+------
+
+Run E7 was the ECO stage (``make flow-eco1`` as of commit 305d354) on the patch without its change for
+F16. The netlist comparison and the cone search found 3,521 changed endpoints and 335 new ones, among them
+the write side of the read-data FIFO (1,032 flops, whose enable changed), the page banks' write data and
+the egress release queue. The stage's result:
+
+.. code-block:: text
+
+   flow: router violations: 210770
+   flow: core_clk setup slow -348.9 -99749.3 1231
+
+We did not try to repair that database. The same patch laid out by the whole flow on the frozen outline
+(a trial run) met setup at +19.9 ps with no router violation, and its sign-off slack check gave +31.0 ps
+setup and +7.3 ps hold. Run R1 is the whole flow on the final patch, the layout of release 1.1:
+
+.. code-block:: text
+
+   flow: scan flops swapped in: 16521
+   flow: route
+   flow: worst slack max 60.63
+   flow: worst slack min -11.34
+   flow: router violations: 0
+   flow: eco
+   flow: eco: 54 cells new or changed, 107 nets routed again
+   flow: worst slack max 60.63
+   flow: worst slack min 5.99
+   flow: Design area 18347 um^2 58% utilization.
+   flow: router violations: 0
+
+Sign-off
+--------
+
+``signoff run signoff/rbm_eco1.toml --record -j 12`` on run R1's layout (commit d4632c1's files, started
+11:09, ended about 13:10 on 2026-12-24) ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS rbm_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Bench, gate-level runs, coverage and mutants were judged and passed, in both modes at SS and FF. The
+project's own checks on R1 passed (``make eco1-checks``): core_clk skew 64.2 ps and insertion 289.5 ps at
+SS (354.7 ps in shift), hold cells 1,575 (0.86%), SLVT 2.30%, utilization 57.14%, scan shift through all
+eight chains, the four-state reset check and the reset cone check. CI run ``ciK`` on commit d4632c1 passed
+all 18 steps in 4,045 s beside the sign-off run. Release 1.0 was not run again; its RTL, flow and sign-off
+configuration are unchanged but for the reason text of one crossing entry.
