@@ -166,8 +166,9 @@ Sign-off
    SIGNOFF PASS rbm_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Bench, gate-level runs, coverage and mutants were judged and passed, in both modes at SS and FF. The
-project's own checks on R1 passed (``make eco1-checks``): core_clk skew 64.2 ps and insertion 289.5 ps at
-SS (354.7 ps in shift), hold cells 1,575 (0.86%), SLVT 2.30%, utilization 57.14%, scan shift through all
-eight chains, the four-state reset check and the reset cone check. CI run ``ciK`` on commit d4632c1 passed
+project's own checks on R1 passed (``make eco1-checks``, in the same run): core_clk skew 71.5 ps and
+insertion 293.7 ps at SS (363.9 ps in shift), mem_clk skew 16.6 ps and insertion 263.0 ps, hold cells 1,179
+(0.68%), SLVT 3.13%, utilization 57.10%, scan shift through all eight chains, the four-state reset check and
+the reset cone check. CI run ``ciK`` on commit d4632c1 passed
 all 18 steps in 4,045 s beside the sign-off run. Release 1.0 was not run again; its RTL, flow and sign-off
 configuration are unchanged but for the reason text of one crossing entry.

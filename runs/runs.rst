@@ -297,6 +297,26 @@ design*.
      - none (incremental)
      - 0
      - 18,067, 57%
+   * - E7
+     - ended 09:50 on 2026-12-24
+     - E6's patch with the ten mends of release 1.1, without the change for F16, ECO stage on run U
+     - GDS, missed setup
+     - run U's
+     - -348.9 / -99,749.3
+     - -3.8
+     - none (incremental)
+     - 210,770
+     - 18,723, 59%
+   * - R1
+     - 10:58 to 11:03 on 2026-12-24
+     - release 1.1 with the ten mends and the change for F16 (commit ecbfd5e), whole flow on the frozen outline
+     - GDS
+     - +36.6 / 0
+     - +60.6 / 0
+     - +6.0
+     - 0 (33)
+     - 0
+     - 18,347, 58%
 
 Runs E1 to E6 are the first functional ECO (``make flow-eco1``) on run U's
 routed database; the record *First functional ECO on release 1.0* describes
@@ -307,7 +327,11 @@ was left out. Run E3 was release 1.1 in the first release run ``cleanF``.
 Run E4 missed setup by 16 ps at the stage on the path from the ingress write
 queue count to the engine's walk state, through the new terms' word checks.
 Run E5 was release 1.1 in the release runs ``cleanG`` and ``cleanH``. Run E6
-adds the fix of F18 and is release 1.1 now.
+added the fix of F18. Run E7 brought the ten mends of the record *Release 1.1,
+ten mends and a whole layout* into run U's database by the same stage, and
+failed (3,521 changed endpoints). Run R1 laid the same patch, with the change
+for F16, out by the whole flow on the frozen outline (``make flow-eco1`` since
+commit ecbfd5e), and its placed figure is its own.
 
 Run N has the RTL of run L (the change of run M was taken back) and the
 flow's port buffers, both modes' port budgets and the fixed chain split.
