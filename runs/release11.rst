@@ -143,7 +143,7 @@ setup and +7.3 ps hold. Run R1 is the whole flow on the final patch, the layout 
 
 .. code-block:: text
 
-   flow: scan flops swapped in: 16521
+   flow: scan flops swapped in: 16594
    flow: route
    flow: worst slack max 60.63
    flow: worst slack min -11.34
