@@ -216,8 +216,8 @@ takes it two cycles after its ingress transfer, and later while one of these
 holds:
 
 * its flow's held list is being walked (see `Throughput and latency`_) or
-  released in a chain (two cycles a segment), or its evicted list is being
-  changed;
+  released in a chain (two cycles a segment) and it cannot be held at once
+  (see `Quota and reserve`_), or its evicted list is being changed;
 * it releases a segment while four releases wait for egress, until egress
   takes the next one or has taken no line for 8 cycles;
 * it releases a held segment while another flow's chain runs, or while two
@@ -302,7 +302,11 @@ before it. A held segment enters that queue only while three releases or
 fewer wait there (five for one released in a chain), or once egress has
 taken no line for 8 cycles, so behind a slow egress its pages count until
 egress has taken the releases ahead of it. A first line decided meanwhile
-may still see them, and its admission is then free.
+may still see them, and its admission is then free. A segment that arrives
+while its flow's chain runs and lands beyond the flow's last waiting segment
+is held at once if the quota and the held cap admit it. It is then released
+in turn, by that chain when no gap lies before it, and its pages count as
+waiting until its release enters the egress queue.
 
 To keep room, the slice evicts waiting segments to external memory before the
 quota is reached. Once the waiting pages on chip plus 64 exceed ``QUOTA``, it
@@ -349,9 +353,11 @@ External memory
 An evicted segment comes back on chip by a prefetch before it is released.
 Only the first evicted segment of a flow is prefetched, once its distance d
 from E is at most ``PREFETCH``, so ``PREFETCH`` = 0 prefetches only the next
-segment to release. One prefetch runs at a time in the slice. A release of
-an evicted segment waits for its prefetch to end. Every eviction and
-prefetch ends in exactly one of three ways:
+segment to release. A prefetch of any other segment waits until the free
+pages are at least its own pages plus 256 - ``QUOTA``. One prefetch runs at
+a time in the slice. A release of an evicted segment waits for its
+prefetch to end. Every eviction and prefetch ends in exactly one of three
+ways:
 
 .. list-table::
    :header-rows: 1
@@ -522,7 +528,7 @@ line a cycle (7.1 GB/s). The chained release of a gap fill counts against
 that rate. A chain releases one waiting segment every two cycles, one chain
 runs at a time, and a first line of the chained flow waits for it unless it
 lands beyond the tail. Head joins with a fill after every 15 therefore enter
-at 0.27 line a cycle on one flow and 0.28 on eight, and tail joins with
+at 0.26 line a cycle on one flow and 0.28 on eight, and tail joins with
 their fills at 0.5 line a cycle on one flow. Swapped pairs (sequence 2, 1,
 4, 3, and so on) cost less, because one update releases the arriving segment
 together with the next waiting one, and they run at no less than 0.9 line a

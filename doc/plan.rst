@@ -191,7 +191,7 @@ spill engine frees at most one segment every 128 cycles, and bursts of
 out-of-order arrivals beyond that rate are dropped. Ingress takes a page only
 while the free pages, less the pages reserved by prefetches in flight,
 exceed 32. A prefetch of the next segment to release may use the reserve.
-Any other prefetch needs its own pages plus 32.
+Any other prefetch needs its own pages plus 256 - ``QUOTA`` free.
 
 Bank mapping
 ------------
@@ -580,7 +580,7 @@ empty. Head or tail joins on eight flows therefore measured 0.42 line a
 cycle, not the 0.5 that the writes alone allow. The chain step counts
 against that rate. The head stage runs one chain at a time, and a first line
 of the chained flow that does not land beyond the tail is retried until the
-chain ends, so head joins with a fill after every 15 measured 0.27 line a
+chain ends, so head joins with a fill after every 15 measured 0.26 line a
 cycle on one flow and 0.28 on eight. Tail joins are appended while the chain
 runs and measured 0.50 with their fills on one flow. Swapped pairs need one
 slot a pair for the release and measured 0.91 line a cycle on one flow, 0.96
@@ -633,8 +633,8 @@ transfer, and its flow is passed over for one scan pass.
 
 Only the evicted head of a flow is prefetched, once it is within the
 prefetch distance of the expected sequence. The next-to-release prefetch may
-use the reserve, and any other waits until its pages plus 32 are free. Read
-bursts go out for the whole segment, and a finished prefetch either releases
+use the reserve, and any other waits for the room that *Quota and prefetch
+reserve* gives. Read bursts go out for the whole segment, and a finished prefetch either releases
 the segment at once (with ``out_gap`` if a skip is pending) or joins it to
 the held list. Free descriptors
 are kept in a bitmap whose scanner keeps one free descriptor ready. The
@@ -645,9 +645,9 @@ back with s = 0, line k in bank k mod 4.
 Every burst is one page of 64 bytes (four beats of 16 bytes). An eviction
 sends one write command per page and reads that page's lines from the banks in
 their spare cycles for its four beats. When the segment is released during its
-eviction, the burst under way completes with zero strobes on its remaining
-beats and no further burst is sent. A mem reset frees every descriptor and
-counts each listed evicted segment as lost, one a cycle.
+eviction, no new write command is sent, and the bursts already queued go out
+as the interface document gives under Requests that meet. A mem reset frees
+every descriptor and counts each listed evicted segment as lost, one a cycle.
 
 ``spill_axi`` takes commands from ``spill_core`` in order. A write burst has
 AWID 0, so its responses return in order, and one completion per response
