@@ -355,20 +355,25 @@ RTL since the freeze names its failing test in its commit.
        its whole length. Refused gap fills and late copies of the chaining
        flow then fill both ingress request slots, and with ``out_ready`` low
        ``in_ready`` stayed low up to 30 cycles where the fills of two or three
-       flows met (22 in main run ``spill_errors``, 11 in ``spill``).
+       flows met (22 in main run ``spill_errors``, 11 in ``spill``). A late
+       copy of a segment that another flow's fill had just released, arriving
+       while that flow's chain ran, then held ``in_ready`` low up to 28
+       cycles.
      - Minor
      - Fixed in release 1.1: head releases decided while the stage is taken
        wait in a queue of four in front of it, a gap fill that finds that
        queue full releases its own segment and leaves the held list to the
-       gap scan, a late copy of a busy flow is dropped at once, and ingress
-       lets a younger request slot of another flow pass a refused one. Open:
-       a copy of a segment of a chain not yet released, arriving while the
-       chain waits, is still refused for the whole chain, and a copy of
-       several pages then stops ingress (46 cycles in a local probe). A list
-       left to the scan waits up to about 130 cycles with its pages counted
-       as waiting.
-     - directed ``meeting_fills`` (30 cycles before, 5 after), main runs
-       ``spill`` and ``spill_errors`` (11 and 22 before, 2 and 2 after)
+       gap scan, a late copy of a busy flow is dropped at once, ingress lets a
+       younger request slot of another flow pass a refused one, and a copy
+       that arrives while its flow's chain runs is dropped at once when the
+       held segments fill every sequence up to the tail. Open: when the held
+       list has a gap, a copy or a fill inside its span still waits for the
+       whole chain (not measured; by reasoning up to about four cycles a page
+       of the segments released ahead of it). A list left to the scan waits
+       up to about 130 cycles with its pages counted as waiting.
+     - directed ``meeting_fills`` (30 cycles before, 5 after) and
+       ``meeting_copies`` (28 before, 4 after), main runs ``spill`` and
+       ``spill_errors`` (11 and 22 before, 2 and 2 after)
 
    * - F17
      - In release 1.1 the refill and the chain walker read ahead of the
@@ -488,6 +493,57 @@ RTL since the freeze names its failing test in its commit.
        step with the waiting count.
      - directed ``evict_page_counts``, and a check of every ``PAGES`` read in
        every run
+   * - F28
+     - Segments prefetched back within ``PREFETCH`` of E took the waiting
+       pages to ``QUOTA`` (64 of 64). A segment that came back by prefetch is
+       not evicted again before its flow takes a new held segment, so no
+       eviction starts, and every segment ahead is dropped at the quota for
+       as long as the gaps stay open.
+     - Serious
+     - Open. Two mends were tried and are not in the release. Letting the
+       eviction scan take any flow, with a room check on prefetches ahead of
+       their turn, passed ``returned_room`` but stopped evictions in main run
+       ``reset_mem`` (a refused eviction's flow was chosen on every pass) and
+       exposed F29. Reading such segments back only at their turn, with the
+       refused flow left out of a whole pass, passed ``returned_room`` but left
+       ``reset_mem`` without a prefetch to cancel and held ``in_ready`` high
+       at the start of a core reset in the directed run.
+     - directed ``returned_room`` (64 pages waiting against ``QUOTA`` 64)
+       and ``quota_lowered`` (160 waiting against ``QUOTA`` 128), kept out of
+       the default list while open
+   * - F29
+     - An update decided in the cycle in which a prefetch report is taken
+       still sees that prefetch busy on its flow and clears the flow's
+       prefetch request. When the report is a refusal and the update makes
+       the evicted head next to release, the segment stays in external memory
+       with its descriptor. Seen with the first mend tried for F28, which
+       refused prefetches ahead of their turn on every scan pass; on the
+       release the window is one cycle and no test reaches it.
+     - Critical
+     - Open. Reporting a prefetch as active only until its report is taken
+       mended it on that trial; the change is not in the release.
+     - directed ``quota_lowered`` on the trial; on the release it fails on
+       F28 first
+   * - F30
+     - In the two cycles after a prefetched segment joined its held list, the
+       quota compare counted its first page twice, and a one-page segment
+       ahead that fitted (32 + 32 = 64) was dropped at the quota.
+     - Serious
+     - Fixed in release 1.1: the engine's correction of the allocator's
+       lagging compare leaves out the mark of a prefetch join, whose pages the
+       allocator counts from their take.
+     - directed ``prefetch_join_quota``
+   * - F31
+     - Found by reasoning, not tested. Admission does not count the pages a
+       prefetch has still to take, nor the rest of a segment still arriving
+       when a prefetch starts, so the waiting pages can pass ``QUOTA`` by up
+       to 31. A page a prefetch takes reaches the quota compare two cycles
+       late, so a first line decided in those cycles can be admitted one page
+       over. With spilling off and ``QUOTA`` 192 the overshoot could leave the
+       free pages at the reserve with nothing to release.
+     - Serious
+     - Open.
+     - none
 
 The cycle counts of F13 to F16 are the longest judged runs of ``in_ready``
 low at seed 1, from the bench runs (``--only design,bench``) of release 1.0
@@ -532,19 +588,12 @@ the bar allows. We traced each:
 The mutant bar over all modules therefore stays open (25 of 30 against 26),
 listed in ``signoff/pending``.
 
-Release 1.1's mutants could not be judged by sign-off, because the main runs
-``spill`` and ``spill_errors`` fail with no mutant on (F16). A trial draw on
-release 1.1's RTL of commit 94065d7, run without those two runs, caught 25 of
-30 and 19 of 20 in control logic. Four survivors are those of release 1.0
-above (21, 23, 25, and the flags memory's reset constant, now 32). The fifth,
-new in release 1.1, writes the full page bound of a newly queued chain
-two entries away in the chain walker's queue, so that the chain starts from
-whatever bound its own entry last held. A section with the duplicates of four
-flows did not reach it, because a duplicate is dropped on arrival as a chain
-of one or two pages. The section ``chain_turns`` evicts four 32-page segments
-one after another amid in-order one-line segments, so that their chains take
-turns in the queue and leave small bounds in its entries, and then evicts two
-more with the walker idle. With the mutant those two chains read bounds of 1
-and 2, and 59 pages stay out of the free list, which the idle check finds.
-That was judged in a local build of the trial's
-mutated bench, not by sign-off.
+Release 1.1's mutants were judged by the sign-off run on run R1 and passed
+the bar: 26 of 30 caught, 19 of 20 in control logic. They were not judged on
+the RTL of the second pass (run R3), whose whole sign-off run was not made.
+The section ``chain_turns`` answers a survivor of an earlier trial draw,
+which wrote the full page bound of a newly queued chain two entries away in
+the chain walker's queue: it evicts four 32-page segments one after another
+amid in-order one-line segments, and then two more with the walker idle, so
+that with the mutant 59 pages stay out of the free list, which the idle
+check finds.

@@ -17,7 +17,8 @@ The patch changes the following, each with the finding of the design review that
   for a page gets every other cycle from ingress (F18).
 - Head releases decided while the head stage is taken wait in a queue of four, a gap fill that finds it
   full releases its own segment and leaves its held list to the gap scan, a late copy of a busy flow is
-  dropped at once, and ingress lets a younger request slot of another flow pass a refused one (F16).
+  dropped at once, ingress lets a younger request slot of another flow pass a refused one, and a copy that
+  arrives while its flow's chain runs is dropped at once when the held segments leave no gap (F16).
 - Egress reads the fourth line of a later page of a segment still being received only once ingress has
   left that page (F19).
 - Ingress drops its segment-end record once a prefetch takes the record's first page (F20).
@@ -25,8 +26,9 @@ The patch changes the following, each with the finding of the design review that
   is not evicted again before its flow takes a new held segment (F21), and the update that joins an evicted
   segment to its list keeps the flow's prefetch request (F25).
 - A prefetch ahead of its turn starts only while its pages leave 256 - QUOTA pages free (F22).
-- Prefetch page takes count as waiting pages until the segment's release (F23), and the free count in
-  ``PAGES`` is registered in step with the waiting count (F27).
+- Prefetch page takes count as waiting pages until the segment's release (F23), the quota compare leaves
+  a prefetch join's mark out of its correction (F30), and the free count in ``PAGES`` is registered in
+  step with the waiting count (F27).
 - The FIFO enables on the mem side come from the registered crossing state alone (F24).
 - A done report of an eviction that the engine has not taken when the mem domain falls reads cancelled
   (F26).
@@ -56,7 +58,7 @@ They ran at commit 305d354, where ``make flow-eco1`` rebuilt run E6 (ECO DEF MD5
 
 The patch without its change for F16 already changed 3,521 endpoints against release 1.0, among them the write side of the
 read-data FIFO, the page banks' write data and the egress release queue, and the stage cannot carry it:
-its trial (run E7 in ``runs/eco1.rst``) left 210,770 router violations and missed setup by 349 ps. A whole
+its trial (run E7, in the record *Release 1.1: defects seen at the ports, and a whole run*) left 210,770 router violations and missed setup by 349 ps. A whole
 run on the same outline met timing with no violation, so release 1.1 is laid out that way.
 
 ``trials/f16_head_yield.patch`` is an earlier change tried for F16, against the patched copy of commit
