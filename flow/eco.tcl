@@ -24,8 +24,9 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-# Sign-off, one corner at a time, found shift hold at the ports up to 2 ps worse than this session does.
-repair_timing -hold -hold_margin 5
+# Sign-off, one corner at a time, finds shift hold at the ports worse than this session does, so the margin
+# is a setting of the flow.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 repair_timing -setup -setup_margin 3
 flow_note "port buffers put back: [buffer_open_ports]"
 detailed_placement

@@ -11,8 +11,10 @@ ECO1_SYNTH := $(ECO1_BUILD)/synth/$(DESIGN_TOP).v
 # Every step of release 1.1 runs in a second make with FLOW_BUILD and the RTL on the copy, so that the flow's
 # recipes, checks and content keys serve unchanged.
 ECO1_RTL = $(ECO1_BUILD)/rtl/rbm_pkg.sv $(filter-out %/rbm_pkg.sv,$(sort $(wildcard $(ECO1_BUILD)/rtl/*.sv)))
+# Sign-off found shift hold at apb_paddr[7] 5.4 ps worse than the flow's own timing on release 1.1 (run R2,
+# which missed it by 0.3 ps), so its last repair keeps a hold margin of 8 ps.
 ECO1_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO1_BUILD) ECO1_INNER=1 DESIGN_INCLUDE=$(ECO1_BUILD)/rtl \
-  DESIGN_RTL="$(ECO1_RTL)"
+  DESIGN_RTL="$(ECO1_RTL)" ECO_HOLD_MARGIN=8
 
 ifndef ECO1_INNER
 

@@ -47,6 +47,11 @@ export SCAN_MEM_CHAINS ?= 3
 export PLACE_DENSITY ?= 0.62
 export PLACE_SEED ?= 1
 
+# ECO
+# Hold margin of the last repair, in ps. Sign-off found shift hold at the ports up to 2 ps worse than the
+# flow's own timing on release 1.0.
+export ECO_HOLD_MARGIN ?= 5
+
 FLOW_ENV = FLOW_TECH_LEF=$(TECH_LEF) FLOW_CELL_LEFS="$(CELL_LEFS)" FLOW_MACRO_LEFS="$(MACRO_LEFS)" \
   FLOW_LIBS_SLOW="$(LIBS_SLOW)" FLOW_LIBS_FAST="$(LIBS_FAST)" FLOW_MACRO_LIBS="$(MACRO_LIBS)" \
   FLOW_SDC="$(LAYOUT_SDC)" FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_TOP=$(DESIGN_TOP) FLOW_NETLIST=$(SYNTH_NETLIST)
@@ -61,7 +66,7 @@ endef
 # $(call stage,NAME,INPUT FILES,SCRIPT)
 define stage
 $(FLOW_BUILD)/$(1)/inputs.sha: FORCE $(2)
-	$$(call inputs_hash,$$@,$(2) flow/setup.tcl flow/checks.tcl flow/$(3) flow/flow.mk $(PNR_HOOKS),$$(FLOW_ENV) $$(FLOOR_UTILIZATION) $$(FLOOR_ASPECT) $$(FLOOR_CHANNEL) $$(FLOOR_HALO) $$(FLOOR_DIE_WIDTH) $$(FLOOR_DIE_HEIGHT) $$(SCAN_CHAINS) $$(SCAN_MEM_CHAINS) $$(PLACE_DENSITY) $$(PLACE_SEED))
+	$$(call inputs_hash,$$@,$(2) flow/setup.tcl flow/checks.tcl flow/$(3) flow/flow.mk $(PNR_HOOKS),$$(FLOW_ENV) $$(FLOOR_UTILIZATION) $$(FLOOR_ASPECT) $$(FLOOR_CHANNEL) $$(FLOOR_HALO) $$(FLOOR_DIE_WIDTH) $$(FLOOR_DIE_HEIGHT) $$(SCAN_CHAINS) $$(SCAN_MEM_CHAINS) $$(PLACE_DENSITY) $$(PLACE_SEED) $$(ECO_HOLD_MARGIN))
 
 $(FLOW_BUILD)/$(1)/$(DESIGN_TOP).odb: $(FLOW_BUILD)/$(1)/inputs.sha
 	@mkdir -p $(FLOW_BUILD)/$(1)/reports
