@@ -8,10 +8,16 @@ test pins, ``core_clk``, ``apb_clk`` and the resets are on the south edge.
 These notes give what the chip's top needs beyond the ports and registers of
 the *RBM slice interface*.
 
-Each figure names the run that made it. Run U is the final layout (*Runs of
-the real design*), and checkU is the whole sign-off run on it (*Sign-off runs
-on the final layouts*). The figures stand in tables so that they can be
-renewed from the next run when the layout is rebuilt.
+Each figure names the run that made it. Run R3 is the layout of release 1.1,
+the whole flow on its patched copy, and its figures come from that flow run,
+the project's checks and the hand-off views (*Release 1.1: defects seen at the
+ports, and a whole run*). The whole sign-off run was not made on R3, so the
+figures that only it gives (power, IR drop, the balancing means) are those of
+run R1, the same flow on the patch before its last two mends, with the same
+outline, pins and grid. Figures that name run U or checkU are those of
+release 1.0's layout and its sign-off run (*Sign-off runs on the final
+layouts*). The figures stand in tables so that they can be renewed from the
+next run when the layout is rebuilt.
 
 Outline
 -------
@@ -25,21 +31,21 @@ Outline
      - Run
    * - Die (outline)
      - 199.584 x 166.320 um, 33,194.8 um2, origin at its lower left corner
-     - U
+     - R1
    * - Core
      - 195.264 x 162.000 um, from (2.16, 2.16) to (197.424, 164.160)
-     - U
+     - R1
    * - Rows and sites
      - 616 rows of 0.27 um and 3,696 sites of 0.054 um across the die
-     - U
+     - R1
    * - Signal pins
      - 821: 157 on the west edge and 145 on the east on M4, 408 on the north
        edge and 111 on the south on M5
-     - U
+     - R1
    * - Supply pins
      - ``VDD`` and ``VSS``, 36 M9 straps each, and in the abstract also 30 M8
        straps each (see `Power`_)
-     - U
+     - R1
 
 The outline was frozen at RTL freeze, and its area is a goal of the
 specification's limits. Each signal pin is 0.024 um wide and reaches 0.2 um
@@ -233,29 +239,29 @@ Workload power
      - Value
      - Run
    * - Total
-     - 98.22 mW
-     - checkU
+     - 98.83 mW
+     - R1
    * - SRAM macros
      - 71.94 mW, of which 33 mW is the 3 mW added for each of the 11
-     - checkU
+     - R1
    * - Registers
-     - 15.49 mW
-     - checkU
+     - 16.14 mW
+     - R1
    * - Clock tree
-     - 6.61 mW
-     - checkU
+     - 6.55 mW
+     - R1
    * - Other logic
-     - 4.19 mW
-     - checkU
+     - 4.21 mW
+     - R1
    * - Leakage, within the total
-     - 1.53 mW
-     - checkU
+     - 1.54 mW
+     - R1
    * - Current per rail
-     - 140 mA
-     - checkU
+     - 141 mA
+     - R1
    * - Four slices
-     - 392.9 mW, four times the total
-     - checkU
+     - 395.3 mW, four times the total
+     - R1
 
 Power is at TT (0.70 V, 25 C) in functional mode, on the activity of the
 testbench's workload run on the final netlist. The window is the whole run,
@@ -279,13 +285,13 @@ Static IR drop
      - Worst point (um)
      - Run
    * - VDD
-     - 1.45% (10.1 mV)
-     - ``sram_clock_buffer_5`` at (173.070, 162.810)
-     - checkU
+     - 1.43% (10.0 mV)
+     - ``input131`` at (172.962, 162.810)
+     - R1
    * - VSS
-     - 1.86% (13.0 mV)
+     - 1.76% (12.3 mV)
      - ``sram_clock_buffer_1`` at (97.308, 34.020)
-     - checkU
+     - R1
    * - Current of a VDD bump
      - 8.7 to 27.1 mA
      - most at (92.16, 18.36), over the state register file
@@ -294,7 +300,7 @@ Static IR drop
 The drop is static, at the workload power above. The bump currents are
 summed at the edges of each pad from the current map of the sign-off run.
 The specification's 3% per rail is shared with the levels above, since their
-drops add. This leaves 1.55% (10.9 mV) on VDD and 1.14% (8.0 mV) on VSS for
+drops add. This leaves 1.57% (11.0 mV) on VDD and 1.24% (8.7 mV) on VSS for
 the package, the bumps and the chip. Current density was not judged, because
 the kit gives no limit for it.
 
@@ -311,33 +317,38 @@ In functional operation the top holds ``scan_mode`` and ``scan_en`` at 0 and
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 14 14 30 24
+   :widths: 16 12 12 26 22 12
 
    * - Clock
      - Period
      - Edge
      - Pin centre (um)
      - Sinks
+     - Run
    * - ``core_clk``
      - 943 ps
      - south
      - (160.188, 0)
-     - 10,474
+     - 10,883
+     - R3
    * - ``mem_clk``
      - 1250 ps
      - north
      - (100.476, 166.320)
      - 5,648
+     - R1
    * - ``apb_clk``
      - 10 ns
      - south
      - (156.732, 0)
      - 84
+     - R1
    * - ``scan_clk``
      - 10 ns
      - south
      - (163.644, 0)
      - all three trees
+     - R1
 
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -345,8 +356,7 @@ Insertion delay and skew
 Latency runs from the clock pin to the clock pins of the flops, latches and
 SRAMs, through the clock gates. It was taken with the sign-off constraints
 (``BUFx4_ASAP7_75t_L`` driving the clock pin, 5% derates, extracted wires).
-In shift mode ``scan_clk`` drives all three trees. All figures are in ps, on
-run U.
+In shift mode ``scan_clk`` drives all three trees. All figures are in ps.
 
 .. list-table::
    :header-rows: 1
@@ -363,34 +373,34 @@ run U.
    * - core
      - func
      - SS
-     - 226.7
-     - 273.0
-     - 294.8
-     - 68.2
+     - 233.0
+     - 282.6
+     - 303.3
+     - 70.3
      - measure
    * - core
      - func
      - FF
-     - 134.9
-     - 162.1
-     - 178.5
-     - 43.6
+     - 139.6
+     - 166.6
+     - 178.6
+     - 39.1
      - measure
    * - mem
      - func
      - SS
-     - 243.6
+     - 240.7
      - 250.5
-     - 260.1
-     - 16.4
+     - 263.5
+     - 22.8
      - measure
    * - mem
      - func
      - FF
-     - 139.2
-     - 145.7
-     - 153.1
-     - 13.9
+     - 135.0
+     - 144.3
+     - 154.5
+     - 19.4
      - measure
    * - apb
      - func
@@ -411,34 +421,34 @@ run U.
    * - core
      - shift
      - SS
-     - 294.8
-     - 341.2
-     - 363.0
-     - 68.2
+     - 285.0
+     - 334.6
+     - 355.3
+     - 70.3
      - measure
    * - core
      - shift
      - FF
-     - 170.1
-     - 197.3
-     - 213.8
-     - 43.6
+     - 168.9
+     - 196.0
+     - 208.0
+     - 39.1
      - measure
    * - mem
      - shift
      - SS
-     - 328.3
-     - 335.1
-     - 344.7
-     - 16.4
+     - 318.4
+     - 328.2
+     - 341.2
+     - 22.8
      - measure
    * - mem
      - shift
      - FF
-     - 186.9
-     - 193.4
-     - 200.8
-     - 13.9
+     - 181.9
+     - 191.1
+     - 201.3
+     - 19.4
      - measure
    * - apb
      - shift
@@ -457,7 +467,7 @@ run U.
      - 3.3
      - session
 
-Rows marked measure are from ``make measure`` in the build of checkU. The
+Rows marked measure are from ``make eco1-checks`` on run R3. The
 apb rows come from the same measurement, with the apb tree added, run in a
 separate session on run U's routed DEF, because ``make measure`` covers only
 the core and mem trees, which have limits. The specification's limits (80 ps
@@ -465,7 +475,7 @@ of skew, 350 ps of insertion in ``func`` at SS) apply to core and mem, and
 ``scan_clk`` has no insertion limit. The earliest core sinks are the SRAM
 clock pins, which are clocked early on purpose (*RBM slice specification*,
 section *Timing budgets*). In shift mode the means of the core and mem trees
-lie 6.1 ps apart at SS and 3.9 ps at FF.
+lie 6.4 ps apart at SS and 4.9 ps at FF.
 
 Balancing at the top
 ~~~~~~~~~~~~~~~~~~~~
@@ -488,29 +498,29 @@ distance of a port register from the mean:
      - Largest distance (SS)
      - Run
    * - ``core_clk``
-     - 255.0
-     - 188.9
-     - 152.1
-     - 12.6
-     - checkU
+     - 260.4
+     - 193.2
+     - 155.7
+     - 14.9
+     - R1
    * - ``mem_clk``
-     - 230.9
-     - 169.6
-     - 135.0
-     - 4.2
-     - checkU
+     - 234.0
+     - 170.7
+     - 135.2
+     - 4.0
+     - R1
    * - ``apb_clk``
-     - 179.7
-     - 133.6
-     - 107.7
-     - 1.1
-     - checkU
+     - 157.6
+     - 116.8
+     - 93.7
+     - 1.7
+     - R1
    * - ``scan_clk``, shift
-     - 318.5
-     - 232.8
-     - 184.7
-     - 10.9
-     - checkU
+     - 322.9
+     - 236.3
+     - 187.5
+     - 16.5
+     - R1
 
 Latency in the views
 ~~~~~~~~~~~~~~~~~~~~
@@ -531,25 +541,25 @@ model's 272.4 ps. The rising edge at an input transition of 0 ps, in ps:
      - FF
      - Run
    * - ``core_clk``
-     - 199.2 to 272.4
-     - 148.7 to 203.6
-     - 120.0 to 165.9
-     - U
+     - 206.9 to 282.1
+     - 155.0 to 207.2
+     - 125.0 to 166.7
+     - R3
    * - ``mem_clk``
-     - 209.4 to 242.8
-     - 154.2 to 178.2
-     - 122.1 to 143.1
-     - U
+     - 209.4 to 246.3
+     - 151.5 to 181.1
+     - 119.1 to 144.6
+     - R3
    * - ``apb_clk``
-     - 168.9 to 178.4
-     - 125.7 to 133.1
-     - 101.0 to 108.0
-     - U
+     - 151.2 to 163.8
+     - 112.7 to 122.5
+     - 90.0 to 99.0
+     - R3
    * - ``scan_clk``
-     - 252.0 to 326.9
-     - 186.6 to 242.7
-     - 149.2 to 195.9
-     - U
+     - 253.0 to 329.7
+     - 189.1 to 243.2
+     - 151.9 to 195.4
+     - R3
 
 Port budgets
 ------------
@@ -671,10 +681,10 @@ Test
 The test pins are on the south edge: ``scan_clk``, ``scan_mode``, ``scan_en``,
 ``scan_in[7:0]`` and ``scan_out[7:0]``. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``. The chains are stitched by location after placement and again
-in the order of the clock tree, and the clock stage writes the final order to
-``build/flow/clock/reports/chains.tsv`` (chain, position, domain, instance). The
-scan shift simulation of run U shifted all eight chains through the ECO netlist in
-that order:
+in the order of the clock tree, and the clock stage of release 1.1 writes the
+final order to ``build/eco1/clock/reports/chains.tsv`` (chain, position, domain,
+instance, kind). The scan shift simulation of run R3 shifted all eight chains
+through its routed netlist in that order:
 
 .. list-table::
    :header-rows: 1
@@ -687,25 +697,25 @@ that order:
      - Run
    * - 0 to 3
      - core
-     - 2,092 each
+     - 2,174 each
      - core flops
-     - U
+     - R3
    * - 4
      - core, apb
-     - 2,172
-     - 2,090 core flops, a lockup latch, 82 APB flops
-     - U
+     - 2,253
+     - 2,171 core flops, a lockup latch, 82 APB flops
+     - R3
    * - 5 to 7
      - mem
      - 1,882 each
      - mem flops
-     - U
+     - R3
 
-The chains hold 16,186 flops, all but the six of the reset synchronizers. The
+The chains hold 16,595 flops, all but the six of the reset synchronizers. The
 kit's scan flops (``SDFHx1`` to ``SDFHx4``) have only an inverting output, so
-the data inverts at every stage, but each chain has an even count of
-inversions and none inverts from end to end. The longest chain sets a load to 2,172 shifts, 21.7 us at
-``scan_clk``'s 10 ns.
+the data inverts at every stage. Chain 4 has an odd count of inversions and
+inverts from end to end, and the other chains do not. The longest chain sets a
+load to 2,253 shifts, 22.5 us at ``scan_clk``'s 10 ns.
 
 Shift mode is timed with ``scan_mode`` and ``scan_en`` at 1 and the functional
 clocks held low. ``scan_clk`` runs at 10 ns with 300 ps of setup and 8 ps of
@@ -717,10 +727,10 @@ timed against the clock of the flops at each end, as in the port budgets above.
 Hand-off views
 --------------
 
-``make views`` writes the views of release 1.1 from the first ECO's routed
-database into ``build/views/``. The ECO kept every pin, the outline and the
-pin order of release 1.0. Figures below that name run U are release 1.0's;
-``runs/eco1.rst`` and the README give release 1.1's.
+``make views`` writes the views of release 1.1 from run R3's routed database
+(``build/eco1/eco/rbm.odb``) into ``build/views/``. Run R3 kept every pin, the
+outline and the pin order of release 1.0, which its sign-off run checks against
+release 1.0's routed DEF.
 
 .. list-table::
    :header-rows: 1
@@ -759,7 +769,8 @@ open outside the obstructions and pins, and the abstract of release 1.0,
 written again with the M8 and M9 obstruction, passed it. Each Liberty view was compared with the block's own port
 timing at its corner, on the extracted layout under the same constraints, for
 the setup and hold constraints of the inputs and the clock-to-output delays of
-the outputs:
+the outputs. The comparison below is that of the views of run R2; the views of
+run R3 were written and checked too, but their figures were not kept:
 
 .. list-table::
    :header-rows: 1
@@ -771,16 +782,16 @@ the outputs:
      - Run
    * - SS
      - 768
-     - 0.79 ps (``scan_out[1]``, late fall from ``scan_clk``)
-     - U
+     - 0.64 ps (``scan_out[6]``, early fall from ``mem_clk``)
+     - R2
    * - TT
      - 768
-     - 0.57 ps (``scan_out[1]``, late fall from ``scan_clk``)
-     - U
+     - 0.48 ps (``scan_out[6]``, late rise from ``scan_clk``)
+     - R2
    * - FF
      - 768
-     - 0.58 ps (``axi_rready``, late rise from ``scan_clk``)
-     - U
+     - 0.34 ps (``scan_out[7]``, late fall from ``scan_clk``)
+     - R2
 
 The four clock pins, the three resets and ``scan_mode`` are not compared,
 because the constraints time them against no clock, and neither are the 45
@@ -795,7 +806,7 @@ opposite the block's, edge by edge. Each row gives the port, its edge, its
 order along the edge, its layer and its position in um. The order counts from
 the south end of the west and east edges and from the west end of the north
 and south edges, and the position is the pin's centre along its edge, from the
-block's origin in R0. On run U the table holds 157 pins on the west edge and
+block's origin in R0. On run R1 the table holds 157 pins on the west edge and
 145 on the east on M4, and 408 on the north edge and 111 on the south on M5.
 
 The table is written for R0. In a copy placed MX, the west and east pins keep

@@ -172,3 +172,129 @@ insertion 293.7 ps at SS (363.9 ps in shift), mem_clk skew 16.6 ps and insertion
 the reset cone check. CI run ``ciK`` on commit d4632c1 passed
 all 18 steps in 4,045 s beside the sign-off run. Release 1.0 was not run again; its RTL, flow and sign-off
 configuration are unchanged but for the reason text of one crossing entry.
+
+Second pass: three defects at the ports
+---------------------------------------
+
+Release 1.1 as of commit e867503 (run R1) was checked again at its ports and three defects were found. We
+wrote a directed section for each from the interface document and ran it on that release, seed 1, in a
+local Verilator build of the bench, before and after the mends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 36 36
+
+   * - Finding
+     - Test
+     - Release 1.1 before
+     - After
+   * - F30
+     - ``prefetch_join_quota``
+     - 9 of 18 rounds fail: ``one-line arrival 4 ahead on flow 85 ... was dropped with at most 32 pages
+       waiting on chip, expected it admitted since 32 + 32 does not exceed QUOTA 64``
+     - 18 of 18 rounds pass
+   * - F16
+     - ``meeting_copies``
+     - ``longest judged in_ready low run 28 cycles, 8 runs of 8 or more``
+     - longest run 4 cycles, none of 8 or more
+   * - F28
+     - ``returned_room``
+     - ``PAGES reads 64 pages waiting on chip against QUOTA 64 for 8218 cycles after the last arrival, with
+       0 write and 0 read bursts meanwhile``
+     - unchanged: not mended
+   * - F28
+     - ``quota_lowered``
+     - ``160 waiting pages against QUOTA 128 after 30000 cycles, expected at most QUOTA - 64 = 64``
+     - unchanged: not mended
+
+F30: the engine adds the page marks of its last two decisions to the allocator's quota compare, which lags
+by two cycles. The decision that joins a prefetched segment also marked its first page, which the
+allocator had counted since the prefetch took it. That mark is now left out of the correction.
+
+F16: a copy of a segment that its flow's chain still holds was refused for the whole chain, two cycles a
+retry, and the chain itself waits while two released segments wait for the release walk, so a copy of five
+lines or more held ingress for the chain's length. While the chain runs and the held segments fill every
+sequence up to the tail, an arrival in that span is a copy and is now dropped at once (``DROP_LATE``). With
+a gap in the held list a copy or fill inside the span still waits for the chain.
+
+F28 is not mended. Two mends were tried on the release:
+
+- The eviction scan took any flow with held segments, and a prefetch ahead of its turn on a flow that had a
+  segment evicted within the prefetch distance waited until the waiting pages plus its own pages plus 64
+  fitted ``QUOTA``. ``returned_room`` passed, but the refused prefetches were asked for again on every
+  scan pass, and a probe with ``QUOTA`` lowered left a segment in external memory (F29, now the section
+  ``quota_lowered``). With F29 mended as well, main run ``reset_mem`` still failed: ``only 24 eviction
+  writes within 20000 cycles, 26 expected``. A trace showed the scan choosing flow 1 on every pass, whose
+  tail lay inside its evicted list, so the spill core refused every eviction and no other flow was taken.
+- Such segments were read back only at their turn while spilling is on, and a refused flow was left out of
+  a whole scan pass. ``reset_mem`` then evicted, but failed ``no prefetch in flight to cancel``, and the
+  directed run failed ``reset: in_ready 1 out_valid 0 during core reset`` at the start of section
+  ``eviction_end_reset``. There was no time to trace either.
+
+Both sections stay in the testbench, out of the directed run's default list, and are listed in
+``signoff/pending``; ``+sections=returned_room,quota_lowered`` runs them.
+
+The regression on the final patch passed: ``directed`` (default list), ``reset_mem``, ``spill``,
+``spill_errors``, ``workload``, ``reorder``, ``timeout``, ``latency``, ``line_rate``, ``reset_core``,
+``reset_apb`` and ``apb``, seed 1. Throughput and latency in the bench are unchanged: 16.97 and 16.95 GB/s,
+7 cycles.
+
+Layout of the second pass
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run R2 is ``make flow-eco1`` on the final patch (22:07 to 22:12): setup +21.4 ps and hold +5.2 ps in the
+flow's own timing, no router violation. ``signoff run signoff/rbm_eco1.toml --only slack,electrical`` on it
+passed the electrical check and missed one slack item:
+
+.. code-block:: text
+
+   fail hold/shift/FF: -0.000293 ns (at least 0), apb_paddr[7] to u_bridge.request_addr[7]$_DFFE_PP_/D;
+        2 of 34103 endpoints miss, by 0.000526 ns in all
+
+The flow's last repair kept a hold margin of 5 ps, and sign-off, one corner at a time, saw that input path
+5.4 ps worse than the flow's session. The margin is now a setting of the flow (``ECO_HOLD_MARGIN``, 5 ps
+for release 1.0 as before) and 8 ps for release 1.1. Run R3 is the ECO stage again on R2's routed database
+with that margin: 194 cells new or changed, 388 nets routed again, no router violation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - R1 (before)
+     - R2
+     - R3
+   * - Setup, func, SS (sign-off, ps)
+     - +72.0
+     - not recorded
+     - +29.2
+   * - Hold, shift, FF (sign-off, ps)
+     - +1.6
+     - -0.3
+     - +4.5
+   * - Hold, func, FF (sign-off, ps)
+     - +10.5
+     - not recorded
+     - +11.5
+   * - Hold cells, share of cell area
+     - 1,179, 0.68%
+     - 921, 0.54%
+     - 1,078, 0.62%
+   * - SLVT share of cells
+     - 3.13%
+     - 1.47%
+     - 1.47%
+   * - core_clk skew / insertion at SS (ps)
+     - 71.5 / 293.7
+     - 70.3 / 303.3
+     - 70.3 / 303.3
+
+``make eco1-checks`` passed on R2 and R3 (clock trees, hold cells, SLVT, utilization 57.17%, scan shift
+through all eight chains, the four-state reset check and the reset cone check), and ``make views`` wrote
+and checked the views of R2 and R3. Setup at SS fell from +72.0 ps on R1 to +29.2 ps; the worst path was not
+read. Not run on R2 or R3: the whole sign-off run (function, gate-level
+runs, coverage, mutants, equivalence, crossings, power, IR drop, DRC and LVS among others), so release 1.1
+as it stands is not signed off. The local regression above is the only run of the bench on this RTL.
+
+With the margin as a setting, ``make flow-eco1`` rebuilt release 1.1 from its floorplan to the same ECO
+DEF as run R3 (MD5 5d397370...).

@@ -317,6 +317,26 @@ design*.
      - 0 (33)
      - 0
      - 18,347, 58%
+   * - R2
+     - 22:07 to 22:12 on 2026-12-24
+     - R1's patch with the mends of F16's copy case and F30, whole flow on the frozen outline
+     - GDS
+     - +16.3 / 0
+     - +21.4 / 0
+     - +5.2
+     - 0 (81)
+     - 0
+     - 18,340, 58%
+   * - R3
+     - 22:23 to 22:25 on 2026-12-24
+     - R2 again from its routed database, with the last repair's hold margin at 8 ps
+     - GDS
+     - R2's
+     - +21.4 / 0
+     - +8.3
+     - R2's
+     - 0
+     - 18,349, 58%
 
 Runs E1 to E6 are the first functional ECO (``make flow-eco1``) on run U's
 routed database; the record *First functional ECO on release 1.0* describes
