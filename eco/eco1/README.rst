@@ -64,3 +64,9 @@ run on the same outline met timing with no violation, so release 1.1 is laid out
 ``trials/f16_head_yield.patch`` is an earlier change tried for F16, against the patched copy of commit
 305d354 (``patch -p1 -d build/eco1 < eco/eco1/trials/f16_head_yield.patch``). It is kept for reference;
 ``make`` never applies it, and it does not apply to the patch as it stands.
+
+``trials/f28_turn_only.patch`` is the second mend tried for F28, with the fix of F29, against the patched
+copy of this release (``patch -p1 -d build/eco1 < eco/eco1/trials/f28_turn_only.patch``). It passes the
+sections ``returned_room`` and a first form of ``quota_lowered`` and fails main run ``reset_mem`` (no prefetch in flight to
+cancel) and the directed run (``in_ready`` high at the start of a core reset in ``eviction_end_reset``), so
+``make`` never applies it.
