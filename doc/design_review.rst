@@ -559,7 +559,7 @@ sections: ``releases`` (the release walk's link-word collision), ``mix``,
 ``head_reads`` (the engine reading a held head for every first line) and
 ``bank_slots`` (a page bank granting an eviction the cycle that egress took).
 Five mutants survive them at the RTL of commit a796722, against the four that
-the bar allows. We traced each:
+the bar allows. Each was traced:
 
 - A link write-data bit that both write masks keep out of the RAM (21), and
   the reset value of an ingress slot's wait flag, which is written whenever

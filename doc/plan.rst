@@ -140,7 +140,7 @@ The window is 127 because the state word keeps 7 low bits of each cached
 sequence. A waiting sequence lies 1 to 127 ahead of the expected one, so its
 offset (residue minus the low 7 bits of ``expected``, modulo 128) is exact,
 and offsets order the waiting segments without ambiguity. The architecture
-plans 8-bit residues, and we keep 7 because three 8-bit residues make the
+plans 8-bit residues, and the plan keeps 7 because three 8-bit residues make the
 word 67 bits, more than the RF holds. An arrival 128 or more ahead cannot be
 placed this way, so it expires the flow's gap at once, or resynchronizes the
 flow when nothing waits. Without this rule a loss of more than 4,095
@@ -208,7 +208,7 @@ and in-order egress follows it at a fixed distance. In steady state the write
 and the read of a cycle are in different banks and two banks are idle, and
 these idle slots serve prefetch writes, evict reads and holding-register
 drains. The architecture's memory table still gives the first mapping (line
-k in bank k), and we replace it because it puts every segment's first line
+k in bank k), and the plan replaces it because it puts every segment's first line
 in bank 0, which halves the rate of one-line segments (design review R1).
 
 Each bank serves one access a cycle, with this priority:
@@ -791,7 +791,7 @@ Clocks and modes
 
 The three functional clocks are asynchronous to each other. The
 architecture places only the read sides of the core-to-mem FIFOs in the mem
-domain, and we add the write sides of the mem-to-core FIFOs, whose storage
+domain, and the plan adds the write sides of the mem-to-core FIFOs, whose storage
 flops are clocked by ``mem_clk``.
 
 Every functional clock passes a ``clock_mux`` (an AO22 cell with an inverter
@@ -1163,8 +1163,8 @@ Timing budgets
 
 Port budgets count from the mean clock arrival at the port registers, so
 the insertion delay cancels. What is left is the spread of those registers
-around the mean, which the clock tree keeps within 30 ps. We subtract the
-spread here because the architecture's budgets leave it out.
+around the mean, which the clock tree keeps within 30 ps. The budgets here
+subtract that spread because the architecture's budgets leave it out.
 
 .. list-table::
    :header-rows: 1

@@ -11,7 +11,7 @@ The aim is about 20 minutes.
 Where the time goes
 -------------------
 
-We ran each sign-off check of the two function groups on its own, with its
+Each sign-off check of the two function groups ran on its own, with its
 own ``--out`` folder and two cores, and the early run on four, on commit
 94065d7 on 2026-12-23. Runs T1 to T3 ran side by side from 05:51, and T4, T5
 and T6 from 06:17, 06:24 and 06:47, while the machine carried other work

@@ -9,7 +9,7 @@ after.
 The failing tests before
 ------------------------
 
-We wrote the bench patch first and ran it on the released RTL (``signoff run signoff/rbm.toml --only
+The bench patch was written first and run on the released RTL (``signoff run signoff/rbm.toml --only
 design,bench`` with ``tb.patch`` alone, run ``tb_before``). Each directed section judges the ingress bound
 itself: with ``out_ready`` low and the free pages above the reserve, ``in_ready`` must not stay low 8
 cycles in a row. The scoreboard's assertion judges the same bound in every main run, wherever the

@@ -117,8 +117,8 @@ Hold cells of run T against run U
 ---------------------------------
 
 Run U has 1,602 hold cells (0.95%) where run T had 898 (0.53%), although the
-flow did not change between them and only the reorder engine's RTL did. We
-rebuilt run T in a clone of commit 2d6cb0d with ``make flow-eco
+flow did not change between them and only the reorder engine's RTL did. Run T
+was rebuilt in a clone of commit 2d6cb0d with ``make flow-eco
 TOOL_THREADS=4`` and timed it with ``signoff run signoff/rbm.toml --only
 slack -j 4`` (run slackT, which is enough for the record). The rebuild gave
 run T's recorded figures: 898 hold cells, +43.8 ps setup and +5.3 ps hold
@@ -306,7 +306,7 @@ their own.
 Not checked here: the trials ran with 4 threads where runs T and U had 8
 (their counts still matched), and the rebuilt run T has 84 gcell edges over
 capacity after the route stage's repair against the 60 recorded for run T.
-We did not try the route stage with a hold margin just under zero, which
+The route stage was not tried with a hold margin just under zero, which
 would drop the padding and leave more to the ECO stage.
 
 Hold cells of the first ECO

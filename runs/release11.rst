@@ -2,9 +2,9 @@ Release 1.1: defects seen at the ports, and a whole run
 =======================================================
 
 Release 1.1 as of commit 305d354 (release 1.0 with the first form of the patch of ``eco/eco1``) was found
-to lose or corrupt data, hang, or break its own rules at the ports in ten ways. We wrote a test for each
-from the interface document, saw it fail on that release, mended the cause in the patch, and laid the
-result out once. The ECO stage on release 1.0's routed database could not carry the change, so release 1.1
+to lose or corrupt data, hang, or break its own rules at the ports in ten ways. A test for each
+was written from the interface document and seen to fail on that release, the cause was mended in the patch, and the
+result was laid out once. The ECO stage on release 1.0's routed database could not carry the change, so release 1.1
 is now a whole run of the flow on its patched copy (run R1). This record gives the tests before and after,
 the three changes tried for F16, the layout trials and the sign-off figures.
 
@@ -137,7 +137,7 @@ the egress release queue. The stage's result:
    flow: router violations: 210770
    flow: core_clk setup slow -348.9 -99749.3 1231
 
-We did not try to repair that database. The same patch laid out by the whole flow on the frozen outline
+No repair of that database was tried. The same patch laid out by the whole flow on the frozen outline
 (a trial run) met setup at +19.9 ps with no router violation, and its sign-off slack check gave +31.0 ps
 setup and +7.3 ps hold. Run R1 is the whole flow on the final patch, the layout of release 1.1:
 
@@ -176,8 +176,8 @@ configuration are unchanged but for the reason text of one crossing entry.
 Second pass: three defects at the ports
 ---------------------------------------
 
-Release 1.1 as of commit e867503 (run R1) was checked again at its ports and three defects were found. We
-wrote a directed section for each from the interface document and ran it on that release, seed 1, in a
+Release 1.1 as of commit e867503 (run R1) was checked again at its ports and three defects were found. A
+directed section for each was written from the interface document and run on that release, seed 1, in a
 local Verilator build of the bench, before and after the mends.
 
 .. list-table::

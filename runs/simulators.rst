@@ -3,7 +3,7 @@ Agreement of the two simulators
 
 The sign-off bench runs in Verilator 5.046, and the team's four-state
 simulator was used beside it (see ``tools/README.rst``). Until commit
-4b4c569 the two disagreed on the spill run. We traced it with a port trace
+4b4c569 the two disagreed on the spill run. It was traced with a port trace
 of every cycle of each clock from both, on commit 6f11f40.
 
 The first difference was the filler ``apb_pwdata`` of the first APB read
@@ -58,7 +58,7 @@ count::
 
    BENCH FAIL 4407.700 ns: spill: DROP_LATE reads 00000001, expected 00000000
 
-We traced the slice ports at the falling edge of each clock in both
+The slice ports were traced at the falling edge of each clock in both
 simulators, with a print of every ingress push from a probe copy of the RTL,
 on commit db23832. In the spill section the traces first differ at core
 cycle 2889, where sequence 2000 of flow 21 leaves one cycle earlier in the
@@ -139,7 +139,7 @@ cycle 20,558 the release of ``mem_rst_n``, 0.1 ns after an APB access,
 falls on the falling ``mem_clk`` edge at which the trace samples. From
 79,447.750 ns, where a ``send_segment`` call stepped onto a falling core
 edge, the Verilator trace lacks that one edge, and its cycle numbers run one
-behind. We did not find the cause of the missing edge. A ten-line case of a
+behind. The cause of the missing edge was not found. A ten-line case of a
 delay and a nonblocking assignment on a falling edge did not show it.
 
 Not checked: other seeds and core periods, and changes of ``mem_rst_n``

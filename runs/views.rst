@@ -1,10 +1,10 @@
 Hand-off views of run T
 =======================
 
-We built the hand-off views from run T's routed ECO database, the final
+The hand-off views were built from run T's routed ECO database, the final
 layout (see *Sign-off runs on the final layouts*), with ``make views`` on a
-copy of that run's flow folder, on 2026-12-22 from 04:31 with 4 threads. We
-call this run V. Every layout stage was up to date by its input hash. Make
+copy of that run's flow folder, on 2026-12-22 from 04:31 with 4 threads. This
+is run V. Every layout stage was up to date by its input hash. Make
 still ran synthesis and the GDS stream again, because both are also keyed on
 the dates of their scripts, which a fresh checkout makes newer than the copied
 outputs. The netlist came out identical, so no layout stage followed, and the
@@ -192,7 +192,7 @@ reports::
     FAIL: LEF rbm.lef: layer M8 is open over 13916.3136 um2 outside the obstructions and pins, first piece (0.0, 0.0, 2.848, 2.67)
     FAIL: LEF rbm.lef: layer M9 is open over 13587.4368 um2 outside the obstructions and pins, first piece (0.0, 0.0, 3.12, 2.111)
 
-We wrote the views again from release 1.0's routed ECO database (a copy of
+The views were written again from release 1.0's routed ECO database (a copy of
 cleanB's flow folder, DEF MD5 01b172e4e83bbef7d2743d556d765682) with
 ``make views`` and 2 threads. Every layout stage was up to date by its input
 hash, so only the views ran, in 6 minutes, and the DEF is unchanged. Every
@@ -238,7 +238,7 @@ new small abstracts: one with a strap gap left open on M9, one without an M8
 obstruction, and one with an obstruction on V9. Its old case with M9 blocked
 over the whole die now fails for the obstruction over the pins.
 
-We also placed the block once in a small top in OpenROAD, drew V9 cuts as
+The block was also placed once in a small top in OpenROAD, drew V9 cuts as
 wires onto the two VDD straps under the bump at (92.16, 18.36), nine across
 each strap's width with the outer cuts flush with its edges, and ran the
 router's DRC. These trial scripts were not kept. The cuts gave no violation on
