@@ -442,15 +442,19 @@ RTL since the freeze names its failing test in its commit.
        cycles, while 87 pages stayed on chip against a QUOTA of 128.
      - Serious
      - Fixed in release 1.1: the eviction scan takes a held tail beyond the
-       prefetch distance first, and a segment that came back by prefetch is
-       not evicted again before its flow takes a new held segment.
+       prefetch distance first, and while spilling is on a prefetch ahead of
+       its turn also leaves free the 64 pages of the eviction threshold, so
+       an evicted segment does not come back before room is made (the mend
+       of F28, which replaced a guard on segments that came back by
+       prefetch).
      - directed ``quiet_evictions``
    * - F22
      - Seven 32-page segments prefetched back before their turn took 224
        pages against a QUOTA of 192, and in-order traffic stopped for good.
      - Critical
      - Fixed in release 1.1: a prefetch ahead of its turn starts only while its
-       pages leave 256 - QUOTA pages free.
+       pages leave 256 - QUOTA pages free, and 320 - QUOTA while spilling is
+       on (F28).
      - directed ``prefetch_within_quota``
    * - F23
      - A segment prefetched back before its turn counted as one waiting page
@@ -500,17 +504,25 @@ RTL since the freeze names its failing test in its commit.
        eviction starts, and every segment ahead is dropped at the quota for
        as long as the gaps stay open.
      - Serious
-     - Open. Two mends were tried and are not in the release. Letting the
-       eviction scan take any flow, with a room check on prefetches ahead of
-       their turn, passed ``returned_room`` but stopped evictions in main run
-       ``reset_mem`` (a refused eviction's flow was chosen on every pass) and
-       exposed F29. Reading such segments back only at their turn, with the
-       refused flow left out of a whole pass, passed ``returned_room`` but left
-       ``reset_mem`` without a prefetch to cancel and held ``in_ready`` high
-       at the start of a core reset in the directed run.
-     - directed ``returned_room`` (64 pages waiting against ``QUOTA`` 64)
-       and ``quota_lowered`` (160 waiting against ``QUOTA`` 128), kept out of
-       the default list while open
+     - Fixed in release 1.1: while spilling is on, a prefetch ahead of its
+       turn also leaves free the 64 pages of the eviction threshold, so what
+       it brings back never starts an eviction by itself; the eviction scan
+       takes any flow's held tail again, one that came back by prefetch too;
+       and a flow whose eviction was refused is passed over until the end of
+       the next whole scan pass, since a refusal reported after the scan had
+       passed the flow let it be chosen again on every pass. With spilling on
+       and ``QUOTA`` at 64 or below, segments in external memory are read
+       back only at their turn, so main runs ``spill`` and ``reset_mem``,
+       which read segments back ahead of their turn at ``QUOTA`` 40 and 48,
+       now turn spilling off or raise ``QUOTA`` to 192 for that step. Two
+       earlier mends, which let the scan take any flow or read such segments
+       back only at their turn, failed main run ``reset_mem`` and are not in
+       the release.
+     - directed ``returned_room`` (before: 64 pages waiting against
+       ``QUOTA`` 64 for 8,218 cycles with no eviction; after: each segment
+       is evicted and none comes back early, 0 waiting) and
+       ``quota_lowered`` (before: 160 waiting against ``QUOTA`` 128; after:
+       64)
    * - F29
      - An update decided in the cycle in which a prefetch report is taken
        still sees that prefetch busy on its flow and clears the flow's
@@ -520,10 +532,12 @@ RTL since the freeze names its failing test in its commit.
        refused prefetches ahead of their turn on every scan pass; on the
        release the window is one cycle and no test reaches it.
      - Critical
-     - Open. Reporting a prefetch as active only until its report is taken
-       mended it on that trial; the change is not in the release.
-     - directed ``quota_lowered`` on the trial; on the release it fails on
-       F28 first
+     - Fixed in release 1.1 with F28, whose mend refuses prefetches ahead of
+       their turn on every scan pass while room is short: the spill core
+       reports a prefetch as active only until its report is taken.
+     - directed ``quota_lowered`` reached it on the first trial for F28. No
+       section reaches it on the release or on the mend as it stands, so no
+       test has been seen to fail on it there
    * - F30
      - In the two cycles after a prefetched segment joined its held list, the
        quota compare counted its first page twice, and a one-page segment

@@ -354,8 +354,11 @@ An evicted segment comes back on chip by a prefetch before it is released.
 Only the first evicted segment of a flow is prefetched, once its distance d
 from E is at most ``PREFETCH``, so ``PREFETCH`` = 0 prefetches only the next
 segment to release. A prefetch of any other segment waits until the free
-pages are at least its own pages plus 256 - ``QUOTA``. One prefetch runs at
-a time in the slice. A release of an evicted segment waits for its
+pages are at least its own pages plus 256 - ``QUOTA``, and 64 pages more
+while ``CTRL.spill_enable`` is 1, so that the pages it brings back never
+start an eviction. With spilling on and ``QUOTA`` at 64 or below, a segment
+in external memory is therefore prefetched only once it is next to release.
+One prefetch runs at a time in the slice. A release of an evicted segment waits for its
 prefetch to end. Every eviction and prefetch ends in exactly one of three
 ways:
 

@@ -191,7 +191,11 @@ spill engine frees at most one segment every 128 cycles, and bursts of
 out-of-order arrivals beyond that rate are dropped. Ingress takes a page only
 while the free pages, less the pages reserved by prefetches in flight,
 exceed 32. A prefetch of the next segment to release may use the reserve.
-Any other prefetch needs its own pages plus 256 - ``QUOTA`` free.
+Any other prefetch needs its own pages plus 256 - ``QUOTA`` free, and 64
+more while spilling is on. What it brings back then never takes the held
+pages over the eviction threshold, so a segment evicted to make room does not
+come back before room is made, and the eviction may take any flow's last held
+segment, one that came back by prefetch too.
 
 Bank mapping
 ------------
@@ -629,7 +633,8 @@ list, joins its descriptor to the evicted list and frees its pages. Since the
 head names the tail, the descriptor joins at the head or behind the tail
 without a walk. A victim whose sequence falls between the evicted head and
 tail would need a walk of the descriptor list, so it is refused before any
-transfer, and its flow is passed over for one scan pass.
+transfer, and its flow is passed over until the end of the next whole scan
+pass.
 
 Only the evicted head of a flow is prefetched, once it is within the
 prefetch distance of the expected sequence. The next-to-release prefetch may

@@ -22,10 +22,12 @@ The patch changes the following, each with the finding of the design review that
 - Egress reads the fourth line of a later page of a segment still being received only once ingress has
   left that page (F19).
 - Ingress drops its segment-end record once a prefetch takes the record's first page (F20).
-- The eviction scan prefers held tails beyond the prefetch distance, a segment that came back by prefetch
-  is not evicted again before its flow takes a new held segment (F21), and the update that joins an evicted
+- The eviction scan prefers held tails beyond the prefetch distance (F21) and passes over a flow whose
+  eviction was refused until the end of the next whole pass (F28), and the update that joins an evicted
   segment to its list keeps the flow's prefetch request (F25).
-- A prefetch ahead of its turn starts only while its pages leave 256 - QUOTA pages free (F22).
+- A prefetch ahead of its turn starts only while its pages leave 256 - QUOTA pages free (F22), and
+  320 - QUOTA while spilling is on, so that what it brings back never starts an eviction (F21, F28). A
+  prefetch holds its flow only until its report is taken (F29).
 - Prefetch page takes count as waiting pages until the segment's release (F23), the quota compare leaves
   a prefetch join's mark out of its correction (F30), and the free count in ``PAGES`` is registered in
   step with the waiting count (F27).
@@ -65,8 +67,9 @@ run on the same outline met timing with no violation, so release 1.1 is laid out
 305d354 (``patch -p1 -d build/eco1 < eco/eco1/trials/f16_head_yield.patch``). It is kept for reference;
 ``make`` never applies it, and it does not apply to the patch as it stands.
 
-``trials/f28_turn_only.patch`` is the second mend tried for F28, with the fix of F29, against the patched
-copy of this release (``patch -p1 -d build/eco1 < eco/eco1/trials/f28_turn_only.patch``). It passes the
-sections ``returned_room`` and a first form of ``quota_lowered`` and fails main run ``reset_mem`` (no prefetch in flight to
-cancel) and the directed run (``in_ready`` high at the start of a core reset in ``eviction_end_reset``), so
-``make`` never applies it.
+``trials/f28_turn_only.patch`` is the second of two mends tried for F28 before the one in the patch, with
+the fix of F29, against the patched copy of commit 361efb9 (``patch -p1 -d build/eco1 <
+eco/eco1/trials/f28_turn_only.patch`` at that commit). It passed the sections ``returned_room`` and a first
+form of ``quota_lowered`` and failed main run ``reset_mem`` (no prefetch in flight to cancel) and the
+directed run (``in_ready`` high at the start of a core reset in ``eviction_end_reset``). It is kept for
+reference; ``make`` never applies it, and it does not apply to the patch as it stands.
