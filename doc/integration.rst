@@ -8,16 +8,13 @@ test pins, ``core_clk``, ``apb_clk`` and the resets are on the south edge.
 These notes give what the chip's top needs beyond the ports and registers of
 the *RBM slice interface*.
 
-Each figure names the run that made it. Run R3 is the layout of release 1.1,
+Each figure names the run that made it. Run R4 is the layout of release 1.1,
 the whole flow on its patched copy, and its figures come from that flow run,
-the project's checks and the hand-off views (*Release 1.1: defects seen at the
-ports, and a whole run*). The whole sign-off run was not made on R3, so the
-figures that only it gives (power, IR drop, the balancing means) are those of
-run R1, the same flow on the patch before its last two mends, with the same
-outline, pins and grid. Figures that name run U or checkU are those of
-release 1.0's layout and its sign-off run (*Sign-off runs on the final
-layouts*). The figures stand in tables so that they can be renewed from the
-next run when the layout is rebuilt.
+its sign-off run, the project's checks and the hand-off views (*Release 1.1:
+defects seen at the ports, and a whole run*, section *Third pass*). Figures
+that name run U or checkU are those of release 1.0's layout and its sign-off
+run (*Sign-off runs on the final layouts*). The figures stand in tables so
+that they can be renewed from the next run when the layout is rebuilt.
 
 Outline
 -------
@@ -31,21 +28,21 @@ Outline
      - Run
    * - Die (outline)
      - 199.584 x 166.320 um, 33,194.8 um2, origin at its lower left corner
-     - R1
+     - R4
    * - Core
      - 195.264 x 162.000 um, from (2.16, 2.16) to (197.424, 164.160)
-     - R1
+     - R4
    * - Rows and sites
      - 616 rows of 0.27 um and 3,696 sites of 0.054 um across the die
-     - R1
+     - R4
    * - Signal pins
      - 821: 157 on the west edge and 145 on the east on M4, 408 on the north
        edge and 111 on the south on M5
-     - R1
+     - R4
    * - Supply pins
      - ``VDD`` and ``VSS``, 36 M9 straps each, and in the abstract also 30 M8
        straps each (see `Power`_)
-     - R1
+     - R4
 
 The outline was frozen at RTL freeze, and its area is a goal of the
 specification's limits. Each signal pin is 0.024 um wide and reaches 0.2 um
@@ -239,29 +236,29 @@ Workload power
      - Value
      - Run
    * - Total
-     - 98.83 mW
-     - R1
+     - 98.91 mW
+     - R4
    * - SRAM macros
      - 71.94 mW, of which 33 mW is the 3 mW added for each of the 11
-     - R1
+     - R4
    * - Registers
-     - 16.14 mW
-     - R1
+     - 15.95 mW
+     - R4
    * - Clock tree
-     - 6.55 mW
-     - R1
+     - 6.91 mW
+     - R4
    * - Other logic
-     - 4.21 mW
-     - R1
+     - 4.11 mW
+     - R4
    * - Leakage, within the total
-     - 1.54 mW
-     - R1
+     - 1.53 mW
+     - R4
    * - Current per rail
      - 141 mA
-     - R1
+     - R4
    * - Four slices
-     - 395.3 mW, four times the total
-     - R1
+     - 395.6 mW, four times the total
+     - R4
 
 Power is at TT (0.70 V, 25 C) in functional mode, on the activity of the
 testbench's workload run on the final netlist. The window is the whole run,
@@ -285,13 +282,13 @@ Static IR drop
      - Worst point (um)
      - Run
    * - VDD
-     - 1.43% (10.0 mV)
-     - ``input131`` at (172.962, 162.810)
-     - R1
+     - 1.36% (9.6 mV)
+     - ``sram_clock_buffer_4`` at (177.768, 161.730)
+     - R4
    * - VSS
-     - 1.76% (12.3 mV)
-     - ``sram_clock_buffer_1`` at (97.308, 34.020)
-     - R1
+     - 1.84% (12.9 mV)
+     - ``hold8766`` at (97.362, 34.020)
+     - R4
    * - Current of a VDD bump
      - 8.7 to 27.1 mA
      - most at (92.16, 18.36), over the state register file
@@ -300,7 +297,7 @@ Static IR drop
 The drop is static, at the workload power above. The bump currents are
 summed at the edges of each pad from the current map of the sign-off run.
 The specification's 3% per rail is shared with the levels above, since their
-drops add. This leaves 1.57% (11.0 mV) on VDD and 1.24% (8.7 mV) on VSS for
+drops add. This leaves 1.64% (11.4 mV) on VDD and 1.16% (8.1 mV) on VSS for
 the package, the bumps and the chip. Current density was not judged, because
 the kit gives no limit for it.
 
@@ -329,26 +326,26 @@ In functional operation the top holds ``scan_mode`` and ``scan_en`` at 0 and
      - 943 ps
      - south
      - (160.188, 0)
-     - 10,883
-     - R3
+     - 10,755
+     - R4
    * - ``mem_clk``
      - 1250 ps
      - north
      - (100.476, 166.320)
      - 5,648
-     - R1
+     - R4
    * - ``apb_clk``
      - 10 ns
      - south
      - (156.732, 0)
      - 84
-     - R1
+     - R4
    * - ``scan_clk``
      - 10 ns
      - south
      - (163.644, 0)
      - all three trees
-     - R1
+     - R4
 
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -373,34 +370,34 @@ In shift mode ``scan_clk`` drives all three trees. All figures are in ps.
    * - core
      - func
      - SS
-     - 233.0
-     - 282.6
-     - 303.3
-     - 70.3
+     - 242.4
+     - 278.1
+     - 296.8
+     - 54.4
      - measure
    * - core
      - func
      - FF
-     - 139.6
-     - 166.6
-     - 178.6
-     - 39.1
+     - 144.5
+     - 165.1
+     - 175.3
+     - 30.9
      - measure
    * - mem
      - func
      - SS
-     - 240.7
-     - 250.5
-     - 263.5
-     - 22.8
+     - 221.9
+     - 228.4
+     - 236.9
+     - 15.0
      - measure
    * - mem
      - func
      - FF
-     - 135.0
-     - 144.3
-     - 154.5
-     - 19.4
+     - 124.5
+     - 132.9
+     - 139.2
+     - 14.7
      - measure
    * - apb
      - func
@@ -421,34 +418,34 @@ In shift mode ``scan_clk`` drives all three trees. All figures are in ps.
    * - core
      - shift
      - SS
-     - 285.0
-     - 334.6
-     - 355.3
-     - 70.3
+     - 303.0
+     - 338.6
+     - 357.3
+     - 54.4
      - measure
    * - core
      - shift
      - FF
-     - 168.9
-     - 196.0
-     - 208.0
-     - 39.1
+     - 177.6
+     - 198.3
+     - 208.5
+     - 30.9
      - measure
    * - mem
      - shift
      - SS
-     - 318.4
-     - 328.2
-     - 341.2
-     - 22.8
+     - 331.1
+     - 337.6
+     - 346.2
+     - 15.0
      - measure
    * - mem
      - shift
      - FF
-     - 181.9
-     - 191.1
-     - 201.3
-     - 19.4
+     - 188.8
+     - 197.3
+     - 203.6
+     - 14.7
      - measure
    * - apb
      - shift
@@ -467,7 +464,7 @@ In shift mode ``scan_clk`` drives all three trees. All figures are in ps.
      - 3.3
      - session
 
-Rows marked measure are from ``make eco1-checks`` on run R3. The
+Rows marked measure are from ``make eco1-checks`` on run R4. The
 apb rows come from the same measurement, with the apb tree added, run in a
 separate session on run U's routed DEF, because ``make measure`` covers only
 the core and mem trees, which have limits. The specification's limits (80 ps
@@ -475,7 +472,7 @@ of skew, 350 ps of insertion in ``func`` at SS) apply to core and mem, and
 ``scan_clk`` has no insertion limit. The earliest core sinks are the SRAM
 clock pins, which are clocked early on purpose (*RBM slice specification*,
 section *Timing budgets*). In shift mode the means of the core and mem trees
-lie 6.4 ps apart at SS and 4.9 ps at FF.
+lie 1.0 ps apart at SS and at FF.
 
 Balancing at the top
 ~~~~~~~~~~~~~~~~~~~~
@@ -498,29 +495,29 @@ distance of a port register from the mean:
      - Largest distance (SS)
      - Run
    * - ``core_clk``
-     - 260.4
-     - 193.2
-     - 155.7
-     - 14.9
-     - R1
+     - 260.6
+     - 193.5
+     - 155.6
+     - 19.7
+     - R4
    * - ``mem_clk``
-     - 234.0
-     - 170.7
-     - 135.2
-     - 4.0
-     - R1
+     - 210.1
+     - 154.5
+     - 123.1
+     - 3.9
+     - R4
    * - ``apb_clk``
-     - 157.6
-     - 116.8
-     - 93.7
-     - 1.7
-     - R1
+     - 154.6
+     - 114.8
+     - 92.3
+     - 1.8
+     - R4
    * - ``scan_clk``, shift
-     - 322.9
-     - 236.3
-     - 187.5
-     - 16.5
-     - R1
+     - 316.1
+     - 232.9
+     - 185.9
+     - 20.8
+     - R4
 
 Latency in the views
 ~~~~~~~~~~~~~~~~~~~~
@@ -541,25 +538,25 @@ model's 272.4 ps. The rising edge at an input transition of 0 ps, in ps:
      - FF
      - Run
    * - ``core_clk``
-     - 206.9 to 282.1
-     - 155.0 to 207.2
-     - 125.0 to 166.7
-     - R3
+     - 214.2 to 274.6
+     - 159.7 to 202.6
+     - 129.0 to 163.0
+     - R4
    * - ``mem_clk``
-     - 209.4 to 246.3
-     - 151.5 to 181.1
-     - 119.1 to 144.6
-     - R3
+     - 190.9 to 220.8
+     - 139.4 to 161.7
+     - 109.4 to 130.0
+     - R4
    * - ``apb_clk``
-     - 151.2 to 163.8
-     - 112.7 to 122.5
-     - 90.0 to 99.0
-     - R3
+     - 140.5 to 150.3
+     - 105.1 to 112.2
+     - 84.6 to 90.6
+     - R4
    * - ``scan_clk``
-     - 253.0 to 329.7
-     - 189.1 to 243.2
-     - 151.9 to 195.4
-     - R3
+     - 260.5 to 322.4
+     - 194.1 to 238.1
+     - 156.5 to 191.1
+     - R4
 
 Port budgets
 ------------
@@ -683,7 +680,7 @@ The test pins are on the south edge: ``scan_clk``, ``scan_mode``, ``scan_en``,
 ``scan_out[i]``. The chains are stitched by location after placement and again
 in the order of the clock tree, and the clock stage of release 1.1 writes the
 final order to ``build/eco1/clock/reports/chains.tsv`` (chain, position, domain,
-instance, kind). The scan shift simulation of run R3 shifted all eight chains
+instance, kind). The scan shift simulation of run R4 shifted all eight chains
 through its routed netlist in that order:
 
 .. list-table::
@@ -697,25 +694,25 @@ through its routed netlist in that order:
      - Run
    * - 0 to 3
      - core
-     - 2,174 each
+     - 2,148 each
      - core flops
-     - R3
+     - R4
    * - 4
      - core, apb
-     - 2,253
-     - 2,171 core flops, a lockup latch, 82 APB flops
-     - R3
+     - 2,229
+     - 2,147 core flops, a lockup latch, 82 APB flops
+     - R4
    * - 5 to 7
      - mem
      - 1,882 each
      - mem flops
-     - R3
+     - R4
 
-The chains hold 16,595 flops, all but the six of the reset synchronizers. The
+The chains hold 16,467 flops, all but the six of the reset synchronizers. The
 kit's scan flops (``SDFHx1`` to ``SDFHx4``) have only an inverting output, so
 the data inverts at every stage. Chain 4 has an odd count of inversions and
 inverts from end to end, and the other chains do not. The longest chain sets a
-load to 2,253 shifts, 22.5 us at ``scan_clk``'s 10 ns.
+load to 2,229 shifts, 22.3 us at ``scan_clk``'s 10 ns.
 
 Shift mode is timed with ``scan_mode`` and ``scan_en`` at 1 and the functional
 clocks held low. ``scan_clk`` runs at 10 ns with 300 ps of setup and 8 ps of
@@ -727,8 +724,8 @@ timed against the clock of the flops at each end, as in the port budgets above.
 Hand-off views
 --------------
 
-``make views`` writes the views of release 1.1 from run R3's routed database
-(``build/eco1/eco/rbm.odb``) into ``build/views/``. Run R3 kept every pin, the
+``make views`` writes the views of release 1.1 from run R4's routed database
+(``build/eco1/eco/rbm.odb``) into ``build/views/``. Run R4 kept every pin, the
 outline and the pin order of release 1.0, which its sign-off run checks against
 release 1.0's routed DEF.
 
@@ -769,8 +766,7 @@ open outside the obstructions and pins, and the abstract of release 1.0,
 written again with the M8 and M9 obstruction, passed it. Each Liberty view was compared with the block's own port
 timing at its corner, on the extracted layout under the same constraints, for
 the setup and hold constraints of the inputs and the clock-to-output delays of
-the outputs. The comparison below is that of the views of run R2; the views of
-run R3 were written and checked too, but their figures were not kept:
+the outputs. The comparison below is that of the views of run R4:
 
 .. list-table::
    :header-rows: 1
@@ -782,16 +778,16 @@ run R3 were written and checked too, but their figures were not kept:
      - Run
    * - SS
      - 768
-     - 0.64 ps (``scan_out[6]``, early fall from ``mem_clk``)
-     - R2
+     - 0.78 ps (``in_ready``, late fall from ``scan_clk``)
+     - R4
    * - TT
      - 768
-     - 0.48 ps (``scan_out[6]``, late rise from ``scan_clk``)
-     - R2
+     - 0.58 ps (``in_ready``, late fall from ``scan_clk``)
+     - R4
    * - FF
      - 768
-     - 0.34 ps (``scan_out[7]``, late fall from ``scan_clk``)
-     - R2
+     - 0.60 ps (``in_ready``, late fall from ``scan_clk``)
+     - R4
 
 The four clock pins, the three resets and ``scan_mode`` are not compared,
 because the constraints time them against no clock, and neither are the 45
@@ -806,7 +802,7 @@ opposite the block's, edge by edge. Each row gives the port, its edge, its
 order along the edge, its layer and its position in um. The order counts from
 the south end of the west and east edges and from the west end of the north
 and south edges, and the position is the pin's centre along its edge, from the
-block's origin in R0. On run R1 the table holds 157 pins on the west edge and
+block's origin in R0. On run R4 the table holds 157 pins on the west edge and
 145 on the east on M4, and 408 on the north edge and 111 on the south on M5.
 
 The table is written for R0. In a copy placed MX, the west and east pins keep

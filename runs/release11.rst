@@ -298,3 +298,189 @@ as it stands is not signed off. The local regression above is the only run of th
 
 With the margin as a setting, ``make flow-eco1`` rebuilt release 1.1 from its floorplan to the same ECO
 DEF as run R3 (MD5 5d397370...).
+
+A whole sign-off run on R3 (``signoff run signoff/rbm_eco1.toml --record -j 8``) started at 00:13 on
+2026-12-25. It was stopped at 01:23, once its first 14 checks had passed (lock to crossings), because run
+R4 below replaced R3 as the layout of release 1.1; it recorded nothing.
+
+Third pass: room above the eviction threshold (F28)
+---------------------------------------------------
+
+F28, the defect that the second pass left open, is mended, with F29, which the mend would otherwise reach
+on every scan pass. Both sections of F28 failed on release 1.1 as of commit 361efb9 and pass on the mend,
+seed 1, in a local Verilator build of the bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 36 36
+
+   * - Finding
+     - Test
+     - Release 1.1 before
+     - After
+   * - F28
+     - ``returned_room``
+     - ``PAGES reads 64 pages waiting on chip against QUOTA 64 for 8218 cycles after the last arrival, with
+       0 write and 0 read bursts meanwhile``
+     - each 32-page segment evicted 466 and 539 cycles after it arrived and none read back ahead of its
+       turn (``PREFETCHES`` 0); the third is admitted with 0 pages waiting, and all three leave at the fill
+   * - F28
+     - ``quota_lowered``
+     - ``160 waiting pages against QUOTA 128 after 30000 cycles, expected at most QUOTA - 64 = 64``
+     - ``QUOTA 128: 192 free, 64 waiting, EVICTS 5 to 7, 0 read bursts``
+
+The cause lay in two mends of the first pass. A prefetch ahead of its turn could take the waiting pages up
+to ``QUOTA``, above the eviction threshold of ``QUOTA`` - 64, and a segment that came back by prefetch was
+not evicted again before its flow took a new held segment. The mend:
+
+- While spilling is on, a prefetch ahead of its turn also leaves free the 64 pages of the eviction
+  threshold: it starts only while the free pages are at least its own plus 320 - ``QUOTA`` (256 -
+  ``QUOTA`` with spilling off). What it brings back then never starts an eviction, and a segment evicted
+  to make room cannot come back before room is made, which was the purpose of the guard (F21).
+- The guard is gone: the eviction scan takes any flow's held tail again, a tail beyond the prefetch
+  distance first.
+- A flow whose eviction the spill core refused (a tail between its evicted head and tail) is passed over
+  until the end of the next whole scan pass. The refusal can come after the scan has passed the flow,
+  and the first trial showed such a flow chosen on every pass.
+- A prefetch holds its flow only until its report is taken (F29). Refusals of prefetches ahead of their
+  turn are now routine while room is short, and the first trial showed that window leaving a segment in
+  external memory. No section of the bench reaches it on the release or on this mend.
+
+With spilling on and ``QUOTA`` at 64 or below, a segment in external memory is now read back only at its
+turn. Three directed sections that read a segment back ahead of its turn at ``QUOTA`` 64 already turn
+spilling off for that step and pass unchanged. Two steps of the main runs did not, and their stimulus
+changes so that they reach their scenario again; what they check does not change:
+
+- ``spill``, step *held copy of a segment that is being prefetched early* (``QUOTA`` 40): spilling is off
+  from the early read-back to the step's end. Before, the mend failed ``scenario not reached, no prefetch
+  read offered``.
+- ``reset_mem``, the wait for a prefetch to cancel (``QUOTA`` 48): ``QUOTA`` is 192 from the gap fills
+  to the end of the mem reset. Before, the mend failed ``no prefetch in flight to cancel`` in the second
+  round.
+
+Both changed runs pass on release 1.1 as of commit 361efb9 too. ``returned_room`` and ``quota_lowered``
+are back in the directed run's default list, and ``signoff/pending`` lost their rows. The regression on the
+final patch passed all twelve bench runs at seed 1 (``directed`` with the default list, ``reset_mem``,
+``spill``, ``spill_errors``, ``workload``, ``reorder``, ``timeout``, ``latency``, ``line_rate``,
+``reset_core``, ``reset_apb`` and ``apb``). Throughput and latency in the bench are unchanged: 16.97 and
+16.95 GB/s, 7 cycles. The longest judged ``in_ready`` low runs of ``meeting_fills`` and ``meeting_copies``
+are 4 cycles each.
+
+The same build ran every bench run again at seeds 2 and 3. All passed but ``reset_core``, which failed at
+both: ``only 6 eviction writes within 20000 cycles, 8 expected`` (seed 2) and ``only 18 eviction writes
+within 20000 cycles, 22 expected`` (seed 3), then ``AXI, ingress and egress never busy together``. Release
+1.1 as of commit 361efb9 fails both seeds too (seed 3 identically), and release 1.0's bench fails seed 2. A
+probe of seed 3 that printed the spill core's and the engine's state every 1,000 cycles saw, from cycle
+12,000 of the wait on, no page waiting on chip, no descriptor in use, the eviction engine idle and eviction
+possible: the run's out-of-order traffic at ``QUOTA`` 48, most of it dropped at the quota, had left less to
+evict than the run waits for. The run stays as it is, and the miss is listed in the README.
+
+Layout of the third pass
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run R4 is ``make flow-eco1`` on the final patch, in a separate build folder from 01:07 to 01:11 on
+2026-12-25 with 8 threads: placed core_clk +28.6 ps, setup +20.9 ps and hold +8.3 ps in the flow's own
+timing after the ECO stage (245 cells new or changed, 481 nets routed again), no router violation, 84
+gcell edges in the route stage's congestion report, 18,289 um2 (58%). On a clean ``build/eco1`` from the
+committed files, ``make flow-eco1`` rebuilt it to the same ECO DEF (MD5 abbef0c8...), and ``make
+eco1-checks`` and ``make views`` passed on it. ``signoff run signoff/rbm_eco1.toml --record -j 12``
+ran from 01:27 to 04:05 and ended ``SIGNOFF PASS rbm_eco1: 29 passed``, with antenna, rebuilt, levels,
+faults and record not applicable. The verdict lines of its log, in the order the checks ended:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 40 s
+   PASS  size         2 of 2 items passed, 53 s
+   PASS  grid         7 of 7 items passed, 56 s
+   PASS  structure    7 of 7 items passed, 63 s
+   PASS  design       14 of 14 items passed, 143 s
+   PASS  frozen       4 of 4 items passed, 206 s
+   PASS  crossings    8 of 8 items passed, 218 s
+   PASS  equiv        6 of 6 items passed, 254 s
+   PASS  lvs          7 of 7 items passed, 301 s
+   PASS  electrical   13 of 13 items passed, 322 s
+   PASS  parasitics   3 of 3 items passed, 323 s
+   PASS  slack        42 of 42 items passed, 326 s
+   PASS  corners      11 of 11 items passed, 326 s
+   PASS  macros       11 of 11 items passed, 4933 s
+   PASS  constrained  19 of 19 items passed, 5654 s
+   PASS  clocks       16 of 16 items passed, 5655 s
+   PASS  exceptions   3 of 3 items passed, 5655 s
+   PASS  sdc          23 of 23 items passed, 5655 s
+   PASS  routing      6 of 6 items passed, 8678 s
+   PASS  power        6 of 6 items passed, 8742 s
+   PASS  rtl          6 of 6 items passed, 8759 s
+   PASS  bench        18 of 18 items passed, 8905 s
+   PASS  coverage     3 of 3 items passed, 8908 s
+   PASS  ir           2 of 2 items passed, 8960 s
+   PASS  drc          3 of 3 items passed, 8984 s
+   PASS  gatesim      24 of 24 items passed, 9145 s
+   PASS  mutants      2 of 2 items passed, 9162 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rbm_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - R1 (sign-off)
+     - R3 (slack check)
+     - R4 (sign-off)
+   * - Setup, func, SS / TT / FF (ps)
+     - +72.0 / not kept / not kept
+     - +29.2 / +203.2 / +267.4
+     - +33.3 / +213.2 / +279.2
+   * - Hold, func, SS / TT / FF (ps)
+     - not kept / not kept / +10.5
+     - +33.9 / +19.0 / +11.5
+     - +33.7 / +18.0 / +11.0
+   * - Hold, shift, SS / TT / FF (ps)
+     - not kept / not kept / +1.6
+     - +28.6 / +15.5 / +4.5
+     - +21.4 / +8.7 / +3.3
+   * - Hold cells, share of cell area
+     - 1,179, 0.68%
+     - 1,078, 0.62%
+     - 1,084, 0.64%
+   * - SLVT share of cells
+     - 3.13%
+     - 1.47%
+     - 1.84%
+   * - core_clk skew / insertion at SS (ps)
+     - 71.5 / 293.7
+     - 70.3 / 303.3
+     - 54.4 / 296.8
+   * - Registers after synthesis
+     - 16,600
+     - not kept
+     - 16,473
+   * - Coverage, lines / branches
+     - 97.5% / 95.7%
+     - not run
+     - 97.6% / 95.8%
+   * - Mutants caught, all / control
+     - 26 of 30 / 19 of 20
+     - not run
+     - 26 of 30 / 19 of 20
+   * - Workload power at TT
+     - 98.8 mW
+     - not run
+     - 98.9 mW
+   * - Static IR drop, VDD / VSS
+     - 1.43% / 1.76%
+     - not run
+     - 1.36% / 1.84%
+
+The worst setup path at SS runs from the state register file's read data to the engine's write-back word
+(``u_engine.u_state_ram.u_macro/rdata_out[0]`` to ``u_engine.w_word[7]``), and the worst hold path in
+shift mode at FF from ``apb_paddr[0]`` to the APB bridge's request register, both from the sign-off run's
+slack check. Registers after synthesis fell from R1's 16,600 to 16,473. The chains hold 16,467 flops: chains
+0 to 3 2,148 each, chain 4 2,229 (2,147 core flops, the lockup latch, 82 APB flops), chains 5 to 7 1,882
+each, and the scan shift simulation passed all eight, chain 4 inverting from end to end.

@@ -337,6 +337,17 @@ design*.
      - R2's
      - 0
      - 18,349, 58%
+   * - R4
+     - 01:07 to 01:11 on 2026-12-25
+     - R3's patch with the mends of F28 and F29, whole flow on the frozen outline, last repair's hold margin
+       at 8 ps
+     - GDS
+     - +28.6 / 0
+     - +20.9 / 0
+     - +8.3
+     - 0 (84)
+     - 0
+     - 18,289, 58%
 
 Runs E1 to E6 are the first functional ECO (``make flow-eco1``) on run U's
 routed database; the record *First functional ECO on release 1.0* describes
