@@ -86,6 +86,10 @@ eco1-hold-record:
 	$(ECO1_MAKE) hold-record HOLD_SIGNOFF=$(SIGNOFF_OUT)/rbm_eco1 HOLD_TABLES=$(ECO1_BUILD)/hold_record/tables.rst \
 	  HOLD_PICTURE=$(ECO1_BUILD)/hold_record/cells.png
 
+# So do the currents of its bumps, which land in $(ECO1_BUILD)/measure/bumps.txt.
+eco1-bumps:
+	$(ECO1_MAKE) measure-bumps BUMP_SIGNOFF=$(SIGNOFF_OUT)/rbm_eco1
+
 # LAYOUT PICTURE OF RELEASE 1.1
 ECO1_PICTURE := $(ECO1_BUILD)/place/$(DESIGN_TOP).png
 
@@ -120,6 +124,7 @@ signoff: flow-eco flow-eco1
 	  HOLD_PICTURE=$(FLOW_BUILD)/hold_record/cells.png || status=1; \
 	signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rbm_eco1 || status=1; \
 	$(MAKE) --no-print-directory eco1-hold-record || status=1; \
+	$(MAKE) --no-print-directory eco1-bumps || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
@@ -127,4 +132,4 @@ ci:
 	bash scripts/ci.sh
 
 .PHONY: bench mutants coverage function eco1-copy eco1-bench eco1-coverage eco1-mutants eco1-function model \
-  model-faults early eco1-checks eco1-reset-cones eco1-hold-record eco1-picture signoff ci
+  model-faults early eco1-checks eco1-reset-cones eco1-hold-record eco1-bumps eco1-picture signoff ci

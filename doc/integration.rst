@@ -11,10 +11,9 @@ the *RBM slice interface*.
 Each figure names the run that made it. Run R4 is the layout of release 1.1,
 the whole flow on its patched copy, and its figures come from that flow run,
 its sign-off run, the project's checks and the hand-off views (*Release 1.1:
-defects seen at the ports, and a whole run*, section *Third pass*). Figures
-that name run U or checkU are those of release 1.0's layout and its sign-off
-run (*Sign-off runs on the final layouts*). The figures stand in tables so
-that they can be renewed from the next run when the layout is rebuilt.
+defects seen at the ports, and a whole run*, section *Third pass*). The
+figures stand in tables so that they can be renewed from the next run when the
+layout is rebuilt, by the make targets named with them.
 
 Outline
 -------
@@ -129,8 +128,8 @@ pins of a north edge.
 Layers
 ------
 
-Inside the block, signals use M2 to M7 (M1 only within the cells), and checkU
-found no signal net above M7. M8 and M9 carry only the supply straps, 1.6 um
+Inside the block, signals use M2 to M7 (M1 only within the cells), and the
+sign-off run of R4 found no signal net above M7. M8 and M9 carry only the supply straps, 1.6 um
 wide, with VDD and VSS alternating every 2.7 um over the whole core. The top
 routes nothing across the block on any metal layer, and the abstract LEF
 holds the whole blockage, so the top draws none of its own:
@@ -290,12 +289,18 @@ Static IR drop
      - ``hold8766`` at (97.362, 34.020)
      - R4
    * - Current of a VDD bump
-     - 8.7 to 27.1 mA
+     - 9.5 to 21.9 mA
      - most at (92.16, 18.36), over the state register file
-     - checkU
+     - R4
 
 The drop is static, at the workload power above. The bump currents are
-summed at the edges of each pad from the current map of the sign-off run.
+summed at the edges of each pad from the current map of the sign-off run, and
+``make eco1-bumps`` lists them for every bump of both rails. The map gives the
+current of each grid resistor without its direction, so the sum counts a
+current that passes under a pad twice, and it leaves out what the cells under
+a pad draw. The figures are therefore estimates. On run R4 the ten VDD bumps
+sum to 137.3 mA and the ten VSS bumps to 139.7 mA, against 141.3 mA in each
+rail.
 The specification's 3% per rail is shared with the levels above, since their
 drops add. This leaves 1.64% (11.4 mV) on VDD and 1.16% (8.1 mV) on VSS for
 the package, the bumps and the chip. Current density was not judged, because
@@ -366,7 +371,7 @@ In shift mode ``scan_clk`` drives all three trees. All figures are in ps.
      - Mean
      - Latest (insertion)
      - Skew
-     - Source
+     - Run
    * - core
      - func
      - SS
@@ -374,7 +379,7 @@ In shift mode ``scan_clk`` drives all three trees. All figures are in ps.
      - 278.1
      - 296.8
      - 54.4
-     - measure
+     - R4
    * - core
      - func
      - FF
@@ -382,7 +387,7 @@ In shift mode ``scan_clk`` drives all three trees. All figures are in ps.
      - 165.1
      - 175.3
      - 30.9
-     - measure
+     - R4
    * - mem
      - func
      - SS
@@ -390,7 +395,7 @@ In shift mode ``scan_clk`` drives all three trees. All figures are in ps.
      - 228.4
      - 236.9
      - 15.0
-     - measure
+     - R4
    * - mem
      - func
      - FF
@@ -398,23 +403,23 @@ In shift mode ``scan_clk`` drives all three trees. All figures are in ps.
      - 132.9
      - 139.2
      - 14.7
-     - measure
+     - R4
    * - apb
      - func
      - SS
-     - 189.9
-     - 192.7
-     - 193.9
-     - 4.0
-     - session
+     - 162.9
+     - 165.7
+     - 167.1
+     - 4.2
+     - R4
    * - apb
      - func
      - FF
-     - 113.5
-     - 115.0
-     - 116.9
-     - 3.3
-     - session
+     - 96.7
+     - 98.5
+     - 99.7
+     - 3.0
+     - R4
    * - core
      - shift
      - SS
@@ -422,7 +427,7 @@ In shift mode ``scan_clk`` drives all three trees. All figures are in ps.
      - 338.6
      - 357.3
      - 54.4
-     - measure
+     - R4
    * - core
      - shift
      - FF
@@ -430,7 +435,7 @@ In shift mode ``scan_clk`` drives all three trees. All figures are in ps.
      - 198.3
      - 208.5
      - 30.9
-     - measure
+     - R4
    * - mem
      - shift
      - SS
@@ -438,7 +443,7 @@ In shift mode ``scan_clk`` drives all three trees. All figures are in ps.
      - 337.6
      - 346.2
      - 15.0
-     - measure
+     - R4
    * - mem
      - shift
      - FF
@@ -446,30 +451,29 @@ In shift mode ``scan_clk`` drives all three trees. All figures are in ps.
      - 197.3
      - 203.6
      - 14.7
-     - measure
+     - R4
    * - apb
      - shift
      - SS
-     - 325.6
-     - 328.4
-     - 329.6
-     - 4.0
-     - session
+     - 350.2
+     - 353.0
+     - 354.5
+     - 4.2
+     - R4
    * - apb
      - shift
      - FF
-     - 187.8
-     - 189.3
-     - 191.1
-     - 3.3
-     - session
+     - 205.0
+     - 206.9
+     - 208.0
+     - 3.0
+     - R4
 
-Rows marked measure are from ``make eco1-checks`` on run R4. The
-apb rows come from the same measurement, with the apb tree added, run in a
-separate session on run U's routed DEF, because ``make measure`` covers only
-the core and mem trees, which have limits. The specification's limits (80 ps
-of skew, 350 ps of insertion in ``func`` at SS) apply to core and mem, and
-``scan_clk`` has no insertion limit. The earliest core sinks are the SRAM
+The rows are from ``make measure`` on run R4's routed DEF, which ``make
+eco1-checks`` runs on release 1.1. The specification's limits (80 ps of skew,
+350 ps of insertion in ``func`` at SS) apply to core and mem. The apb tree is
+measured and reported with them but has no limit, and ``scan_clk`` has no
+insertion limit. The earliest core sinks are the SRAM
 clock pins, which are clocked early on purpose (*RBM slice specification*,
 section *Timing budgets*). In shift mode the means of the core and mem trees
 lie 1.0 ps apart at SS and at FF.
@@ -524,9 +528,14 @@ Latency in the views
 
 The Liberty views carry the latency of each clock pin as a minimum and a
 maximum clock-tree path. The maximum is the arrival at the latest sink without
-the driving cell and without the derates, which the top adds. Measured that way
-on run U, the latest ``core_clk`` sink arrives at 271.8 ps at SS, against the
-model's 272.4 ps. The rising edge at an input transition of 0 ps, in ps:
+the driving cell and without the derates, which the top adds. ``make views``
+measures both that way on the layout, in a session of each mode at each corner
+with its own extraction, and compares the earliest and latest sink of each
+clock pin with the model's minimum and maximum at 0 ps, within 2 ps or 1%. On
+run R4 the latest ``core_clk`` sink arrives at 273.5 ps at SS, against the
+model's 274.6 ps. The largest difference is 2.6 ps, at the latest ``scan_clk``
+sink at SS (319.8 ps against 322.4 ps). The rising edge at an input transition
+of 0 ps, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -625,9 +634,9 @@ check. ``scan_mode`` and ``scan_en`` are constants in both modes.
 The block's constraints drive each input with ``BUFx4_ASAP7_75t_L``.
 The Liberty views were written from the same constraints with that driving cell
 taken out, because the top gives the real drivers. The SDC of each mode, as
-written for run U, still names ``BUFx4_ASAP7_75t_L`` on all inputs, the clock
-pins included, so the top replaces those lines with the real drivers. The 10 fF
-load on ``axi_*`` also lands on the AXI inputs.
+written for run R4, still names ``BUFx4_ASAP7_75t_L`` on all 372 inputs, the
+four clock pins included, so the top replaces those lines with the real
+drivers. The 10 fF load on ``axi_*`` also lands on the 144 AXI inputs.
 
 Note that 45 signal pins have no arc in the Liberty views. Of these, 29 are
 constant outputs (``axi_awid``, ``axi_awlen``, ``axi_awsize``,
@@ -762,9 +771,8 @@ release 1.0's routed DEF.
 ``make views`` reads every view back and checks the abstract and the timing
 models against the layout. The abstract matched all 823 pins of the DEF in
 layer and shape. Its check also fails on any part of M1 to M9 that is left
-open outside the obstructions and pins, and the abstract of release 1.0,
-written again with the M8 and M9 obstruction, passed it. Each Liberty view was compared with the block's own port
-timing at its corner, on the extracted layout under the same constraints, for
+open outside the obstructions and pins, and the abstract of run R4 passed it.
+Each Liberty view was compared with the block's own port timing at its corner, on the extracted layout under the same constraints, for
 the setup and hold constraints of the inputs and the clock-to-output delays of
 the outputs. The comparison below is that of the views of run R4:
 
@@ -814,34 +822,50 @@ pin changes layer.
 Open items
 ----------
 
-These points of the runs matter to the chip:
+Release 1.1 is signed off: the sign-off run of R4 ended SIGNOFF PASS with 29
+checks passed. These points of the runs still matter to the chip:
 
-* The design is not signed off. In checkU, and in the release run cleanB on
-  the same layout, only the mutant check missed: the testbench caught 25 of
-  30 mutants (83.3%) against a bar of 85%. The two survivors that reach a
-  port change only the timing of ``in_ready``.
-* With ``out_ready`` low, a gap fill that releases a 32-page waiting segment
-  with a chain of waiting segments behind it held ``in_ready`` low for 21
-  cycles in a row while pages were free (finding F13 of the design review).
-  The source must accept such a stall.
+* With ``out_ready`` low, a flow at the held cap whose chain waits behind
+  another flow's chain held ``in_ready`` low for up to 40 cycles in a row. The
+  source must accept such a stall.
 * All timing, power and IR figures rest on the SRAMs' typical-only views, and
   are estimates.
 * Power was taken at TT only, on a workload without spill traffic and without
   glitches.
-* The IR drop leaves out the package and the bumps. The current of each VSS
-  bump is not given, because the same sum at the pad edges gives 164 mA
-  against the 140 mA of the rail and so counts current that passes through a
-  pad.
-* The DRC deck ran on 68 of the die's 340 windows in checkU, and its markers
-  lie only in rules that stock blocks break too. The kit has no LVS deck and no
-  antenna rules, so LVS traced the metal to the cells' pins without devices,
-  and antennas were not checked. The SRAMs are black boxes in the GDS.
-* Hold margins inside the block are small: +10.0 ps in ``func`` and +6.7 ps in
-  ``shift``, both at FF (checkU), with 5% derates and 8 ps of hold uncertainty.
+* The IR drop leaves out the package and the bumps. The bump currents count
+  current that passes through a pad twice and miss what the cells under a pad
+  draw (see `Static IR drop`_), so they are estimates, and the current of each
+  VSS bump is not given here.
+* The DRC deck ran on 68 of the die's 340 windows in the sign-off run of R4,
+  and its 58,755 markers lie only in 13 rules that stock blocks break too. The
+  kit has no LVS deck and no antenna rules, so LVS traced the metal to the
+  cells' pins without devices, and antennas were not checked. The SRAMs are
+  black boxes in the GDS.
+* Hold margins inside the block are small. The worst hold slack of the
+  sign-off run of R4, with 5% derates and 8 ps of hold uncertainty, in ps:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 16 18 18 18 14
+
+     * - Mode
+       - SS
+       - TT
+       - FF
+       - Run
+     * - ``func``
+       - +33.7
+       - +18.0
+       - +11.0
+       - R4
+     * - ``shift``
+       - +21.4
+       - +8.7
+       - +3.3
+       - R4
+
   A chip that signs off with larger margins needs a new hold pass on the block.
 * Only shift mode is timed for test. Capture (``scan_mode`` at 1, ``scan_en``
   at 0) has no constraints, and the switching of ``scan_en`` is timed only
   during the layout, against ``scan_clk`` with 3 ns.
 * The chain list is not among the hand-off views.
-* The apb tree is not part of ``make measure``, and its figures come from a
-  separate session.

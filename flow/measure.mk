@@ -65,6 +65,16 @@ measure-utilization: $(MEASURE_PLACED)
 
 measure: measure-clocks measure-hold-cells measure-slvt measure-utilization
 
+# BUMP CURRENTS
+# Current of every bump, summed at the edges of its pad from the current map of a sign-off run's IR check.
+# It needs that run's report folder, so it runs after sign-off and stays out of measure.
+BUMP_SIGNOFF ?= $(SIGNOFF_OUT)/rbm
+bump_currents = python3 -B scripts/bump_currents.py --signoff $(1) --report $(2)
+
+measure-bumps:
+	@mkdir -p $(MEASURE_DIR)
+	@$(call bump_currents,$(BUMP_SIGNOFF),$(MEASURE_DIR)/bumps.txt)
+
 # Each measurement must refuse its bad layout, and say why in its report.
 MEASURE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) MEASURE_DIR=$(MEASURE_DIR)/bad
 
@@ -83,6 +93,12 @@ measure-bad:
 	$(call refuse_layout,measure-hold-cells,hold_cells.txt,MEASURE_ROUTED=$(MEASURE_CASES)/hold_heavy.def)
 	$(call refuse_layout,measure-slvt,slvt.txt,MEASURE_ROUTED=$(MEASURE_CASES)/slvt_heavy.def)
 	$(call refuse_layout,measure-utilization,utilization.txt,MEASURE_PLACED=$(MEASURE_CASES)/sparse.def)
+	$(call refuse,bumps_unparsed,$(call bump_currents,$(MEASURE_CASES)/bumps_unparsed,$(MEASURE_DIR)/bad/bumps_unparsed.txt), \
+	  "bump_currents: .*VDD.current.csv line 4: unparsed line",)
+	$(call refuse,bumps_missing,$(call bump_currents,$(MEASURE_CASES)/bumps_missing,$(MEASURE_DIR)/bad/bumps_missing.txt), \
+	  "bump_currents: .*VSS.current.csv: No such file",)
+	$(call refuse,bumps_no_current,$(call bump_currents,$(MEASURE_CASES)/bumps_no_current,$(MEASURE_DIR)/bad/bumps_no_current.txt), \
+	  "bump_currents: no current crosses the pad edge of the VDD bump at (5.760, 104.760)",)
 
 # HOLD CLOSURE RECORD
 # Hold cells of a routed layout by class and place, with the hold and gating slack of the sign-off run made
@@ -201,5 +217,5 @@ $(PICTURE): $(MEASURE_PLACED) scripts/layout_picture.tcl flow/measure.mk
 layout-picture: $(PICTURE)
 	cp $< doc/layout_placed.png
 
-.PHONY: layout-picture measure measure-clocks measure-hold-cells measure-slvt measure-utilization measure-bad \
+.PHONY: layout-picture measure measure-clocks measure-hold-cells measure-slvt measure-utilization measure-bumps measure-bad \
   hold-record hold-record-bad hold-compare hold-trial

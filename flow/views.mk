@@ -101,9 +101,35 @@ $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_ports,$(corner))))
 
 VIEWS_PORTS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK_DIR)/ports_$(corner).tsv)
 
+# The latency of each clock pin is measured on the layout as the models give it, from the pin to the earliest
+# and latest sink of its trees without driving cell and derates, one mode a session. scan_clk drives all three
+# trees in shift.
+VIEWS_LATENCY_PINS := core_clk=func:core mem_clk=func:mem apb_clk=func:apb scan_clk=shift:core,mem,apb
+
+LATENCY_SDC_func := $(VIEWS_ENVIRONMENT) $(filter-out constraints/rbm_environment.sdc,$(FUNC_SDC))
+LATENCY_SDC_shift := $(VIEWS_ENVIRONMENT) $(filter-out constraints/rbm_environment.sdc,$(SHIFT_SDC))
+latency_stem = $(VIEWS_CHECK_DIR)/latency_$(1)_$(2)
+
+# $(call views_latency,MODE,CORNER)
+define views_latency
+$(call latency_stem,$(1),$(2)).tsv: $(VIEWS_DB) $(LATENCY_SDC_$(1)) scripts/clock_tree.tcl
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@echo "views: clock latency of the layout in $(1) at $(2)"
+	@rm -f $(call latency_stem,$(1),$(2)).txt
+	@MEASURE_NOMINAL=1 MEASURE_TABLE=$$@.new \
+	  $$(call clock_run,$(VIEWS_DB),$(1),$(2),$(call views_libs,$(2)),$(LATENCY_SDC_$(1)),$(call latency_stem,$(1),$(2)).txt) \
+	  > $(call latency_stem,$(1),$(2)).log 2>&1 || (tail -20 $(call latency_stem,$(1),$(2)).log; rm -f $$@.new; exit 1)
+	@mv $$@.new $$@
+endef
+$(foreach mode,func shift,$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_latency,$(mode),$(corner)))))
+
+VIEWS_LATENCY := $(foreach mode,func shift,$(foreach corner,$(VIEWS_CORNERS),$(call latency_stem,$(mode),$(corner)).tsv))
+check_clock_latency = python3 -B scripts/check_clock_latency.py --model $(1) --tables $(2) --cell $(3) \
+  $(addprefix --pin ,$(4))
+
 # Every view is read back in a session of its own, and a view that is missing or unreadable fails. Every
 # check runs, and any one that fails fails the target.
-views: $(VIEWS) $(VIEWS_PORTS) $(VIEWS_DEF)
+views: $(VIEWS) $(VIEWS_PORTS) $(VIEWS_LATENCY) $(VIEWS_DEF)
 	@status=0; \
 	$(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEWS_LIBS="$(call views_libs,ss)" \
 	  VIEWS_MODELS="$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib)" \
@@ -115,6 +141,8 @@ views: $(VIEWS) $(VIEWS_PORTS) $(VIEWS_DEF)
 	for corner in $(VIEWS_CORNERS); do \
 	  $(call check_timing_model,$(VIEWS_DIR)/$(DESIGN_TOP)_$$corner.lib,$(VIEWS_CHECK_DIR)/ports_$$corner.tsv,$(DESIGN_TOP)) \
 	    || status=1; \
+	  $(call check_clock_latency,$(VIEWS_DIR)/$(DESIGN_TOP)_$$corner.lib,$(call latency_stem,func,$$corner).tsv \
+	    $(call latency_stem,shift,$$corner).tsv,$(DESIGN_TOP),$(VIEWS_LATENCY_PINS)) || status=1; \
 	done; \
 	exit $$status
 
@@ -140,12 +168,17 @@ VIEWS_CASES := $(CHECKS_DIR)/bad/views
 $(VIEWS_CASES)/good.lef: tests/cases/views_bad/make_cases.py
 	@python3 -B $< $(dir $@)
 
+CASE_LATENCY_PIN := clk=func:core
+
 views-bad: $(VIEWS_CASES)/good.lef
 	@$(call check_abstract,$(VIEWS_CASES)/good.lef,$(VIEWS_CASES)/block.def,block) > $(VIEWS_CASES)/good_lef.out 2>&1 \
 	  || { cat $(VIEWS_CASES)/good_lef.out; echo "check_abstract refused a good abstract"; exit 1; }
 	@$(call check_timing_model,$(VIEWS_CASES)/good.lib,$(VIEWS_CASES)/ports.tsv,block) > $(VIEWS_CASES)/good_lib.out 2>&1 \
 	  || { cat $(VIEWS_CASES)/good_lib.out; echo "check_timing_model refused a good model"; exit 1; }
-	@echo "views-bad: both checks passed their good cases"
+	@$(call check_clock_latency,$(VIEWS_CASES)/good.lib,$(VIEWS_CASES)/latency.tsv,block,$(CASE_LATENCY_PIN)) \
+	  > $(VIEWS_CASES)/good_latency.out 2>&1 \
+	  || { cat $(VIEWS_CASES)/good_latency.out; echo "check_clock_latency refused a good model"; exit 1; }
+	@echo "views-bad: the three checks passed their good cases"
 	$(call refuse,moved_pin,$(call check_abstract,$(VIEWS_CASES)/moved_pin.lef,$(VIEWS_CASES)/block.def,block), \
 	  "LEF moved_pin.lef: pin data_out differs","LEF moved_pin.lef: pin data_in" "LEF moved_pin.lef: layer")
 	$(call refuse,extra_pin,$(call check_abstract,$(VIEWS_CASES)/extra_pin.lef,$(VIEWS_CASES)/block.def,block), \
@@ -176,5 +209,13 @@ views-bad: $(VIEWS_CASES)/good.lef
 	  "Liberty unparsed_line.lib: line",)
 	$(call refuse,missing_model,$(call check_timing_model,$(VIEWS_CASES)/absent.lib,$(VIEWS_CASES)/ports.tsv,block), \
 	  "Liberty absent.lib: .Errno 2. No such file",)
+	$(call refuse,late_sink,$(call check_clock_latency,$(VIEWS_CASES)/good.lib,$(VIEWS_CASES)/late_sink.tsv,block,$(CASE_LATENCY_PIN)), \
+	  "latency good.lib: clk max_clock_tree_path: model 140.00 ps, layout 150.00 ps","latency good.lib: clk min")
+	$(call refuse,no_latency,$(call check_clock_latency,$(VIEWS_CASES)/no_latency.lib,$(VIEWS_CASES)/latency.tsv,block,$(CASE_LATENCY_PIN)), \
+	  "latency no_latency.lib: clk: 0 min_clock_tree_path arcs" "latency no_latency.lib: clk: 0 max_clock_tree_path arcs",)
+	$(call refuse,other_tree,$(call check_clock_latency,$(VIEWS_CASES)/good.lib,$(VIEWS_CASES)/other_tree.tsv,block,$(CASE_LATENCY_PIN)), \
+	  "latency good.lib: clk: no measurement of the core tree in func",)
+	$(call refuse,unparsed_latency,$(call check_clock_latency,$(VIEWS_CASES)/good.lib,$(VIEWS_CASES)/unparsed_latency.tsv,block,$(CASE_LATENCY_PIN)), \
+	  "latency good.lib: .*unparsed_latency.tsv line 2: unparsed line",)
 
 .PHONY: views pin-order views-bad

@@ -16,6 +16,11 @@ foreach sdc $::env(MEASURE_SDC) {
 }
 set_propagated_clock [all_clocks]
 
+# The timing views give each clock pin's latency without derates, so their check measures it that way.
+if {[info exists ::env(MEASURE_NOMINAL)]} {
+  unset_timing_derate
+}
+
 # PARASITICS
 # Routed wires are extracted; a placed layout gets the kit's wire estimate.
 set routed 0
@@ -85,9 +90,15 @@ proc tree_sinks {net} {
   return $sinks
 }
 
-# Latency is the late arrival of the rising edge at each sink, at this corner.
+# Latency is the late arrival of the rising edge at each sink, at this corner. The apb tree is measured and
+# reported but has no limit of its own. The table takes the earliest sink by its early arrival, as the timing
+# views do.
 set means {}
-foreach {tree port} {core core_clk mem mem_clk} {
+set table ""
+if {[info exists ::env(MEASURE_TABLE)]} {
+  set table [open $::env(MEASURE_TABLE) w]
+}
+foreach {tree port limited} {core core_clk 1 mem mem_clk 1 apb apb_clk 0} {
   set sinks [tree_sinks [tree_root $port]]
   if {![llength $sinks]} {
     measure_fail "$mode $corner: the $tree tree has no sinks"
@@ -109,23 +120,40 @@ foreach {tree port} {core core_clk mem mem_clk} {
       set low $arrival
     }
     lappend times $arrival
+    if {$table ne ""} {
+      set early [get_property [get_pins $sink] arrival_min_rise]
+      if {$early eq "" || abs($early) > 1e6} {
+        measure_fail "$mode $corner: no early clock arrival at $sink"
+      }
+      if {![info exists first] || $early < $first} {
+        set first $early
+      }
+    }
   }
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   dict set means $tree $mean
   set skew [expr {$high - $low}]
   set verdict pass
-  if {$skew > $skew_limit} {
+  if {!$limited} {
+    set verdict "no limit"
+  } elseif {$skew > $skew_limit} {
     set verdict fail
-  }
-  if {$mode eq "func" && $corner eq "slow" && $high > $insertion_limit} {
+  } elseif {$mode eq "func" && $corner eq "slow" && $high > $insertion_limit} {
     set verdict fail
   }
   measure_line [format "%-5s %-4s %-5s sinks %5d  insertion %6.1f  earliest %6.1f  mean %6.1f  skew %5.1f ps  %s" \
     $mode $corner $tree [llength $times] $high $low $mean $skew $verdict]
   measure_line "      latest $latest, earliest $earliest"
+  if {$table ne ""} {
+    puts $table [join [list $mode $corner $tree [llength $times] $first $high $mean] "\t"]
+    unset first
+  }
   if {$verdict eq "fail"} {
     set failed 1
   }
+}
+if {$table ne ""} {
+  close $table
 }
 measure_line [format "%-5s %-4s core and mem trees apart by %.1f ps at their means" $mode $corner \
   [expr {abs([dict get $means core] - [dict get $means mem])}]]
