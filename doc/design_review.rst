@@ -548,16 +548,40 @@ RTL since the freeze names its failing test in its commit.
        allocator counts from their take.
      - directed ``prefetch_join_quota``
    * - F31
-     - Found by reasoning, not tested. Admission does not count the pages a
-       prefetch has still to take, nor the rest of a segment still arriving
-       when a prefetch starts, so the waiting pages can pass ``QUOTA`` by up
-       to 31. A page a prefetch takes reaches the quota compare two cycles
-       late, so a first line decided in those cycles can be admitted one page
-       over. With spilling off and ``QUOTA`` 192 the overshoot could leave the
-       free pages at the reserve with nothing to release.
+     - Admission and the eviction threshold counted a prefetch's pages only
+       as they were taken, and the room check of a prefetch ahead of its
+       turn left out the pages that the segment being received could still
+       take. With spilling off and ``QUOTA`` 192, a 32-page segment ahead
+       that arrived as a prefetch started was admitted, 224 pages then
+       waited, and with 32 free and nothing to release in-order traffic
+       stopped for good.
      - Serious
-     - Open.
-     - none
+     - Fixed in release 1.1: the quota compares add the pages that a running
+       prefetch has still to take, from the cycle of its room check, and a
+       prefetch ahead of its turn also leaves free the pages that the segment
+       being received may still take until it is dropped or released.
+     - directed ``prefetch_reserve_quota`` (before: 224 pages waiting against
+       ``QUOTA`` 192, and 2 lines taken in 40,000 cycles; after: at most 192)
+       and ``prefetch_arriving_quota`` (a prefetch ahead of its turn that
+       starts after one page of an admitted 32-page segment; before: 223
+       pages waiting against 192; after: at most 191, the prefetch waits).
+       No section decides a first line in the cycle after a room check, so
+       the count from that cycle has no test of its own
+   * - F32
+     - A flow at the held cap whose chain queued behind another flow's chain
+       refused every later first line of its own beyond the tail until its
+       chain ran, and two of them filled both ingress request slots. With
+       ``out_ready`` low, fills of a flow with 3 to 6 segments of 3 or 4
+       pages waiting and of a flow with 16 one-page segments waiting, then
+       three more one-line segments of the second flow, held ``in_ready``
+       low up to 37 cycles.
+     - Minor
+     - Fixed in release 1.1: while a chain runs over a held list with no gap
+       and nothing in external memory, an arrival beyond the tail joins the
+       list whatever the count, up to 31, since the chain releases the whole
+       list.
+     - directed ``held_cap_chain`` (before: 13, 21, 33 and 37 cycles with 3
+       to 6 segments waiting on the first flow; after: 5, 5, 5 and 3)
 
 The cycle counts of F13 to F16 are the longest judged runs of ``in_ready``
 low at seed 1, from the bench runs (``--only design,bench``) of release 1.0

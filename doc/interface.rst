@@ -127,8 +127,9 @@ no line for 8 cycles, releases wait in a list in the link memory, and after
 ``out_ready`` rises again new releases wait until that list has drained, at
 one segment every two cycles. While ``out_ready`` is low, ``in_ready``
 therefore never stays low for 8 cycles or more before the free pages reach
-the reserve, except while first lines wait for a walk of their own flow's
-held list (see `Throughput and latency`_).
+the reserve, except while first lines wait for a walk or a chain of their own
+flow's held list that they cannot join at once (see `Throughput and
+latency`_ and `Quota and reserve`_).
 
 Release 1.0 missed this bound when a gap fill released a 32-page segment
 with 15 one-line segments chained behind it. ``in_ready`` stayed low for 21
@@ -268,7 +269,11 @@ Held cap and window
 ~~~~~~~~~~~~~~~~~~~
 
 A segment ahead within the window that arrives while 16 or more segments
-of its flow wait on chip is dropped and counted in ``DROP_WINDOW``. Segments
+of its flow wait on chip is dropped and counted in ``DROP_WINDOW``. The
+segments that a chain of the flow is releasing do not count: an arrival
+beyond the tail of a held list with no gap and no segment in external memory
+joins it however many wait, up to 31 segments, because that chain releases
+all of them. Segments
 in external memory do not count against this cap. A prefetched segment that
 comes back on chip before its turn joins the segments waiting there, and may
 take their number beyond 16. Every waiting segment, on chip or not, lies within
@@ -294,7 +299,9 @@ takes ceil(n / 4) pages, from 1 to 32. Waiting segments on chip may take at
 most ``QUOTA`` pages (reset 128, at most 192). A segment ahead within the
 window is admitted on chip only if the pages of all waiting segments on chip
 plus 32 do not exceed ``QUOTA``, because its length is not known at its
-first line. Otherwise it is dropped and counted in ``DROP_QUOTA``. A
+first line. Otherwise it is dropped and counted in ``DROP_QUOTA``. The pages
+of a prefetch count as waiting from the cycle in which it passes its room
+check (see `External memory`_), those it has still to take included. A
 released segment's pages stop counting as waiting once its release has
 entered the egress queue, the first page at once and the others one at a
 time, up to four cycles a page, behind the pages of the segments released
@@ -304,13 +311,14 @@ taken no line for 8 cycles, so behind a slow egress its pages count until
 egress has taken the releases ahead of it. A first line decided meanwhile
 may still see them, and its admission is then free. A segment that arrives
 while its flow's chain runs and lands beyond the flow's last waiting segment
-is held at once if the quota and the held cap admit it. It is then released
-in turn, by that chain when no gap lies before it, and its pages count as
-waiting until its release enters the egress queue.
+is held at once if the quota and the held cap admit it (see `Held cap and
+window`_), and otherwise waits for the chain. It is then released in turn, by
+that chain when no gap lies before it, and its pages count as waiting until
+its release enters the egress queue.
 
 To keep room, the slice evicts waiting segments to external memory before the
-quota is reached. Once the waiting pages on chip plus 64 exceed ``QUOTA``, it
-starts an eviction, normally of the last waiting segment of the flow whose gap
+quota is reached. Once the waiting pages on chip plus 64 exceed ``QUOTA``,
+counted as for admission, it starts an eviction, normally of the last waiting segment of the flow whose gap
 is oldest. At most one eviction is in flight, and one starts at most every 128
 cycles. Which segment is evicted is free. No eviction starts while
 ``CTRL.spill_enable`` is 0, while the mem domain is in reset, or while all 255
@@ -354,9 +362,12 @@ An evicted segment comes back on chip by a prefetch before it is released.
 Only the first evicted segment of a flow is prefetched, once its distance d
 from E is at most ``PREFETCH``, so ``PREFETCH`` = 0 prefetches only the next
 segment to release. A prefetch of any other segment waits until the free
-pages are at least its own pages plus 256 - ``QUOTA``, and 64 pages more
-while ``CTRL.spill_enable`` is 1, so that the pages it brings back never
-start an eviction. With spilling on and ``QUOTA`` at 64 or below, a segment
+pages are at least its own pages plus 256 - ``QUOTA``, 64 pages more
+while ``CTRL.spill_enable`` is 1, and the pages that the segment being
+received may still take unless it is dropped or released (up to 31). The
+waiting segments on chip, the prefetched one and the one arriving included,
+then stay within ``QUOTA``, and the pages it brings back never start an
+eviction. With spilling on and ``QUOTA`` at 64 or below, a segment
 in external memory is therefore prefetched only once it is next to release.
 One prefetch runs at a time in the slice. A release of an evicted segment waits for its
 prefetch to end. Every eviction and prefetch ends in exactly one of three

@@ -150,7 +150,11 @@ segments would leave every later arrival behind the expected sequence under
 The held cap is 16 segments per flow on chip, checked at arrival. It
 bounds an inner insertion walk to about 15 link RF reads. A prefetched
 segment that comes back before its turn joins the held list even beyond the
-cap, because dropping it would lose the only copy. Segments in external
+cap, because dropping it would lose the only copy. An arrival beyond the
+tail while the flow's chain runs over a list with no gap and nothing in
+external memory joins it beyond the cap as well, up to the 31 that the
+count holds, because the chain releases the whole list and the arrival would
+otherwise wait for a chain that may queue behind other flows' chains. Segments in external
 memory are bounded by the window and by the 255 descriptors instead. With
 256 pages, a cap of 16 still lets many flows wait at once, since most
 waiting segments are short.
@@ -182,7 +186,10 @@ The 256 pages are shared out as follows.
 
 A waiting segment is admitted on chip only if the held pages plus 32 stay
 within ``QUOTA``, because its length is not known at its first line, and is
-dropped otherwise. Held pages therefore never pass the quota. Evictions run
+dropped otherwise. The held pages in this compare and in the eviction
+threshold include those that a running prefetch has still to take, from the
+cycle of its room check, so that no admission misses them. Held pages
+therefore never pass the quota. Evictions run
 ahead of it: while the scan passes over the flows it keeps the flow with the
 oldest gap, and at the end of each pass (128 cycles), if the held pages plus
 64 exceed ``QUOTA``, it asks for an eviction of that flow's last held
@@ -191,8 +198,10 @@ spill engine frees at most one segment every 128 cycles, and bursts of
 out-of-order arrivals beyond that rate are dropped. Ingress takes a page only
 while the free pages, less the pages reserved by prefetches in flight,
 exceed 32. A prefetch of the next segment to release may use the reserve.
-Any other prefetch needs its own pages plus 256 - ``QUOTA`` free, and 64
-more while spilling is on. What it brings back then never takes the held
+Any other prefetch needs its own pages plus 256 - ``QUOTA`` free, 64
+more while spilling is on, and the pages that the segment being received may
+still take (31 less its page index) unless it is known to be dropped or
+released, because that segment was admitted without counting the prefetch. What it brings back then never takes the held
 pages over the eviction threshold, so a segment evicted to make room does not
 come back before room is made, and the eviction may take any flow's last held
 segment, one that came back by prefetch too.
@@ -492,7 +501,7 @@ The chain step takes the LOOK slot of the cycle after the head stage, because
 its link data is valid only then, so a chain releases one held segment every
 two cycles. A first line of a flow whose chain, walk or evicted list change
 is still running is retried, except that an arrival beyond the tail is
-appended while a chain runs. Updates of one flow therefore never overtake
+appended while a chain runs if the quota and the held cap admit it. Updates of one flow therefore never overtake
 each other.
 
 The stages of an in-order segment on a flow with no gap, counted in

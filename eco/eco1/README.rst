@@ -31,6 +31,11 @@ The patch changes the following, each with the finding of the design review that
 - Prefetch page takes count as waiting pages until the segment's release (F23), the quota compare leaves
   a prefetch join's mark out of its correction (F30), and the free count in ``PAGES`` is registered in
   step with the waiting count (F27).
+- The quota compares and the eviction threshold count the pages that a running prefetch has still to
+  take, from the cycle of its room check, and a prefetch ahead of its turn also leaves free the pages that
+  the segment being received may still take (F31).
+- While a chain runs over a held list with no gap and nothing in external memory, an arrival beyond the
+  tail joins the list beyond the held cap (F32).
 - The FIFO enables on the mem side come from the registered crossing state alone (F24).
 - A done report of an eviction that the engine has not taken when the mem domain falls reads cancelled
   (F26).
