@@ -6,6 +6,8 @@ import re
 import sys
 from collections import defaultdict
 
+from verdict import verdict
+
 
 class Unreadable(Exception):
     pass
@@ -371,10 +373,7 @@ def main():
     print("views: %s: macro %g x %g um, %d of %d DEF pins matched in layer and shape, supplies %s with %d straps" % (
         label, *macro["size"], matched, len(layout["pins"]), " ".join(supplies), straps))
     print("views: %s: obstructions on %s" % (label, " ".join(sorted(macro["obstructions"]))))
-    for failure in failures:
-        print("FAIL: %s: %s" % (label, failure))
-    print("views: %s: %s" % (label, "%d failures" % len(failures) if failures else "passed"))
-    return 1 if failures else 0
+    return verdict(label, failures)
 
 
 if __name__ == "__main__":

@@ -5,6 +5,8 @@ import sys
 
 from check_timing_model import TOLERANCE_PS, TOLERANCE_SHARE, Unreadable, read_model
 
+from verdict import verdict
+
 
 # LAYOUT LATENCY
 # One row for each tree of a clock tree measurement: mode, corner, tree, sinks, earliest, latest, mean.
@@ -96,10 +98,7 @@ def main():
         edge = "latest" if kind.startswith("max") else "earliest"
         print("views: %s: %s %s sink %.2f ps in the layout (%s, %s), model %.2f ps" % (
             label, pin, edge, layout, mode, names, modelled))
-    for failure in failures:
-        print("FAIL: %s: %s" % (label, failure))
-    print("views: %s: %s" % (label, "%d failures" % len(failures) if failures else "passed"))
-    return 1 if failures else 0
+    return verdict(label, failures)
 
 
 if __name__ == "__main__":

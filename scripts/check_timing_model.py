@@ -6,6 +6,8 @@ import re
 import sys
 from collections import defaultdict
 
+from verdict import verdict
+
 # The top reads the model's tables by linear interpolation between their slews and loads. 1% of a value, and
 # 2 ps at least, covers that and the tables' rounding, while a wrong arc, corner or load moves a value by far more.
 TOLERANCE_PS = 2.0
@@ -375,10 +377,7 @@ def main():
         print("views: %s: not compared, %s: %d (%s)" % (label, reason, len(names), shown))
     print("views: %s: %d model arcs against clocks that the constraints do not time their port by" % (
         label, unmatched_arcs))
-    for failure in failures:
-        print("FAIL: %s: %s" % (label, failure))
-    print("views: %s: %s" % (label, "%d failures" % len(failures) if failures else "passed"))
-    return 1 if failures else 0
+    return verdict(label, failures)
 
 
 if __name__ == "__main__":
