@@ -580,7 +580,7 @@ RTL since the freeze names its failing test in its commit.
        and nothing in external memory, an arrival beyond the tail joins the
        list whatever the count, up to 31, since the chain releases the whole
        list.
-     - directed ``held_cap_chain`` (before: 13, 21, 33 and 37 cycles with 3
+     - directed ``held_cap_chain`` (before: 13, 19, 31 and 37 cycles with 3
        to 6 segments waiting on the first flow; after: 5, 5, 5 and 3)
 
 The cycle counts of F13 to F16 are the longest judged runs of ``in_ready``

@@ -8,10 +8,13 @@ test pins, ``core_clk``, ``apb_clk`` and the resets are on the south edge.
 These notes give what the chip's top needs beyond the ports and registers of
 the *RBM slice interface*.
 
-Each figure names the run that made it. Run R4 is the layout of release 1.1,
+Each figure names the run that made it. Run R5 is the layout of release 1.1,
 the whole flow on its patched copy, and its figures come from that flow run,
 its sign-off run, the project's checks and the hand-off views (*Release 1.1:
-defects seen at the ports, and a whole run*, section *Third pass*). The
+defects seen at the ports, and a whole run*, section *Fourth pass*). Figures
+that name run R4 are those of the previous layout, from the same patch
+without the mends of F31 and F32, where R5's sign-off run had not yet given
+its own. The
 figures stand in tables so that they can be renewed from the next run when the
 layout is rebuilt, by the make targets named with them.
 
@@ -375,108 +378,108 @@ In shift mode ``scan_clk`` drives all three trees. All figures are in ps.
    * - core
      - func
      - SS
-     - 242.4
-     - 278.1
-     - 296.8
-     - 54.4
-     - R4
+     - 229.9
+     - 279.5
+     - 294.0
+     - 64.1
+     - R5
    * - core
      - func
      - FF
-     - 144.5
-     - 165.1
-     - 175.3
-     - 30.9
-     - R4
+     - 138.8
+     - 165.2
+     - 177.0
+     - 38.2
+     - R5
    * - mem
      - func
      - SS
-     - 221.9
-     - 228.4
-     - 236.9
-     - 15.0
-     - R4
+     - 247.1
+     - 254.2
+     - 262.9
+     - 15.8
+     - R5
    * - mem
      - func
      - FF
-     - 124.5
-     - 132.9
-     - 139.2
-     - 14.7
-     - R4
+     - 141.0
+     - 146.8
+     - 153.3
+     - 12.4
+     - R5
    * - apb
      - func
      - SS
-     - 162.9
-     - 165.7
-     - 167.1
-     - 4.2
-     - R4
+     - 147.4
+     - 149.4
+     - 150.1
+     - 2.7
+     - R5
    * - apb
      - func
      - FF
-     - 96.7
-     - 98.5
-     - 99.7
-     - 3.0
-     - R4
+     - 86.8
+     - 88.3
+     - 89.1
+     - 2.3
+     - R5
    * - core
      - shift
      - SS
-     - 303.0
-     - 338.6
-     - 357.3
-     - 54.4
-     - R4
+     - 299.9
+     - 349.5
+     - 364.0
+     - 64.1
+     - R5
    * - core
      - shift
      - FF
-     - 177.6
-     - 198.3
-     - 208.5
-     - 30.9
-     - R4
+     - 174.2
+     - 200.6
+     - 212.4
+     - 38.2
+     - R5
    * - mem
      - shift
      - SS
-     - 331.1
-     - 337.6
-     - 346.2
-     - 15.0
-     - R4
+     - 334.8
+     - 341.8
+     - 350.6
+     - 15.8
+     - R5
    * - mem
      - shift
      - FF
-     - 188.8
-     - 197.3
-     - 203.6
-     - 14.7
-     - R4
+     - 190.2
+     - 196.1
+     - 202.6
+     - 12.4
+     - R5
    * - apb
      - shift
      - SS
-     - 350.2
-     - 353.0
-     - 354.5
-     - 4.2
-     - R4
+     - 330.4
+     - 332.4
+     - 333.1
+     - 2.7
+     - R5
    * - apb
      - shift
      - FF
-     - 205.0
-     - 206.9
-     - 208.0
-     - 3.0
-     - R4
+     - 189.4
+     - 190.9
+     - 191.7
+     - 2.3
+     - R5
 
-The rows are from ``make measure`` on run R4's routed DEF, which ``make
+The rows are from ``make measure`` on run R5's routed DEF, which ``make
 eco1-checks`` runs on release 1.1. The specification's limits (80 ps of skew,
 350 ps of insertion in ``func`` at SS) apply to core and mem. The apb tree is
 measured and reported with them but has no limit, and ``scan_clk`` has no
 insertion limit. The earliest core sinks are the SRAM
 clock pins, which are clocked early on purpose (*RBM slice specification*,
 section *Timing budgets*). In shift mode the means of the core and mem trees
-lie 1.0 ps apart at SS and at FF.
+lie 7.6 ps apart at SS and 4.5 ps at FF.
 
 Balancing at the top
 ~~~~~~~~~~~~~~~~~~~~
@@ -532,9 +535,9 @@ the driving cell and without the derates, which the top adds. ``make views``
 measures both that way on the layout, in a session of each mode at each corner
 with its own extraction, and compares the earliest and latest sink of each
 clock pin with the model's minimum and maximum at 0 ps, within 2 ps or 1%. On
-run R4 the latest ``core_clk`` sink arrives at 273.5 ps at SS, against the
-model's 274.6 ps. The largest difference is 2.6 ps, at the latest ``scan_clk``
-sink at SS (319.8 ps against 322.4 ps). The rising edge at an input transition
+run R5 the latest ``core_clk`` sink arrives at 270.9 ps at SS, against the
+model's 272.1 ps. The largest difference is 2.7 ps, at the latest ``scan_clk``
+sink at SS (322.1 ps against 324.8 ps). The rising edge at an input transition
 of 0 ps, in ps:
 
 .. list-table::
@@ -547,25 +550,25 @@ of 0 ps, in ps:
      - FF
      - Run
    * - ``core_clk``
-     - 214.2 to 274.6
-     - 159.7 to 202.6
-     - 129.0 to 163.0
-     - R4
+     - 201.7 to 272.1
+     - 152.2 to 202.9
+     - 124.4 to 164.6
+     - R5
    * - ``mem_clk``
-     - 190.9 to 220.8
-     - 139.4 to 161.7
-     - 109.4 to 130.0
-     - R4
+     - 214.6 to 245.9
+     - 157.1 to 180.5
+     - 123.8 to 143.5
+     - R5
    * - ``apb_clk``
-     - 140.5 to 150.3
-     - 105.1 to 112.2
-     - 84.6 to 90.6
-     - R4
+     - 126.0 to 134.6
+     - 93.7 to 100.0
+     - 75.5 to 80.8
+     - R5
    * - ``scan_clk``
-     - 260.5 to 322.4
-     - 194.1 to 238.1
-     - 156.5 to 191.1
-     - R4
+     - 252.8 to 324.8
+     - 189.0 to 241.0
+     - 152.8 to 193.8
+     - R5
 
 Port budgets
 ------------
@@ -634,7 +637,7 @@ check. ``scan_mode`` and ``scan_en`` are constants in both modes.
 The block's constraints drive each input with ``BUFx4_ASAP7_75t_L``.
 The Liberty views were written from the same constraints with that driving cell
 taken out, because the top gives the real drivers. The SDC of each mode, as
-written for run R4, still names ``BUFx4_ASAP7_75t_L`` on all 372 inputs, the
+written for run R5, still names ``BUFx4_ASAP7_75t_L`` on all 372 inputs, the
 four clock pins included, so the top replaces those lines with the real
 drivers. The 10 fF load on ``axi_*`` also lands on the 144 AXI inputs.
 
@@ -771,10 +774,10 @@ release 1.0's routed DEF.
 ``make views`` reads every view back and checks the abstract and the timing
 models against the layout. The abstract matched all 823 pins of the DEF in
 layer and shape. Its check also fails on any part of M1 to M9 that is left
-open outside the obstructions and pins, and the abstract of run R4 passed it.
+open outside the obstructions and pins, and the abstract of run R5 passed it.
 Each Liberty view was compared with the block's own port timing at its corner, on the extracted layout under the same constraints, for
 the setup and hold constraints of the inputs and the clock-to-output delays of
-the outputs. The comparison below is that of the views of run R4:
+the outputs. The comparison below is that of the views of run R5:
 
 .. list-table::
    :header-rows: 1
@@ -786,16 +789,16 @@ the outputs. The comparison below is that of the views of run R4:
      - Run
    * - SS
      - 768
-     - 0.78 ps (``in_ready``, late fall from ``scan_clk``)
-     - R4
+     - 1.01 ps (``in_ready``, late rise from ``scan_clk``)
+     - R5
    * - TT
      - 768
-     - 0.58 ps (``in_ready``, late fall from ``scan_clk``)
-     - R4
+     - 0.51 ps (``in_ready``, late rise from ``scan_clk``)
+     - R5
    * - FF
      - 768
-     - 0.60 ps (``in_ready``, late fall from ``scan_clk``)
-     - R4
+     - 0.52 ps (``axi_awvalid``, late rise from ``scan_clk``)
+     - R5
 
 The four clock pins, the three resets and ``scan_mode`` are not compared,
 because the constraints time them against no clock, and neither are the 45
@@ -822,12 +825,17 @@ pin changes layer.
 Open items
 ----------
 
-Release 1.1 is signed off: the sign-off run of R4 ended SIGNOFF PASS with 29
-checks passed. These points of the runs still matter to the chip:
+Release 1.1's previous layout, R4, was signed off (SIGNOFF PASS, 29 checks
+passed). The sign-off run of R5 had passed 18 checks, timing at both corners
+in both modes among them, and had not ended when these notes were written.
+These points of the runs still matter to the chip:
 
-* With ``out_ready`` low, a flow at the held cap whose chain waits behind
-  another flow's chain held ``in_ready`` low for up to 40 cycles in a row. The
-  source must accept such a stall.
+* With ``out_ready`` low, a first line that waits for its own flow's chain
+  can still hold ``in_ready`` low for 8 cycles or more while pages are free:
+  a copy or fill inside a held list with a gap, or an arrival beyond the tail
+  that the quota refuses, or that finds the list at the held cap with a gap
+  or a segment in external memory. How long such a stall lasts was not
+  measured, and the source must accept it.
 * All timing, power and IR figures rest on the SRAMs' typical-only views, and
   are estimates.
 * Power was taken at TT only, on a workload without spill traffic and without
@@ -842,7 +850,7 @@ checks passed. These points of the runs still matter to the chip:
   cells' pins without devices, and antennas were not checked. The SRAMs are
   black boxes in the GDS.
 * Hold margins inside the block are small. The worst hold slack of the
-  sign-off run of R4, with 5% derates and 8 ps of hold uncertainty, in ps:
+  sign-off run of R5, with 5% derates and 8 ps of hold uncertainty, in ps:
 
   .. list-table::
      :header-rows: 1
@@ -854,15 +862,15 @@ checks passed. These points of the runs still matter to the chip:
        - FF
        - Run
      * - ``func``
-       - +33.7
-       - +18.0
-       - +11.0
-       - R4
+       - +33.9
+       - +18.8
+       - +12.0
+       - R5
      * - ``shift``
-       - +21.4
-       - +8.7
-       - +3.3
-       - R4
+       - +26.2
+       - +14.3
+       - +6.6
+       - R5
 
   A chip that signs off with larger margins needs a new hold pass on the block.
 * Only shift mode is timed for test. Capture (``scan_mode`` at 1, ``scan_en``

@@ -484,3 +484,152 @@ shift mode at FF from ``apb_paddr[0]`` to the APB bridge's request register, bot
 slack check. Registers after synthesis fell from R1's 16,600 to 16,473. The chains hold 16,467 flops: chains
 0 to 3 2,148 each, chain 4 2,229 (2,147 core flops, the lockup latch, 82 APB flops), chains 5 to 7 1,882
 each, and the scan shift simulation passed all eight, chain 4 inverting from end to end.
+
+Fourth pass: a prefetch in flight against admission (F31), and the held cap during a chain (F32)
+------------------------------------------------------------------------------------------------
+
+Two defects of release 1.1 as of commit 3686e3d (run R4) were mended. Three directed sections were written
+from the interface document for them, and each failed before its mend and passes after it, seed 1, in local
+Verilator builds of the bench, run in the order of the default list:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 36 36
+
+   * - Finding
+     - Test
+     - Before
+     - After
+   * - F31
+     - ``prefetch_reserve_quota``
+     - 3686e3d: ``PAGES reads 224 pages waiting on chip against QUOTA 192 during the prefetch, with 32 free,
+       and sequence 2 of flow 6 was admitted``, then ``in-order traffic stops: 0 of 24 segments on flows 10
+       to 17 left in 40296 cycles, ingress took 2 lines``
+     - flow 6's segment dropped at the quota, at most 192 pages waiting, every in-order segment delivered
+   * - F31
+     - ``prefetch_arriving_quota``
+     - 3686e3d, and the first part of the mend alone (quota compares): ``PAGES reads up to 223 pages waiting
+       on chip against QUOTA 192 (2767 cycles after PREFETCH 2, at 124 lines of sequence 2 of flow 6, 33
+       free)``, the prefetch of sequence 3 of flow 0 started with one page of flow 6 taken
+     - the prefetch waits (``PREFETCHES`` 0 before the gap fills), at most 191 pages waiting
+   * - F32
+     - ``held_cap_chain``
+     - 3686e3d: longest judged ``in_ready`` low run 13, 19, 31 and 37 cycles with 3 to 6 segments waiting on
+       the first flow
+     - 5, 5, 5 and 3 cycles
+
+F31. The quota compares in the page allocator counted held pages only. A prefetch's pages joined that count
+as they were taken, so a segment ahead that arrived while a prefetch ran was admitted against a count that
+left out up to 32 pages to come. With spilling off and ``QUOTA`` 192 the waiting pages reached 224, the
+free pages the reserve of 32, and nothing waiting could be released, so in-order traffic stopped for good.
+The same cause stood in the room check of a prefetch ahead of its turn, which took the pages that an
+admitted segment still being received would take as free. The mend:
+
+- The allocator's quota compares and eviction threshold add the pages that a running prefetch has still to
+  take. A take moves a page from that count to the held count in the same cycle.
+- The spill core counts those pages from the cycle of its room check, so that a first line decided in the
+  next cycle already sees them. The reserve of the largest segment, which covers the descriptor read before
+  the check, is left out of the compares, because a refused prefetch would otherwise raise them for a few
+  cycles and start evictions.
+- The room check of a prefetch ahead of its turn also needs the pages that the segment being received may
+  still take, 31 less its page index, unless ingress knows it is dropped or released. An undecided segment
+  counts, because its admission may not have seen the prefetch.
+
+F32. While a flow's chain ran, an arrival beyond its tail was held only while fewer than 16 segments
+waited. With the list at the cap, it was retried until the chain ran, and the flow's chain queued behind
+another flow's chain in the head stage, whose steps wait for the release walk of its multi-page segments.
+Two such first lines filled both ingress request slots. The mend lets such an arrival join the list
+beyond the cap, up to the 31 that the count holds, while the held list has no gap and the flow has nothing
+in external memory, because the chain then releases every segment in the list. A list with a gap or an
+evicted segment still waits for the chain, as before.
+
+The regression on the final patch passed all twelve bench runs at seed 1, the directed run with the three
+new sections in its default list. The final RTL with the bench as it stood before the three sections ran
+every bench run at seeds 2 and 3 too, and all passed but ``reset_core``, which failed as on
+R4 (``only 6 eviction writes within 20000 cycles, 8 expected`` and ``only 18 eviction writes within 20000
+cycles, 22 expected``). No section decides a first line in the cycle right after a room check, so that
+part of F31's mend has no test of its own.
+
+Layout of the fourth pass
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run R5 is ``make flow-eco1`` on the final patch, from an empty ``build/eco1`` from 08:57 to 09:01 on
+2026-12-25 with 8 threads: placed core_clk +24.8 ps, setup +20.0 ps and hold +8.0 ps in the flow's own
+timing after the ECO stage (187 cells new or changed, 354 nets routed again), no router violation, 84
+gcell edges in the route stage's congestion report, 18,309 um2 (58%). Synthesis counted 60,095 cells
+(16,473 registers), 1,629 more than for R4, and the latest path of its estimate runs through the
+engine's decide stage into the head stage's chain flag. A trial of the same patch with 4 threads in
+another folder gave the same ECO DEF (MD5 6da81c98...). ``make eco1-checks``, ``make views`` (with the
+new clock latency check) and the pin order check passed on R5:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - R4
+     - R5
+   * - core_clk skew / insertion at SS, func (ps)
+     - 54.4 / 296.8
+     - 64.1 / 294.0
+   * - mem_clk skew / insertion at SS, func (ps)
+     - 15.0 / 236.9
+     - 15.8 / 262.9
+   * - Hold cells, share of cell area
+     - 1,084, 0.64%
+     - 1,170, 0.66%
+   * - SLVT share of cells
+     - 1.84%
+     - 1.91%
+   * - Utilization, placed
+     - 56.98%
+     - 57.00%
+   * - Views against the block's own timing, worst of SS / TT / FF (ps)
+     - 0.78 / 0.58 / 0.60
+     - 1.01 / 0.51 / 0.52
+
+``signoff run signoff/rbm_eco1.toml --record -j 12`` started at 09:42. By 12:40 it had passed 18 checks
+and its remaining ones were still building the bench:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 50 s
+   PASS  size         2 of 2 items passed, 67 s
+   PASS  grid         7 of 7 items passed, 74 s
+   PASS  structure    7 of 7 items passed, 77 s
+   PASS  design       14 of 14 items passed, 147 s
+   PASS  frozen       4 of 4 items passed, 244 s
+   PASS  crossings    8 of 8 items passed, 275 s
+   PASS  equiv        6 of 6 items passed, 347 s
+   PASS  lvs          7 of 7 items passed, 387 s
+   PASS  parasitics   3 of 3 items passed, 434 s
+   PASS  electrical   13 of 13 items passed, 435 s
+   PASS  corners      11 of 11 items passed, 438 s
+   PASS  slack        42 of 42 items passed, 440 s
+   PASS  exceptions   3 of 3 items passed, 1576 s
+   PASS  constrained  19 of 19 items passed, 1577 s
+   PASS  clocks       16 of 16 items passed, 1577 s
+   PASS  sdc          23 of 23 items passed, 1578 s
+
+Its timing reports give, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - R4 (sign-off)
+     - R5 (sign-off)
+   * - Setup, func, SS / TT / FF
+     - +33.3 / +213.2 / +279.2
+     - +26.3 / +204.2 / +268.2
+   * - Hold, func, SS / TT / FF
+     - +33.7 / +18.0 / +11.0
+     - +33.9 / +18.8 / +12.0
+   * - Setup, shift, SS / TT / FF
+     - +888.0 / +904.6 / +912.1
+     - +803.0 / +846.0 / +868.4
+   * - Hold, shift, SS / TT / FF
+     - +21.4 / +8.7 / +3.3
+     - +26.2 / +14.3 / +6.6

@@ -348,6 +348,17 @@ design*.
      - 0 (84)
      - 0
      - 18,289, 58%
+   * - R5
+     - 08:57 to 09:01 on 2026-12-25
+     - R4's patch with the mends of F31 and F32, whole flow on the frozen outline, last repair's hold margin
+       at 8 ps
+     - GDS
+     - +24.8 / 0
+     - +20.0 / 0
+     - +8.0
+     - 0 (84)
+     - 0
+     - 18,309, 58%
 
 Runs E1 to E6 are the first functional ECO (``make flow-eco1``) on run U's
 routed database; the record *First functional ECO on release 1.0* describes
