@@ -626,14 +626,14 @@ the bar allows. Each was traced:
 The mutant bar over all modules therefore stays open (25 of 30 against 26),
 listed in ``signoff/pending``.
 
-Release 1.1's mutants were judged by the sign-off run on run R4, the RTL of
-its third pass, and passed the bar: 26 of 30 caught, 19 of 20 in control
+Release 1.1's mutants were judged by the sign-off run on run R5, the RTL of
+its fourth pass, and passed the bar: 26 of 30 caught, 19 of 20 in control
 logic. The survivors are 21 (a bit of the link word that the spill core
 writes when it closes a prefetched chain), 23 (the allocator's unhold request
 stuck at 0 in its refused-run count), 25 (a bit of the free-page cache count),
 32 (a constant bit written into the engine's flags memory) and, in control
-logic, 94 (the reset value of the spill core's ``sweep_seen``). They were not
-traced on release 1.1, so whether each can reach a port is not known, and
+logic, 94 (the reset value of the spill core's ``sweep_seen``), the same five
+as on run R4. They were not traced on release 1.1, so whether each can reach a port is not known, and
 none has a test of its own.
 The section ``chain_turns`` answers a survivor of an earlier trial draw,
 which wrote the full page bound of a newly queued chain two entries away in

@@ -11,10 +11,7 @@ the *RBM slice interface*.
 Each figure names the run that made it. Run R5 is the layout of release 1.1,
 the whole flow on its patched copy, and its figures come from that flow run,
 its sign-off run, the project's checks and the hand-off views (*Release 1.1:
-defects seen at the ports, and a whole run*, section *Fourth pass*). Figures
-that name run R4 are those of the previous layout, from the same patch
-without the mends of F31 and F32, where R5's sign-off run had not yet given
-its own. The
+defects seen at the ports, and a whole run*, section *Fourth pass*). The
 figures stand in tables so that they can be renewed from the next run when the
 layout is rebuilt, by the make targets named with them.
 
@@ -30,21 +27,21 @@ Outline
      - Run
    * - Die (outline)
      - 199.584 x 166.320 um, 33,194.8 um2, origin at its lower left corner
-     - R4
+     - R5
    * - Core
      - 195.264 x 162.000 um, from (2.16, 2.16) to (197.424, 164.160)
-     - R4
+     - R5
    * - Rows and sites
      - 616 rows of 0.27 um and 3,696 sites of 0.054 um across the die
-     - R4
+     - R5
    * - Signal pins
      - 821: 157 on the west edge and 145 on the east on M4, 408 on the north
        edge and 111 on the south on M5
-     - R4
+     - R5
    * - Supply pins
      - ``VDD`` and ``VSS``, 36 M9 straps each, and in the abstract also 30 M8
        straps each (see `Power`_)
-     - R4
+     - R5
 
 The outline was frozen at RTL freeze, and its area is a goal of the
 specification's limits. Each signal pin is 0.024 um wide and reaches 0.2 um
@@ -132,7 +129,7 @@ Layers
 ------
 
 Inside the block, signals use M2 to M7 (M1 only within the cells), and the
-sign-off run of R4 found no signal net above M7. M8 and M9 carry only the supply straps, 1.6 um
+sign-off run of R5 found no signal net above M7. M8 and M9 carry only the supply straps, 1.6 um
 wide, with VDD and VSS alternating every 2.7 um over the whole core. The top
 routes nothing across the block on any metal layer, and the abstract LEF
 holds the whole blockage, so the top draws none of its own:
@@ -238,29 +235,29 @@ Workload power
      - Value
      - Run
    * - Total
-     - 98.91 mW
-     - R4
+     - 98.65 mW
+     - R5
    * - SRAM macros
-     - 71.94 mW, of which 33 mW is the 3 mW added for each of the 11
-     - R4
+     - 71.93 mW, of which 33 mW is the 3 mW added for each of the 11
+     - R5
    * - Registers
-     - 15.95 mW
-     - R4
+     - 15.81 mW
+     - R5
    * - Clock tree
      - 6.91 mW
-     - R4
+     - R5
    * - Other logic
-     - 4.11 mW
-     - R4
+     - 4.00 mW
+     - R5
    * - Leakage, within the total
      - 1.53 mW
-     - R4
+     - R5
    * - Current per rail
      - 141 mA
-     - R4
+     - R5
    * - Four slices
-     - 395.6 mW, four times the total
-     - R4
+     - 394.6 mW, four times the total
+     - R5
 
 Power is at TT (0.70 V, 25 C) in functional mode, on the activity of the
 testbench's workload run on the final netlist. The window is the whole run,
@@ -284,28 +281,28 @@ Static IR drop
      - Worst point (um)
      - Run
    * - VDD
-     - 1.36% (9.6 mV)
-     - ``sram_clock_buffer_4`` at (177.768, 161.730)
-     - R4
+     - 1.39% (9.7 mV)
+     - ``sram_clock_buffer_4`` at (177.768, 162.810)
+     - R5
    * - VSS
-     - 1.84% (12.9 mV)
-     - ``hold8766`` at (97.362, 34.020)
-     - R4
+     - 1.93% (13.5 mV)
+     - ``sram_clock_buffer_1`` at (97.308, 34.020)
+     - R5
    * - Current of a VDD bump
-     - 9.5 to 21.9 mA
+     - 9.6 to 21.7 mA
      - most at (92.16, 18.36), over the state register file
-     - R4
+     - R5
 
 The drop is static, at the workload power above. The bump currents are
 summed at the edges of each pad from the current map of the sign-off run, and
 ``make eco1-bumps`` lists them for every bump of both rails. The map gives the
 current of each grid resistor without its direction, so the sum counts a
 current that passes under a pad twice, and it leaves out what the cells under
-a pad draw. The figures are therefore estimates. On run R4 the ten VDD bumps
-sum to 137.3 mA and the ten VSS bumps to 139.7 mA, against 141.3 mA in each
+a pad draw. The figures are therefore estimates. On run R5 the ten VDD bumps
+sum to 136.7 mA and the ten VSS bumps to 139.2 mA, against 140.9 mA in each
 rail.
 The specification's 3% per rail is shared with the levels above, since their
-drops add. This leaves 1.64% (11.4 mV) on VDD and 1.16% (8.1 mV) on VSS for
+drops add. This leaves 1.61% (11.3 mV) on VDD and 1.07% (7.5 mV) on VSS for
 the package, the bumps and the chip. Current density was not judged, because
 the kit gives no limit for it.
 
@@ -335,25 +332,25 @@ In functional operation the top holds ``scan_mode`` and ``scan_en`` at 0 and
      - south
      - (160.188, 0)
      - 10,755
-     - R4
+     - R5
    * - ``mem_clk``
      - 1250 ps
      - north
      - (100.476, 166.320)
      - 5,648
-     - R4
+     - R5
    * - ``apb_clk``
      - 10 ns
      - south
      - (156.732, 0)
      - 84
-     - R4
+     - R5
    * - ``scan_clk``
      - 10 ns
      - south
      - (163.644, 0)
      - all three trees
-     - R4
+     - R5
 
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -502,29 +499,29 @@ distance of a port register from the mean:
      - Largest distance (SS)
      - Run
    * - ``core_clk``
-     - 260.6
-     - 193.5
-     - 155.6
-     - 19.7
-     - R4
+     - 262.4
+     - 194.1
+     - 156.1
+     - 12.2
+     - R5
    * - ``mem_clk``
-     - 210.1
-     - 154.5
-     - 123.1
-     - 3.9
-     - R4
+     - 234.8
+     - 171.8
+     - 136.2
+     - 8.0
+     - R5
    * - ``apb_clk``
-     - 154.6
-     - 114.8
-     - 92.3
-     - 1.8
-     - R4
+     - 140.4
+     - 103.9
+     - 83.4
+     - 1.0
+     - R5
    * - ``scan_clk``, shift
-     - 316.1
-     - 232.9
-     - 185.9
-     - 20.8
-     - R4
+     - 324.9
+     - 236.8
+     - 187.2
+     - 14.3
+     - R5
 
 Latency in the views
 ~~~~~~~~~~~~~~~~~~~~
@@ -692,7 +689,7 @@ The test pins are on the south edge: ``scan_clk``, ``scan_mode``, ``scan_en``,
 ``scan_out[i]``. The chains are stitched by location after placement and again
 in the order of the clock tree, and the clock stage of release 1.1 writes the
 final order to ``build/eco1/clock/reports/chains.tsv`` (chain, position, domain,
-instance, kind). The scan shift simulation of run R4 shifted all eight chains
+instance, kind). The scan shift simulation of run R5 shifted all eight chains
 through its routed netlist in that order:
 
 .. list-table::
@@ -708,17 +705,17 @@ through its routed netlist in that order:
      - core
      - 2,148 each
      - core flops
-     - R4
+     - R5
    * - 4
      - core, apb
      - 2,229
      - 2,147 core flops, a lockup latch, 82 APB flops
-     - R4
+     - R5
    * - 5 to 7
      - mem
      - 1,882 each
      - mem flops
-     - R4
+     - R5
 
 The chains hold 16,467 flops, all but the six of the reset synchronizers. The
 kit's scan flops (``SDFHx1`` to ``SDFHx4``) have only an inverting output, so
@@ -736,8 +733,8 @@ timed against the clock of the flops at each end, as in the port budgets above.
 Hand-off views
 --------------
 
-``make views`` writes the views of release 1.1 from run R4's routed database
-(``build/eco1/eco/rbm.odb``) into ``build/views/``. Run R4 kept every pin, the
+``make views`` writes the views of release 1.1 from run R5's routed database
+(``build/eco1/eco/rbm.odb``) into ``build/views/``. Run R5 kept every pin, the
 outline and the pin order of release 1.0, which its sign-off run checks against
 release 1.0's routed DEF.
 
@@ -813,7 +810,7 @@ opposite the block's, edge by edge. Each row gives the port, its edge, its
 order along the edge, its layer and its position in um. The order counts from
 the south end of the west and east edges and from the west end of the north
 and south edges, and the position is the pin's centre along its edge, from the
-block's origin in R0. On run R4 the table holds 157 pins on the west edge and
+block's origin in R0. On run R5 the table holds 157 pins on the west edge and
 145 on the east on M4, and 408 on the north edge and 111 on the south on M5.
 
 The table is written for R0. In a copy placed MX, the west and east pins keep
@@ -825,10 +822,8 @@ pin changes layer.
 Open items
 ----------
 
-Release 1.1's previous layout, R4, was signed off (SIGNOFF PASS, 29 checks
-passed). The sign-off run of R5 had passed 18 checks, timing at both corners
-in both modes among them, and had not ended when these notes were written.
-These points of the runs still matter to the chip:
+Release 1.1 is signed off: the sign-off run of R5 ended SIGNOFF PASS with 29
+checks passed. These points of the runs still matter to the chip:
 
 * With ``out_ready`` low, a first line that waits for its own flow's chain
   can still hold ``in_ready`` low for 8 cycles or more while pages are free:
@@ -844,8 +839,10 @@ These points of the runs still matter to the chip:
   current that passes through a pad twice and miss what the cells under a pad
   draw (see `Static IR drop`_), so they are estimates, and the current of each
   VSS bump is not given here.
-* The DRC deck ran on 68 of the die's 340 windows in the sign-off run of R4,
-  and its 58,755 markers lie only in 13 rules that stock blocks break too. The
+* The DRC deck ran on 68 of the die's 340 windows in the sign-off run of R5,
+  and the sign-off command counts all its 55,484 markers, in 14 rules, as
+  markers of rules that stock blocks break too. One of them, a single
+  ``GATE.ACTIVE.S.4`` marker, lies in a rule that R4's run did not show. The
   kit has no LVS deck and no antenna rules, so LVS traced the metal to the
   cells' pins without devices, and antennas were not checked. The SRAMs are
   black boxes in the GDS.

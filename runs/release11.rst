@@ -588,12 +588,15 @@ new clock latency check) and the pin order check passed on R5:
      - 0.78 / 0.58 / 0.60
      - 1.01 / 0.51 / 0.52
 
-``signoff run signoff/rbm_eco1.toml --record -j 12`` started at 09:42. By 12:40 it had passed 18 checks
-and its remaining ones were still building the bench:
+``signoff run signoff/rbm_eco1.toml --record -j 12`` ran from 09:42 to 13:11 and ended ``SIGNOFF PASS
+rbm_eco1: 29 passed``, with antenna, rebuilt, levels, faults and record not applicable. The verdict lines
+of its log, in the order the checks ended:
 
 .. code-block:: text
 
+   N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed, 50 s
    PASS  size         2 of 2 items passed, 67 s
    PASS  grid         7 of 7 items passed, 74 s
@@ -611,8 +614,23 @@ and its remaining ones were still building the bench:
    PASS  constrained  19 of 19 items passed, 1577 s
    PASS  clocks       16 of 16 items passed, 1577 s
    PASS  sdc          23 of 23 items passed, 1578 s
+   PASS  routing      6 of 6 items passed, 12119 s
+   PASS  coverage     3 of 3 items passed, 12165 s
+   PASS  bench        18 of 18 items passed, 12175 s
+   PASS  macros       11 of 11 items passed, 12198 s
+   PASS  drc          3 of 3 items passed, 12203 s
+   PASS  power        6 of 6 items passed, 12240 s
+   PASS  gatesim      24 of 24 items passed, 12334 s
+   PASS  ir           2 of 2 items passed, 12384 s
+   PASS  rtl          6 of 6 items passed, 12438 s
+   PASS  mutants      2 of 2 items passed, 12467 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rbm_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Its timing reports give, in ps:
+Its figures against R4's sign-off run:
 
 .. list-table::
    :header-rows: 1
@@ -633,3 +651,23 @@ Its timing reports give, in ps:
    * - Hold, shift, SS / TT / FF
      - +21.4 / +8.7 / +3.3
      - +26.2 / +14.3 / +6.6
+   * - Coverage, lines / branches
+     - 97.6% / 95.8%
+     - 97.6% / 95.8%
+   * - Mutants caught, all / control
+     - 26 of 30 / 19 of 20
+     - 26 of 30 / 19 of 20
+   * - Workload power at TT
+     - 98.9 mW
+     - 98.7 mW
+   * - Static IR drop, VDD / VSS
+     - 1.36% / 1.84%
+     - 1.39% / 1.93%
+   * - Cells after synthesis
+     - 58,455
+     - 60,084
+
+The timing rows are in ps. The mutant survivors are the same five as on R4 (21, 23, 25, 32 and, in
+control logic, 94). The DRC deck's 55,484 markers lie in 14 rules, which the sign-off command counts as
+rules that stock blocks break too; one ``GATE.ACTIVE.S.4`` marker is in a rule that R4's run did not show.
+``make eco1-bumps`` on the sign-off run gave 9.6 to 21.7 mA on the VDD bumps.

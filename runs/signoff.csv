@@ -24,16 +24,16 @@ rbm_eco1,bench_ingress_gbps,16.97
 rbm_eco1,bench_latency_cycles,7
 rbm_eco1,bench_reorder_chain_gbps,8.46
 rbm_eco1,bench_reorder_pairs_gbps,16.92
-rbm_eco1,cell_area_um2,11277.3
+rbm_eco1,cell_area_um2,11297.1
 rbm_eco1,core_area_um2,31632.8
 rbm_eco1,die_area_um2,33194.8
 rbm_eco1,excepted_endpoints,2716
 rbm_eco1,exceptions,18
-rbm_eco1,hold_slack_ns,0.003302
+rbm_eco1,hold_slack_ns,0.006603
 rbm_eco1,max_delays_ns,0.943
 rbm_eco1,period_ns,0.943
-rbm_eco1,power_mw,98.9115
-rbm_eco1,setup_slack_ns,0.033299
-rbm_eco1,synth_cells,58455
+rbm_eco1,power_mw,98.6545
+rbm_eco1,setup_slack_ns,0.026326
+rbm_eco1,synth_cells,60084
 rbm_eco1,timed_endpoints,68546
-rbm_eco1,wire_length_um,649183
+rbm_eco1,wire_length_um,639090
