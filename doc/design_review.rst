@@ -582,6 +582,42 @@ RTL since the freeze names its failing test in its commit.
        list.
      - directed ``held_cap_chain`` (before: 13, 19, 31 and 37 cycles with 3
        to 6 segments waiting on the first flow; after: 5, 5, 5 and 3)
+   * - F33
+     - After a mem reset, a flow's evicted list was emptied only when the
+       sweep reached the flow, one flow at a time at the lowest priority.
+       Until then every decision on the flow read the lost list. On flow
+       126, with 102 evicted and lost, a new copy of 102 was dropped as a
+       duplicate and never left, a far-ahead 700 was dropped at the window
+       instead of leaving with ``out_gap``, and a segment that started to
+       wait kept the lost gap's stamp, so its gap expired 1,700 cycles after
+       its arrival against at least 1,792.
+     - Serious
+     - Fixed in release 1.1: from the reset on, the engine decides on each
+       flow as if its evicted list were empty until the flow's word is
+       written with an empty list, and a gap that only lost segments kept
+       open starts again when a segment next waits. The flow of a prefetch
+       that reports after the reset keeps its list until the report.
+     - directed ``mem_reset_losses`` (flows 2, 126 and 127, a fill, a
+       far-ahead arrival and the gap timer)
+   * - F34
+     - The eviction scan judged flow 127 in the cycle that ended its pass,
+       and the end of the pass overwrote that judgement, so a segment
+       waiting on flow 127 alone was never evicted (none within 4,000
+       cycles, with 24 pages waiting against ``QUOTA`` 64).
+     - Serious
+     - Fixed in release 1.1: the end of the pass asks for flow 127 when it
+       beats the best of the other flows.
+     - directed ``last_flow_eviction`` (flows 127, 0, 64 and 126)
+   * - F35
+     - With ``out_ready`` low, each step of a long chain took a place in the
+       queue of link writes of egress's release list. The steps go first to
+       the state port and need at most five places taken, a new release
+       three, so in-order first lines of other flows were refused until the
+       chain ended: ``in_ready`` low 9 cycles in a row with 196 pages free.
+     - Minor
+     - Fixed in release 1.1: a first line refused for room in the release
+       queue goes before the chain's next step.
+     - directed ``chain_other_flows``
 
 The cycle counts of F13 to F16 are the longest judged runs of ``in_ready``
 low at seed 1, from the bench runs (``--only design,bench``) of release 1.0

@@ -486,8 +486,9 @@ stages:
      - One source a cycle, in this order: the chain step reserved after a
        head read, ingress, the end of an insertion walk, spill reports, the
        eviction choice, the scan, the sweep after a mem reset. A source other
-       than ingress that has waited two cycles goes before ingress. State RF
-       read.
+       than ingress that has waited two cycles goes before ingress, and a
+       first line refused for room in the release queue goes before the next
+       chain step. State RF read.
    * - DECIDE
      - State word with bypass, decision, new word and flags.
    * - WRITE-BACK
@@ -555,7 +556,10 @@ Release queue. Egress queues up to eight releases. The engine holds a new
 release while four wait (six for a chain step), which costs a few cycles
 while egress drains the queue. Once no line has left the egress port for 8
 cycles, releases go to a list in the link RF instead, and only the list's
-queue of eight link writes limits the engine. In release 1.1 the count of 8
+queue of eight link writes limits the engine. The steps of a long chain can
+keep six of those writes queued, which refuses every new release, so in
+release 1.1 a first line refused for that room goes before the chain's next
+step. In release 1.1 the count of 8
 (``rq_still``) restarts at every line transferred at the egress port.
 Release 1.0 restarted it at every line that egress read and held it at 0
 while fewer than four releases waited. With ``out_ready`` low, the output
@@ -662,6 +666,12 @@ their spare cycles for its four beats. When the segment is released during its
 eviction, no new write command is sent, and the bursts already queued go out
 as the interface document gives under Requests that meet. A mem reset frees
 every descriptor and counts each listed evicted segment as lost, one a cycle.
+From the reset on, the engine decides on every flow as if its evicted list
+were empty, until an update or the sweep writes the flow's word with an empty
+list, so no decision waits for the sweep to reach the flow. A gap that only
+lost segments kept open starts again when a segment next waits. The flow of a
+prefetch that still reports after the reset keeps its list until the report
+is taken.
 
 ``spill_axi`` takes commands from ``spill_core`` in order. A write burst has
 AWID 0, so its responses return in order, and one completion per response

@@ -36,6 +36,10 @@ The patch changes the following, each with the finding of the design review that
   the segment being received may still take (F31).
 - While a chain runs over a held list with no gap and nothing in external memory, an arrival beyond the
   tail joins the list beyond the held cap (F32).
+- After a mem reset the engine decides on each flow as if its evicted list were empty until the flow's word
+  is written with an empty list, and a gap that only lost segments kept open starts again (F33).
+- The eviction scan judges the last flow of a pass in the cycle that ends the pass (F34).
+- A first line refused for room in the release queue goes before the next chain step (F35).
 - The FIFO enables on the mem side come from the registered crossing state alone (F24).
 - A done report of an eviction that the engine has not taken when the mem domain falls reads cancelled
   (F26).
