@@ -581,7 +581,8 @@ RTL since the freeze names its failing test in its commit.
        list whatever the count, up to 31, since the chain releases the whole
        list.
      - directed ``held_cap_chain`` (before: 13, 19, 31 and 37 cycles with 3
-       to 6 segments waiting on the first flow; after: 5, 5, 5 and 3)
+       to 6 segments waiting on the first flow; after: 5, 5, 5 and 3, and
+       5, 5, 7 and 2 with F35's mend)
    * - F33
      - After a mem reset, a flow's evicted list was emptied only when the
        sweep reached the flow, one flow at a time at the lowest priority.
@@ -616,8 +617,11 @@ RTL since the freeze names its failing test in its commit.
        chain ended: ``in_ready`` low 9 cycles in a row with 196 pages free.
      - Minor
      - Fixed in release 1.1: a first line refused for room in the release
-       queue goes before the chain's next step.
-     - directed ``chain_other_flows``
+       queue goes before the chain's next step. The margin is one cycle:
+       over 1,440 rounds with sizes drawn afresh the longest run was 7
+       cycles.
+     - directed ``chain_other_flows`` (fixed seeds per round; before: 9 and
+       8 cycles in two of twelve rounds; after: at most 6)
 
 The cycle counts of F13 to F16 are the longest judged runs of ``in_ready``
 low at seed 1, from the bench runs (``--only design,bench``) of release 1.0

@@ -8,10 +8,12 @@ test pins, ``core_clk``, ``apb_clk`` and the resets are on the south edge.
 These notes give what the chip's top needs beyond the ports and registers of
 the *RBM slice interface*.
 
-Each figure names the run that made it. Run R5 is the layout of release 1.1,
+Each figure names the run that made it. Run R6 is the layout of release 1.1,
 the whole flow on its patched copy, and its figures come from that flow run,
 its sign-off run, the project's checks and the hand-off views (*Release 1.1:
-defects seen at the ports, and a whole run*, section *Fourth pass*). The
+defects seen at the ports, and a whole run*, section *Fifth pass*). Rows
+that name R5 come from run R5's sign-off run, because R6's had not ended
+when they were written. The
 figures stand in tables so that they can be renewed from the next run when the
 layout is rebuilt, by the make targets named with them.
 
@@ -27,21 +29,21 @@ Outline
      - Run
    * - Die (outline)
      - 199.584 x 166.320 um, 33,194.8 um2, origin at its lower left corner
-     - R5
+     - R6
    * - Core
      - 195.264 x 162.000 um, from (2.16, 2.16) to (197.424, 164.160)
-     - R5
+     - R6
    * - Rows and sites
      - 616 rows of 0.27 um and 3,696 sites of 0.054 um across the die
-     - R5
+     - R6
    * - Signal pins
      - 821: 157 on the west edge and 145 on the east on M4, 408 on the north
        edge and 111 on the south on M5
-     - R5
+     - R6
    * - Supply pins
      - ``VDD`` and ``VSS``, 36 M9 straps each, and in the abstract also 30 M8
        straps each (see `Power`_)
-     - R5
+     - R6
 
 The outline was frozen at RTL freeze, and its area is a goal of the
 specification's limits. Each signal pin is 0.024 um wide and reaches 0.2 um
@@ -331,8 +333,8 @@ In functional operation the top holds ``scan_mode`` and ``scan_en`` at 0 and
      - 943 ps
      - south
      - (160.188, 0)
-     - 10,755
-     - R5
+     - 10,886
+     - R6
    * - ``mem_clk``
      - 1250 ps
      - north
@@ -375,108 +377,108 @@ In shift mode ``scan_clk`` drives all three trees. All figures are in ps.
    * - core
      - func
      - SS
-     - 229.9
-     - 279.5
-     - 294.0
-     - 64.1
-     - R5
+     - 236.1
+     - 273.2
+     - 288.3
+     - 52.1
+     - R6
    * - core
      - func
      - FF
-     - 138.8
-     - 165.2
-     - 177.0
-     - 38.2
-     - R5
+     - 144.0
+     - 162.1
+     - 172.2
+     - 28.1
+     - R6
    * - mem
      - func
      - SS
-     - 247.1
-     - 254.2
-     - 262.9
-     - 15.8
-     - R5
+     - 237.1
+     - 243.8
+     - 253.5
+     - 16.4
+     - R6
    * - mem
      - func
      - FF
+     - 134.8
      - 141.0
-     - 146.8
+     - 149.0
+     - 14.2
+     - R6
+   * - apb
+     - func
+     - SS
+     - 150.6
+     - 151.9
      - 153.3
-     - 12.4
-     - R5
-   * - apb
-     - func
-     - SS
-     - 147.4
-     - 149.4
-     - 150.1
      - 2.7
-     - R5
+     - R6
    * - apb
      - func
      - FF
-     - 86.8
-     - 88.3
-     - 89.1
-     - 2.3
-     - R5
+     - 88.6
+     - 89.9
+     - 92.1
+     - 3.5
+     - R6
    * - core
      - shift
      - SS
-     - 299.9
-     - 349.5
-     - 364.0
-     - 64.1
-     - R5
+     - 303.1
+     - 340.1
+     - 355.3
+     - 52.1
+     - R6
    * - core
      - shift
      - FF
-     - 174.2
-     - 200.6
-     - 212.4
-     - 38.2
-     - R5
+     - 179.2
+     - 197.3
+     - 207.4
+     - 28.1
+     - R6
    * - mem
      - shift
      - SS
-     - 334.8
-     - 341.8
-     - 350.6
-     - 15.8
-     - R5
+     - 326.7
+     - 333.4
+     - 343.1
+     - 16.4
+     - R6
    * - mem
      - shift
      - FF
-     - 190.2
-     - 196.1
-     - 202.6
-     - 12.4
-     - R5
+     - 186.0
+     - 192.3
+     - 200.2
+     - 14.2
+     - R6
    * - apb
      - shift
      - SS
-     - 330.4
-     - 332.4
-     - 333.1
+     - 332.5
+     - 333.8
+     - 335.2
      - 2.7
-     - R5
+     - R6
    * - apb
      - shift
      - FF
-     - 189.4
-     - 190.9
-     - 191.7
-     - 2.3
-     - R5
+     - 191.3
+     - 192.6
+     - 194.8
+     - 3.5
+     - R6
 
-The rows are from ``make measure`` on run R5's routed DEF, which ``make
+The rows are from ``make measure`` on run R6's routed DEF, which ``make
 eco1-checks`` runs on release 1.1. The specification's limits (80 ps of skew,
 350 ps of insertion in ``func`` at SS) apply to core and mem. The apb tree is
 measured and reported with them but has no limit, and ``scan_clk`` has no
 insertion limit. The earliest core sinks are the SRAM
 clock pins, which are clocked early on purpose (*RBM slice specification*,
 section *Timing budgets*). In shift mode the means of the core and mem trees
-lie 7.6 ps apart at SS and 4.5 ps at FF.
+lie 6.7 ps apart at SS and 5.0 ps at FF.
 
 Balancing at the top
 ~~~~~~~~~~~~~~~~~~~~
@@ -532,9 +534,9 @@ the driving cell and without the derates, which the top adds. ``make views``
 measures both that way on the layout, in a session of each mode at each corner
 with its own extraction, and compares the earliest and latest sink of each
 clock pin with the model's minimum and maximum at 0 ps, within 2 ps or 1%. On
-run R5 the latest ``core_clk`` sink arrives at 270.9 ps at SS, against the
-model's 272.1 ps. The largest difference is 2.7 ps, at the latest ``scan_clk``
-sink at SS (322.1 ps against 324.8 ps). The rising edge at an input transition
+run R6 the latest ``core_clk`` sink arrives at 265.8 ps at SS, against the
+model's 267.1 ps. The largest difference is 2.8 ps, at the latest ``scan_clk``
+sink at SS (316.5 ps against 319.3 ps). The rising edge at an input transition
 of 0 ps, in ps:
 
 .. list-table::
@@ -547,25 +549,25 @@ of 0 ps, in ps:
      - FF
      - Run
    * - ``core_clk``
-     - 201.7 to 272.1
-     - 152.2 to 202.9
-     - 124.4 to 164.6
-     - R5
+     - 208.0 to 267.1
+     - 157.8 to 197.8
+     - 128.6 to 160.2
+     - R6
    * - ``mem_clk``
-     - 214.6 to 245.9
-     - 157.1 to 180.5
-     - 123.8 to 143.5
-     - R5
+     - 204.8 to 236.6
+     - 149.4 to 173.4
+     - 117.7 to 139.3
+     - R6
    * - ``apb_clk``
-     - 126.0 to 134.6
-     - 93.7 to 100.0
-     - 75.5 to 80.8
-     - R5
+     - 130.3 to 139.7
+     - 96.7 to 103.9
+     - 77.8 to 84.5
+     - R6
    * - ``scan_clk``
-     - 252.8 to 324.8
-     - 189.0 to 241.0
-     - 152.8 to 193.8
-     - R5
+     - 258.5 to 319.3
+     - 194.7 to 235.9
+     - 157.5 to 189.8
+     - R6
 
 Port budgets
 ------------
@@ -634,7 +636,7 @@ check. ``scan_mode`` and ``scan_en`` are constants in both modes.
 The block's constraints drive each input with ``BUFx4_ASAP7_75t_L``.
 The Liberty views were written from the same constraints with that driving cell
 taken out, because the top gives the real drivers. The SDC of each mode, as
-written for run R5, still names ``BUFx4_ASAP7_75t_L`` on all 372 inputs, the
+written for run R6, still names ``BUFx4_ASAP7_75t_L`` on all 372 inputs, the
 four clock pins included, so the top replaces those lines with the real
 drivers. The 10 fF load on ``axi_*`` also lands on the 144 AXI inputs.
 
@@ -689,7 +691,7 @@ The test pins are on the south edge: ``scan_clk``, ``scan_mode``, ``scan_en``,
 ``scan_out[i]``. The chains are stitched by location after placement and again
 in the order of the clock tree, and the clock stage of release 1.1 writes the
 final order to ``build/eco1/clock/reports/chains.tsv`` (chain, position, domain,
-instance, kind). The scan shift simulation of run R5 shifted all eight chains
+instance, kind). The scan shift simulation of run R6 shifted all eight chains
 through its routed netlist in that order:
 
 .. list-table::
@@ -703,25 +705,25 @@ through its routed netlist in that order:
      - Run
    * - 0 to 3
      - core
-     - 2,148 each
+     - 2,174 each
      - core flops
-     - R5
+     - R6
    * - 4
      - core, apb
-     - 2,229
-     - 2,147 core flops, a lockup latch, 82 APB flops
-     - R5
+     - 2,256
+     - 2,174 core flops, a lockup latch, 82 APB flops
+     - R6
    * - 5 to 7
      - mem
      - 1,882 each
      - mem flops
-     - R5
+     - R6
 
-The chains hold 16,467 flops, all but the six of the reset synchronizers. The
+The chains hold 16,598 flops, all but the six of the reset synchronizers. The
 kit's scan flops (``SDFHx1`` to ``SDFHx4``) have only an inverting output, so
-the data inverts at every stage. Chain 4 has an odd count of inversions and
-inverts from end to end, and the other chains do not. The longest chain sets a
-load to 2,229 shifts, 22.3 us at ``scan_clk``'s 10 ns.
+the data inverts at every stage. On run R6 every chain has an even count of
+inversions, so none inverts from end to end. The longest chain sets a load to
+2,256 shifts, 22.6 us at ``scan_clk``'s 10 ns.
 
 Shift mode is timed with ``scan_mode`` and ``scan_en`` at 1 and the functional
 clocks held low. ``scan_clk`` runs at 10 ns with 300 ps of setup and 8 ps of
@@ -733,8 +735,8 @@ timed against the clock of the flops at each end, as in the port budgets above.
 Hand-off views
 --------------
 
-``make views`` writes the views of release 1.1 from run R5's routed database
-(``build/eco1/eco/rbm.odb``) into ``build/views/``. Run R5 kept every pin, the
+``make views`` writes the views of release 1.1 from run R6's routed database
+(``build/eco1/eco/rbm.odb``) into ``build/views/``. Run R6 kept every pin, the
 outline and the pin order of release 1.0, which its sign-off run checks against
 release 1.0's routed DEF.
 
@@ -771,10 +773,10 @@ release 1.0's routed DEF.
 ``make views`` reads every view back and checks the abstract and the timing
 models against the layout. The abstract matched all 823 pins of the DEF in
 layer and shape. Its check also fails on any part of M1 to M9 that is left
-open outside the obstructions and pins, and the abstract of run R5 passed it.
+open outside the obstructions and pins, and the abstract of run R6 passed it.
 Each Liberty view was compared with the block's own port timing at its corner, on the extracted layout under the same constraints, for
 the setup and hold constraints of the inputs and the clock-to-output delays of
-the outputs. The comparison below is that of the views of run R5:
+the outputs. The comparison below is that of the views of run R6:
 
 .. list-table::
    :header-rows: 1
@@ -786,16 +788,16 @@ the outputs. The comparison below is that of the views of run R5:
      - Run
    * - SS
      - 768
-     - 1.01 ps (``in_ready``, late rise from ``scan_clk``)
-     - R5
+     - 0.81 ps (``apb_prdata[25]``, late rise from ``scan_clk``)
+     - R6
    * - TT
      - 768
-     - 0.51 ps (``in_ready``, late rise from ``scan_clk``)
-     - R5
+     - 0.60 ps (``apb_prdata[31]``, late rise from ``scan_clk``)
+     - R6
    * - FF
      - 768
-     - 0.52 ps (``axi_awvalid``, late rise from ``scan_clk``)
-     - R5
+     - 0.59 ps (``axi_rready``, late fall from ``scan_clk``)
+     - R6
 
 The four clock pins, the three resets and ``scan_mode`` are not compared,
 because the constraints time them against no clock, and neither are the 45
@@ -810,7 +812,7 @@ opposite the block's, edge by edge. Each row gives the port, its edge, its
 order along the edge, its layer and its position in um. The order counts from
 the south end of the west and east edges and from the west end of the north
 and south edges, and the position is the pin's centre along its edge, from the
-block's origin in R0. On run R5 the table holds 157 pins on the west edge and
+block's origin in R0. On run R6 the table holds 157 pins on the west edge and
 145 on the east on M4, and 408 on the north edge and 111 on the south on M5.
 
 The table is written for R0. In a copy placed MX, the west and east pins keep
@@ -822,8 +824,9 @@ pin changes layer.
 Open items
 ----------
 
-Release 1.1 is signed off: the sign-off run of R5 ended SIGNOFF PASS with 29
-checks passed. These points of the runs still matter to the chip:
+The layout of release 1.1 signed off last is run R5, whose sign-off run ended
+SIGNOFF PASS with 29 checks passed. The sign-off run of R6 had not ended when
+this was written. These points of the runs still matter to the chip:
 
 * With ``out_ready`` low, a first line that waits for its own flow's chain
   can still hold ``in_ready`` low for 8 cycles or more while pages are free:

@@ -671,3 +671,116 @@ The timing rows are in ps. The mutant survivors are the same five as on R4 (21, 
 control logic, 94). The DRC deck's 55,484 markers lie in 14 rules, which the sign-off command counts as
 rules that stock blocks break too; one ``GATE.ACTIVE.S.4`` marker is in a rule that R4's run did not show.
 ``make eco1-bumps`` on the sign-off run gave 9.6 to 21.7 mA on the VDD bumps.
+
+Fifth pass: lists lost by a mem reset (F33), the last flow of the eviction scan (F34), and a long chain against other flows (F35)
+----------------------------------------------------------------------------------------------------------------------------------
+
+Three defects of release 1.1 as of commit 82c5136 (run R5) were mended. Three directed sections were
+written from the interface document for them, and each fails on R5's RTL and passes on the mended RTL,
+seed 1, in the default directed run with the final bench, in local builds of the bench in the simulator:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 36 36
+
+   * - Finding
+     - Test
+     - Before (R5's RTL)
+     - After
+   * - F33
+     - ``mem_reset_losses``
+     - flow 126: ``a copy dropped as late or duplicate, though the mem reset had lost the evicted 102
+       before the new copy arrived`` (102 never left), ``700 dropped as far ahead, though the mem reset had
+       lost 102 and nothing waited``, and ``103 left 1700 cycles after its arrival, earlier than (TIMEOUT -
+       1) x 256 = 1792``
+     - every case passes on flows 2, 126 and 127; 103 leaves 1,950, 2,161 and 1,838 cycles after its
+       arrival (allowed 1,792 to 2,816 once evicted)
+   * - F34
+     - ``last_flow_eviction``
+     - flow 127: ``no write burst within 4000 cycles of the last line of 102, with 24 pages waiting against
+       QUOTA 64``; flows 0, 64 and 126 after 31, 136 and 12 cycles. The rounds of ``mem_reset_losses`` on
+       flow 127 fail the same way (no eviction to lose)
+     - first write burst after 18, 96, 34 and 98 cycles on flows 127, 0, 64 and 126 (bound 384)
+   * - F35
+     - ``chain_other_flows``
+     - ``in_ready low for 9 cycles in a row ... with out_ready low and at least 196 pages free``, and 8
+       cycles in a second round, both with two in-order segments of other flows between the fills
+     - longest judged run 6 cycles over the twelve rounds
+
+F33. A mem reset frees every descriptor, but the engine emptied a flow's evicted list only when the sweep
+after the reset reached the flow, one flow a cycle and only when no other source wanted the state port.
+Until then every decision on the flow read the lost list: an in-order copy of a lost segment was dropped
+as coming back by prefetch, an arrival far ahead was dropped at the window because the flow still seemed
+to have an evicted segment, and the flow's gap stayed open through the list, so a segment that started to
+wait kept the lost segment's stamp. The mend marks every flow at the mem reset and clears the mark when
+the flow's word is next written with an empty evicted list. While the mark stands, the decide stage takes
+the list as empty, and a gap that only lost segments kept open gets a new stamp when a segment next waits.
+The flow of a prefetch still running at the reset keeps its list until the prefetch's report is taken,
+so that the report finds its segment listed, as before. The sweep still runs, and now only tidies the words that no update has written.
+
+F34. The eviction scan judges each flow one cycle after it reads its flags, and flow 127 is judged in the
+cycle in which the pass ends. The end of the pass cleared the best candidate and asked for the best of
+flows 0 to 126, and the judgement of flow 127 written in the same cycle was lost. Flow 127 was never
+chosen. The end of the pass now asks for flow 127 when it beats the best of the others.
+
+F35. With ``out_ready`` low, every release goes to egress's release list, whose queue of eight link
+writes drains one write at a time. A chain step may start while five of those writes wait, a new release
+only while three do, and chain steps take the state port first. A chain of 19 one-line segments kept four
+or five writes waiting until it ended, so in-order first lines of other flows in both ingress request
+slots were refused. A first line refused for that room now goes before the chain's next step, which waits
+with its link entry kept, so the queue drains to three and the first line is released.
+
+The stall of F35 is rare. With sizes drawn afresh, about 1% of rounds (23 of 2,400, over 200 seed bases)
+held ``in_ready`` low 8 cycles or more on R5's RTL, so each round of ``chain_other_flows`` draws from a
+fixed seed of its own, chosen because two of its twelve rounds stall there. The runs of 8 and 9 cycles
+start 62 to 76 cycles after the fill of flow A, near the end of the in-order stream, with 60 to 65 pages
+in use. On the mended RTL, 1,440 rounds with sizes drawn afresh all passed, but the longest run was 7
+cycles (24 times), one cycle inside the bound. If the RTL's timing changes, the fixed rounds may no longer
+reach the stall.
+
+The regression on the final patch passed all twelve bench runs at seed 1 in the simulator. At seeds 2 to
+5 every run passed except ``reset_core`` at seeds 2 and 3 (``only 6 eviction writes within 20000 cycles, 8
+expected`` and ``only 18 ... 22 expected``, as on R5) and ``reset_mem`` at seed 4 (``no prefetch in flight
+to cancel``). R5's RTL fails the same three runs with the same messages, so none of them comes from this
+pass, and the failure of ``reset_mem`` at seed 4 was not looked into. In the default directed run the
+longest judged runs of ``in_ready`` low are 3 cycles in ``meeting_copies``, 5 in ``meeting_fills``, 6 in
+``chain_other_flows`` and 5, 5, 7 and 2 in the rounds of ``held_cap_chain``, where R5's RTL gave 5, 5, 5 and
+3: letting first lines go before chain steps lengthened one round by two cycles, still inside the bound.
+
+Layout of the fifth pass
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run R6 is ``make flow-eco1`` on the final RTL patch, from an empty build folder from 21:45 to 21:48 on
+2026-12-25 with 8 threads: placed core_clk +29.4 ps, setup +37.2 ps and hold +8.1 ps in the flow's own
+timing after the ECO stage, no router violation, 35 gcell edges in the route stage's congestion report,
+18,475 um2 (58%). Synthesis counted 59,815 cells (16,604 registers), 280 fewer cells and 131 more
+registers than for R5; the 128 marks of F33 are most of the new registers. The bench patch was added
+later, and ``make flow-eco1`` then only made the patched copy again: the ECO DEF stayed the same (MD5
+40293de1...). ``make eco1-checks``, ``make views`` (with the clock latency check) and the pin order check
+passed on R6:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - R5
+     - R6
+   * - core_clk skew / insertion at SS, func (ps)
+     - 64.1 / 294.0
+     - 52.1 / 288.3
+   * - mem_clk skew / insertion at SS, func (ps)
+     - 15.8 / 262.9
+     - 16.4 / 253.5
+   * - Hold cells, share of cell area
+     - 1,170, 0.66%
+     - 1,519, 0.84%
+   * - SLVT share of cells
+     - 1.91%
+     - 4.16%
+   * - Utilization, placed
+     - 57.00%
+     - 57.36%
+   * - Views against the block's own timing, worst of SS / TT / FF (ps)
+     - 1.01 / 0.51 / 0.52
+     - 0.81 / 0.60 / 0.59

@@ -359,6 +359,17 @@ design*.
      - 0 (84)
      - 0
      - 18,309, 58%
+   * - R6
+     - 21:45 to 21:48 on 2026-12-25
+     - R5's patch with the mends of F33, F34 and F35, whole flow on the frozen outline, last repair's hold
+       margin at 8 ps
+     - GDS
+     - +29.4 / 0
+     - +37.2 / 0
+     - +8.1
+     - 0 (35)
+     - 0
+     - 18,475, 58%
 
 Runs E1 to E6 are the first functional ECO (``make flow-eco1``) on run U's
 routed database; the record *First functional ECO on release 1.0* describes
