@@ -677,7 +677,9 @@ Fifth pass: lists lost by a mem reset (F33), the last flow of the eviction scan 
 
 Three defects of release 1.1 as of commit 82c5136 (run R5) were mended. Three directed sections were
 written from the interface document for them, and each fails on R5's RTL and passes on the mended RTL,
-seed 1, in the default directed run with the final bench, in local builds of the bench in the simulator:
+seed 1, in the default directed run with the final bench. The figures below are from local runs in the
+simulator. Local Verilator builds gave the same failures on R5's RTL, with the same figures, and
+``chain_other_flows`` and the whole directed run passed in a Verilator build of the mended RTL:
 
 .. list-table::
    :header-rows: 1
@@ -729,6 +731,16 @@ only while three do, and chain steps take the state port first. A chain of 19 on
 or five writes waiting until it ended, so in-order first lines of other flows in both ingress request
 slots were refused. A first line refused for that room now goes before the chain's next step, which waits
 with its link entry kept, so the queue drains to three and the first line is released.
+
+The limits of ``mem_reset_losses``. On R5's RTL the defect reached every flow that the sweep had not yet
+visited when the arrivals came, 20 cycles after the reset: a trial on flows 20, 40, 100, 120 and 125 failed
+too, and flow 2 passes only because the sweep had passed it. Since flow 127 was never evicted on R5's RTL
+(F34), its rounds stop before the reset there. The gap timer case judges 103's release against (TIMEOUT -
+1) x 256 cycles from its arrival, and R5's RTL missed that bound by only 60 to 144 cycles over seeds 1 to
+8, so a defect that delays the expiry a little more would pass. Its upper bound adds 256 cycles for a
+prefetch of its own choosing, since the interface gives no figure for that wait. With ``QUOTA`` 64, 103 was
+evicted in every run, so the case of 103 waiting on chip was not exercised. The mended RTL passed both
+sections at seeds 1 to 8 in the simulator.
 
 The stall of F35 is rare. With sizes drawn afresh, about 1% of rounds (23 of 2,400, over 200 seed bases)
 held ``in_ready`` low 8 cycles or more on R5's RTL, so each round of ``chain_other_flows`` draws from a
@@ -784,3 +796,59 @@ passed on R6:
    * - Views against the block's own timing, worst of SS / TT / FF (ps)
      - 1.01 / 0.51 / 0.52
      - 0.81 / 0.60 / 0.59
+
+Sign-off of the fifth pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/rbm_eco1.toml --record -j 12`` on R6 started at 22:55 on 2026-12-25. Its first three
+bench builds took about two hours each, against about 90 minutes for R5's, with two local bench builds
+running beside them for most of that time, and the run had not ended when this record was written. The verdict lines of its log so far, in the order the checks ended:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 38 s
+   PASS  size         2 of 2 items passed, 53 s
+   PASS  grid         7 of 7 items passed, 67 s
+   PASS  structure    7 of 7 items passed, 68 s
+   PASS  design       14 of 14 items passed, 152 s
+   PASS  frozen       4 of 4 items passed, 180 s
+   PASS  crossings    8 of 8 items passed, 195 s
+   PASS  parasitics   3 of 3 items passed, 269 s
+   PASS  electrical   13 of 13 items passed, 270 s
+   PASS  corners      11 of 11 items passed, 270 s
+   PASS  slack        42 of 42 items passed, 272 s
+   PASS  lvs          7 of 7 items passed, 284 s
+   PASS  equiv        6 of 6 items passed, 340 s
+   PASS  exceptions   3 of 3 items passed, 7901 s
+   PASS  constrained  19 of 19 items passed, 7902 s
+   PASS  clocks       16 of 16 items passed, 7902 s
+   PASS  sdc          23 of 23 items passed, 7902 s
+
+Its timing against R5's sign-off run, from its slack check, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - R5 (sign-off)
+     - R6 (sign-off)
+   * - Setup, func, SS / TT / FF
+     - +26.3 / +204.2 / +268.2
+     - +45.4 / +214.4 / +274.9
+   * - Hold, func, SS / TT / FF
+     - +33.9 / +18.8 / +12.0
+     - +33.6 / +19.2 / +12.2
+   * - Setup, shift, SS / TT / FF
+     - +803.0 / +846.0 / +868.4
+     - +828.0 / +864.8 / +884.0
+   * - Hold, shift, SS / TT / FF
+     - +26.2 / +14.3 / +6.6
+     - +19.1 / +9.6 / +3.9
+
+Shift hold at FF is the smallest margin, 2.7 ps below R5's. Not known when this was written: the bench,
+coverage, mutant, gate-level, power, IR, DRC, routing, macros and rtl checks of R6, and the bump currents
+that ``make eco1-bumps`` takes from the run.
