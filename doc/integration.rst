@@ -834,6 +834,10 @@ this was written. These points of the runs still matter to the chip:
   that the quota refuses, or that finds the list at the held cap with a gap
   or a segment in external memory. How long such a stall lasts was not
   measured, and the source must accept it.
+* While a long chain runs with ``out_ready`` low, in-order first lines of other
+  flows go before its steps. In simulation of that pattern on R6's RTL, over
+  1,440 rounds, the longest run of ``in_ready`` low was 7 cycles, one inside
+  the bound.
 * All timing, power and IR figures rest on the SRAMs' typical-only views, and
   are estimates.
 * Power was taken at TT only, on a workload without spill traffic and without
