@@ -826,6 +826,11 @@ running beside them for most of that time, and the run had not ended when this r
    PASS  constrained  19 of 19 items passed, 7902 s
    PASS  clocks       16 of 16 items passed, 7902 s
    PASS  sdc          23 of 23 items passed, 7902 s
+   PASS  routing      6 of 6 items passed, 13901 s
+   PASS  macros       11 of 11 items passed, 14147 s
+   PASS  power        6 of 6 items passed, 14182 s
+   PASS  coverage     3 of 3 items passed, 14211 s
+   PASS  drc          3 of 3 items passed, 14336 s
 
 Its timing against R5's sign-off run, from its slack check, in ps:
 
@@ -849,6 +854,8 @@ Its timing against R5's sign-off run, from its slack check, in ps:
      - +26.2 / +14.3 / +6.6
      - +19.1 / +9.6 / +3.9
 
-Shift hold at FF is the smallest margin, 2.7 ps below R5's. Not known when this was written: the bench,
-coverage, mutant, gate-level, power, IR, DRC, routing, macros and rtl checks of R6, and the bump currents
-that ``make eco1-bumps`` takes from the run.
+Shift hold at FF is the smallest margin, 2.7 ps below R5's. The DRC deck ran on 68 of the die's 340 windows,
+and the sign-off command counted 56,415 markers in 15 rules as rules that stock blocks break too (R5:
+55,484 in 14); which rule is new was not looked into. Not known when this was written: the bench,
+mutant, gate-level, IR, routing and rtl checks of R6, the figures of its power check, and the bump
+currents that ``make eco1-bumps`` takes from the run.
